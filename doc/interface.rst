@@ -1,0 +1,462 @@
+Egret-CET interface
+===================
+
+Egret-CET takes the FFT's cells of a DVB-T2 Lite symbol in carrier order on
+the cell input, and returns one equalized cell with its channel state
+information for every cell on the output. Configuration words share the cell
+input and their answers share the output, so every answer leaves in stream
+order. This document gives what is seen at the ports and in the registers,
+fully enough to verify the block from it. The arithmetic behind each output
+word is given in the specification (Egret-CET design specification, section
+Arithmetic).
+
+Ports
+-----
+
+Every transfer is valid/ready and takes place in a cycle in which both are
+high. A source must hold its word stable while valid is high and ready is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Contents
+   * - ci_data
+     - in
+     - 24
+     - in_clk
+     - cell, I in bits 11:0 and Q in bits 23:12, or configuration data in bits 15:0
+   * - ci_index
+     - in
+     - 12
+     - in_clk
+     - carrier index, or configuration address
+   * - ci_flags
+     - in
+     - 6
+     - in_clk
+     - see Cell input flags
+   * - ci_valid
+     - in
+     - 1
+     - in_clk
+     - word valid
+   * - ci_ready
+     - out
+     - 1
+     - in_clk
+     - word accepted
+   * - co_data
+     - out
+     - 24
+     - core_clk
+     - equalized cell, I in bits 11:0 and Q in bits 23:12, or status data
+   * - co_csi
+     - out
+     - 8
+     - core_clk
+     - channel state information, 0 in status packets
+   * - co_index
+     - out
+     - 12
+     - core_clk
+     - carrier index, or status address
+   * - co_flags
+     - out
+     - 6
+     - core_clk
+     - see Output flags
+   * - co_valid
+     - out
+     - 1
+     - core_clk
+     - word valid
+   * - co_ready
+     - in
+     - 1
+     - core_clk
+     - word accepted
+   * - core_clk, in_clk
+     - in
+     - 1 each
+     -
+     - clocks, asynchronous to each other
+   * - core_rst_n, in_rst_n
+     - in
+     - 1 each
+     -
+     - active-low resets, asserted asynchronously
+   * - scan_en, scan_mode
+     - in
+     - 1 each
+     -
+     - scan shift enable and test mode, 0 in functional operation
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     -
+     - one bit for each scan chain
+
+Pin order
+---------
+
+All data ports lie on the west edge in the order of the neighboring
+demodulator core, from south to north, each bus least significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position from south
+     - Pins
+   * - 0 to 1
+     - ci_valid, ci_ready
+   * - 2 to 7
+     - ci_flags[0] to ci_flags[5]
+   * - 8 to 19
+     - ci_index[0] to ci_index[11]
+   * - 20 to 43
+     - ci_data[0] to ci_data[23]
+   * - 44 to 45
+     - co_valid, co_ready
+   * - 46 to 51
+     - co_flags[0] to co_flags[5]
+   * - 52 to 63
+     - co_index[0] to co_index[11]
+   * - 64 to 71
+     - co_csi[0] to co_csi[7]
+   * - 72 to 95
+     - co_data[0] to co_data[23]
+
+Clocks, resets and scan ports lie on the south edge, from west to east:
+core_clk, core_rst_n, in_clk, in_rst_n, scan_mode, scan_en, scan_in[0] to
+scan_in[7], scan_out[0] to scan_out[7].
+
+Cell input flags
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - symbol start
+     - first cell of a symbol, index 0
+   * - 1
+     - symbol end
+     - last cell of a symbol, index Kmax
+   * - 2
+     - frame start
+     - first cell of a frame's first symbol, with symbol start
+   * - 3
+     - continual pilot
+     - the cell is a continual pilot
+   * - 4
+     - configuration
+     - the word is a configuration word, not a cell
+   * - 5
+     - PN chip
+     - the frame PN chip of the symbol, read with symbol start
+
+Output flags
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning in a cell word
+     - Meaning in a status packet
+   * - 0
+     - symbol start
+     - as on the input
+     - packet kind, bit 0
+   * - 1
+     - symbol end
+     - as on the input
+     - packet kind, bit 1
+   * - 2
+     - frame start
+     - as on the input
+     - 0
+   * - 3
+     - pilot
+     - reference pilot or continual pilot
+     - 0
+   * - 4
+     - status
+     - 0
+     - 1
+   * - 5
+     - decided
+     - the cell's decision was weighted into the estimate
+     - 0
+
+Cell stream
+-----------
+
+The source sends at most one word in eight in_clk cycles. A symbol is every
+active carrier from index 0 to Kmax in ascending order. Kmax follows from the
+FFT size and the carrier mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT size
+     - Normal carriers
+     - Extended carriers
+   * - 2K
+     - 1704
+     - 1728
+   * - 4K
+     - 3408
+     - 3456
+
+The core checks the order of every cell. A cell is out of order when it has
+symbol start and an index other than 0, has no symbol start and an index that
+is not one above the previous cell's, has symbol start although the previous
+symbol has not ended, or has symbol end at an index other than Kmax, or none
+at Kmax. An out-of-order cell ends the current symbol, the core sends a loss
+report, and it drops every cell up to the next cell that has frame start,
+symbol start and index 0. That cell restarts acquisition. A cell with frame
+start also starts a new frame at any other time, and its symbol counts as
+symbol 0 of the frame.
+
+Every cell that the core does not drop gives exactly one output cell word, with
+its own index and flags. Output words leave in the order of the input words
+that caused them.
+
+Configuration
+-------------
+
+A word with the configuration flag is a configuration word. ci_index[11] is 0
+for a write and 1 for a read request, and ci_index[10:0] is the register
+address. A write carries its value in ci_data[15:0], and bits 23:16 are
+ignored. A read request sends back one status packet (kind 0) whose co_index
+is the request's ci_index and whose co_data[15:0] holds the value, with bits
+23:16 at 0. A read of an address that holds no register returns 0, and a write
+to it is ignored. Other flags of a configuration word are ignored.
+
+The working registers take effect at the next symbol start. A write goes to the
+written copy at once, and the written copy of every working register is loaded
+into the active copy when the next cell with symbol start enters the core. A
+read returns the written copy. A change of the FFT size, the carrier mode or
+the pilot pattern at that symbol start restarts acquisition.
+
+The class tables (time coefficients, thresholds and interpolator coefficients)
+have one copy. Each symbol's interpolator coefficients and time coefficients
+are loaded during the symbol before it, in the slots of that symbol's cells 16
+to 31: the time coefficients (A1, A2 and B of the class, and the four FRAME
+coefficients) in the slot of cell 16, and interpolator word m (0 to 15) in the
+slot of cell 16 + m. A write that enters before that slot is
+seen by the next symbol, and a later one from the symbol after it. The
+thresholds are read at each symbol end, and a write that enters before the
+symbol end cell is seen there. After a restart the core loads the default
+classes' coefficients before the restarted symbol's first cell, which delays
+that cell by up to 24 core cycles.
+
+Working registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Meaning
+   * - 0x000
+     - MODE
+     - [0] FFT size (0 2K, 1 4K), [1] extended carriers, [4:2] pilot pattern
+       (0 to 7 for PP1 to PP8), [6:5] constellation (0 QPSK, 1 16-QAM,
+       2 64-QAM, 3 256-QAM), [7] rotated constellation
+     - 0x0001
+     - 4K, normal carriers, PP1, QPSK, not rotated
+   * - 0x001
+     - FRAME
+     - [11:0] frame length in symbols, P2 symbols included, [12] frame
+       closing symbol present
+     - 0x0040
+     - 64 symbols, no closing symbol
+   * - 0x002
+     - ACQUISITION
+     - [3:0] symbols added to Dy before decisions are used
+     - 0x0002
+     - decisions from symbol Dy + 2 after a restart
+   * - 0x003
+     - CSI_FLOOR
+     - [7:0] least CSI output value at which a decision is used
+     - 0x0008
+     -
+   * - 0x004
+     - MIN_TERMS
+     - [11:0] least term count for a class change
+     - 0x0020
+     -
+   * - 0x005
+     - DEFAULT_CLASS
+     - [3:0] Doppler class, [7:4] delay-spread class after a restart
+     - 0x0000
+     -
+
+Class tables
+~~~~~~~~~~~~
+
+All coefficients are signed with 14 fraction bits (Q2.14) and all thresholds
+unsigned with 15 fraction bits (Q1.15). The tables have no reset value except
+where given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset value
+     - Meaning
+   * - 0x006, 0x007
+     - FRAME_A1_0, FRAME_A2_0
+     - 0x4000, 0x0000
+     - a1 and a2 in a frame's symbol 0
+   * - 0x008, 0x009
+     - FRAME_A1_1, FRAME_A2_1
+     - 0x4000, 0x0000
+     - a1 and a2 in a frame's symbol 1
+   * - 0x010 + d
+     - A1[d]
+     - 0x4000
+     - a1 of Doppler class d (0 to 15)
+   * - 0x020 + d
+     - A2[d]
+     - 0x0000
+     - a2 of Doppler class d
+   * - 0x030 + d
+     - B[d]
+     - 0x2000
+     - b of Doppler class d
+   * - 0x040 + j
+     - DOPPLER_THRESHOLD[j]
+     - 0x0000
+     - threshold j (0 to 14) on the symbol-lag correlation
+   * - 0x050 + j
+     - LAG2_THRESHOLD[j]
+     - 0x0000
+     - threshold j on the carrier-lag correlation at lag 2
+   * - 0x060 + j
+     - LAG3_THRESHOLD[j]
+     - 0x0000
+     - threshold j on the carrier-lag correlation at lag 3
+   * - 0x400 + 32·f + 16·p + t
+     - TAP[f][p][t]
+     - none
+     - interpolator tap t (0 to 15) of phase p for delay-spread class f
+
+The interpolator taps stand two to a word in the coefficient memory, with tap
+2m in bits 15:0 and tap 2m + 1 in bits 31:16 of word 16·f + 8·p + m. A write
+to an even tap goes to a holding register, and a write to the odd tap above it
+writes the whole word with the holding register's value. An even tap must
+therefore be written just before its odd neighbor, with no other tap write
+between them. A read of a tap reads its half of the word. Taps from TAPS to 15
+of each phase are stored and read back, but not used.
+
+Status packets
+--------------
+
+A status packet has co_flags[4] set and its kind in co_flags[1:0], and
+co_csi is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - co_index
+     - co_data
+     - Sent
+   * - 0
+     - read answer
+     - the request's ci_index
+     - [15:0] value
+     - for each read request, in stream order
+   * - 1
+     - symbol report
+     - Kmax
+     - [3:0] Doppler class used, [7:4] delay-spread class used, [11:8] Doppler
+       class for the next symbol, [15:12] delay-spread class for the next
+       symbol, [16] acquisition (decisions off), [18:17] symbol type (0 data,
+       1 P2, 2 frame closing), [23:19] 0
+     - after the output cell of each symbol end
+   * - 2
+     - loss report
+     - index of the out-of-order cell, or 0 for an input reset
+     - [1:0] cause (1 input reset, 2 out-of-order cell), [23:2] 0
+     - when a symbol is lost
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on its own
+clock through a synchronizer. Each domain also sees the other's reset, through
+a two-stage synchronizer on its own clock, as a level that asserts and releases
+on that clock. Every reset must be held asserted for at least 8 cycles of
+in_clk and 8 cycles of core_clk, which covers the two-stage synchronizers, the
+pointer flush and the release stage of each domain. In shift mode the resets
+come straight from their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - The core pipeline, the output buffer and every working register and
+       table with a reset value return to reset. co_valid is low during the
+       reset. The FIFO is emptied by moving its read pointer up to the
+       synchronized write pointer, and ci_ready is low until the FIFO is empty
+       and the core is out of reset. After the reset the core drops cells up to
+       the next frame start and then starts acquisition. No loss report is sent.
+   * - in_rst_n alone
+     - The FIFO's write side returns to reset, and the words in the FIFO are
+       discarded. ci_ready is low during the reset and until the FIFO is empty.
+       The core sends a loss report (cause 1) after the output of every word it
+       had already taken, unless it was already dropping cells, and drops
+       cells up to the next frame start. Configuration is kept.
+   * - both together
+     - Both of the above. The FIFO pointers reset only while both resets are
+       asserted. No loss report is sent.
+
+No port accepts a transfer while the logic behind it is in reset: ci_ready is
+low while either domain is in reset and until the FIFO is empty again, and
+co_valid is low while the core is in reset. The first word offered in the
+first cycle in which ci_ready is high again is accepted as usual.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a register write in the middle of a symbol
+     - written copy at once, active from the next symbol start
+   * - a write to a class table before and after the load slots of a symbol
+     - seen by the next symbol if it enters before the load slot, else by the
+       one after it (see Configuration)
+   * - a threshold write and a symbol end
+     - seen at that symbol end if it enters before the symbol end cell
+   * - a read request and a symbol report
+     - in stream order: a request after the symbol end cell is answered after
+       the symbol report
+   * - a tap read or write and the coefficient load
+     - both use the coefficient memory's single port in different cycles of
+       their own slots, so neither waits, and the order is that of the stream
+   * - a read request of a working register after a write to it
+     - returns the written value, even before it is active
+   * - an input reset and a word in the FIFO
+     - the word is discarded, and a read request in it is not answered

@@ -1,0 +1,533 @@
+Egret-CET design specification
+==============================
+
+Egret-CET is the decision-directed channel tracker of a DVB-T2 Lite mobile
+demodulator. It equalizes each cell of a 2K or 4K symbol with its own channel
+estimate, decides QPSK and 16-QAM cells, and weights every decision back into
+the estimate of the carrier two positions on. Higher orders are equalized on
+scattered pilots alone. It replaces the chip's pilot-only estimator when the
+Doppler shift is too high for scattered-pilot interpolation.
+
+The block is one flat sky130 level (sky130_fd_sc_hd) with a core clock of
+80 MHz, nine SRAM macros and about 38,000 standard cells, built only from the
+yield-approved cell list (Egret-CET cell list). The ports, registers and
+status packets are given in Egret-CET interface. The level and top module are
+``egret_cet``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Contents
+   * - core_clk
+     - core_clk
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - every unit, every macro, the FIFO's read side and the output
+   * - in_clk
+     - in_clk
+     - 13.672 ns (73.14 MHz)
+     - 50 ns
+     - the FIFO's write side and ci_ready
+
+The two clocks are asynchronous. Setup uncertainty is 0.4 ns and hold
+uncertainty 50 ps on both, in both modes. Only the input FIFO crosses between
+them, with Gray pointers through two-stage synchronizers, and every bound on a
+crossing is 12.5 ns. In ``func`` scan_mode and scan_en are 0. In ``shift`` both
+are 1, both clocks run at 20 MHz, every clock gate is open through its test
+enable, and the resets come straight from their ports. Eight scan chains are
+stitched by placement: chains 0 to 6 hold the core_clk flip-flops and chain 7
+the in_clk flip-flops, because the cell list has no lockup latch and a chain
+never changes clock.
+
+Data flow
+---------
+
+The core works in slots of eight core_clk cycles, one input word a slot, which
+gives 10 Mcell/s against the 7.7 Mcell/s of a 4K symbol in an 8 MHz channel and
+the 9.14 Mcell/s that the source can send at most. A slot starts only when the
+output buffer has room for every word in flight, so back-pressure on the output
+never stalls the decision loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Cell front end
+     - egret_cell_fifo, egret_front_end
+     - asynchronous FIFO, order check, symbol type, pilot positions, pilot
+       reference
+   * - Equalizer and slicer
+     - egret_equalizer
+     - z = y·conj(Ĥ), CSI, per-axis decisions and their distance
+   * - Virtual-pilot former
+     - egret_pilot_former
+     - channel sample h and its weight from a decision or a pilot
+   * - Time predictor
+     - egret_time_predictor
+     - prediction P and write-back of the channel grid, grid macros
+   * - Frequency interpolator
+     - egret_interpolator
+     - TAPS-tap window, fused observations O, Ĥ for every carrier
+   * - Doppler and delay-spread estimator
+     - egret_estimator
+     - correlations, class selection, raw-sample store
+   * - Configuration and output
+     - egret_config, egret_output
+     - registers, class tables, coefficient macro, status packets, output
+       buffer
+
+Symbol types and pilots
+-----------------------
+
+The front end counts symbols in a frame from the cell with frame start (symbol
+0). With N_P2 = 8 in 2K and 4 in 4K, symbol l of a frame is a P2 symbol for
+l < N_P2, the frame closing symbol for l = L_F − 1 when FRAME enables it, and a
+data symbol otherwise. The pilot pattern sets Dx and Dy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - PP1
+     - PP2
+     - PP3
+     - PP4
+     - PP5
+     - PP6
+     - PP7
+     - PP8
+   * - Dx
+     - 3
+     - 6
+     - 6
+     - 12
+     - 12
+     - 24
+     - 24
+     - 6
+   * - Dy
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 16
+   * - Boost A_SP
+     - 4/3
+     - 4/3
+     - 7/4
+     - 7/4
+     - 7/3
+     - 7/3
+     - 7/3
+     - 7/3
+
+Carrier k of symbol l is a reference pilot when:
+
+* in a data symbol, k mod (Dx·Dy) = Dx·(l mod Dy), or k is 0 or Kmax;
+* in a P2 symbol, k mod 3 = 0;
+* in the frame closing symbol, k mod Dx = 0.
+
+Its amplitude is A_P2 = √31/5 in P2 symbols and A_SP otherwise. A cell that is
+no reference pilot and has the continual pilot flag is a continual pilot.
+Every other cell is a data cell.
+
+The sign of a reference pilot is s = 1 − 2·(w_k ⊕ pn), where pn is the PN chip
+of the symbol and w_k the standard's reference sequence for carrier k, given by
+x_k = x_{k−9} ⊕ x_{k−11} with x_0 to x_10 equal to 1 (the PRBS X^11 + X^2 + 1,
+one step per carrier from carrier 0).
+
+Acquisition
+-----------
+
+A restart follows a core reset, an input reset, an out-of-order cell, and a
+change of FFT size, carrier mode or pilot pattern. After a core reset, an input
+reset or an out-of-order cell the core drops cells up to the next frame start,
+and the restart takes place there. A mode change restarts at the symbol start
+where it takes effect. At a restart the acquisition count n (complete symbols
+since the restart, saturating at 255) returns to 0, the Doppler and
+delay-spread classes return to DEFAULT_CLASS, and the estimator's sums clear.
+
+Decisions are used only in data and frame closing symbols with n ≥ Dy +
+ACQUISITION, for QPSK and 16-QAM. Until then the pilots alone update the grid.
+The window's validity rule below bridges the points between pilots in the first
+symbol, and the time predictor's restart rules keep stale grid contents out of
+every estimate.
+
+Arithmetic
+----------
+
+Every value is a two's complement integer. round(v, n) is (v + 2^(n−1)) >> n
+with an arithmetic shift, and sat_w(v) limits v to the signed range of w bits.
+Complex values are computed on I and Q alike, and each real product below is
+exact.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Unit (value of 1.0)
+   * - cell y
+     - 12 + 12
+     - 256
+   * - estimate Ĥ, sample h, observation O, prediction P, grid G
+     - 16 + 16
+     - 4096
+   * - constellation level m
+     - 13, unsigned
+     - 4096
+   * - coefficients w, a1, a2, b
+     - 16, signed
+     - 16384
+   * - weight wt
+     - 9, unsigned
+     - 256
+   * - thresholds
+     - 16, unsigned
+     - 32768
+
+Equalizer
+~~~~~~~~~
+
+For carrier c with cell y and estimate Ĥ = Ĥ(c):
+
+* z_I = y_I·Ĥ_I + y_Q·Ĥ_Q and z_Q = y_Q·Ĥ_I − y_I·Ĥ_Q;
+* co_data = {sat12(round(z_Q, 12)), sat12(round(z_I, 12))};
+* e = Ĥ_I² + Ĥ_Q², and co_csi = min(255, round(e, 18)).
+
+Slicer
+~~~~~~
+
+The slicer works on zs = z >> 8 (arithmetic, each axis) and es = e >> 12. For
+the constellation in use, m_0 < m_1 < ... < m_{M−1} are the magnitudes of the
+points' projections on one axis. With the Q delay of rotated constellations
+every axis carries one projection, so the same levels serve I and Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - M
+     - Levels m_k
+     - Weight step q
+   * - QPSK
+     - 1
+     - 2896
+     - 2896
+   * - QPSK rotated (29.0 degrees)
+     - 2
+     - 1129, 3937
+     - 1129
+   * - 16-QAM
+     - 2
+     - 1295, 3886
+     - 1295
+   * - 16-QAM rotated (16.8 degrees)
+     - 8
+     - 117, 866, 1614, 2363, 2597, 3346, 4094, 4843
+     - 117
+
+The levels are round(4096·|a·cos θ − b·sin θ|) over the constellation's
+coordinates a and b, and q is half the least distance between two levels of
+the axis (the pair ±m_0 included). For each axis:
+
+* L_k = (m_k·es) >> 12;
+* the level index k̂ is the number of j in 0 to M − 2 with 2·|zs| ≥ L_j + L_{j+1};
+* the decided value is x̂ = m_k̂ with the sign of zs (zs = 0 counts as
+  positive);
+* the distance is d = | |zs| − L_k̂ |.
+
+With D = d_I + d_Q and Q = (q·es) >> 12 the decision weight is 128 if 4·D < Q,
+64 if 2·D < Q, 32 if D < Q, and 0 otherwise.
+
+Virtual-pilot former
+~~~~~~~~~~~~~~~~~~~~
+
+A reference pilot gives h = sat16(round(s·y·g, 8)) on each axis at weight
+256, with g = 3072 for a boost of 4/3, 2341 for 7/4, 1755 for 7/3 and 3678 for
+A_P2 (round(4096/A)).
+
+A data cell gives a sample when decisions are in use, co_csi ≥ CSI_FLOOR,
+s_x = m_I² + m_Q² ≥ 2^21 (|x̂|² at least 1/8, where m_I and m_Q are the decided
+magnitudes), and its weight is above 0. Its sample is
+
+* u = y·conj(x̂) with x̂ = (±m_I, ±m_Q), then u16 = sat16(round(u, 9)) on each axis;
+* r = min(65535, round(2^37 / s_x)), from a table;
+* h = sat16(round(u16·r, 12)) on each axis.
+
+A continual pilot, a data cell without a sample, and every cell of a P2 symbol
+that is no reference pilot give no sample, which counts as weight 0. The output
+flag decided is set when a data cell gives a sample.
+
+Frequency interpolator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has one point g for carriers 2g and 2g + 1, and G_last = Kmax/2 is the
+last point. The window for carrier c holds the TAPS points
+g_i = ⌊c/2⌋ − TAPS/2 + 1 + i, for i from 0 to TAPS − 1. Point g_i is behind the
+carrier when g_i < ⌊c/2⌋ and ahead of it otherwise. A behind entry holds the
+point's observation O after every sample of the carriers up to c − 2, and an
+ahead entry holds the point's prediction P for the symbol.
+
+An entry is valid when 0 ≤ g_i ≤ G_last and it is behind the carrier or n ≥ 1.
+The valid entries are always contiguous. An invalid entry below them takes the
+value of the lowest valid entry, and one above them that of the highest. With
+V_i the resulting values and w the taps of phase c mod 2 of the delay-spread
+class in use,
+
+* Ĥ(c) = sat16(round(Σ w_i·V_i, 14)), or 0 when no entry is valid.
+
+The observation of point g starts, at carrier 2g, from Ĥ(2g). Each carrier c
+of the point then adds its sample's innovation:
+
+* O = sat16(base + round(wt·(h − Ĥ(c)), 8)), where base is Ĥ(2g) for c = 2g
+  and the point's O for c = 2g + 1.
+
+A carrier without a sample leaves base unchanged. Because the innovation is
+taken against each carrier's own estimate, a sample from an odd carrier does not
+pull its point towards the odd carrier's channel.
+
+Time predictor
+~~~~~~~~~~~~~~
+
+Each point has the grid values G1 = G(l − 1, g) and G2 = G(l − 2, g) of the two
+symbols before. The prediction is
+
+* P = sat16(round(a1·G1 + a2·G2, 14)).
+
+When the point's last carrier has been processed, the grid value of the symbol
+is written:
+
+* G = sat16(P + round(b·(O − P), 14)), or G = O where b is 1.
+
+The coefficients come from the Doppler class in use, except:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - a1, a2
+     - b
+   * - n = 0 after a restart
+     - P unused (every ahead entry is invalid)
+     - 1
+   * - n = 1
+     - 1, 0
+     - class
+   * - symbol 0 of a frame
+     - FRAME_A1_0, FRAME_A2_0
+     - 1
+   * - symbol 1 of a frame
+     - FRAME_A1_1, FRAME_A2_1
+     - class
+
+The rows apply in the order given, the first that matches. With them no grid
+value written before a restart ever reaches an estimate, and the P1 symbol
+before a frame's first P2 symbol is modelled by its own coefficients.
+
+Doppler and delay-spread estimator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator takes the raw samples h only, scaled to hs = h >> 4 (arithmetic,
+12 bits), never an interpolator or predictor output, so that it cannot measure
+its own classes. Over each symbol it keeps three sums for each of two
+correlations:
+
+* the symbol-lag correlation, over carriers k with k mod 12 = 0: when carrier k
+  has a sample in symbol l and had one in symbol l − 1, with n ≥ 1 and l not
+  the first symbol of a frame, R_t += Re(hs_l(k)·conj(hs_{l−1}(k))),
+  E_t += (|hs_l(k)|² + |hs_{l−1}(k)|²) >> 1 and N_t += 1;
+* the carrier-lag correlation at lag L, 2 in symbols that use decisions and 3
+  in P2 symbols, and none in other symbols: when carriers k and k − L both have
+  a sample, R_f += Re(hs(k)·conj(hs(k − L))), E_f and N_f as above.
+
+The raw samples of carriers k mod 12 = 0 are kept for one symbol in the
+otherwise unused words of the bank 3 grid macros, with a flag for a missing
+sample.
+
+At each symbol end, for each correlation whose count N has reached MIN_TERMS,
+the sums are normalized with the least shift s for which E >> s < 2^15, as
+R' = R >> s and E' = E >> s, and the class is the number of thresholds j (0 to
+14) with R'·2^15 < T_j·E'. The symbol-lag correlation uses DOPPLER_THRESHOLD
+and selects the Doppler class. The carrier-lag correlation uses
+LAG2_THRESHOLD at lag 2 and LAG3_THRESHOLD at lag 3 and selects the
+delay-spread class. A correlation below its count leaves its class as it was.
+
+The classes selected at the end of symbol l are used from symbol l + 2, so the
+next symbol never waits for the estimator or for the coefficient load.
+
+Pipeline and decision loop
+--------------------------
+
+Cell c's sample must enter the estimate that equalizes carrier c + 2 within 16
+core cycles of c entering the equalizer, because c + 2 enters 16 cycles after c
+at full rate. The interpolator therefore keeps the sum of every tap ahead of
+time, with the newest entry at its old value, and only the newest entry's
+change d = O_new − V_old passes through the loop, multiplied by C, the sum of
+the newest entry's tap and the taps of the entries that copy it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after c enters
+     - Step
+   * - 0
+     - cell and Ĥ(c) registered at the equalizer
+   * - 1 to 2
+     - z and e (two-stage multipliers)
+   * - 3 to 4
+     - level products L_k and Q
+   * - 5
+     - per-axis decision and distance
+   * - 6 to 7
+     - weight, u and r, h
+   * - 7 to 8
+     - innovation h − Ĥ(c) times the weight
+   * - 9
+     - new observation, saturated, and its change d
+   * - 10 to 11
+     - C·d added to the precomputed sum
+   * - 12
+     - Ĥ(c + 2) rounded and registered, window entry ⌊c/2⌋ updated
+   * - 13 to 15
+     - margin
+
+Cycle 5 is the stage to split first if it misses, since for rotated 16-QAM it
+holds seven compares an axis, the select and the distance. Every multiplier is
+16 by 16 bits or smaller and is split into two pipeline stages, because a full
+adder or a mux4 takes 1.2 ns at the slow corner and the withdrawn four-input
+cells deepen the trees.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - channel grid
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 8
+     - G of two symbols, {Q, I} in a word, and the estimator's raw samples
+   * - interpolator coefficients
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - 16 classes of 2 × 16 taps, two taps a word
+
+The grid has four banks of 512 points (bank = g div 512), each with one macro
+for even and one for odd symbols. The prediction reads both macros of a bank at
+one address, and the write-back goes to the older symbol's macro after its
+read. Bank 3 holds 193 points at most, and its words 193 to 481 hold the raw
+samples of carriers 12·j. Only port 0 is used, wmask0 is tied high because
+every write is a whole word, and port 1 is held deselected. Read data is
+registered in the cycle it appears. Each macro, clock gate and synchronizer
+stands behind a wrapper module.
+
+Size
+----
+
+TAPS is the sizing parameter, between 12 and 16, and throughput does not depend
+on it. It is set at the first synthesis to come nearest 38,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - cell front end
+     - 2,500
+   * - equalizer and slicer
+     - 7,000
+   * - virtual-pilot former
+     - 3,000
+   * - time predictor and grid interface
+     - 4,000
+   * - frequency interpolator, per tap
+     - 1,300 to 2,000
+   * - Doppler and delay-spread estimator
+     - 2,500
+   * - configuration, status and output
+     - 3,000
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - u_fifo
+     - egret_cell_fifo
+     - 16 words of 42 bits in flip-flops, Gray pointers, the reset levels of
+       both domains (egret_sync, egret_reset_sync)
+   * - u_front
+     - egret_front_end
+     - slot issue, order check, dropping, frame and acquisition counts,
+       symbol type, pilot positions and reference
+   * - u_config
+     - egret_config
+     - working registers, class tables, coefficient macro (u_coef_ram,
+       egret_coef_ram) and its load, thresholds
+   * - u_core
+     - egret_core
+     - u_equalizer, u_former, u_interpolator, u_predictor (with the grid
+       macros u_grid_bank0_even to u_grid_bank3_odd, egret_grid_ram) and
+       u_estimator
+   * - u_output
+     - egret_output
+     - output buffer and status packets
+
+Every input word becomes one entry (entry_t in egret_pkg): a cell, a
+configuration word, or a loss event that the front end makes when a symbol is
+lost. The front end issues at most one entry every eight core cycles, and only
+when the output buffer has room for every entry in flight and one symbol
+report. Entries pass through the core in order and come back as results
+(result_t), from which the output unit makes every output word. Configuration
+and loss entries pass through the core unchanged, which keeps every status
+packet in stream order.
+
+The front end attaches to every cell entry what the core needs of its symbol:
+the active configuration, the symbol type, the frame position, the acquisition
+count n, whether decisions are in use, and the pilot reference. The restart
+flag marks the first cell of a symbol that restarts acquisition.
+
+Configuration writes and reads are carried out where each register is used, so
+that their order against the cells holds. Working registers, time coefficients
+and taps are written and read at the front end, and a read's value travels in
+its entry's data field. Thresholds are written and read when the entry reaches
+the output unit, after the estimator has read them for every earlier symbol
+end.
+
+The configuration unit loads the next symbol's coefficients into the core: the
+time coefficients (time_coefficients_t) in the slot of cell 16, and the 16
+interpolator words in the slots of cells 16 to 31, each into the core's second
+coefficient buffer. The core swaps its buffers when a symbol's first cell
+reaches the interpolator. The classes to load are the core's classes for the
+next symbol. After a restart the front end holds the restarted symbol's first
+cell until the default classes' coefficients are loaded.
+
+The next symbol's first grid points are predicted during the last points of the
+current symbol, before it is known whether the next symbol starts a frame. The
+core therefore keeps both predictions of those points, with the class
+coefficients and with the frame coefficients, and the first cell's frame start
+flag selects one.
