@@ -213,7 +213,9 @@ For carrier c with cell y and estimate Ĥ = Ĥ(c):
 Slicer
 ~~~~~~
 
-The slicer works on zs = z >> 8 (arithmetic, each axis) and es = e >> 12. For
+The slicer works on zs = z >> 11 (arithmetic, each axis) and
+es = min(65535, e >> 15), which have the same unit, so that every product below
+is 16 by 16 bits or smaller. For
 the constellation in use, m_0 < m_1 < ... < m_{M−1} are the magnitudes of the
 points' projections on one axis. With the Q delay of rotated constellations
 every axis carries one projection, so the same levels serve I and Q.
