@@ -1,0 +1,186 @@
+Egret-CET design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second review later worked further cases
+through it. Each finding below is a failing case that was shown step by step,
+with the fix that the specification now carries and the bench run, model
+figure or flow run that covers it. Bench runs are named as in Egret-CET
+verification, and model figures as in Egret-CET reference model.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Half of all data symbols have a frame PN chip of 1, which no input
+       carried, so their pilots entered at full weight as −H.
+     - ci_flags bit 5 carries the PN chip with symbol start, and the FIFO word
+       is 42 bits.
+     - bench run test=frames (PN chips of 1)
+   * - R2
+     - serious
+     - In a 4K PP7 frame the P2 and frame closing symbols were treated as data
+       symbols, and edge pilots were missed in most symbols.
+     - The front end derives the symbol type from frame start, symbol count,
+       FFT size and frame length, with P2, closing and edge pilot rules and no
+       decisions in P2.
+     - bench run test=frames (whole frames)
+   * - R3
+     - serious
+     - After a core reset every prediction, CSI and decision distance is zero,
+       so the loop never reached its capture range.
+     - Acquisition after every restart: decisions off for Dy + ACQUISITION
+       symbols, window validity with clamping, CSI floor.
+     - bench run test=restart, model figure of symbols to acquire per pattern
+   * - R4
+     - serious
+     - With 64-QAM on PP7 almost every correlated point was an interpolator
+       output, so the estimator kept the class in use.
+     - The estimator uses raw samples only, with term counts and MIN_TERMS.
+     - bench run test=doppler, model class sweep
+   * - R5
+     - serious
+     - Back-to-back 4K symbols mixed the next symbol's predictions and the last
+       symbol's points into the window, and 16 coefficient words could not be
+       loaded in one slot.
+     - Band-edge clamping, a separate buffer for the next symbol's first
+       predictions, no loop correction across a symbol start, double-buffered
+       coefficients loaded during the symbol before.
+     - bench run test=backtoback
+   * - R6
+     - minor
+     - The loop table had no cycles for forming h or for the observation's
+       change.
+     - Table corrected, with Ĥ(c + 2) registered at cycle 12 and three cycles
+       of margin.
+     - the loop assertion in the interpolator, bit-exact comparison at full
+       rate, placed timing of the loop stages
+   * - R7
+     - minor
+     - One throughput drain missed the symbol boundary.
+     - The workload stalls several times, before symbol ends and around
+       configuration words, and prints the worst drain.
+     - bench run test=workload, figure cycles_per_cell
+   * - R8
+     - serious
+     - An input reset with carriers 1000 to 1015 in the FIFO left the core's
+       carrier position, reference sequence and symbol count wrong.
+     - An input reset or an out-of-order cell ends the symbol, sends a loss
+       report, and the core drops cells up to the next frame start.
+     - bench runs test=input_reset and test=restart
+   * - R9
+     - serious
+     - An input reset falling just before a core edge cleared the core's
+       pointer copies asynchronously in the setup window of other flops.
+     - Each domain sees the other's reset as a synchronized level, pointers
+       reset only while both resets are asserted, and a single-domain reset
+       flushes by moving the read pointer.
+     - bench runs test=resets and test=random_start, the four-state reset
+       check
+   * - R10
+     - minor
+     - A write from 4K to 2K between symbols predicted 2K points from 4K
+       points, with 4K classes.
+     - Configuration takes effect at the next symbol start, and a change of
+       FFT size or pattern restarts acquisition with the default classes.
+     - bench run test=config (FFT size change)
+   * - R11
+     - serious
+     - The macro column with its channels did not fit the planned outline.
+     - Column budgeted as 8 × 416.54 um, 55 um channels, 10 um back gaps and
+       9 um ends (3,600 um), with a fallback that fits.
+     - first floorplan and global placement: macro legality and the layout
+       picture
+   * - R12
+     - serious
+     - SRAM address pins allow 40 ps of slew, which a register 140 um away
+       cannot meet.
+     - Each address pin has its own drive-8 inverter at the macro's face, in
+       the SRAM wrapper, and wmask0 is tied high.
+     - electrical checks at the slow corner after the clock tree and routing
+   * - R13
+     - serious
+     - A tap with its multiplier pair and pipeline is at least 1,300 cells, so
+       the block is 43,000 to 54,000 cells at 16 taps.
+     - TAPS set at the first synthesis to come nearest 38,000 cells, nothing
+       padded or cut.
+     - first synthesis cell count by unit, runs table
+   * - R14
+     - minor
+     - Port-1 tie cells in the east margin would sit on rows cut off from the
+       rails.
+     - Tie cells in the channel rows, placement blockages in the back gaps
+       and the east margin.
+     - grid check of the first full pass
+
+No fault was found in the SRAM read half-cycle, the grid's read-before-write,
+the slot rate against the source's highest rate, the port budgets, the scan
+chain lengths at 20 MHz or the static drop of the planned grid.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - 4K, PP1, one path delayed by Tu/8: a pilot on an odd carrier set its
+       even point to the odd carrier's channel, 45 degrees away.
+     - Each carrier adds the innovation against its own estimate,
+       O += wt·(h − Ĥ(c)), starting from Ĥ(2g).
+     - model figure S1, bench run test=frames
+   * - S2
+     - serious
+     - 4K, PP7, 64-QAM: on pilots alone each pilot corrects one point of 48,
+       so the estimate settles in about 24 symbols and loses a moving channel.
+     - Not fixed. The specification keeps the plan's pilots-only recursion.
+     - model figure S2 (still open)
+   * - S3
+     - serious
+     - An input reset with a symbol start in the FIFO made the core count the
+       next symbol with the wrong number until the next frame start.
+     - After any reset or out-of-order cell the core drops cells up to the next
+       frame start and restarts there.
+     - bench run test=input_reset (symbol start in the FIFO), model figure S3
+   * - S4
+     - serious
+     - 4K, PP1, two paths Tu/12 apart: the lag-12 pilot correlation aliased to
+       1 and selected the narrowest delay class, and one threshold set served
+       three lags.
+     - The delay-spread class is measured at lag 2 with decisions and at lag 3
+       on P2 pilots, with its own thresholds for each, and holds in data
+       symbols without decisions.
+     - model figure S4, bench run test=doppler
+   * - S5
+     - serious
+     - The symbol-lag correlation against G(l − 1), a filter output, made the
+       class alternate on a steady channel.
+     - The raw samples of every twelfth carrier are kept for one symbol in
+       bank 3's unused words and correlated with the next symbol's raw
+       samples.
+     - model figure S5, bench run test=doppler
+   * - S6
+     - serious
+     - 2K, guard 1/32: the P1 gap made the second P2 symbol's prediction 25%
+       wrong, and after a restart a2 multiplied stale data.
+     - Programmed a1 and a2 for a frame's symbols 0 and 1, b = 1 in symbol 0
+       and in the first symbol after a restart, and a1 = 1, a2 = 0 in the
+       second.
+     - model figure S6, bench runs test=frames and test=restart
