@@ -151,7 +151,7 @@ Cell input flags
      - last cell of a symbol, index Kmax
    * - 2
      - frame start
-     - first cell of a frame's first symbol, with symbol start
+     - first cell of a frame's first symbol, read with symbol start
    * - 3
      - continual pilot
      - the cell is a continual pilot
@@ -220,12 +220,15 @@ FFT size and the carrier mode:
 The core checks the order of every cell. A cell is out of order when it has
 symbol start and an index other than 0, has no symbol start and an index that
 is not one above the previous cell's, has symbol start although the previous
-symbol has not ended, or has symbol end at an index other than Kmax, or none
-at Kmax. An out-of-order cell ends the current symbol, the core sends a loss
-report, and it drops every cell up to the next cell that has frame start,
-symbol start and index 0. That cell restarts acquisition. A cell with frame
-start also starts a new frame at any other time, and its symbol counts as
-symbol 0 of the frame.
+symbol has not ended, has no symbol start although the previous symbol has
+ended, or has symbol end at an index other than Kmax, or none at Kmax. An
+out-of-order cell ends the current symbol, the core sends a loss report in
+place of its output word, and it drops every cell up to the next cell that has
+frame start, symbol start and index 0 and is otherwise in order. The
+out-of-order cell itself is dropped, even when it has frame start. That next
+cell restarts acquisition. A cell with frame start also starts a new frame at
+any other time, and its symbol counts as symbol 0 of the frame. Configuration
+words are never dropped and take no part in the order check.
 
 Every cell that the core does not drop gives exactly one output cell word, with
 its own index and flags. Output words leave in the order of the input words
@@ -240,7 +243,8 @@ address. A write carries its value in ci_data[15:0], and bits 23:16 are
 ignored. A read request sends back one status packet (kind 0) whose co_index
 is the request's ci_index and whose co_data[15:0] holds the value, with bits
 23:16 at 0. A read of an address that holds no register returns 0, and a write
-to it is ignored. Other flags of a configuration word are ignored.
+to it is ignored. Bits that a working register does not define are ignored on
+a write and read as 0. Other flags of a configuration word are ignored.
 
 The working registers take effect at the next symbol start. A write goes to the
 written copy at once, and the written copy of every working register is loaded
@@ -388,8 +392,9 @@ co_csi is 0.
      - Kmax
      - [3:0] Doppler class used, [7:4] delay-spread class used, [11:8] Doppler
        class for the next symbol, [15:12] delay-spread class for the next
-       symbol, [16] acquisition (decisions off), [18:17] symbol type (0 data,
-       1 P2, 2 frame closing), [23:19] 0
+       symbol, [16] acquisition (n < Dy + ACQUISITION in the symbol, whatever
+       its type and constellation), [18:17] symbol type (0 data, 1 P2,
+       2 frame closing), [23:19] 0
      - after the output cell of each symbol end
    * - 2
      - loss report
@@ -458,5 +463,8 @@ Where requests meet
        their own slots, so neither waits, and the order is that of the stream
    * - a read request of a working register after a write to it
      - returns the written value, even before it is active
+   * - a read of an even tap between its write and the odd tap's write
+     - returns the memory's old value, because the new one is still in the
+       holding register
    * - an input reset and a word in the FIFO
      - the word is discarded, and a read request in it is not answered

@@ -89,7 +89,9 @@ Symbol types and pilots
 -----------------------
 
 The front end counts symbols in a frame from the cell with frame start (symbol
-0). With N_P2 = 8 in 2K and 4 in 4K, symbol l of a frame is a P2 symbol for
+0). The symbol after symbol L_F − 1 is symbol 0 of the next frame even without
+frame start, and with L_F = 0 the 12-bit count wraps at 4096. With N_P2 = 8 in
+2K and 4 in 4K, symbol l of a frame is a P2 symbol for
 l < N_P2, the frame closing symbol for l = L_F − 1 when FRAME enables it, and a
 data symbol otherwise. The pilot pattern sets Dx and Dy:
 
@@ -368,7 +370,9 @@ R' = R >> s and E' = E >> s, and the class is the number of thresholds j (0 to
 14) with R'·2^15 < T_j·E'. The symbol-lag correlation uses DOPPLER_THRESHOLD
 and selects the Doppler class. The carrier-lag correlation uses
 LAG2_THRESHOLD at lag 2 and LAG3_THRESHOLD at lag 3 and selects the
-delay-spread class. A correlation below its count leaves its class as it was.
+delay-spread class. A correlation below its count leaves its class as it was,
+and so does the carrier-lag correlation of a symbol without a lag, whatever
+MIN_TERMS.
 
 The classes selected at the end of symbol l are used from symbol l + 2, so the
 next symbol never waits for the estimator or for the coefficient load.

@@ -53,9 +53,12 @@ Lines are:
 
 Every case begins with ``S none -1``. Within a segment the output words must
 come exactly as listed. Before a reset, the outputs of the segment that the
-reset cuts must be a prefix of that segment's list, ended for an input reset by
-one loss report (kind 2, cause 1) unless the core was dropping. After the reset
-the next segment's list applies in full. The model writes the next segment's
+reset cuts must be a prefix of that segment's list. After the reset the next
+segment's list applies in full. For an input reset that list begins with the
+loss report (kind 2, cause 1, word number −1) unless the core was dropping, and
+the generator keeps configuration words and frame starts out of the last 32
+words before a cut, so that the words lost in the FIFO never change the
+outcome. The model writes the next segment's
 list for the state that the reset leaves: the configuration kept for ``in``, and
 every register at its reset value for ``core`` and ``both``.
 
