@@ -386,6 +386,7 @@ class EgretModel:
 
         estimate, window_values = self._window(c)
         h_i, h_q = estimate
+        self.last_estimate = estimate
 
         # equalizer
         z_i = y_i * h_i + y_q * h_q
