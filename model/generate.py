@@ -1,0 +1,497 @@
+import argparse
+import os
+
+from model.channel import Channel, Transmission, Waveform
+from model.coefficients import ClassTables
+from model.egret_model import EgretModel
+
+CASE_FOLDER = os.path.join("tests", "cases")
+CONFIG = 0x10
+READ = 0x800
+# words before a cut that must hold no configuration word, frame start or change of dropping
+CUT_MARGIN = 32
+
+QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
+PP1, PP2, PP3, PP4, PP5, PP6, PP7, PP8 = range(8)
+
+
+class Segment:
+    def __init__(self, event, cut):
+        self.event = event
+        self.cut = cut
+        self.words = []
+        self.outputs = []
+        self.dropping = []
+
+
+class Case:
+    def __init__(self, name, taps):
+        self.name = name
+        self.taps = taps
+        self.model = EgretModel(taps)
+        self.segments = [Segment("none", -1)]
+        self.features = []
+
+    @property
+    def segment(self):
+        return self.segments[-1]
+
+    def word(self, flags, index, data):
+        segment = self.segment
+        number = len(segment.words)
+        segment.words.append((flags, index, data))
+        for output in self.model.feed(flags, index, data):
+            segment.outputs.append(output + (number,))
+        segment.dropping.append(self.model.state == "dropping")
+
+    def write(self, address, value):
+        self.word(CONFIG, address, value & 0xFFFF)
+
+    def read(self, address):
+        self.word(CONFIG, READ | address, 0)
+
+    def cells(self, words, inserts=None):
+        inserts = inserts or {}
+        for flags, index, data in words:
+            for extra in inserts.get(index, ()):
+                self.word(*extra)
+            self.word(flags, index, data)
+
+    def reset(self, event):
+        segment = self.segment
+        tail = segment.words[-CUT_MARGIN:]
+        if any(flags & (CONFIG | 0x04) for flags, _, _ in tail):
+            raise AssertionError(f"{self.name}: configuration word or frame start before a cut")
+        if len(set(segment.dropping[-CUT_MARGIN:])) > 1:
+            raise AssertionError(f"{self.name}: dropping changes before a cut")
+        cut = len(segment.words)
+        if event == "in":
+            outputs = self.model.input_reset()
+        elif event == "core":
+            outputs = self.model.core_reset()
+        else:
+            outputs = self.model.both_reset()
+        self.segments.append(Segment(event, cut))
+        for output in outputs:
+            self.segment.outputs.append(output + (-1,))
+
+    def input_words(self):
+        return sum(len(segment.words) for segment in self.segments)
+
+    def text(self):
+        lines = [
+            f"# {self.name}: written by model/generate.py, do not edit",
+            f"# TAPS {self.taps}",
+        ]
+        lines += [f"# {feature}" for feature in self.features]
+        lines.append(
+            f"# {self.input_words()} input words, {len(self.segments)} segments, "
+            f"{self.model.decided_cells} decided cells"
+        )
+        for segment in self.segments:
+            lines.append(f"S {segment.event} {segment.cut}")
+            outputs = iter(segment.outputs)
+            pending = next(outputs, None)
+            while pending is not None and pending[4] < 0:
+                lines.append(output_line(pending))
+                pending = next(outputs, None)
+            for number, (flags, index, data) in enumerate(segment.words):
+                lines.append(f"I {flags:02x} {index:03x} {data:06x}")
+                while pending is not None and pending[4] == number:
+                    lines.append(output_line(pending))
+                    pending = next(outputs, None)
+        return "\n".join(lines) + "\n"
+
+
+def output_line(output):
+    flags, index, csi, data, number = output
+    return f"O {flags:02x} {index:03x} {csi:02x} {data:06x} {number}"
+
+
+def program(case, class_tables, waveform, acquisition=2, csi_floor=8, min_terms=32, default_class=0x00,
+            tables=True, classes=None):
+    if tables:
+        for address, value in class_tables.register_writes(classes):
+            case.write(address, value)
+    case.write(0x000, waveform.mode_register())
+    case.write(0x001, waveform.frame_register())
+    case.write(0x002, acquisition)
+    case.write(0x003, csi_floor)
+    case.write(0x004, min_terms)
+    case.write(0x005, default_class)
+
+
+def tables_without_taps(case, class_tables):
+    for address, value in class_tables.register_writes(classes=()):
+        case.write(address, value)
+
+
+def frame_tables(taps, fft_4k, nu=0.05):
+    return ClassTables(taps=taps, frame_doppler=nu, gap=2048 / ((4096 if fft_4k else 2048) * 1.25))
+
+
+# cases
+
+
+def case_frames(taps):
+    case = Case("frames", taps)
+    case.features = [
+        "2K frame of 10 symbols: 8 P2 symbols in PP1, a PP1 QPSK data symbol with decisions",
+        "and a frame closing symbol in PP2 64-QAM, whose pattern change restarts acquisition;",
+        "PN chips of 0 and 1, continual pilots in the data and closing symbols, ACQUISITION 0",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP1, constellation=QPSK, frame_length=10, closing=1)
+    program(case, tables, waveform, acquisition=0, default_class=0x53)
+    channel = Channel([(0.0, 1.0, 0.02), (0.04, 0.4, 0.02), (0.09, 0.2, 0.02)], seed=11, snr_db=28)
+    transmission = Transmission(channel, seed=12)
+    chips = [0, 1, 1, 0, 1, 0, 0, 1, 1, 0]
+    closing = Waveform(fft_4k=0, pattern=PP2, constellation=QAM64, frame_length=10, closing=1)
+    for symbol in range(10):
+        words = transmission.symbol(closing if symbol == 9 else waveform, frame_start=symbol == 0,
+                                    pn_chip=chips[symbol])
+        inserts = {}
+        if symbol == 8:
+            inserts = {900: [(CONFIG, 0x000, closing.mode_register()), (CONFIG, READ | 0x000, 0)]}
+        case.cells(words, inserts)
+    return case
+
+
+def case_pilots(taps):
+    case = Case("pilots", taps)
+    case.features = [
+        "2K, 8 P2 symbols in PP3 64-QAM, then one data symbol in each of PP3 (256-QAM),",
+        "PP5 (64-QAM), PP6 (256-QAM), PP7 (64-QAM) and PP8 (256-QAM)",
+        "equalized on pilots alone; each pattern change restarts acquisition at its symbol start",
+        "continual pilots flagged in every data symbol",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP3, constellation=QAM64, frame_length=64)
+    program(case, tables, waveform, default_class=0x42)
+    channel = Channel([(0.0, 1.0, 0.03), (0.06, 0.5, 0.03)], seed=21, snr_db=30)
+    transmission = Transmission(channel, seed=22)
+    plan = [(PP3, QAM64)] * 8 + [(PP3, QAM256), (PP5, QAM64), (PP6, QAM256), (PP7, QAM64), (PP8, QAM256)]
+    for symbol, (pattern, constellation) in enumerate(plan):
+        current = Waveform(fft_4k=0, pattern=pattern, constellation=constellation, frame_length=64)
+        inserts = {}
+        if symbol + 1 < len(plan) and plan[symbol + 1] != plan[symbol]:
+            following = Waveform(fft_4k=0, pattern=plan[symbol + 1][0], constellation=plan[symbol + 1][1],
+                                 frame_length=64)
+            inserts = {1200: [(CONFIG, 0x000, following.mode_register())]}
+        case.cells(transmission.symbol(current, frame_start=symbol == 0), inserts)
+    return case
+
+
+def case_backtoback(taps):
+    case = Case("backtoback", taps)
+    case.features = [
+        "two back-to-back 4K PP7 symbols (P2) and the start of a third, through a moving channel,",
+        "so that window entries cross both band edges and the predictions of a symbol's",
+        "first points wait across the symbol start; meant for the full input rate",
+    ]
+    tables = frame_tables(taps, 1)
+    waveform = Waveform(fft_4k=1, pattern=PP7, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, default_class=0x64)
+    channel = Channel([(0.0, 1.0, 0.06), (0.05, 0.6, 0.06), (0.12, 0.3, 0.06)], seed=31, snr_db=26)
+    transmission = Transmission(channel, seed=32)
+    for symbol in range(3):
+        words = transmission.symbol(waveform, frame_start=symbol == 0)
+        case.cells(words if symbol < 2 else words[:300])
+    return case
+
+
+REGISTER_ADDRESSES = (
+    list(range(0x000, 0x00A)) + list(range(0x010, 0x040))
+    + [0x040 + j for j in range(15)] + [0x050 + j for j in range(15)] + [0x060 + j for j in range(15)]
+)
+EMPTY_ADDRESSES = (0x00A, 0x00F, 0x04F, 0x05F, 0x06F, 0x070, 0x3FF, 0x600, 0x7FF)
+
+
+def case_config(taps):
+    case = Case("config", taps)
+    case.features = [
+        "reset values of every register and table read back, then every register, table word,",
+        "tap and empty address written with a pattern and read back, undefined bits included",
+        "a read of an even tap between its write and the odd tap's write",
+        "2K PP1 P2 symbols: tap writes of the next symbol's class before and after their load slots,",
+        "time coefficient writes around cell 16, threshold writes just before and just after",
+        "a symbol end, a read request right after a symbol end, a register write and read in",
+        "mid-symbol, and an FFT size change from 2K to 4K at a symbol start (restart)",
+    ]
+    tables = frame_tables(taps, 0)
+
+    for address in REGISTER_ADDRESSES + list(EMPTY_ADDRESSES):
+        case.read(address)
+    for address in REGISTER_ADDRESSES + list(EMPTY_ADDRESSES):
+        case.write(address, (0xA5C3 ^ (address * 0x3B1)) & 0xFFFF)
+    for address in REGISTER_ADDRESSES + list(EMPTY_ADDRESSES):
+        case.read(address)
+    for tap in range(0x400, 0x600):
+        case.write(tap, (tap * 0x9E37) & 0xFFFF)
+    for tap in range(0x400, 0x600):
+        case.read(tap)
+    case.write(0x402, 0x1234)
+    case.read(0x402)
+    case.write(0x403, 0x5678)
+    case.read(0x402)
+    case.read(0x403)
+
+    waveform = Waveform(fft_4k=0, pattern=PP1, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, default_class=0x33, min_terms=16)
+    for address in range(0x000, 0x006):
+        case.read(address)
+    channel = Channel([(0.0, 1.0, 0.02), (0.08, 0.5, 0.05)], seed=41, snr_db=30)
+    transmission = Transmission(channel, seed=42)
+
+    # symbol 0 loads class 3 for symbol 1: half of its words before their slots, half after
+    words = transmission.symbol(waveform, frame_start=True)
+    inserts = {}
+    for word in range(16):
+        phase, pair = divmod(word, 8)
+        taps_of_word = [tables.interpolator[5][phase][2 * pair], tables.interpolator[5][phase][2 * pair + 1]]
+        writes = [
+            (CONFIG, 0x400 + 32 * 3 + 16 * phase + 2 * pair, taps_of_word[0] & 0xFFFF),
+            (CONFIG, 0x400 + 32 * 3 + 16 * phase + 2 * pair + 1, taps_of_word[1] & 0xFFFF),
+        ]
+        slot = 16 + word
+        inserts.setdefault(slot if word % 2 == 0 else slot + 1, []).extend(writes)
+    inserts.setdefault(16, []).extend([(CONFIG, 0x033, 0x3000), (CONFIG, READ | 0x033, 0)])
+    inserts.setdefault(17, []).extend([(CONFIG, 0x013, 0x3C00), (CONFIG, READ | 0x013, 0)])
+    case.cells(words, inserts)
+
+    # threshold writes around the end of symbol 1
+    words = transmission.symbol(waveform)
+    kmax = waveform.kmax
+    before = [(CONFIG, 0x040 + j, 0xFFFF) for j in range(6)] + [(CONFIG, 0x060 + j, 0x0000) for j in range(15)]
+    inserts = {kmax: before, 700: [(CONFIG, 0x000, waveform.mode_register() | 0x80), (CONFIG, READ | 0x000, 0)]}
+    case.cells(words, inserts)
+    for j in range(6):
+        case.write(0x040 + j, 0x0000)
+    case.read(0x040)
+    case.read(0x005)
+
+    # FFT size change: written in symbol 2, restart at symbol 3
+    large = Waveform(fft_4k=1, pattern=PP1, constellation=QPSK, frame_length=64)
+    words = transmission.symbol(waveform)
+    inserts = {1000: [(CONFIG, 0x000, large.mode_register()), (CONFIG, READ | 0x000, 0)]}
+    case.cells(words, inserts)
+    for j in range(15):
+        case.write(0x060 + j, tables.lag3_thresholds[j])
+    case.cells(transmission.symbol(large)[:1200])
+    return case
+
+
+def case_restart(taps):
+    case = Case("restart", taps)
+    case.features = [
+        "acquisition after each kind of restart, 2K: a pattern change (PP2 to PP4) at a",
+        "symbol start, an out-of-order cell (index jump), an input reset and a core reset,",
+        "each followed by the symbols n = 0 and n = 1; ACQUISITION 0",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP2, constellation=QPSK, frame_length=64)
+    changed = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, acquisition=0, default_class=0x42)
+    channel = Channel([(0.0, 1.0, 0.03), (0.07, 0.5, 0.03)], seed=51, snr_db=28)
+    transmission = Transmission(channel, seed=52)
+
+    case.cells(transmission.symbol(waveform, frame_start=True),
+               {1500: [(CONFIG, 0x000, changed.mode_register())]})
+    case.cells(transmission.symbol(changed))
+    words = transmission.symbol(changed)
+    jump = [(flags, index + 7 if index >= 600 else index, data) for flags, index, data in words[:650]]
+    case.cells(jump)
+
+    case.cells(transmission.symbol(changed, frame_start=True))
+    case.cells(transmission.symbol(changed)[:900])
+    case.reset("in")
+
+    case.cells(transmission.symbol(changed, frame_start=True))
+    case.cells(transmission.symbol(changed)[:900])
+    case.reset("core")
+
+    case.read(0x000)
+    program(case, tables, changed, acquisition=0, default_class=0x42, tables=False)
+    tables_without_taps(case, tables)
+    case.cells(transmission.symbol(changed, frame_start=True))
+    case.cells(transmission.symbol(changed)[:800])
+    return case
+
+
+def case_input_reset(taps):
+    case = Case("input_reset", taps)
+    case.features = [
+        "2K PP3 16-QAM: an input reset 10 words after a symbol start (the start still in the FIFO)",
+        "with the source continuing its frame, so the core drops to the next frame start;",
+        "an index jump (cells 601 to 640 missing) and the drop that follows; an input reset",
+        "in mid-symbol with the source restarting at once; an input reset while dropping,",
+        "which sends no loss report",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP3, constellation=QAM16, frame_length=64)
+    program(case, tables, waveform, default_class=0x21, min_terms=0xFFF, classes=[2])
+    channel = Channel([(0.0, 1.0, 0.04), (0.05, 0.5, 0.04)], seed=61, snr_db=28)
+    transmission = Transmission(channel, seed=62)
+
+    case.cells(transmission.symbol(waveform, frame_start=True))
+    words = transmission.symbol(waveform)
+    case.cells(words[:10])
+    case.reset("in")
+
+    case.read(0x000)
+    case.cells(words[10:400])
+    case.cells(transmission.symbol(waveform, frame_start=True))
+    words = transmission.symbol(waveform)
+    case.cells(words[:601] + words[641:741])
+    case.cells(transmission.symbol(waveform)[:100])
+    case.reset("in")
+
+    case.read(0x000)
+    case.cells(transmission.symbol(waveform, frame_start=True))
+    case.cells(transmission.symbol(waveform)[:700])
+    case.reset("in")
+
+    case.cells(transmission.symbol(waveform, frame_start=True)[:900])
+    return case
+
+
+def case_resets(taps):
+    case = Case("resets", taps)
+    case.features = [
+        "2K PP4 QPSK in mid-symbol: a core reset, an input reset and both together,",
+        "each followed by a read request as the first word; the tables are written",
+        "again after each core reset, the taps are not",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, default_class=0x32, min_terms=0xFFF, classes=[3])
+    channel = Channel([(0.0, 1.0, 0.03), (0.05, 0.5, 0.03)], seed=71, snr_db=28)
+    transmission = Transmission(channel, seed=72)
+
+    case.cells(transmission.symbol(waveform, frame_start=True)[:1100])
+    case.reset("core")
+    case.read(0x000)
+    program(case, tables, waveform, default_class=0x32, min_terms=0xFFF, tables=False)
+    tables_without_taps(case, tables)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:1000])
+    case.reset("in")
+    case.read(0x005)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:900])
+    case.reset("both")
+    case.read(0x005)
+    program(case, tables, waveform, default_class=0x32, min_terms=0xFFF, tables=False)
+    tables_without_taps(case, tables)
+    case.cells(transmission.symbol(waveform, frame_start=True))
+    return case
+
+
+def case_random_start(taps):
+    case = Case("random_start", taps)
+    case.features = [
+        "reset values read back first, then a 2K PP5 symbol cut by both resets together,",
+        "after which every table is written again and a whole symbol follows",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP5, constellation=QPSK, frame_length=64)
+    for address in (0x000, 0x001, 0x002, 0x003, 0x004, 0x005, 0x006, 0x010, 0x030, 0x040):
+        case.read(address)
+    program(case, tables, waveform, default_class=0x11, min_terms=0xFFF, classes=[1])
+    channel = Channel([(0.0, 1.0, 0.02)], seed=81, snr_db=30)
+    transmission = Transmission(channel, seed=82)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:600])
+    case.reset("both")
+    case.read(0x000)
+    program(case, tables, waveform, default_class=0x11, min_terms=0xFFF, classes=[1])
+    case.cells(transmission.symbol(waveform, frame_start=True))
+    return case
+
+
+def case_doppler(taps):
+    case = Case("doppler", taps)
+    case.features = [
+        "2K PP6, the first 7 (P2) symbols of a frame: Doppler rises from 0.01 to 0.12 cycles",
+        "per symbol and the delay spread from one path to three at symbol 3; the symbol",
+        "reports show both classes follow; MIN_TERMS 24",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP6, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, default_class=0x00, min_terms=24)
+    speed = lambda t: 0.01 if t < 2.5 else 0.12
+    echo = lambda t: 1e-6 if t < 2.5 else 0.7
+    channel = Channel([(0.0, 1.0, speed), (0.1, echo, speed), (0.2, echo, speed)], seed=91, snr_db=30)
+    transmission = Transmission(channel, seed=92)
+    for symbol in range(7):
+        case.cells(transmission.symbol(waveform, frame_start=symbol == 0))
+    return case
+
+
+def case_workload(taps):
+    case = Case("workload", taps)
+    case.features = [
+        "sustained 4K PP4 traffic over 9 symbols with the Doppler rising from 0.01 to 0.14",
+        "cycles per symbol: a frame of 7 symbols (4 P2, 2 data, closing) and the next",
+        "frame's first two symbols (frame coefficients); data symbols in rotated QPSK and",
+        "16-QAM, closing in rotated 16-QAM, all with decisions; reads and writes near every",
+        "symbol end",
+    ]
+    tables = frame_tables(taps, 1)
+    waveform = Waveform(fft_4k=1, pattern=PP4, constellation=QPSK, rotated=1, frame_length=7, closing=1)
+    program(case, tables, waveform, acquisition=0, default_class=0x31)
+    speed = lambda t: 0.01 + 0.13 * min(1.0, t / 8)
+    channel = Channel([(0.0, 1.0, speed), (0.03, 0.5, speed), (0.07, 0.25, speed)], seed=101, snr_db=28)
+    transmission = Transmission(channel, seed=102)
+    constellations = [(QPSK, 1)] * 5 + [(QAM16, 0), (QAM16, 1), (QPSK, 1), (QPSK, 1)]
+    kmax = waveform.kmax
+    for symbol in range(9):
+        constellation, rotated = constellations[symbol]
+        current = Waveform(fft_4k=1, pattern=PP4, constellation=constellation, rotated=rotated,
+                           frame_length=7, closing=1)
+        following = constellations[symbol + 1] if symbol + 1 < 9 else constellations[symbol]
+        next_mode = Waveform(fft_4k=1, pattern=PP4, constellation=following[0], rotated=following[1],
+                             frame_length=7, closing=1).mode_register()
+        inserts = {
+            kmax - 20: [(CONFIG, 0x000, next_mode), (CONFIG, READ | 0x000, 0)],
+            kmax: [(CONFIG, READ | 0x040 + symbol, 0)],
+            2000: [(CONFIG, READ | 0x010 + symbol, 0), (CONFIG, 0x003, 8)],
+        }
+        case.cells(transmission.symbol(current, frame_start=symbol in (0, 7)), inserts)
+    return case
+
+
+CASES = (
+    case_frames,
+    case_pilots,
+    case_backtoback,
+    case_config,
+    case_restart,
+    case_input_reset,
+    case_resets,
+    case_random_start,
+    case_doppler,
+    case_workload,
+)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases")
+    parser.add_argument("--taps", type=int, default=12)
+    parser.add_argument("--folder", default=CASE_FOLDER)
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.folder, exist_ok=True)
+    total = 0
+    for make in CASES:
+        name = make.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        case = make(arguments.taps)
+        with open(os.path.join(arguments.folder, f"{name}.vec"), "w") as handle:
+            handle.write(case.text())
+        words = case.input_words()
+        total += words
+        print(f"{name:14s} {words:6d} words {case.model.decided_cells:6d} decided {case.model.symbols:3d} symbols")
+    print(f"{'total':14s} {total:6d} words")
+
+
+if __name__ == "__main__":
+    main()
