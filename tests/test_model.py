@@ -1,0 +1,284 @@
+import os
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import egret_model, generate, tables  # noqa: E402
+from model.channel import Channel, Transmission, Waveform  # noqa: E402
+from model.coefficients import ClassTables  # noqa: E402
+from model.egret_model import EgretModel, round_off, saturate  # noqa: E402
+
+CONFIG = 0x10
+
+
+def configure(model, writes):
+    for address, value in writes:
+        assert model.feed(CONFIG, address, value) == []
+
+
+def read(model, address):
+    (answer,) = model.feed(CONFIG, 0x800 | address, 0)
+    return answer
+
+
+def shift_register_sequence(length):
+    register = [1] * 11
+    bits = []
+    for _ in range(length):
+        bits.append(register[0])
+        register = register[1:] + [register[0] ^ register[2]]
+    return bits
+
+
+# rounding and saturation
+
+
+def test_round_and_saturate():
+    assert round_off(5, 1) == 3
+    assert round_off(-5, 1) == -2
+    assert round_off(-3, 1) == -1
+    assert round_off(6143, 12) == 1
+    assert round_off(6144, 12) == 2
+    assert round_off(-6144, 12) == -1
+    assert round_off(-6145, 12) == -2
+    assert saturate(2048, 12) == 2047
+    assert saturate(-2049, 12) == -2048
+    assert saturate(-32768, 16) == -32768
+
+
+# constants
+
+
+def test_reference_sequence():
+    assert tables.REFERENCE[:11] == [1] * 11
+    assert "".join(map(str, tables.REFERENCE[:32])) == "11111111111000000000110000000111"
+    assert tables.REFERENCE == shift_register_sequence(len(tables.REFERENCE))
+
+
+def test_kmax():
+    assert tables.KMAX == {(0, 0): 1704, (0, 1): 1728, (1, 0): 3408, (1, 1): 3456}
+    for fft_4k in (0, 1):
+        for extended in (0, 1):
+            model = EgretModel()
+            model.feed(CONFIG, 0x000, fft_4k | extended << 1)
+            model.feed(0x05, 0, 0)
+            assert model.mode.kmax == tables.KMAX[(fft_4k, extended)]
+            assert model.mode.kmax % 12 == 0
+
+
+def test_levels_and_reciprocals():
+    tables.check_tables()
+    assert tables.SLICER_LEVELS[(tables.QAM16, 1)][0] == (117, 866, 1614, 2363, 2597, 3346, 4094, 4843)
+    assert tables.reciprocal(2 * 2896 * 2896) == 8194
+    assert tables.reciprocal(1 << 21) == 65535
+    rows = tables.reciprocal_table()
+    rotated_16qam = [row for row in rows if row[0] == tables.QAM16 and row[1] == 1]
+    assert len(rotated_16qam) == 60
+    assert len(rows) == 69
+    assert len(tables.distinct_reciprocals()) == 40
+    for *_, power, value in rows:
+        assert power >= 1 << 21
+        assert value == min(65535, round(2**37 / power))
+    assert tables.PILOT_GAIN == {"4/3": 3072, "7/4": 2341, "7/3": 1755, "P2": 3678}
+
+
+# pilot positions
+
+
+def model_pilots(model):
+    return [model._is_reference_pilot(k) for k in range(model.mode.kmax + 1)]
+
+
+@pytest.mark.parametrize("pattern", range(8))
+def test_pilot_positions(pattern):
+    dx, dy, _ = tables.PATTERNS[pattern]
+    waveform = Waveform(fft_4k=0, pattern=pattern, frame_length=12, closing=1)
+    model = EgretModel()
+    model.feed(CONFIG, 0x000, waveform.mode_register())
+    model.feed(CONFIG, 0x001, waveform.frame_register())
+    model.feed(0x05, 0, 0)
+    for symbol in range(12):
+        if symbol:
+            model.state = "closed"
+            model.feed(0x01, 0, 0)
+        assert model.frame_symbol == symbol
+        expected, _ = waveform.pilot_amplitude(symbol)
+        assert model_pilots(model) == list(expected)
+        assert model.symbol_type == (
+            egret_model.SYMBOL_P2 if symbol < 8
+            else egret_model.SYMBOL_CLOSING if symbol == 11 else egret_model.SYMBOL_DATA
+        )
+    model.state = "closed"
+    model.feed(0x01, 0, 0)
+    assert model.frame_symbol == 0
+
+
+def test_pilot_positions_literal():
+    model = EgretModel()
+    model.feed(CONFIG, 0x000, 0)
+    model.feed(CONFIG, 0x001, 0x100C)
+    model.feed(0x05, 0, 0)
+    model.frame_symbol = 9
+    model.symbol_type = egret_model.SYMBOL_DATA
+    pilots = [k for k, pilot in enumerate(model_pilots(model)) if pilot]
+    assert pilots[:4] == [0, 3, 15, 27]
+    assert pilots[-2:] == [1695, 1704]
+    model.symbol_type = egret_model.SYMBOL_CLOSING
+    assert [k for k, pilot in enumerate(model_pilots(model)) if pilot][:3] == [0, 3, 6]
+    model.symbol_type = egret_model.SYMBOL_P2
+    assert sum(model_pilots(model)) == 569
+
+
+# a flat channel with no noise, where every estimate is exact
+
+
+def test_flat_channel_equalized_exactly():
+    # 3060 / 4096 gives pilot samples of exactly 3060 with both the P2 and the 4/3 boost
+    waveform = Waveform(fft_4k=0, pattern=0, constellation=tables.QAM64, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.0)], seed=1)
+    channel.gains = lambda: np.array([3060 / 4096])
+    transmission = Transmission(channel, seed=2)
+    model = EgretModel()
+    configure(model, ClassTables().tap_writes([0]))
+    configure(model, [(0x000, waveform.mode_register())])
+    for symbol in range(9):
+        words = transmission.symbol(waveform, frame_start=symbol == 0)
+        for flags, index, data in words:
+            outputs = model.feed(flags, index, data)
+            if symbol == 0 and index < 2:
+                assert model.last_estimate == (0, 0)
+                continue
+            assert model.last_estimate == (3060, 0)
+            y_i = egret_model.signed(data, 12)
+            y_q = egret_model.signed(data >> 12, 12)
+            out_flags, out_index, csi, out_data = outputs[0]
+            assert out_index == index
+            assert csi == round_off(3060 * 3060, 18)
+            assert egret_model.signed(out_data, 12) == saturate(round_off(y_i * 3060, 12), 12)
+            assert egret_model.signed(out_data >> 12, 12) == saturate(round_off(y_q * 3060, 12), 12)
+            assert not out_flags & 0x20
+    assert model.symbol_type == egret_model.SYMBOL_DATA
+
+
+# configuration
+
+
+def test_register_read_back():
+    model = EgretModel()
+    assert [read(model, address)[3] for address in range(6)] == [0x0001, 0x0040, 0x0002, 0x0008, 0x0020, 0]
+    assert read(model, 0x006)[3] == 0x4000
+    assert read(model, 0x01F)[3] == 0x4000
+    assert read(model, 0x030)[3] == 0x2000
+    masks = [0x00FF, 0x1FFF, 0x000F, 0x00FF, 0x0FFF, 0x00FF]
+    for address, mask in enumerate(masks):
+        model.feed(CONFIG, address, 0xFFFF)
+        assert read(model, address)[3] == mask
+    for address in (0x006, 0x009, 0x010, 0x02A, 0x03F, 0x040, 0x04E, 0x05E, 0x06E):
+        model.feed(CONFIG, address, address ^ 0xBEEF)
+        assert read(model, address)[3] == address ^ 0xBEEF
+    for address in (0x00A, 0x04F, 0x05F, 0x06F, 0x070, 0x600, 0x7FF):
+        model.feed(CONFIG, address, 0x1234)
+        assert read(model, address)[3] == 0
+    model.feed(CONFIG, 0x400 + 32 * 7 + 16 + 4, 0x1111)
+    assert read(model, 0x400 + 32 * 7 + 16 + 4)[3] == 0
+    model.feed(CONFIG, 0x400 + 32 * 7 + 16 + 5, 0x2222)
+    assert read(model, 0x400 + 32 * 7 + 16 + 4)[3] == 0x1111
+    assert read(model, 0x400 + 32 * 7 + 16 + 5)[3] == 0x2222
+    assert model.coefficient_memory[16 * 7 + 8 + 2] == 0x22221111
+    model.core_reset()
+    assert read(model, 0x000)[3] == 0x0001
+    assert read(model, 0x400 + 32 * 7 + 16 + 5)[3] == 0x2222
+
+
+def test_written_copy_active_at_symbol_start():
+    model = EgretModel()
+    model.feed(CONFIG, 0x000, 0x0000)
+    model.feed(0x05, 0, 0)
+    assert model.mode.kmax == 1704
+    model.feed(CONFIG, 0x000, 0x0001)
+    assert read(model, 0x000)[3] == 0x0001
+    assert model.mode.kmax == 1704
+
+
+# status packets
+
+
+def test_status_packets():
+    model = EgretModel()
+    answer = read(model, 0x001)
+    assert answer == (0x10, 0x801, 0, 0x0040)
+    model.feed(CONFIG, 0x000, 0x0000)
+    model.feed(CONFIG, 0x005, 0x9A)
+    outputs = []
+    for k in range(1705):
+        flags = (0x05 if k == 0 else 0) | (0x02 if k == 1704 else 0)
+        outputs += model.feed(flags, k, 0x000100)
+    assert len(outputs) == 1706
+    report = outputs[-1]
+    assert report[:3] == (0x11, 1704, 0)
+    assert report[3] == 0xA | 0x9 << 4 | 0xA << 8 | 0x9 << 12 | 1 << 16 | 1 << 17
+    assert outputs[0][0] == 0x0D
+    assert outputs[1][0] == 0x00
+    assert outputs[1704][0] == 0x0A
+
+
+# order check and dropping
+
+
+def start_symbol(model, frame_start=True):
+    return model.feed(0x05 if frame_start else 0x01, 0, 0x000100)
+
+
+def test_order_check_and_drop():
+    model = EgretModel()
+    model.feed(CONFIG, 0x000, 0x0000)
+    assert model.feed(0x00, 5, 0) == []
+    assert model.feed(0x01, 0, 0) == []
+    assert len(start_symbol(model)) == 1
+    assert len(model.feed(0x00, 1, 0)) == 1
+    assert model.feed(0x00, 3, 0) == [(0x12, 3, 0, 2)]
+    assert model.feed(0x00, 4, 0) == []
+    assert model.feed(0x01, 0, 0) == []
+    assert len(read(model, 0x000)) == 4
+    assert len(start_symbol(model)) == 1
+    assert model.acquisition_count == 0
+
+    assert model.feed(0x01, 0, 0) == [(0x12, 0, 0, 2)]
+    assert len(start_symbol(model)) == 1
+    for k in range(1, 1704):
+        assert len(model.feed(0x00, k, 0)) == 1
+    assert model.feed(0x00, 1704, 0) == [(0x12, 1704, 0, 2)]
+
+    assert len(start_symbol(model)) == 1
+    for k in range(1, 1705):
+        model.feed(0x02 if k == 1704 else 0, k, 0)
+    assert model.feed(0x00, 1705, 0) == [(0x12, 1705, 0, 2)]
+
+    assert len(start_symbol(model)) == 1
+    assert model.input_reset() == [(0x12, 0, 0, 1)]
+    assert model.input_reset() == []
+    assert model.feed(0x01, 0, 0) == []
+    assert len(start_symbol(model)) == 1
+    assert model.core_reset() == []
+    assert model.feed(0x00, 1, 0) == []
+
+
+# exactness of the whole chain: the committed cases must be reproduced
+
+
+@pytest.mark.parametrize("name", ["random_start", "resets"])
+def test_cases_reproduced(name):
+    case = getattr(generate, f"case_{name}")(12)
+    with open(os.path.join(ROOT, "tests", "cases", f"{name}.vec")) as handle:
+        assert case.text() == handle.read()
+
+
+def test_decisions_reproduced():
+    case = generate.case_frames(12)
+    assert case.model.decided_cells > 1000
+    with open(os.path.join(ROOT, "tests", "cases", "frames.vec")) as handle:
+        assert case.text() == handle.read()
