@@ -1,0 +1,293 @@
+Egret-CET testbench
+===================
+
+The testbench ``egret_cet_tb`` (tb/egret_cet_tb.sv) drives one instance of
+``egret_cet``, named ``dut``, through its ports only. It reads a case written
+by the reference model, sends its input words on the cell input at the
+functional clock periods, and compares every output word with the case's list,
+in order and bit for bit. It was written from Egret-CET interface, Egret-CET
+verification and Egret-CET design specification, not from the RTL. It runs in
+Verilator (``--binary --timing``) and in the four-state simulator, with no
+parameter override, no DPI, no file output and no reference inside ``dut``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Drive
+   * - core_clk
+     - period from ``+period_ns`` (12.5 ns by default), first rising edge at 5 ns
+   * - in_clk
+     - 13.672 ns, first rising edge at 3.117 ns, so the clocks drift through
+       every phase
+   * - core_rst_n, in_rst_n
+     - asserted together at 1 ns for the power-up reset, and as each case's
+       segments ask, for 8 cycles of the slower clock (109.376 ns at the
+       functional periods), which is the minimum length of Egret-CET interface
+   * - scan_en, scan_mode, scan_in
+     - 0, except before and during the power-up reset of ``+random_start``
+
+The half periods are whole picoseconds and the low half takes the remainder, so
+both periods are exact.
+
+Source and sink
+---------------
+
+The source drives one input word at a time, 1 ns after an in_clk edge, and
+holds it until an edge samples ci_ready high. The next word is driven after
+seven more edges, so at most one word is taken in eight in_clk cycles, the
+highest rate the interface allows. ``+gaps=P`` adds 1 to 24 idle cycles before
+P percent of the words. While ci_valid is low the other ci_ lines carry random
+values, which the block must ignore.
+
+The sink drives co_ready 1 ns after each core_clk edge. It is always high by
+default, high three cycles in four at random with ``+sink=random``, and follows
+the stall pattern below with ``+sink=workload``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure
+   * - every output word equals the next expected word of its segment, in all
+       four fields
+     - the first mismatches, with the expected and actual fields and the input
+       word that caused the output
+   * - no output beyond the expected list
+     - unexpected output
+   * - every expected output arrives, waiting up to 4,000 core cycles after the
+       last one
+     - the number missing and the first of them
+   * - co_ flags, index, CSI and data are held while co_valid is high and
+       co_ready low, and co_valid does not fall then
+     - output changed while co_ready was low
+   * - ci_ready is low at every in_clk edge while in_rst_n is low, and from the
+       fourth in_clk edge after core_rst_n falls until it rises
+     - ci_ready during a reset
+   * - co_valid is low at every core_clk edge while core_rst_n is low
+     - co_valid during the core reset
+   * - ci_ready rises within 64 in_clk cycles after each reset ends
+     - ci_ready still low
+   * - ci_ready and co_valid are never unknown after the first reset
+     - the signal and its value
+   * - each input word is taken within 20,000 in_clk cycles, and the run ends
+       within a bound derived from the case's length
+     - not accepted, or watchdog
+   * - the workload's worst drain is 8 core cycles per cell or less
+     - the figure
+
+The three core_clk edges of grace after a core reset asserts cover the
+two-stage synchronizer that carries the core reset into the in_clk domain and
+the register that drives ci_ready. A run stops after the fifth failure. Every
+failure is reported with ``$error``, and the last line is ``BENCH PASS`` or
+``BENCH FAIL``. Verilator stops at the first ``$error`` unless its error limit
+is raised with ``+verilator+error+limit+N``, which the project's script does.
+
+Segments and resets
+-------------------
+
+A case is a list of segments, each started by the reset named in its ``S``
+line (Egret-CET verification, section Case files). The source sends the first
+CUT words of a segment, then applies the next segment's reset and goes on with
+that segment. A reset falls 0.3 ns before one of the eight core_clk edges that
+follow the last word, the edge number being the run's ``+phase`` plus the number
+of resets so far, modulo 8. This places the reset in each cycle of a transfer
+between the clocks, from the write in the in_clk domain through the core's
+synchronizer and read to the return of the read pointer. After the reset the
+next segment's first word is driven at once, so that it is taken in the first
+in_clk cycle in which ci_ready is high again.
+
+Outputs are matched to segments as follows:
+
+* Before a reset, the outputs of the segment that it cuts must be a prefix of
+  that segment's list, made of outputs for the words that were sent.
+* A core reset or a reset of both domains ends the cut segment where it
+  asserts, since co_valid is low from then on.
+* After an input reset alone the core goes on delivering the words it had
+  taken. The cut segment ends at the first output that does not continue its
+  prefix, and that output and the rest belong to the next segment.
+* Outputs that a case lists with input word -1 at the head of a segment are
+  the outputs of the reset itself, such as the loss report of an input reset,
+  and are expected before the segment's first word's outputs.
+* The bench also infers from the outputs whether the core was taking cells or
+  dropping them when the input reset asserted, from the expected outputs of the
+  words it had surely taken and of those it may have taken. If a case lists no
+  reset outputs at all, the bench expects one loss report (kind 2, cause 1)
+  where the core was taking cells and none where it was dropping. If it lists
+  them, a loss report that contradicts the inferred state fails the run.
+* The outputs of one input word must not be split by an input reset.
+
+Workload figure
+---------------
+
+With ``+sink=workload`` the bench stalls the output several times: shortly
+before symbol ends and before groups of configuration words, at least 400
+words apart, ten at most. It holds co_ready low from the word ``+stall_lead``
+(48) words ahead of the symbol end or group, until an in_clk edge finds
+ci_ready low with a word waiting, which means the input FIFO is full. It then
+raises co_ready and measures the drain.
+
+Only ports are seen, so the FIFO is taken as found empty at the first output
+after which the words in flight (words taken at ci minus the case number of
+the newest output's input word, minus one) are no more than the most seen in
+free-flowing traffic before. Over each drain the bench counts the core cycles
+from the release to that output, and the input words whose outputs left, from
+the case's word numbers, so that a configuration write counts as a word. It
+prints each drain and the worst as ``FIGURE cycles_per_cell N``, and fails
+above 8 or when no drain was measured.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - What it adds to the case
+   * - ``+test=frames +gaps=10``
+     - random source gaps
+     - whole 2K frame with P2 and closing symbols, PN chips of 1
+   * - ``+test=pilots +sink=random +seed=3``
+     - random back-pressure
+     - higher orders on pilots alone
+   * - ``+test=backtoback +sink=random +seed=5``
+     - full input rate, random back-pressure
+     - back-to-back 4K symbols
+   * - ``+test=config +gaps=30 +sink=random +seed=7``
+     - random gaps and back-pressure
+     - every register and table, writes around load slots and symbol ends
+   * - ``+test=restart +phase=6``
+     - resets at phases 6 and 7
+     - acquisition after each kind of restart
+   * - ``+test=input_reset +fill_at_cut +phase=3``
+     - FIFO filled before each reset, phases 3 to 5
+     - input resets with the FIFO full, while dropping, and an index jump
+   * - ``+test=resets``
+     - phases 0 to 2
+     - core reset, input reset and both, each followed at once by a read
+   * - ``+test=random_start +random_start +seed=11 +verilator+rand+reset+2``
+     - random registers, random inputs before and during the power-up reset
+     - reset from a random state, then both resets in mid-symbol
+   * - ``+test=doppler``
+     -
+     - classes that follow a Doppler and delay-spread change
+   * - ``+test=workload +sink=workload``
+     - stalls and drains
+     - sustained 4K traffic, the throughput figure and the power activity
+
+With ``+fill_at_cut`` the sink holds co_ready low from 48 words before each cut
+and lets one output through whenever the source has waited 16 in_clk cycles,
+so that the FIFO is full when the last word of the segment is taken. The run
+prints how many cuts found it full.
+
+With ``+random_start`` the resets stay high for the first 24 in_clk cycles
+while every input other than the clocks takes random values, and those values
+go on during the power-up reset until three in_clk cycles before it ends.
+Outputs are not judged before that reset asserts. In Verilator the run also
+takes ``+verilator+rand+reset+2``, so that every register and memory starts
+random; in four states the same run starts from unknown values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - required
+     - case tests/cases/NAME.vec, relative to the project root
+   * - ``+cases=DIR``
+     - tests/cases
+     - folder of the case files
+   * - ``+period_ns=R``
+     - 12.5
+     - core_clk period
+   * - ``+seed=N``
+     - 1
+     - seed of the source and sink random numbers
+   * - ``+sink=MODE``
+     - ready
+     - ready, random or workload
+   * - ``+gaps=P``
+     - 0
+     - percentage of words with an idle gap
+   * - ``+phase=N``
+     - 0
+     - phase of the first reset
+   * - ``+fill_at_cut``
+     - off
+     - fill the input FIFO before each reset
+   * - ``+random_start``
+     - off
+     - random inputs before and during the power-up reset
+   * - ``+stall_lead=N``, ``+stalls=N``
+     - 48, 10
+     - workload stall placement and count
+   * - ``+timeout_us=N``
+     - from the case
+     - watchdog
+
+Running
+-------
+
+``scripts/run_bench.sh`` builds the bench in Verilator under build/bench/ with
+the design's files (design.json, else rtl/ with egret_pkg.sv first), the
+sky130_fd_sc_hd models of the kit (with ``FUNCTIONAL`` and an empty
+``UNIT_DELAY``) and the SRAM macros' models of the kit. It runs every entry of
+design.json's bench plusargs, or its own list above, with ``+period_ns`` added
+last, and prints each run's time and result. ``make bench`` runs it. The make
+include in tools/ runs the same runs in the four-state simulator and holds the
+four-state reset check below.
+
+Four-state reset check
+----------------------
+
+``egret_cet_xcheck_tb`` (tb/egret_cet_xcheck_tb.sv) is a short four-state
+simulation, run by ``make xcheck`` and not by sign-off. Probes are bound into
+every sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_32x256_8 and
+sky130_fd_sc_hd__sdlclkp_4 instance. From four in_clk cycles into the power-up
+reset on, every macro's csb0, web0 and csb1 at each rising edge of its clocks,
+every clock gate's GATE at each rising edge of its CLK, ci_ready at each in_clk
+edge and co_valid at each core_clk edge must be 0 or 1. The sequence is the
+power-up reset of both domains, traffic from the first input words of a case
+(``+test``, frames by default, and ``+words``, 800 by default), an input reset
+alone, traffic, a core reset alone, traffic, and both resets together, each at
+the minimum length. ci_data, ci_index and ci_flags are unknown whenever
+ci_valid is low, and scan_in always. The check also fails unless it finds 8
+grid macros, 1 coefficient macro and at least one clock gate. A second run
+with ``+xcheck_inject`` forces one grid macro's csb0 unknown after the power-up
+reset, and ``make xcheck`` fails unless that run fails.
+
+The macros' contents are never reset, so the probes fill them with random
+values at time 0. Left unknown, they would make much of the datapath unknown
+through the four-state arithmetic of the model, although real contents are
+always 0 or 1.
+
+Limits
+------
+
+* The bench sees only ports. It cannot see when the input FIFO is empty, so the
+  FIFO flush after a reset is checked only through ci_ready rising within 64
+  cycles, and the end of a workload drain is inferred from the words in flight.
+  The drain count includes the outputs that were waiting in the output buffer
+  at the release, which lowers the figure a little.
+* The words lost at a reset depend on timing, so a cut segment is checked only
+  as a prefix. An output missing just before a reset is not caught.
+* Reset phases are spread over the runs (resets 0 to 2, input_reset 3 to 5,
+  restart 6 and 7). Each kind of reset meets every phase only if its case has
+  at least eight cuts of that kind.
+* The grace of three in_clk edges after a core reset asserts is taken from the
+  synchronizer depth that Egret-CET interface states. A ci_ready that stays
+  high for those edges is not flagged.
+* Scan shift is not exercised, and scan_en and scan_mode are held at 0 outside
+  the random start.
+* The four-state check watches the control signals listed above, not every
+  register, and only at clock edges. It covers the RTL with the kit's cell and
+  macro models, not a netlist.
