@@ -257,9 +257,9 @@ reset on, every macro's csb0, web0 and csb1 at each rising edge of its clocks,
 every clock gate's GATE at each rising edge of its CLK, ci_ready at each in_clk
 edge and co_valid at each core_clk edge must be 0 or 1. The sequence is the
 power-up reset of both domains, traffic from the first input words of a case
-(``+test``, frames by default, and ``+words``, 800 by default), an input reset
-alone, traffic, a core reset alone, traffic, and both resets together, each at
-the minimum length. ci_data, ci_index and ci_flags are unknown whenever
+(``+test``, resets by default, and ``+words``, 400 by default), an input reset
+alone, the same traffic again, a core reset alone, the traffic again, both
+resets together and the traffic once more, each reset at the minimum length. ci_data, ci_index and ci_flags are unknown whenever
 ci_valid is low, and scan_in always. The check also fails unless it finds 8
 grid macros, 1 coefficient macro and at least one clock gate. A second run
 with ``+xcheck_inject`` forces one grid macro's csb0 unknown after the power-up

@@ -50,8 +50,8 @@ module egret_cet_xcheck_tb;
   localparam real ResetNs = 8.0 * InPeriodNs;
   localparam real DriveNs = 1.0;
 
-  string test_name = "frames";
-  int    word_limit = 800;
+  string test_name = "resets";
+  int    word_limit = 400;
   bit    checking = 1'b0;
   int    unknowns = 0;
   int    grid_probes = 0;
@@ -131,11 +131,11 @@ module egret_cet_xcheck_tb;
     end
   endtask
 
-  task automatic send_words(int count);
+  // every round starts again from the case's first word, so that cells flow after each reset
+  task automatic send_words();
     int waited;
-    repeat (count) begin
-      if (next_word >= in_flags.size())
-        return;
+    next_word = 0;
+    while (next_word < in_flags.size()) begin
       @(posedge in_clk);
       #(DriveNs);
       ci_flags = in_flags[next_word];
@@ -177,11 +177,9 @@ module egret_cet_xcheck_tb;
   endtask
 
   initial begin
-    int chunk;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("words=%d", word_limit));
     load_words();
-    chunk = (in_flags.size() + 3) / 4;
 
     // power-up: both resets from time 0, checks once they have acted
     #(4.0 * InPeriodNs);
@@ -198,13 +196,13 @@ module egret_cet_xcheck_tb;
       unknowns++;
     end
 
-    send_words(chunk);
+    send_words();
     pulse_reset(1'b1, 1'b0, "input reset");
-    send_words(chunk);
+    send_words();
     pulse_reset(1'b0, 1'b1, "core reset");
-    send_words(chunk);
+    send_words();
     pulse_reset(1'b1, 1'b1, "reset of both domains");
-    send_words(chunk);
+    send_words();
     repeat (400) @(posedge core_clk);
 
     $display("xcheck: %0d input words sent, %0d output words seen, %0d unknown control values", words_sent,
