@@ -2,8 +2,8 @@
 
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
-XCHECK_CASE ?= frames
-XCHECK_WORDS ?= 800
+XCHECK_CASE ?= resets
+XCHECK_WORDS ?= 400
 
 poppy_bench := poppy sim -f $(BENCH_DIR)/files.f --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	--threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy
