@@ -165,6 +165,7 @@ class Transmission:
         self.frame_symbol = 0
         self.last_response = None
         self.last_cells = None
+        self.last_data = None
 
     def symbol(self, waveform, frame_start=False, pn_chip=None, scale=1.0):
         if self.started:
@@ -192,6 +193,7 @@ class Transmission:
         real, imaginary = quantize(y)
         self.last_response = response
         self.last_cells = x
+        self.last_data = ~(pilots | continual)
 
         words = []
         for k in range(kmax + 1):

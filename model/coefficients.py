@@ -12,7 +12,7 @@ DOPPLER_STEP = 0.01
 DELAY_STEP = 1 / 64
 
 # variances relative to the channel power
-OBSERVATION_NOISE = 0.01
+OBSERVATION_NOISE = 0.001
 PREDICTION_NOISE = 0.03
 SAMPLE_SNR = 1000.0
 
@@ -52,12 +52,21 @@ def unsigned(value):
     return value & 0xFFFF
 
 
+def solve_in_range(matrix, target, noise):
+    # more regularization until every coefficient fits Q2.14
+    while True:
+        coefficients = np.linalg.solve(matrix + noise * np.eye(len(target)), target)
+        if np.all(np.abs(coefficients) < 1.99):
+            return coefficients
+        noise *= 2
+
+
 def predictor(nu, lags, noise=OBSERVATION_NOISE):
     first, second = lags
     r = lambda lag: time_correlation(nu, lag)
-    matrix = np.array([[1 + noise, r(second - first)], [r(second - first), 1 + noise]])
+    matrix = np.array([[1.0, r(second - first)], [r(second - first), 1.0]])
     target = np.array([r(first), r(second)])
-    return np.linalg.solve(matrix, target)
+    return solve_in_range(matrix, target, noise)
 
 
 def time_class(nu):
@@ -76,8 +85,8 @@ def time_class(nu):
 def frame_coefficients(nu, gap):
     first = predictor(nu, (1 + gap, 2 + gap))
     r = lambda lag: time_correlation(nu, lag)
-    matrix = np.array([[1 + OBSERVATION_NOISE, r(1 + gap)], [r(1 + gap), 1 + OBSERVATION_NOISE]])
-    second = np.linalg.solve(matrix, np.array([r(1), r(2 + gap)]))
+    matrix = np.array([[1.0, r(1 + gap)], [r(1 + gap), 1.0]])
+    second = solve_in_range(matrix, np.array([r(1), r(2 + gap)]), OBSERVATION_NOISE)
     return tuple(first), tuple(second)
 
 

@@ -449,9 +449,10 @@ class EgretModel:
         point = c >> 1
         base = estimate if not c & 1 else self.observation_even[point]
         if sample is not None:
+            against = self._innovation_reference(c, estimate)
             observation = (
-                saturate(base[0] + round_off(weight * (sample[0] - h_i), 8), 16),
-                saturate(base[1] + round_off(weight * (sample[1] - h_q), 8), 16),
+                saturate(base[0] + round_off(weight * (sample[0] - against[0]), 8), 16),
+                saturate(base[1] + round_off(weight * (sample[1] - against[1]), 8), 16),
             )
         else:
             observation = base
@@ -486,6 +487,9 @@ class EgretModel:
         if flags & FLAG_SYMBOL_END:
             outputs.append(self._symbol_end())
         return outputs
+
+    def _innovation_reference(self, c, estimate):
+        return estimate
 
     # coefficient load for the next symbol
 
