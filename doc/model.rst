@@ -156,10 +156,10 @@ decided cells.
      - acquisition after a pattern change, an index jump, an input reset and a
        core reset
    * - input_reset
-     - 8,053
+     - 8,713
      - 0
      - input resets with a symbol start in the FIFO, in mid-symbol and while
-       dropping, and an index jump
+       dropping, an index jump, and a symbol without its end
    * - resets
      - 5,049
      - 0
@@ -180,7 +180,7 @@ decided cells.
      - 4K PP4 over 9 symbols with a Doppler ramp, rotated QPSK, 16-QAM and
        rotated 16-QAM with decisions, frame coefficients in the next frame
    * - total
-     - 130,350
+     - 131,010
      -
      -
 

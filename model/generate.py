@@ -326,7 +326,8 @@ def case_input_reset(taps):
         "with the source continuing its frame, so the core drops to the next frame start;",
         "an index jump (cells 601 to 640 missing) and the drop that follows; an input reset",
         "in mid-symbol with the source restarting at once; an input reset while dropping,",
-        "which sends no loss report",
+        "which sends no loss report; a symbol without its end, whose next cell has frame",
+        "start and is dropped, so that the frame start after it restarts",
     ]
     tables = frame_tables(taps, 0)
     waveform = Waveform(fft_4k=0, pattern=PP3, constellation=QAM16, frame_length=64)
@@ -353,6 +354,8 @@ def case_input_reset(taps):
     case.reset("in")
 
     case.cells(transmission.symbol(waveform, frame_start=True)[:900])
+    case.cells(transmission.symbol(waveform, frame_start=True)[:60])
+    case.cells(transmission.symbol(waveform, frame_start=True)[:600])
     return case
 
 
