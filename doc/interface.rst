@@ -425,6 +425,8 @@ come straight from their ports.
        synchronized write pointer, and ci_ready is low until the FIFO is empty
        and the core is out of reset. After the reset the core drops cells up to
        the next frame start and then starts acquisition. No loss report is sent.
+       The interpolator taps and the even-tap holding register keep their
+       values.
    * - in_rst_n alone
      - The FIFO's write side returns to reset, and the words in the FIFO are
        discarded. ci_ready is low during the reset and until the FIFO is empty.
