@@ -79,8 +79,6 @@ module egret_cet #(
   logic [11:0] written_min_terms;
   logic [7:0]  written_default_class;
   logic [7:0]  active_mode;
-  logic [12:0] active_frame;
-  logic [3:0]  active_acquisition;
   logic [7:0]  active_csi_floor;
   logic [11:0] active_min_terms;
   logic [7:0]  active_default_class;
@@ -115,8 +113,6 @@ module egret_cet #(
     .written_min_terms      (written_min_terms),
     .written_default_class  (written_default_class),
     .active_mode            (active_mode),
-    .active_frame           (active_frame),
-    .active_acquisition     (active_acquisition),
     .active_csi_floor       (active_csi_floor),
     .active_min_terms       (active_min_terms),
     .active_default_class   (active_default_class),
@@ -160,8 +156,6 @@ module egret_cet #(
     .written_min_terms      (written_min_terms),
     .written_default_class  (written_default_class),
     .active_mode            (active_mode),
-    .active_frame           (active_frame),
-    .active_acquisition     (active_acquisition),
     .active_csi_floor       (active_csi_floor),
     .active_min_terms       (active_min_terms),
     .active_default_class   (active_default_class),

@@ -16,8 +16,6 @@ module egret_config (
   output logic [11:0] written_min_terms,
   output logic [7:0]  written_default_class,
   output logic [7:0]  active_mode,
-  output logic [12:0] active_frame,
-  output logic [3:0]  active_acquisition,
   output logic [7:0]  active_csi_floor,
   output logic [11:0] active_min_terms,
   output logic [7:0]  active_default_class,
@@ -46,22 +44,17 @@ module egret_config (
 
   // address decode
   logic [10:0] address;
+  logic [10:0] read_address;
   logic        access_write;
   logic        access_read;
   logic        working_address;
-  logic        frame_coefficient_address;
-  logic        class_address;
   logic        tap_address;
-  logic [3:0]  class_select;
 
   assign address = access_index[10:0];
   assign access_write = access_valid && !access_index[11];
   assign access_read = access_valid && access_index[11];
   assign working_address = address <= 11'h005;
-  assign frame_coefficient_address = address >= 11'h006 && address <= 11'h009;
-  assign class_address = address >= 11'h010 && address <= 11'h03f;
   assign tap_address = address[10:9] == 2'b10;
-  assign class_select = address[3:0];
 
   // Banks with a reset value have their clock enabled during reset, because a
   // two-state simulation can start with the reset low and never see its edge.
@@ -119,142 +112,122 @@ module egret_config (
   always_ff @(posedge active_clock or negedge reset_n) begin
     if (!reset_n) begin
       active_mode <= 8'h01;
-      active_frame <= 13'h0040;
-      active_acquisition <= 4'h2;
       active_csi_floor <= 8'h08;
       active_min_terms <= 12'h020;
       active_default_class <= 8'h00;
     end else begin
       active_mode <= written_mode;
-      active_frame <= written_frame;
-      active_acquisition <= written_acquisition;
       active_csi_floor <= written_csi_floor;
       active_min_terms <= written_min_terms;
       active_default_class <= written_default_class;
     end
   end
 
-  // frame coefficients
-  logic        frame_clock;
+  // frame coefficients and the time coefficients of the Doppler classes
   logic [15:0] frame_a1_0;
   logic [15:0] frame_a2_0;
   logic [15:0] frame_a1_1;
   logic [15:0] frame_a2_1;
-
-  egret_clock_gate u_frame_gate (
-    .clock       (clock),
-    .enable      (access_write && frame_coefficient_address || !reset_n),
-    .test_enable (test_enable),
-    .gated_clock (frame_clock)
-  );
-
-  always_ff @(posedge frame_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      frame_a1_0 <= 16'h4000;
-      frame_a2_0 <= 16'h0000;
-      frame_a1_1 <= 16'h4000;
-      frame_a2_1 <= 16'h0000;
-    end else begin
-      if (address == 11'h006) begin
-        frame_a1_0 <= access_data;
-      end
-      if (address == 11'h007) begin
-        frame_a2_0 <= access_data;
-      end
-      if (address == 11'h008) begin
-        frame_a1_1 <= access_data;
-      end
-      if (address == 11'h009) begin
-        frame_a2_1 <= access_data;
-      end
-    end
-  end
-
-  // time coefficients of the Doppler classes, one gated bank a class
   logic [15:0] class_a1 [16];
   logic [15:0] class_a2 [16];
   logic [15:0] class_b [16];
 
-  for (genvar d = 0; d < 16; d++) begin : gen_class
-    logic class_clock;
+  egret_table_register #(.RESET_VALUE(16'h4000)) u_frame_a1_0 (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .write       (access_write && address == 11'h006),
+    .write_data  (access_data),
+    .value       (frame_a1_0)
+  );
 
-    egret_clock_gate u_class_gate (
+  egret_table_register #(.RESET_VALUE(16'h0000)) u_frame_a2_0 (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .write       (access_write && address == 11'h007),
+    .write_data  (access_data),
+    .value       (frame_a2_0)
+  );
+
+  egret_table_register #(.RESET_VALUE(16'h4000)) u_frame_a1_1 (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .write       (access_write && address == 11'h008),
+    .write_data  (access_data),
+    .value       (frame_a1_1)
+  );
+
+  egret_table_register #(.RESET_VALUE(16'h0000)) u_frame_a2_1 (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .write       (access_write && address == 11'h009),
+    .write_data  (access_data),
+    .value       (frame_a2_1)
+  );
+
+  for (genvar d = 0; d < 16; d++) begin : gen_class
+    egret_table_register #(.RESET_VALUE(16'h4000)) u_a1 (
       .clock       (clock),
-      .enable      (access_write && class_address && class_select == d || !reset_n),
+      .reset_n     (reset_n),
       .test_enable (test_enable),
-      .gated_clock (class_clock)
+      .write       (access_write && address == 11'h010 + d),
+      .write_data  (access_data),
+      .value       (class_a1[d])
     );
 
-    logic [15:0] a1;
-    logic [15:0] a2;
-    logic [15:0] b;
+    egret_table_register #(.RESET_VALUE(16'h0000)) u_a2 (
+      .clock       (clock),
+      .reset_n     (reset_n),
+      .test_enable (test_enable),
+      .write       (access_write && address == 11'h020 + d),
+      .write_data  (access_data),
+      .value       (class_a2[d])
+    );
 
-    always_ff @(posedge class_clock or negedge reset_n) begin
-      if (!reset_n) begin
-        a1 <= 16'h4000;
-        a2 <= 16'h0000;
-        b <= 16'h2000;
-      end else begin
-        if (address[5:4] == 2'd1) begin
-          a1 <= access_data;
-        end
-        if (address[5:4] == 2'd2) begin
-          a2 <= access_data;
-        end
-        if (address[5:4] == 2'd3) begin
-          b <= access_data;
-        end
-      end
-    end
-
-    assign class_a1[d] = a1;
-    assign class_a2[d] = a2;
-    assign class_b[d] = b;
+    egret_table_register #(.RESET_VALUE(16'h2000)) u_b (
+      .clock       (clock),
+      .reset_n     (reset_n),
+      .test_enable (test_enable),
+      .write       (access_write && address == 11'h030 + d),
+      .write_data  (access_data),
+      .value       (class_b[d])
+    );
   end
 
   // thresholds, written when their entry leaves the core
   logic [1:0]  status_set;
   logic [3:0]  status_select;
-  logic [15:0] threshold [3][15];
+  logic [15:0] threshold [4][16];
 
   assign status_set = status_address[5:4];
   assign status_select = status_address[3:0];
   assign status_threshold = status_address[10:6] == 5'd1 && status_set != 2'd3 && status_select != 4'hf;
 
   for (genvar s = 0; s < 3; s++) begin : gen_threshold_set
-    logic set_clock;
-
-    egret_clock_gate u_threshold_gate (
-      .clock       (clock),
-      .enable      (status_write && status_threshold && status_set == s || !reset_n),
-      .test_enable (test_enable),
-      .gated_clock (set_clock)
-    );
-
     for (genvar j = 0; j < 15; j++) begin : gen_threshold
-      logic [15:0] value;
-
-      always_ff @(posedge set_clock or negedge reset_n) begin
-        if (!reset_n) begin
-          value <= 16'h0000;
-        end else if (status_select == j) begin
-          value <= status_data;
-        end
-      end
-
-      assign threshold[s][j] = value;
+      egret_table_register u_threshold (
+        .clock       (clock),
+        .reset_n     (reset_n),
+        .test_enable (test_enable),
+        .write       (status_write && status_threshold && status_set == s && status_select == j),
+        .write_data  (status_data),
+        .value       (threshold[s][j])
+      );
     end
+
+    assign threshold[s][15] = 16'h0000;
+  end
+
+  // the unused set and the sixteenth entry of each read as 0
+  for (genvar j = 0; j < 16; j++) begin : gen_threshold_empty
+    assign threshold[3][j] = 16'h0000;
   end
 
   assign status_read_value = status_threshold ? threshold[status_set][status_select] : 16'h0000;
-
-  always_comb begin
-    if (threshold_set == 2'd3 || threshold_index == 4'hf) begin
-      threshold_value = 16'h0000;
-    end else begin
-      threshold_value = threshold[threshold_set][threshold_index];
-    end
-  end
+  assign threshold_value = threshold[threshold_set][threshold_index];
 
   // even tap holding register
   logic        holding_clock;
@@ -350,8 +323,31 @@ module egret_config (
   logic [3:0] time_class;
   logic       time_clock;
 
-  assign time_load = (coefficient_load && coefficient_load_index == 4'd0) || restart_time;
+  logic time_pending;
+
+  // a cycle after cell 16's slot opens, to keep the accept logic off the select
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      time_pending <= 1'b0;
+    end else begin
+      time_pending <= coefficient_load && coefficient_load_index == 4'd0;
+    end
+  end
+
+  assign time_load = time_pending || restart_time;
   assign time_class = restart_time ? active_default_class[3:0] : doppler_class_next;
+
+  // One class multiplexer serves the time load and register reads, which
+  // never fall in the same cycle because their slots are eight cycles apart.
+  logic [3:0]  class_select;
+  logic [15:0] selected_a1;
+  logic [15:0] selected_a2;
+  logic [15:0] selected_b;
+
+  assign class_select = time_load ? time_class : read_address[3:0];
+  assign selected_a1 = class_a1[class_select];
+  assign selected_a2 = class_a2[class_select];
+  assign selected_b = class_b[class_select];
 
   egret_clock_gate u_time_gate (
     .clock       (clock),
@@ -361,68 +357,76 @@ module egret_config (
   );
 
   always_ff @(posedge time_clock) begin
-    time_next.a1 <= class_a1[time_class];
-    time_next.a2 <= class_a2[time_class];
-    time_next.b <= class_b[time_class];
+    time_next.a1 <= selected_a1;
+    time_next.a2 <= selected_a2;
+    time_next.b <= selected_b;
     time_next.frame_a1_0 <= frame_a1_0;
     time_next.frame_a2_0 <= frame_a2_0;
     time_next.frame_a1_1 <= frame_a1_1;
     time_next.frame_a2_1 <= frame_a2_1;
   end
 
-  // read answers, all two cycles after the access
+  // read answers, two cycles after the access like the memory's
   logic [15:0] read_value;
-  logic [15:0] read_stage [2];
+  logic [15:0] read_stage;
   logic [1:0]  tap_read;
-  logic [1:0]  tap_high;
+  logic        tap_high;
+
+  always_ff @(posedge clock) begin
+    if (access_read) begin
+      read_address <= address;
+    end
+  end
 
   always_comb begin
     read_value = 16'h0000;
-    if (working_address) begin
-      case (address[2:0])
+    if (read_address <= 11'h005) begin
+      case (read_address[2:0])
         3'd0: read_value = {8'h00, written_mode};
         3'd1: read_value = {3'b000, written_frame};
         3'd2: read_value = {12'h000, written_acquisition};
         3'd3: read_value = {8'h00, written_csi_floor};
         3'd4: read_value = {4'h0, written_min_terms};
-        3'd5: read_value = {8'h00, written_default_class};
-        default: read_value = 16'h0000;
+        default: read_value = {8'h00, written_default_class};
       endcase
-    end else if (frame_coefficient_address) begin
-      case (address[1:0])
+    end else if (read_address >= 11'h006 && read_address <= 11'h009) begin
+      case (read_address[1:0])
         2'd2: read_value = frame_a1_0;
         2'd3: read_value = frame_a2_0;
         2'd0: read_value = frame_a1_1;
         default: read_value = frame_a2_1;
       endcase
-    end else if (class_address) begin
-      case (address[5:4])
-        2'd1: read_value = class_a1[class_select];
-        2'd2: read_value = class_a2[class_select];
-        default: read_value = class_b[class_select];
+    end else if (read_address >= 11'h010 && read_address <= 11'h03f) begin
+      case (read_address[5:4])
+        2'd1: read_value = selected_a1;
+        2'd2: read_value = selected_a2;
+        default: read_value = selected_b;
       endcase
     end
   end
 
   always_ff @(posedge clock) begin
-    read_stage[0] <= read_value;
-    read_stage[1] <= read_stage[0];
+    read_stage <= read_value;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tap_read <= 2'b00;
-      tap_high <= 2'b00;
     end else begin
       tap_read <= {tap_read[0], access_read && tap_address};
-      tap_high <= {tap_high[0], address[0]};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (tap_read[0]) begin
+      tap_high <= read_address[0];
     end
   end
 
   always_comb begin
     if (!tap_read[1]) begin
-      access_read_value = read_stage[1];
-    end else if (tap_high[1]) begin
+      access_read_value = read_stage;
+    end else if (tap_high) begin
       access_read_value = ram_read_data[31:16];
     end else begin
       access_read_value = ram_read_data[15:0];

@@ -22,8 +22,6 @@ module egret_front_end (
   input  logic [11:0] written_min_terms,
   input  logic [7:0]  written_default_class,
   input  logic [7:0]  active_mode,
-  input  logic [12:0] active_frame,
-  input  logic [3:0]  active_acquisition,
   input  logic [7:0]  active_csi_floor,
   input  logic [11:0] active_min_terms,
   input  logic [7:0]  active_default_class,
@@ -38,6 +36,24 @@ module egret_front_end (
 
   import egret_pkg::*;
 
+  // pilot spacing of PP1 to PP8
+  function automatic logic [4:0] pattern_dx(input logic [2:0] pattern);
+    case (pattern)
+      3'd0: return 5'd3;
+      3'd1, 3'd2, 3'd7: return 5'd6;
+      3'd3, 3'd4: return 5'd12;
+      default: return 5'd24;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] pattern_dy(input logic [2:0] pattern);
+    case (pattern)
+      3'd1, 3'd3, 3'd5: return 5'd2;
+      3'd7: return 5'd16;
+      default: return 5'd4;
+    endcase
+  endfunction
+
   // slot issue
   logic [2:0] slot_count;
   logic [4:0] in_flight;
@@ -49,8 +65,16 @@ module egret_front_end (
   logic       take_word;
   logic       holding;
 
-  // room for every entry in flight, this one and one symbol report
-  assign room = {1'b0, in_flight} + 6'd2 <= {1'b0, output_free};
+  // Room for every entry in flight, this one and one symbol report, with one
+  // word more because the check is registered a cycle ahead of its use.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= {1'b0, in_flight} + 6'd3 <= {1'b0, output_free};
+    end
+  end
+
   assign slot_open = slot_count == 3'd0 && !holding;
   assign take_loss = slot_open && loss_pending && !dropping && room;
   assign take_word = slot_open && !loss_pending && !input_reset && fifo_valid && room;
@@ -77,7 +101,10 @@ module egret_front_end (
     end
   end
 
-  // word stage
+  // The word is captured, its order compares are registered a cycle later, and
+  // everything else acts in the third cycle of the slot.
+  logic        capture_valid;
+  logic        capture_loss;
   logic        word_valid;
   logic        word_loss;
   logic [5:0]  word_flags;
@@ -86,11 +113,15 @@ module egret_front_end (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      capture_valid <= 1'b0;
+      capture_loss <= 1'b0;
       word_valid <= 1'b0;
       word_loss <= 1'b0;
     end else begin
-      word_valid <= take_word;
-      word_loss <= take_loss;
+      capture_valid <= take_word;
+      capture_loss <= take_loss;
+      word_valid <= capture_valid;
+      word_loss <= capture_loss;
     end
   end
 
@@ -118,8 +149,6 @@ module egret_front_end (
 
   // configuration of this cell's symbol
   logic [7:0]  mode;
-  logic [12:0] frame;
-  logic [3:0]  acquisition;
   logic [7:0]  csi_floor;
   logic [11:0] min_terms;
   logic [7:0]  default_class;
@@ -127,15 +156,11 @@ module egret_front_end (
   always_comb begin
     if (symbol_start) begin
       mode = written_mode;
-      frame = written_frame;
-      acquisition = written_acquisition;
       csi_floor = written_csi_floor;
       min_terms = written_min_terms;
       default_class = written_default_class;
     end else begin
       mode = active_mode;
-      frame = active_frame;
-      acquisition = active_acquisition;
       csi_floor = active_csi_floor;
       min_terms = active_min_terms;
       default_class = active_default_class;
@@ -147,7 +172,6 @@ module egret_front_end (
   logic [4:0]  pilot_dy;
   logic [6:0]  pilot_period;
   logic [1:0]  pattern_boost;
-  logic [3:0]  p2_symbols;
 
   always_comb begin
     case ({mode[0], mode[1]})
@@ -158,42 +182,8 @@ module egret_front_end (
     endcase
   end
 
-  always_comb begin
-    case (mode[4:2])
-      3'd0: begin
-        pilot_dx = 5'd3;
-        pilot_dy = 5'd4;
-      end
-      3'd1: begin
-        pilot_dx = 5'd6;
-        pilot_dy = 5'd2;
-      end
-      3'd2: begin
-        pilot_dx = 5'd6;
-        pilot_dy = 5'd4;
-      end
-      3'd3: begin
-        pilot_dx = 5'd12;
-        pilot_dy = 5'd2;
-      end
-      3'd4: begin
-        pilot_dx = 5'd12;
-        pilot_dy = 5'd4;
-      end
-      3'd5: begin
-        pilot_dx = 5'd24;
-        pilot_dy = 5'd2;
-      end
-      3'd6: begin
-        pilot_dx = 5'd24;
-        pilot_dy = 5'd4;
-      end
-      default: begin
-        pilot_dx = 5'd6;
-        pilot_dy = 5'd16;
-      end
-    endcase
-  end
+  assign pilot_dx = pattern_dx(mode[4:2]);
+  assign pilot_dy = pattern_dy(mode[4:2]);
 
   always_comb begin
     case (mode[4:2])
@@ -204,11 +194,11 @@ module egret_front_end (
   end
 
   assign pilot_period = 7'(pilot_dx * pilot_dy);
-  assign p2_symbols = mode[0] ? 4'd4 : 4'd8;
 
   // order check
   logic        in_symbol;
-  logic [11:0] previous_index;
+  logic [11:0] expected_index;
+  logic        expected_last;
   logic        restart_cell;
   logic        out_of_order;
   logic        cell_word;
@@ -216,18 +206,28 @@ module egret_front_end (
   logic        mode_change;
   logic        restart;
 
+  // the next cell in order, and whether it must end the symbol
+  logic index_zero;
+  logic index_expected;
+  logic end_expected;
+
+  always_ff @(posedge clock) begin
+    if (capture_valid) begin
+      index_zero <= word_index == 12'd0;
+      index_expected <= word_index == expected_index;
+      end_expected <= symbol_end == expected_last;
+    end
+  end
+
   assign cell_word = word_valid && !configuration;
-  assign restart_cell = dropping && frame_start && symbol_start && word_index == 12'd0;
+  assign restart_cell = dropping && frame_start && symbol_start && index_zero;
   assign mode_change = written_mode[4:0] != active_mode[4:0];
 
   always_comb begin
     if (symbol_start) begin
-      out_of_order = word_index != 12'd0 || in_symbol;
+      out_of_order = !index_zero || in_symbol || symbol_end;
     end else begin
-      out_of_order = !in_symbol || word_index != previous_index + 12'd1;
-    end
-    if (symbol_end != (word_index == kmax)) begin
-      out_of_order = 1'b1;
+      out_of_order = !in_symbol || !index_expected || !end_expected;
     end
   end
 
@@ -239,52 +239,70 @@ module egret_front_end (
   logic [7:0]  complete_symbols;
   logic [1:0]  symbol_type;
   logic [7:0]  symbol_count;
+  logic [7:0]  count_after;
   logic        symbol_pn;
   logic        symbol_decisions;
   logic [6:0]  symbol_pilot_offset;
   logic [11:0] cell_frame_symbol;
-  logic [11:0] next_frame_symbol;
   logic [7:0]  cell_count;
   logic [1:0]  cell_type;
   logic        cell_pn;
   logic        cell_decisions;
-  logic [6:0]  cell_pilot_offset;
   logic [3:0]  symbol_phase;
-  logic [5:0]  decision_start;
 
-  assign next_frame_symbol = frame_symbol + 12'd1;
-  assign symbol_phase = cell_frame_symbol[3:0] & 4'(pilot_dy - 5'd1);
-  assign decision_start = {1'b0, pilot_dy} + {2'b00, acquisition};
+  assign symbol_phase = frame_symbol[3:0] & 4'(pattern_dy(active_mode[4:2]) - 5'd1);
 
+  // The position, type and decision threshold of a symbol that starts without
+  // frame start are registered ahead from the written copy, to keep the
+  // incrementer and compares off the symbol start path. Both inputs change at
+  // least a slot before the next symbol start.
+  logic [11:0] following_symbol;
+  logic [11:0] following_increment;
+  logic [1:0]  following_type;
+  logic        following_decisions;
+  logic [3:0]  written_p2_symbols;
+  logic [5:0]  written_decision_start;
+
+  assign following_increment = frame_symbol + 12'd1;
+  assign written_p2_symbols = written_mode[0] ? 4'd4 : 4'd8;
+  assign written_decision_start = {1'b0, pattern_dy(written_mode[4:2])} + {2'b00, written_acquisition};
+
+  always_ff @(posedge clock) begin
+    if (following_increment == written_frame[11:0]) begin
+      following_symbol <= 12'd0;
+    end else begin
+      following_symbol <= following_increment;
+    end
+    if (following_symbol < {8'd0, written_p2_symbols}) begin
+      following_type <= SYMBOL_P2;
+    end else if (written_frame[12] && {1'b0, following_symbol} == {1'b0, written_frame[11:0]} - 13'd1) begin
+      following_type <= SYMBOL_CLOSING;
+    end else begin
+      following_type <= SYMBOL_DATA;
+    end
+    following_decisions <= {2'b00, complete_symbols} >= {4'd0, written_decision_start} && !written_mode[6];
+  end
+
+  // a frame start gives symbol 0, a P2 symbol, and a restart gives n = 0
   always_comb begin
     if (!symbol_start) begin
       cell_frame_symbol = frame_symbol;
-    end else if (frame_start || next_frame_symbol == frame[11:0]) begin
-      cell_frame_symbol = 12'd0;
-    end else begin
-      cell_frame_symbol = next_frame_symbol;
-    end
-  end
-
-  always_comb begin
-    if (symbol_start) begin
-      cell_count = restart ? 8'd0 : complete_symbols;
-      cell_pn = pn_chip;
-      if (cell_frame_symbol < {8'd0, p2_symbols}) begin
-        cell_type = SYMBOL_P2;
-      end else if (frame[12] && {1'b0, cell_frame_symbol} == {1'b0, frame[11:0]} - 13'd1) begin
-        cell_type = SYMBOL_CLOSING;
-      end else begin
-        cell_type = SYMBOL_DATA;
-      end
-      cell_decisions = cell_type != SYMBOL_P2 && {2'b00, cell_count} >= {4'd0, decision_start} && !mode[6];
-      cell_pilot_offset = 7'(pilot_dx * symbol_phase);
-    end else begin
       cell_count = symbol_count;
       cell_pn = symbol_pn;
       cell_type = symbol_type;
       cell_decisions = symbol_decisions;
-      cell_pilot_offset = symbol_pilot_offset;
+    end else if (frame_start) begin
+      cell_frame_symbol = 12'd0;
+      cell_count = restart ? 8'd0 : complete_symbols;
+      cell_pn = pn_chip;
+      cell_type = SYMBOL_P2;
+      cell_decisions = 1'b0;
+    end else begin
+      cell_frame_symbol = following_symbol;
+      cell_count = restart ? 8'd0 : complete_symbols;
+      cell_pn = pn_chip;
+      cell_type = following_type;
+      cell_decisions = !restart && following_type != SYMBOL_P2 && following_decisions;
     end
   end
 
@@ -303,7 +321,7 @@ module egret_front_end (
       dropping <= 1'b0;
       in_symbol <= !symbol_end;
       if (symbol_end) begin
-        complete_symbols <= cell_count + {7'd0, cell_count != 8'hff};
+        complete_symbols <= count_after;
       end else if (symbol_start && restart) begin
         complete_symbols <= 8'd0;
       end
@@ -312,7 +330,8 @@ module egret_front_end (
 
   always_ff @(posedge clock) begin
     if (accepted) begin
-      previous_index <= word_index;
+      expected_index <= word_index + 12'd1;
+      expected_last <= word_index + 12'd1 == kmax;
     end
     if (accepted && symbol_start) begin
       frame_symbol <= cell_frame_symbol;
@@ -320,8 +339,19 @@ module egret_front_end (
       symbol_pn <= cell_pn;
       symbol_type <= cell_type;
       symbol_decisions <= cell_decisions;
-      symbol_pilot_offset <= cell_pilot_offset;
     end
+  end
+
+  // symbols complete after this one, saturating
+  always_ff @(posedge clock) begin
+    count_after <= symbol_count + {7'd0, symbol_count != 8'hff};
+  end
+
+  // The scattered pilot offset Dx·(l mod Dy) is registered from the stored
+  // frame symbol and the active pattern, a cycle after the symbol start, to
+  // keep the multiplier off the symbol start path. Its first use is at cell 1.
+  always_ff @(posedge clock) begin
+    symbol_pilot_offset <= 7'(pattern_dx(active_mode[4:2]) * symbol_phase);
   end
 
   // carrier position counters and the reference sequence
@@ -349,12 +379,17 @@ module egret_front_end (
     end
   end
 
+  // cell 0 is a reference pilot in every symbol type
   always_comb begin
-    case (cell_type)
-      SYMBOL_P2: reference_pilot = cell_three == 2'd0;
-      SYMBOL_CLOSING: reference_pilot = cell_dx == 5'd0;
-      default: reference_pilot = cell_period == cell_pilot_offset || word_index == 12'd0 || word_index == kmax;
-    endcase
+    if (symbol_start) begin
+      reference_pilot = 1'b1;
+    end else begin
+      case (cell_type)
+        SYMBOL_P2: reference_pilot = cell_three == 2'd0;
+        SYMBOL_CLOSING: reference_pilot = cell_dx == 5'd0;
+        default: reference_pilot = cell_period == symbol_pilot_offset || word_index == kmax;
+      endcase
+    end
   end
 
   // requests to the configuration unit

@@ -80,23 +80,27 @@ module egret_output #(
     report_word.data = result.report_data;
   end
 
-  // buffer ring
-  logic [POINTER_WIDTH-1:0] write_pointer;
+  // buffer ring, pointers with one bit more than the address
+  logic [POINTER_WIDTH:0] write_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer_next;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH:0]   count;
-  logic                     head_load;
-  word_t                    ring [DEPTH];
+  logic [POINTER_WIDTH:0] read_pointer;
+  logic [POINTER_WIDTH:0] read_pointer_next;
+  logic [POINTER_WIDTH:0] count;
+  logic                   head_load;
+  word_t                  ring [DEPTH];
 
-  assign write_pointer_next = write_pointer + 1'b1;
+  assign write_pointer_next = write_pointer[POINTER_WIDTH-1:0] + 1'b1;
+  assign read_pointer_next = read_pointer + 1'b1;
+  assign count = write_pointer - read_pointer;
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_word
-    logic word_clock;
-    logic first_here;
-    logic report_here;
+    logic  word_clock;
+    logic  first_here;
+    logic  report_here;
+    word_t stored;
 
-    assign first_here = write_first && write_pointer == i;
-    assign report_here = write_report && (write_first ? write_pointer_next : write_pointer) == i;
+    assign first_here = write_first && write_pointer[POINTER_WIDTH-1:0] == i;
+    assign report_here = write_report && (write_first ? write_pointer_next : write_pointer[POINTER_WIDTH-1:0]) == i;
 
     egret_clock_gate u_word_gate (
       .clock       (clock),
@@ -105,8 +109,6 @@ module egret_output #(
       .gated_clock (word_clock)
     );
 
-    word_t stored;
-
     always_ff @(posedge word_clock) begin
       stored <= first_here ? first_word : report_word;
     end
@@ -114,19 +116,18 @@ module egret_output #(
     assign ring[i] = stored;
   end
 
-  assign head_load = count != '0 && (!co_valid || co_ready);
+  // co_ready arrives late, so it only enables registers
+  assign head_load = write_pointer != read_pointer && (!co_valid || co_ready);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_WIDTH'(write_first) + POINTER_WIDTH'(write_report);
+      write_pointer <= write_pointer + (POINTER_WIDTH + 1)'(write_first) + (POINTER_WIDTH + 1)'(write_report);
       if (head_load) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer_next;
       end
-      count <= count + (POINTER_WIDTH + 1)'(write_first) + (POINTER_WIDTH + 1)'(write_report) - (POINTER_WIDTH + 1)'(head_load);
     end
   end
 
@@ -143,7 +144,7 @@ module egret_output #(
 
   always_ff @(posedge clock) begin
     if (head_load) begin
-      {co_flags, co_index, co_csi, co_data} <= ring[read_pointer];
+      {co_flags, co_index, co_csi, co_data} <= ring[read_pointer[POINTER_WIDTH-1:0]];
     end
   end
 
