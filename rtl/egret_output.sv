@@ -35,12 +35,12 @@ module egret_output #(
   } word_t;
 
   // words made from one result
-  word_t first_word;
-  word_t report_word;
-  logic  write_first;
-  logic  write_report;
-  logic  is_config;
-  logic  is_read;
+  word_t       first_word;
+  word_t       report_word;
+  logic        write_first;
+  logic        write_report;
+  logic        is_config;
+  logic        is_read;
   logic [15:0] read_value;
 
   assign is_config = result.kind == ENTRY_CONFIG;
