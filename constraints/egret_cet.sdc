@@ -1,0 +1,137 @@
+# Modes: func and shift, as sign-off names them in SIGNOFF_MODE, and layout,
+# which the flow selects with SDC_MODE. layout times func clocks with scan_en
+# and scan_mode left free, so that shift paths are repaired for hold as well.
+set mode func
+if {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) ne ""} { set mode $::env(SDC_MODE) }
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift layout}} { error "egret_cet.sdc: unknown mode $mode" }
+
+proc port_list {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched [get_ports $pattern]
+        if {[llength $matched] == 0} { error "egret_cet.sdc: no port matches $pattern" }
+        lappend found {*}$matched
+    }
+    return $found
+}
+
+set core_inputs [port_list {co_ready}]
+set core_outputs [port_list {co_data* co_csi* co_index* co_flags* co_valid}]
+set in_inputs [port_list {ci_data* ci_index* ci_flags* ci_valid}]
+set in_outputs [port_list {ci_ready}]
+
+# chains 0 to 6 shift on core_clk and chain 7 on in_clk
+set core_scan_in [port_list {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [port_list {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set in_scan_in [port_list {scan_in[7]}]
+set in_scan_out [port_list {scan_out[7]}]
+
+# clocks
+if {$mode eq "shift"} {
+    set core_period 50.0
+    set in_period 50.0
+} else {
+    set core_period 12.5
+    set in_period 13.672
+}
+create_clock -name core_clk -period $core_period [port_list core_clk]
+create_clock -name in_clk -period $in_period [port_list in_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test mode
+# scan_mode opens every clock gate through its test enable and takes the
+# resets straight from their ports, and scan_en selects the scan data of every
+# flip-flop, so both are held at their mode's value. In layout scan_mode,
+# which never changes in operation, stays 0 and scan_en is left free.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [port_list {scan_mode scan_en}]
+} elseif {$mode eq "func"} {
+    set_case_analysis 0 [port_list {scan_mode scan_en}]
+} else {
+    set_case_analysis 0 [port_list scan_mode]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 $core_outputs
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their own delays get twice the
+# derate of the cells.
+foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    set cells [get_lib_cells */$macro]
+    if {[llength $cells] == 0} { error "egret_cet.sdc: no Liberty cell $macro" }
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+}
+
+# slew
+# The SRAM address and mask pins carry a 40 ps limit in Liberty that no cell
+# meets at the slow corner, so they are held to this one instead.
+set_max_transition 0.75 [current_design]
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set in_edge [at_mean_arrival in_clk]
+
+# cell input and ci_ready on in_clk
+set_input_delay {*}$in_edge -max 5.5 $in_inputs
+set_input_delay {*}$in_edge -min 0.0 $in_inputs
+set_output_delay {*}$in_edge -max 6.2 $in_outputs
+set_output_delay {*}$in_edge -min 0.0 $in_outputs
+
+# output and co_ready on core_clk
+set_input_delay {*}$core_edge -max 6.2 $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_output_delay {*}$core_edge -max 6.2 $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+
+# scan ports, at 40% of the chain's period in and 50% out (20 ns and 25 ns in shift)
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+set_input_delay {*}$in_edge -max [expr {0.4 * $in_period}] $in_scan_in
+set_input_delay {*}$in_edge -min 0.0 $in_scan_in
+set_output_delay {*}$in_edge -max [expr {0.5 * $in_period}] $in_scan_out
+set_output_delay {*}$in_edge -min 0.0 $in_scan_out
+if {$mode eq "layout"} {
+    set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [port_list scan_en]
+    set_input_delay {*}$core_edge -min 0.0 [port_list scan_en]
+}
+
+# resets, each on its own clock
+set_input_delay {*}$core_edge -max 0.0 [port_list core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [port_list core_rst_n]
+set_input_delay {*}$in_edge -max 0.0 [port_list in_rst_n]
+set_input_delay {*}$in_edge -min 0.0 [port_list in_rst_n]
+
+# crossings between core_clk and in_clk
+# The clocks are asynchronous and only the input FIFO crosses, with Gray
+# pointers and held words behind two-stage synchronizers. Each direction is
+# bounded to one core_clk period without clock latency, so that a pointer bit
+# and the word it qualifies arrive within one cycle of each other, and the
+# hold check, which has no meaning between unrelated clocks, is dropped.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks in_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks in_clk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks in_clk] -to [get_clocks core_clk]
+
+# asynchronous resets
+# core_rst_n and in_rst_n assert asynchronously and are released through
+# reset synchronizers (straight from the ports in shift), so their paths are
+# bounded like the crossings and have no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [port_list {core_rst_n in_rst_n}]
+set_false_path -hold -from [port_list {core_rst_n in_rst_n}]
