@@ -1,0 +1,206 @@
+# Synthesis and layout of egret_cet through detailed placement.
+# Each stage reruns only when the content of one of its inputs changes.
+
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+TAPS ?= 12
+TOP = egret_cet
+PYTHON ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+STD_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+STD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+CELL_BUILD = build/cells
+SYNTH_BUILD = build/synth
+FLOW_BUILD = build/flow
+VIEWS = $(FLOW_BUILD)/views
+PLAN = $(FLOW_BUILD)/plan
+
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+MACRO_LIBS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+DONT_USE_LIST = $(CELL_BUILD)/dont_use.txt
+DONT_USE_TCL = $(CELL_BUILD)/dont_use.tcl
+SDC = constraints/egret_cet.sdc
+NETLIST = $(SYNTH_BUILD)/$(TOP).v
+PLACED_NETLIST = $(FLOW_BUILD)/$(TOP)_placed.v
+PLACED_DEF = $(FLOW_BUILD)/8_place.def
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+export FLOW_BUILD TECH_LEF STD_LEF STD_LIB MACRO_LEFS MACRO_LIBS DONT_USE_TCL RC_SETTINGS TRACKS_TCL NETLIST
+export FLOW_SDC = $(SDC)
+
+STAMP = $(PYTHON) flow/stamp.py
+
+.PHONY: cells views synth synth-units floorplan place early eqcheck check-floorplan check-withdrawn \
+	test-checks flow-times flow-clean FORCE
+
+# cell list
+cells: $(CELL_BUILD)/withdrawn.txt
+
+$(CELL_BUILD)/cells.inputs: FORCE
+	@$(STAMP) $@ scripts/cell_list.py PDK_ROOT=$(PDK_ROOT)
+
+$(CELL_BUILD)/withdrawn.txt: $(CELL_BUILD)/cells.inputs
+	$(PYTHON) scripts/cell_list.py --out $(CELL_BUILD)
+
+$(DONT_USE_LIST) $(DONT_USE_TCL): $(CELL_BUILD)/withdrawn.txt
+
+# run-time copies of the SRAM views
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.inputs: FORCE
+	@$(STAMP) $@ flow/macro_views.py $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+
+$(VIEWS)/views.done: $(VIEWS)/views.inputs
+	$(PYTHON) flow/macro_views.py --out $(VIEWS) \
+		--lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+		--lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+	@touch $@
+
+$(MACRO_LEFS) $(MACRO_LIBS): $(VIEWS)/views.done
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_BUILD)/synth.inputs: $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@$(STAMP) $@ tools/synth.tcl $(SDC) $(DONT_USE_LIST) $(MACRO_LIBS) $(RTL_FILES) TAPS=$(TAPS)
+
+$(NETLIST): $(SYNTH_BUILD)/synth.inputs
+	@mkdir -p $(SYNTH_BUILD)
+	@echo "synthesis: $(TOP), TAPS=$(TAPS)"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_TAPS=$(TAPS) SYNTH_OUT=$@ SYNTH_REPORTS=$(SYNTH_BUILD)/reports \
+	SYNTH_SDC=$(SDC) DONT_USE_LIST=$(DONT_USE_LIST) THREADS=$(THREADS) \
+	$(call run_synthesis,$(SYNTH_BUILD)/synth.log) || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(SYNTH_BUILD)/synth.seconds
+	@grep -h "FLOW-040" $(SYNTH_BUILD)/synth.log || true
+
+synth-units: $(SYNTH_BUILD)/units.txt
+
+$(SYNTH_BUILD)/units.txt: $(SYNTH_BUILD)/synth.inputs tools/synth_units.tcl
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_TAPS=$(TAPS) SYNTH_OUT=$@ SYNTH_REPORTS=$(SYNTH_BUILD)/units \
+	SYNTH_SDC=$(SDC) DONT_USE_LIST=$(DONT_USE_LIST) THREADS=$(THREADS) \
+	$(call run_unit_count,$(SYNTH_BUILD)/units.log) || { tail -20 $(SYNTH_BUILD)/units.log; exit 1; }
+	@cat $@
+
+# floorplan, macro and pin plans
+$(PLAN)/plan.inputs: $(NETLIST) $(VIEWS)/views.done FORCE
+	@$(STAMP) $@ flow/floorplan.py flow/macros.py flow/pins.py flow/flowlib.py flow/settings.tcl \
+		$(NETLIST) $(STD_LIB) $(MACRO_LEFS)
+
+$(PLAN)/floorplan.json: $(PLAN)/plan.inputs
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --std-lib $(STD_LIB) --macro-lef $(MACRO_LEFS) --out $(PLAN)
+	$(PYTHON) flow/macros.py --netlist $(NETLIST) --macro-lef $(MACRO_LEFS) --plan $(PLAN)
+	$(PYTHON) flow/pins.py --plan $(PLAN)
+
+$(PLAN)/floorplan.tcl $(PLAN)/macros.tcl $(PLAN)/pins.tcl $(PLAN)/targets.tcl: $(PLAN)/floorplan.json
+
+# layout stages
+STAGE_COMMON = flow/common.tcl flow/settings.tcl $(SDC) $(DONT_USE_TCL) $(MACRO_LEFS) $(MACRO_LIBS) \
+	$(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# $(call stage,NAME,INPUTS)
+define stage
+$(FLOW_BUILD)/$(1).inputs: $(2) $(STAGE_COMMON) FORCE
+	@$$(STAMP) $$@ flow/$(1).tcl $(2) $(STAGE_COMMON)
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$$(call run_layout,flow/$(1).tcl,$(FLOW_BUILD)/$(1).log) || { grep -E "Error|ERROR|flow:" $(FLOW_BUILD)/$(1).log | tail -20; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1).seconds
+	@grep "^flow:" $(FLOW_BUILD)/$(1).log || true
+endef
+
+$(eval $(call stage,1_floorplan,$(NETLIST) $(PLAN)/floorplan.tcl))
+$(eval $(call stage,2_macros,$(FLOW_BUILD)/1_floorplan.odb $(PLAN)/macros.tcl))
+$(eval $(call stage,3_pins,$(FLOW_BUILD)/2_macros.odb $(PLAN)/pins.tcl))
+$(eval $(call stage,4_grid,$(FLOW_BUILD)/3_pins.odb))
+$(eval $(call stage,5_insert,$(FLOW_BUILD)/4_grid.odb))
+$(eval $(call stage,6_global_place,$(FLOW_BUILD)/5_insert.odb $(PLAN)/targets.tcl))
+$(eval $(call stage,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb))
+$(eval $(call stage,8_place,$(FLOW_BUILD)/7_scan_stitch.odb))
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_BUILD)/8_place.odb
+
+floorplan: $(FLOW_BUILD)/5_insert.odb
+
+place: $(FLOW_BUILD)/8_place.odb
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(PLACED_DEF)
+	@test -f $(SIGNOFF_CONFIG) || { echo "flow: $(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# equivalence of the placed netlist with the RTL, scan_en held at 0 and the
+# scan outputs left out
+EQUIV_BUILD = $(FLOW_BUILD)/eqcheck
+empty :=
+space := $(empty) $(empty)
+comma := ,
+JOB_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(STD_LIB) $(abspath $(MACRO_LIBS)),'$(lib)'))
+
+eqcheck: $(EQUIV_BUILD)/eqcheck.pass
+
+$(EQUIV_BUILD)/eqcheck.inputs: $(PLACED_NETLIST) $(NETLIST) FORCE
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@$(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_ports.py TAPS=$(TAPS)
+
+$(EQUIV_BUILD)/eqcheck.pass: $(EQUIV_BUILD)/eqcheck.inputs
+	@rm -rf $(EQUIV_BUILD)/work && mkdir -p $(EQUIV_BUILD)/work/in
+	$(call run_reference,$(TOP),$(EQUIV_BUILD)/work/in/reference.v,-G TAPS=$(TAPS) $(RTL_FILES))
+	$(PYTHON) tools/strip_ports.py --port scan_out $(PLACED_NETLIST) $(EQUIV_BUILD)/work/in/placed.v
+	cp -r $(SYNTH_BUILD)/reports/stages $(EQUIV_BUILD)/work/in/stages
+	sed -e "s|@LIBS@|$(JOB_LIBS)|" \
+		-e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQUIV_BUILD)/work/job.yaml
+	@start=$$(date +%s); cd $$(realpath $(EQUIV_BUILD)/work) && $(call run_equivalence,job.yaml,eqcheck.log) \
+		|| { tail -20 eqcheck.log; exit 1; }; \
+		echo $$(( $$(date +%s) - start )) > eqcheck.seconds
+	@tail -3 $(EQUIV_BUILD)/work/eqcheck.log
+	@touch $@
+
+# checks of the placed design and the netlists
+CHECK_LEFS = $(STD_LEF) $(MACRO_LEFS)
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
+		--lef $(CHECK_LEFS)
+
+check-withdrawn: $(NETLIST) $(PLACED_DEF) $(CELL_BUILD)/withdrawn.txt
+	$(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(NETLIST)
+	$(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(PLACED_DEF)
+
+# each check seen to fail on a bad input
+test-checks: $(CELL_BUILD)/withdrawn.txt $(VIEWS)/views.done
+	@! $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt tests/cases/withdrawn_cells.v \
+		|| { echo "check_withdrawn passed a netlist with withdrawn cells"; exit 1; }
+	@! $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt tests/cases/no_such_netlist.v \
+		|| { echo "check_withdrawn passed a missing netlist"; exit 1; }
+	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+		--floorplan-def tests/cases/floorplan_bad.def --lef $(CHECK_LEFS) \
+		|| { echo "check_floorplan passed a bad floorplan"; exit 1; }
+	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/no_such_layout.def \
+		--floorplan-def tests/cases/no_such_layout.def --lef $(CHECK_LEFS) \
+		|| { echo "check_floorplan passed a missing layout"; exit 1; }
+	@echo "4 passed, 0 failed"
+
+flow-times:
+	@for stage in $(SYNTH_BUILD)/synth 1_floorplan 2_macros 3_pins 4_grid 5_insert 6_global_place 7_scan_stitch 8_place; do \
+		file=$$(test -f $$stage.seconds && echo $$stage.seconds || echo $(FLOW_BUILD)/$$stage.seconds); \
+		printf "%-20s %s s\n" $$(basename $$stage) "$$(cat $$file 2>/dev/null || echo -)"; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/[1-8]_* $(PLAN) $(SYNTH_BUILD) $(CELL_BUILD) $(EQUIV_BUILD)
+
+FORCE:

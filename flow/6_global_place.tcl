@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_insert
+read_constraints
+run_hook global_place
+set_max_fanout $max_fanout [current_design]
+
+global_placement -timing_driven -density $place_density
+
+# Address drivers go beside their pins and the macro ties into the channel
+# rows, then stay where the legalizer puts them.
+source $plan_dir/targets.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row [to_dbu $row_height]
+set site [to_dbu $site_width]
+set gap [to_dbu $address_driver_gap]
+set pinned {}
+foreach target [concat $driver_targets $tie_targets] {
+    lassign $target name side x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "flow: no instance $name to place" }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [to_dbu $x]
+    set y [to_dbu $y]
+    switch $side {
+        west { set x [expr {$x - $gap - $width}]; set y [expr {$y - $height / 2}] }
+        south { set x [expr {$x - $width / 2}]; set y [expr {$y - $gap - $height}] }
+        north { set x [expr {$x - $width / 2}]; set y [expr {$y + $gap}] }
+        default { set x [expr {$x - $width}]; set y [expr {$y - $height / 2}] }
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    if {$side eq "north"} {
+        set y [expr {[$core yMin] + int(ceil(double($y - [$core yMin]) / $row)) * $row}]
+    } else {
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend pinned $inst
+}
+detailed_placement
+foreach inst $pinned { $inst setPlacementStatus FIRM }
+puts "flow: [llength $pinned] address drivers and macro ties placed beside their macros"
+
+save_stage 6_global_place

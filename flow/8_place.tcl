@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_scan_stitch
+read_constraints
+run_hook place
+set_max_fanout $max_fanout [current_design]
+
+# a buffer at every port that switches; clocks get theirs from the tree
+buffer_ports -inputs -outputs
+
+# the stitched netlist again, from the first placement
+global_placement -timing_driven -incremental -density $place_density
+
+# buffering for slew, load and fanout, scan_en's own tree among it
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+remove_unloaded
+detailed_placement
+check_placement -verbose -report_file_name $flow_build/placement.rpt
+
+check_macros
+check_supplies 0
+check_constraints $flow_build/check_setup.rpt
+
+# timing at the slow corner, on placement parasitics
+estimate_parasitics -placement
+set report $flow_build/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "flow: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+puts "flow: hold WNS [format %.3f [sta::worst_slack -min]] ns"
+
+save_stage 8_place
+write_verilog -remove_cells [list $tap_cell] $flow_build/egret_cet_placed.v

@@ -1,0 +1,188 @@
+proc flow_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "flow: $name is not set" }
+    return $::env($name)
+}
+
+set flow_dir [file dirname [file normalize [info script]]]
+set flow_build [flow_env FLOW_BUILD]
+set plan_dir $flow_build/plan
+source $flow_dir/settings.tcl
+
+# libraries
+read_lef [flow_env TECH_LEF]
+read_lef [flow_env STD_LEF]
+foreach lef [flow_env MACRO_LEFS] { read_lef $lef }
+read_liberty [flow_env STD_LIB]
+foreach lib [flow_env MACRO_LIBS] { read_liberty $lib }
+
+proc load_stage {previous} {
+    if {$previous eq ""} {
+        read_verilog [flow_env NETLIST]
+        link_design $::top
+    } else {
+        read_db $::flow_build/$previous.odb
+    }
+}
+
+proc read_constraints {} {
+    set ::env(SDC_MODE) layout
+    read_sdc [flow_env FLOW_SDC]
+    source [flow_env RC_SETTINGS]
+    uplevel #0 [list source [flow_env DONT_USE_TCL]]
+    set_dont_use $::withdrawn_cells
+    if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+        set_routing_layers -signal $::signal_layers -clock $::signal_layers
+    }
+}
+
+proc run_hook {stage} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set hook $::env(FLOW_HOOKS)/$stage.tcl
+        if {[file exists $hook]} { source $hook }
+    }
+}
+
+proc save_stage {name} {
+    write_db $::flow_build/$name.odb
+    write_def $::flow_build/$name.def
+}
+
+proc master_of {inst} { return [[$inst getMaster] getName] }
+
+proc insts_of {masters} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[master_of $inst] in $masters} { lappend found $inst }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc to_um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# macros: inside the core, R0 or MX, fixed, on the manufacturing grid, apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros [insts_of [list $::grid_macro $::coef_macro]]
+    if {[llength $macros] != 9} { error "flow: [llength $macros] SRAM macros, wanted 9" }
+    set faults {}
+    foreach macro $macros {
+        set name [$macro getName]
+        set box [$macro getBBox]
+        if {[$macro getOrient] ni {R0 MX}} { lappend faults "$name is [$macro getOrient]" }
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is [$macro getPlacementStatus]" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+                || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "$name is off the manufacturing grid" }
+        foreach other $macros {
+            if {$other eq $macro} continue
+            set second [$other getBBox]
+            if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] \
+                    && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} { error "flow: illegal macros: [join $faults {; }]" }
+    puts "flow: [llength $macros] macros legal"
+}
+
+# supplies: every supply pin on its net, and each net's grid connected
+proc check_supplies {floorplanning} {
+    global_connect
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} { puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply" }
+            }
+        }
+    }
+    if {$open} { error "flow: $open supply pins are not connected" }
+    foreach net [list $::power_net $::ground_net] {
+        if {$floorplanning} {
+            check_power_grid -net $net -floorplanning -error_file $::flow_build/grid_$net.rpt
+        } else {
+            check_power_grid -net $net -error_file $::flow_build/grid_$net.rpt
+        }
+    }
+    puts "flow: supplies connected"
+}
+
+# constraints: any finding of check_setup stops the flow, but for the clock
+# pins of unused SRAM ports, which are tied low on purpose
+proc allowed_finding {heading pin} {
+    if {![string match "*unclocked*" $heading] || ![regexp {^(.*)/clk1$} $pin -> name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [master_of $inst] ni [list $::grid_macro $::coef_macro]} { return 0 }
+    set driver [driver_of [[$inst findITerm clk1] getNet]]
+    return [expr {$driver ne "" && [master_of [$driver getInst]] eq $::tie_cell}]
+}
+
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set findings {}
+    set heading ""
+    set items 0
+    foreach line [concat $lines [list "Warning: end"]] {
+        if {[string match "Warning:*" $line]} {
+            if {$heading ne "" && $items == 0} { lappend findings $heading }
+            set heading $line
+            set items 0
+            continue
+        }
+        set pin [string trim $line]
+        if {$pin eq "" || $heading eq ""} continue
+        incr items
+        if {![allowed_finding $heading $pin]} { lappend findings "$heading $pin" }
+    }
+    if {[llength $findings]} {
+        error "flow: check_setup found [llength $findings] faults, see $report: [lindex $findings 0]"
+    }
+    puts "flow: constraints complete"
+}
+
+# Tie cells, buffers and inverters whose outputs reach nothing go, with
+# whatever they leave unloaded in turn.
+proc remove_unloaded {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {__(conb|buf|inv|clkbuf|clkinv)_\d+$} [master_of $inst]] || [$inst isDoNotTouch]} continue
+            set loaded 0
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                lappend outputs $net
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set loaded 1 }
+            }
+            if {$loaded} continue
+            odb::dbInst_destroy $inst
+            foreach net $outputs { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    puts "flow: $removed unloaded tie cells, buffers and inverters removed"
+}

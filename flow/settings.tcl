@@ -1,0 +1,67 @@
+# Flow settings by stage. The Python steps read the plain "set NAME VALUE"
+# lines of this file too, so values stay literal.
+
+# run
+set top egret_cet
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set power_net vccd1
+set ground_net vssd1
+set signal_layers met1-met4
+
+# floorplan
+set utilization 0.45
+set height_over_width 2.0
+set core_margin_x 10.12
+set core_margin_y 10.88
+set row_height 2.72
+set site_width 0.46
+
+# macros
+set grid_macro sky130_sram_2kbyte_1rw1r_32x512_8
+set coef_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set channel 55.0
+set back_gap 10.0
+set column_end 9.0
+set fallback_gap 55.0
+set macro_pin_track_pitch 0.68
+set macro_pin_track_offset 0.15
+set mouth_blockage_depth 0.0
+set mouth_blockage_density 50
+
+# taps
+set tap_distance 14
+
+# pins
+set west_pin_layer met3
+set south_pin_layer met2
+set west_pin_pitch 6.8
+set south_pin_pitch 9.2
+set south_pin_start 120.0
+set pin_length 2.0
+
+# power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 55.2
+set strap4_offset 27.6
+set strap5_width 3.2
+set strap5_pitch 54.4
+set strap5_offset 13.6
+set macro_grid_halo 2.0
+
+# scan
+set scan_chains 8
+set core_chains 7
+
+# address drivers at the SRAM faces
+set address_driver sky130_fd_sc_hd__inv_8
+set address_predriver sky130_fd_sc_hd__inv_4
+set address_driver_gap 1.0
+
+# placement
+set place_density 0.55
+set max_fanout 16
+set repair_slew_margin 10
+set repair_cap_margin 10
