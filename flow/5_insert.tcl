@@ -74,9 +74,13 @@ if {$swapped == 0} { error "flow: no flip-flop to swap" }
 puts "flow: $swapped flip-flops swapped to scan flip-flops, $gates clock gates given a test enable"
 
 # address drivers at the SRAM faces
-# Every address pin of every macro gets its own drive-8 inverter beside the
-# pin, behind a smaller inverter that keeps the logic, because the pins allow
-# only 40 ps of slew.
+# Every address pin of every macro needs its own drive-8 inverter beside the
+# pin, because the pins allow only 40 ps of slew. One that the netlist has
+# already is kept; else one is inserted behind a smaller inverter that keeps
+# the logic. Neither the inverter nor its net to the pin may be resized or
+# buffered later.
+set drive_8 [list $address_driver $address_driver_alternative]
+set kept 0
 set drivers 0
 foreach macro [insts_of [list $grid_macro $coef_macro]] {
     set macro_name [$macro getName]
@@ -85,6 +89,14 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
         if {![regexp {^addr0\[(\d+)\]$} $pin -> bit]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "flow: $macro_name/$pin is open" }
+        set source [driver_of $net]
+        if {$source ne "" && [master_of [$source getInst]] in $drive_8 \
+                && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+            [$source getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr kept
+            continue
+        }
         set base "${macro_name}_addr${bit}"
         set before [new_inst $address_predriver "${base}_predriver"]
         set driver [new_inst $address_driver "${base}_driver"]
@@ -97,10 +109,11 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
         [$driver findITerm Y] connect $out
         $iterm connect $out
         $driver setDoNotTouch 1
+        $out setDoNotTouch 1
         incr drivers
     }
 }
-puts "flow: $drivers address drivers inserted"
+puts "flow: $kept address drivers of the netlist kept, $drivers inserted"
 
 # macro ties
 # Each macro gets its own tie cells, one for the constants of port 0 (wmask0)

@@ -15,11 +15,24 @@ set core [$block getCoreArea]
 set row [to_dbu $row_height]
 set site [to_dbu $site_width]
 set gap [to_dbu $address_driver_gap]
-set pinned {}
-foreach target [concat $driver_targets $tie_targets] {
+set drive_8 [list $address_driver $address_driver_alternative]
+set placements {}
+foreach target $driver_targets {
+    lassign $target macro pin side x y
+    set iterm [[$block findInst $macro] findITerm $pin]
+    set source [driver_of [$iterm getNet]]
+    if {$source eq "" || [master_of [$source getInst]] ni $drive_8} { error "flow: $macro/$pin has no address driver" }
+    lappend placements [list [$source getInst] $side $x $y]
+}
+foreach target $tie_targets {
     lassign $target name side x y
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "flow: no instance $name to place" }
+    lappend placements [list $inst $side $x $y]
+}
+set pinned {}
+foreach placement $placements {
+    lassign $placement inst side x y
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]

@@ -25,8 +25,9 @@ check_constraints $flow_build/check_setup.rpt
 # timing at the slow corner, on placement parasitics
 estimate_parasitics -placement
 set report $flow_build/place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 3 >> $report
 report_wns -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -25,11 +25,15 @@ def main():
 
     try:
         config = flowlib.settings()
-        cells = flowlib.instances(args.netlist)
+        cells = flowlib.connections(args.netlist)
         areas = flowlib.liberty_areas([args.std_lib])
         macros = flowlib.lef_macros(args.macro_lef)
     except (flowlib.FlowError, OSError) as error:
         sys.exit("floorplan: %s" % error)
+
+    # address pins that the netlist does not drive from a drive-8 inverter yet
+    drive_8 = (config["address_driver"], config["address_driver_alternative"])
+    driven = set(pins.get("Y") for cell, _, pins in cells if cell in drive_8)
 
     # instance area as it will stand after the scan swap and the macro edits
     standard = 0.0
@@ -38,12 +42,13 @@ def main():
     macro_count = 0
     address_pins = 0
     unknown = set()
-    for cell, _ in cells:
+    for cell, _, pins in cells:
         if cell in macros:
             width, height = macros[cell]["size"]
             macro_area += width * height
             macro_count += 1
-            address_pins += sum(1 for pin in macros[cell]["pins"] if re.fullmatch(r"addr0\[\d+\]", pin))
+            address_pins += sum(1 for pin, net in pins.items()
+                                if re.fullmatch(r"addr0\[\d+\]", pin) and net not in driven)
             continue
         twin = flowlib.scan_twin(cell, areas)
         if twin:
@@ -94,6 +99,7 @@ def main():
         },
         "instances": len(cells),
         "scan_swapped": swapped,
+        "address_drivers_added": address_pins,
         "netlist": os.path.abspath(args.netlist),
     }
     flowlib.write_json(os.path.join(args.out, "floorplan.json"), plan)
@@ -101,8 +107,8 @@ def main():
         handle.write("initialize_floorplan -site %s -die_area {%s} -core_area {%s}\n" % (
             config["site"], " ".join("%.4f" % v for v in die), " ".join("%.4f" % v for v in core)))
 
-    print("floorplan: %d instances, %d flip-flops to swap, area %.0f um2 (macros %.0f um2)" % (
-        len(cells), swapped, total, macro_area))
+    print("floorplan: %d instances, %d flip-flops to swap, %d address drivers to add, area %.0f um2 "
+          "(macros %.0f um2)" % (len(cells), swapped, address_pins, total, macro_area))
     print("floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %s arrangement" % (
         width, height, die[2], die[3], 100 * plan["utilization"], arrangement))
 

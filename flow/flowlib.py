@@ -48,6 +48,35 @@ def instances(netlist):
     return found
 
 
+NET_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+")
+
+
+def connections(netlist):
+    """[(cell, instance, {pin: net})] of a flat gate netlist, bus pins split into bits."""
+    if not os.path.isfile(netlist):
+        raise FlowError("netlist %s is missing" % netlist)
+    with open(netlist) as handle:
+        text = handle.read()
+    found = []
+    header = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.S | re.M)
+    for match in header.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\((.*?)\)\s*(?:,|$)", body, re.S):
+            nets = [token.lstrip("\\") for token in NET_TOKEN.findall(pin.group(2))]
+            if pin.group(2).strip().startswith("{"):
+                for bit, net in enumerate(reversed(nets)):
+                    pins["%s[%d]" % (pin.group(1), bit)] = net
+            elif nets:
+                pins[pin.group(1)] = nets[0]
+        found.append((cell, name.lstrip("\\"), pins))
+    if not found:
+        raise FlowError("no instance found in %s" % netlist)
+    return found
+
+
 def liberty_areas(paths):
     areas = {}
     for path in paths:

@@ -102,10 +102,14 @@ def main():
                            "width": lefs[master]["size"][0], "height": lefs[master]["size"][1]})
 
     # the column along the east edge, bank 0 south
+    # Height beyond the column's budget widens the channels up to their
+    # limit, and the rest goes to both ends alike.
     banks = 4 if floor["arrangement"] == "column" else 3
     spare = core_y1 - core_y0 - (2 * banks * grid_height + banks * channel + (banks - 1) * back_gap + 2 * end)
     if floor["arrangement"] == "column":
-        channel += spare / banks
+        widened = min(spare / banks, config["channel_max"] - channel)
+        channel += widened
+        end += (spare - banks * widened) / 2
     y = core_y0 + end
     previous_top = core_y0
     for bank in range(banks):
@@ -190,9 +194,8 @@ def main():
     with open(os.path.join(args.plan, "targets.tcl"), "w") as handle:
         handle.write("set driver_targets {\n")
         for driver in drivers:
-            bit = re.search(r"\[(\d+)\]", driver["pin"]).group(1)
-            handle.write("    {%s_addr%s_driver %s %.4f %.4f}\n" % (
-                driver["macro"], bit, driver["side"], driver["x"], driver["y"]))
+            handle.write("    {%s %s %s %.4f %.4f}\n" % (
+                driver["macro"], driver["pin"], driver["side"], driver["x"], driver["y"]))
         handle.write("}\nset tie_targets {\n")
         for tie in ties:
             handle.write("    {%s_port%d_tie %s %.4f %.4f}\n" % (tie["macro"], tie["port"], tie["side"], tie["x"], tie["y"]))

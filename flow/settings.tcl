@@ -22,6 +22,7 @@ set site_width 0.46
 set grid_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set coef_macro sky130_sram_1kbyte_1rw1r_32x256_8
 set channel 55.0
+set channel_max 80.0
 set back_gap 10.0
 set column_end 9.0
 set fallback_gap 55.0
@@ -57,6 +58,7 @@ set core_chains 7
 
 # address drivers at the SRAM faces
 set address_driver sky130_fd_sc_hd__inv_8
+set address_driver_alternative sky130_fd_sc_hd__clkinv_8
 set address_predriver sky130_fd_sc_hd__inv_4
 set address_driver_gap 1.0
 

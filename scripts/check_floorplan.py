@@ -333,6 +333,14 @@ def check_chains(design, lef, faults, figures):
     def pins_of(master):
         return lef.get(master, {}).get("pins", {})
 
+    def single_stage(master):
+        """The output pin of a cell with one signal input and one output (buffer, inverter, delay)."""
+        pins = [(pin, direction) for pin, (direction, use) in pins_of(master).items()
+                if use not in ("POWER", "GROUND")]
+        inputs = [pin for pin, direction in pins if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins if direction == "OUTPUT"]
+        return outputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
+
     def follow(net):
         """Scan inputs and scan_out ports that a net reaches, through buffers and inverters."""
         found = []
@@ -351,10 +359,8 @@ def check_chains(design, lef, faults, figures):
                 master = components[inst]["master"]
                 if pin == "SCD":
                     found.append((inst, pin))
-                elif re.search(r"__(buf|inv|clkbuf|clkinv|dlygate\w*)_\d+$", master):
-                    output = [p for p, (d, _) in pins_of(master).items() if d == "OUTPUT"]
-                    if output and (inst, output[0]) in net_of:
-                        pending.append(net_of[(inst, output[0])])
+                elif single_stage(master) and (inst, single_stage(master)) in net_of:
+                    pending.append(net_of[(inst, single_stage(master))])
         return found
 
     def clock_of(inst):
