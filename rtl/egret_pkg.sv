@@ -45,6 +45,7 @@ package egret_pkg;
     logic        frame_symbol_1;
     logic [7:0]  acquisition_count;
     logic        decisions_on;
+    logic        acquisition;
     logic [11:0] kmax;
     logic [1:0]  constellation;
     logic        rotated;

@@ -1,0 +1,452 @@
+module egret_time_predictor #(
+  parameter int TAPS = 12
+) (
+  input  logic                          clock,
+  input  logic                          reset_n,
+  input  logic                          test_enable,
+
+  input  logic [31:0]                   cell_slot,
+  input  egret_pkg::entry_t             entry_early,
+  input  egret_pkg::entry_t             entry_late,
+  input  egret_pkg::time_coefficients_t time_next,
+
+  input  logic [31:0]                   observation,
+  input  logic [31:0]                   point_prediction,
+
+  input  logic                          raw_read,
+  input  logic                          raw_write,
+  input  logic [8:0]                    raw_address,
+  input  logic [31:0]                   raw_write_data,
+  output logic [31:0]                   raw_read_data,
+
+  output logic                          prediction_valid,
+  output logic [31:0]                   prediction,
+  output logic                          waiting_valid,
+  output logic [3:0]                    waiting_index,
+  output logic [31:0]                   waiting_class,
+  output logic [31:0]                   waiting_frame
+);
+
+  import egret_pkg::*;
+
+  // cell_slot[ENTER + k] is high in cycle k after the equalizer entry
+  localparam int ENTER = 10;
+  localparam int HALF  = TAPS / 2;
+
+  localparam logic signed [15:0] ONE = 16'sh4000;
+
+  function automatic logic [15:0] saturate16(input logic signed [33:0] value);
+    if (value > 34'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -34'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // symbol parity: symbol l writes the macros of parity l, which hold G(l - 2)
+  logic parity;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      parity <= 1'b0;
+    end else if (cell_slot[ENTER + 6] && entry_early.flags[0]) begin
+      parity <= !parity;
+    end
+  end
+
+  // the previous symbol's last write-back still uses its own b
+  time_coefficients_t time_current;
+  logic               time_clock;
+
+  egret_clock_gate u_time_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 1] && entry_early.flags[0]),
+    .test_enable (test_enable),
+    .gated_clock (time_clock)
+  );
+
+  always_ff @(posedge time_clock) begin
+    time_current <= time_next;
+  end
+
+  // write-back of a closed point, G = P + b (O - P)
+  logic [11:0] late_index;
+  logic        late_odd;
+  logic        late_final;
+  logic        writeback;
+  logic        blend_one;
+  logic [15:0] blend;
+  logic [31:0] writeback_prediction;
+  logic [10:0] writeback_point;
+
+  assign late_index = entry_late.index;
+  assign late_odd = late_index[0];
+  assign late_final = late_index == entry_late.kmax;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      writeback <= 1'b0;
+    end else if (cell_slot[ENTER + 7]) begin
+      writeback <= late_odd || late_final;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 7]) begin
+      blend_one <= entry_late.acquisition_count == 8'd0 || entry_late.frame_symbol_0;
+      blend <= time_current.b;
+      writeback_prediction <= point_prediction;
+      writeback_point <= late_index[11:1];
+    end
+  end
+
+  logic signed [16:0] innovation_i;
+  logic signed [16:0] innovation_q;
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 10]) begin
+      innovation_i <= 17'($signed(observation[15:0])) - 17'($signed(writeback_prediction[15:0]));
+      innovation_q <= 17'($signed(observation[31:16])) - 17'($signed(writeback_prediction[31:16]));
+    end
+  end
+
+  // predictions: a regular point of this symbol, or a first point of the next
+  localparam int FIRST_WAITING = TAPS + 3;
+
+  logic [11:0] read_point;
+  logic        regular_read;
+  logic        waiting_read;
+  logic [11:0] waiting_offset;
+  logic        late_acquiring;
+  logic        late_first_loop;
+
+  assign read_point = {1'b0, late_index[11:1]} + 12'(HALF + 2);
+  assign regular_read = !late_odd && 13'(late_index) + 13'(TAPS + 4) <= 13'(entry_late.kmax);
+  assign waiting_offset = late_index - (entry_late.kmax - 12'(FIRST_WAITING));
+  assign waiting_read = 13'(late_index) + 13'(FIRST_WAITING) >= 13'(entry_late.kmax)
+                        && waiting_offset <= 12'(HALF + 1);
+  assign late_acquiring = entry_late.acquisition_count == 8'd0;
+  assign late_first_loop = entry_late.acquisition_count == 8'd1;
+
+  logic               read_regular;
+  logic               read_waiting;
+  logic [10:0]        read_address;
+  logic signed [15:0] class_first;
+  logic signed [15:0] class_second;
+  logic signed [15:0] frame_first;
+  logic signed [15:0] frame_second;
+  logic               older_unused;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_regular <= 1'b0;
+      read_waiting <= 1'b0;
+    end else if (cell_slot[ENTER + 10]) begin
+      read_regular <= regular_read;
+      read_waiting <= waiting_read;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 10]) begin
+      if (regular_read) begin
+        read_address <= read_point[10:0];
+        older_unused <= late_first_loop;
+        if (late_first_loop) begin
+          class_first <= ONE;
+          class_second <= '0;
+        end else if (entry_late.frame_symbol_0) begin
+          class_first <= time_current.frame_a1_0;
+          class_second <= time_current.frame_a2_0;
+        end else if (entry_late.frame_symbol_1) begin
+          class_first <= time_current.frame_a1_1;
+          class_second <= time_current.frame_a2_1;
+        end else begin
+          class_first <= time_current.a1;
+          class_second <= time_current.a2;
+        end
+        frame_first <= ONE;
+        frame_second <= '0;
+      end else begin
+        read_address <= 11'(waiting_offset);
+        older_unused <= late_acquiring;
+        if (late_acquiring) begin
+          class_first <= ONE;
+          class_second <= '0;
+          frame_first <= ONE;
+          frame_second <= '0;
+        end else begin
+          if (entry_late.frame_symbol_0) begin
+            class_first <= time_next.frame_a1_1;
+            class_second <= time_next.frame_a2_1;
+          end else begin
+            class_first <= time_next.a1;
+            class_second <= time_next.a2;
+          end
+          frame_first <= time_next.frame_a1_0;
+          frame_second <= time_next.frame_a2_0;
+        end
+      end
+    end
+  end
+
+  // grid requests, one at a time: raw read 7, raw write 8, grid read 10,
+  // grid write 14, so that cells eight cycles apart never meet on a macro
+  logic        grid_read;
+  logic        grid_write;
+  logic [31:0] grid_value;
+  logic [7:0]  select_next;
+  logic [7:0]  write_next;
+  logic [3:0]  address_load;
+  logic [3:0]  data_load;
+  logic [8:0]  address_next [4];
+  logic [31:0] data_next [4];
+  logic [7:0]  select;
+  logic [7:0]  write;
+  logic [8:0]  bank_address [4];
+  logic [31:0] bank_data [4];
+  logic [31:0] read_data [8];
+
+  assign grid_read = cell_slot[ENTER + 10] && (regular_read || waiting_read);
+  assign grid_write = cell_slot[ENTER + 14] && writeback;
+
+  always_comb begin
+    select_next = '0;
+    write_next = '0;
+    address_load = '0;
+    data_load = '0;
+    for (int b = 0; b < 4; b++) begin
+      address_next[b] = raw_address;
+      data_next[b] = raw_write_data;
+    end
+    if (raw_read) begin
+      select_next[{2'd3, !parity}] = 1'b1;
+      address_load[3] = 1'b1;
+    end
+    if (raw_write) begin
+      select_next[{2'd3, parity}] = 1'b1;
+      write_next[{2'd3, parity}] = 1'b1;
+      address_load[3] = 1'b1;
+      data_load[3] = 1'b1;
+    end
+    if (grid_read) begin
+      if (regular_read) begin
+        select_next[{read_point[10:9], 1'b0}] = 1'b1;
+        select_next[{read_point[10:9], 1'b1}] = 1'b1;
+        address_load[read_point[10:9]] = 1'b1;
+        address_next[read_point[10:9]] = read_point[8:0];
+      end else begin
+        select_next[0] = 1'b1;
+        select_next[1] = 1'b1;
+        address_load[0] = 1'b1;
+        address_next[0] = 9'(waiting_offset);
+      end
+    end
+    if (grid_write) begin
+      select_next[{writeback_point[10:9], parity}] = 1'b1;
+      write_next[{writeback_point[10:9], parity}] = 1'b1;
+      address_load[writeback_point[10:9]] = 1'b1;
+      address_next[writeback_point[10:9]] = writeback_point[8:0];
+      data_load[writeback_point[10:9]] = 1'b1;
+      data_next[writeback_point[10:9]] = grid_value;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      select <= '0;
+      write <= '0;
+    end else begin
+      select <= select_next;
+      write <= write_next;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : gen_bank_request
+    always_ff @(posedge clock) begin
+      if (address_load[b]) begin
+        bank_address[b] <= address_next[b];
+      end
+      if (data_load[b]) begin
+        bank_data[b] <= data_next[b];
+      end
+    end
+  end
+
+  // grid macros, index {bank, odd symbol}
+  egret_grid_ram u_grid_bank0_even (
+    .clock (clock), .select (select[0]), .write (write[0]), .address (bank_address[0]),
+    .write_data (bank_data[0]), .read_data (read_data[0])
+  );
+
+  egret_grid_ram u_grid_bank0_odd (
+    .clock (clock), .select (select[1]), .write (write[1]), .address (bank_address[0]),
+    .write_data (bank_data[0]), .read_data (read_data[1])
+  );
+
+  egret_grid_ram u_grid_bank1_even (
+    .clock (clock), .select (select[2]), .write (write[2]), .address (bank_address[1]),
+    .write_data (bank_data[1]), .read_data (read_data[2])
+  );
+
+  egret_grid_ram u_grid_bank1_odd (
+    .clock (clock), .select (select[3]), .write (write[3]), .address (bank_address[1]),
+    .write_data (bank_data[1]), .read_data (read_data[3])
+  );
+
+  egret_grid_ram u_grid_bank2_even (
+    .clock (clock), .select (select[4]), .write (write[4]), .address (bank_address[2]),
+    .write_data (bank_data[2]), .read_data (read_data[4])
+  );
+
+  egret_grid_ram u_grid_bank2_odd (
+    .clock (clock), .select (select[5]), .write (write[5]), .address (bank_address[2]),
+    .write_data (bank_data[2]), .read_data (read_data[5])
+  );
+
+  egret_grid_ram u_grid_bank3_even (
+    .clock (clock), .select (select[6]), .write (write[6]), .address (bank_address[3]),
+    .write_data (bank_data[3]), .read_data (read_data[6])
+  );
+
+  egret_grid_ram u_grid_bank3_odd (
+    .clock (clock), .select (select[7]), .write (write[7]), .address (bank_address[3]),
+    .write_data (bank_data[3]), .read_data (read_data[7])
+  );
+
+  assign raw_read_data = read_data[{2'd3, !parity}];
+
+  // G(l - 1) and G(l - 2); a first point of the next symbol reads G(l) and G(l - 1)
+  logic [1:0]  read_bank;
+  logic        newer_odd;
+  logic [31:0] newer_grid;
+  logic [31:0] older_grid;
+
+  assign read_bank = read_waiting ? 2'd0 : read_address[10:9];
+  assign newer_odd = read_waiting ? parity : !parity;
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 13]) begin
+      newer_grid <= read_data[{read_bank, newer_odd}];
+      older_grid <= older_unused ? 32'd0 : read_data[{read_bank, !newer_odd}];
+    end
+  end
+
+  // one multiplier pair, its operands registered: write-back at 11, then
+  // a1 G1, a2 G2 and the frame pair at 14 to 17
+  logic signed [15:0] factor_next;
+  logic signed [16:0] operand_i_next;
+  logic signed [16:0] operand_q_next;
+  logic signed [15:0] factor;
+  logic signed [16:0] operand_i;
+  logic signed [16:0] operand_q;
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+
+  always_comb begin
+    factor_next = class_first;
+    operand_i_next = 17'($signed(newer_grid[15:0]));
+    operand_q_next = 17'($signed(newer_grid[31:16]));
+    if (cell_slot[ENTER + 11]) begin
+      factor_next = blend;
+      operand_i_next = innovation_i;
+      operand_q_next = innovation_q;
+    end else if (cell_slot[ENTER + 15]) begin
+      factor_next = class_second;
+      operand_i_next = 17'($signed(older_grid[15:0]));
+      operand_q_next = 17'($signed(older_grid[31:16]));
+    end else if (cell_slot[ENTER + 16]) begin
+      factor_next = frame_first;
+    end else if (cell_slot[ENTER + 17]) begin
+      factor_next = frame_second;
+      operand_i_next = 17'($signed(older_grid[15:0]));
+      operand_q_next = 17'($signed(older_grid[31:16]));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    factor <= factor_next;
+    operand_i <= operand_i_next;
+    operand_q <= operand_q_next;
+  end
+
+  egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_product_i (
+    .clock (clock), .a (factor), .b (operand_i), .product (product_i)
+  );
+
+  egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_product_q (
+    .clock (clock), .a (factor), .b (operand_q), .product (product_q)
+  );
+
+  // write-back value
+  logic signed [17:0] step_i;
+  logic signed [17:0] step_q;
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 13]) begin
+      step_i <= 18'((34'(product_i) + 34'sd8192) >>> 14);
+      step_q <= 18'((34'(product_q) + 34'sd8192) >>> 14);
+    end
+  end
+
+  assign grid_value = blend_one ? observation
+                    : {saturate16(34'($signed(writeback_prediction[31:16])) + 34'(step_q)),
+                       saturate16(34'($signed(writeback_prediction[15:0])) + 34'(step_i))};
+
+  // sums of the two products
+  logic signed [33:0] class_sum_i;
+  logic signed [33:0] class_sum_q;
+  logic signed [33:0] frame_sum_i;
+  logic signed [33:0] frame_sum_q;
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 16]) begin
+      class_sum_i <= 34'(product_i);
+      class_sum_q <= 34'(product_q);
+    end
+    if (cell_slot[ENTER + 17]) begin
+      class_sum_i <= class_sum_i + 34'(product_i) + 34'sd8192;
+      class_sum_q <= class_sum_q + 34'(product_q) + 34'sd8192;
+    end
+    if (cell_slot[ENTER + 18]) begin
+      frame_sum_i <= 34'(product_i);
+      frame_sum_q <= 34'(product_q);
+    end
+    if (cell_slot[ENTER + 19]) begin
+      frame_sum_i <= frame_sum_i + 34'(product_i) + 34'sd8192;
+      frame_sum_q <= frame_sum_q + 34'(product_q) + 34'sd8192;
+    end
+  end
+
+  logic       tag_waiting;
+  logic [3:0] tag_index;
+
+  always_ff @(posedge clock) begin
+    if (cell_slot[ENTER + 18]) begin
+      prediction <= {saturate16(class_sum_q >>> 14), saturate16(class_sum_i >>> 14)};
+      tag_index <= read_address[3:0];
+    end
+    if (cell_slot[ENTER + 20]) begin
+      waiting_class <= prediction;
+      waiting_frame <= {saturate16(frame_sum_q >>> 14), saturate16(frame_sum_i >>> 14)};
+      waiting_index <= tag_index;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      prediction_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+      tag_waiting <= 1'b0;
+    end else begin
+      prediction_valid <= cell_slot[ENTER + 18] && read_regular;
+      if (cell_slot[ENTER + 18]) begin
+        tag_waiting <= read_waiting;
+      end
+      waiting_valid <= cell_slot[ENTER + 20] && tag_waiting;
+    end
+  end
+
+endmodule
