@@ -95,7 +95,8 @@ module egret_time_predictor #(
 
   always_ff @(posedge clock) begin
     if (cell_slot[ENTER + 7]) begin
-      blend_one <= entry_late.acquisition_count == 8'd0 || entry_late.frame_symbol_0;
+      blend_one <= entry_late.acquisition_count == 8'd0
+                   || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0;
       blend <= time_current.b;
       writeback_prediction <= point_prediction;
       writeback_point <= late_index[11:1];
