@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Outline of egret_cet from the netlist's instance area after scan insertion.
-
-The core is a 2:1 rectangle, long edge west, sized so that every instance,
-macros included and taps left out, fills the set utilization once the flip-flops
-are scan flip-flops and the address drivers and macro ties are in.
-"""
+"""Outline of egret_cet from the netlist's instance area after scan insertion."""
 
 import argparse
 import math

@@ -2,9 +2,7 @@
 """Places the nine SRAM macros of egret_cet and plans what goes beside them.
 
 The grid macros are found by their master and told apart by the bank and
-symbol in their instance names. Each bank is a facing pair: the odd-symbol
-macro in R0 with port 0 on its south edge, and the even-symbol macro in MX below
-it with port 0 on its north edge, so that both face one channel.
+symbol in their instance names.
 """
 
 import argparse

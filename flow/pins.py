@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Pin positions of egret_cet: the data ports on the west edge in the neighbor's
-order, south to north and each bus least significant bit first, centred on the
-edge; clocks, resets and scan ports on the south edge from west to east."""
+"""Pin positions of egret_cet."""
 
 import argparse
 import os

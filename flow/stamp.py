@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Content stamp of a stage's inputs.
+"""Content stamp of a stage's inputs: stamp.py STAMP [NAME=VALUE ...] FILE ...
 
-usage: stamp.py STAMP [NAME=VALUE ...] FILE ...
-
-Writes the SHA-256 of every file and value into STAMP, and leaves STAMP
-untouched when nothing changed, so that make reruns a stage only when the
-content of its inputs changes. A missing input is an error.
+STAMP is rewritten only when a file or value changed, so that make reruns a
+stage on a change of content, not of date.
 """
 
 import hashlib

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Build the withdrawn-cell list of Egret-CET from the installed sky130_fd_sc_hd Liberty.
-
-Writes, into the output folder:
-  withdrawn.txt   cell, family and reason, one cell a line
-  dont_use.txt    one cell name a line, for synthesis
-  dont_use.tcl    the Tcl list withdrawn_cells, for set_dont_use in layout
-"""
+"""Builds the withdrawn-cell list of Egret-CET from the installed sky130_fd_sc_hd Liberty."""
 
 import argparse
 import glob

@@ -1,17 +1,7 @@
 #!/usr/bin/env python3
 """Holds the layout of egret_cet to its floorplan and scan targets.
 
-Reads the DEF of the floorplan after scan insertion and the DEF of the placed
-design, with the LEF views, and checks:
-  utilization   instance area, macros in and taps out, over the core at the floorplan
-  keep-outs     no cell in a placement blockage or a macro, every port-1 side of a
-                grid macro (back gaps and column ends) under a blockage
-  pins          data ports on the west edge and the rest on the south edge, in order
-  macros        nine SRAMs, fixed, R0 or MX, facing pairs with the even macro in MX below
-  chains        eight chains from scan_in to scan_out, each on one clock, every scan
-                flip-flop in one, none ending on a synchronizer's first stage
-  layers        pins and signal wires on met1 to met4, met5 for the supplies alone
-Exits 1 on any fault and 2 when an input is missing or cannot be read.
+Exits 1 on any fault, and 2 when an input is missing or cannot be read.
 """
 
 import argparse

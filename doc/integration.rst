@@ -1,0 +1,164 @@
+Egret-CET integration notes
+===========================
+
+Egret-CET is a flat hard block for the sky130 chip, drawn on sky130_fd_sc_hd
+with nine SRAM macros. Its outline is a 2:1 rectangle with the long edge west,
+where all data ports lie. The supplies enter on horizontal met5 straps over the
+whole block, and signals use met1 to met4 only, so no chip signal can cross
+the block. This document gives what the chip needs to place, supply, route and
+time the block. The functions of the ports are given in Egret-CET interface.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist: all instances after scan
+insertion, the nine macros included and the tap cells left out, fill 45% of
+it, and its height is twice its width. The die adds a margin of 10.12 um on
+the west and east and 10.88 um on the south and north (22 sites and 4 rows).
+The outline therefore follows the netlist until RTL freeze, and is fixed from
+then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value at the last run
+   * - die
+     - 1908.08 x 3797.12 um
+   * - core
+     - 1887.84 x 3775.36 um, from (10.12, 10.88)
+   * - instance area at the floorplan
+     - 3,205,843 um², of which 2,467,020 um² macros
+   * - utilization at the floorplan
+     - 44.98%
+
+The values above come from the netlist of TAPS = 12 and change with the RTL
+until freeze.
+
+Pins
+----
+
+Coordinates are in um from the die's lower left corner. The west-edge pins
+are met3 rectangles of 2.0 x 0.3 um against the die edge, on met3 tracks, at a
+pitch of 6.8 um and centred on the edge, in the order of Egret-CET interface,
+section Pin order, from south to north (96 pins). At the last run ci_valid is
+at y = 1575.22 and co_data[23] at y = 2221.22. The south-edge pins are met2
+rectangles of 0.14 x 2.0 um on met2 tracks, at a pitch of 9.2 um from
+x = 119.83, in the order core_clk, core_rst_n, in_clk, in_rst_n, scan_mode,
+scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]. The east and
+north edges have no signal pins.
+
+Every port that switches has a buffer of its own inside the block, and the
+clocks a tree. The port budgets of the block's constraints count from the mean
+clock arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Driver and load
+   * - ci_data, ci_index, ci_flags, ci_valid
+     - in_clk
+     - input delay 5.5 ns, at least 0
+     - sky130_fd_sc_hd__buf_4
+   * - ci_ready
+     - in_clk
+     - output delay 6.2 ns
+     - 10 fF
+   * - co_data, co_csi, co_index, co_flags, co_valid
+     - core_clk
+     - output delay 6.2 ns
+     - 20 fF
+   * - co_ready
+     - core_clk
+     - input delay 6.2 ns, at least 0
+     - sky130_fd_sc_hd__buf_4
+   * - scan_in, scan_out (shift)
+     - core_clk, in_clk for chain 7
+     - input delay 20 ns, output delay 25 ns
+     - sky130_fd_sc_hd__buf_4, 10 fF
+   * - core_rst_n, in_rst_n
+     - asynchronous
+     - at most 12.5 ns to every register
+     - sky130_fd_sc_hd__buf_4
+
+Supplies
+--------
+
+The block has one supply pair, vccd1 (1.8 V) and vssd1, which also supplies
+the SRAMs. The supply pins are horizontal met5 straps 3.2 um wide that run the
+full width of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (y, um from the die's lower left corner)
+     - Width
+     - Pitch
+   * - vccd1
+     - 24.48 + 54.4·k
+     - 3.2 um
+     - 54.4 um
+   * - vssd1
+     - 51.68 + 54.4·k
+     - 3.2 um
+     - 54.4 um
+
+At the last run this gives 70 vccd1 and 69 vssd1 straps. The chip's met5
+straps over the block must lie on the same centres, or the chip must connect
+to every strap at both die edges. Inside the block, met1 rails along the
+rows join vertical met4 straps (1.6 um wide, 55.2 um pitch, vccd1 at
+x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
+the met4 straps join the met5 straps. Over the macros only met5 runs; it
+joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
+drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
+coefficient macro; it has not yet been analysed on this grid.
+
+Floorplan
+---------
+
+The eight grid macros (sky130_sram_2kbyte_1rw1r_32x512_8) form a column
+against the east edge of the core, one facing pair for each bank, bank 0 in
+the south. In each pair the odd-symbol macro is in R0 with port 0 on its south
+edge, and the even-symbol macro is in MX below it with port 0 on its north
+edge, so that both face one channel of rows that holds the bank's registers
+and tie cells. The column's budget is 8 macros of 416.54 um, four channels of
+55 um, three back gaps of 10 um and 9 um at each end, 3,600 um in all. A taller
+core widens the channels to at most 80 um and gives the rest to the two ends.
+The back gaps and the ends face the unused port 1 of the macros; they hold
+placement blockages and no rows, and carry only the wires of port 1. The
+coefficient macro (sky130_sram_1kbyte_1rw1r_32x256_8) lies in R0 against the
+north edge of the core, centred over the logic region, with port 0 facing
+south. Should the core be shorter than the column, bank 3's pair moves west of
+the column against the north edge and the coefficient macro lies south of it.
+
+Every SRAM address pin is driven by its own drive-8 inverter placed beside the
+pin, because the pins allow 40 ps of slew; sign-off holds any pin that still
+misses it to the constraints' limit of 0.75 ns.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops at the last run
+   * - 0 to 6
+     - core_clk
+     - 1,618 each
+   * - 7
+     - in_clk
+     - 701
+
+The chains run from scan_in[n] to scan_out[n] and are stitched by placement:
+each chain takes a strip of the die, up its west half and down its east half,
+so that both ends lie near the south edge. No chain changes clock, and none
+ends on a synchronizer's first stage. In shift mode scan_mode and scan_en are
+1 and both clocks run at 20 MHz; scan inputs are due 20 ns and scan outputs
+25 ns after the clock at the registers. The chip must hold scan_mode and
+scan_en at 0 in functional operation.
