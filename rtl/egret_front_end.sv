@@ -248,6 +248,8 @@ module egret_front_end (
   logic [1:0]  cell_type;
   logic        cell_pn;
   logic        cell_decisions;
+  logic        cell_acquisition;
+  logic        symbol_acquisition;
   logic [3:0]  symbol_phase;
 
   assign symbol_phase = frame_symbol[3:0] & 4'(pattern_dy(active_mode[4:2]) - 5'd1);
@@ -259,7 +261,7 @@ module egret_front_end (
   logic [11:0] following_symbol;
   logic [11:0] following_increment;
   logic [1:0]  following_type;
-  logic        following_decisions;
+  logic        following_acquired;
   logic [3:0]  written_p2_symbols;
   logic [5:0]  written_decision_start;
 
@@ -280,7 +282,7 @@ module egret_front_end (
     end else begin
       following_type <= SYMBOL_DATA;
     end
-    following_decisions <= {2'b00, complete_symbols} >= {4'd0, written_decision_start} && !written_mode[6];
+    following_acquired <= {2'b00, complete_symbols} >= {4'd0, written_decision_start};
   end
 
   // a frame start gives symbol 0, a P2 symbol, and a restart gives n = 0
@@ -290,19 +292,22 @@ module egret_front_end (
       cell_count = symbol_count;
       cell_pn = symbol_pn;
       cell_type = symbol_type;
+      cell_acquisition = symbol_acquisition;
       cell_decisions = symbol_decisions;
     end else if (frame_start) begin
       cell_frame_symbol = 12'd0;
       cell_count = restart ? 8'd0 : complete_symbols;
       cell_pn = pn_chip;
       cell_type = SYMBOL_P2;
+      cell_acquisition = restart || !following_acquired;
       cell_decisions = 1'b0;
     end else begin
       cell_frame_symbol = following_symbol;
       cell_count = restart ? 8'd0 : complete_symbols;
       cell_pn = pn_chip;
       cell_type = following_type;
-      cell_decisions = !restart && following_type != SYMBOL_P2 && following_decisions;
+      cell_acquisition = restart || !following_acquired;
+      cell_decisions = !restart && following_type != SYMBOL_P2 && following_acquired && !written_mode[6];
     end
   end
 
@@ -339,6 +344,7 @@ module egret_front_end (
       symbol_pn <= cell_pn;
       symbol_type <= cell_type;
       symbol_decisions <= cell_decisions;
+      symbol_acquisition <= cell_acquisition;
     end
   end
 
@@ -433,6 +439,7 @@ module egret_front_end (
       word_entry.frame_symbol_1 = cell_frame_symbol == 12'd1;
       word_entry.acquisition_count = cell_count;
       word_entry.decisions_on = cell_decisions;
+      word_entry.acquisition = cell_acquisition;
       word_entry.kmax = kmax;
       word_entry.constellation = mode[6:5];
       word_entry.rotated = mode[7];
