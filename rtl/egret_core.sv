@@ -21,8 +21,8 @@ module egret_core #(
 
   import egret_pkg::*;
 
-  // An entry is at the port in cycle -10 and enters the equalizer in cycle 0;
-  // cell_slot[ENTER + k] is high in cycle k. Its result leaves in cycle
+  // An entry is at the port in cycle -10 and enters the equalizer in cycle 0,
+  // and cell_slot[ENTER + k] is high in cycle k. Its result leaves in cycle
   // RESULT, late enough for the threshold reads of a symbol end.
   localparam int ENTER  = 10;
   localparam int RESULT = 39;

@@ -371,7 +371,7 @@ module egret_equalizer (
     endcase
   end
 
-  // level index, decided point and distance; the compares form a thermometer
+  // level index, decided point and distance from the thermometer of compares
   function automatic logic [7:0] boundary(input logic [6:0] above);
     return {above, 1'b1} & {1'b1, ~above};
   endfunction

@@ -189,7 +189,7 @@ module egret_estimator (
     end
   end
 
-  // sums of the symbol; the first cell of a symbol starts them anew
+  // sums of the symbol, started anew by its first cell
   logic               carrier_term;
   logic               time_term;
   logic               symbol_first;
@@ -439,7 +439,7 @@ module egret_estimator (
     end
   end
 
-  // classes: selected at the end of symbol l, used from symbol l + 2
+  // classes selected at the end of symbol l serve symbol l + 2
   function automatic logic [3:0] count_ones(input logic [14:0] bits);
     logic [3:0] total;
     total = 4'd0;
@@ -492,6 +492,24 @@ module egret_estimator (
       end
     end
   end
+
+  // The next entry's threshold write is applied 8 cycles after the end cell
+  // leaves, so no read may come later. The check is armed by the first reset.
+  logic       read_check_armed = 1'b0;
+  logic [5:0] since_end;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_check_armed <= 1'b1;
+      since_end <= 6'd0;
+    end else if (!selecting || !end_left) begin
+      since_end <= 6'd0;
+    end else if (since_end != 6'd63) begin
+      since_end <= since_end + 6'd1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || !read_check_armed) reading |-> since_end < 6'd8);
 
   // symbol report, taken as the end cell arrives
   always_ff @(posedge clock) begin

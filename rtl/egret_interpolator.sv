@@ -218,7 +218,7 @@ module egret_interpolator #(
   // the write-back takes the prediction of the point that has just closed
   assign point_prediction = late_index == entry_late.kmax ? final_point : leaving;
 
-  // behind entries; below carrier 2 every entry copies point 0
+  // behind entries, all copies of point 0 below carrier 2
   logic behind_clock;
 
   egret_clock_gate u_behind_gate (

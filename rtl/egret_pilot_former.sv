@@ -38,8 +38,8 @@ module egret_pilot_former (
   assign value_i = cell_value[11:0];
   assign value_q = cell_value[23:12];
 
-  // u = y conj(x), u16 = sat16(round(u, 9)); a reference pilot comes with
-  // x = s g and takes h = sat16(round(u, 8)) here
+  // u = y conj(x) and u16. A reference pilot comes with x = s g and is
+  // rounded by 8 bits here, which gives its h.
   logic signed [25:0] product_ii;
   logic signed [25:0] product_qq;
   logic signed [25:0] product_qi;

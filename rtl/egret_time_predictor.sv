@@ -45,7 +45,7 @@ module egret_time_predictor #(
     return value[15:0];
   endfunction
 
-  // symbol parity: symbol l writes the macros of parity l, which hold G(l - 2)
+  // symbol l writes the macros of its parity, which hold G(l - 2)
   logic parity;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -319,7 +319,7 @@ module egret_time_predictor #(
 
   assign raw_read_data = read_data[{2'd3, !parity}];
 
-  // G(l - 1) and G(l - 2); a first point of the next symbol reads G(l) and G(l - 1)
+  // G(l - 1) and G(l - 2), or G(l) and G(l - 1) for a first point of the next symbol
   logic [1:0]  read_bank;
   logic        newer_odd;
   logic [31:0] newer_grid;
