@@ -439,8 +439,12 @@ come straight from their ports.
 
 No port accepts a transfer while the logic behind it is in reset: ci_ready is
 low while either domain is in reset and until the FIFO is empty again, and
-co_valid is low while the core is in reset. The first word offered in the
-first cycle in which ci_ready is high again is accepted as usual.
+co_valid is low while the core is in reset. ci_ready falls at once with
+in_rst_n, but it sees core_rst_n through the write side's synchronizer, so it
+can stay high for up to three in_clk edges after core_rst_n falls. A word
+accepted in those edges is discarded by the flush, as every word in the FIFO
+is. The first word offered in the first cycle in which ci_ready is high again is
+accepted as usual.
 
 Where requests meet
 -------------------
