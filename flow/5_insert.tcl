@@ -75,10 +75,11 @@ puts "flow: $swapped flip-flops swapped to scan flip-flops, $gates clock gates g
 
 # address drivers at the SRAM faces
 # Every address pin of every macro needs its own drive-8 inverter beside the
-# pin, because the pins allow only 40 ps of slew. One that the netlist has
-# already is kept; else one is inserted behind a smaller inverter that keeps
-# the logic. Neither the inverter nor its net to the pin may be resized or
-# buffered later.
+# pin, because the pins allow only 40 ps of slew, and that inverter needs a
+# sharp input edge of its own, so a stage in front of it is placed beside it
+# too. A drive-8 inverter that the netlist has already is kept and gets a
+# buffer in front; else an inverter pair is inserted. Neither stage nor the
+# nets between them and the pin may be resized or buffered later.
 set drive_8 [list $address_driver $address_driver_alternative]
 set kept 0
 set drivers 0
@@ -89,31 +90,38 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
         if {![regexp {^addr0\[(\d+)\]$} $pin -> bit]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "flow: $macro_name/$pin is open" }
+        set base "${macro_name}_addr${bit}"
         set source [driver_of $net]
         if {$source ne "" && [master_of [$source getInst]] in $drive_8 \
                 && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-            [$source getInst] setDoNotTouch 1
-            $net setDoNotTouch 1
+            set driver [$source getInst]
+            set input [$driver findITerm A]
+            set far [$input getNet]
+            set before [new_inst $address_prestage "${base}_prestage"]
+            set middle [new_net "${base}_sharp"]
+            $input disconnect
+            [$before findITerm A] connect $far
+            [$before findITerm X] connect $middle
+            $input connect $middle
+            set out $net
             incr kept
-            continue
+        } else {
+            set before [new_inst $address_predriver "${base}_predriver"]
+            set driver [new_inst $address_driver "${base}_driver"]
+            set middle [new_net "${base}_inverted"]
+            set out [new_net "${base}_driven"]
+            $iterm disconnect
+            [$before findITerm A] connect $net
+            [$before findITerm Y] connect $middle
+            [$driver findITerm A] connect $middle
+            [$driver findITerm Y] connect $out
+            $iterm connect $out
+            incr drivers
         }
-        set base "${macro_name}_addr${bit}"
-        set before [new_inst $address_predriver "${base}_predriver"]
-        set driver [new_inst $address_driver "${base}_driver"]
-        set middle [new_net "${base}_inverted"]
-        set out [new_net "${base}_driven"]
-        $iterm disconnect
-        [$before findITerm A] connect $net
-        [$before findITerm Y] connect $middle
-        [$driver findITerm A] connect $middle
-        [$driver findITerm Y] connect $out
-        $iterm connect $out
-        $driver setDoNotTouch 1
-        $out setDoNotTouch 1
-        incr drivers
+        foreach object [list $before $middle $driver $out] { $object setDoNotTouch 1 }
     }
 }
-puts "flow: $kept address drivers of the netlist kept, $drivers inserted"
+puts "flow: $kept address drivers of the netlist kept with a buffer in front, $drivers inverter pairs inserted"
 
 # macro ties
 # Each macro gets its own tie cells, one for the constants of port 0 (wmask0)

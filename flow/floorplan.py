@@ -36,14 +36,19 @@ def main():
     macro_area = 0.0
     macro_count = 0
     address_pins = 0
+    kept_drivers = 0
     unknown = set()
     for cell, _, pins in cells:
         if cell in macros:
             width, height = macros[cell]["size"]
             macro_area += width * height
             macro_count += 1
-            address_pins += sum(1 for pin, net in pins.items()
-                                if re.fullmatch(r"addr0\[\d+\]", pin) and net not in driven)
+            for pin, net in pins.items():
+                if re.fullmatch(r"addr0\[\d+\]", pin):
+                    if net in driven:
+                        kept_drivers += 1
+                    else:
+                        address_pins += 1
             continue
         twin = flowlib.scan_twin(cell, areas)
         if twin:
@@ -58,7 +63,8 @@ def main():
     if macro_count == 0:
         sys.exit("floorplan: no macro of %s in %s" % (", ".join(sorted(macros)), args.netlist))
 
-    drivers = address_pins * (areas[config["address_driver"]] + areas[config["address_predriver"]])
+    drivers = address_pins * (areas[config["address_driver"]] + areas[config["address_predriver"]]) \
+        + kept_drivers * areas[config["address_prestage"]]
     ties = 2 * macro_count * areas[config["tie_cell"]]
     total = standard + drivers + ties + macro_area
 
