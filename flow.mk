@@ -140,7 +140,7 @@ place: $(FLOW_BUILD)/8_place.odb
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)
 	@test -f $(SIGNOFF_CONFIG) || { echo "flow: $(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
 # equivalence of the placed netlist with the RTL, scan_en held at 0 and the
 # scan outputs left out
