@@ -69,7 +69,7 @@ $(VIEWS)/views.done: $(VIEWS)/views.inputs
 $(MACRO_LEFS) $(MACRO_LIBS): $(VIEWS)/views.done
 
 # synthesis
-synth: $(NETLIST)
+synth: $(NETLIST) $(SYNTH_BUILD)/units.txt
 
 $(SYNTH_BUILD)/synth.inputs: $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_JSON)"; exit 1; }

@@ -120,6 +120,7 @@ coefficient macro; it has not yet been analysed on this grid.
 Floorplan
 ---------
 
+The macros are those of Egret-CET design specification, section Memories.
 The eight grid macros (sky130_sram_2kbyte_1rw1r_32x512_8) form a column
 against the east edge of the core, one facing pair for each bank, bank 0 in
 the south. In each pair the odd-symbol macro is in R0 with port 0 on its south
@@ -155,7 +156,9 @@ Scan
      - in_clk
      - 701
 
-The chains run from scan_in[n] to scan_out[n] and are stitched by placement:
+The modes and the chains' clocks are those of Egret-CET design
+specification, section Clocks and modes. The chains run from scan_in[n] to
+scan_out[n] and are stitched by placement:
 each chain takes a strip of the die, up its west half and down its east half,
 so that both ends lie near the south edge. No chain changes clock, and none
 ends on a synchronizer's first stage. In shift mode scan_mode and scan_en are
