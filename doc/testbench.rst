@@ -128,7 +128,7 @@ Workload figure
 
 With ``+sink=workload`` the bench stalls the output several times: shortly
 before symbol ends and before groups of configuration words, at least 400
-words apart, ten at most. It holds co_ready low from the word ``+stall_lead``
+words apart, 24 at most. It holds co_ready low from the word ``+stall_lead``
 (48) words ahead of the symbol end or group, until an in_clk edge finds
 ci_ready low with a word waiting, which means the input FIFO is full. It then
 raises co_ready and measures the drain.
@@ -140,7 +140,9 @@ free-flowing traffic before. Over each drain the bench counts the core cycles
 from the release to that output, and the input words whose outputs left, from
 the case's word numbers, so that a configuration write counts as a word. It
 prints each drain and the worst as ``FIGURE cycles_per_cell N``, and fails
-above 8 or when no drain was measured.
+above 8 or when no drain was measured. A drain of fewer than 16 words (the
+FIFO's depth) is reported but not counted, since the FIFO then never held a
+backlog.
 
 Runs
 ----
@@ -228,7 +230,7 @@ random; in four states the same run starts from unknown values.
      - off
      - random inputs before and during the power-up reset
    * - ``+stall_lead=N``, ``+stalls=N``
-     - 48, 10
+     - 48, 24
      - workload stall placement and count
    * - ``+timeout_us=N``
      - from the case
@@ -265,10 +267,8 @@ grid macros, 1 coefficient macro and at least one clock gate. A second run
 with ``+xcheck_inject`` forces one grid macro's csb0 unknown after the power-up
 reset, and ``make xcheck`` fails unless that run fails.
 
-The macros' contents are never reset, so the probes fill them with random
-values at time 0. Left unknown, they would make much of the datapath unknown
-through the four-state arithmetic of the model, although real contents are
-always 0 or 1.
+The macros start with unknown contents, as the kit's models leave them, so
+unknown read data reaches the datapath as it would from a real power-up.
 
 Limits
 ------

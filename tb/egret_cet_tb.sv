@@ -62,7 +62,7 @@ module egret_cet_tb;
   int    gap_percent = 0;
   int    timeout_us = 0;
   int    stall_lead = 48;
-  int    stall_limit = 10;
+  int    stall_limit = 24;
   bit    fill_at_cut = 1'b0;
   bit    random_start = 1'b0;
 
@@ -489,7 +489,9 @@ module egret_cet_tb;
         cycles = core_cycle - release_cycle + 1;
         words = word - release_word;
         measuring = 1'b0;
-        if (words > 0) begin
+        if (words < 16) begin
+          $display("drain from input word %0d ended after %0d words, too short to measure", release_word + 1, words);
+        end else begin
           ratio = real'(cycles) / real'(words);
           drains++;
           $display("drain %0d: from input word %0d to %0d, %0d core cycles, %0d words, %.3f cycles per word", drains,
@@ -587,10 +589,12 @@ module egret_cet_tb;
 
   // sink
   task automatic run_sink();
+    int hold;
     forever begin
       @(posedge core_clk);
       #(DriveNs);
       sink_random = step_random(sink_random);
+      hold = 1;
       if (inputs_random) begin
         co_ready = sink_random[7];
       end else if (release_request) begin
@@ -607,9 +611,16 @@ module egret_cet_tb;
         co_ready = 1'b0;
       end else if (sink_mode == "random") begin
         co_ready = (sink_random[9:8] != 2'd0);
+        hold = 1 + sink_random[11:10];
       end else begin
         co_ready = 1'b1;
       end
+
+      // sleep while nothing can change co_ready, which saves a wake-up every cycle
+      if (co_ready === 1'b1 && sink_mode != "random" && !inputs_random && !release_request && !co_pulse && !co_hold)
+        wait (inputs_random || release_request || co_pulse || co_hold);
+      else if (hold > 1)
+        #((hold - 1) * core_period_ns);
     end
   endtask
 
@@ -646,8 +657,7 @@ module egret_cet_tb;
         if (source_random[6:0] % 100 < gap_percent)
           gap = 1 + source_random[15:8] % 24;
       end
-      repeat (7 + gap) @(posedge in_clk);
-      #(DriveNs);
+      #((7 + gap) * InPeriodNs);
     end
     first_after_reset = 1'b0;
     ci_flags = in_flags[g];

@@ -231,14 +231,10 @@ module egret_cet_xcheck_sram_probe #(
 
   int number;
 
-  // the macro contents are never reset, so they start as random known values
-  // rather than unknown, which would otherwise flood the datapath
   if (Grid) begin : grid
     initial begin
       number = egret_cet_xcheck_tb.grid_probes;
       egret_cet_xcheck_tb.grid_probes++;
-      for (int i = 0; i < 512; i++)
-        sky130_sram_2kbyte_1rw1r_32x512_8.mem[i] = $urandom;
       if (number == 0 && $test$plusargs("xcheck_inject")) begin
         wait (egret_cet_xcheck_tb.checking);
         #2000.0;
@@ -250,8 +246,6 @@ module egret_cet_xcheck_sram_probe #(
     initial begin
       number = egret_cet_xcheck_tb.coefficient_probes;
       egret_cet_xcheck_tb.coefficient_probes++;
-      for (int i = 0; i < 256; i++)
-        sky130_sram_1kbyte_1rw1r_32x256_8.mem[i] = $urandom;
     end
   end
 
