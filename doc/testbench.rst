@@ -82,9 +82,9 @@ Checks
    * - the workload's worst drain is 8 core cycles per cell or less
      - the figure
 
-The three core_clk edges of grace after a core reset asserts cover the
-two-stage synchronizer that carries the core reset into the in_clk domain and
-the register that drives ci_ready. A run stops after the fifth failure. Every
+The three in_clk edges of grace after a core reset asserts are those that
+Egret-CET interface allows for the synchronizer that carries the core reset
+into the in_clk domain. A run stops after the fifth failure. Every
 failure is reported with ``$error``, and the last line is ``BENCH PASS`` or
 ``BENCH FAIL``. Verilator stops at the first ``$error`` unless its error limit
 is raised with ``+verilator+error+limit+N``, which the project's script does.
@@ -283,9 +283,9 @@ Limits
 * Reset phases are spread over the runs (resets 0 to 2, input_reset 3 to 5,
   restart 6 and 7). Each kind of reset meets every phase only if its case has
   at least eight cuts of that kind.
-* The grace of three in_clk edges after a core reset asserts is taken from the
-  synchronizer depth that Egret-CET interface states. A ci_ready that stays
-  high for those edges is not flagged.
+* ci_ready may stay high for three in_clk edges after a core reset asserts, as
+  Egret-CET interface allows, and the bench offers no word then, so a word
+  taken in those edges and not discarded would go unseen.
 * Scan shift is not exercised, and scan_en and scan_mode are held at 0 outside
   the random start.
 * The four-state check watches the control signals listed above, not every
