@@ -40,7 +40,7 @@ The source drives one input word at a time, 1 ns after an in_clk edge, and
 holds it until an edge samples ci_ready high. The next word is driven after
 seven more edges, so at most one word is taken in eight in_clk cycles, the
 highest rate the interface allows. ``+gaps=P`` adds 1 to 24 idle cycles before
-P percent of the words. While ci_valid is low the other ci_ lines carry random
+P percent of the words. While ci_valid is low, ci_flags, ci_index and ci_data carry random
 values, which the block must ignore.
 
 The sink drives co_ready 1 ns after each core_clk edge. It is always high by
@@ -64,7 +64,7 @@ Checks
    * - every expected output arrives, waiting up to 4,000 core cycles after the
        last one
      - the number missing and the first of them
-   * - co_ flags, index, CSI and data are held while co_valid is high and
+   * - co_flags, co_index, co_csi and co_data are held while co_valid is high and
        co_ready low, and co_valid does not fall then
      - output changed while co_ready was low
    * - ci_ready is low at every in_clk edge while in_rst_n is low, and from the
@@ -95,9 +95,9 @@ Segments and resets
 A case is a list of segments, each started by the reset named in its ``S``
 line (Egret-CET verification, section Case files). The source sends the first
 CUT words of a segment, then applies the next segment's reset and goes on with
-that segment. A reset falls 0.3 ns before one of the eight core_clk edges that
-follow the last word, the edge number being the run's ``+phase`` plus the number
-of resets so far, modulo 8. This places the reset in each cycle of a transfer
+that segment. A reset falls 0.3 ns before the second to the ninth core_clk
+edge after the last word is taken, the choice being the run's ``+phase`` plus
+the number of resets so far, modulo 8. This places the reset in each cycle of a transfer
 between the clocks, from the write in the in_clk domain through the core's
 synchronizer and read to the return of the read pointer. After the reset the
 next segment's first word is driven at once, so that it is taken in the first
