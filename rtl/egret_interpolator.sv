@@ -517,6 +517,8 @@ module egret_interpolator #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       loop_armed <= 1'b1;
+    end else begin
+      loop_armed <= loop_armed;
     end
   end
 
