@@ -16,6 +16,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 remove_unloaded
 detailed_placement
+
+# a second pass for what legalization moved
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
 check_placement -verbose -report_file_name $flow_build/placement.rpt
 
 check_macros
