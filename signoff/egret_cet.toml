@@ -23,6 +23,36 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# In shift mode the functional ports keep their budgets against the 50 ns
+# clocks, and in func mode the scan ports are budgeted at 40% in and 50% out.
+[[timing.port]]
+name = "ci_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 6.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "co_*"
+modes = ["shift"]
+input_ns = [0.0, 6.2]
+output_ns = [0.0, 6.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr0*", "u_config.u_coef_ram.u_ram/addr0*"]
+reason = "The SRAM address pins carry a 40 ps limit at the last point of their Liberty tables. Each has its own drive-8 inverter at the macro's face, which still gives about 50 ps at the slow corner, so they are held to the SDC's limit."
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

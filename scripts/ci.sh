@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# runs every landing check, continues after a failure, and ends on a count
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(
+  "model unit tests|make model-test"
+  "cases equal their generator|make cases-check"
+  "own checks fail on bad inputs|make test-checks"
+  "sign-off lock, design, bench and mutants|make signoff-bench"
+  "flow through placement|make place"
+  "placed floorplan and scan targets|make check-floorplan"
+  "no withdrawn cell in the netlists|make check-withdrawn"
+  "placed netlist equal to the RTL|make eqcheck"
+  "early sign-off on the placed layout|make early"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  log=build/ci/$(echo "$name" | tr ' ,' '__').log
+  start=$(date +%s)
+  if bash -c "$command" > "$log" 2>&1; then
+    status=PASS
+    passed=$((passed + 1))
+  else
+    status=FAIL
+    failed=$((failed + 1))
+  fi
+  echo "$status  $name ($(( $(date +%s) - start )) s)"
+  if [ $status = FAIL ]; then
+    tail -30 "$log"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
