@@ -451,27 +451,106 @@ Size
 ----
 
 TAPS is the sizing parameter, between 12 and 16, and throughput does not depend
-on it. It is set at the first synthesis to come nearest 38,000 cells.
+on it. The plan estimated 43,000 to 54,000 cells at 16 taps and expected TAPS
+near 12 to come nearest 38,000. The first synthesis of the full RTL (TAPS = 12,
+slow corner, registers kept, hierarchy kept for counting) gave 70,532 cells, so
+TAPS is 12, the least allowed, and the planned size is corrected to about
+70,000 cells. Nothing was padded or cut.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
-   * - cell front end
+     - Plan (cells)
+     - First synthesis (cells)
+     - Flip-flops
+   * - cell front end (FIFO and front end)
      - 2,500
+     - 2,946
+     - 1,216
    * - equalizer and slicer
      - 7,000
+     - 11,778
+     - 1,187
    * - virtual-pilot former
      - 3,000
+     - 4,446
+     - 312
    * - time predictor and grid interface
      - 4,000
-   * - frequency interpolator, per tap
-     - 1,300 to 2,000
+     - 6,737
+     - 1,218
+   * - frequency interpolator (12 taps)
+     - 15,600 to 24,000
+     - 31,646
+     - 4,041
    * - Doppler and delay-spread estimator
      - 2,500
+     - 5,442
+     - 734
    * - configuration, status and output
      - 3,000
+     - 6,738
+     - 2,710
+   * - total
+     - 38,000
+     - 70,532
+     - 12,027
+
+The interpolator carries more than its taps: the window of observations and
+predictions, the next symbol's first predictions in both versions, the double
+coefficient buffer and the loop's C·d path. The equalizer holds all level
+products of rotated 16-QAM at once. The class tables and thresholds are 1,552
+flip-flops behind clock gates. The standard cells take about 0.7 mm² before
+scan and 0.74 mm² after it, against the macros' 2.47 mm² (eight of 683.1 ×
+416.54 um and one of 479.78 × 397.5 um).
+
+Floorplan
+---------
+
+Utilization is counted as the flow counts it at the floorplan: the area of all
+instances, macros included, over the core area, with the scan-inserted netlist
+and no taps. At 45% and the first synthesis's 3.21 mm² of instances the core is
+7.12 mm², or 1,888 um wide and 3,775 um tall with the long edge west. The exact
+outline is fixed at RTL freeze (Egret-CET integration notes, section Outline).
+
+Two rules follow from the kit. Macros stay in R0 or MX, so that their vertical
+met4 supply stripes meet the horizontal met5 straps, and signals route on met1
+to met4 only. The macros block met1 to met4, so no signal crosses a macro.
+
+The grid macros form four facing pairs in a column along the east edge, one
+pair per bank, bank 0 in the south. In each pair the odd-symbol macro is R0
+with port 0 on its south edge and the even-symbol macro MX below it with port
+0 on its north edge, so that both face one channel, which holds the bank's
+read registers, address drivers and port-1 tie cells and opens west toward the
+logic. The column needs 8 × 416.54 um, four channels of 55 um, three back gaps
+of 10 um and 9 um at each end, or 3,600 um. The core is 175 um taller, which
+widens each channel to 80 um and leaves about 46 um at each end. The back gaps
+and ends face the macros' unused port 1 and hold placement blockages. The
+coefficient macro lies against the north edge over the logic region with its
+port facing south, toward the interpolator.
+
+The logic lies west of the column along the pin edge. The input FIFO sits at
+the ci_ pins and the output buffer at the co_ pins, both near the middle of the
+west edge, and the decision loop forms one cluster at their height. The time
+predictor lies between that cluster and the middle of the column.
+
+The supplies enter on horizontal met5 straps over the whole block, which are
+its supply pins. The logic region has met1 rails and vertical met4 straps, and
+over the macros only met5 runs and joins each macro's met4 stripes. Pitches and
+offsets are given in the integration notes.
+
+Clock distribution
+------------------
+
+core_clk enters on the south edge and is distributed by a tree with branches
+to the logic cluster and to each bank channel, where each SRAM clock pin is
+balanced with its own read registers. in_clk has a small tree at the FIFO's
+write side. Both trees use clock buffers and inverters of drive 8 or less,
+because larger ones are withdrawn. Registers behind clock gates
+(egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,
+the grid and estimator state and the class tables. In shift mode every gate is
+open through its test enable.
 
 Structure
 ---------
