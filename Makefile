@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/egret_cet.toml
 include flow.mk
 include tools/bench.mk
 
-.PHONY: all ci model-test cases cases-check signoff-bench
+.PHONY: all ci model-test cases cases-check signoff-bench picture
 
 all: place
 
@@ -33,3 +33,8 @@ signoff-bench:
 
 ci:
 	scripts/ci.sh
+
+# layout picture for the README, from the placed DEF
+picture: $(PLACED_DEF)
+	$(PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) --out runs/placement.png \
+		--lef $(STD_LEF) $(MACRO_LEFS)
