@@ -14,6 +14,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 STD_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -35,12 +36,12 @@ PLACED_NETLIST = $(FLOW_BUILD)/$(TOP)_placed.v
 PLACED_DEF = $(FLOW_BUILD)/8_place.def
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-export FLOW_BUILD TECH_LEF STD_LEF STD_LIB MACRO_LEFS MACRO_LIBS DONT_USE_TCL RC_SETTINGS TRACKS_TCL NETLIST
+export FLOW_BUILD TECH_LEF STD_LEF STD_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_TCL RC_SETTINGS TRACKS_TCL NETLIST
 export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place early eqcheck check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts early eqcheck check-floorplan check-withdrawn \
 	test-checks flow-times flow-clean FORCE
 
 # cell list
@@ -130,12 +131,15 @@ $(eval $(call stage,5_insert,$(FLOW_BUILD)/4_grid.odb))
 $(eval $(call stage,6_global_place,$(FLOW_BUILD)/5_insert.odb $(PLAN)/targets.tcl))
 $(eval $(call stage,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb))
 $(eval $(call stage,8_place,$(FLOW_BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,9_cts,$(FLOW_BUILD)/8_place.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_BUILD)/8_place.odb
 
 floorplan: $(FLOW_BUILD)/5_insert.odb
 
 place: $(FLOW_BUILD)/8_place.odb
+
+cts: $(FLOW_BUILD)/9_cts.odb
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)

@@ -12,8 +12,21 @@ source $flow_dir/settings.tcl
 read_lef [flow_env TECH_LEF]
 read_lef [flow_env STD_LEF]
 foreach lef [flow_env MACRO_LEFS] { read_lef $lef }
-read_liberty [flow_env STD_LIB]
-foreach lib [flow_env MACRO_LIBS] { read_liberty $lib }
+# From the clock tree on, a stage sets two_corners before sourcing this file
+# and is timed at the slow and the fast corner. The SRAMs have only a typical
+# view, which serves both.
+if {[info exists ::two_corners] && $::two_corners} {
+    define_corners slow fast
+    read_liberty -corner slow [flow_env STD_LIB]
+    read_liberty -corner fast [flow_env FAST_LIB]
+    foreach lib [flow_env MACRO_LIBS] {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty [flow_env STD_LIB]
+    foreach lib [flow_env MACRO_LIBS] { read_liberty $lib }
+}
 
 proc load_stage {previous} {
     if {$previous eq ""} {
@@ -30,9 +43,19 @@ proc read_constraints {} {
     source [flow_env RC_SETTINGS]
     uplevel #0 [list source [flow_env DONT_USE_TCL]]
     set_dont_use $::withdrawn_cells
+    # scan_en is held constant in both signed-off modes and stands free here
+    # only so that the shift paths get hold repair. Its own paths, which the
+    # crossing bound would take as core_clk to in_clk, get no setup repair.
+    set_false_path -setup -from [get_ports scan_en]
     if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
         set_routing_layers -signal $::signal_layers -clock $::signal_layers
     }
+}
+
+# conb_1 abutting some cells breaks the n-poly spacing rule (npc.2), so it
+# keeps a site clear on either side at every legalization.
+proc pad_tie_cells {} {
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
 }
 
 proc run_hook {stage} {
@@ -185,4 +208,44 @@ proc remove_unloaded {} {
         }
     }
     puts "flow: $removed unloaded tie cells, buffers and inverters removed"
+}
+
+# no withdrawn cell in the layout, whatever step put it there
+proc check_withdrawn_cells {} {
+    uplevel #0 [list source [flow_env DONT_USE_TCL]]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[master_of $inst] in $::withdrawn_cells} { lappend found "[$inst getName] ([master_of $inst])" }
+    }
+    if {[llength $found]} { error "flow: [llength $found] withdrawn cells, first [lindex $found 0]" }
+    puts "flow: no withdrawn cell"
+}
+
+# timing of a stage at each corner, with the limits that repair works to
+proc stage_report {name} {
+    set report $::flow_build/${name}_timing.rpt
+    set handle [open $report w]
+    close $handle
+    foreach corner {slow fast} {
+        report_checks -corner $corner -path_delay max -format full_clock_expanded -digits 3 >> $report
+        report_checks -corner $corner -path_delay min -format full_clock_expanded -digits 3 >> $report
+        report_checks -corner $corner -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 3 >> $report
+        report_checks -corner $corner -path_delay min -group_path_count 20 -sort_by_slack -format end -digits 3 >> $report
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew -digits 3 >> $report
+    foreach corner {slow fast} {
+        puts [format "flow: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    set area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+    puts [format "flow: %d standard cells, %.0f um2" $cells $area]
 }
