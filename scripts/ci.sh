@@ -9,6 +9,8 @@ steps=(
   "cases equal their generator|make cases-check"
   "own checks fail on bad inputs|make test-checks"
   "sign-off lock, design, bench and mutants|make signoff-bench"
+  "bench runs in the four-state simulator|make bench-poppy"
+  "control outputs known after each reset|make xcheck"
   "flow through placement|make place"
   "placed floorplan and scan targets|make check-floorplan"
   "no withdrawn cell in the netlists|make check-withdrawn"
