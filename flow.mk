@@ -16,6 +16,7 @@ STD_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -36,12 +37,12 @@ PLACED_NETLIST = $(FLOW_BUILD)/$(TOP)_placed.v
 PLACED_DEF = $(FLOW_BUILD)/8_place.def
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-export FLOW_BUILD TECH_LEF STD_LEF STD_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_TCL RC_SETTINGS TRACKS_TCL NETLIST
+export FLOW_BUILD TECH_LEF STD_LEF STD_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_TCL RC_SETTINGS RCX_RULES TRACKS_TCL NETLIST
 export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place cts early eqcheck check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts route gds layout-picture early eqcheck check-floorplan check-withdrawn \
 	test-checks flow-times flow-clean FORCE
 
 # cell list
@@ -132,6 +133,8 @@ $(eval $(call stage,6_global_place,$(FLOW_BUILD)/5_insert.odb $(PLAN)/targets.tc
 $(eval $(call stage,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb))
 $(eval $(call stage,8_place,$(FLOW_BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,$(FLOW_BUILD)/8_place.odb))
+$(eval $(call stage,10_route,$(FLOW_BUILD)/9_cts.odb))
+$(eval $(call stage,11_finish,$(FLOW_BUILD)/10_route.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_BUILD)/8_place.odb
 
@@ -140,6 +143,31 @@ floorplan: $(FLOW_BUILD)/5_insert.odb
 place: $(FLOW_BUILD)/8_place.odb
 
 cts: $(FLOW_BUILD)/9_cts.odb
+
+route: $(FLOW_BUILD)/10_route.odb
+
+# final database, DEF and netlist, then the GDS with the cells' and SRAMs' layouts
+FINAL_DEF = $(FLOW_BUILD)/final.def
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+FINAL_NETLIST = $(FLOW_BUILD)/final.v
+LAYER_MAP = $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/11_finish.odb
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
+		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
+
+# picture of the routed block, committed under runs/
+LAYOUT_PICTURE = runs/layout.png
+
+layout-picture: $(FLOW_BUILD)/11_finish.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=480 PICTURE_OUT=$(LAYOUT_PICTURE) $(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/picture.log)
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)

@@ -76,3 +76,14 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set setup_margin 0.05
 set hold_margin 0.1
+
+# routing
+set route_adjust_met1 0.45
+set route_adjust_met2 0.35
+set route_adjust_met3 0.15
+set route_adjust_met4 0.1
+set route_least_setup -0.1
+set route_least_hold -0.05
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
