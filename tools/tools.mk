@@ -18,6 +18,9 @@ run_unit_count = $(SYNTH_TOOL) tools/synth_units.tcl > $(1) 2>&1
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
 
+# $(call run_picture,SCRIPT,LOG)
+run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1) > $(2) 2>&1
+
 # $(call run_reference,TOP,OUT,FILES)
 run_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(STD_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 	--threads $(THREADS) --remove-port scan_out -o $(2) $(3)
