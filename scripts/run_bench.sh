@@ -3,7 +3,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -44,6 +44,7 @@ else
 +test=restart +phase=6
 +test=input_reset +fill_at_cut +phase=3
 +test=resets
++test=resets +stagger +phase=5 +ready_within=20
 +test=random_start +random_start +seed=11 +verilator+rand+reset+2
 +test=doppler
 +test=workload +sink=workload

@@ -63,7 +63,9 @@ module egret_cet_tb;
   int    timeout_us = 0;
   int    stall_lead = 48;
   int    stall_limit = 24;
+  int    ready_within = 64;
   bit    fill_at_cut = 1'b0;
+  bit    stagger = 1'b0;
   bit    random_start = 1'b0;
 
   // case contents
@@ -734,14 +736,28 @@ module egret_cet_tb;
     seg_state[s] = StateLive;
 
     $display("reset %0d: %0s after input word %0d of segment %0d, phase %0d", resets_done + 1,
-             (event_kind == EventIn) ? "input" : (event_kind == EventCore) ? "core" : "both", seg_cut[s], s - 1, phase);
-    if (event_kind == EventIn || event_kind == EventBoth)
-      in_rst_n = 1'b0;
-    if (event_kind == EventCore || event_kind == EventBoth)
+             (event_kind == EventIn) ? "input" : (event_kind == EventCore) ? "core" :
+             stagger ? "core, then input" : "both", seg_cut[s], s - 1, phase);
+
+    // Staggered, the input reset falls one in_clk period after the core reset
+    // rises, while the write side still sees the core reset.
+    if (event_kind == EventBoth && stagger) begin
       core_rst_n = 1'b0;
-    #(reset_ns);
-    in_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+      #(reset_ns);
+      core_rst_n = 1'b1;
+      #(InPeriodNs);
+      in_rst_n = 1'b0;
+      #(reset_ns);
+      in_rst_n = 1'b1;
+    end else begin
+      if (event_kind == EventIn || event_kind == EventBoth)
+        in_rst_n = 1'b0;
+      if (event_kind == EventCore || event_kind == EventBoth)
+        core_rst_n = 1'b0;
+      #(reset_ns);
+      in_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+    end
     resets_done++;
     co_hold = 1'b0;
     first_after_reset = 1'b1;
@@ -750,12 +766,14 @@ module egret_cet_tb;
       begin
         int waited;
         waited = 0;
-        while (ci_ready !== 1'b1 && waited < 64) begin
+        while (ci_ready !== 1'b1 && waited < ready_within) begin
           @(posedge in_clk);
           waited++;
         end
         if (ci_ready !== 1'b1)
-          fail($sformatf("ci_ready still low 64 in_clk cycles after reset %0d", resets_done));
+          fail($sformatf("ci_ready still low %0d in_clk cycles after reset %0d", ready_within, resets_done));
+        else
+          $display("reset %0d: ci_ready high at in_clk edge %0d after the release", resets_done, waited);
       end
     join_none
   endtask
@@ -846,8 +864,10 @@ module egret_cet_tb;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("stall_lead=%d", stall_lead));
     void'($value$plusargs("stalls=%d", stall_limit));
+    void'($value$plusargs("ready_within=%d", ready_within));
     fill_at_cut = $test$plusargs("fill_at_cut");
     random_start = $test$plusargs("random_start");
+    stagger = $test$plusargs("stagger");
     if (sink_mode != "ready" && sink_mode != "random" && sink_mode != "workload") begin
       $error("unknown +sink=%s", sink_mode);
       $display("BENCH FAIL");
