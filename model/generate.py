@@ -217,7 +217,8 @@ def case_config(taps):
         "2K PP1 P2 symbols: tap writes of the next symbol's class before and after their load slots,",
         "time coefficient writes around cell 16, threshold writes just before and just after",
         "a symbol end, a read request right after a symbol end, a register write and read in",
-        "mid-symbol, and an FFT size change from 2K to 4K at a symbol start (restart)",
+        "mid-symbol, every threshold reversed for the next symbol end with two writes compared",
+        "while the thresholds are read, and an FFT size change from 2K to 4K at a symbol start (restart)",
     ]
     tables = frame_tables(taps, 0)
 
@@ -263,15 +264,26 @@ def case_config(taps):
     # threshold writes around the end of symbol 1
     words = transmission.symbol(waveform)
     kmax = waveform.kmax
-    before = [(CONFIG, 0x040 + j, 0xFFFF) for j in range(6)] + [(CONFIG, 0x060 + j, 0x0000) for j in range(15)]
+    before = [(CONFIG, 0x040 + j, 0xFFFF) for j in range(15)] + [(CONFIG, 0x060 + j, 0x0000) for j in range(15)]
     inserts = {kmax: before, 700: [(CONFIG, 0x000, waveform.mode_register() | 0x80), (CONFIG, READ | 0x000, 0)]}
     case.cells(words, inserts)
-    for j in range(6):
+    for j in range(15):
         case.write(0x040 + j, 0x0000)
     case.read(0x040)
     case.read(0x005)
 
-    # FFT size change: written in symbol 2, restart at symbol 3
+    # Every threshold is reversed for the end of symbol 2, and the last two
+    # writes before it are compared while the thresholds are being read. A
+    # compare that the reads skip keeps its result from symbol 1, which shows
+    # in the classes that symbol 3 reports.
+    words = transmission.symbol(waveform, frame_start=True)
+    inserts = {
+        300: [(CONFIG, 0x060 + j, 0xFFFF) for j in range(15)],
+        kmax: [(CONFIG, 0x047, 0x0000), (CONFIG, 0x067, 0xFFFF), (CONFIG, READ | 0x067, 0), (CONFIG, 0x060, 0xFFFF)],
+    }
+    case.cells(words, inserts)
+
+    # FFT size change: written in symbol 3, restart at symbol 4
     large = Waveform(fft_4k=1, pattern=PP1, constellation=QPSK, frame_length=64)
     words = transmission.symbol(waveform)
     inserts = {1000: [(CONFIG, 0x000, large.mode_register()), (CONFIG, READ | 0x000, 0)]}
