@@ -217,8 +217,8 @@ def case_config(taps):
         "2K PP1 P2 symbols: tap writes of the next symbol's class before and after their load slots,",
         "time coefficient writes around cell 16, threshold writes just before and just after",
         "a symbol end, a read request right after a symbol end, a register write and read in",
-        "mid-symbol, every threshold reversed for the next symbol end with two writes compared",
-        "while the thresholds are read, and an FFT size change from 2K to 4K at a symbol start (restart)",
+        "mid-symbol, a frame start whose end reads every lag-3 threshold reversed, with a write",
+        "compared during those reads, and an FFT size change from 2K to 4K at a symbol start (restart)",
     ]
     tables = frame_tables(taps, 0)
 
@@ -272,10 +272,10 @@ def case_config(taps):
     case.read(0x040)
     case.read(0x005)
 
-    # Every threshold is reversed for the end of symbol 2, and the last two
-    # writes before it are compared while the thresholds are being read. A
-    # compare that the reads skip keeps its result from symbol 1, which shows
-    # in the classes that symbol 3 reports.
+    # Symbol 2 starts a frame, so its end reads the lag-3 thresholds alone, and
+    # each of them is reversed from symbol 1's end. The last write before the
+    # end cell is compared as the last threshold is read. A read that it
+    # skipped would keep symbol 1's result, which symbol 3 reports.
     words = transmission.symbol(waveform, frame_start=True)
     inserts = {
         300: [(CONFIG, 0x060 + j, 0xFFFF) for j in range(15)],
@@ -425,12 +425,12 @@ def case_random_start(taps):
 def case_doppler(taps):
     case = Case("doppler", taps)
     case.features = [
-        "2K PP6, the first 7 (P2) symbols of a frame: Doppler rises from 0.01 to 0.12 cycles",
+        "2K PP6 with extended carriers, the first 7 (P2) symbols of a frame: Doppler rises from 0.01 to 0.12 cycles",
         "per symbol and the delay spread from one path to three at symbol 3; the symbol",
         "reports show both classes follow; MIN_TERMS 24",
     ]
     tables = frame_tables(taps, 0)
-    waveform = Waveform(fft_4k=0, pattern=PP6, constellation=QPSK, frame_length=64)
+    waveform = Waveform(fft_4k=0, extended=1, pattern=PP6, constellation=QPSK, frame_length=64)
     program(case, tables, waveform, default_class=0x00, min_terms=24)
     speed = lambda t: 0.01 if t < 2.5 else 0.12
     echo = lambda t: 1e-6 if t < 2.5 else 0.7
