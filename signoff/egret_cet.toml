@@ -61,3 +61,18 @@ reason = "scan chains are swapped in after the floorplan and stitched by placeme
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "egret_equalizer"
+text = ["default: value = 13'd0;"]
+reason = "the rotated 16-QAM level table is called with level indices 0 to 7 only, from the level multipliers and the decoded decision, so its default is never taken"
+
+[[coverage.exclude]]
+module = "egret_estimator"
+text = ["end else if (since_end != 6'd63) begin"]
+reason = "since_end only serves the assertion that threshold reads end within 8 cycles of the end cell leaving, so it never counts near its saturation at 63"
+
+[[coverage.exclude]]
+module = "egret_interpolator"
+text = ["end else if (weight[5]) begin"]
+reason = "a valid sample always has weight 256 (pilot), 128, 64 or 32 (decision), since a decision of weight 0 gives no sample, so the innovation never falls through all four weights"
