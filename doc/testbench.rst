@@ -26,7 +26,9 @@ Clocks and resets
    * - core_rst_n, in_rst_n
      - asserted together at 1 ns for the power-up reset, and as each case's
        segments ask, for 8 cycles of the slower clock (109.376 ns at the
-       functional periods), which is the minimum length of Egret-CET interface
+       functional periods), which is the minimum length of Egret-CET interface.
+       With ``+stagger`` a reset of both domains is applied as a core reset
+       followed by an input reset (see Segments and resets)
    * - scan_en, scan_mode, scan_in
      - 0, except before and during the power-up reset of ``+random_start``
 
@@ -72,7 +74,8 @@ Checks
      - ci_ready during a reset
    * - co_valid is low at every core_clk edge while core_rst_n is low
      - co_valid during the core reset
-   * - ci_ready rises within 64 in_clk cycles after each reset ends
+   * - ci_ready rises within ``+ready_within`` in_clk cycles (64 by default)
+       after each reset ends
      - ci_ready still low
    * - ci_ready and co_valid are never unknown after the first reset
      - the signal and its value
@@ -102,6 +105,17 @@ between the clocks, from the write in the in_clk domain through the core's
 synchronizer and read to the return of the read pointer. After the reset the
 next segment's first word is driven at once, so that it is taken in the first
 in_clk cycle in which ci_ready is high again.
+
+With ``+stagger`` a segment that asks for both resets gets them one after the
+other: core_rst_n is held low for the minimum length, and in_rst_n falls one
+in_clk period after core_rst_n rises and is held low for the minimum length.
+The write side then still sees the core reset through its synchronizer when the
+input reset begins, although the two resets never overlap at the ports. Each
+reset alone has its usual outcome, and together they leave the state of a reset
+of both domains (registers at their reset values, the core dropping cells, no
+loss report), so the case's list for ``both`` applies unchanged. Every reset
+prints the in_clk edge after its release at which ci_ready was first found
+high.
 
 Outputs are matched to segments as follows:
 
@@ -162,9 +176,11 @@ Runs
    * - ``+test=backtoback +sink=random +seed=5``
      - full input rate, random back-pressure
      - back-to-back 4K symbols
-   * - ``+test=config +gaps=30 +sink=random +seed=7``
+   * - ``+test=config +gaps=30 +sink=random +seed=12``
      - random gaps and back-pressure
-     - every register and table, writes around load slots and symbol ends
+     - every register and table, writes around load slots and symbol ends,
+       every threshold reversed for one symbol end with a write compared
+       during the threshold reads
    * - ``+test=restart +phase=6``
      - resets at phases 6 and 7
      - acquisition after each kind of restart
@@ -174,12 +190,18 @@ Runs
    * - ``+test=resets``
      - phases 0 to 2
      - core reset, input reset and both, each followed at once by a read
+   * - ``+test=resets +stagger +phase=5 +ready_within=20``
+     - phases 5 to 7, both resets staggered, ci_ready back within 20 in_clk
+       cycles
+     - a core reset followed by an input reset that falls while the write
+       side still sees the core reset
    * - ``+test=random_start +random_start +seed=11 +verilator+rand+reset+2``
      - random registers, random inputs before and during the power-up reset
      - reset from a random state, then both resets in mid-symbol
    * - ``+test=doppler``
      -
-     - classes that follow a Doppler and delay-spread change
+     - classes that follow a Doppler and delay-spread change, with extended
+       carriers (Kmax 1728)
    * - ``+test=workload +sink=workload``
      - stalls and drains
      - sustained 4K traffic, the throughput figure and the power activity
@@ -188,6 +210,14 @@ With ``+fill_at_cut`` the sink holds co_ready low from 48 words before each cut
 and lets one output through whenever the source has waited 16 in_clk cycles,
 so that the FIFO is full when the last word of the segment is taken. The run
 prints how many cuts found it full.
+
+The staggered run bounds the return of ci_ready more tightly than the others.
+Its sink is always ready and its source is slower than the core's slot rate,
+so the input FIFO holds at most two words when a reset asserts. After the
+release ci_ready then waits only for the synchronizers in each direction, the
+release stage of each domain and the flush of those words, which 20 in_clk
+cycles cover. The block was seen to return it after 9 to 12. Egret-CET
+interface gives no bound of its own, so the 20 cycles are the testbench's.
 
 With ``+random_start`` the resets stay high for the first 24 in_clk cycles
 while every input other than the clocks takes random values, and those values
@@ -226,6 +256,12 @@ random; in four states the same run starts from unknown values.
    * - ``+fill_at_cut``
      - off
      - fill the input FIFO before each reset
+   * - ``+stagger``
+     - off
+     - apply a reset of both domains as a core reset, then an input reset
+   * - ``+ready_within=N``
+     - 64
+     - in_clk cycles after a reset's release by which ci_ready must be high
    * - ``+random_start``
      - off
      - random inputs before and during the power-up reset
@@ -239,7 +275,8 @@ random; in four states the same run starts from unknown values.
 Running
 -------
 
-``scripts/run_bench.sh`` builds the bench in Verilator under build/bench/ with
+``scripts/run_bench.sh`` builds the bench in Verilator under build/bench/
+(or the folder that ``BENCH_BUILD`` names) with
 the design's files (design.json, else rtl/ with egret_pkg.sv first), the
 sky130_fd_sc_hd models of the kit (with ``FUNCTIONAL`` and an empty
 ``UNIT_DELAY``) and the SRAM macros' models of the kit. It runs every entry of
@@ -270,19 +307,108 @@ reset, and ``make xcheck`` fails unless that run fails.
 The macros start with unknown contents, as the kit's models leave them, so
 unknown read data reaches the datapath as it would from a real power-up.
 
+Mutants
+-------
+
+Sign-off's mutant check inverts or sticks one bit of the RTL at a time and
+runs the bench on each mutant. Its default draw left eight survivors. Two
+of them change the ports under some input, and a run was added or changed
+for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Run that fails
+   * - u_fifo.u_in_reset_level.data_out stuck at 0 (egret_sync.sv)
+     - the write pointer clears on the raw in_rst_n while the write side
+       still sees a core reset, so after a core reset followed at once by an
+       input reset the read pointer walks round the whole Gray code and
+       ci_ready returns about 20 in_clk cycles late
+     - ``+test=resets +stagger +phase=5 +ready_within=20``
+   * - ``reading && !patch`` stuck at 1 for the next value of ``reading``
+       (egret_estimator.sv)
+     - a threshold write compared while the last threshold is read ends
+       the reads without that threshold, whose class bit keeps the previous
+       symbol end's result
+     - ``+test=config +gaps=30 +sink=random +seed=12``, where symbol 3's
+       report shows delay class 14 in place of 15
+
+The second depends on timing: the write must leave the core in the cycle in
+which the last threshold is read. The config case places a read request and a
+threshold write just before the end cell of its symbol 2, and with seed 12 the
+source leaves no gap before that end cell, so the write arrives at that cycle.
+A change of the seed or of the words before that point can lose it.
+
+The other six change no output under any input that the ports allow, for the
+reasons below. Sign-off's proof did not decide them in its time.
+
+Grid address bit (egret_grid_ram.sv, u_grid_bank2_odd, address bit 8
+inverted). Port 1 of the macro is tied off, so every read and every write
+passes through the same inverted bit, and the mutant stores word a at a XOR 256
+and reads it back from there. This differs only for a read of a word that no
+write has set since power-up. No such word reaches an estimate: after every
+restart the symbol with n = 0 uses no prediction and writes every point of the
+band, and the symbol with n = 1 uses G1 alone, with G2 forced to zero.
+
+Time energy bit 32 (egret_estimator.sv, time_energy). A symbol-lag term adds
+(|hs_l|² + |hs_l−1|²) >> 1 with each axis of hs between −2048 and 2047, so a
+term is at most 2^23. Terms come only from carriers k mod 12 = 0 of one symbol,
+at most 3456 / 12 + 1 = 289 of them, and the first cell of every symbol clears
+the sum. The largest sum, 289 · 2^23 = 2,424,307,712, is below 2^32, so bit 32
+is never set.
+
+Sign of zs = 0 (egret_equalizer.sv, ``sliced_q < 0`` read as
+``sliced_q < 1``). Only a Q axis with zs_Q = 0 is decided differently, as −m
+in place of +m. With zs_Q = 0 the level index is 0 unless L_0 + L_1 = 0, and
+the axis's distance is L of that index. For every constellation m_0 equals the
+weight step q, so the distance is Q, or 0 with Q = 0 when L_0 + L_1 = 0. In
+both cases D < Q fails, the weight is 0 and the cell gives no sample. The
+decided value enters only u and h, which the interpolator and the estimator
+use only with the sample's valid bit, so no output changes.
+
+Extra grid read (u_core.u_predictor.select_next, bit 3 of a constant inverted
+in an ``or``). Every regular prediction read also selects the odd macro of
+bank 1, as a read. A read leaves the macro's contents unchanged, and no write
+falls in that cycle, because grid reads and writes are 4 cycles apart in a
+cell's slot and slots are at least 8 cycles apart. The data lands in that
+macro's read register, which is used only in cycle 13 of a cell whose own read
+selected the macro in cycle 10. A read of another cell lands at least 8 cycles
+away, never between a read and its use.
+
+Band edge of the window (egret_interpolator.sv, early_in_band stuck at 1).
+The top ahead entry then takes the pending prediction on every shift, where
+the shifts past the band keep its value. The last prediction of a symbol is
+read for cell Kmax − 16 (point G_last) and reaches the pending register before
+cell Kmax − 14 makes the last shift in the band, which copies it into the top
+entry. No further prediction is read in the symbol, and the pending register
+is next written at the next symbol's start, so on every later shift it holds
+the top entry's own value.
+
+Doppler class used (egret_estimator.sv, ``cell_slot[0] && entry.flags[0]``
+inverted for doppler_used and delay_used). The used classes then copy the
+reported classes in every cycle except that of a symbol's first cell, in
+place of that cycle only. The reported classes change only at a symbol end
+cell and at a restart, which sets both copies, and the used classes are read
+only by the symbol report, taken at the end cell. A symbol end is always
+followed by a start cell or a restart before the next end, at least 8 cycles
+later, so at every end cell the used classes equal the reported classes of the
+previous end in both versions.
+
 Limits
 ------
 
 * The bench sees only ports. It cannot see when the input FIFO is empty, so the
   FIFO flush after a reset is checked only through ci_ready rising within 64
-  cycles, and the end of a workload drain is inferred from the words in flight.
+  cycles (20 in the staggered run), and the end of a workload drain is inferred from the words in flight.
   The drain count includes the outputs that were waiting in the output buffer
   at the release, which lowers the figure a little.
 * The words lost at a reset depend on timing, so a cut segment is checked only
   as a prefix. An output missing just before a reset is not caught.
 * Reset phases are spread over the runs (resets 0 to 2, input_reset 3 to 5,
-  restart 6 and 7). Each kind of reset meets every phase only if its case has
-  at least eight cuts of that kind.
+  the staggered resets 5 to 7, restart 6 and 7). Each kind of reset meets
+  every phase only if its case has at least eight cuts of that kind.
 * ci_ready may stay high for three in_clk edges after a core reset asserts, as
   Egret-CET interface allows, and the bench offers no word then, so a word
   taken in those edges and not discarded would go unseen.
