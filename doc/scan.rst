@@ -71,8 +71,10 @@ Shift simulation
 
 The testbench ``egret_cet_scan_tb`` (tb/egret_cet_scan_tb.sv) simulates a copy
 of the netlist in the four-state simulator, with the kit's functional cell
-models (FUNCTIONAL defined, UNIT_DELAY empty) and the SRAM models. A
-two-state simulator would hide an unknown scan output, so it is not used here.
+models (FUNCTIONAL defined, UNIT_DELAY empty) and the SRAM models. Verilator
+is not used, because it would hide an unknown scan output in two states, and
+its build of the placed netlist with these models had not finished after 25
+minutes on four threads.
 Every flip-flop starts unknown. Both resets are held high, scan_mode and scan_en at
 1, and every functional input at 0.
 
