@@ -42,7 +42,7 @@ export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place cts route gds layout-picture early eqcheck check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff signoff layout-picture early eqcheck check-floorplan check-withdrawn \
 	test-checks flow-times flow-clean FORCE
 
 # cell list
@@ -124,6 +124,15 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	@grep "^flow:" $(FLOW_BUILD)/$(1).log || true
 endef
 
+# ECO=1 puts the repair rounds of 12_eco between routing and the finish, with
+# sign-off's parasitics where a slack run has left them
+ECO ?= 0
+FINISH_FROM = $(if $(filter 1,$(ECO)),12_eco,10_route)
+ECO_SPEF_DIR ?= build/signoff/slack/parasitics
+export FINISH_FROM
+export ECO_SPEF_SLOW = $(ECO_SPEF_DIR)/ss_100C_1v60.spef
+export ECO_SPEF_FAST = $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+
 $(eval $(call stage,1_floorplan,$(NETLIST) $(PLAN)/floorplan.tcl))
 $(eval $(call stage,2_macros,$(FLOW_BUILD)/1_floorplan.odb $(PLAN)/macros.tcl))
 $(eval $(call stage,3_pins,$(FLOW_BUILD)/2_macros.odb $(PLAN)/pins.tcl))
@@ -134,7 +143,8 @@ $(eval $(call stage,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb))
 $(eval $(call stage,8_place,$(FLOW_BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,$(FLOW_BUILD)/8_place.odb))
 $(eval $(call stage,10_route,$(FLOW_BUILD)/9_cts.odb))
-$(eval $(call stage,11_finish,$(FLOW_BUILD)/10_route.odb))
+$(eval $(call stage,12_eco,$(FLOW_BUILD)/10_route.odb))
+$(eval $(call stage,11_finish,$(FLOW_BUILD)/$(FINISH_FROM).odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_BUILD)/8_place.odb
 
@@ -145,6 +155,8 @@ place: $(FLOW_BUILD)/8_place.odb
 cts: $(FLOW_BUILD)/9_cts.odb
 
 route: $(FLOW_BUILD)/10_route.odb
+
+eco: $(FLOW_BUILD)/12_eco.odb
 
 # final database, DEF and netlist, then the GDS with the cells' and SRAMs' layouts
 FINAL_DEF = $(FLOW_BUILD)/final.def
@@ -162,6 +174,51 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
+
+# hand-off views: GDS, abstract, a Liberty view and SPEF for each corner
+# (one session a corner), the final netlist and the SDC
+HANDOFF = build/handoff
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(HANDOFF)/handoff.done
+
+$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) flow/handoff.tcl $(SDC)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v "set_driving_cell" $(SDC) > $(HANDOFF)/$(TOP)_views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "handoff: $$corner"; \
+		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF)/$$corner.log) \
+			|| { grep -E "Error|ERROR" $(HANDOFF)/$$corner.log | tail -5; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
+	cp $(SDC) $(HANDOFF)/$(TOP).sdc
+	@ls $(HANDOFF)
+	@touch $@
+
+# The whole sign-off on a build to GDS, then the project's own checks of the
+# final layout and netlist. Every step runs, and the target fails if any did.
+signoff:
+	@mkdir -p build/signoff
+	@failed=0; \
+	step() { name=$$1; shift; start=$$(date +%s); \
+		if "$$@" > build/signoff/$$name.log 2>&1; then status=PASS; else status=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
+		test $$status = PASS || tail -15 build/signoff/$$name.log; }; \
+	step layout $(MAKE) gds ECO=$(ECO); \
+	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS); \
+	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
+	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST); \
+	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
+		--lef $(CHECK_LEFS); \
+	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift; \
+	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
+	step xcheck $(MAKE) xcheck; \
+	echo "make signoff: $$failed failed"; \
+	test $$failed -eq 0
 
 # picture of the routed block, committed under runs/
 LAYOUT_PICTURE = runs/layout.png

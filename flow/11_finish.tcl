@@ -1,7 +1,7 @@
 set two_corners 1
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 10_route
+load_stage [flow_env FINISH_FROM]
 set ::clock_tree_built 1
 read_constraints
 run_hook finish

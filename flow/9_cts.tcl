@@ -70,19 +70,44 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
     -sink_clustering_max_diameter $cts_cluster_diameter
 set_max_fanout $max_fanout [current_design]
 
-# SRAM clock pins onto the nets of their read registers
+# SRAM clock pins
+# Each pin gets a clock buffer of its own beside it, fed from the net one
+# level above the leaf of its read registers, so that the pin sees the edge of
+# those registers however far placement has taken them from the macro, and
+# the leaf does not drive the long wire to the pin.
+set db [ord::get_db]
+set gap [to_dbu $address_driver_gap]
 foreach entry $macro_clocks {
     lassign $entry pin old registers
+    set macro [$pin getInst]
     set nets {}
     foreach register $registers {
         set net [[$register findITerm CLK] getNet]
         if {$net ne "NULL"} { dict incr nets $net }
     }
-    if {[dict size $nets] == 0} { error "flow: read registers of [[$pin getInst] getName] have no clock" }
+    if {[dict size $nets] == 0} { error "flow: read registers of [$macro getName] have no clock" }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]
-    $pin connect $leaf
-    puts "flow: [[$pin getInst] getName]/clk0 on [$leaf getName] with [dict get $nets $leaf] of\
-        [llength $registers] read registers"
+    set leaf_driver [driver_of $leaf]
+    if {$leaf_driver eq ""} { error "flow: clock net [$leaf getName] has no driver" }
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+
+    set name "[$macro getName]_clock"
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setDoNotTouch 1
+
+    set box [$pin getBBox]
+    set master [$buffer getMaster]
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "flow: [$macro getName]/clk0 fed beside its pin from [$parent getName], above the leaf of\
+        [dict get $nets $leaf] of [llength $registers] read registers"
 }
 
 # timing with the tree

@@ -72,6 +72,7 @@ set repair_cap_margin 10
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
 set cts_cluster_diameter 60
 set setup_margin 0.05
@@ -87,3 +88,6 @@ set route_least_hold -0.05
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# engineering change
+set eco_rounds 3

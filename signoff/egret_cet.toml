@@ -53,6 +53,10 @@ load_ff = 10
 name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr0*", "u_config.u_coef_ram.u_ram/addr0*"]
 reason = "The SRAM address pins carry a 40 ps limit at the last point of their Liberty tables. Each has its own drive-8 inverter at the macro's face, which still gives about 50 ps at the slow corner, so they are held to the SDC's limit."
 
+[[timing.macro_pin]]
+name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr1*", "u_config.u_coef_ram.u_ram/addr1*"]
+reason = "Port 1 of every SRAM is unused and its address pins are tied low by the port's own conb_1, whose output reaches the pins along the macro's edge with up to 0.2 ns of slew. The pins never switch, so they are held to the SDC's limit."
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -61,6 +65,50 @@ reason = "scan chains are swapped in after the floorplan and stitched by placeme
 
 [power]
 workload = "test=workload"
+
+# crossings between core_clk and in_clk, all inside the input FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray pointers of the input FIFO, each taken into the other domain by a two-stage synchronizer (egret_sync); a pointer moves by one code a cycle, in flushes too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_enabled"]
+reason = "the read side's enable, a level that changes only around resets, taken into in_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.gen_word[*].stored"]
+to = ["u_front.word_data", "u_front.word_flags", "u_front.word_index"]
+reason = "FIFO words, written one clock-gated word at a time and read by core_clk only after the synchronized write pointer has passed them, so a word is held while it is read"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["in_rst_n"]
+to = ["u_in_reset_sync.stage"]
+modes = ["func"]
+reason = "in_rst_n asserts asynchronously and is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_in_reset_sync.stage[1]", "u_fifo.u_core_reset_to_in.data_out"]
+modes = ["func"]
+reason = "reset levels of one domain, taken into the other through two-stage synchronizers that assert and release on the receiving clock, so that no running logic sees an asynchronous edge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "in_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes both reset ports straight to every register, around the synchronizers, and the tester holds them inactive while the chains shift"
 
 [[coverage.exclude]]
 module = "egret_equalizer"
