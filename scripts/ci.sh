@@ -14,6 +14,7 @@ steps=(
   "flow through placement|make place"
   "placed floorplan and scan targets|make check-floorplan"
   "no withdrawn cell in the netlists|make check-withdrawn"
+  "scan shift check fails on broken chains|make scan-shift-test"
   "placed netlist equal to the RTL|make eqcheck"
   "early sign-off on the placed layout|make early"
 )
