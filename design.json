@@ -42,7 +42,7 @@
       "+test=restart +phase=6",
       "+test=input_reset +fill_at_cut +phase=3",
       "+test=resets",
-      "+test=resets +stagger +phase=5 +ready_within=20",
+      "+test=stagger +stagger +phase=5 +ready_within=16",
       "+test=random_start +random_start +seed=11 +verilator+rand+reset+2",
       "+test=doppler",
       "+test=workload +sink=workload"

@@ -401,6 +401,28 @@ def case_resets(taps):
     return case
 
 
+def case_stagger(taps):
+    case = Case("stagger", taps)
+    case.features = [
+        "2K PP4 QPSK: two symbols cut by a reset of both domains, meant for the run that applies",
+        "it as a core reset followed by an input reset; a read request first after each, then",
+        "the working registers and tables written again (the taps are kept) and a new frame",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, default_class=0x32, min_terms=0xFFF, classes=[3])
+    channel = Channel([(0.0, 1.0, 0.03), (0.05, 0.5, 0.03)], seed=111, snr_db=28)
+    transmission = Transmission(channel, seed=112)
+    for cells in (510, 300):
+        case.cells(transmission.symbol(waveform, frame_start=True)[:cells])
+        case.reset("both")
+        case.read(0x000)
+        program(case, tables, waveform, default_class=0x32, min_terms=0xFFF, tables=False)
+        tables_without_taps(case, tables)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:200])
+    return case
+
+
 def case_random_start(taps):
     case = Case("random_start", taps)
     case.features = [
@@ -482,6 +504,7 @@ CASES = (
     case_restart,
     case_input_reset,
     case_resets,
+    case_stagger,
     case_random_start,
     case_doppler,
     case_workload,

@@ -739,13 +739,13 @@ module egret_cet_tb;
              (event_kind == EventIn) ? "input" : (event_kind == EventCore) ? "core" :
              stagger ? "core, then input" : "both", seg_cut[s], s - 1, phase);
 
-    // Staggered, the input reset falls one in_clk period after the core reset
+    // Staggered, the input reset falls two in_clk periods after the core reset
     // rises, while the write side still sees the core reset.
     if (event_kind == EventBoth && stagger) begin
       core_rst_n = 1'b0;
       #(reset_ns);
       core_rst_n = 1'b1;
-      #(InPeriodNs);
+      #(2.0 * InPeriodNs);
       in_rst_n = 1'b0;
       #(reset_ns);
       in_rst_n = 1'b1;
