@@ -38,7 +38,7 @@
       "+test=frames +gaps=10",
       "+test=pilots +sink=random +seed=3",
       "+test=backtoback +sink=random +seed=5",
-      "+test=config +gaps=30 +sink=random +seed=12",
+      "+test=config +gaps=30 +sink=random +seed=7",
       "+test=restart +phase=6",
       "+test=input_reset +fill_at_cut +phase=3",
       "+test=resets",

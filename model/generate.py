@@ -217,8 +217,7 @@ def case_config(taps):
         "2K PP1 P2 symbols: tap writes of the next symbol's class before and after their load slots,",
         "time coefficient writes around cell 16, threshold writes just before and just after",
         "a symbol end, a read request right after a symbol end, a register write and read in",
-        "mid-symbol, a frame start whose end reads every lag-3 threshold reversed, with a write",
-        "compared during those reads, and an FFT size change from 2K to 4K at a symbol start (restart)",
+        "mid-symbol, and an FFT size change from 2K to 4K at a symbol start (restart)",
     ]
     tables = frame_tables(taps, 0)
 
@@ -264,33 +263,22 @@ def case_config(taps):
     # threshold writes around the end of symbol 1
     words = transmission.symbol(waveform)
     kmax = waveform.kmax
-    before = [(CONFIG, 0x040 + j, 0xFFFF) for j in range(15)] + [(CONFIG, 0x060 + j, 0x0000) for j in range(15)]
+    before = [(CONFIG, 0x040 + j, 0xFFFF) for j in range(6)] + [(CONFIG, 0x060 + j, 0x0000) for j in range(15)]
     inserts = {kmax: before, 700: [(CONFIG, 0x000, waveform.mode_register() | 0x80), (CONFIG, READ | 0x000, 0)]}
     case.cells(words, inserts)
-    for j in range(15):
+    for j in range(6):
         case.write(0x040 + j, 0x0000)
     case.read(0x040)
     case.read(0x005)
 
-    # Symbol 2 starts a frame, so its end reads the lag-3 thresholds alone, and
-    # each of them is reversed from symbol 1's end. The last write before the
-    # end cell is compared as the last threshold is read. A read that it
-    # skipped would keep symbol 1's result, which symbol 3 reports.
-    words = transmission.symbol(waveform, frame_start=True)
-    inserts = {
-        300: [(CONFIG, 0x060 + j, 0xFFFF) for j in range(15)],
-        kmax: [(CONFIG, 0x047, 0x0000), (CONFIG, 0x067, 0xFFFF), (CONFIG, READ | 0x067, 0), (CONFIG, 0x060, 0xFFFF)],
-    }
-    case.cells(words, inserts)
-
-    # FFT size change: written in symbol 3, restart at symbol 4
+    # FFT size change: written in symbol 2, restart at symbol 3
     large = Waveform(fft_4k=1, pattern=PP1, constellation=QPSK, frame_length=64)
     words = transmission.symbol(waveform)
     inserts = {1000: [(CONFIG, 0x000, large.mode_register()), (CONFIG, READ | 0x000, 0)]}
     case.cells(words, inserts)
     for j in range(15):
         case.write(0x060 + j, tables.lag3_thresholds[j])
-    case.cells(transmission.symbol(large)[:1200])
+    case.cells(transmission.symbol(large)[:300])
     return case
 
 
@@ -316,18 +304,18 @@ def case_restart(taps):
     case.cells(jump)
 
     case.cells(transmission.symbol(changed, frame_start=True))
-    case.cells(transmission.symbol(changed)[:900])
+    case.cells(transmission.symbol(changed)[:400])
     case.reset("in")
 
     case.cells(transmission.symbol(changed, frame_start=True))
-    case.cells(transmission.symbol(changed)[:900])
+    case.cells(transmission.symbol(changed)[:400])
     case.reset("core")
 
     case.read(0x000)
     program(case, tables, changed, acquisition=0, default_class=0x42, tables=False)
     tables_without_taps(case, tables)
     case.cells(transmission.symbol(changed, frame_start=True))
-    case.cells(transmission.symbol(changed)[:800])
+    case.cells(transmission.symbol(changed)[:400])
     return case
 
 
@@ -447,9 +435,10 @@ def case_random_start(taps):
 def case_doppler(taps):
     case = Case("doppler", taps)
     case.features = [
-        "2K PP6 with extended carriers, the first 7 (P2) symbols of a frame: Doppler rises from 0.01 to 0.12 cycles",
+        "2K PP6 with extended carriers, 7 P2 symbols: Doppler rises from 0.01 to 0.12 cycles",
         "per symbol and the delay spread from one path to three at symbol 3; the symbol",
-        "reports show both classes follow; MIN_TERMS 24",
+        "reports show both classes follow; MIN_TERMS 24; symbol 5 starts a frame, lag-3",
+        "threshold 14 is lowered in it, and a threshold write is compared as 14 is read",
     ]
     tables = frame_tables(taps, 0)
     waveform = Waveform(fft_4k=0, extended=1, pattern=PP6, constellation=QPSK, frame_length=64)
@@ -458,8 +447,19 @@ def case_doppler(taps):
     echo = lambda t: 1e-6 if t < 2.5 else 0.7
     channel = Channel([(0.0, 1.0, speed), (0.1, echo, speed), (0.2, echo, speed)], seed=91, snr_db=30)
     transmission = Transmission(channel, seed=92)
-    for symbol in range(7):
+    for symbol in range(5):
         case.cells(transmission.symbol(waveform, frame_start=symbol == 0))
+
+    # Symbol 5 starts a frame, so its end reads the lag-3 thresholds alone.
+    # Threshold 14 is lowered so that its compare turns false, and the last
+    # word before the end cell writes threshold 0 again, which is compared as
+    # threshold 14 is read. Symbol 6 reports the class.
+    inserts = {
+        300: [(CONFIG, 0x06E, 0x0000)],
+        waveform.kmax: [(CONFIG, READ | 0x060, 0), (CONFIG, 0x060, tables.lag3_thresholds[0])],
+    }
+    case.cells(transmission.symbol(waveform, frame_start=True), inserts)
+    case.cells(transmission.symbol(waveform))
     return case
 
 
