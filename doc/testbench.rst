@@ -107,10 +107,11 @@ next segment's first word is driven at once, so that it is taken in the first
 in_clk cycle in which ci_ready is high again.
 
 With ``+stagger`` a segment that asks for both resets gets them one after the
-other: core_rst_n is held low for the minimum length, and in_rst_n falls one
-in_clk period after core_rst_n rises and is held low for the minimum length.
-The write side then still sees the core reset through its synchronizer when the
-input reset begins, although the two resets never overlap at the ports. Each
+other: core_rst_n is held low for the minimum length, and in_rst_n falls two
+in_clk periods after core_rst_n rises and is held low for the minimum length.
+The write side then still sees the core reset, through the core's release
+stage and its own synchronizer, when the input reset begins, although the two
+resets never overlap at the ports. Each
 reset alone has its usual outcome, and together they leave the state of a reset
 of both domains (registers at their reset values, the core dropping cells, no
 loss report), so the case's list for ``both`` applies unchanged. Every reset
@@ -176,11 +177,9 @@ Runs
    * - ``+test=backtoback +sink=random +seed=5``
      - full input rate, random back-pressure
      - back-to-back 4K symbols
-   * - ``+test=config +gaps=30 +sink=random +seed=12``
+   * - ``+test=config +gaps=30 +sink=random +seed=7``
      - random gaps and back-pressure
-     - every register and table, writes around load slots and symbol ends,
-       every threshold reversed for one symbol end with a write compared
-       during the threshold reads
+     - every register and table, writes around load slots and symbol ends
    * - ``+test=restart +phase=6``
      - resets at phases 6 and 7
      - acquisition after each kind of restart
@@ -190,18 +189,19 @@ Runs
    * - ``+test=resets``
      - phases 0 to 2
      - core reset, input reset and both, each followed at once by a read
-   * - ``+test=resets +stagger +phase=5 +ready_within=20``
-     - phases 5 to 7, both resets staggered, ci_ready back within 20 in_clk
+   * - ``+test=stagger +stagger +phase=5 +ready_within=16``
+     - phases 5 and 6, both resets staggered, ci_ready back within 16 in_clk
        cycles
-     - a core reset followed by an input reset that falls while the write
-       side still sees the core reset
+     - two core resets, each followed by an input reset that falls while the
+       write side still sees the core reset
    * - ``+test=random_start +random_start +seed=11 +verilator+rand+reset+2``
      - random registers, random inputs before and during the power-up reset
      - reset from a random state, then both resets in mid-symbol
    * - ``+test=doppler``
      -
      - classes that follow a Doppler and delay-spread change, with extended
-       carriers (Kmax 1728)
+       carriers (Kmax 1728), and a threshold write compared as the last
+       threshold of a symbol end is read
    * - ``+test=workload +sink=workload``
      - stalls and drains
      - sustained 4K traffic, the throughput figure and the power activity
@@ -215,9 +215,10 @@ The staggered run bounds the return of ci_ready more tightly than the others.
 Its sink is always ready and its source is slower than the core's slot rate,
 so the input FIFO holds at most two words when a reset asserts. After the
 release ci_ready then waits only for the synchronizers in each direction, the
-release stage of each domain and the flush of those words, which 20 in_clk
-cycles cover. The block was seen to return it after 9 to 12. Egret-CET
-interface gives no bound of its own, so the 20 cycles are the testbench's.
+release stage of each domain and the flush of those words, which 16 in_clk
+cycles cover. The block was seen to return it after 9 to 12, at every phase.
+Egret-CET interface gives no bound of its own, so the 16 cycles are the
+testbench's.
 
 With ``+random_start`` the resets stay high for the first 24 in_clk cycles
 while every input other than the clocks takes random values, and those values
@@ -323,23 +324,24 @@ for each:
      - Run that fails
    * - u_fifo.u_in_reset_level.data_out stuck at 0 (egret_sync.sv)
      - the write pointer clears on the raw in_rst_n while the write side
-       still sees a core reset, so after a core reset followed at once by an
+       still sees a core reset, so after a core reset followed closely by an
        input reset the read pointer walks round the whole Gray code and
-       ci_ready returns about 20 in_clk cycles late
-     - ``+test=resets +stagger +phase=5 +ready_within=20``
+       ci_ready returns after 20 to 35 in_clk cycles
+     - ``+test=stagger +stagger +phase=5 +ready_within=16``
    * - ``reading && !patch`` stuck at 1 for the next value of ``reading``
        (egret_estimator.sv)
      - a threshold write compared while the last threshold is read ends
        the reads without that threshold, whose class bit keeps the previous
        symbol end's result
-     - ``+test=config +gaps=30 +sink=random +seed=12``, where symbol 3's
-       report shows delay class 14 in place of 15
+     - ``+test=doppler``, where symbol 6's report shows delay class 15 in
+       place of 14
 
 The second depends on timing: the write must leave the core in the cycle in
-which the last threshold is read. The config case places a read request and a
-threshold write just before the end cell of its symbol 2, and with seed 12 the
-source leaves no gap before that end cell, so the write arrives at that cycle.
-A change of the seed or of the words before that point can lose it.
+which the last threshold is read. Symbol 5 of the doppler case starts a frame,
+so that its end reads the lag-3 thresholds alone, and a read request and a
+threshold write come just before its end cell. The doppler run's source sends
+at a steady rate, which brings that write to the right cycle. A change of the
+words before that point can lose it, which the mutant check would show.
 
 The other six change no output under any input that the ports allow, for the
 reasons below. Sign-off's proof did not decide them in its time.
@@ -401,13 +403,13 @@ Limits
 
 * The bench sees only ports. It cannot see when the input FIFO is empty, so the
   FIFO flush after a reset is checked only through ci_ready rising within 64
-  cycles (20 in the staggered run), and the end of a workload drain is inferred from the words in flight.
+  cycles (16 in the staggered run), and the end of a workload drain is inferred from the words in flight.
   The drain count includes the outputs that were waiting in the output buffer
   at the release, which lowers the figure a little.
 * The words lost at a reset depend on timing, so a cut segment is checked only
   as a prefix. An output missing just before a reset is not caught.
 * Reset phases are spread over the runs (resets 0 to 2, input_reset 3 to 5,
-  the staggered resets 5 to 7, restart 6 and 7). Each kind of reset meets
+  the staggered resets 5 and 6, restart 6 and 7). Each kind of reset meets
   every phase only if its case has at least eight cuts of that kind.
 * ci_ready may stay high for three in_clk edges after a core reset asserts, as
   Egret-CET interface allows, and the bench offers no word then, so a word

@@ -87,8 +87,8 @@ seconds in Verilator, each with a watchdog. Each run is named by its plusargs.
      - R5
    * - test=config
      - every register and table written and read back, tap writes around the
-       load slots, threshold writes around symbol ends and during the
-       threshold reads, an FFT size change in mid-stream
+       load slots, threshold writes around symbol ends, an FFT size change in
+       mid-stream
      - R10
    * - test=restart
      - acquisition after each kind of restart: core reset, input reset,
@@ -103,7 +103,7 @@ seconds in Verilator, each with a watchdog. Each run is named by its plusargs.
        length, at each cycle of a transfer between the clocks, with a word
        offered in the first cycle after each reset ends
      - R9
-   * - test=resets,stagger
+   * - test=stagger
      - a core reset followed by an input reset that begins while the write
        side still sees the core reset, with a tight bound on ci_ready's return
      - R9
@@ -112,7 +112,7 @@ seconds in Verilator, each with a watchdog. Each run is named by its plusargs.
      - R9
    * - test=doppler
      - a speed change that the Doppler and delay-spread classes follow, with
-       extended carriers
+       extended carriers, and a threshold write during the threshold reads
      - R4
    * - test=workload
      - sustained 4K traffic over several Doppler classes at the functional
