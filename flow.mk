@@ -224,7 +224,7 @@ signoff:
 LAYOUT_PICTURE = runs/layout.png
 
 layout-picture: $(FLOW_BUILD)/11_finish.odb flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=480 PICTURE_OUT=$(LAYOUT_PICTURE) $(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/picture.log)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=400 PICTURE_OUT=$(LAYOUT_PICTURE) $(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/picture.log)
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)

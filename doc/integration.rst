@@ -140,6 +140,39 @@ Every SRAM address pin is driven by its own drive-8 inverter placed beside the
 pin, because the pins allow 40 ps of slew; sign-off holds any pin that still
 misses it to the constraints' limit of 0.75 ns.
 
+Clock trees
+-----------
+
+Both clocks enter on the south edge and are buffered inside the block. Each
+has its own tree of sky130_fd_sc_hd clock buffers and clock inverters of drive
+8 or less (clkbuf_4, clkbuf_8, clkinv_4, clkinv_8), with at most 32 registers
+on a leaf. The core_clk tree runs from its pin up the logic region to the loop
+cluster and into the four bank channels. The in_clk tree serves only the
+FIFO's write side beside the ci_ pins. Every SRAM clock pin has a clkbuf_8 of
+its own beside the pin, fed from the tree one level above the leaf of that
+macro's read registers, so that the macro and its read registers are clocked
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Clock cells
+     - Latency at ss_100C_1v60 (estimate after the tree)
+   * - core_clk
+     - 11,335 and 9 SRAMs
+     - 2,639 and 9
+     - 4.55 to 4.83 ns
+   * - in_clk
+     - 701
+     - 280
+     - 2.66 to 2.72 ns
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip sees each port as if clocked at that latency, which the Liberty
+views carry.
+
 Scan
 ----
 
@@ -165,3 +198,38 @@ ends on a synchronizer's first stage. In shift mode scan_mode and scan_en are
 1 and both clocks run at 20 MHz; scan inputs are due 20 ns and scan outputs
 25 ns after the clock at the registers. The chip must hold scan_mode and
 scan_en at 0 in functional operation.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff/ from the final routed
+database. Each Liberty view and its SPEF come from a session of their own,
+with only that corner's library loaded, and from the block's constraints in
+func mode without the set_driving_cell lines, so that no corner's view carries
+the slow library's port driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - egret_cet.gds
+     - layout, with the cells' and SRAMs' layouts merged and the pin shapes
+       drawn as metal (datatype 20) as well as pins (datatype 16)
+   * - egret_cet.lef
+     - abstract of the block: outline, pins and obstructions
+   * - egret_cet_ss_100C_1v60.lib, egret_cet_tt_025C_1v80.lib,
+       egret_cet_ff_n40C_1v95.lib
+     - timing model of each corner
+   * - egret_cet_ss_100C_1v60.spef, egret_cet_tt_025C_1v80.spef,
+       egret_cet_ff_n40C_1v95.spef
+     - parasitics of each corner's session, all extracted with the
+       platform's one set of extraction rules
+   * - egret_cet.v
+     - final netlist, without tap and fill cells
+   * - egret_cet.sdc, egret_cet_views.sdc
+     - the block's constraints, and the copy without driving cells from
+       which the views were written
+
+Paths that touch the SRAMs rest on their typical-only Liberty view at every
+corner, so the timing figures of those paths are estimates.

@@ -1,3 +1,6 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 first_synthesis,c443a6e,synthesis,,,,,,3128491,"66,206 cells flat (70,532 by unit), 12,027 flip-flops, TAPS 12"
 first_placement,c443a6e,detailed placement,0.090,0.000,0.378,0.0998,,3204455,"ideal clocks, slow corner, placement parasitics; 45.03% at the floorplan, 47.3% after repair"
+first_cts,742d058,clock tree,0.242,0.000,0.100,,,3308134,"both clocks propagated, placement parasitics; 2,639 core_clk and 280 in_clk clock cells, latency 4.55 to 4.83 ns (ss); hold at ff"
+first_route,8a9fd36,detailed route,0.658,0.000,0.086,0,0,3325969,"extracted; 264 tracks over the adjusted capacity at the channel mouths, none over the real one; sign-off slew at two SRAM clock pins 1.2 ns"
+sram_clock_buffers,73f5b9c,detailed route,0.685,0.000,0.094,0,0,3327494,"a clkbuf_8 beside each SRAM clock pin; sign-off electrical and crossings pass, shift-mode reset paths -2.60 ns setup, -2.48 ns recovery"
