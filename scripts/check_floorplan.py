@@ -137,8 +137,12 @@ def read_def(path):
         name = name.replace("\\", "")
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
         design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in connections]
-        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", rest):
-            design["wire_layers"][name].add(layer)
+        # A segment of one point is only a via's landing, such as the router's
+        # drop onto a cell pin on li1, and is no wire on that layer.
+        for segment in re.split(r"\b(?:ROUTED|NEW)\s+", rest)[1:]:
+            layer = segment.split()[0]
+            if segment.count("(") > 1 or "RECT" in segment:
+                design["wire_layers"][name].add(layer)
 
     for item in statements(section(text, "SPECIALNETS")):
         match = re.match(r"-\s+(\S+)(.*)", item)
