@@ -373,8 +373,9 @@ use only with the sample's valid bit, so no output changes.
 Extra grid read (u_core.u_predictor.select_next, bit 3 of a constant inverted
 in an ``or``). Every regular prediction read also selects the odd macro of
 bank 1, as a read. A read leaves the macro's contents unchanged, and no write
-falls in that cycle, because grid reads and writes are 4 cycles apart in a
-cell's slot and slots are at least 8 cycles apart. The data lands in that
+falls in that cycle: a cell reads the grid in cycle 10 of its slot and writes
+it in cycle 14, so a read and a write of two cells would meet only if their
+slots were 4 cycles apart, and slots are at least 8 cycles apart. The data lands in that
 macro's read register, which is used only in cycle 13 of a cell whose own read
 selected the macro in cycle 10. A read of another cell lands at least 8 cycles
 away, never between a read and its use.
@@ -382,9 +383,9 @@ away, never between a read and its use.
 Band edge of the window (egret_interpolator.sv, early_in_band stuck at 1).
 The top ahead entry then takes the pending prediction on every shift, where
 the shifts past the band keep its value. The last prediction of a symbol is
-read for cell Kmax − 16 (point G_last) and reaches the pending register before
-cell Kmax − 14 makes the last shift in the band, which copies it into the top
-entry. No further prediction is read in the symbol, and the pending register
+read for cell Kmax − TAPS − 4 (point G_last) and reaches the pending register
+before cell Kmax − TAPS − 2 makes the last shift in the band, which copies it
+into the top entry. No further prediction is read in the symbol, and the pending register
 is next written at the next symbol's start, so on every later shift it holds
 the top entry's own value.
 
@@ -397,6 +398,34 @@ only by the symbol report, taken at the end cell. A symbol end is always
 followed by a start cell or a restart before the next end, at least 8 cycles
 later, so at every end cell the used classes equal the reported classes of the
 previous end in both versions.
+
+A second draw (``--seed 2``) left six other survivors. Five change no output,
+for these reasons:
+
+* bit 5 of the low partial product of the equalizer's step multiplier stuck
+  at 0: the high partial product enters shifted by 8 bits, so bit 5 of the sum
+  is that bit alone and carries nothing into bits 12 and up, the only ones
+  used for Q;
+* the synchronizer that carries the read side's enable to the write side
+  losing the reset of its first stage: that stage then follows the enable,
+  which is low throughout an input reset of the minimum length, so both
+  stages leave the reset at 0 as before;
+* the update of waiting_index inverted (every cycle but cycle 20 after the
+  cell enters the equalizer): it copies tag_index, which changes only in
+  cycle 18 of a cell, so in cycle 21, where it is used, it holds the same
+  value;
+* the update of blend_one inverted (every cycle but cycle 7): it follows the
+  late entry, which holds the same cell from cycle 7 to 14, so in cycle 14,
+  where the write-back uses it, it holds the same value;
+* the front end's capture_valid losing its reset: it then takes take_word in
+  every cycle, which is low throughout a core reset because the FIFO's read
+  side is held off, so it leaves the reset at 0 as before.
+
+The sixth, bit 15 of the scaled level stuck at 0 in the slicer's Q distance,
+does change outputs, but only for a decided cell whose level times es reaches
+2^27, which needs an estimate of at least 7.4 times the unit (rotated 16-QAM)
+to 9.5 times (QPSK). No case drives the channel that high, and none is planned,
+because the cells would then clip at the 12-bit input.
 
 Limits
 ------
