@@ -64,7 +64,7 @@ stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched by placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,sink=workload"
 
 # crossings between core_clk and in_clk, all inside the input FIFO
 [[crossing]]
