@@ -85,9 +85,17 @@ dict for {name members} $after {
 puts "flow: wires of $rerouted changed nets taken out"
 global_route -end_incremental
 
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $flow_build/eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
+
+# Rerouted long nets can break the antenna rules again; diodes then go in
+# and the router runs once more. Repair on the global routes of an untouched
+# design would add diodes that the routed wires do not need.
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $flow_build/eco_drc.rpt \
+        -droute_end_iter 64 -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 check_antennas -report_file $flow_build/eco_antenna.rpt
