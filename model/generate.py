@@ -451,9 +451,9 @@ def case_doppler(taps):
         case.cells(transmission.symbol(waveform, frame_start=symbol == 0))
 
     # Symbol 5 starts a frame, so its end reads the lag-3 thresholds alone.
-    # Threshold 14 is lowered so that its compare turns false, and the last
-    # word before the end cell writes threshold 0 again, which is compared as
-    # threshold 14 is read. Symbol 6 reports the class.
+    # Threshold 14 is lowered to turn its compare false, and a write of
+    # threshold 0 just before the end cell is compared as threshold 14 is read.
+    # Symbol 6 reports the class.
     inserts = {
         300: [(CONFIG, 0x06E, 0x0000)],
         waveform.kmax: [(CONFIG, READ | 0x060, 0), (CONFIG, 0x060, tables.lag3_thresholds[0])],

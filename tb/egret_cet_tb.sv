@@ -739,8 +739,8 @@ module egret_cet_tb;
              (event_kind == EventIn) ? "input" : (event_kind == EventCore) ? "core" :
              stagger ? "core, then input" : "both", seg_cut[s], s - 1, phase);
 
-    // Staggered, the input reset falls two in_clk periods after the core reset
-    // rises, while the write side still sees the core reset.
+    // staggered, the input reset falls two in_clk periods after the core reset
+    // rises, while the write side still sees the core reset
     if (event_kind == EventBoth && stagger) begin
       core_rst_n = 1'b0;
       #(reset_ns);
