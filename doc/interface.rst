@@ -409,9 +409,11 @@ Each domain has its own reset, asserted asynchronously and released on its own
 clock through a synchronizer. Each domain also sees the other's reset, through
 a two-stage synchronizer on its own clock, as a level that asserts and releases
 on that clock. Every reset must be held asserted for at least 8 cycles of
-in_clk and 8 cycles of core_clk, which covers the two-stage synchronizers, the
-pointer flush and the release stage of each domain. In shift mode the resets
-come straight from their ports.
+in_clk and 8 cycles of core_clk, which covers the two-stage synchronizers and
+the release stage of each domain. The FIFO is flushed after the release, and
+ci_ready rises again within 40 in_clk cycles of the later release (9 to 12
+cycles when the resets overlap fully, about 34 when they overlap only briefly).
+In shift mode the resets come straight from their ports.
 
 .. list-table::
    :header-rows: 1
