@@ -201,6 +201,9 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) flow/handoff.t
 
 # The whole sign-off on a build to GDS, then the project's own checks of the
 # final layout and netlist. Every step runs, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	@mkdir -p build/signoff
 	@failed=0; \
@@ -209,7 +212,7 @@ signoff:
 		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
 		test $$status = PASS || tail -15 build/signoff/$$name.log; }; \
 	step layout $(MAKE) gds ECO=$(ECO); \
-	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS); \
+	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST); \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \

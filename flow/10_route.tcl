@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 run_hook route
 set_max_fanout $max_fanout [current_design]
-pad_tie_cells
+pad_cells
 
 # global route
 # The rails and the pins of the cells take most of met1, and met2 carries the

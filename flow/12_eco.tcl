@@ -64,7 +64,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "flow: round %d, setup %.3f ns, hold %.3f ns" $round $setup $hold]
     if {$setup >= 0 && $hold >= 0} break
 }
-pad_tie_cells
+pad_cells
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -59,7 +59,7 @@ foreach placement $placements {
     $inst setPlacementStatus PLACED
     lappend pinned $inst
 }
-pad_tie_cells
+pad_cells
 detailed_placement
 foreach inst $pinned { $inst setPlacementStatus FIRM }
 puts "flow: [llength $pinned] address drivers, their stages and macro ties placed beside their macros"

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 7_scan_stitch
 read_constraints
 run_hook place
-pad_tie_cells
+pad_cells
 set_max_fanout $max_fanout [current_design]
 
 # a buffer at every port that switches; clocks get theirs from the tree

@@ -52,10 +52,13 @@ proc read_constraints {} {
     }
 }
 
-# conb_1 abutting some cells breaks the n-poly spacing rule (npc.2), so it
-# keeps a site clear on either side at every legalization.
-proc pad_tie_cells {} {
+# Some cells abutting others leave n-poly shapes closer than the npc.2
+# spacing: conb_1 on either side, and and2_0 on its left beside o21ai_0,
+# a21boi_0 or a32oi_1 (14 markers in the first sign-off). They keep a site
+# clear there at every legalization.
+proc pad_cells {} {
     set_placement_padding -masters $::tie_cell -left 1 -right 1
+    set_placement_padding -masters $::npc_left_padded -left 1
 }
 
 proc run_hook {stage} {

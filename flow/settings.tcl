@@ -64,6 +64,7 @@ set address_prestage sky130_fd_sc_hd__buf_4
 set address_driver_gap 1.0
 
 # placement
+set npc_left_padded sky130_fd_sc_hd__and2_0
 set place_density 0.55
 set max_fanout 16
 set repair_slew_margin 10
