@@ -115,7 +115,10 @@ x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
 the met4 straps join the met5 straps. Over the macros only met5 runs; it
 joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
 drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
-coefficient macro; it has not yet been analysed on this grid.
+coefficient macro. Sign-off measured a static drop of 0.07% (1.2 mV) at
+tt_025C_1v80 with 127 mW, fed over every met5 strap of the block as the chip's
+straps would feed it. The SRAMs' share of that power is only their stated
+figure, so the drop is an estimate.
 
 Floorplan
 ---------
@@ -159,19 +162,19 @@ together.
    * - Clock
      - Registers
      - Clock cells
-     - Latency at ss_100C_1v60 (estimate after the tree)
+     - Mean arrival at the registers (ss, tt, ff)
    * - core_clk
      - 11,335 and 9 SRAMs
      - 2,639 and 9
-     - 4.55 to 4.83 ns
+     - 4.63, 2.54, 1.69 ns
    * - in_clk
      - 701
      - 280
-     - 2.66 to 2.72 ns
+     - 2.65, 1.46, 0.98 ns
 
-The port budgets count from the mean clock arrival at the block's registers,
-so the chip sees each port as if clocked at that latency, which the Liberty
-views carry.
+The arrivals are sign-off's, on extracted parasitics. The port budgets count
+from the mean clock arrival at the block's registers, so the chip sees each
+port as if clocked at that latency, which the Liberty views carry.
 
 Scan
 ----
