@@ -50,6 +50,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # which never changes in operation, stays 0 and scan_en is left free.
 if {$mode eq "shift"} {
     set_case_analysis 1 [port_list {scan_mode scan_en}]
+    # A shift pattern holds both resets inactive, because in shift mode the
+    # reset ports reach every register straight and a reset is no step of a
+    # shift. Their paths are timed in func, where they pass the synchronizers.
+    set_case_analysis 1 [port_list {core_rst_n in_rst_n}]
 } elseif {$mode eq "func"} {
     set_case_analysis 0 [port_list {scan_mode scan_en}]
 } else {
