@@ -540,6 +540,28 @@ its supply pins. The logic region has met1 rails and vertical met4 straps, and
 over the macros only met5 runs and joins each macro's met4 stripes. Pitches and
 offsets are given in the integration notes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c2dd295, after the first whole sign-off run asked
+for no RTL change. From then on an RTL change needs a reason from a report, a
+review or a failing test. The outline that 45% utilization gives for the
+frozen netlist joins the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 1,906.70 × 3,794.40 um (7,234,782 um²)
+   * - core
+     - 1,886.46 × 3,772.64 um (7,116,934 um²), from (10.12, 10.88)
+   * - instances at the floorplan, macros included, no taps
+     - 3,204,455 um²
+   * - utilization at the floorplan (scripts/check_floorplan.py)
+     - 45.03%
+
 Clock distribution
 ------------------
 
