@@ -28,9 +28,9 @@ cases-check:
 	done
 	@echo "cases-check: $$(ls build/cases_check/*.vec | wc -l) cases equal their generator's output"
 
-# sign-off's function checks on the RTL
+# sign-off's function checks on the RTL, coverage from RTL freeze on
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci:
 	scripts/ci.sh

@@ -8,7 +8,7 @@ steps=(
   "model unit tests|make model-test"
   "cases equal their generator|make cases-check"
   "own checks fail on bad inputs|make test-checks"
-  "sign-off lock, design, bench and mutants|make signoff-bench"
+  "sign-off lock, design, bench, coverage and mutants|make signoff-bench"
   "bench runs in the four-state simulator|make bench-poppy"
   "control outputs known after each reset|make xcheck"
   "flow through placement|make place"
