@@ -13,12 +13,14 @@ now calls it, and the shift-mode reset paths in signoff/pending.
    PASS  power        4 of 4 items passed, 1699 s
    PASS  ir           2 of 2 items passed, 2276 s
    PASS  lvs          11 of 11 items passed, 2773 s
+   PASS  drc          3 of 3 items passed, 4439 s
+   SIGNOFF OPEN egret_cet (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check up to LVS passed, power and IR drop among them. The padding left
-no and2_0 abutting a cell on its left in the final DEF (375 instances). When
-this record was written the DRC deck, which took 67 minutes in the first run,
-had not finished, so neither the npc.2 result nor the verdict nor the record
-row is given here.
+Every check passed but the two pending slack items, so the verdict is open.
+The padding left no and2_0 abutting a cell on its left in the final DEF (375
+instances), and DRC found no marker. The run took 75 minutes and wrote
+runs/signoff.csv. The project's own checks of ``make signoff`` (withdrawn
+cells, floorplan, scan shift, four-state check) all passed.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ row is given here.
      - -2.056 ns
    * - npc.2 markers
      - 14
-     - not finished
+     - 0
    * - flow's own figures after routing (ss setup, ff hold)
      - +0.685, +0.094 ns
      - +0.355, +0.076 ns
