@@ -6,3 +6,4 @@ first_route,8a9fd36,detailed route,0.658,0.000,0.086,0,0,3325969,"extracted; 264
 sram_clock_buffers,73f5b9c,detailed route,0.685,0.000,0.094,0,0,3327494,"a clkbuf_8 beside each SRAM clock pin; sign-off electrical and crossings pass, shift-mode reset paths -2.60 ns setup, -2.48 ns recovery"
 first_signoff,1c9cd39,sign-off,-2.602,-63.660,0.090,0,14,3327719,"whole run FAIL; func setup +0.824 ns at ss, the misses are the shift-mode reset paths (recovery -2.48 ns); drc npc.2 at 14 and2_0 abutments; power workload misnamed; no record row; LVS and routing pass"
 second_signoff,5b2a8dd,sign-off,-1.807,-45.050,,0,0,3316990,"SIGNOFF OPEN: 28 passed, only the pending shift-mode reset paths fail; DRC and LVS clean; flow: setup +0.355 ns ss, hold +0.076 ns ff"
+shift_resets,c06be64,sign-off (slack only),8.295,0.000,0.329,0,,,"shift mode with both resets held inactive; slack, sdc, constrained and exceptions pass on the second run's layout; not a whole run"
