@@ -30,7 +30,7 @@ estimates.
 | core_clk setup, func, ss_100C_1v60 | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.475 ns | runs/second_signoff.rst |
 | setup, func, tt and ff | | +3.941 ns, +4.544 ns | runs/second_signoff.rst |
 | hold, func, ss and ff | 50 ps uncertainty | +0.329 ns, +0.080 ns | runs/second_signoff.rst |
-| shift mode (50 ns), every corner | no negative slack | passes with resets held in shift (commit c06be64); the run before missed by 2.06 ns on the reset paths | build record in runs/runs.csv |
+| shift mode (50 ns), every corner | no negative slack | passes with resets held in shift (commit c06be64); the run before missed by 2.06 ns on the reset paths | runs/shift_resets.rst |
 | port skew, clock slew | 2% or 300 ps of the mean; 150 ps | 0.415 ns core_clk (limit 0.5 with macros), 117.5 ps | sign-off clocks check |
 | throughput | at most 8 core cycles a word | 7.619 (worst drain of the workload; 8.0 once the output buffer's burst is spent) | bench run test=workload |
 | decision loop | 16 core cycles | 12 cycles, by assertion and bit-exact comparison | doc/plan.rst, bench |
