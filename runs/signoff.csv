@@ -9,7 +9,7 @@ egret_cet,hold_slack_ns,0.079583
 egret_cet,max_delays_ns,12.5
 egret_cet,period_ns,12.5
 egret_cet,power_mw,126.69
-egret_cet,setup_slack_ns,-2.05558
+egret_cet,setup_slack_ns,0.475049
 egret_cet,synth_cells,66197
 egret_cet,timed_endpoints,52932
 egret_cet,wire_length_um,3.79538e+06
