@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 7234700
+max = 7234900
