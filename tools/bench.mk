@@ -8,12 +8,12 @@ XCHECK_WORDS ?= 400
 poppy_bench := poppy sim -f $(BENCH_DIR)/files.f --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	--threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy
 
-.PHONY: bench bench-poppy xcheck
+.PHONY: bench bench-four-state xcheck
 
 bench:
 	scripts/run_bench.sh
 
-bench-poppy:
+bench-four-state:
 	scripts/run_bench.sh --files-only
 	BENCH_COMMAND="$(poppy_bench) tb/egret_cet_tb.sv --top egret_cet_tb" scripts/run_bench.sh
 

@@ -32,3 +32,13 @@ FLOW_HOOKS = $(CURDIR)/tools/hooks
 export FLOW_HOOKS
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version
+
+# commands that the landing checks call
+CHECK_COMMANDS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy verilator yosys openroad signoff
+
+.PHONY: tools-present
+tools-present:
+	@for command in $(CHECK_COMMANDS); do \
+		command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(CHECK_COMMANDS) present"
