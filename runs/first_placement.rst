@@ -34,7 +34,7 @@ brought the pins to about 50 ps, still above the macros' 40 ps limit, which
 lies at the last point of their Liberty tables. These pins are listed as macro
 pins in the sign-off configuration and held to the constraints' limit.
 
-eqcheck proved the placed netlist equal to the RTL with scan_en held at 0 and
+Equivalence checking proved the placed netlist equal to the RTL with scan_en held at 0 and
 the scan outputs removed. The early sign-off run passed its constraint, tap
 and exception checks once the shift-mode port budgets were listed.
 

@@ -9,13 +9,13 @@ steps=(
   "cases equal their generator|make cases-check"
   "own checks fail on bad inputs|make test-checks"
   "sign-off lock, design, bench, coverage and mutants|make signoff-bench"
-  "bench runs in the four-state simulator|make bench-poppy"
+  "bench runs in the four-state simulator|make bench-four-state"
   "control outputs known after each reset|make xcheck"
   "flow through placement|make place"
   "placed floorplan and scan targets|make check-floorplan"
   "no withdrawn cell in the netlists|make check-withdrawn"
   "scan shift check fails on broken chains|make scan-shift-test"
-  "placed netlist equal to the RTL|make eqcheck"
+  "placed netlist equal to the RTL|make equivalence"
   "early sign-off on the placed layout|make early"
 )
 
