@@ -22,18 +22,19 @@ then on.
    :header-rows: 1
 
    * - Figure
-     - Value at the last run
+     - Value at RTL freeze
    * - die
-     - 1908.08 x 3797.12 um
+     - 1,906.70 × 3,794.40 um (7,234,782 um²)
    * - core
-     - 1887.84 x 3775.36 um, from (10.12, 10.88)
-   * - instance area at the floorplan
-     - 3,205,843 um², of which 2,467,020 um² macros
+     - 1,886.46 × 3,772.64 um, from (10.12, 10.88)
+   * - instance area at the floorplan, macros included, no taps
+     - 3,204,455 um², of which 2,467,020 um² macros
    * - utilization at the floorplan
-     - 44.98%
+     - 45.03%
 
-The values above come from the netlist of TAPS = 12 and change with the RTL
-until freeze.
+The values are those of the flow run of the frozen RTL (TAPS = 12) whose
+layout the second whole sign-off run judged (layout commit 5b2a8dd), and they
+stay fixed while the RTL changes after freeze.
 
 Pins
 ----
@@ -42,7 +43,7 @@ Coordinates are in um from the die's lower left corner. The west-edge pins
 are met3 rectangles of 2.0 x 0.3 um against the die edge, on met3 tracks, at a
 pitch of 6.8 um and centred on the edge, in the order of Egret-CET interface,
 section Pin order, from south to north (96 pins). At the last run ci_valid is
-at y = 1575.22 and co_data[23] at y = 2221.22. The south-edge pins are met2
+at y = 1573.86 and co_data[23] at y = 2219.86. The south-edge pins are met2
 rectangles of 0.14 x 2.0 um on met2 tracks, at a pitch of 9.2 um from
 x = 119.83, in the order core_clk, core_rst_n, in_clk, in_rst_n, scan_mode,
 scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]. The east and

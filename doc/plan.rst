@@ -9,8 +9,8 @@ scattered pilots alone. It replaces the chip's pilot-only estimator when the
 Doppler shift is too high for scattered-pilot interpolation.
 
 The block is one flat sky130 level (sky130_fd_sc_hd) with a core clock of
-80 MHz, nine SRAM macros and about 38,000 standard cells, built only from the
-yield-approved cell list (Egret-CET cell list). The ports, registers and
+80 MHz, nine SRAM macros and about 70,000 standard cells (section Size), built
+only from the yield-approved cell list (Egret-CET cell list). The ports, registers and
 status packets are given in Egret-CET interface. The level and top module are
 ``egret_cet``.
 
@@ -546,7 +546,9 @@ RTL freeze
 The RTL is frozen at commit c2dd295, after the first whole sign-off run asked
 for no RTL change. From then on an RTL change needs a reason from a report, a
 review or a failing test. The outline that 45% utilization gives for the
-frozen netlist joins the limits:
+frozen netlist joins the limits. The figures are those of the flow run of the
+frozen RTL whose layout the second whole sign-off run judged (layout commit
+5b2a8dd):
 
 .. list-table::
    :header-rows: 1
