@@ -42,7 +42,7 @@ export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff signoff layout-picture early equivalence check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff signoff layout-picture early worst-paths equivalence check-floorplan check-withdrawn \
 	test-checks flow-times flow-clean FORCE
 
 # cell list
@@ -228,6 +228,13 @@ LAYOUT_PICTURE = runs/layout.png
 
 layout-picture: $(FLOW_BUILD)/11_finish.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=400 PICTURE_OUT=$(LAYOUT_PICTURE) $(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/picture.log)
+
+# ten worst setup and five worst hold paths of each mode, on the layout and
+# parasitics that a sign-off run leaves in PATHS_FROM
+PATHS_FROM ?= build/signoff/egret_cet
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --signoff $(PATHS_FROM) --sdc $(SDC) --out build/worst_paths
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)
