@@ -46,17 +46,28 @@ module egret_cet_tb;
   );
 
   // run settings
+`ifndef EGRET_CORE_PERIOD_NS
+`define EGRET_CORE_PERIOD_NS 12.5
+`endif
+
+  // Every delay is a constant, so Verilator schedules without zero-delay
+  // support, which would cost a third of the run time. The core period is
+  // therefore fixed at build time, and +period_ns must name the same value.
+  localparam real CorePeriodNs = `EGRET_CORE_PERIOD_NS;
   localparam real InPeriodNs = 13.672;
+  localparam real CoreHighNs = real'($rtoi(CorePeriodNs * 500.0 + 0.5)) / 1000.0;
+  localparam real InHighNs = real'($rtoi(InPeriodNs * 500.0 + 0.5)) / 1000.0;
+  localparam real ResetNs = 8.0 * ((CorePeriodNs > InPeriodNs) ? CorePeriodNs : InPeriodNs);
   localparam real InStartNs = 3.117;
   localparam real CoreStartNs = 5.0;
   localparam real DriveNs = 1.0;
+  localparam real ResetLeadNs = 0.3;
   localparam int MaxReported = 5;
 
   string test_name = "";
   string case_dir = "tests/cases";
   string sink_mode = "ready";
-  real   core_period_ns = 12.5;
-  real   reset_ns = 0.0;
+  real   core_period_ns = CorePeriodNs;
   int    seed = 1;
   int    phase_offset = 0;
   int    gap_percent = 0;
@@ -511,27 +522,23 @@ module egret_cet_tb;
 
   // clocks
   task automatic run_clocks();
-    real core_high;
-    real in_high;
-    core_high = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
-    in_high = real'($rtoi(InPeriodNs * 500.0 + 0.5)) / 1000.0;
     fork
       begin
         #(CoreStartNs);
         forever begin
           core_clk = 1'b1;
-          #(core_high);
+          #(CoreHighNs);
           core_clk = 1'b0;
-          #(core_period_ns - core_high);
+          #(CorePeriodNs - CoreHighNs);
         end
       end
       begin
         #(InStartNs);
         forever begin
           in_clk = 1'b1;
-          #(in_high);
+          #(InHighNs);
           in_clk = 1'b0;
-          #(InPeriodNs - in_high);
+          #(InPeriodNs - InHighNs);
         end
       end
     join_none
@@ -621,8 +628,8 @@ module egret_cet_tb;
       // sleep while nothing can change co_ready, which saves a wake-up every cycle
       if (co_ready === 1'b1 && sink_mode != "random" && !inputs_random && !release_request && !co_pulse && !co_hold)
         wait (inputs_random || release_request || co_pulse || co_hold);
-      else if (hold > 1)
-        #((hold - 1) * core_period_ns);
+      else
+        repeat (hold - 1) @(posedge core_clk);
     end
   endtask
 
@@ -659,7 +666,8 @@ module egret_cet_tb;
         if (source_random[6:0] % 100 < gap_percent)
           gap = 1 + source_random[15:8] % 24;
       end
-      #((7 + gap) * InPeriodNs);
+      repeat (7 + gap) @(posedge in_clk);
+      #(DriveNs);
     end
     first_after_reset = 1'b0;
     ci_flags = in_flags[g];
@@ -724,7 +732,7 @@ module egret_cet_tb;
     phase = (phase_offset + resets_done) % 8;
     @(posedge core_clk);
     repeat (phase) @(posedge core_clk);
-    #(core_period_ns - 0.3);
+    #(CorePeriodNs - ResetLeadNs);
 
     if (event_kind == EventIn) begin
       seg_state[s - 1] = StateTail;
@@ -743,18 +751,18 @@ module egret_cet_tb;
     // rises, while the write side still sees the core reset
     if (event_kind == EventBoth && stagger) begin
       core_rst_n = 1'b0;
-      #(reset_ns);
+      #(ResetNs);
       core_rst_n = 1'b1;
       #(2.0 * InPeriodNs);
       in_rst_n = 1'b0;
-      #(reset_ns);
+      #(ResetNs);
       in_rst_n = 1'b1;
     end else begin
       if (event_kind == EventIn || event_kind == EventBoth)
         in_rst_n = 1'b0;
       if (event_kind == EventCore || event_kind == EventBoth)
         core_rst_n = 1'b0;
-      #(reset_ns);
+      #(ResetNs);
       in_rst_n = 1'b1;
       core_rst_n = 1'b1;
     end
@@ -797,7 +805,7 @@ module egret_cet_tb;
     if (random_start) begin
       fork
         begin
-          #(reset_ns - 3.0 * InPeriodNs);
+          #(ResetNs - 3.0 * InPeriodNs);
           inputs_random = 1'b0;
           idle_inputs();
           scan_en = 1'b0;
@@ -815,7 +823,7 @@ module egret_cet_tb;
       join
       #(3.0 * InPeriodNs + CoreStartNs);
     end else begin
-      #(reset_ns + CoreStartNs);
+      #(ResetNs + CoreStartNs);
     end
     in_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -848,7 +856,7 @@ module egret_cet_tb;
   // main sequence
   initial begin
     int total_words;
-    real limit_ns;
+    int limit_us;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $error("no +test=NAME given");
@@ -873,9 +881,14 @@ module egret_cet_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (core_period_ns < CorePeriodNs - 0.0005 || core_period_ns > CorePeriodNs + 0.0005) begin
+      $error("+period_ns=%.3f, but the bench was built for %.3f ns (define EGRET_CORE_PERIOD_NS)", core_period_ns,
+             CorePeriodNs);
+      $display("BENCH FAIL");
+      $finish;
+    end
     source_random = 32'h9e3779b9 ^ seed;
     sink_random = 32'h7f4a7c15 ^ (seed << 8);
-    reset_ns = 8.0 * ((core_period_ns > InPeriodNs) ? core_period_ns : InPeriodNs);
 
     load_case({case_dir, "/", test_name, ".vec"});
     find_dropping();
@@ -896,10 +909,9 @@ module egret_cet_tb;
     total_words = 0;
     for (int s = 0; s < segments; s++)
       total_words += (s + 1 < segments) ? seg_cut[s + 1] : seg_in_count[s];
-    limit_ns = (timeout_us > 0) ? timeout_us * 1000.0 :
-               200000.0 + total_words * 8.0 * InPeriodNs * 4.0 + segments * 20000.0;
-    $display("bench %s: %0d segments, %0d input words to send, %0d stalls planned, reset %.3f ns, limit %.0f us",
-             test_name, segments, total_words, stall_words.size(), reset_ns, limit_ns / 1000.0);
+    limit_us = (timeout_us > 0) ? timeout_us : $rtoi(200.0 + total_words * 8.0 * InPeriodNs * 4.0 / 1000.0) + segments * 20;
+    $display("bench %s: %0d segments, %0d input words to send, %0d stalls planned, reset %.3f ns, limit %0d us",
+             test_name, segments, total_words, stall_words.size(), ResetNs, limit_us);
     if (sink_mode == "workload" && stall_words.size() == 0)
       fail("the workload case has no place for a stall");
 
@@ -907,8 +919,8 @@ module egret_cet_tb;
     fork
       run_sink();
       begin
-        #(limit_ns);
-        fail($sformatf("watchdog: run not finished after %.0f us", limit_ns / 1000.0));
+        repeat (limit_us) #(1000.0);
+        fail($sformatf("watchdog: run not finished after %0d us", limit_us));
         finish_run();
       end
     join_none
