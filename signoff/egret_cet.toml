@@ -104,11 +104,8 @@ from = ["u_core_reset_sync.stage[1]", "u_in_reset_sync.stage[1]", "u_fifo.u_core
 modes = ["func"]
 reason = "reset levels of one domain, taken into the other through two-stage synchronizers that assert and release on the receiving clock, so that no running logic sees an asynchronous edge"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "in_rst_n"]
-modes = ["shift"]
-reason = "in shift mode scan_mode routes both reset ports straight to every register, around the synchronizers, and the tester holds them inactive while the chains shift"
+# Shift mode has no reset crossing: its constraints hold both reset ports at
+# 1, since the tester keeps them inactive while the chains shift.
 
 [[coverage.exclude]]
 module = "egret_equalizer"
