@@ -162,10 +162,90 @@ since the restart, saturating at 255) returns to 0, the Doppler and
 delay-spread classes return to DEFAULT_CLASS, and the estimator's sums clear.
 
 Decisions are used only in data and frame closing symbols with n ≥ Dy +
-ACQUISITION, for QPSK and 16-QAM. Until then the pilots alone update the grid.
-The window's validity rule below bridges the points between pilots in the first
-symbol, and the time predictor's restart rules keep stale grid contents out of
-every estimate.
+ACQUISITION, for QPSK and 16-QAM. Until then, and in every symbol of a higher
+order, the pilots alone update the grid. The window's validity rule below
+bridges the points between pilots in the first symbol, and the time
+predictor's restart rules keep stale grid contents out of every estimate.
+
+Pilots-only operation
+~~~~~~~~~~~~~~~~~~~~~
+
+A data or frame closing symbol without decisions is a pilots-only symbol. Over
+Dy symbols the scattered pilots visit every carrier k with k mod Dx = 0, and a
+grid point that holds such a carrier is a lattice point. Point 0 and G_last are
+always lattice points, because Kmax is a multiple of 24. In a pilots-only
+symbol a lattice point without a pilot keeps its prediction, and every other
+point is written to the grid as the cubic interpolation of the four nearest
+lattice points (sections Frequency interpolator and Time predictor). A pilot
+therefore corrects its whole lattice interval instead of its own point, and no
+point is filtered by the interpolator from one symbol to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Lattice spacing M (points)
+     - Lattice points
+     - Promised first n, QPSK range
+     - Promised first n, 16-QAM range
+     - Path delays within (Tu)
+     - Doppler up to (cycles per symbol)
+   * - PP1
+     - 1 or 2
+     - g mod 3 ≠ 2
+     - 4
+     - 8
+     - ±1/12
+     - 0.0025
+   * - PP2, PP3
+     - 3
+     - g mod 3 = 0
+     - 2, 4
+     - 4, 8
+     - ±1/24
+     - 0.005, 0.0025
+   * - PP4, PP5
+     - 6
+     - g mod 6 = 0
+     - 2, 4
+     - 4, 8
+     - ±1/48
+     - 0.005, 0.0025
+   * - PP6, PP7
+     - 12
+     - g mod 12 = 0
+     - 2, 4
+     - 4, 8
+     - ±1/96
+     - 0.005, 0.0025
+   * - PP8
+     - 3
+     - g mod 3 = 0
+     - 16
+     - 32
+     - ±1/24
+     - 0.000625
+
+The figures hold for 2K and 4K alike, since every rule counts carriers and
+points, and are derived as follows. After a restart every lattice point has
+had its first pilot when n reaches Dy, and its second when n reaches 2·Dy. A
+pilot leaves 1 − b of the point's error, so with the gains b of 0.8 to 0.9 of
+Doppler classes 1 and up the estimate is promised in the QPSK range from n = Dy and in the 16-QAM
+range from n = 2·Dy. Between its pilots a lattice point is predicted over up to
+Dy − 1 symbols, which adds an error of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the
+channel power at a Doppler of ν cycles per symbol. ν·Dy ≤ 0.01 keeps this below
+−32 dB. The cubic interpolation over M points reproduces a path at delay τ
+within 0.12 of its amplitude while |τ|·Dx ≤ 1/4, half the Nyquist limit of the
+pilot lattice, with τ counted from the centre of the FFT window. The delays must
+also lie within the delay-spread class in use, whose taps form Ĥ. The ranges are those of Egret-CET reference model, section
+Figures, and the figures there measure this table at 30 dB. The 16-QAM range
+is reached before decisions start when ACQUISITION ≥ Dy, so the reset value 2
+serves the patterns with Dy = 2 and the others need it raised.
+
+A path beyond Tu/(4·Dx) or a faster channel is still tracked, with the error
+that the interpolation and the prediction leave. In P2 symbols, with pilots on
+every third carrier, and in symbols with decisions, where every data cell gives
+a sample, the grid is written from the observations alone.
 
 Arithmetic
 ----------
@@ -306,6 +386,13 @@ A carrier without a sample leaves base unchanged. Because the innovation is
 taken against each carrier's own estimate, a sample from an odd carrier does not
 pull its point towards the odd carrier's channel.
 
+A held point starts from its prediction instead, with base P(g) for c = 2g. A
+held point is a lattice point of a pilots-only symbol with n ≥ 1 on neither of
+whose carriers lies a reference pilot, so its O is P(g) and its grid value
+stays P(g). Only in PP1 can the odd carrier of a lattice point (g mod 3 = 1)
+carry the pilot, and then the point is not held. The held value enters the
+window like any other observation.
+
 Time predictor
 ~~~~~~~~~~~~~~
 
@@ -318,6 +405,106 @@ When the point's last carrier has been processed, the grid value of the symbol
 is written:
 
 * G = sat16(P + round(b·(O − P), 14)), or G = O where b is 1.
+
+In a pilots-only symbol every point that is no lattice point is an
+interpolated point, and its grid value is instead
+
+* G = sat16(round(c_0·O(L_0) + c_1·O(L_1) + c_2·O(L_2) + c_3·O(L_3), 8)) on
+  each axis,
+
+where L_1 < g < L_2 are the nearest lattice points below and above g, L_0 the
+lattice point below L_1 and L_3 the one above L_2, and O(L) the lattice point's
+observation after its last carrier. L_0 is L_1 when L_1 is point 0, and L_3 is
+L_2 when L_2 is G_last. No interpolated point has a sample of its own, because
+every pilot of a pilots-only symbol lies on a lattice carrier and continual
+pilots give no sample. The weights are round(256·ℓ_i) of the cubic Lagrange
+polynomials ℓ_i through the four lattice points at the position of g, and
+every set sums to 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position of g
+     - c_0
+     - c_1
+     - c_2
+     - c_3
+   * - PP1 (g − 2, g − 1, g + 1, g + 2)
+     - −43
+     - 171
+     - 171
+     - −43
+   * - t = 1/12
+     - −6
+     - 244
+     - 22
+     - −4
+   * - t = 2/12
+     - −11
+     - 228
+     - 46
+     - −7
+   * - t = 3/12
+     - −14
+     - 210
+     - 70
+     - −10
+   * - t = 4/12
+     - −16
+     - 190
+     - 95
+     - −13
+   * - t = 5/12
+     - −16
+     - 167
+     - 120
+     - −15
+   * - t = 6/12
+     - −16
+     - 144
+     - 144
+     - −16
+   * - t = 7/12
+     - −15
+     - 120
+     - 167
+     - −16
+   * - t = 8/12
+     - −13
+     - 95
+     - 190
+     - −16
+   * - t = 9/12
+     - −10
+     - 70
+     - 210
+     - −14
+   * - t = 10/12
+     - −7
+     - 46
+     - 228
+     - −11
+   * - t = 11/12
+     - −4
+     - 22
+     - 244
+     - −6
+
+With Dx even the lattice points are equally spaced, M = Dx/2 points apart, and
+t = (g − L_1)/M takes the multiples of 2/Dx. The interpolated value is written
+whatever b is, because its lattice points have already been blended with their
+predictions.
+
+An interpolated value is known only when L_3 has been processed, so the grid
+writes of the interval between L_1 and L_2 follow the write of L_3, one point a
+slot in increasing order. G_last completes two intervals, the one below G_last
+− M and the last one, which are written in that order and finish during the
+first 2M − 2 cells of the next symbol. The point's own write when its last
+carrier is processed still takes place and is overwritten. Every later write
+reaches the grid before any read of that point, because the next symbol reads
+point g only from carrier 2(g − TAPS/2 − 2) on, and a restart discards nothing
+that is still read: no prediction of the restarted symbol reads the grid, and
+the next one reads only the restarted symbol's own values.
 
 The coefficients come from the Doppler class in use, except:
 
@@ -412,6 +599,13 @@ the newest entry's tap and the taps of the entries that copy it.
      - Ĥ(c + 2) rounded and registered, window entry ⌊c/2⌋ updated
    * - 13 to 15
      - margin
+
+Pilots-only operation leaves the loop as it is. A held point's base P(g) is
+selected in cycle 8 in place of Ĥ(c), and its change d = P(g) − Ĥ(c) then
+passes the loop like any other. The interpolated grid values are formed
+outside the loop, from a copy of the four lattice observations taken when L_3
+is processed, with one multiplier pair over four cycles, and each is written in
+a port cycle of its own slot that no other grid access uses.
 
 Cycle 5 is the stage to split first if it misses, since for rotated 16-QAM it
 holds seven compares an axis, the select and the distance. Every multiplier is
