@@ -55,12 +55,16 @@ module egret_cet_tb;
   // therefore fixed at build time, and +period_ns must name the same value.
   localparam real CorePeriodNs = `EGRET_CORE_PERIOD_NS;
   localparam real InPeriodNs = 13.672;
-  localparam real CoreHighNs = real'($rtoi(CorePeriodNs * 500.0 + 0.5)) / 1000.0;
-  localparam real InHighNs = real'($rtoi(InPeriodNs * 500.0 + 0.5)) / 1000.0;
   localparam real ResetNs = 8.0 * ((CorePeriodNs > InPeriodNs) ? CorePeriodNs : InPeriodNs);
   localparam real InStartNs = 3.117;
   localparam real CoreStartNs = 5.0;
   localparam real DriveNs = 1.0;
+
+  // Both clocks fall 1 ns after they rise. Without delays only the order of
+  // edges matters, and the falling edge then shares its time step with the
+  // bench's drives and the SRAM models' output hold, which saves a fifth of
+  // the evaluations.
+  localparam real ClockHighNs = DriveNs;
   localparam real ResetLeadNs = 0.3;
   localparam int MaxReported = 5;
 
@@ -527,18 +531,18 @@ module egret_cet_tb;
         #(CoreStartNs);
         forever begin
           core_clk = 1'b1;
-          #(CoreHighNs);
+          #(ClockHighNs);
           core_clk = 1'b0;
-          #(CorePeriodNs - CoreHighNs);
+          #(CorePeriodNs - ClockHighNs);
         end
       end
       begin
         #(InStartNs);
         forever begin
           in_clk = 1'b1;
-          #(InHighNs);
+          #(ClockHighNs);
           in_clk = 1'b0;
-          #(InPeriodNs - InHighNs);
+          #(InPeriodNs - ClockHighNs);
         end
       end
     join_none
