@@ -1,6 +1,8 @@
 # testbench runs, in Verilator and in the four-state simulator
 
-BENCH_DIR := build/bench
+BENCH_BUILD ?= build/bench
+export BENCH_BUILD
+BENCH_DIR := $(BENCH_BUILD)
 BENCH_THREADS := 4
 XCHECK_CASE ?= resets
 XCHECK_WORDS ?= 400
