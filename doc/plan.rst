@@ -193,56 +193,60 @@ point is filtered by the interpolator from one symbol to the next.
    * - PP1
      - 1 or 2
      - g mod 3 ≠ 2
-     - 4
+     - 5
      - 8
-     - ±1/12
+     - ±1/18
      - 0.0025
    * - PP2, PP3
      - 3
      - g mod 3 = 0
-     - 2, 4
+     - 3, 5
      - 4, 8
-     - ±1/24
+     - ±1/36
      - 0.005, 0.0025
    * - PP4, PP5
      - 6
      - g mod 6 = 0
-     - 2, 4
+     - 3, 5
      - 4, 8
-     - ±1/48
+     - ±1/72
      - 0.005, 0.0025
    * - PP6, PP7
      - 12
      - g mod 12 = 0
-     - 2, 4
+     - 3, 5
      - 4, 8
-     - ±1/96
+     - ±1/144
      - 0.005, 0.0025
    * - PP8
      - 3
      - g mod 3 = 0
-     - 16
+     - 17
      - 32
-     - ±1/24
+     - ±1/36
      - 0.000625
 
 The figures hold for 2K and 4K alike, since every rule counts carriers and
 points, and are derived as follows. After a restart every lattice point has
 had its first pilot when n reaches Dy, and its second when n reaches 2·Dy. A
-pilot leaves 1 − b of the point's error, so with the gains b of 0.8 to 0.9 of
-Doppler classes 1 and up the estimate is promised in the QPSK range from n = Dy and in the 16-QAM
-range from n = 2·Dy. Between its pilots a lattice point is predicted over up to
-Dy − 1 symbols, which adds an error of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the
-channel power at a Doppler of ν cycles per symbol. ν·Dy ≤ 0.01 keeps this below
-−32 dB. The cubic interpolation over M points reproduces a path at delay τ
-within 0.12 of its amplitude while |τ|·Dx ≤ 1/4, half the Nyquist limit of the
-pilot lattice, with τ counted from the centre of the FFT window. The delays must
-also lie within the delay-spread class in use, whose taps form Ĥ. The ranges are those of Egret-CET reference model, section
-Figures, and the figures there measure this table at 30 dB. The 16-QAM range
-is reached before decisions start when ACQUISITION ≥ Dy, so the reset value 2
-serves the patterns with Dy = 2 and the others need it raised.
+pilot leaves 1 − b of the point's error, which is 0.1 to 0.2 with the gains b
+of Doppler classes 1 and up. The QPSK range (a relative error below 0.5)
+tolerates that residue of a first pilot once the predictions made from it
+equalize a symbol, from n = Dy + 1, and the 16-QAM range (below 0.2) needs the
+second pilot, from n = 2·Dy. Between its pilots a lattice point is predicted
+over up to Dy − 1 symbols, which adds an error of about
+(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν cycles per
+symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic interpolation over
+M points reproduces a path at delay τ within 0.03 of its amplitude while
+|τ|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice, with τ counted
+from the centre of the FFT window. The delays must also lie within the
+delay-spread class in use, whose taps form Ĥ. The ranges are those of
+Egret-CET reference model, section Figures, and the figures there measure this
+table at 30 dB. The 16-QAM range is reached before decisions start when
+ACQUISITION ≥ Dy, so the reset value 2 serves the patterns with Dy = 2 and the
+others need it raised.
 
-A path beyond Tu/(4·Dx) or a faster channel is still tracked, with the error
+A path beyond Tu/(6·Dx) or a faster channel is still tracked, with the error
 that the interpolation and the prediction leave. In P2 symbols, with pilots on
 every third carrier, and in symbols with decisions, where every data cell gives
 a sample, the grid is written from the observations alone.
