@@ -37,6 +37,24 @@ REGISTER_MASK = {address: mask for address, _, mask, _ in WORKING_REGISTERS}
 REGISTER_RESET = {address: value for address, _, _, value in WORKING_REGISTERS}
 
 FRAME_COEFFICIENT_RESET = (0x4000, 0x0000, 0x4000, 0x0000)
+
+# cubic interpolation weights between lattice points, by twelfths of the spacing
+LATTICE_WEIGHTS = (
+    None,
+    (-6, 244, 22, -4),
+    (-11, 228, 46, -7),
+    (-14, 210, 70, -10),
+    (-16, 190, 95, -13),
+    (-16, 167, 120, -15),
+    (-16, 144, 144, -16),
+    (-15, 120, 167, -16),
+    (-13, 95, 190, -16),
+    (-10, 70, 210, -14),
+    (-7, 46, 228, -11),
+    (-4, 22, 244, -6),
+)
+# PP1: lattice points at g - 2, g - 1, g + 1 and g + 2
+LATTICE_WEIGHTS_PP1 = (-43, 171, 171, -43)
 TAP_BASE = 0x400
 TAP_END = 0x600
 
@@ -81,6 +99,11 @@ class Mode:
         self.last_point = self.kmax // 2
         self.p2_symbols = tables.P2_SYMBOLS[self.fft_4k]
         self.dx, self.dy, self.boost = tables.PATTERNS[self.pattern]
+
+    def lattice_point(self, g):
+        if self.dx == 3:
+            return g % 3 != 2
+        return g % (self.dx // 2) == 0
 
     def restart_key(self):
         return (self.fft_4k, self.extended, self.pattern)
@@ -290,6 +313,7 @@ class EgretModel:
             and n >= mode.dy + mode.acquisition
             and mode.constellation in (tables.QPSK, tables.QAM16)
         )
+        self.pilots_only = self.symbol_type != SYMBOL_P2 and not self.decisions
         self.levels = tables.SLICER_LEVELS.get((mode.constellation, mode.rotated))
 
         a1, a2, b, frame_a1_0, frame_a2_0, frame_a1_1, frame_a2_1 = self.time_in_use
@@ -447,7 +471,12 @@ class EgretModel:
 
         # observation
         point = c >> 1
-        base = estimate if not c & 1 else self.observation_even[point]
+        if c & 1:
+            base = self.observation_even[point]
+        elif self._held(point):
+            base = self.prediction[point]
+        else:
+            base = estimate
         if sample is not None:
             against = self._innovation_reference(c, estimate)
             observation = (
@@ -490,6 +519,36 @@ class EgretModel:
 
     def _innovation_reference(self, c, estimate):
         return estimate
+
+    # pilots-only operation
+
+    def _held(self, point):
+        mode = self.mode
+        if not self.pilots_only or self.prediction is None or not mode.lattice_point(point):
+            return False
+        if self._is_reference_pilot(2 * point):
+            return False
+        return not (2 * point + 1 <= mode.kmax and self._is_reference_pilot(2 * point + 1))
+
+    def _interpolate_grid(self):
+        mode = self.mode
+        lattice = [g for g in range(mode.last_point + 1) if mode.lattice_point(g)]
+        for j in range(1, len(lattice)):
+            low, high = lattice[j - 1], lattice[j]
+            if high - low < 2:
+                continue
+            below = lattice[max(j - 2, 0)]
+            above = lattice[min(j + 1, len(lattice) - 1)]
+            points = (below, low, high, above)
+            for g in range(low + 1, high):
+                if mode.dx == 3:
+                    weights = LATTICE_WEIGHTS_PP1
+                else:
+                    weights = LATTICE_WEIGHTS[(g - low) * 24 // mode.dx]
+                self.grid_current[g] = tuple(
+                    saturate(round_off(sum(w * self.observation[q][axis] for w, q in zip(weights, points)), 8), 16)
+                    for axis in (0, 1)
+                )
 
     # coefficient load for the next symbol
 
@@ -565,6 +624,8 @@ class EgretModel:
         )
         self.doppler_next, self.delay_next = doppler_next, delay_next
         self.sample_store = self.store_next
+        if self.pilots_only:
+            self._interpolate_grid()
         self.grid_older = self.grid_previous
         self.grid_previous = self.grid_current
         self.acquisition_count = min(255, self.acquisition_count + 1)

@@ -1,5 +1,7 @@
+import math
 import os
 import sys
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -162,6 +164,70 @@ def test_flat_channel_equalized_exactly():
             assert egret_model.signed(out_data >> 12, 12) == saturate(round_off(y_q * 3060, 12), 12)
             assert not out_flags & 0x20
     assert model.symbol_type == egret_model.SYMBOL_DATA
+
+
+# pilots-only operation
+
+
+def lagrange(position, nodes):
+    weights = []
+    for i, node in enumerate(nodes):
+        weight = Fraction(1)
+        for j, other in enumerate(nodes):
+            if j != i:
+                weight *= Fraction(position - other) / (node - other)
+        weights.append(weight)
+    return [math.floor(256 * w + Fraction(1, 2)) for w in weights]
+
+
+def test_lattice_weights():
+    for k in range(1, 12):
+        weights = egret_model.LATTICE_WEIGHTS[k]
+        assert list(weights) == lagrange(Fraction(k, 12), (-1, 0, 1, 2))
+        assert sum(weights) == 256
+    assert list(egret_model.LATTICE_WEIGHTS_PP1) == lagrange(0, (-2, -1, 1, 2))
+    assert sum(egret_model.LATTICE_WEIGHTS_PP1) == 256
+
+
+def test_pilots_only_grid():
+    # 2K PP4 64-QAM: lattice points every 6 points, pilots in symbol l at k mod 24 = 12 (l mod 2)
+    waveform = Waveform(fft_4k=0, pattern=3, constellation=tables.QAM64, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.01), (0.02, 0.5, 0.01)], seed=5, snr_db=30)
+    transmission = Transmission(channel, seed=6)
+    model = EgretModel()
+    configure(model, ClassTables().register_writes([0x3]))
+    configure(model, [(0x000, waveform.mode_register()), (0x005, 0x31)])
+    checked = 0
+    for symbol in range(11):
+        prediction = None
+        for flags, index, data in transmission.symbol(waveform, frame_start=symbol == 0):
+            model.feed(flags, index, data)
+            if index == 0:
+                prediction = model.prediction
+        if symbol < 9:
+            continue
+        assert model.pilots_only and prediction is not None
+        grid = model.grid_previous
+        observation = model.observation
+        last = model.mode.last_point
+        lattice = list(range(0, last + 1, 6))
+        phase = 12 * (symbol % 2)
+        for g in lattice:
+            if g not in (0, last) and (2 * g) % 24 != phase:
+                assert grid[g] == prediction[g]
+                checked += 1
+        for j in range(1, len(lattice)):
+            low, high = lattice[j - 1], lattice[j]
+            points = (lattice[max(j - 2, 0)], low, high, lattice[min(j + 1, len(lattice) - 1)])
+            for g in range(low + 1, high):
+                weights = lagrange(Fraction(g - low, 6), (-1, 0, 1, 2))
+                expected = tuple(
+                    saturate(round_off(sum(w * observation[q][axis] for w, q in zip(weights, points)), 8), 16)
+                    for axis in (0, 1)
+                )
+                assert grid[g] == expected
+                checked += 1
+    assert checked > 1500
 
 
 # configuration
