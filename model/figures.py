@@ -17,6 +17,8 @@ TAPS = 12
 DECISION_RANGE = 0.2
 QPSK_RANGE = 0.5
 DECISION_SHARE = 0.99
+# channel power of CSI_FLOOR at its reset value (co_csi = 8 is |H|^2 = 1/8)
+STRONG_POWER = 0.125
 
 
 def decibels(value):
@@ -51,6 +53,10 @@ class SymbolResult:
         relative = np.sqrt(errors[data]) / np.maximum(np.abs(response[data]), 1e-9)
         self.in_range = float(np.mean(relative < DECISION_RANGE))
         self.in_qpsk_range = float(np.mean(relative < QPSK_RANGE))
+        # cells that the reset CSI floor lets give a sample
+        strong = relative[np.abs(response[data]) ** 2 >= STRONG_POWER]
+        self.in_range_strong = float(np.mean(strong < DECISION_RANGE)) if strong.size else 0.0
+        self.in_qpsk_range_strong = float(np.mean(strong < QPSK_RANGE)) if strong.size else 0.0
         self.errors = errors
         self.response = response
         self.report = report
@@ -86,28 +92,34 @@ def run_symbol(model, transmission, waveform, frame_start=False, inserts=None, p
 # acquisition after a restart, per pattern
 
 
-def acquisition(pattern):
+def first_symbol(shares):
+    return next((n for n, share in enumerate(shares) if share >= DECISION_SHARE), None)
+
+
+def acquisition(pattern, fft_4k, promise):
     dx, dy, _ = tables.PATTERNS[pattern]
-    class_tables = ClassTables(TAPS, gap=gap(0))
-    other = Waveform(fft_4k=0, pattern=(pattern + 1) % 8, constellation=QAM64)
-    tested = Waveform(fft_4k=0, pattern=pattern, constellation=QAM64)
+    class_tables = ClassTables(TAPS, gap=gap(fft_4k))
+    other = Waveform(fft_4k=fft_4k, pattern=(pattern + 1) % 8, constellation=QAM64)
+    tested = Waveform(fft_4k=fft_4k, pattern=pattern, constellation=QAM64)
     model = new_model(class_tables, other, min_terms=0xFFF, default_class=0x31)
-    channel = Channel([(0.0, 1.0, 0.005), (0.03, 0.5, 0.005)], seed=200 + pattern, snr_db=30)
+    if promise:
+        spacing, nu = min(0.03, 1 / (4 * dx)), 0.01 / dy
+    else:
+        spacing, nu = 0.03, 0.005
+    channel = Channel([(0.0, 1.0, nu), (spacing, 0.5, nu)], seed=200 + pattern, snr_db=30)
     transmission = Transmission(channel, seed=300 + pattern)
-    for symbol in range(8):
-        inserts = {1000: [(0x000, tested.mode_register())]} if symbol == 7 else None
+    p2_symbols = tables.P2_SYMBOLS[fft_4k]
+    for symbol in range(p2_symbols):
+        inserts = {1000: [(0x000, tested.mode_register())]} if symbol == p2_symbols - 1 else None
         run_symbol(model, transmission, other, frame_start=symbol == 0, inserts=inserts)
-    reached = None
-    reached_qpsk = None
-    shares = []
-    for n in range(dy + 8):
-        result = run_symbol(model, transmission, tested)
-        shares.append(result.in_range)
-        if reached is None and result.in_range >= DECISION_SHARE:
-            reached = n
-        if reached_qpsk is None and result.in_qpsk_range >= DECISION_SHARE:
-            reached_qpsk = n
-    return pattern, dy, reached, reached_qpsk, shares
+    results = [run_symbol(model, transmission, tested) for _ in range(max(dy + 8, 2 * dy + 4))]
+    firsts = (
+        first_symbol([r.in_qpsk_range for r in results]),
+        first_symbol([r.in_range for r in results]),
+        first_symbol([r.in_qpsk_range_strong for r in results]),
+        first_symbol([r.in_range_strong for r in results]),
+    )
+    return pattern, fft_4k, promise, dy, firsts, [decibels(r.error) for r in results]
 
 
 # class selection sweeps
@@ -179,11 +191,11 @@ def odd_pilots(variant):
 # experiment 2: pilots-only tracking after a step
 
 
-def tracking_step(nu):
+def tracking_step(nu, spacing):
     class_tables = ClassTables(TAPS, gap=gap(1))
     waveform = Waveform(fft_4k=1, pattern=6, constellation=QAM64)
     model = new_model(class_tables, waveform, min_terms=0xFFF, default_class=0x31)
-    channel = Channel([(0.0, 1.0, nu), (0.03, 0.5, nu)], seed=700, snr_db=30)
+    channel = Channel([(0.0, 1.0, nu), (spacing, 0.5, nu)], seed=700, snr_db=30)
     transmission = Transmission(channel, seed=701)
     step_symbol = 10
     errors = []
@@ -192,13 +204,14 @@ def tracking_step(nu):
             channel.phases = channel.rng.uniform(0, 2 * math.pi, channel.phases.shape)
         result = run_symbol(model, transmission, waveform, frame_start=symbol == 0)
         errors.append(result.error)
-    before = np.mean(errors[step_symbol - 4:step_symbol])
+    # settled once no later symbol is more than 3 dB above the mean of the last eight
+    steady = float(np.mean(errors[-8:]))
     settled = None
     for symbol in range(step_symbol, len(errors)):
-        if all(e <= before * 10 ** 0.1 for e in errors[symbol:]):
+        if all(decibels(e) <= decibels(steady) + 3.0 for e in errors[symbol:]):
             settled = symbol - step_symbol
             break
-    return nu, step_symbol, errors, before, settled
+    return nu, spacing, step_symbol, errors, steady, settled
 
 
 # experiment 3: input reset with a symbol start in the FIFO
@@ -303,11 +316,11 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
 
-    jobs = [(acquisition, (p,)) for p in range(8)]
+    jobs = [(acquisition, (p, f, promise)) for promise in (False, True) for f in (0, 1) for p in range(8)]
     jobs += [(sweep_doppler, (nu,)) for nu in (0.0, 0.02, 0.04, 0.06, 0.08, 0.10, 0.12, 0.14)]
     jobs += [(sweep_delay, (s,)) for s in (1 / 64, 2 / 64, 4 / 64, 6 / 64, 8 / 64, 10 / 64, 12 / 64, 16 / 64)]
     jobs += [(odd_pilots, (v,)) for v in (False, True)]
-    jobs += [(tracking_step, (nu,)) for nu in (0.002, 0.005, 0.01)]
+    jobs += [(tracking_step, (nu, s)) for s in (0.03, 0.0104) for nu in (0.002, 0.005, 0.01)]
     jobs += [(reset_in_fifo, ())]
     jobs += [(two_path_delay, (c,)) for c in (QAM64, QPSK)]
     jobs += [(steady_doppler, (g,)) for g in (0.25, 0.75)]
@@ -318,15 +331,17 @@ def main():
     for name, value in results:
         grouped.setdefault(name, []).append(value)
 
-    print("Acquisition after a mode-change restart into a data symbol (2K, 64-QAM, pilots only)")
-    print(f"criterion: {DECISION_SHARE:.0%} of the data cells with |H_est/H - 1| < {DECISION_RANGE} (16-QAM)")
-    print(f"or < {QPSK_RANGE} (QPSK); '-' where it is not reached within Dy + 8 symbols")
-    print("pattern  Dy  Dy+2  first n (16-QAM)  first n (QPSK)  16-QAM share for n = 0, 1, ...")
-    for pattern, dy, reached, reached_qpsk, shares in grouped["acquisition"]:
-        text = " ".join(f"{share:.2f}" for share in shares)
-        first = "-" if reached is None else str(reached)
-        first_qpsk = "-" if reached_qpsk is None else str(reached_qpsk)
-        print(f"PP{pattern + 1:<6d} {dy:3d} {dy + 2:5d} {first:>17s} {first_qpsk:>15s}  {text}")
+    print("Acquisition after a mode-change restart into a data symbol (64-QAM, pilots only, 30 dB)")
+    print(f"criterion: {DECISION_SHARE:.0%} of the data cells with |H_est/H - 1| < {QPSK_RANGE} (QPSK)")
+    print(f"or < {DECISION_RANGE} (16-QAM), over all data cells and over those with |H|^2 >= {STRONG_POWER}")
+    print("review case: paths 0.03 Tu apart, 0.005 cycles per symbol; promise case: paths min(0.03, 1/(4 Dx)) Tu")
+    print("apart, 0.01/Dy cycles per symbol; '-' where not reached within max(Dy + 8, 2 Dy + 4) symbols")
+    print("case     FFT pattern  Dy   all: QPSK 16-QAM   |H|^2>=1/8: QPSK 16-QAM   error (dB) for n = 0, 1, ...")
+    for pattern, fft_4k, promise, dy, firsts, errors in grouped["acquisition"]:
+        text = " ".join(f"{e:.1f}" for e in errors)
+        cells = ["-" if n is None else str(n) for n in firsts]
+        print(f"{'promise' if promise else 'review':8s} {'4K' if fft_4k else '2K'}  PP{pattern + 1}  {dy:4d} "
+              f"{cells[0]:>9s} {cells[1]:>7s} {cells[2]:>17s} {cells[3]:>7s}   {text}")
 
     print()
     print("Doppler sweep (2K PP2 QPSK, 30 dB): class selected after each symbol end")
@@ -351,12 +366,13 @@ def main():
             print(f"   {name:22s} {'odd' if parity else 'even':12s} {decibels(near):19.1f} {decibels(whole):15.1f}")
 
     print()
-    print("2. Pilots-only tracking, 4K PP7 64-QAM, two paths 0.03 Tu apart, every path phase stepped")
-    for nu, step_symbol, errors, before, settled in grouped["tracking_step"]:
-        print(f"   nu={nu}: error per symbol (dB), step before symbol {step_symbol}:")
+    print("2. Pilots-only tracking, 4K PP7 64-QAM, two paths, every path phase stepped")
+    for nu, spacing, step_symbol, errors, steady, settled in grouped["tracking_step"]:
+        print(f"   paths {spacing} Tu apart, nu={nu}: error per symbol (dB), step before symbol {step_symbol}:")
         print("     " + " ".join(f"{decibels(e):.1f}" for e in errors))
-        print(f"     before the step {decibels(before):.1f} dB, within 1 dB of it after {settled} symbols")
-
+        before = float(np.mean(errors[step_symbol - 4:step_symbol]))
+        print(f"     before the step {decibels(before):.1f} dB, steady {decibels(steady):.1f} dB over the last"
+              f" 8 symbols, no more than 3 dB above it after {settled} symbols")
     print()
     print("3. Input reset 10 cells after the start of symbol 10 of a 20-symbol 2K PP2 QPSK frame")
     timeline = grouped["reset_in_fifo"][0]
