@@ -496,6 +496,47 @@ def case_workload(taps):
     return case
 
 
+def case_pilots_tracking(taps):
+    case = Case("pilots_tracking", taps)
+    case.features = [
+        "4K PP7 64-QAM on pilots alone through a moving channel: 4 P2 symbols, two data",
+        "symbols and the first 600 cells of a third, so that held lattice points, the",
+        "interpolated write-backs that finish in the next symbol and the predictions made",
+        "from them are all equalized",
+    ]
+    tables = frame_tables(taps, 1)
+    waveform = Waveform(fft_4k=1, pattern=PP7, constellation=QAM64, frame_length=64)
+    program(case, tables, waveform, default_class=0x31)
+    channel = Channel([(0.0, 1.0, 0.01), (0.01, 0.5, 0.01)], seed=111, snr_db=30)
+    transmission = Transmission(channel, seed=112)
+    for symbol in range(7):
+        words = transmission.symbol(waveform, frame_start=symbol == 0)
+        case.cells(words if symbol < 6 else words[:600])
+    return case
+
+
+def case_sparse_acquisition(taps):
+    case = Case("sparse_acquisition", taps)
+    case.features = [
+        "2K acquisition on PP5 pilots up to the first decisions: 8 P2 symbols in PP4, a",
+        "change to PP5 QPSK that restarts acquisition at the first data symbol, five",
+        "pilots-only data symbols (ACQUISITION 1) and the first 300 cells of the first",
+        "symbol with decisions",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    tested = Waveform(fft_4k=0, pattern=PP5, constellation=QPSK, frame_length=64)
+    program(case, tables, waveform, acquisition=1, default_class=0x31)
+    channel = Channel([(0.0, 1.0, 0.002), (0.02, 0.5, 0.002)], seed=121, snr_db=30)
+    transmission = Transmission(channel, seed=122)
+    for symbol in range(14):
+        current = waveform if symbol < 8 else tested
+        words = transmission.symbol(current, frame_start=symbol == 0)
+        inserts = {1000: [(CONFIG, 0x000, tested.mode_register())]} if symbol == 7 else {}
+        case.cells(words if symbol < 13 else words[:300], inserts)
+    return case
+
+
 CASES = (
     case_frames,
     case_pilots,
@@ -508,6 +549,8 @@ CASES = (
     case_random_start,
     case_doppler,
     case_workload,
+    case_pilots_tracking,
+    case_sparse_acquisition,
 )
 
 
