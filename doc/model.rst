@@ -145,13 +145,13 @@ decided cells.
      - 0
      - two 4K PP7 symbols and the start of a third, for the full input rate
    * - config
-     - 8,385
+     - 7,485
      - 0
      - every register, table, tap and empty address read at reset, written and
        read back, tap and time coefficient writes around the load slots,
        threshold writes around a symbol end, a 2K to 4K change
    * - restart
-     - 12,495
+     - 11,095
      - 0
      - acquisition after a pattern change, an index jump, an input reset and a
        core reset
@@ -161,16 +161,21 @@ decided cells.
      - input resets with a symbol start in the FIFO, in mid-symbol and while
        dropping, an index jump, and a symbol without its end
    * - resets
-     - 5,049
+     - 3,549
      - 0
      - a core reset, an input reset and both together in mid-symbol, each
        followed by a read
+   * - stagger
+     - 1,353
+     - 0
+     - two 2K symbols cut by a reset of both domains, for the run with
+       staggered resets
    * - random_start
      - 2,586
      - 0
      - reset values, then both resets in mid-symbol
    * - doppler
-     - 12,550
+     - 12,721
      - 0
      - 2K P2 symbols while the Doppler and delay spread rise, classes 0 and 0
        going to 12 to 15
@@ -179,66 +184,186 @@ decided cells.
      - 3,380
      - 4K PP4 over 9 symbols with a Doppler ramp, rotated QPSK, 16-QAM and
        rotated 16-QAM with decisions, frame coefficients in the next frame
+   * - pilots_tracking
+     - 21,669
+     - 0
+     - 4K PP7 64-QAM on pilots alone through a moving channel (paths 0.01 Tu
+       apart, 0.01 cycles per symbol): 4 P2 symbols, two data symbols and 600
+       cells of a third, so that held lattice points, interpolated writes
+       finishing in the next symbol and the predictions made from them are
+       equalized
+   * - sparse_acquisition
+     - 23,081
+     - 243
+     - 2K, 8 P2 symbols in PP4, a change to PP5 QPSK that restarts at the first
+       data symbol, five pilots-only symbols with ACQUISITION 1 and 300 cells
+       of the first symbol with decisions
    * - total
-     - 131,010
+     - 173,484
      -
      -
 
 The set is larger than the 90,000 words first planned. Every case must start at
 a frame start, and every frame starts with 8 P2 symbols in 2K or 4 in 4K,
 13,640 words either way, so each case that needs a data symbol spends that
-before it. Three cases need data symbols (frames, pilots and workload). The
-scattered patterns are covered in data symbols by frames (PP1), workload (PP4)
-and pilots (the other six).
+before it. Five cases need data symbols (frames, pilots, workload,
+pilots_tracking and sparse_acquisition). The scattered patterns are covered in
+data symbols by frames (PP1), workload (PP4), pilots (the other six), and in
+pilots-only operation with n ≥ 1 by pilots_tracking (PP7) and
+sparse_acquisition (PP5). The pilots case restarts at every data symbol, so it
+writes interpolated points but never reads them back.
 
 Figures
 -------
 
 ``python3 -m model.figures`` runs the experiments below in four processes in
-about 20 seconds and prints the tables quoted here. Errors are mean |Ĥ − H|²
-over the data cells, where the channel power is 1.
+about 50 seconds and prints the tables quoted here. Errors are mean |Ĥ − H|²
+over the data cells, where the channel power is 1. Where a table gives figures
+before pilots-only operation (Egret-CET design specification, section
+Acquisition), they come from the same command on the model as it stood before
+that change.
 
-Acquisition is measured after a pattern change into a data symbol (2K, 64-QAM,
-pilots alone, two paths 0.03 Tu apart, 0.005 cycles per symbol, 30 dB, classes
-held at Doppler 1 and delay spread 3). The estimate lies within the decision
-range when at least 99% of the data cells have |Ĥ/H − 1| below 0.2, which keeps
-a noise-free 16-QAM corner point in its decision region, or below 0.5 for QPSK.
+Acquisition is measured after a pattern change into a data symbol (64-QAM,
+pilots alone, two paths of power 1 and 0.5, 30 dB, classes held at Doppler 1
+and delay spread 3). The estimate lies within the decision range when at least
+99% of the data cells have |Ĥ/H − 1| below 0.2, which keeps a noise-free 16-QAM
+corner point in its decision region, or below 0.5 for QPSK. The share is taken
+over all data cells, and also over the cells whose channel power reaches 1/8,
+the level at which the reset CSI_FLOOR of 8 lets a decision give a sample. The
+cells below it never feed the loop, and in a deep fade no estimate meets a
+relative criterion there.
+
+The first case repeats the review's channel: paths 0.03 Tu apart at 0.005
+cycles per symbol, in 2K as before and now also in 4K. A dash means that the
+range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
 
 .. list-table::
    :header-rows: 1
 
    * - Pattern
-     - Dy + 2
-     - First n in the 16-QAM range
-     - First n in the QPSK range
+     - Before: 16-QAM, QPSK (2K)
+     - 2K: 16-QAM, QPSK
+     - 4K: 16-QAM, QPSK
+     - 2K and 4K, cells above 1/8: 16-QAM, QPSK
    * - PP1
-     - 6
-     - not within 12
-     - 3
+     - not within 12, 3
+     - −, 3
+     - −, 8
+     - −, 3
    * - PP2
-     - 4
-     - 2
-     - 2
+     - 2, 2
+     - 1, 1
+     - 1, 1
+     - 1, 1
    * - PP3
-     - 6
-     - not within 12
-     - 5
+     - not within 12, 5
+     - −, 4
+     - 9, 5
+     - 8, 4
    * - PP4
-     - 4
-     - not within 10
-     - 4
-   * - PP5, PP6, PP7, PP8
-     - 6, 4, 6, 18
+     - not within 10, 4
+     - 3, 2
+     - 3, 2
+     - 3, 2
+   * - PP5
      - not reached
+     - 8, 5
+     - 8, 5
+     - 8, 5
+   * - PP6
      - not reached
+     - −, 3
+     - −, 3
+     - −, 3
+   * - PP7
+     - not reached
+     - −, −
+     - −, −
+     - −, −
+   * - PP8
+     - not reached
+     - −, −
+     - −, −
+     - −, 31 (2K) and 34 (4K)
 
-With pilots alone the estimate drifts away from the channel in every data
-symbol, even in a nearly static channel. A point without a sample takes
-O = Ĥ(2g), and the grid then takes G = P + b·(O − P), so every symbol filters
-the grid once more with the interpolator, whose response is below 1 at the
-channel's delays. Pilots restore only their own points and the few behind them
-in the window. With decisions every carrier gives a sample, and the drift does
-not occur.
+The second case holds the channel to the promise of the specification: paths
+min(0.03, 1/(4·Dx)) Tu apart, so that the later path lies at 1/(6·Dx) Tu from the
+centre, at 0.01/Dy cycles per symbol. The promised first n (QPSK at Dy + 1,
+16-QAM at 2·Dy) is met in every pattern and both sizes over the cells above
+1/8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Promised: 16-QAM, QPSK
+     - 2K, cells above 1/8: 16-QAM, QPSK
+     - 4K, cells above 1/8: 16-QAM, QPSK
+     - 2K, all cells: 16-QAM, QPSK
+     - 4K, all cells: 16-QAM, QPSK
+   * - PP1
+     - 8, 5
+     - 3, 3
+     - 3, 3
+     - −, 8
+     - −, 11
+   * - PP2
+     - 4, 3
+     - 1, 1
+     - 1, 1
+     - 1, 1
+     - 1, 1
+   * - PP3
+     - 8, 5
+     - 7, 4
+     - 7, 4
+     - 8, 5
+     - 8, 5
+   * - PP4
+     - 4, 3
+     - 2, 1
+     - 2, 1
+     - 2, 1
+     - 2, 1
+   * - PP5
+     - 8, 5
+     - 7, 5
+     - 7, 4
+     - 7, 5
+     - 7, 4
+   * - PP6
+     - 4, 3
+     - 3, 2
+     - 2, 2
+     - 3, 2
+     - 2, 2
+   * - PP7
+     - 8, 5
+     - 8, 5
+     - 5, 5
+     - −, −
+     - −, −
+   * - PP8
+     - 32, 17
+     - 16, 15
+     - 31, 15
+     - −, 16
+     - −, 16
+
+Before the change every pattern except PP2 drifted away from the channel in
+the data symbols, even in a nearly static channel, because a point without a
+sample took O = Ĥ(2g) and every symbol filtered the grid once more with the
+interpolator. Now the lattice points carry the pilots from symbol to symbol and
+every other point is rebuilt from them, so the error falls within Dy to 2·Dy
+symbols and stays. Three limits remain, as the specification derives them. In
+the review's channel the later path lies at 0.02 Tu, which is 0.48 of a cycle
+per lattice step for PP6 and PP7 (Dx = 24) and beyond what four lattice points
+can interpolate, so their error stays near −13 and −5 dB. PP8 holds a lattice
+point for up to 15 symbols, over which 0.005 cycles per symbol turns the channel
+too far. Over all data cells PP1, PP7 and PP8 miss the 16-QAM range even in the
+promise case, because 13 to 26% of their data cells lie below 1/8 of the
+channel power, in fades where a relative criterion fails whatever the estimate
+(PP1 holds −27 dB from n = 3). Over the cells above 1/8 they meet the promise.
 
 The sweeps run 2K PP2 QPSK at 30 dB over 14 symbols and list the class selected
 at each symbol end (the first one is the default class).
@@ -278,16 +403,28 @@ The six directed experiments gave:
      - Result
    * - 1. Odd-carrier samples fused into even points (4K PP1 64-QAM, echo at
        Tu/8, 40 dB, data symbols 6 to 13)
-     - As specified, the error within two carriers of a pilot is −6.3 dB for
-       even pilots and −9.8 dB for odd ones (−14.4 and −16.0 dB over all data
+     - As specified, the error within two carriers of a pilot is −19.8 dB for
+       even pilots and −18.3 dB for odd ones (−24.8 and −23.7 dB over all data
        cells). Taking an odd carrier's innovation against Ĥ(2g) instead gives
-       +4.2 and +4.8 dB, so the specified rule is the one that works. Both
-       figures are dominated by the drift of pilots-only operation.
+       +17.2 and +15.7 dB, so the specified rule is the one that works. Before
+       pilots-only operation the specified rule gave −6.3 and −9.8 dB (−14.4 and
+       −16.0 dB), dominated by the drift of the grid.
    * - 2. Pilots-only tracking after a step of every path phase (4K PP7
-       64-QAM, paths 0.03 Tu apart)
-     - Before the step the error has drifted to −17.4, −15.8 and −13.2 dB at
-       0.002, 0.005 and 0.01 cycles per symbol. After the step it stays
-       between +2.3 and −2.2 dB for 14 symbols and never settles.
+       64-QAM, 30 dB, step before symbol 10 of 24, the first four being P2
+       symbols)
+     - With paths 0.03 Tu apart the error before the step is −10.2, −10.1 and
+       −9.9 dB at 0.002, 0.005 and 0.01 cycles per symbol (before the change
+       −17.4, −15.8 and −13.2 dB, still drifting from the P2 symbols' −30 dB).
+       After the step it is no more than 3 dB above its final level from 4
+       symbols on, and holds −19.6 dB at 0.002 and −17.9 dB at 0.005 (rising to
+       −16.5 dB by symbol 23), while at 0.01 it rises from −16 to −10 dB (before
+       the change it stayed between +2.3 and −2.2 dB for 14 symbols and never
+       settled). The later path lies at 0.48 of a cycle per lattice step, beyond
+       the promise, so the level is that of the interpolation, and the P2
+       symbols' finer estimate is given up in the first data symbol. With paths
+       0.0104 Tu apart, within the promise, the error is −29.8, −26.1 and
+       −21.0 dB before the step and settles after 7, 5 and 5 symbols at −31.7,
+       −27.0 and −20.2 dB.
    * - 3. Input reset 10 cells after the start of symbol 10 of a 20-symbol 2K
        PP2 QPSK frame
      - Symbols 11 to 19 give no output (9 whole symbols), and decisions resume
@@ -320,4 +457,9 @@ constants, pilot positions, an exactly equalized flat channel (H = 3060/4096,
 for which both the P2 and the 4/3 pilot gains give exact samples), register
 read-back, status packets and the order check, it regenerates the frames,
 resets and random_start cases and compares them with the committed files, so
-any change of a rounding rule fails it.
+any change of a rounding rule fails it. For pilots-only operation it checks the
+interpolation weights against the Lagrange polynomials, and in two 2K PP4
+64-QAM data symbols that every held lattice point is written as its prediction
+and every other point as the cubic interpolation of the lattice observations.
+Both tests were seen to fail with one weight changed by one, and the second
+with the held rule switched off.
