@@ -184,3 +184,112 @@ Second review
        and in the first symbol after a restart, and a1 = 1, a2 = 0 in the
        second.
      - model figure S6, bench runs test=frames and test=restart
+
+Third review
+------------
+
+The specification's change for pilots-only tracking (Frequency interpolator,
+Time predictor, Acquisition) and for the Doppler average (Doppler and
+delay-spread estimator) was reviewed from the requirements and the changed
+specification alone. T1 assumes class coefficients of a Wiener one-step
+predictor for the stated Doppler, since the class tables are programmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - PP1, PP3, PP5, PP7 on pilots alone at 0.05 cycles per symbol (class a1 =
+       1.881, a2 = −0.931, b = 0.85): a lattice point without a pilot predicts
+       from grid values that were themselves predictions, so the class's
+       one-step predictor runs open loop for Dy − 1 symbols and the error grows
+       about 1.84 times each Dy period (0.42, 0.76, 1.33, 2.52 at l = 4, 8, 12,
+       16) up to saturation. Dy = 2 is stable.
+     - Open. Proposed: predict held lattice points, and lattice points in their
+       pilot symbol, with a1 = 1, a2 = 0 in pilots-only symbols, or give each
+       class a Dy-step predictor with a stated stability condition.
+     - open
+   * - T2
+     - moderate
+     - PP1 at τ = 1/18 of the useful time: the cubic weights (−43, 171, 171,
+       −43) give 0.035 against the stated 0.03. At the band edges, where a
+       window end repeats a lattice point, the error is 0.081 (Dx = 6), 0.086
+       (Dx = 12 and 24) and 0.146 (PP1 at g = 851 in 2K and 1703 in 4K).
+     - Open. Proposed: a promise of ±1/19 for PP1, and one-sided cubic weights
+       at the edges with the edge figure stated.
+     - open
+   * - T3
+     - moderate
+     - Estimator: the average is kept as S − (S >> K) at each symbol end, and a
+       symbol with N_t < MIN_TERMS leaves S as it was. After a frame's first
+       symbol (N_t = 0) with S_R = 1000, S_E = 2000 the kept start is 938 and
+       1875, so S cannot be restored, and a model and RTL written from the two
+       rules disagree.
+     - Open. Proposed: commit S only when N_t ≥ MIN_TERMS, from separate
+       per-symbol sums, or drop the rule and state the decay.
+     - open
+   * - T4
+     - moderate
+     - Estimator: after a restart the first update gives S from one symbol,
+       used from n = 3, and updates 2 to 15 average fewer than 2^K symbols.
+     - Open. Proposed: hold DEFAULT_CLASS until 2^K updates (or a stated
+       minimum) have been made since the restart.
+     - open
+   * - T5
+     - minor
+     - Estimator: more carriers than 0 and Kmax carry samples in two symbols
+       running without decisions, such as the first data symbol after the P2
+       symbols (285 terms in 4K PP1 and PP2, 18 in 2K PP7) and a frame-closing
+       symbol after a data symbol in PP1 (143 terms in 2K).
+     - Open. Proposed: correct the statement and accept or exclude those
+       updates by rule.
+     - open
+   * - T6
+     - minor
+     - Estimator: the carrier-lag sums have no stated carrier set or width.
+       Over every carrier of a 4K symbol E_f reaches 3407·2^23 (35 bits) and
+       N_f needs 12 bits.
+     - Open. Proposed: state the carrier set and the widths.
+     - open
+   * - T7
+     - minor
+     - A class selected at the end of a 2K symbol l is due at l + 2, but a
+       change to 4K restarts at l + 1 with DEFAULT_CLASS. Whether the pending
+       selection applies is not stated.
+     - Open. Proposed: a restart cancels pending selections.
+     - open
+   * - T8
+     - minor
+     - The loop table gives weight and h in cycles 6 to 7 and the innovation
+       product in 7 to 8. With two-stage multipliers the product runs in 8 to
+       9, which moves Ĥ(c + 2) to cycle 13 and leaves two cycles of margin.
+     - Open. Proposed: correct the table to the RTL's stages.
+     - open
+   * - T9
+     - minor
+     - wt = 256, h = 32767, Ĥ(c) = −32768: h − Ĥ(c) and the change d are 17
+       bits, against the rule that every multiplier is 16 by 16 bits or
+       smaller.
+     - Open. Proposed: state 17-bit operands where they occur, or d's
+       saturation and its effect.
+     - open
+   * - T10
+     - minor
+     - With the reset value ACQUISITION = 2, 16-QAM decisions start at n = 6 in
+       PP1, PP3, PP5 and PP7, where the promised 16-QAM range is reached at n =
+       8, and at 18 in PP8 against 32.
+     - Open. Proposed: start 16-QAM decisions at n ≥ max(Dy + ACQUISITION,
+       2·Dy), or state the programming rule.
+     - open
+   * - T11
+     - minor
+     - A raw sample h (2 × 16 bits) and its missing-sample flag need 33 bits in
+       a 32-bit bank 3 word.
+     - Open. Proposed: state that hs (2 × 12 bits) and the flag are stored.
+     - open
