@@ -385,6 +385,32 @@ module egret_front_end (
     end
   end
 
+  // Lattice points hold a carrier k with k mod Dx = 0. A held point must have
+  // no pilot on its odd carrier either, which only PP1 can place there.
+  logic [6:0] next_period;
+  logic       next_pilot;
+  logic       lattice_point;
+  logic       pilots_only;
+  logic [1:0] lattice_step;
+
+  assign next_period = cell_period == pilot_period - 7'd1 ? 7'd0 : cell_period + 7'd1;
+  assign next_pilot = cell_type == SYMBOL_DATA && next_period == symbol_pilot_offset;
+  assign pilots_only = cell_type != SYMBOL_P2 && !cell_decisions;
+
+  always_comb begin
+    if (pilot_dx == 5'd3) begin
+      lattice_point = word_index[0] ? cell_dx != 5'd2 : cell_dx != 5'd1;
+    end else begin
+      lattice_point = cell_dx == {4'd0, word_index[0]};
+    end
+    case (pilot_dx)
+      5'd3: lattice_step = 2'd0;
+      5'd6: lattice_step = 2'd1;
+      5'd12: lattice_step = 2'd2;
+      default: lattice_step = 2'd3;
+    endcase
+  end
+
   // cell 0 is a reference pilot in every symbol type
   always_comb begin
     if (symbol_start) begin
@@ -440,6 +466,11 @@ module egret_front_end (
       word_entry.acquisition_count = cell_count;
       word_entry.decisions_on = cell_decisions;
       word_entry.acquisition = cell_acquisition;
+      word_entry.pilots_only = pilots_only;
+      word_entry.lattice_point = lattice_point;
+      word_entry.point_held = pilots_only && cell_count != 8'd0 && lattice_point && !word_index[0]
+                              && !reference_pilot && !next_pilot;
+      word_entry.lattice_step = lattice_step;
       word_entry.kmax = kmax;
       word_entry.constellation = mode[6:5];
       word_entry.rotated = mode[7];

@@ -412,14 +412,33 @@ module egret_interpolator #(
     return outcome;
   endfunction
 
+  // A held point starts from its prediction, which has no sample to add, so
+  // its change is the prediction less the old entry Ĥ(c).
+  logic        held_next;
+  logic        held;
   logic [31:0] base_next;
+  logic signed [16:0] held_change_i;
+  logic signed [16:0] held_change_q;
 
-  assign base_next = late_index[0] ? behind[NEWEST] : loop_estimate;
+  assign held_next = !late_index[0] && entry_late.point_held;
+
+  always_comb begin
+    if (late_index[0]) begin
+      base_next = behind[NEWEST];
+    end else if (held_next) begin
+      base_next = leaving;
+    end else begin
+      base_next = loop_estimate;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (cell_slot[ENTER + 8]) begin
       increment_i <= innovation(sample[15:0], loop_estimate[15:0], sample_valid, sample_weight);
       increment_q <= innovation(sample[31:16], loop_estimate[31:16], sample_valid, sample_weight);
+      held <= held_next;
+      held_change_i <= 17'($signed(leaving[15:0])) - 17'($signed(loop_estimate[15:0]));
+      held_change_q <= 17'($signed(leaving[31:16])) - 17'($signed(loop_estimate[31:16]));
       base <= base_next;
       high_gap_i <= 17'sd32767 - 17'($signed(base_next[15:0]));
       high_gap_q <= 17'sd32767 - 17'($signed(base_next[31:16]));
@@ -460,8 +479,8 @@ module egret_interpolator #(
   always_ff @(posedge clock) begin
     if (cell_slot[ENTER + 9]) begin
       observation <= observation_next;
-      change_i <= change_i_next;
-      change_q <= change_q_next;
+      change_i <= held ? held_change_i : change_i_next;
+      change_q <= held ? held_change_q : change_q_next;
     end
   end
 

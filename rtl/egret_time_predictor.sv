@@ -193,8 +193,271 @@ module egret_time_predictor #(
     end
   end
 
+  logic        lattice_write;
+  logic [31:0] lattice_data;
+
+  // interpolated points of pilots-only symbols, written one a slot in cycle
+  // 12 once the lattice point two spacings above has closed
+  function automatic logic [15:0] saturate_sum(input logic signed [26:0] value);
+    if (value > 27'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -27'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // cubic weights between lattice points, by twelfths of the spacing
+  function automatic logic [35:0] twelfth_weights(input logic [3:0] twelfths);
+    case (twelfths)
+      4'd1: return {-9'sd4, 9'sd22, 9'sd244, -9'sd6};
+      4'd2: return {-9'sd7, 9'sd46, 9'sd228, -9'sd11};
+      4'd3: return {-9'sd10, 9'sd70, 9'sd210, -9'sd14};
+      4'd4: return {-9'sd13, 9'sd95, 9'sd190, -9'sd16};
+      4'd5: return {-9'sd15, 9'sd120, 9'sd167, -9'sd16};
+      4'd6: return {-9'sd16, 9'sd144, 9'sd144, -9'sd16};
+      4'd7: return {-9'sd16, 9'sd167, 9'sd120, -9'sd15};
+      4'd8: return {-9'sd16, 9'sd190, 9'sd95, -9'sd13};
+      4'd9: return {-9'sd14, 9'sd210, 9'sd70, -9'sd10};
+      4'd10: return {-9'sd11, 9'sd228, 9'sd46, -9'sd7};
+      4'd11: return {-9'sd6, 9'sd244, 9'sd22, -9'sd4};
+      default: return '0;
+    endcase
+  endfunction
+
+  // closing cell of a lattice point in a pilots-only symbol, in cycle 10
+  logic [10:0] closing_point;
+  logic        lattice_close;
+  logic        symbol_first;
+
+  assign closing_point = late_index[11:1];
+  assign lattice_close = cell_slot[ENTER + 10] && (late_odd || late_final) && entry_late.pilots_only
+                         && entry_late.lattice_point;
+  assign symbol_first = cell_slot[ENTER + 10] && entry_late.flags[0];
+
+  // the last four lattice observations of the symbol, newest first
+  logic [31:0] lattice_value [4];
+  logic [10:0] lattice_index [4];
+  logic [3:0]  lattice_valid;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lattice_valid <= '0;
+    end else if (symbol_first) begin
+      lattice_valid <= '0;
+    end else if (lattice_close) begin
+      lattice_valid <= {lattice_valid[2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (lattice_close) begin
+      lattice_value[0] <= observation;
+      lattice_index[0] <= closing_point;
+      for (int i = 1; i < 4; i++) begin
+        lattice_value[i] <= lattice_value[i - 1];
+        lattice_index[i] <= lattice_index[i - 1];
+      end
+    end
+  end
+
+  // A closing lattice point completes the interval two lattice points below
+  // it, and G_last completes the last interval as well.
+  logic        regular_interval;
+  logic        final_interval;
+  logic        trigger;
+  logic [10:0] regular_gap;
+  logic [10:0] final_gap;
+
+  assign regular_gap = lattice_index[0] - lattice_index[1];
+  assign final_gap = closing_point - lattice_index[0];
+  assign regular_interval = lattice_valid[1] && regular_gap > 11'd1;
+  assign final_interval = late_final && lattice_valid[0] && final_gap > 11'd1;
+  assign trigger = lattice_close && (regular_interval || final_interval);
+
+  // interval state: the five values cover both intervals at G_last
+  logic        busy;
+  logic        start;
+  logic        second_pending;
+  logic        upper;
+  logic [31:0] span [5];
+  logic [10:0] middle_index;
+  logic [10:0] high_index;
+  logic [10:0] current_point;
+  logic [10:0] last_point;
+  logic [3:0]  position;
+  logic [1:0]  step;
+  logic        span_parity;
+  logic        ready;
+  logic        issue;
+
+  assign issue = cell_slot[ENTER + 12] && ready;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      start <= 1'b0;
+      second_pending <= 1'b0;
+    end else if (symbol_first && entry_late.restart) begin
+      busy <= 1'b0;
+      start <= 1'b0;
+      second_pending <= 1'b0;
+    end else if (trigger) begin
+      busy <= 1'b1;
+      start <= 1'b1;
+      second_pending <= regular_interval && final_interval;
+    end else if (issue) begin
+      start <= busy && (current_point != last_point || second_pending);
+      busy <= current_point != last_point || second_pending;
+      if (current_point == last_point) begin
+        second_pending <= 1'b0;
+      end
+    end else begin
+      start <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (trigger) begin
+      span[0] <= lattice_valid[2] ? lattice_value[2] : lattice_value[1];
+      span[1] <= lattice_value[1];
+      span[2] <= lattice_value[0];
+      span[3] <= observation;
+      span[4] <= observation;
+      middle_index <= lattice_index[0];
+      high_index <= closing_point;
+      step <= entry_late.lattice_step;
+      span_parity <= parity;
+      position <= 4'd1;
+      if (regular_interval) begin
+        upper <= 1'b0;
+        current_point <= lattice_index[1] + 11'd1;
+        last_point <= lattice_index[0] - 11'd1;
+      end else begin
+        upper <= 1'b1;
+        current_point <= lattice_index[0] + 11'd1;
+        last_point <= closing_point - 11'd1;
+      end
+    end else if (issue && current_point != last_point) begin
+      current_point <= current_point + 11'd1;
+      position <= position + 4'd1;
+    end else if (issue) begin
+      upper <= 1'b1;
+      current_point <= middle_index + 11'd1;
+      last_point <= high_index - 11'd1;
+      position <= 4'd1;
+    end
+  end
+
+  // weights and values of the point, then four products an axis
+  logic [35:0]        weight_set;
+  logic [3:0]         twelfths;
+  logic signed [8:0]  weight [4];
+  logic [31:0]        value [4];
+  logic               stage_valid [5];
+
+  always_comb begin
+    case (step)
+      2'd1: twelfths = {position[1:0], 2'b00};
+      2'd2: twelfths = {position[2:0], 1'b0};
+      default: twelfths = position;
+    endcase
+    if (step == 2'd0) begin
+      weight_set = {-9'sd43, 9'sd171, 9'sd171, -9'sd43};
+    end else begin
+      weight_set = twelfth_weights(twelfths);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start) begin
+      for (int i = 0; i < 4; i++) begin
+        weight[i] <= weight_set[9 * i +: 9];
+        value[i] <= upper ? span[i + 1] : span[i];
+      end
+    end
+  end
+
+  logic signed [24:0] lattice_product_i [4];
+  logic signed [24:0] lattice_product_q [4];
+  logic signed [24:0] lattice_held_i [4];
+  logic signed [24:0] lattice_held_q [4];
+
+  for (genvar i = 0; i < 4; i++) begin : gen_product
+    egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_i (
+      .clock   (clock),
+      .a       (weight[i]),
+      .b       (value[i][15:0]),
+      .product (lattice_product_i[i])
+    );
+
+    egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_q (
+      .clock   (clock),
+      .a       (weight[i]),
+      .b       (value[i][31:16]),
+      .product (lattice_product_q[i])
+    );
+  end
+
+  always_ff @(posedge clock) begin
+    lattice_held_i <= lattice_product_i;
+    lattice_held_q <= lattice_product_q;
+  end
+
+  logic signed [25:0] lattice_pair_i [2];
+  logic signed [25:0] lattice_pair_q [2];
+  logic signed [26:0] lattice_sum_i;
+  logic signed [26:0] lattice_sum_q;
+
+  always_ff @(posedge clock) begin
+    for (int p = 0; p < 2; p++) begin
+      lattice_pair_i[p] <= 26'(lattice_held_i[2 * p]) + 26'(lattice_held_i[2 * p + 1]);
+      lattice_pair_q[p] <= 26'(lattice_held_q[2 * p]) + 26'(lattice_held_q[2 * p + 1]);
+    end
+    lattice_sum_i <= 27'(lattice_pair_i[0]) + 27'(lattice_pair_i[1]) + 27'sd128;
+    lattice_sum_q <= 27'(lattice_pair_q[0]) + 27'(lattice_pair_q[1]) + 27'sd128;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < 5; i++) begin
+        stage_valid[i] <= 1'b0;
+      end
+      ready <= 1'b0;
+    end else if (symbol_first && entry_late.restart) begin
+      for (int i = 0; i < 5; i++) begin
+        stage_valid[i] <= 1'b0;
+      end
+      ready <= 1'b0;
+    end else begin
+      stage_valid[0] <= start;
+      for (int i = 1; i < 5; i++) begin
+        stage_valid[i] <= stage_valid[i - 1];
+      end
+      if (stage_valid[4]) begin
+        ready <= 1'b1;
+      end else if (issue) begin
+        ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage_valid[4]) begin
+      lattice_data <= {saturate_sum(lattice_sum_q >>> 8), saturate_sum(lattice_sum_i >>> 8)};
+    end
+  end
+
+  assign lattice_write = issue;
+
+  // the next trigger comes two lattice spacings after this one, long after
+  // its interval has been written
+  assert property (@(posedge clock) disable iff (!reset_n) trigger |-> !busy);
+
   // grid requests, one at a time: raw read 7, raw write 8, grid read 10,
-  // grid write 14, so that cells eight cycles apart never meet on a macro
+  // interpolated write 12, grid write 14, so that cells eight cycles apart
+  // never meet on a macro
   logic        grid_read;
   logic        grid_write;
   logic [31:0] grid_value;
@@ -244,6 +507,14 @@ module egret_time_predictor #(
         address_load[0] = 1'b1;
         address_next[0] = 9'(waiting_offset);
       end
+    end
+    if (lattice_write) begin
+      select_next[{current_point[10:9], span_parity}] = 1'b1;
+      write_next[{current_point[10:9], span_parity}] = 1'b1;
+      address_load[current_point[10:9]] = 1'b1;
+      address_next[current_point[10:9]] = current_point[8:0];
+      data_load[current_point[10:9]] = 1'b1;
+      data_next[current_point[10:9]] = lattice_data;
     end
     if (grid_write) begin
       select_next[{writeback_point[10:9], parity}] = 1'b1;
