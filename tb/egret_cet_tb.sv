@@ -51,7 +51,7 @@ module egret_cet_tb;
 `endif
 
   // Every delay is a constant, so Verilator schedules without zero-delay
-  // support, which would cost a third of the run time. The core period is
+  // support, which would cost about a fifth of the run time. The core period is
   // therefore fixed at build time, and +period_ns must name the same value.
   localparam real CorePeriodNs = `EGRET_CORE_PERIOD_NS;
   localparam real InPeriodNs = 13.672;
@@ -60,10 +60,6 @@ module egret_cet_tb;
   localparam real CoreStartNs = 5.0;
   localparam real DriveNs = 1.0;
 
-  // Both clocks fall 1 ns after they rise. Without delays only the order of
-  // edges matters, and the falling edge then shares its time step with the
-  // bench's drives and the SRAM models' output hold, which saves a fifth of
-  // the evaluations.
   localparam real ClockHighNs = DriveNs;
   localparam real ResetLeadNs = 0.3;
   localparam int MaxReported = 5;
@@ -525,6 +521,11 @@ module egret_cet_tb;
   endtask
 
   // clocks
+  // Only the rising edges and the order of events matter here, so both clocks
+  // fall 1 ns after core_clk rises. The falling edges then share a time step
+  // with the sink's drive and the SRAM models' output hold, and a core cycle
+  // takes three evaluations of the design in place of five. The source drives
+  // at in_clk's falling edge.
   task automatic run_clocks();
     fork
       begin
@@ -533,6 +534,7 @@ module egret_cet_tb;
           core_clk = 1'b1;
           #(ClockHighNs);
           core_clk = 1'b0;
+          in_clk = 1'b0;
           #(CorePeriodNs - ClockHighNs);
         end
       end
@@ -540,9 +542,7 @@ module egret_cet_tb;
         #(InStartNs);
         forever begin
           in_clk = 1'b1;
-          #(ClockHighNs);
-          in_clk = 1'b0;
-          #(InPeriodNs - ClockHighNs);
+          #(InPeriodNs);
         end
       end
     join_none
@@ -658,7 +658,7 @@ module egret_cet_tb;
 
   bit first_after_reset = 1'b1;
 
-  task automatic send_word(int s, int w);
+  task automatic send_word(int s, int w, bit last);
     int g;
     int gap;
     int blocked;
@@ -671,7 +671,7 @@ module egret_cet_tb;
           gap = 1 + source_random[15:8] % 24;
       end
       repeat (7 + gap) @(posedge in_clk);
-      #(DriveNs);
+      @(negedge in_clk);
     end
     first_after_reset = 1'b0;
     ci_flags = in_flags[g];
@@ -697,7 +697,12 @@ module egret_cet_tb;
     end
     words_sent++;
     accepted_in_segment = w + 1;
-    #(DriveNs);
+    // before a reset the bench keeps the drive 1 ns after the edge, from
+    // which the reset's phase is counted
+    if (last)
+      #(DriveNs);
+    else
+      @(negedge in_clk);
     idle_inputs();
   endtask
 
@@ -947,7 +952,7 @@ module egret_cet_tb;
             stall_active = 1'b1;
           end
         end
-        send_word(s, w);
+        send_word(s, w, w + 1 == send_count);
       end
       if (stall_active) begin
         stall_active = 1'b0;
