@@ -19,10 +19,10 @@ Clocks and resets
    * - Signal
      - Drive
    * - core_clk
-     - period from ``+period_ns`` (12.5 ns by default), first rising edge at 5 ns
+     - 12.5 ns, first rising edge at 5 ns, high for 1 ns
    * - in_clk
      - 13.672 ns, first rising edge at 3.117 ns, so the clocks drift through
-       every phase
+       every phase, and falling with the next falling edge of core_clk
    * - core_rst_n, in_rst_n
      - asserted together at 1 ns for the power-up reset, and as each case's
        segments ask, for 8 cycles of the slower clock (109.376 ns at the
@@ -32,16 +32,25 @@ Clocks and resets
    * - scan_en, scan_mode, scan_in
      - 0, except before and during the power-up reset of ``+random_start``
 
-The half periods are whole picoseconds and the low half takes the remainder, so
-both periods are exact.
+Both periods are exact. The block has no delays, and an SRAM model's read
+data arrives 3 ns after the falling edge, long before the next rising edge, so
+the duty of the clocks changes nothing that the ports show. Each falling edge
+therefore shares a time step that the design takes anyway (see Run time).
+in_clk is high for at most 12.5 ns, which is less than its period.
+
+The core period is fixed when the bench is built (define
+``EGRET_CORE_PERIOD_NS``, 12.5 by default), and a run whose ``+period_ns``
+differs from it by more than 0.5 ps fails at once.
 
 Source and sink
 ---------------
 
-The source drives one input word at a time, 1 ns after an in_clk edge, and
-holds it until an edge samples ci_ready high. The next word is driven after
+The source drives one input word at a time, at the falling edge of in_clk, and
+holds it until a rising edge samples ci_ready high. The next word is driven after
 seven more edges, so at most one word is taken in eight in_clk cycles, the
-highest rate the interface allows. ``+gaps=P`` adds 1 to 24 idle cycles before
+highest rate the interface allows. After the last word of a segment the
+inputs return to idle 1 ns after the edge that took it, and the next reset's
+phase is counted from there. ``+gaps=P`` adds 1 to 24 idle cycles before
 P percent of the words. While ci_valid is low, ci_flags, ci_index and ci_data carry random
 values, which the block must ignore.
 
@@ -241,7 +250,7 @@ random; in four states the same run starts from unknown values.
      - folder of the case files
    * - ``+period_ns=R``
      - 12.5
-     - core_clk period
+     - core_clk period, which must equal the period the bench was built for
    * - ``+seed=N``
      - 1
      - seed of the source and sink random numbers
@@ -271,7 +280,7 @@ random; in four states the same run starts from unknown values.
      - workload stall placement and count
    * - ``+timeout_us=N``
      - from the case
-     - watchdog
+     - watchdog, in whole microseconds
 
 Running
 -------
@@ -285,6 +294,33 @@ design.json's bench plusargs, or its own list above, with ``+period_ns`` added
 last, and prints each run's time and result. ``make bench`` runs it. The make
 include in tools/ runs the same runs in the four-state simulator and holds the
 four-state reset check below.
+
+Run time
+--------
+
+Sign-off runs every entry of design.json's bench plusargs and holds their
+simulator CPU time together under 40 seconds, and its gate-level and mutant checks
+repeat the runs many times. Nearly all of that time is spent evaluating the
+block. Every register group has its own clock gate, so each time step in which
+any signal changes evaluates about 170 latches and gated-clock triggers, whatever
+the change reaches. The cost of a run is therefore set by its number of time
+steps, and the case fixes the simulated time, since the source already sends at
+the highest rate that the interface allows. The bench keeps the steps few and
+cheap:
+
+* Every delay in the bench is a constant. A single delay whose value is known
+  only at run time makes Verilator schedule for zero delays, which moves the
+  pre-update of every clocked register into the active region and evaluates it
+  on every pass of every time step. Gaps and holds therefore count clock edges,
+  the watchdog counts microseconds, and the core period is fixed at build time.
+* Both clocks fall 1 ns after core_clk rises, in the time step of the sink's
+  drive and of the SRAM models' output hold, and the source drives at that
+  falling edge. The resets run then takes 3.0 time steps a core cycle in place
+  of 5.1.
+
+Reading a case file takes under 2% of a run, and the bench's own processes
+under 5%. The run record Bench time in runs/ gives each run's time before and
+after these changes.
 
 Four-state reset check
 ----------------------
