@@ -2,6 +2,8 @@
 #   synthesis       gatesyn, with tools/synth.tcl
 #   layout          laypnr, running the Tcl stages in flow/
 #   equivalence     gatesyn ref and eqcheck, with the job in tools/eqcheck.yaml
+#   hand-off        openroad for parasitics and standalone SDC, as sign-off
+#                   runs them, and sta for the check of each SDC
 
 THREADS ?= 8
 
@@ -20,6 +22,12 @@ run_layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) 
 
 # $(call run_picture,SCRIPT,LOG)
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1) > $(2) 2>&1
+
+# $(call run_signoff_timer,SCRIPT,LOG)
+run_signoff_timer = openroad -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# $(call run_timer,SCRIPT,LOG)
+run_timer = sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # $(call run_reference,TOP,OUT,FILES)
 run_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(STD_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
