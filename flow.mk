@@ -175,27 +175,45 @@ $(FINAL_GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
 
-# hand-off views: GDS, abstract, a Liberty view and SPEF for each corner
-# (one session a corner), the final netlist and the SDC
+# Hand-off views: GDS, netlist and abstract, and for each corner the
+# parasitics with the RC rules that sign-off times that corner with, a
+# standalone SDC for each mode and a Liberty view. Parasitics and SDC come from
+# sign-off's timer, the view from the layout tool, each in a session of its own.
 HANDOFF = build/handoff
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_MODES = func shift
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_parasitics.tcl flow/handoff_sdc.tcl
 
 handoff: $(HANDOFF)/handoff.done
 
-$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) flow/handoff.tcl $(SDC)
+$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v "set_driving_cell" $(SDC) > $(HANDOFF)/$(TOP)_views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-		echo "handoff: $$corner"; \
-		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
-		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
-		$(call run_layout,flow/handoff.tcl,$(HANDOFF)/$$corner.log) \
-			|| { grep -E "Error|ERROR" $(HANDOFF)/$$corner.log | tail -5; exit 1; }; \
-	done
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
-	cp $(SDC) $(HANDOFF)/$(TOP).sdc
+	@export HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FINAL_DEF); \
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%:*}; \
+		echo "handoff: $$corner parasitics with the $${pair#*:} rules"; \
+		HANDOFF_CORNER=$$corner HANDOFF_RULES=$(RC_RULES).$${pair#*:}.calibre HANDOFF_CUT_LEF=$(CUT_LEF) \
+		$(call run_signoff_timer,flow/handoff_parasitics.tcl,$(HANDOFF)/$${corner}_parasitics.log) \
+			|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_parasitics.log | tail -5; exit 1; }; \
+		for mode in $(HANDOFF_MODES); do \
+			HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+			$(call run_signoff_timer,flow/handoff_sdc.tcl,$(HANDOFF)/$${corner}_$$mode.log) \
+				|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_$$mode.log | tail -5; exit 1; }; \
+			grep "^handoff:" $(HANDOFF)/$${corner}_$$mode.log; \
+		done; \
+		grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_func_$$corner.sdc > $(HANDOFF)/$(TOP)_views_$$corner.sdc; \
+		echo "handoff: $$corner view"; \
+		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner \
+		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views_$$corner.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF)/$${corner}_view.log) \
+			|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_view.log | tail -5; exit 1; }; \
+	done
 	@ls $(HANDOFF)
 	@touch $@
 
