@@ -42,7 +42,7 @@ export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff signoff layout-picture early eqcheck check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff handoff-check signoff layout-picture early eqcheck check-floorplan check-withdrawn \
 	test-checks flow-times flow-clean FORCE
 
 # cell list
@@ -216,6 +216,37 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRI
 	done
 	@ls $(HANDOFF)
 	@touch $@
+
+# Each standalone SDC is read in a fresh timer session with the hand-off
+# netlist, the corner's Liberty and parasitics and no project file. A warning or
+# an error fails, so an object that matches nothing or a command that the timer
+# can't read is caught. The bad cases, the working SDC among them, must fail.
+# $(call check_sdc,SDC,SPEF,CORNER,LOG)
+check_sdc = HANDOFF_SDC=$(1) HANDOFF_SPEF=$(2) HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v \
+	HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(3).lib $(SRAM_LIBS)" $(call run_timer,flow/handoff_check.tcl,$(4)) \
+	&& grep -q "^handoff-check: read$$" $(4) && ! grep -E "^(Warning|Error)" $(4)
+HANDOFF_BAD_CASES = tests/cases/handoff_missing_port.sdc tests/cases/handoff_unread_command.sdc $(SDC)
+
+handoff-check: $(HANDOFF)/handoff.done flow/handoff_check.tcl
+	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
+	@passed=0; failed=0; \
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%:*}; \
+		for mode in $(HANDOFF_MODES); do \
+			name=$(TOP)_$${mode}_$$corner; \
+			if $(call check_sdc,$(HANDOFF)/$$name.sdc,$(HANDOFF)/$(TOP)_$$corner.spef,$$corner,$(HANDOFF)/check/$$name.log); then \
+				echo "handoff-check: $$name.sdc read clean, $$(grep WNS $(HANDOFF)/check/$$name.log | cut -d' ' -f2-)"; passed=$$((passed + 1)); \
+			else echo "handoff-check: $$name.sdc FAILED, see $(HANDOFF)/check/$$name.log"; failed=$$((failed + 1)); fi; \
+		done; \
+	done; \
+	for case in $(HANDOFF_BAD_CASES); do \
+		name=$$(basename $$case .sdc); \
+		if $(call check_sdc,$$case,,ss_100C_1v60,$(HANDOFF)/check/$$name.log) > /dev/null; then \
+			echo "handoff-check: the bad case $$name passed"; failed=$$((failed + 1)); \
+		else echo "handoff-check: the bad case $$name failed as it must"; passed=$$((passed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The whole sign-off on a build to GDS, then the project's own checks of the
 # final layout and netlist. Every step runs, and the target fails if any did.
