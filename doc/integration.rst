@@ -166,15 +166,16 @@ together.
    * - core_clk
      - 11,335 and 9 SRAMs
      - 2,639 and 9
-     - 4.63, 2.54, 1.69 ns
+     - 5.09, 2.79, 1.85 ns
    * - in_clk
      - 701
      - 280
-     - 2.65, 1.46, 0.98 ns
+     - 2.39, 1.30, 0.87 ns
 
-The arrivals are sign-off's, on extracted parasitics. The port budgets count
-from the mean clock arrival at the block's registers, so the chip sees each
-port as if clocked at that latency, which the Liberty views carry.
+The arrivals are sign-off's, on extracted parasitics, from the slack run of
+the run record Hand-off views. The port budgets count from the mean clock
+arrival at the block's registers, so the chip sees each port as if clocked at
+that latency, which the Liberty views and the standalone SDC carry.
 
 Scan
 ----
@@ -206,10 +207,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/handoff/ from the final routed
-database. Each Liberty view and its SPEF come from a session of their own,
-with only that corner's library loaded, and from the block's constraints in
-func mode without the set_driving_cell lines, so that no corner's view carries
-the slow library's port driver.
+layout, and ``make handoff-check`` reads each standalone SDC back. CORNER
+stands for ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and MODE for func or
+shift.
 
 .. list-table::
    :header-rows: 1
@@ -221,18 +221,99 @@ the slow library's port driver.
        drawn as metal (datatype 20) as well as pins (datatype 16)
    * - egret_cet.lef
      - abstract of the block: outline, pins and obstructions
-   * - egret_cet_ss_100C_1v60.lib, egret_cet_tt_025C_1v80.lib,
-       egret_cet_ff_n40C_1v95.lib
-     - timing model of each corner
-   * - egret_cet_ss_100C_1v60.spef, egret_cet_tt_025C_1v80.spef,
-       egret_cet_ff_n40C_1v95.spef
-     - parasitics of each corner's session, all extracted with the
-       platform's one set of extraction rules
    * - egret_cet.v
      - final netlist, without tap and fill cells
-   * - egret_cet.sdc, egret_cet_views.sdc
-     - the block's constraints, and the copy without driving cells from
-       which the views were written
+   * - egret_cet_CORNER.spef
+     - parasitics of the corner
+   * - egret_cet_MODE_CORNER.sdc
+     - standalone constraints of the mode, resolved at the corner
+   * - egret_cet_CORNER.lib
+     - timing model of the corner
+   * - egret_cet_views_CORNER.sdc
+     - the corner's func constraints without set_driving_cell, from which
+       its timing model was written
 
-Paths that touch the SRAMs rest on their typical-only Liberty view at every
-corner, so the timing figures of those paths are estimates.
+Parasitics
+~~~~~~~~~~
+
+Each corner's parasitics are extracted from the final DEF with the kit's
+extraction rules for the RC extreme that sign-off times that corner with, and
+with the via resistances of the kit's nominal technology LEF at every corner.
+The files are equal to those of sign-off's slack run on the same layout, but
+for the date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - RC rules
+     - core_clk port net
+     - Mean core_clk arrival
+     - Mean in_clk arrival
+   * - ss_100C_1v60
+     - maximum
+     - 8.985 fF
+     - 5.0933 ns
+     - 2.3947 ns
+   * - tt_025C_1v80
+     - nominal
+     - 8.589 fF
+     - 2.7908 ns
+     - 1.3037 ns
+   * - ff_n40C_1v95
+     - minimum
+     - 8.000 fF
+     - 1.8513 ns
+     - 0.8721 ns
+
+Constraints
+~~~~~~~~~~~
+
+The block's working SDC takes its mode from the environment and counts the
+port budgets from the mean clock arrival through procedures of the sign-off
+installation, so no other timer can read it. The standalone SDC of a mode and
+corner is that SDC as the timer holds it once it has been read with the
+corner's parasitics and the clocks propagated. Every number is resolved, and
+it sources no file and reads no variable. Times are in ns and capacitances in
+pF, the units of the Liberty files. Each port delay names, as its reference
+pin, the clock pin of the register whose arrival lies nearest to the mean of
+its clock at that corner. The chip's timer, with the hand-off netlist and the
+same corner's parasitics, then counts each budget from the latency that
+sign-off counts it from. The register differs between corners, which is why
+the constraints are given for each corner. At the last run both modes name
+these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk
+     - in_clk
+   * - ss_100C_1v60
+     - u_config.read_address[5]$_DFFE_PP_/CLK
+     - u_fifo.gen_word[0].stored[28]$_DFF_P_/CLK
+   * - tt_025C_1v80
+     - u_core.u_interpolator.pending[6]$_DFFE_PP_/CLK
+     - u_fifo.gen_word[0].stored[1]$_DFF_P_/CLK
+   * - ff_n40C_1v95
+     - u_output.gen_word[5].stored[37]$_DFF_P_/CLK
+     - u_fifo.gen_word[14].stored[22]$_DFF_P_/CLK
+
+``make handoff-check`` reads each standalone SDC in a fresh timer session
+with the hand-off netlist, the corner's Liberty files and parasitics, and no
+file of the project. The session refuses to source a file or read an
+environment variable, and any warning or error fails the check, so an object
+that matches nothing or a command that the timer can't read is caught. Three
+bad inputs must fail it as well: an SDC that names a missing port, one that
+calls a procedure of the sign-off installation, and the working SDC itself.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, with only that corner's
+library loaded, from the corner's parasitics and its func constraints without
+the set_driving_cell lines, so that no view carries a port driver in its arcs.
+Path exceptions with -through or -to are left out of the models, which can
+make them tighter than the block. Paths that touch the SRAMs rest on their
+typical-only Liberty view at every corner, so the timing figures of those
+paths are estimates.
