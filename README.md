@@ -73,7 +73,8 @@ Open:
 |---|---|
 | `make ci` | every landing check, as CI runs it (about 17 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan, placement |
-| `make gds`, `make handoff` | routed layout and GDS; GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make gds`, `make handoff` | routed layout and GDS; GDS, LEF and netlist, and for each corner SPEF, Liberty and a standalone SDC for each mode |
+| `make handoff-check` | reads each standalone SDC with the hand-off netlist in a fresh timer session |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
 | `make bench` | the testbench's runs in Verilator |
 | `make cases` | regenerates tests/cases from the reference model |
