@@ -65,6 +65,7 @@ module egret_cet_tb;
   localparam int MaxReported = 5;
 
   string test_name = "";
+  string then_name = "";
   string case_dir = "tests/cases";
   string sink_mode = "ready";
   real   core_period_ns = CorePeriodNs;
@@ -101,8 +102,25 @@ module egret_cet_tb;
   logic [23:0] out_data[$];
   int          out_word[$];
   int          seg_reset_outputs[$];
+  bit          seg_joined[$];
   int          segments = 0;
   bit          reset_outputs_listed = 1'b0;
+
+  // symbols as the specification counts them, from the input words alone
+  localparam int KindData = 0;
+  localparam int KindP2 = 1;
+  localparam int KindClosing = 2;
+
+  int          in_symbol[$];
+  int          symbol_n[$];
+  int          symbol_kind[$];
+  int          symbol_first_n[$];
+  bit          symbol_decides[$];
+  bit          symbol_first[$];
+  int          symbol_data_seen[$];
+  int          symbol_decided[$];
+  int          reports_checked = 0;
+  int          decided_seen = 0;
 
   // checker state per segment
   localparam int StateWaiting = 0;
@@ -178,7 +196,7 @@ module egret_cet_tb;
       return;
     finished = 1'b1;
     $display("bench %s: %0d input words sent, %0d output words seen, %0d resets, %0d failures",
-             test_name, words_sent, outputs_seen, resets_done, failures);
+             (then_name == "") ? test_name : {test_name, " then ", then_name}, words_sent, outputs_seen, resets_done, failures);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -200,9 +218,12 @@ module egret_cet_tb;
     int line_number;
     int count;
     int field_flags, field_index, field_csi, field_data, field_word, cut;
+    int first_segment;
     string line;
     string event_text;
     byte kind;
+
+    first_segment = segments;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -238,8 +259,16 @@ module egret_cet_tb;
           fail($sformatf("%s:%0d: unknown reset event %s", path, line_number, event_text));
           seg_event.push_back(EventNone);
         end
-        if (segments == 0 && (event_text != "none" || cut != -1))
+        if (segments == first_segment && (event_text != "none" || cut != -1))
           fail($sformatf("%s:%0d: a case must begin with S none -1", path, line_number));
+
+        // a case that follows another starts after a reset of both domains,
+        // once every output of the one before has arrived
+        if (segments > 0 && segments == first_segment) begin
+          seg_event[segments] = EventBoth;
+          cut = seg_in_count[segments - 1];
+        end
+        seg_joined.push_back(segments > 0 && segments == first_segment);
         if (segments > 0 && (cut < 0 || cut > seg_in_count[segments - 1]))
           fail($sformatf("%s:%0d: cut %0d outside the previous segment's %0d words", path, line_number,
                          cut, seg_in_count[segments - 1]));
@@ -272,7 +301,7 @@ module egret_cet_tb;
 
         // outputs of the reset itself head the segment that follows it
         if (field_word == -1) begin
-          if (segments == 1 || in_flags.size() > seg_in_first[segments - 1])
+          if (segments == 1 || seg_joined[segments - 1] || in_flags.size() > seg_in_first[segments - 1])
             fail($sformatf("%s:%0d: an output of a reset after the segment's first input", path, line_number));
           seg_reset_outputs[segments - 1]++;
           reset_outputs_listed = 1'b1;
@@ -288,7 +317,7 @@ module egret_cet_tb;
     end
     $fclose(fd);
 
-    if (segments == 0) begin
+    if (segments == first_segment) begin
       fail($sformatf("%s holds no segment", path));
       finish_run();
       return;
@@ -327,6 +356,200 @@ module egret_cet_tb;
         in_dropping[g] = dropping;
       end
     end
+  endtask
+
+  function automatic int pilot_spacing_dy(logic [2:0] pattern);
+    case (pattern)
+      3'd0, 3'd2, 3'd4, 3'd6: return 4;
+      3'd7: return 16;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int last_index(logic [7:0] mode);
+    return mode[0] ? (mode[1] ? 3456 : 3408) : (mode[1] ? 1728 : 1704);
+  endfunction
+
+  // restarts, order check, acquisition count n and frame position over the
+  // words that the source sends
+  task automatic find_symbols();
+    logic [7:0]  written_mode;
+    logic [12:0] written_frame;
+    logic [3:0]  written_acquisition;
+    logic [7:0]  mode;
+    logic [12:0] frame;
+    logic [3:0]  acquisition;
+    bit          dropping;
+    bit          open;
+    bit          decided_yet;
+    int          previous_index;
+    int          completed;
+    int          position;
+    int          symbol;
+    symbol = -1;
+    for (int s = 0; s < segments; s++) begin
+      int sent;
+      if (seg_event[s] != EventIn) begin
+        written_mode = 8'h01;
+        written_frame = 13'h0040;
+        written_acquisition = 4'd2;
+        mode = written_mode;
+        frame = written_frame;
+        acquisition = written_acquisition;
+      end
+      dropping = 1'b1;
+      open = 1'b0;
+      decided_yet = 1'b0;
+      previous_index = 0;
+      completed = 0;
+      position = 0;
+      sent = (s + 1 < segments) ? seg_cut[s + 1] : seg_in_count[s];
+      for (int w = 0; w < seg_in_count[s]; w++) begin
+        int g;
+        logic [5:0]  flags;
+        logic [11:0] index;
+        bit          restart;
+        bit          in_order;
+        g = seg_in_first[s] + w;
+        flags = in_flags[g];
+        index = in_index[g];
+        in_symbol.push_back(-1);
+        if (w >= sent)
+          continue;
+
+        // configuration
+        if (flags[4]) begin
+          if (!index[11] && index[10:0] == 11'h000)
+            written_mode = in_data[g][7:0];
+          else if (!index[11] && index[10:0] == 11'h001)
+            written_frame = in_data[g][12:0];
+          else if (!index[11] && index[10:0] == 11'h002)
+            written_acquisition = in_data[g][3:0];
+          continue;
+        end
+
+        // order check and restarts
+        restart = 1'b0;
+        if (dropping) begin
+          if (!(flags[2] && flags[0] && index == 12'd0 && !flags[1]))
+            continue;
+          dropping = 1'b0;
+          restart = 1'b1;
+        end else begin
+          if (flags[0])
+            in_order = index == 12'd0 && !open;
+          else
+            in_order = open && int'(index) == previous_index + 1;
+          if (in_order && !flags[0] && (flags[1] != (int'(index) == last_index(mode))))
+            in_order = 1'b0;
+          if (!in_order) begin
+            dropping = 1'b1;
+            open = 1'b0;
+            continue;
+          end
+        end
+        if (flags[0]) begin
+          if (!restart && written_mode[4:0] != mode[4:0])
+            restart = 1'b1;
+          mode = written_mode;
+          frame = written_frame;
+          acquisition = written_acquisition;
+          if (flags[1] != (int'(index) == last_index(mode))) begin
+            dropping = 1'b1;
+            open = 1'b0;
+            continue;
+          end
+          if (restart) begin
+            completed = 0;
+            decided_yet = 1'b0;
+          end
+          if (flags[2] || symbol < 0)
+            position = 0;
+          else if (position + 1 == int'(frame[11:0]))
+            position = 0;
+          else
+            position = (position + 1) % 4096;
+          if (restart && flags[2])
+            position = 0;
+          symbol++;
+          symbol_n.push_back(completed);
+          symbol_first_n.push_back(pilot_spacing_dy(mode[4:2]) + acquisition);
+          if (position < (mode[0] ? 4 : 8))
+            symbol_kind.push_back(KindP2);
+          else if (frame[12] && position + 1 == int'(frame[11:0]))
+            symbol_kind.push_back(KindClosing);
+          else
+            symbol_kind.push_back(KindData);
+          symbol_decides.push_back(symbol_kind[symbol] != KindP2 && completed >= symbol_first_n[symbol] &&
+                                   mode[6] == 1'b0);
+          symbol_first.push_back(symbol_decides[symbol] && !decided_yet);
+          if (symbol_decides[symbol])
+            decided_yet = 1'b1;
+          symbol_data_seen.push_back(0);
+          symbol_decided.push_back(0);
+          open = 1'b1;
+        end
+        in_symbol[g] = symbol;
+        previous_index = index;
+        if (flags[1]) begin
+          open = 1'b0;
+          if (completed < 255)
+            completed++;
+        end
+      end
+    end
+  endtask
+
+  // decided cells and symbol reports against the symbol counts above
+  task automatic check_symbol(int s, int k, logic [5:0] flags, logic [23:0] data);
+    int g;
+    int symbol;
+    if (out_word[k] < 0)
+      return;
+    g = seg_in_first[s] + out_word[k];
+    symbol = in_symbol[g];
+    if (symbol < 0) begin
+      if (!flags[4])
+        fail($sformatf("segment %0d: an output cell for %s, which the specification drops", s,
+                       input_text(s, out_word[k])));
+      return;
+    end
+    if (!flags[4]) begin
+      if (!flags[3])
+        symbol_data_seen[symbol]++;
+      if (flags[5]) begin
+        decided_seen++;
+        symbol_decided[symbol]++;
+        if (!symbol_decides[symbol] || flags[3])
+          fail($sformatf("segment %0d: decided cell for %s in a symbol with n %0d, kind %0d, where decisions start at n %0d",
+                         s, input_text(s, out_word[k]), symbol_n[symbol], symbol_kind[symbol],
+                         symbol_first_n[symbol]));
+      end
+    end else if (flags[1:0] == 2'd1) begin
+      reports_checked++;
+      if (data[16] !== (symbol_n[symbol] < symbol_first_n[symbol]) || data[18:17] !== symbol_kind[symbol][1:0])
+        fail($sformatf("segment %0d: symbol report %06h after %s, expected acquisition %0d and kind %0d for n %0d",
+                       s, data, input_text(s, out_word[k]), symbol_n[symbol] < symbol_first_n[symbol],
+                       symbol_kind[symbol], symbol_n[symbol]));
+    end
+  endtask
+
+  // Decisions start in the first symbol that allows them. A decision needs a
+  // CSI at the floor and a near level, so a symbol is judged only once 32 of
+  // its data cells have left.
+  task automatic check_decision_start();
+    foreach (symbol_first[i]) begin
+      if (!symbol_first[i])
+        continue;
+      if (symbol_data_seen[i] >= 32 && symbol_decided[i] == 0)
+        fail($sformatf("no decided cell among %0d data cells of the first symbol with decisions (n %0d)",
+                       symbol_data_seen[i], symbol_n[i]));
+      else if (symbol_data_seen[i] >= 32)
+        $display("decisions start at n %0d: %0d decided of %0d data cells seen", symbol_n[i], symbol_decided[i],
+                 symbol_data_seen[i]);
+    end
+    $display("%0d decided cells and %0d symbol reports checked against the symbol counts", decided_seen,
+             reports_checked);
   endtask
 
   // workload stall points
@@ -461,11 +684,13 @@ module egret_cet_tb;
         end
         if (!same_output(k, flags, index, csi, data))
           report_mismatch(s, k, flags, index, csi, data);
+        check_symbol(s, k, flags, data);
         seg_pos[s]++;
         note_output(s, out_word[k]);
         return;
       end
       if (seg_pos[s] < seg_limit[s] && same_output(k, flags, index, csi, data)) begin
+        check_symbol(s, k, flags, data);
         seg_pos[s]++;
         note_output(s, out_word[k]);
         return;
@@ -725,6 +950,8 @@ module egret_cet_tb;
     int limit;
     int event_kind;
     event_kind = seg_event[s];
+    if (seg_joined[s])
+      drain_segment(s - 1);
     limit = 0;
     while (limit < seg_out_count[s - 1] && out_word[seg_out_first[s - 1] + limit] < seg_cut[s])
       limit++;
@@ -793,6 +1020,23 @@ module egret_cet_tb;
           $display("reset %0d: ci_ready high at in_clk edge %0d after the release", resets_done, waited);
       end
     join_none
+  endtask
+
+  task automatic drain_segment(int s);
+    longint idle_start;
+    idle_start = core_cycle;
+    while (!finished && seg_pos[s] < seg_out_count[s]) begin
+      @(posedge core_clk);
+      if (core_cycle - last_output_cycle > 4000 && core_cycle - idle_start > 4000)
+        break;
+    end
+    if (seg_pos[s] < seg_out_count[s]) begin
+      int k;
+      k = seg_out_first[s] + seg_pos[s];
+      fail($sformatf("segment %0d: %0d of %0d outputs missing before the next case, the first for %s, expected %s", s,
+                     seg_out_count[s] - seg_pos[s], seg_out_count[s], input_text(s, out_word[k]),
+                     hex_output(out_flags[k], out_index[k], out_csi[k], out_data[k])));
+    end
   endtask
 
   task automatic power_up();
@@ -873,6 +1117,7 @@ module egret_cet_tb;
       $finish;
     end
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase=%d", phase_offset));
@@ -900,7 +1145,10 @@ module egret_cet_tb;
     sink_random = 32'h7f4a7c15 ^ (seed << 8);
 
     load_case({case_dir, "/", test_name, ".vec"});
+    if (then_name != "")
+      load_case({case_dir, "/", then_name, ".vec"});
     find_dropping();
+    find_symbols();
     if (sink_mode == "workload")
       find_stalls();
     seg_state = new[segments];
@@ -920,7 +1168,7 @@ module egret_cet_tb;
       total_words += (s + 1 < segments) ? seg_cut[s + 1] : seg_in_count[s];
     limit_us = (timeout_us > 0) ? timeout_us : $rtoi(200.0 + total_words * 8.0 * InPeriodNs * 4.0 / 1000.0) + segments * 20;
     $display("bench %s: %0d segments, %0d input words to send, %0d stalls planned, reset %.3f ns, limit %0d us",
-             test_name, segments, total_words, stall_words.size(), ResetNs, limit_us);
+             (then_name == "") ? test_name : {test_name, " then ", then_name}, segments, total_words, stall_words.size(), ResetNs, limit_us);
     if (sink_mode == "workload" && stall_words.size() == 0)
       fail("the workload case has no place for a stall");
 
@@ -964,6 +1212,7 @@ module egret_cet_tb;
       end
     end
     wait_for_drain();
+    check_decision_start();
 
     if (fill_at_cut)
       $display("cuts with the input FIFO full: %0d of %0d", cuts_filled, cuts_fill_tried);
