@@ -39,3 +39,35 @@ ci:
 picture: $(PLACED_DEF)
 	$(PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) --out runs/placement.png \
 		--lef $(STD_LEF) $(MACRO_LEFS)
+
+# survivors of sign-off's mutant check, each proved at the ports of its unit
+MUTANT_DRAWS ?= build/mutants_proof/so build/mutants_proof/so2
+MUTANT_REVISION ?= HEAD
+
+.PHONY: mutants-proof mutants-draws mutants-prove slicer-test
+
+mutants-proof: mutants-draws
+	$(MAKE) mutants-prove
+
+mutants-draws:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,mutants -j 2 --out build/mutants_proof/so
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,mutants -j 2 --seed 2 --out build/mutants_proof/so2
+
+mutants-prove:
+	$(PYTHON) scripts/prove_mutants.py $(addprefix --signoff ,$(MUTANT_DRAWS)) --revision $(MUTANT_REVISION) --jobs 4
+
+# the slicer at a level with bit 15 set, on the RTL and on a copy without that bit
+SLICER_BUILD := build/mutants_proof/slicer
+SLICER_FILES := rtl/egret_pkg.sv rtl/egret_multiplier.sv
+SLICER_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module egret_slicer_tb
+
+slicer-test:
+	rm -rf $(SLICER_BUILD) && mkdir -p $(SLICER_BUILD)
+	$(SLICER_VERILATOR) -Mdir $(SLICER_BUILD)/rtl -o slicer $(SLICER_FILES) rtl/egret_equalizer.sv tb/egret_slicer_tb.sv > $(SLICER_BUILD)/build.log 2>&1
+	$(SLICER_BUILD)/rtl/slicer | tee $(SLICER_BUILD)/rtl.log | grep -q "^SLICER PASS"
+	sed "s/(boundary_q\[k\] ? level_scaled\[k\] : 17'd0)/(boundary_q[k] ? level_scaled[k] \& 17'h17fff : 17'd0)/" rtl/egret_equalizer.sv > $(SLICER_BUILD)/egret_equalizer.sv
+	! cmp -s rtl/egret_equalizer.sv $(SLICER_BUILD)/egret_equalizer.sv
+	$(SLICER_VERILATOR) -Mdir $(SLICER_BUILD)/mutant -o slicer $(SLICER_FILES) $(SLICER_BUILD)/egret_equalizer.sv tb/egret_slicer_tb.sv > $(SLICER_BUILD)/build_mutant.log 2>&1
+	! $(SLICER_BUILD)/mutant/slicer > $(SLICER_BUILD)/mutant.log 2>&1
+	grep -q "weight 0" $(SLICER_BUILD)/mutant.log
+	@echo "slicer-test: the level-7 cell is decided at weight 128, and the copy without bit 15 fails"

@@ -1,0 +1,19 @@
+module sky130_fd_sc_hd__inv_8 (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+// Kept as a box: the proof script turns every flip-flop behind it into one
+// with an enable of GATE or SCE on the ungated clock.
+(* blackbox *)
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+endmodule
