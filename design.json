@@ -45,7 +45,8 @@
       "+test=stagger +stagger +phase=5 +ready_within=16",
       "+test=random_start +random_start +seed=11 +verilator+rand+reset+2",
       "+test=doppler",
-      "+test=workload +sink=workload"
+      "+test=workload +sink=workload",
+      "+test=pilots_tracking +then=sparse_acquisition"
     ],
     "timescale": "1ns/1ps"
   },

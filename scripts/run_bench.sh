@@ -48,6 +48,7 @@ else
 +test=random_start +random_start +seed=11 +verilator+rand+reset+2
 +test=doppler
 +test=workload +sink=workload
++test=pilots_tracking +then=sparse_acquisition
 EOF
   period=12.5
 fi
