@@ -74,14 +74,14 @@ if {$swapped == 0} { error "flow: no flip-flop to swap" }
 puts "flow: $swapped flip-flops swapped to scan flip-flops, $gates clock gates given a test enable"
 
 # address drivers at the SRAM faces
-# Every address pin of every macro needs its own drive-8 inverter beside the
-# pin, because the pins allow only 40 ps of slew, and that inverter needs a
-# sharp input edge of its own, so a stage in front of it is placed beside it
-# too. A drive-8 inverter that the netlist has already is kept and gets a
-# buffer in front; else an inverter pair is inserted. Neither stage nor the
-# nets between them and the pin may be resized or buffered later.
+# The address pins allow 40 ps of slew, measured from 10% to 90%, while the
+# cells' tables measure from 20% to 80%, so the timer scales a cell's edge by
+# 4/3 at these pins. A clkinv_8 gives the 29 ps needed only from an input edge
+# near 50 ps, which only another clkinv_8 provides into its 20 fF, so the
+# inv_8 of the wrappers becomes a clkinv_8 behind two more. A buf_4 in front
+# takes the slow edge of the long wire from the logic. The four stages and the
+# nets between them and the pin may not be resized or buffered later.
 set drive_8 [list $address_driver $address_driver_alternative]
-set kept 0
 set drivers 0
 foreach macro [insts_of [list $grid_macro $coef_macro]] {
     set macro_name [$macro getName]
@@ -90,38 +90,38 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
         if {![regexp {^addr0\[(\d+)\]$} $pin -> bit]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "flow: $macro_name/$pin is open" }
-        set base "${macro_name}_addr${bit}"
         set source [driver_of $net]
-        if {$source ne "" && [master_of [$source getInst]] in $drive_8 \
-                && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-            set driver [$source getInst]
-            set input [$driver findITerm A]
-            set far [$input getNet]
-            set before [new_inst $address_prestage "${base}_prestage"]
-            set middle [new_net "${base}_sharp"]
-            $input disconnect
-            [$before findITerm A] connect $far
-            [$before findITerm X] connect $middle
-            $input connect $middle
-            set out $net
-            incr kept
-        } else {
-            set before [new_inst $address_predriver "${base}_predriver"]
-            set driver [new_inst $address_driver "${base}_driver"]
-            set middle [new_net "${base}_inverted"]
-            set out [new_net "${base}_driven"]
-            $iterm disconnect
-            [$before findITerm A] connect $net
-            [$before findITerm Y] connect $middle
-            [$driver findITerm A] connect $middle
-            [$driver findITerm Y] connect $out
-            $iterm connect $out
-            incr drivers
+        if {$source eq "" || [master_of [$source getInst]] ni $drive_8 \
+                || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            error "flow: $macro_name/$pin has no drive-8 inverter of its own"
         }
-        foreach object [list $before $middle $driver $out] { $object setDoNotTouch 1 }
+        set driver [$source getInst]
+        if {[master_of $driver] ne $address_driver} {
+            set driver [replace_master $driver [$db findMaster $address_driver]]
+        }
+        set kept [list $driver $net]
+
+        set base "${macro_name}_addr${bit}"
+        set input [$driver findITerm A]
+        foreach stage [list predriver_1 predriver_2 prestage] {
+            set master [expr {$stage eq "prestage" ? $address_prestage : $address_predriver}]
+            set inst [new_inst $master "${base}_$stage"]
+            set between [new_net "${base}_${stage}_out"]
+            set far [$input getNet]
+            $input disconnect
+            $input connect $between
+            [$inst findITerm A] connect $far
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { $output connect $between }
+            }
+            lappend kept $inst $between
+            set input [$inst findITerm A]
+        }
+        foreach object $kept { $object setDoNotTouch 1 }
+        incr drivers
     }
 }
-puts "flow: $kept address drivers of the netlist kept with a buffer in front, $drivers inverter pairs inserted"
+puts "flow: $drivers address drivers made $address_driver, each behind two $address_predriver and a $address_prestage"
 
 # macro ties
 # Each macro gets its own tie cells, one for the constants of port 0 (wmask0)

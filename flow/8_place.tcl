@@ -37,18 +37,26 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -d
 report_wns -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-# slew at the SRAM address pins, against their 40 ps
+# slew at the SRAM address pins, against their 40 ps, with the edge at the
+# driver's input
 set handle [open $flow_build/address_slew.rpt w]
 set over 0
 set worst 0.0
+set worst_pin ""
 foreach pin [get_pins -hierarchical */addr0*] {
     set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
     if {$slew > 0.040} { incr over }
-    puts $handle [format "%-56s %.4f" [get_full_name $pin] $slew]
+    set driver [driver_of [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]]
+    set input [get_pins [[$driver getInst] getName]/A]
+    puts $handle [format "%-56s %.4f  %s %.4f" [get_full_name $pin] $slew [master_of [$driver getInst]] \
+        [get_property $input slew_max]]
 }
 close $handle
-puts [format "flow: address pin slew worst %.3f ns, %d pins over 0.040 ns" $worst $over]
+puts [format "flow: address pin slew worst %.4f ns at %s, %d pins over 0.040 ns" $worst $worst_pin $over]
 puts "flow: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
 puts "flow: hold WNS [format %.3f [sta::worst_slack -min]] ns"
 

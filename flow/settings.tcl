@@ -57,9 +57,9 @@ set scan_chains 8
 set core_chains 7
 
 # address drivers at the SRAM faces
-set address_driver sky130_fd_sc_hd__inv_8
-set address_driver_alternative sky130_fd_sc_hd__clkinv_8
-set address_predriver sky130_fd_sc_hd__inv_4
+set address_driver sky130_fd_sc_hd__clkinv_8
+set address_driver_alternative sky130_fd_sc_hd__inv_8
+set address_predriver sky130_fd_sc_hd__clkinv_8
 set address_prestage sky130_fd_sc_hd__buf_4
 set address_driver_gap 1.0
 
