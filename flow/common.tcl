@@ -90,6 +90,52 @@ proc driver_of {net} {
     return ""
 }
 
+# Registers fed from the nets given, at most two logic levels on. Buffers and
+# inverters on the way do not count as logic levels, so that the walk finds
+# the same registers before and after repair.
+proc registers_behind {nets macro} {
+    set found {}
+    set front $nets
+    set levels [dict create]
+    foreach net $front { dict set levels $net 0 }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set level [dict get $levels $net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {$inst eq $macro} continue
+                if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+                    lappend found $inst
+                    continue
+                }
+                set step [expr {[regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [master_of $inst]] ? 0 : 1}]
+                if {$level + $step > 2} continue
+                foreach output [$inst getITerms] {
+                    set out [$output getNet]
+                    if {![$output isOutputSignal] || $out eq "NULL" || [dict exists $levels $out]} continue
+                    dict set levels $out [expr {$level + $step}]
+                    lappend next $out
+                }
+            }
+        }
+        set front $next
+    }
+    return [lsort -unique $found]
+}
+
+# read registers of an SRAM, behind its dout0 pins
+proc read_registers {macro} {
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match "dout0*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return [registers_behind $nets $macro]
+}
+
 proc to_um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
