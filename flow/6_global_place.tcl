@@ -68,8 +68,8 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
 # read registers
 # Read data leaves a macro after the falling clock edge, so its wires have
 # half a cycle, on a macro view that is typical only. Each register takes the
-# row next to its data pin, alternate bits one row further out, because the
-# registers are wider than the pin pitch.
+# row next to its data pin, alternate bits one row further out, so that its
+# enable multiplexer finds free sites beside it.
 set registers 0
 foreach macro [insts_of [list $grid_macro $coef_macro]] {
     set count 0
