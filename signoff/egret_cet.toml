@@ -50,12 +50,8 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 [[timing.macro_pin]]
-name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr0*", "u_config.u_coef_ram.u_ram/addr0*"]
-reason = "The SRAM address pins carry a 40 ps limit at the last point of their Liberty tables. Each has its own drive-8 inverter at the macro's face, which still gives about 50 ps at the slow corner, so they are held to the SDC's limit."
-
-[[timing.macro_pin]]
 name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr1*", "u_config.u_coef_ram.u_ram/addr1*"]
-reason = "Port 1 of every SRAM is unused and its address pins are tied low by the port's own conb_1, whose output reaches the pins along the macro's edge with up to 0.2 ns of slew. The pins never switch, so they are held to the SDC's limit."
+reason = "Port 1 of every SRAM is deselected. The wrappers tie csb1 high and addr1 low, and in the routed netlist each of these pins hangs on a conb_1 output (clk1 alone stays on core_clk). The timer gives these tie nets up to 0.19 ns of slew at the slow corner, but the pins never switch, so they are held to the SDC's limit."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
