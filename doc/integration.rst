@@ -139,9 +139,12 @@ north edge of the core, centred over the logic region, with port 0 facing
 south. Should the core be shorter than the column, bank 3's pair moves west of
 the column against the north edge and the coefficient macro lies south of it.
 
-Every SRAM address pin is driven by its own drive-8 inverter placed beside the
-pin, because the pins allow 40 ps of slew; sign-off holds any pin that still
-misses it to the constraints' limit of 0.75 ns.
+Every port-0 address pin of an SRAM is driven by a clkinv_8 beside the pin,
+behind two more clkinv_8 and a buf_4, and meets the macro's own limit of 40 ps
+(10% to 90%) at every corner, with 0.5 ps to spare at the slow corner. Port 1
+is deselected and its address pins are tied low, so sign-off holds them to
+the constraints' limit of 0.75 ns. The read registers of each macro lie in the
+rows next to its dout0 pins, in the bank's channel.
 
 Clock trees
 -----------

@@ -522,13 +522,39 @@ The grid macros form four facing pairs in a column along the east edge, one
 pair per bank, bank 0 in the south. In each pair the odd-symbol macro is R0
 with port 0 on its south edge and the even-symbol macro MX below it with port
 0 on its north edge, so that both face one channel, which holds the bank's
-read registers, address drivers and port-1 tie cells and opens west toward the
-logic. The column needs 8 × 416.54 um, four channels of 55 um, three back gaps
-of 10 um and 9 um at each end, or 3,600 um. The core is 175 um taller, which
-widens each channel to 80 um and leaves about 46 um at each end. The back gaps
-and ends face the macros' unused port 1 and hold placement blockages. The
-coefficient macro lies against the north edge over the logic region with its
-port facing south, toward the interpolator.
+read registers, the drivers of two address pins of each macro and the port-1
+tie cells, and opens west toward the logic. The column needs 8 × 416.54 um,
+four channels of 55 um, three back gaps of 10 um and 9 um at each end, or
+3,600 um. The core is 175 um taller, which widens each channel to 80 um and
+leaves about 46 um at each end. The back gaps and ends face the macros' unused
+port 1 and hold placement blockages. The coefficient macro lies against the
+north edge over the logic region with its port facing south, toward the
+interpolator.
+
+Each port-0 address pin has a chain of four cells beside it: the wrapper's
+inverter, which the layout makes a clkinv_8, two clkinv_8 in front of it and a
+buf_4 that takes the edge of the long wire from the logic. The flow places the
+chains from the pin shapes before global placement and fixes them. The pins
+addr0[0] and addr0[1] lie on the channel face, where the chain stands one cell
+to a row, and addr0[2] to addr0[8] lie on the macro's west face between 140
+and 185 um from the channel, where each chain runs west along one row. The
+drive follows from the pin's limit. The macro's Liberty measures slew from 10%
+to 90% and the cells' Liberty from 20% to 80%, so the 40 ps allowed at the pin
+is 30 ps of cell slew. At the slow corner a clkinv_8 gives 29 ps into the
+pin's 6.9 fF and about 0.5 fF of wire only from an input edge near 50 ps,
+which is what a clkinv_8 gives into the 20 fF of the next one. No cell of the
+list does better, and the worst pin of the routed layout meets the limit with
+0.5 ps to spare (SRAM address pins and read registers, section Before and
+after).
+
+Each read register is fixed in one of the two rows next to the dout0 pin that
+it takes, even bits in the first row and odd bits in the second, which leaves
+sites beside each register for its enable multiplexer. Read data leaves the
+macro after the falling clock edge and has half a cycle, on a macro view that
+is typical only, so these wires are kept under 30 um. The coefficient
+macro's read registers lie along its south face in the same way. The SRAM
+clock buffer of each macro stands beside its clk0 pin on the west face, 41 um
+outside the channel, where the pin is.
 
 The logic lies west of the column along the pin edge. The input FIFO sits at
 the ci_ pins and the output buffer at the co_ pins, both near the middle of the
