@@ -69,8 +69,10 @@ Before and after
 Before is the layout of the base commit, which the flow rebuilt to the same
 final DEF that the last whole sign-off run had judged. After is this branch,
 judged by ``signoff run ... --only slack,electrical,clocks``. The address slew
-and the read path figures come from the timing sessions described above. All
-paths through the macros rest on their typical-only views and are estimates.
+and the read path figures come from the timing sessions described above, which
+read the flow's layout mode of the constraints without sign-off's derates, so
+their slacks serve only to compare the two layouts. All paths through the
+macros rest on their typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
