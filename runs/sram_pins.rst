@@ -124,7 +124,10 @@ Sign-off's clocks check passed with 122.8 ps of clock-pin slew at tt and a
 skew of 0.762 ns. The router left no violation and check_antennas found none.
 Equivalence proved the placed netlist equal to the RTL, with scan_en held at 0
 and the scan outputs left out, so the swapped and added address stages keep
-the function.
+the function. The floorplan check found no fault, with the die and core
+unchanged and 45.07% utilization at the floorplan (45.03% before, as the
+address stages are counted there), and the final netlist holds no withdrawn
+cell.
 
 Open and unchecked
 ------------------
