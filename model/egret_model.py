@@ -337,6 +337,12 @@ class EgretModel:
                 )
                 for g1, g2 in zip(self.grid_previous[: mode.last_point + 1], self.grid_older)
             ]
+            # lattice points of a pilots-only symbol keep their last grid value, since a
+            # class predictor run open loop between pilots grows
+            if self.pilots_only:
+                for g in range(mode.last_point + 1):
+                    if mode.lattice_point(g):
+                        self.prediction[g] = self.grid_previous[g]
 
         self.observation_even = [None] * (mode.last_point + 1)
         self.observation = [None] * (mode.last_point + 1)
@@ -491,7 +497,7 @@ class EgretModel:
 
         # grid write-back
         if c & 1 or c == mode.kmax:
-            if self.prediction is None or self.blend == ONE:
+            if self.prediction is None or self.blend == ONE or self._first_pilot(point):
                 grid = observation
             else:
                 p = self.prediction[point]
@@ -529,6 +535,14 @@ class EgretModel:
         if self._is_reference_pilot(2 * point):
             return False
         return not (2 * point + 1 <= mode.kmax and self._is_reference_pilot(2 * point + 1))
+
+    def _first_pilot(self, point):
+        mode = self.mode
+        if not self.pilots_only or self.acquisition_count >= mode.dy or not mode.lattice_point(point):
+            return False
+        return self._is_reference_pilot(2 * point) or (
+            2 * point + 1 <= mode.kmax and self._is_reference_pilot(2 * point + 1)
+        )
 
     def _interpolate_grid(self):
         mode = self.mode

@@ -200,6 +200,7 @@ def test_pilots_only_grid():
     checked = 0
     for symbol in range(11):
         prediction = None
+        before = list(model.grid_previous)
         for flags, index, data in transmission.symbol(waveform, frame_start=symbol == 0):
             model.feed(flags, index, data)
             if index == 0:
@@ -213,6 +214,7 @@ def test_pilots_only_grid():
         lattice = list(range(0, last + 1, 6))
         phase = 12 * (symbol % 2)
         for g in lattice:
+            assert prediction[g] == before[g]
             if g not in (0, last) and (2 * g) % 24 != phase:
                 assert grid[g] == prediction[g]
                 checked += 1
@@ -228,6 +230,36 @@ def test_pilots_only_grid():
                 assert grid[g] == expected
                 checked += 1
     assert checked > 1500
+
+
+def test_first_pilot_taken_whole():
+    # 2K PP5 after a pattern change: while n < Dy a lattice point's pilot replaces its grid value
+    first = Waveform(fft_4k=0, pattern=3, constellation=tables.QAM64, frame_length=64)
+    waveform = Waveform(fft_4k=0, pattern=4, constellation=tables.QAM64, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.002), (0.02, 0.5, 0.002)], seed=7, snr_db=30)
+    transmission = Transmission(channel, seed=8)
+    model = EgretModel()
+    configure(model, ClassTables().register_writes([0x3]))
+    configure(model, [(0x000, first.mode_register()), (0x005, 0x31)])
+    checked = 0
+    for symbol in range(13):
+        if symbol == 8:
+            configure(model, [(0x000, waveform.mode_register())])
+        current = first if symbol < 8 else waveform
+        for flags, index, data in transmission.symbol(current, frame_start=symbol == 0):
+            model.feed(flags, index, data)
+        if symbol < 9:
+            continue
+        n = symbol - 8
+        phase = 12 * (symbol % 4)
+        for g in range(6, model.mode.last_point, 6):
+            if (2 * g) % 48 == phase:
+                if n < 4:
+                    assert model.grid_previous[g] == model.observation[g]
+                else:
+                    assert model.grid_previous[g] != model.observation[g]
+                checked += 1
+    assert checked > 100
 
 
 # configuration
