@@ -150,6 +150,7 @@ module egret_core #(
   logic [3:0]  waiting_index;
   logic [31:0] waiting_class;
   logic [31:0] waiting_frame;
+  logic [31:0] waiting_held;
   logic [31:0] observation;
   logic [31:0] point_prediction;
 
@@ -175,6 +176,7 @@ module egret_core #(
     .waiting_index     (waiting_index),
     .waiting_class     (waiting_class),
     .waiting_frame     (waiting_frame),
+    .waiting_held      (waiting_held),
     .estimate_even     (estimate_even),
     .estimate_odd      (estimate_odd),
     .observation       (observation),
@@ -208,7 +210,8 @@ module egret_core #(
     .waiting_valid    (waiting_valid),
     .waiting_index    (waiting_index),
     .waiting_class    (waiting_class),
-    .waiting_frame    (waiting_frame)
+    .waiting_frame    (waiting_frame),
+    .waiting_held     (waiting_held)
   );
 
   // Doppler and delay-spread estimator

@@ -393,6 +393,15 @@ module egret_front_end (
   logic       pilots_only;
   logic [1:0] lattice_step;
 
+  // the even carrier's pilot, for the odd carrier that closes its point
+  logic previous_pilot;
+
+  always_ff @(posedge clock) begin
+    if (accepted) begin
+      previous_pilot <= reference_pilot;
+    end
+  end
+
   assign next_period = cell_period == pilot_period - 7'd1 ? 7'd0 : cell_period + 7'd1;
   assign next_pilot = cell_type == SYMBOL_DATA && next_period == symbol_pilot_offset;
   assign pilots_only = cell_type != SYMBOL_P2 && !cell_decisions;
@@ -470,6 +479,8 @@ module egret_front_end (
       word_entry.lattice_point = lattice_point;
       word_entry.point_held = pilots_only && cell_count != 8'd0 && lattice_point && !word_index[0]
                               && !reference_pilot && !next_pilot;
+      word_entry.first_pilot = pilots_only && cell_count < {3'd0, pilot_dy} && lattice_point
+                               && (reference_pilot || word_index[0] && previous_pilot);
       word_entry.lattice_step = lattice_step;
       word_entry.kmax = kmax;
       word_entry.constellation = mode[6:5];

@@ -26,6 +26,7 @@ module egret_interpolator #(
   input  logic [3:0]         waiting_index,
   input  logic [31:0]        waiting_class,
   input  logic [31:0]        waiting_frame,
+  input  logic [31:0]        waiting_held,
 
   output logic [31:0]        estimate_even,
   output logic [31:0]        estimate_odd,
@@ -149,8 +150,7 @@ module egret_interpolator #(
   logic [31:0] pending;
   logic [31:0] leaving;
   logic [31:0] final_point;
-  logic [31:0] waiting_class_point [WAITING];
-  logic [31:0] waiting_frame_point [WAITING];
+  logic [31:0] waiting_start_point [WAITING];
   logic [31:0] observation_next;
 
   // next symbol's first points, with the class and the frame prediction
@@ -166,14 +166,27 @@ module egret_interpolator #(
 
     logic [31:0] class_point;
     logic [31:0] frame_point;
+    logic [31:0] held_point;
+    logic        lattice;
 
     always_ff @(posedge waiting_clock) begin
       class_point <= waiting_class;
       frame_point <= waiting_frame;
+      held_point <= waiting_held;
     end
 
-    assign waiting_class_point[j] = class_point;
-    assign waiting_frame_point[j] = frame_point;
+    // a lattice point of a pilots-only symbol starts from its last grid value
+    always_comb begin
+      case (entry.lattice_step)
+        2'd0: lattice = j % 3 != 2;
+        2'd1: lattice = j % 3 == 0;
+        2'd2: lattice = j % 6 == 0;
+        default: lattice = j % 12 == 0;
+      endcase
+    end
+
+    assign waiting_start_point[j] = entry.frame_symbol_0 ? frame_point
+                                  : entry.pilots_only && lattice ? held_point : class_point;
   end
 
   // ahead entries
@@ -189,7 +202,7 @@ module egret_interpolator #(
   always_ff @(posedge ahead_clock) begin
     if (start_now) begin
       for (int j = 0; j < AHEAD; j++) begin
-        ahead[j] <= entry.frame_symbol_0 ? waiting_frame_point[j] : waiting_class_point[j];
+        ahead[j] <= waiting_start_point[j];
       end
     end else begin
       for (int j = 0; j < AHEAD - 1; j++) begin
@@ -203,7 +216,7 @@ module egret_interpolator #(
 
   always_ff @(posedge clock) begin
     if (start_now) begin
-      pending <= entry.frame_symbol_0 ? waiting_frame_point[WAITING - 1] : waiting_class_point[WAITING - 1];
+      pending <= waiting_start_point[WAITING - 1];
     end else if (prediction_valid) begin
       pending <= prediction;
     end

@@ -24,7 +24,8 @@ module egret_time_predictor #(
   output logic                          waiting_valid,
   output logic [3:0]                    waiting_index,
   output logic [31:0]                   waiting_class,
-  output logic [31:0]                   waiting_frame
+  output logic [31:0]                   waiting_frame,
+  output logic [31:0]                   waiting_held
 );
 
   import egret_pkg::*;
@@ -96,7 +97,8 @@ module egret_time_predictor #(
   always_ff @(posedge clock) begin
     if (cell_slot[ENTER + 7]) begin
       blend_one <= entry_late.acquisition_count == 8'd0
-                   || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0;
+                   || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0
+                   || entry_late.first_pilot;
       blend <= time_current.b;
       writeback_prediction <= point_prediction;
       writeback_point <= late_index[11:1];
@@ -124,6 +126,31 @@ module egret_time_predictor #(
   logic        late_first_loop;
 
   assign read_point = {1'b0, late_index[11:1]} + 12'(HALF + 2);
+
+  // A lattice point of a pilots-only symbol is predicted as its last grid
+  // value, since a class predictor run open loop between its pilots can grow.
+  function automatic logic [1:0] modulo_three(input logic [11:0] value);
+    logic [4:0] digits;
+    digits = '0;
+    for (int i = 0; i < 6; i++) begin
+      digits = digits + 5'(value[2 * i +: 2]);
+    end
+    return 2'(digits % 5'd3);
+  endfunction
+
+  logic [1:0] read_third;
+  logic       read_lattice;
+
+  assign read_third = modulo_three(read_point);
+
+  always_comb begin
+    case (entry_late.lattice_step)
+      2'd0: read_lattice = read_third != 2'd2;
+      2'd1: read_lattice = read_third == 2'd0;
+      2'd2: read_lattice = read_third == 2'd0 && !read_point[0];
+      default: read_lattice = read_third == 2'd0 && read_point[1:0] == 2'd0;
+    endcase
+  end
   assign regular_read = !late_odd && 13'(late_index) + 13'(TAPS + 4) <= 13'(entry_late.kmax);
   assign waiting_offset = late_index - (entry_late.kmax - 12'(FIRST_WAITING));
   assign waiting_read = 13'(late_index) + 13'(FIRST_WAITING) >= 13'(entry_late.kmax)
@@ -154,8 +181,8 @@ module egret_time_predictor #(
     if (cell_slot[ENTER + 10]) begin
       if (regular_read) begin
         read_address <= read_point[10:0];
-        older_unused <= late_first_loop;
-        if (late_first_loop) begin
+        older_unused <= late_first_loop || entry_late.pilots_only && read_lattice;
+        if (late_first_loop || entry_late.pilots_only && read_lattice) begin
           class_first <= ONE;
           class_second <= '0;
         end else if (entry_late.frame_symbol_0) begin
@@ -703,6 +730,7 @@ module egret_time_predictor #(
     if (cell_slot[ENTER + 20]) begin
       waiting_class <= prediction;
       waiting_frame <= {saturate16(frame_sum_q >>> 14), saturate16(frame_sum_i >>> 14)};
+      waiting_held <= newer_grid;
       waiting_index <= tag_index;
     end
   end
