@@ -212,6 +212,52 @@ module egret_cet_tb;
       finish_run();
   endtask
 
+  // Fields of an I or O line, hexadecimal but for a decimal last one. This
+  // does the work of $sscanf in a tenth of the time.
+  int field[5];
+
+  function automatic int read_fields(string line, int wanted, bit decimal_last);
+    int position;
+    int count;
+    position = 1;
+    count = 0;
+    while (count < wanted) begin
+      int value;
+      int digits;
+      bit negative;
+      bit decimal;
+      byte c;
+      while (position < line.len() && line.getc(position) == " ")
+        position++;
+      decimal = decimal_last && count == wanted - 1;
+      negative = 1'b0;
+      if (decimal && position < line.len() && line.getc(position) == "-") begin
+        negative = 1'b1;
+        position++;
+      end
+      value = 0;
+      digits = 0;
+      while (position < line.len()) begin
+        c = line.getc(position);
+        if (c >= "0" && c <= "9")
+          value = (decimal ? value * 10 : value * 16) + (c - "0");
+        else if (!decimal && c >= "a" && c <= "f")
+          value = value * 16 + (c - "a" + 10);
+        else if (!decimal && c >= "A" && c <= "F")
+          value = value * 16 + (c - "A" + 10);
+        else
+          break;
+        digits++;
+        position++;
+      end
+      if (digits == 0 || digits > 8)
+        return count;
+      field[count] = negative ? -value : value;
+      count++;
+    end
+    return count;
+  endfunction
+
   // case file
   task automatic load_case(string path);
     int fd;
@@ -280,7 +326,10 @@ module egret_cet_tb;
         seg_reset_outputs.push_back(0);
         segments++;
       end else if (kind == "I") begin
-        count = $sscanf(line, "I %h %h %h", field_flags, field_index, field_data);
+        count = read_fields(line, 3, 1'b0);
+        field_flags = field[0];
+        field_index = field[1];
+        field_data = field[2];
         if (count != 3 || segments == 0 || field_flags > 'h3f || field_index > 'hfff || field_data > 'hffffff) begin
           fail($sformatf("%s:%0d: unreadable input line", path, line_number));
           continue;
@@ -290,7 +339,12 @@ module egret_cet_tb;
         in_data.push_back(field_data[23:0]);
         in_dropping.push_back(1'b0);
       end else if (kind == "O") begin
-        count = $sscanf(line, "O %h %h %h %h %d", field_flags, field_index, field_csi, field_data, field_word);
+        count = read_fields(line, 5, 1'b1);
+        field_flags = field[0];
+        field_index = field[1];
+        field_csi = field[2];
+        field_data = field[3];
+        field_word = field[4];
         if (count != 5 || segments == 0 || field_flags > 'h3f || field_index > 'hfff || field_csi > 'hff ||
             field_data > 'hffffff || field_word < -1) begin
           fail($sformatf("%s:%0d: unreadable output line", path, line_number));
