@@ -93,6 +93,30 @@ Checks
      - not accepted, or watchdog
    * - the workload's worst drain is 8 core cycles per cell or less
      - the figure
+   * - a decided output cell (co_flags[5]) is no pilot and lies in a data or
+       frame closing symbol of QPSK or 16-QAM with n ≥ Dy + ACQUISITION
+     - decided cell, with the symbol's n and kind
+   * - the first symbol after a restart that allows decisions has at least
+       one decided cell, once 32 of its data cells have left
+     - no decided cell
+   * - every symbol report gives the acquisition flag (n < Dy + ACQUISITION)
+       and the symbol type of the bench's own count
+     - symbol report, with the expected flag and type
+   * - no cell gives an output that the order check drops
+     - output cell for a dropped input
+
+The last four checks follow Egret-CET design specification, sections Symbol
+types and pilots and Acquisition, and Egret-CET interface, sections Cell stream
+and Status packets, from the input words alone: the order check, restarts after
+each reset, out-of-order cell and change of FFT size, carrier mode or pilot
+pattern, the acquisition count n, the frame position with its P2 and closing
+symbols, and the working registers MODE, FRAME and ACQUISITION, written at once
+and active from the next symbol start. They run in every run. A model and RTL
+that both started decisions one symbol late would pass the word comparison, and
+a copy of each made so failed the start check on sparse_acquisition, while an
+RTL copy that started them one symbol early failed the decided-cell and report
+checks. The run prints where decisions started and how many decided cells and
+reports it checked.
 
 The three in_clk edges of grace after a core reset asserts are those that
 Egret-CET interface allows for the synchronizer that carries the core reset
@@ -214,6 +238,22 @@ Runs
    * - ``+test=workload +sink=workload``
      - stalls and drains
      - sustained 4K traffic, the throughput figure and the power activity
+   * - ``+test=pilots_tracking +then=sparse_acquisition``
+     - the second case after a reset of both domains
+     - 4K PP7 64-QAM on pilots alone through a moving channel, with no decided
+       cell, then 2K acquisition on PP5 after a pattern change, with decisions
+       from n = Dy + ACQUISITION = 5
+
+Sign-off allows twelve runs, so the two pilots-only cases share the twelfth.
+With ``+then=NAME`` the bench sends the first case, waits until every output
+of its last segment has arrived (4,000 idle core cycles at most, after which
+the missing outputs fail), and applies a reset of both domains at the minimum
+length, at phase 0, before the second case. The second case
+then begins as after the power-up reset, except that the interpolator taps and
+the grid and coefficient memories keep what the first left. Every case writes
+the taps it uses, and Egret-CET design specification, section Acquisition,
+keeps stale grid contents out of every estimate, so the second case's outputs
+are those of a run on its own.
 
 With ``+fill_at_cut`` the sink holds co_ready low from 48 words before each cut
 and lets one output through whenever the source has waited 16 in_clk cycles,
@@ -245,6 +285,9 @@ random; in four states the same run starts from unknown values.
    * - ``+test=NAME``
      - required
      - case tests/cases/NAME.vec, relative to the project root
+   * - ``+then=NAME``
+     - none
+     - a second case, after a reset of both domains
    * - ``+cases=DIR``
      - tests/cases
      - folder of the case files
@@ -474,8 +517,12 @@ Limits
 * The words lost at a reset depend on timing, so a cut segment is checked only
   as a prefix. An output missing just before a reset is not caught.
 * Reset phases are spread over the runs (resets 0 to 2, input_reset 3 to 5,
-  the staggered resets 5 and 6, restart 6 and 7). Each kind of reset meets
+  the staggered resets 5 and 6, restart 6 and 7, the join of the pilots-only
+  cases 0). Each kind of reset meets
   every phase only if its case has at least eight cuts of that kind.
+* The symbol checks decide where decisions may be used, not which cells are
+  decided. That depends on CSI_FLOOR and the slicer's distances and is checked
+  by the word comparison alone.
 * ci_ready may stay high for three in_clk edges after a core reset asserts, as
   Egret-CET interface allows, and the bench offers no word then, so a word
   taken in those edges and not discarded would go unseen.

@@ -66,7 +66,10 @@ Testbench runs
 --------------
 
 The testbench (tb/egret_cet_tb.sv) has twelve runs at most, together under 40
-seconds in Verilator, each with a watchdog. Each run is named by its plusargs.
+seconds in Verilator, each with a watchdog. Each run is named by its plusargs,
+and a run may send a second case after the first. Besides the word comparison,
+every run checks the decided cells and the symbol reports against its own count
+of symbols since each restart (Egret-CET testbench, section Checks).
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +121,12 @@ seconds in Verilator, each with a watchdog. Each run is named by its plusargs.
      - sustained 4K traffic over several Doppler classes at the functional
        periods, with stalls before symbol ends and around configuration words
      - R7
+   * - test=pilots_tracking, then=sparse_acquisition
+     - pilots-only operation: 4K PP7 64-QAM through a moving channel, where
+       held lattice points, interpolated grid writes and the predictions made
+       from them are equalized, then 2K acquisition on PP5 up to the first
+       decisions, after a reset of both domains
+     - S2
 
 The workload run also gives the activity for power. Several times, shortly
 before a symbol end and around configuration words, it holds co_ready low until
