@@ -74,6 +74,13 @@ def main():
     ratio = config["height_over_width"]
     height = flowlib.snap(math.sqrt(ratio * total / config["utilization"]), row)
     width = flowlib.snap(height / ratio, site)
+    sized = (width, height)
+
+    # The outline is frozen with the RTL, so a netlist changed after freeze
+    # keeps it, and only the utilization moves.
+    if config.get("frozen_core_width") and config.get("frozen_core_height"):
+        width = config["frozen_core_width"]
+        height = config["frozen_core_height"]
     margin_x = config["core_margin_x"]
     margin_y = config["core_margin_y"]
     core = [margin_x, margin_y, round(margin_x + width, 4), round(margin_y + height, 4)]
@@ -112,6 +119,8 @@ def main():
           "(macros %.0f um2)" % (len(cells), swapped, address_pins, total, macro_area))
     print("floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %s arrangement" % (
         width, height, die[2], die[3], 100 * plan["utilization"], arrangement))
+    if sized != (width, height):
+        print("floorplan: frozen outline kept; this netlist alone would give a core of %.2f x %.2f um" % sized)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,8 @@ set utilization 0.45
 set height_over_width 2.0
 set core_margin_x 10.12
 set core_margin_y 10.88
+set frozen_core_width 1886.46
+set frozen_core_height 3772.64
 set row_height 2.72
 set site_width 0.46
 
