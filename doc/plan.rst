@@ -174,11 +174,14 @@ A data or frame closing symbol without decisions is a pilots-only symbol. Over
 Dy symbols the scattered pilots visit every carrier k with k mod Dx = 0, and a
 grid point that holds such a carrier is a lattice point. Point 0 and G_last are
 always lattice points, because Kmax is a multiple of 24. In a pilots-only
-symbol a lattice point without a pilot keeps its prediction, and every other
-point is written to the grid as the cubic interpolation of the four nearest
-lattice points (sections Frequency interpolator and Time predictor). A pilot
-therefore corrects its whole lattice interval instead of its own point, and no
-point is filtered by the interpolator from one symbol to the next.
+symbol a lattice point is predicted as its last grid value and keeps it until
+its pilot returns, and every other point is written to the grid as the cubic
+interpolation of the four nearest lattice points (sections Frequency
+interpolator and Time predictor). A pilot therefore corrects its whole lattice
+interval instead of its own point, and no point is filtered by the
+interpolator from one symbol to the next. The class predictor is not used for
+lattice points, because between two pilots it would run open loop for Dy − 1
+symbols, and with Dy = 4 its error grows at high Doppler.
 
 .. list-table::
    :header-rows: 1
@@ -186,67 +189,61 @@ point is filtered by the interpolator from one symbol to the next.
    * - Pattern
      - Lattice spacing M (points)
      - Lattice points
-     - Promised first n, QPSK range
-     - Promised first n, 16-QAM range
+     - Promised first n, QPSK and 16-QAM ranges
      - Path delays within (Tu)
      - Doppler up to (cycles per symbol)
    * - PP1
      - 1 or 2
      - g mod 3 ≠ 2
      - 5
-     - 8
-     - ±1/18
+     - ±1/19
      - 0.0025
    * - PP2, PP3
      - 3
      - g mod 3 = 0
      - 3, 5
-     - 4, 8
      - ±1/36
      - 0.005, 0.0025
    * - PP4, PP5
      - 6
      - g mod 6 = 0
      - 3, 5
-     - 4, 8
      - ±1/72
      - 0.005, 0.0025
    * - PP6, PP7
      - 12
      - g mod 12 = 0
      - 3, 5
-     - 4, 8
      - ±1/144
      - 0.005, 0.0025
    * - PP8
      - 3
      - g mod 3 = 0
      - 17
-     - 32
      - ±1/36
      - 0.000625
 
 The figures hold for 2K and 4K alike, since every rule counts carriers and
 points, and are derived as follows. After a restart every lattice point has
-had its first pilot when n reaches Dy, and its second when n reaches 2·Dy. A
-pilot leaves 1 − b of the point's error, which is 0.1 to 0.2 with the gains b
-of Doppler classes 1 and up. The QPSK range (a relative error below 0.5)
-tolerates that residue of a first pilot once the predictions made from it
-equalize a symbol, from n = Dy + 1, and the 16-QAM range (below 0.2) needs the
-second pilot, from n = 2·Dy. Between its pilots a lattice point is predicted
-over up to Dy − 1 symbols, which adds an error of about
-(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν cycles per
-symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic interpolation over
-M points reproduces a path at delay τ within 0.03 of its amplitude while
-|τ|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice, with τ counted
-from the centre of the FFT window. The delays must also lie within the
-delay-spread class in use, whose taps form Ĥ. The ranges are those of
-Egret-CET reference model, section Figures, and the figures there measure this
-table at 30 dB. The 16-QAM range is reached before decisions start when
-ACQUISITION ≥ Dy, so the reset value 2 serves the patterns with Dy = 2 and the
-others need it raised.
+had its first pilot when n reaches Dy, and that pilot is taken whole (b = 1),
+so the predictions of symbol Dy rest on one pilot per lattice point. The
+promise allows one symbol more, from n = Dy + 1, for the noise of that single
+pilot, after which the class gain b averages the later ones. Between its pilots
+a lattice point keeps its value over up to Dy − 1 symbols, which adds an error
+of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν
+cycles per symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic
+interpolation reproduces a path at delay τ within 0.03 of its amplitude while
+|τ|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice (|τ| ≤ 1/19 in
+PP1), with τ counted from the centre of the FFT window. In the first and the
+last lattice interval, where the missing outer lattice point is replaced by its
+neighbour, the error reaches 0.09 of the amplitude (0.14 in PP1). The delays
+must also lie within the delay-spread class in use, whose taps form Ĥ. The
+ranges are those of Egret-CET reference model, section Figures, and the
+figures there measure this table at 30 dB. Decisions start at n = Dy +
+ACQUISITION, so every ACQUISITION of 1 or more, the reset value 2 included,
+starts them within both ranges.
 
-A path beyond Tu/(6·Dx) or a faster channel is still tracked, with the error
+A path beyond Tu/(6·Dx) or a faster channel is still tracked, and stably, with the error
 that the interpolation and the prediction leave. In P2 symbols, with pilots on
 every third carrier, and in symbols with decisions, where every data cell gives
 a sample, the grid is written from the observations alone.
@@ -392,8 +389,8 @@ pull its point towards the odd carrier's channel.
 
 A held point starts from its prediction instead, with base P(g) for c = 2g. A
 held point is a lattice point of a pilots-only symbol with n ≥ 1 on neither of
-whose carriers lies a reference pilot, so its O is P(g) and its grid value
-stays P(g). Only in PP1 can the odd carrier of a lattice point (g mod 3 = 1)
+whose carriers lies a reference pilot, so its O is P(g), which is its last grid
+value (section Time predictor), and its grid value stays the same. Only in PP1 can the odd carrier of a lattice point (g mod 3 = 1)
 carry the pilot, and then the point is not held. The held value enters the
 window like any other observation.
 
@@ -533,7 +530,13 @@ The coefficients come from the Doppler class in use, except:
 
 The rows apply in the order given, the first that matches. With them no grid
 value written before a restart ever reaches an estimate, and the P1 symbol
-before a frame's first P2 symbol is modelled by its own coefficients.
+before a frame's first P2 symbol is modelled by its own coefficients. Two
+rules of pilots-only symbols follow the table. A lattice point is predicted
+with a1 = 1 and a2 = 0 whatever the row, so P = G1. While n < Dy, a lattice
+point that has a reference pilot on one of its carriers is written with b = 1,
+G = O, because after a restart its first pilot is the best value it has. The
+next symbol's first points are kept in a third version for this, their G1
+itself, and a pilots-only symbol starts its lattice points from that version.
 
 Doppler and delay-spread estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,29 +596,30 @@ the newest entry's tap and the taps of the entries that copy it.
      - per-axis decision and distance
    * - 6 to 7
      - weight, u and r, h
-   * - 7 to 8
-     - innovation h − Ĥ(c) times the weight
+   * - 8
+     - innovation h − Ĥ(c) scaled by the weight (a shift, since wt is 256,
+       128, 64 or 32) and the base
    * - 9
-     - new observation, saturated, and its change d
+     - new observation, saturated, its change d, window entry ⌊c/2⌋ updated
    * - 10 to 11
-     - C·d added to the precomputed sum
-   * - 12
-     - Ĥ(c + 2) rounded and registered, window entry ⌊c/2⌋ updated
-   * - 13 to 15
+     - C·d added to the precomputed sum, Ĥ(c + 2) rounded and registered
+   * - 12 to 15
      - margin
 
 Pilots-only operation leaves the loop as it is. A held point's base P(g) is
 selected in cycle 8 in place of Ĥ(c), and its change d = P(g) − Ĥ(c) then
 passes the loop like any other. The interpolated grid values are formed
-outside the loop, from a copy of the four lattice observations taken when L_3
-is processed, with one multiplier pair over four cycles, and each is written in
-a port cycle of its own slot that no other grid access uses.
+outside the loop, from a copy of the lattice observations taken when L_3 is
+processed, with four 9 by 16 bit multipliers an axis, and each is written in
+cycle 12 of a slot, which no other grid access uses.
 
 Cycle 5 is the stage to split first if it misses, since for rotated 16-QAM it
 holds seven compares an axis, the select and the distance. Every multiplier is
-16 by 16 bits or smaller and is split into two pipeline stages, because a full
-adder or a mux4 takes 1.2 ns at the slow corner and the withdrawn four-input
-cells deepen the trees.
+split into two pipeline stages, because a full adder or a mux4 takes 1.2 ns at
+the slow corner and the withdrawn four-input cells deepen the trees. The
+operands are 17 by 17 bits or smaller, except C·d in the loop, which is 20 by
+17 bits, because d and h − Ĥ(c) take 17 bits and C, a sum of up to TAPS taps,
+takes 20.
 
 Memories
 --------
