@@ -361,7 +361,7 @@ cheap:
   falling edge. The resets run then takes 3.0 time steps a core cycle in place
   of 5.1.
 
-Reading a case file takes under 2% of a run, and the bench's own processes
+Reading a case file takes under 1% of a run, and the bench's own processes
 under 5%. The run record Bench time in runs/ gives each run's time before and
 after these changes.
 

@@ -147,24 +147,78 @@ the other engineers' flow, sign-off and mutant runs on the machine:
      - 26.00
 
 All runs passed in both benches, and the workload figure stayed at 7.619
-cycles per cell. ``make bench-four-state`` and ``make xcheck`` passed with the
-new bench (all eleven runs, 46 s in the four-state simulator).
+cycles per cell.
+
+Twelve runs
+-----------
+
+The two pilots-only cases (44,750 input words, a third more than the eleven
+runs before) share a twelfth run, since sign-off allows twelve. The bench also
+reads case lines field by field now, which takes a third of the time of
+``$sscanf`` (0.04 s in place of 0.13 s for the workload case, 8857d9c). With the
+RTL and cases of 10df2fc, sign-off's bench check passed all twelve runs:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 42 s
+   figures: bench_cycles_per_cell=7.619
+   (report.json) rtl_simulation_s 36.027
+
+.. list-table:: CPU seconds of each run at 10df2fc, load 23 to 29
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - test=frames,gaps=10
+     - 3.87
+   * - test=pilots,sink=random,seed=3
+     - 4.41
+   * - test=backtoback,sink=random,seed=5
+     - 1.27
+   * - test=config,gaps=30,sink=random,seed=7
+     - 3.01
+   * - test=restart,phase=6
+     - 2.20
+   * - test=input_reset,fill_at_cut,phase=3
+     - 1.80
+   * - test=resets
+     - 0.74
+   * - test=stagger,stagger,phase=5,ready_within=16
+     - 0.21
+   * - test=random_start,random_start,seed=11,verilator+rand+reset+2
+     - 0.55
+   * - test=doppler
+     - 2.46
+   * - test=workload,sink=workload
+     - 7.06
+   * - test=pilots_tracking,then=sparse_acquisition
+     - 8.44
+   * - all runs
+     - 36.03
+
+An earlier run of the same twelve at 4074800, before the RTL's change to held
+lattice points, gave 30.0 s at a load of 20. The margin is 4 to 10 s of 40,
+which a heavier load can take. At 10df2fc ``make bench`` (the kit's SRAM
+models, 46.9 s of wall time for the twelve runs), ``make bench-four-state``
+(55.3 s on four threads) and ``make xcheck`` passed as well.
+
+The eight grid macros clock their unused port 1 in every cycle, and the SRAM
+model wakes two processes for it each time. An RTL copy with that clock tied
+low took 7.7% fewer instructions on the resets run (2,070 M in place of
+2,242 M). The bench cannot change this.
 
 Open
 ----
 
 The machine's load stayed between 20 and 38 while these runs were made, so no
 run on a quiet machine was made. The old bench took 38.6 s at a load of 4 to 7
-and 40.6 s at 22, so the CPU time depends little on the load. The instruction
-counts fall by a third in both counted runs, which would leave about 25 s on a
-quiet machine, well above the 15 s aimed at. The margin under load is 14 s of
-40. What remains is the design's own evaluation. In the stagger run the
+and 40.6 s at 22, so the CPU time depends little on the load. For the eleven
+runs the instruction counts fall by a third, which would leave about 25 s on a
+quiet machine, well above the 15 s aimed at, and the twelve runs need about
+30 s. What remains is the design's own evaluation. In the stagger run the
 scheduler's coroutines and delay queue take 26% (55 coroutine resumptions a
-core cycle, nearly all in the SRAM models, whose eight grid macros clock both
-ports in every cycle), the triggers 24% and the clock gates' latches 22%. The
-bench cannot change these.
-
-Reading the case files was left as it is, at 1.6% of a run.
+core cycle, nearly all in the SRAM models), the triggers 24% and the clock
+gates' latches 22%, and the resets run at 10df2fc shows the same shares.
 
 An in_clk that fell in a process woken by core_clk's edge (instead of in the
 core clock's own process) lost its falling edge in Verilator: an ``always
