@@ -66,6 +66,7 @@ module egret_cet_tb;
 
   string test_name = "";
   string then_name = "";
+  string run_label = "";
   string case_dir = "tests/cases";
   string sink_mode = "ready";
   real   core_period_ns = CorePeriodNs;
@@ -196,7 +197,7 @@ module egret_cet_tb;
       return;
     finished = 1'b1;
     $display("bench %s: %0d input words sent, %0d output words seen, %0d resets, %0d failures",
-             (then_name == "") ? test_name : {test_name, " then ", then_name}, words_sent, outputs_seen, resets_done, failures);
+             run_label, words_sent, outputs_seen, resets_done, failures);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -213,7 +214,7 @@ module egret_cet_tb;
   endtask
 
   // Fields of an I or O line, hexadecimal but for a decimal last one. This
-  // does the work of $sscanf in a tenth of the time.
+  // does the work of $sscanf in a third of the time.
   int field[5];
 
   function automatic int read_fields(string line, int wanted, bit decimal_last);
@@ -575,8 +576,8 @@ module egret_cet_tb;
         decided_seen++;
         symbol_decided[symbol]++;
         if (!symbol_decides[symbol] || flags[3])
-          fail($sformatf("segment %0d: decided cell for %s in a symbol with n %0d, kind %0d, where decisions start at n %0d",
-                         s, input_text(s, out_word[k]), symbol_n[symbol], symbol_kind[symbol],
+          fail($sformatf("segment %0d: decided cell for %s, in a symbol of kind %0d with n %0d (decisions from %0d)",
+                         s, input_text(s, out_word[k]), symbol_kind[symbol], symbol_n[symbol],
                          symbol_first_n[symbol]));
       end
     end else if (flags[1:0] == 2'd1) begin
@@ -1172,6 +1173,7 @@ module egret_cet_tb;
     end
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("then=%s", then_name));
+    run_label = (then_name == "") ? test_name : {test_name, " then ", then_name};
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase=%d", phase_offset));
@@ -1220,9 +1222,10 @@ module egret_cet_tb;
     total_words = 0;
     for (int s = 0; s < segments; s++)
       total_words += (s + 1 < segments) ? seg_cut[s + 1] : seg_in_count[s];
-    limit_us = (timeout_us > 0) ? timeout_us : $rtoi(200.0 + total_words * 8.0 * InPeriodNs * 4.0 / 1000.0) + segments * 20;
+    limit_us = (timeout_us > 0) ? timeout_us :
+               $rtoi(200.0 + total_words * 8.0 * InPeriodNs * 4.0 / 1000.0) + segments * 20;
     $display("bench %s: %0d segments, %0d input words to send, %0d stalls planned, reset %.3f ns, limit %0d us",
-             (then_name == "") ? test_name : {test_name, " then ", then_name}, segments, total_words, stall_words.size(), ResetNs, limit_us);
+             run_label, segments, total_words, stall_words.size(), ResetNs, limit_us);
     if (sink_mode == "workload" && stall_words.size() == 0)
       fail("the workload case has no place for a stall");
 
