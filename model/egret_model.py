@@ -497,7 +497,7 @@ class EgretModel:
 
         # grid write-back
         if c & 1 or c == mode.kmax:
-            if self.prediction is None or self.blend == ONE or self._first_pilot(point):
+            if self.prediction is None or self.blend == ONE or self._lattice_pilot(point):
                 grid = observation
             else:
                 p = self.prediction[point]
@@ -536,9 +536,10 @@ class EgretModel:
             return False
         return not (2 * point + 1 <= mode.kmax and self._is_reference_pilot(2 * point + 1))
 
-    def _first_pilot(self, point):
+    # a lattice point's pilot replaces its value, since the value was only held
+    def _lattice_pilot(self, point):
         mode = self.mode
-        if not self.pilots_only or self.acquisition_count >= mode.dy or not mode.lattice_point(point):
+        if not self.pilots_only or not mode.lattice_point(point):
             return False
         return self._is_reference_pilot(2 * point) or (
             2 * point + 1 <= mode.kmax and self._is_reference_pilot(2 * point + 1)

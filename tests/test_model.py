@@ -232,8 +232,8 @@ def test_pilots_only_grid():
     assert checked > 1500
 
 
-def test_first_pilot_taken_whole():
-    # 2K PP5 after a pattern change: while n < Dy a lattice point's pilot replaces its grid value
+def test_lattice_pilot_taken_whole():
+    # 2K PP5 after a pattern change: a lattice point's pilot replaces its grid value
     first = Waveform(fft_4k=0, pattern=3, constellation=tables.QAM64, frame_length=64)
     waveform = Waveform(fft_4k=0, pattern=4, constellation=tables.QAM64, frame_length=64)
     channel = Channel([(0.0, 1.0, 0.002), (0.02, 0.5, 0.002)], seed=7, snr_db=30)
@@ -242,7 +242,7 @@ def test_first_pilot_taken_whole():
     configure(model, ClassTables().register_writes([0x3]))
     configure(model, [(0x000, first.mode_register()), (0x005, 0x31)])
     checked = 0
-    for symbol in range(13):
+    for symbol in range(14):
         if symbol == 8:
             configure(model, [(0x000, waveform.mode_register())])
         current = first if symbol < 8 else waveform
@@ -250,16 +250,12 @@ def test_first_pilot_taken_whole():
             model.feed(flags, index, data)
         if symbol < 9:
             continue
-        n = symbol - 8
         phase = 12 * (symbol % 4)
         for g in range(6, model.mode.last_point, 6):
             if (2 * g) % 48 == phase:
-                if n < 4:
-                    assert model.grid_previous[g] == model.observation[g]
-                else:
-                    assert model.grid_previous[g] != model.observation[g]
+                assert model.grid_previous[g] == model.observation[g]
                 checked += 1
-    assert checked > 100
+    assert checked > 150
 
 
 # configuration
