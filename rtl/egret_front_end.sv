@@ -479,8 +479,7 @@ module egret_front_end (
       word_entry.lattice_point = lattice_point;
       word_entry.point_held = pilots_only && cell_count != 8'd0 && lattice_point && !word_index[0]
                               && !reference_pilot && !next_pilot;
-      word_entry.first_pilot = pilots_only && cell_count < {3'd0, pilot_dy} && lattice_point
-                               && (reference_pilot || word_index[0] && previous_pilot);
+      word_entry.lattice_pilot = pilots_only && lattice_point && (reference_pilot || word_index[0] && previous_pilot);
       word_entry.lattice_step = lattice_step;
       word_entry.kmax = kmax;
       word_entry.constellation = mode[6:5];

@@ -49,7 +49,7 @@ package egret_pkg;
     logic        pilots_only;
     logic        lattice_point;
     logic        point_held;
-    logic        first_pilot;
+    logic        lattice_pilot;
     logic [1:0]  lattice_step;
     logic [11:0] kmax;
     logic [1:0]  constellation;

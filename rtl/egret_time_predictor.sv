@@ -98,7 +98,7 @@ module egret_time_predictor #(
     if (cell_slot[ENTER + 7]) begin
       blend_one <= entry_late.acquisition_count == 8'd0
                    || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0
-                   || entry_late.first_pilot;
+                   || entry_late.lattice_pilot;
       blend <= time_current.b;
       writeback_prediction <= point_prediction;
       writeback_point <= late_index[11:1];
