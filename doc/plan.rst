@@ -181,7 +181,8 @@ interpolator and Time predictor). A pilot therefore corrects its whole lattice
 interval instead of its own point, and no point is filtered by the
 interpolator from one symbol to the next. The class predictor is not used for
 lattice points, because between two pilots it would run open loop for Dy − 1
-symbols, and with Dy = 4 its error grows at high Doppler.
+symbols, and with Dy = 4 its error grows at high Doppler. Each pilot of a
+lattice point replaces the held value.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +226,12 @@ symbols, and with Dy = 4 its error grows at high Doppler.
 
 The figures hold for 2K and 4K alike, since every rule counts carriers and
 points, and are derived as follows. After a restart every lattice point has
-had its first pilot when n reaches Dy, and that pilot is taken whole (b = 1),
-so the predictions of symbol Dy rest on one pilot per lattice point. The
-promise allows one symbol more, from n = Dy + 1, for the noise of that single
-pilot, after which the class gain b averages the later ones. Between its pilots
+had its first pilot when n reaches Dy, and every pilot of a lattice point is
+taken whole (b = 1), so the predictions of symbol Dy rest on one pilot per
+lattice point. The promise allows one symbol more, from n = Dy + 1, for the
+noise of that single pilot, which only the interpolator's taps average. After
+a change of the channel the lattice is renewed in the same way within Dy
+symbols. Between its pilots
 a lattice point keeps its value over up to Dy − 1 symbols, which adds an error
 of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν
 cycles per symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic
@@ -532,9 +535,9 @@ The rows apply in the order given, the first that matches. With them no grid
 value written before a restart ever reaches an estimate, and the P1 symbol
 before a frame's first P2 symbol is modelled by its own coefficients. Two
 rules of pilots-only symbols follow the table. A lattice point is predicted
-with a1 = 1 and a2 = 0 whatever the row, so P = G1. While n < Dy, a lattice
-point that has a reference pilot on one of its carriers is written with b = 1,
-G = O, because after a restart its first pilot is the best value it has. The
+with a1 = 1 and a2 = 0 whatever the row, so P = G1. A lattice point that has a
+reference pilot on one of its carriers is written with b = 1, G = O, because
+its value has only been held since its last pilot. The
 next symbol's first points are kept in a third version for this, their G1
 itself, and a pilots-only symbol starts its lattice points from that version.
 
