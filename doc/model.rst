@@ -258,8 +258,8 @@ range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
    * - PP3
      - not within 12, 5
      - −, 4
-     - 9, 5
-     - 8, 4
+     - −, 5
+     - 5, 4
    * - PP4
      - not within 10, 4
      - 3, 2
@@ -267,9 +267,9 @@ range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
      - 3, 2
    * - PP5
      - not reached
-     - 8, 5
-     - 8, 5
-     - 8, 5
+     - 5, 5
+     - 5, 5
+     - 5, 5
    * - PP6
      - not reached
      - −, 3
@@ -284,13 +284,12 @@ range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
      - not reached
      - −, −
      - −, −
-     - −, 31 (2K) and 34 (4K)
+     - −, 31 in 2K and −, 35 in 4K
 
 The second case holds the channel to the promise of the specification: paths
 min(0.03, 1/(4·Dx)) Tu apart, so that the later path lies at 1/(6·Dx) Tu from the
-centre, at 0.01/Dy cycles per symbol. The promised first n (QPSK at Dy + 1,
-16-QAM at 2·Dy) is met in every pattern and both sizes over the cells above
-1/8.
+centre, at 0.01/Dy cycles per symbol. The promised first n (Dy + 1 for both
+ranges) is met in every pattern and both sizes over the cells above 1/8.
 
 .. list-table::
    :header-rows: 1
@@ -302,51 +301,51 @@ centre, at 0.01/Dy cycles per symbol. The promised first n (QPSK at Dy + 1,
      - 2K, all cells: 16-QAM, QPSK
      - 4K, all cells: 16-QAM, QPSK
    * - PP1
-     - 8, 5
+     - 5, 5
      - 3, 3
      - 3, 3
      - −, 8
-     - −, 11
+     - −, −
    * - PP2
-     - 4, 3
+     - 3, 3
      - 1, 1
      - 1, 1
      - 1, 1
      - 1, 1
    * - PP3
-     - 8, 5
-     - 7, 4
-     - 7, 4
-     - 8, 5
-     - 8, 5
+     - 5, 5
+     - 5, 4
+     - 5, 4
+     - 5, 4
+     - 7, 5
    * - PP4
-     - 4, 3
+     - 3, 3
      - 2, 1
      - 2, 1
      - 2, 1
      - 2, 1
    * - PP5
-     - 8, 5
-     - 7, 5
-     - 7, 4
-     - 7, 5
-     - 7, 4
+     - 5, 5
+     - 5, 4
+     - 5, 4
+     - 5, 4
+     - 5, 4
    * - PP6
-     - 4, 3
+     - 3, 3
      - 3, 2
      - 2, 2
      - 3, 2
      - 2, 2
    * - PP7
-     - 8, 5
-     - 8, 5
+     - 5, 5
+     - 5, 5
      - 5, 5
      - −, −
      - −, −
    * - PP8
-     - 32, 17
+     - 17, 17
      - 16, 15
-     - 31, 15
+     - 16, 15
      - −, 16
      - −, 16
 
@@ -354,7 +353,7 @@ Before the change every pattern except PP2 drifted away from the channel in
 the data symbols, even in a nearly static channel, because a point without a
 sample took O = Ĥ(2g) and every symbol filtered the grid once more with the
 interpolator. Now the lattice points carry the pilots from symbol to symbol and
-every other point is rebuilt from them, so the error falls within Dy to 2·Dy
+every other point is rebuilt from them, so the error falls within Dy + 1
 symbols and stays. Three limits remain, as the specification derives them. In
 the review's channel the later path lies at 0.02 Tu, which is 0.48 of a cycle
 per lattice step for PP6 and PP7 (Dx = 24) and beyond what four lattice points
@@ -403,10 +402,10 @@ The six directed experiments gave:
      - Result
    * - 1. Odd-carrier samples fused into even points (4K PP1 64-QAM, echo at
        Tu/8, 40 dB, data symbols 6 to 13)
-     - As specified, the error within two carriers of a pilot is −19.8 dB for
-       even pilots and −18.3 dB for odd ones (−24.8 and −23.7 dB over all data
+     - As specified, the error within two carriers of a pilot is −16.7 dB for
+       even pilots and −15.9 dB for odd ones (−21.6 and −21.2 dB over all data
        cells). Taking an odd carrier's innovation against Ĥ(2g) instead gives
-       +17.2 and +15.7 dB, so the specified rule is the one that works. Before
+       +19.7 and +18.8 dB, so the specified rule is the one that works. Before
        pilots-only operation the specified rule gave −6.3 and −9.8 dB (−14.4 and
        −16.0 dB), dominated by the drift of the grid.
    * - 2. Pilots-only tracking after a step of every path phase (4K PP7
@@ -416,15 +415,15 @@ The six directed experiments gave:
        −9.9 dB at 0.002, 0.005 and 0.01 cycles per symbol (before the change
        −17.4, −15.8 and −13.2 dB, still drifting from the P2 symbols' −30 dB).
        After the step it is no more than 3 dB above its final level from 4
-       symbols on, and holds −19.6 dB at 0.002 and −17.9 dB at 0.005 (rising to
-       −16.5 dB by symbol 23), while at 0.01 it rises from −16 to −10 dB (before
+       symbols on, and holds −19.6 dB at 0.002, while at 0.005 it rises from
+       −19.5 to −16.5 dB by symbol 23 and at 0.01 from −16 to −10 dB (before
        the change it stayed between +2.3 and −2.2 dB for 14 symbols and never
        settled). The later path lies at 0.48 of a cycle per lattice step, beyond
-       the promise, so the level is that of the interpolation, and the P2
-       symbols' finer estimate is given up in the first data symbol. With paths
-       0.0104 Tu apart, within the promise, the error is −29.8, −26.1 and
-       −21.0 dB before the step and settles after 7, 5 and 5 symbols at −31.7,
-       −27.0 and −20.2 dB.
+       the promise, so the level is that of the interpolation and of the held
+       lattice, and the P2 symbols' finer estimate is given up in the first
+       data symbol. With paths 0.0104 Tu apart, within the promise, the error is
+       −29.9, −25.7 and −20.5 dB before the step and settles after 5 symbols at
+       −34.3, −26.9 and −19.7 dB.
    * - 3. Input reset 10 cells after the start of symbol 10 of a 20-symbol 2K
        PP2 QPSK frame
      - Symbols 11 to 19 give no output (9 whole symbols), and decisions resume
@@ -452,14 +451,15 @@ The six directed experiments gave:
 Unit tests
 ----------
 
-``python3 -m pytest tests/test_model.py`` runs in about 5 seconds. Besides the
+``python3 -m pytest tests/test_model.py`` runs in about 7 seconds. Besides the
 constants, pilot positions, an exactly equalized flat channel (H = 3060/4096,
 for which both the P2 and the 4/3 pilot gains give exact samples), register
 read-back, status packets and the order check, it regenerates the frames,
 resets and random_start cases and compares them with the committed files, so
 any change of a rounding rule fails it. For pilots-only operation it checks the
-interpolation weights against the Lagrange polynomials, and in two 2K PP4
-64-QAM data symbols that every held lattice point is written as its prediction
-and every other point as the cubic interpolation of the lattice observations.
-Both tests were seen to fail with one weight changed by one, and the second
-with the held rule switched off.
+interpolation weights against the Lagrange polynomials, that in two 2K PP4
+64-QAM data symbols every lattice point is predicted as its last grid value,
+every held lattice point keeps it and every other point is written as the cubic
+interpolation of the lattice observations, and that in 2K PP5 after a restart
+each pilot of a lattice point replaces its value. Each test was seen to fail
+with its rule switched off, and the first two with one weight changed by one.
