@@ -377,12 +377,22 @@ module egret_time_predictor #(
     end
   end
 
-  // weights and values of the point, then four products an axis
+  // weights of the point, then its four products in turn on one multiplier
+  // pair, which leaves a point every second slot and so still finishes an
+  // interval before the next one closes
   logic [35:0]        weight_set;
   logic [3:0]         twelfths;
-  logic signed [8:0]  weight [4];
-  logic [31:0]        value [4];
-  logic               stage_valid [5];
+  logic               feed;
+  logic [1:0]         term;
+  logic signed [8:0]  term_weight;
+  logic [31:0]        term_value;
+  logic               fed;
+  logic               fed_first;
+  logic               fed_last;
+  logic               taken;
+  logic               taken_first;
+  logic               taken_last;
+  logic               summed;
 
   always_comb begin
     case (step)
@@ -397,72 +407,49 @@ module egret_time_predictor #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (start) begin
-      for (int i = 0; i < 4; i++) begin
-        weight[i] <= weight_set[9 * i +: 9];
-        value[i] <= upper ? span[i + 1] : span[i];
-      end
-    end
-  end
+  assign term_weight = weight_set[9 * term +: 9];
+  assign term_value = span[{1'b0, term} + {2'b00, upper}];
 
-  logic signed [24:0] lattice_product_i [4];
-  logic signed [24:0] lattice_product_q [4];
-  logic signed [24:0] lattice_held_i [4];
-  logic signed [24:0] lattice_held_q [4];
-
-  for (genvar i = 0; i < 4; i++) begin : gen_product
-    egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_i (
-      .clock   (clock),
-      .a       (weight[i]),
-      .b       (value[i][15:0]),
-      .product (lattice_product_i[i])
-    );
-
-    egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_q (
-      .clock   (clock),
-      .a       (weight[i]),
-      .b       (value[i][31:16]),
-      .product (lattice_product_q[i])
-    );
-  end
-
-  always_ff @(posedge clock) begin
-    lattice_held_i <= lattice_product_i;
-    lattice_held_q <= lattice_product_q;
-  end
-
-  logic signed [25:0] lattice_pair_i [2];
-  logic signed [25:0] lattice_pair_q [2];
+  logic signed [24:0] lattice_product_i;
+  logic signed [24:0] lattice_product_q;
+  logic signed [24:0] lattice_taken_i;
+  logic signed [24:0] lattice_taken_q;
   logic signed [26:0] lattice_sum_i;
   logic signed [26:0] lattice_sum_q;
 
-  always_ff @(posedge clock) begin
-    for (int p = 0; p < 2; p++) begin
-      lattice_pair_i[p] <= 26'(lattice_held_i[2 * p]) + 26'(lattice_held_i[2 * p + 1]);
-      lattice_pair_q[p] <= 26'(lattice_held_q[2 * p]) + 26'(lattice_held_q[2 * p + 1]);
-    end
-    lattice_sum_i <= 27'(lattice_pair_i[0]) + 27'(lattice_pair_i[1]) + 27'sd128;
-    lattice_sum_q <= 27'(lattice_pair_q[0]) + 27'(lattice_pair_q[1]) + 27'sd128;
-  end
+  egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_i (
+    .clock   (clock),
+    .a       (term_weight),
+    .b       (term_value[15:0]),
+    .product (lattice_product_i)
+  );
+
+  egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_q (
+    .clock   (clock),
+    .a       (term_weight),
+    .b       (term_value[31:16]),
+    .product (lattice_product_q)
+  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int i = 0; i < 5; i++) begin
-        stage_valid[i] <= 1'b0;
-      end
+      feed <= 1'b0;
+      fed <= 1'b0;
+      taken <= 1'b0;
+      summed <= 1'b0;
       ready <= 1'b0;
     end else if (symbol_first && entry_late.restart) begin
-      for (int i = 0; i < 5; i++) begin
-        stage_valid[i] <= 1'b0;
-      end
+      feed <= 1'b0;
+      fed <= 1'b0;
+      taken <= 1'b0;
+      summed <= 1'b0;
       ready <= 1'b0;
     end else begin
-      stage_valid[0] <= start;
-      for (int i = 1; i < 5; i++) begin
-        stage_valid[i] <= stage_valid[i - 1];
-      end
-      if (stage_valid[4]) begin
+      feed <= start || feed && term != 2'd3;
+      fed <= feed;
+      taken <= fed;
+      summed <= taken && taken_last;
+      if (summed) begin
         ready <= 1'b1;
       end else if (issue) begin
         ready <= 1'b0;
@@ -471,7 +458,21 @@ module egret_time_predictor #(
   end
 
   always_ff @(posedge clock) begin
-    if (stage_valid[4]) begin
+    term <= start ? 2'd0 : feed ? term + 2'd1 : term;
+    fed_first <= term == 2'd0;
+    fed_last <= term == 2'd3;
+    taken_first <= fed_first;
+    taken_last <= fed_last;
+    lattice_taken_i <= lattice_product_i;
+    lattice_taken_q <= lattice_product_q;
+    if (taken) begin
+      lattice_sum_i <= (taken_first ? 27'sd128 : lattice_sum_i) + 27'(lattice_taken_i);
+      lattice_sum_q <= (taken_first ? 27'sd128 : lattice_sum_q) + 27'(lattice_taken_q);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (summed) begin
       lattice_data <= {saturate_sum(lattice_sum_q >>> 8), saturate_sum(lattice_sum_i >>> 8)};
     end
   end
