@@ -150,8 +150,16 @@ Second review
      - serious
      - 4K, PP7, 64-QAM: on pilots alone each pilot corrects one point of 48,
        so the estimate settles in about 24 symbols and loses a moving channel.
-     - Not fixed. The specification keeps the plan's pilots-only recursion.
-     - model figure S2 (still open)
+     - In pilots-only symbols the lattice points (those holding a carrier k
+       with k mod Dx = 0) keep their last grid value until a pilot replaces
+       it, and every other point is written as the cubic interpolation of the
+       four nearest lattice observations, so a pilot corrects its whole
+       lattice interval. The loop is unchanged. The estimate now settles
+       within 4 to 5 symbols after a phase step and reaches both decision
+       ranges from n = Dy + 1.
+     - model figures of acquisition per pattern and of experiment 2, unit tests
+       of both grid rules, cases pilots_tracking and sparse_acquisition
+       (bit-exact on the RTL)
    * - S3
      - serious
      - An input reset with a symbol start in the FIFO made the core count the
@@ -211,19 +219,23 @@ predictor for the stated Doppler, since the class tables are programmed.
        one-step predictor runs open loop for Dy − 1 symbols and the error grows
        about 1.84 times each Dy period (0.42, 0.76, 1.33, 2.52 at l = 4, 8, 12,
        16) up to saturation. Dy = 2 is stable.
-     - Open. Proposed: predict held lattice points, and lattice points in their
-       pilot symbol, with a1 = 1, a2 = 0 in pilots-only symbols, or give each
-       class a Dy-step predictor with a stated stability condition.
-     - open
+     - Lattice points of pilots-only symbols are predicted with a1 = 1,
+       a2 = 0, and every pilot of a lattice point is written with b = 1. At
+       0.05 cycles per symbol (model, 2K, paths 0.01 Tu apart, Doppler class 5)
+       the error of PP1 and PP5 now holds near −7 and −8 dB instead of rising
+       to saturation, and PP2 near −15 dB.
+     - unit tests of both rules, cases pilots_tracking and
+       sparse_acquisition
    * - T2
      - moderate
      - PP1 at τ = 1/18 of the useful time: the cubic weights (−43, 171, 171,
        −43) give 0.035 against the stated 0.03. At the band edges, where a
        window end repeats a lattice point, the error is 0.081 (Dx = 6), 0.086
        (Dx = 12 and 24) and 0.146 (PP1 at g = 851 in 2K and 1703 in 4K).
-     - Open. Proposed: a promise of ±1/19 for PP1, and one-sided cubic weights
-       at the edges with the edge figure stated.
-     - open
+     - The promise is ±1/19 for PP1, and the edge figure (0.09 of the
+       amplitude, 0.14 in PP1) is stated. The edge intervals keep the repeated
+       lattice point.
+     - specification, Pilots-only operation
    * - T3
      - moderate
      - Estimator: the average is kept as S − (S >> K) at each symbol end, and a
@@ -269,24 +281,26 @@ predictor for the stated Doppler, since the class tables are programmed.
      - The loop table gives weight and h in cycles 6 to 7 and the innovation
        product in 7 to 8. With two-stage multipliers the product runs in 8 to
        9, which moves Ĥ(c + 2) to cycle 13 and leaves two cycles of margin.
-     - Open. Proposed: correct the table to the RTL's stages.
-     - open
+     - The table follows the RTL. The weight is a shift in cycle 8, so
+       Ĥ(c + 2) is registered at the end of cycle 11 and four cycles remain.
+     - the loop assertion in the interpolator, every bench run
    * - T9
      - minor
      - wt = 256, h = 32767, Ĥ(c) = −32768: h − Ĥ(c) and the change d are 17
        bits, against the rule that every multiplier is 16 by 16 bits or
        smaller.
-     - Open. Proposed: state 17-bit operands where they occur, or d's
-       saturation and its effect.
-     - open
+     - The operand widths are stated: 17 by 17 bits or smaller, and 20 by 17
+       for C·d.
+     - specification, Pipeline and decision loop
    * - T10
      - minor
      - With the reset value ACQUISITION = 2, 16-QAM decisions start at n = 6 in
        PP1, PP3, PP5 and PP7, where the promised 16-QAM range is reached at n =
        8, and at 18 in PP8 against 32.
-     - Open. Proposed: start 16-QAM decisions at n ≥ max(Dy + ACQUISITION,
-       2·Dy), or state the programming rule.
-     - open
+     - With every lattice pilot taken whole both ranges are promised from
+       n = Dy + 1, so every ACQUISITION of 1 or more, the reset value 2
+       included, starts decisions in range.
+     - model figure of acquisition per pattern (promise case)
    * - T11
      - minor
      - A raw sample h (2 × 16 bits) and its missing-sample flag need 33 bits in
