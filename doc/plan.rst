@@ -231,8 +231,8 @@ taken whole (b = 1), so the predictions of symbol Dy rest on one pilot per
 lattice point. The promise allows one symbol more, from n = Dy + 1, for the
 noise of that single pilot, which only the interpolator's taps average. After
 a change of the channel the lattice is renewed in the same way within Dy
-symbols. Between its pilots
-a lattice point keeps its value over up to Dy − 1 symbols, which adds an error
+symbols. Between its pilots a lattice point keeps its value over up to Dy − 1
+symbols, which adds an error
 of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν
 cycles per symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic
 interpolation reproduces a path at delay τ within 0.03 of its amplitude while
@@ -246,8 +246,8 @@ figures there measure this table at 30 dB. Decisions start at n = Dy +
 ACQUISITION, so every ACQUISITION of 1 or more, the reset value 2 included,
 starts them within both ranges.
 
-A path beyond Tu/(6·Dx) or a faster channel is still tracked, and stably, with the error
-that the interpolation and the prediction leave. In P2 symbols, with pilots on
+A path beyond Tu/(6·Dx) or a faster channel is still tracked, and stably, with
+the error that the interpolation and the held lattice leave. In P2 symbols, with pilots on
 every third carrier, and in symbols with decisions, where every data cell gives
 a sample, the grid is written from the observations alone.
 
@@ -500,15 +500,17 @@ whatever b is, because its lattice points have already been blended with their
 predictions.
 
 An interpolated value is known only when L_3 has been processed, so the grid
-writes of the interval between L_1 and L_2 follow the write of L_3, one point a
-slot in increasing order. G_last completes two intervals, the one below G_last
-− M and the last one, which are written in that order and finish during the
-first 2M − 2 cells of the next symbol. The point's own write when its last
-carrier is processed still takes place and is overwritten. Every later write
-reaches the grid before any read of that point, because the next symbol reads
-point g only from carrier 2(g − TAPS/2 − 2) on, and a restart discards nothing
-that is still read: no prediction of the restarted symbol reads the grid, and
-the next one reads only the restarted symbol's own values.
+writes of the interval between L_1 and L_2 follow the write of L_3 in
+increasing order, at least one point every second slot. The M − 1 points are
+then written before the next lattice point closes, 2M cells later. G_last
+completes two intervals, the one below G_last − M and the last one, which are
+written in that order and finish within the first 4M − 4 cells of the next
+symbol, before its first interval closes at cell 4M + 1. The point's own write
+when its last carrier is processed still takes place and is overwritten. Every
+later write reaches the grid before any read of that point, because the next
+symbol reads point g only from carrier 2(g − TAPS/2 − 2) on, and a restart
+discards nothing that is still read: no prediction of the restarted symbol
+reads the grid, and the next one reads only the restarted symbol's own values.
 
 The coefficients come from the Doppler class in use, except:
 
@@ -613,8 +615,9 @@ Pilots-only operation leaves the loop as it is. A held point's base P(g) is
 selected in cycle 8 in place of Ĥ(c), and its change d = P(g) − Ĥ(c) then
 passes the loop like any other. The interpolated grid values are formed
 outside the loop, from a copy of the lattice observations taken when L_3 is
-processed, with four 9 by 16 bit multipliers an axis, and each is written in
-cycle 12 of a slot, which no other grid access uses.
+processed, with one pair of 9 by 16 bit multipliers that takes the four terms
+in turn, and each is written in cycle 12 of a slot, which no other grid access
+uses.
 
 Cycle 5 is the stage to split first if it misses, since for rotated 16-QAM it
 holds seven compares an axis, the select and the distance. Every multiplier is
