@@ -266,7 +266,7 @@ def write_miter(entry, top, ports, gate_ports, macros, folder):
     compare = entry.get("compare")
     inputs = [name for name, (direction, _) in ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
-    if clock not in inputs:
+    if clock != "global" and clock not in inputs:
         fail(f"{entry['name']}: {top} has no clock input {clock}")
     def widths(text):
         return re.sub(r"\$\{width:(\w+)\}", lambda found: str(ports[found.group(1)][1]), text)
@@ -279,7 +279,10 @@ def write_miter(entry, top, ports, gate_ports, macros, folder):
     lines.append(",\n".join(declarations))
     lines.append(");")
     lines.append("  reg first = 1'b1;")
-    lines.append(f"  always @(posedge {clock}) first <= 1'b0;")
+    if clock == "global":
+        lines.append("  always @($global_clock) first <= 1'b0;")
+    else:
+        lines.append(f"  always @(posedge {clock}) first <= 1'b0;")
     for name in sorted(driven):
         if name not in inputs:
             fail(f"{entry['name']}: {name} is not an input of {top}")
@@ -307,6 +310,8 @@ def write_miter(entry, top, ports, gate_ports, macros, folder):
         if name in macro_ports:
             continue
         if compare is not None and name not in compare:
+            continue
+        if name in entry.get("skip", []):
             continue
         lines.append(f"    assert (gold_{name} == gate_{name});")
         checked.append(name)
@@ -367,14 +372,15 @@ def abc_prove(entry, files, folder):
     timeout = int(entry.get("timeout", 900))
     memory = "memory_map; opt -fast; "
     models = f"read_verilog -sv {MACROS}; " if entry.get("models") else ""
+    clocks = "clk2fflogic; " if entry.get("clock") == "global" else "async2sync; "
     script = (f"{models}read_verilog -formal {' '.join(path.name for path in files)}; prep -top mutant_miter; flatten; "
-              f"chformal -remove; async2sync; {memory}opt -fast; setundef -zero -init; techmap; opt -fast; "
+              f"chformal -remove; {clocks}{memory}opt -fast; setundef -zero -init; techmap; opt -fast; "
               f"dffunmap; aigmap; opt_clean; stat; write_aiger -zinit -miter miter.aig")
     code = run(["yosys", "-p", script], folder / "aiger.log", folder)
     if code != 0:
         return {"status": "ERROR", "detail": "no AIGER"}
     header = (folder / "miter.aig").read_bytes().split(b"\n", 1)[0].decode()
-    code = run(["yosys-abc", "-c", f"read_aiger miter.aig; print_stats; dprove -v; write_status status.txt"],
+    code = run(["yosys-abc", "-c", f"read_aiger miter.aig; print_stats; {entry.get('abc', 'dprove')} -v; write_status status.txt"],
                folder / "abc.log", folder, timeout=timeout)
     if code is None:
         return {"status": "TIMEOUT", "detail": header}
@@ -443,6 +449,7 @@ def main():
     parser.add_argument("--out", default="build/mutants_proof/proofs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", action="append", default=[], help="entry name")
+    parser.add_argument("--all", action="store_true", help="every entry of the table, drawn or not")
     parser.add_argument("--revision", default="HEAD", help="commit whose RTL is proved; 'worktree' for the files as they are")
     arguments = parser.parse_args()
 
@@ -475,6 +482,8 @@ def main():
         elif entry not in chosen:
             chosen.append(entry)
     chosen += table.get("check", [])
+    if arguments.all:
+        chosen = list(entries)
     if arguments.only:
         chosen = [entry for entry in entries if entry["name"] in arguments.only]
         unmatched = []
