@@ -60,7 +60,7 @@ module egret_cet_tb;
   localparam real CoreStartNs = 5.0;
   localparam real DriveNs = 1.0;
 
-  localparam real ClockHighNs = DriveNs;
+  localparam real CoreHighNs = real'($rtoi(CorePeriodNs * 500.0 + 0.5)) / 1000.0;
   localparam real ResetLeadNs = 0.3;
   localparam int MaxReported = 5;
 
@@ -801,21 +801,21 @@ module egret_cet_tb;
   endtask
 
   // clocks
-  // Only the rising edges and the order of events matter here, so both clocks
-  // fall 1 ns after core_clk rises. The falling edges then share a time step
-  // with the sink's drive and the SRAM models' output hold, and a core cycle
-  // takes three evaluations of the design in place of five. The source drives
-  // at in_clk's falling edge.
+  // in_clk falls 1 ns after the next rising edge of core_clk, in the time step
+  // of the sink's drive and the SRAM models' output hold, and the source drives
+  // there, so neither takes a step of its own. core_clk keeps its half period,
+  // since the mutant check's netlist of the block failed with a 1 ns high phase.
   task automatic run_clocks();
     fork
       begin
         #(CoreStartNs);
         forever begin
           core_clk = 1'b1;
-          #(ClockHighNs);
-          core_clk = 1'b0;
+          #(DriveNs);
           in_clk = 1'b0;
-          #(CorePeriodNs - ClockHighNs);
+          #(CoreHighNs - DriveNs);
+          core_clk = 1'b0;
+          #(CorePeriodNs - CoreHighNs);
         end
       end
       begin
