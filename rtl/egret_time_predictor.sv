@@ -220,11 +220,11 @@ module egret_time_predictor #(
     end
   end
 
+  // Interpolated points of pilots-only symbols are written in cycle 12 of a
+  // slot, once the lattice point two spacings above them has closed.
   logic        lattice_write;
   logic [31:0] lattice_data;
 
-  // interpolated points of pilots-only symbols, written one a slot in cycle
-  // 12 once the lattice point two spacings above has closed
   function automatic logic [15:0] saturate_sum(input logic signed [26:0] value);
     if (value > 27'sd32767) begin
       return 16'h7fff;
