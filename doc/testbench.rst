@@ -19,10 +19,10 @@ Clocks and resets
    * - Signal
      - Drive
    * - core_clk
-     - 12.5 ns, first rising edge at 5 ns, high for 1 ns
+     - 12.5 ns, first rising edge at 5 ns
    * - in_clk
      - 13.672 ns, first rising edge at 3.117 ns, so the clocks drift through
-       every phase, and falling with the next falling edge of core_clk
+       every phase, falling 1 ns after the next rising edge of core_clk
    * - core_rst_n, in_rst_n
      - asserted together at 1 ns for the power-up reset, and as each case's
        segments ask, for 8 cycles of the slower clock (109.376 ns at the
@@ -32,11 +32,11 @@ Clocks and resets
    * - scan_en, scan_mode, scan_in
      - 0, except before and during the power-up reset of ``+random_start``
 
-Both periods are exact. The block has no delays, and an SRAM model's read
-data arrives 3 ns after the falling edge, long before the next rising edge, so
-the duty of the clocks changes nothing that the ports show. Each falling edge
-therefore shares a time step that the design takes anyway (see Run time).
-in_clk is high for at most 12.5 ns, which is less than its period.
+Both periods are exact. core_clk's half periods are whole picoseconds and the
+low half takes the remainder. in_clk is high for at most 12.5 ns, less than its
+period. Its duty changes nothing that the ports show, because the block has no
+delays and only the order of the edges matters in the in_clk domain, so its
+falling edge shares a time step that the design takes anyway (see Run time).
 
 The core period is fixed when the bench is built (define
 ``EGRET_CORE_PERIOD_NS``, 12.5 by default), and a run whose ``+period_ns``
@@ -356,10 +356,13 @@ cheap:
   pre-update of every clocked register into the active region and evaluates it
   on every pass of every time step. Gaps and holds therefore count clock edges,
   the watchdog counts microseconds, and the core period is fixed at build time.
-* Both clocks fall 1 ns after core_clk rises, in the time step of the sink's
-  drive and of the SRAM models' output hold, and the source drives at that
-  falling edge. The resets run then takes 3.0 time steps a core cycle in place
-  of 5.1.
+* in_clk falls 1 ns after core_clk rises, in the time step of the sink's drive
+  and of the SRAM models' output hold, and the source drives at that falling
+  edge. The resets run then takes 4.0 time steps a core cycle in place of 5.1.
+  core_clk keeps its half period: with core_clk high for 1 ns as well, which
+  saved another step, sign-off's mutant check failed with no mutant on, since
+  its netlist of the block gave wrong data from the first data cell while the
+  RTL passed.
 
 Reading a case file takes under 1% of a run, and the bench's own processes
 under 5%. The run record Bench time in runs/ gives each run's time before and
@@ -505,6 +508,15 @@ does change outputs, but only for a decided cell whose level times es reaches
 2^27, which needs an estimate of at least 7.4 times the unit (rotated 16-QAM)
 to 9.5 times (QPSK). No case drives the channel that high, and none is planned,
 because the cells would then clip at the 12-bit input.
+
+The default draw on the RTL with held lattice points (12be311) caught 25 of 30
+in its first group, below the bar. Besides the survivors above it left
+``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read. That
+marks no point of a PP1 pilots-only symbol as a lattice point, which changes
+outputs only in PP1 symbols on pilots alone with n ≥ 1. No case has such a
+symbol (frames uses PP1 with decisions from its first data symbol), so the
+mutant survives until a case in PP1 stays on pilots past its first symbol. The
+staggered-reset and threshold-read mutants of the first draw were caught.
 
 Limits
 ------

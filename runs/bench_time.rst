@@ -2,9 +2,9 @@ Bench time
 ==========
 
 Sign-off's bench check adds up the simulator's CPU time of every run and holds
-the sum under 40 seconds. At 7b945b7 the eleven runs took 38.6 s with the
-machine at a load of 4 to 7, and 38.4 to 42.9 s at a load of 22 to 35, so a
-busy machine could fail the check on its own:
+the sum under 40 seconds; above that it only notes that the gate-level and
+mutant checks slow down. At 7b945b7 the eleven runs took 38.6 s with the
+machine at a load of 4 to 7, and 38.4 to 42.9 s at a load of 22 to 35:
 
 .. code-block:: text
 
@@ -32,193 +32,162 @@ Two causes lay in the bench:
   With any such delay Verilator 5.046 schedules for zero delays, which put the
   pre-update of every clocked register into 438 functions of the active region,
   each tested on every pass. A build whose delays were all constants had none.
-* The falling edges of both clocks and the source's drive 1 ns after an in_clk
-  edge each took a time step of their own, and every time step evaluates the
-  whole design.
+* The falling edge of in_clk and the source's drive 1 ns after an in_clk edge
+  each took a time step of their own, and every time step evaluates the whole
+  design.
 
 Fix
 ---
 
 Every delay in the bench is now a constant. The core period is fixed at build
 time and ``+period_ns`` must match it, gaps and holds count clock edges, and
-the watchdog counts microseconds (6ba4d5e). Both clocks then fell 1 ns after
-they rose, and core_clk's falling edge shares the time step of the sink's drive
-and of the SRAM models' output hold (8a26fc5). in_clk now rises every
-13.672 ns as before and falls with core_clk, and
-the source drives at that edge, except after the last word of a segment, where
-the next reset's phase is counted from the old drive time (92ccc70). Every run
-prints the same lines as before, including the sign-off probe's clock and
-reset counts, so the block sees the same inputs at every rising edge.
+the watchdog counts microseconds (6ba4d5e). in_clk rises every 13.672 ns as
+before and falls 1 ns after the next rising edge of core_clk, in the time step
+of the sink's drive and of the SRAM models' output hold, and the source drives
+there, except after the last word of a segment, where the next reset's phase is
+counted from the old drive time (92ccc70, 12be311). Case lines are read field
+by field in a third of the time of ``$sscanf`` (8857d9c). Every run prints the
+same lines as before, including the sign-off probe's clock and reset counts, so
+the block sees the same inputs at every rising edge.
 
-.. list-table:: Instructions (callgrind), sign-off's build
+For a while core_clk was also high for 1 ns only (8a26fc5), which merged its
+falling edge into the same time step and left 3.0 steps a core cycle. Sign-off's
+mutant check then failed with no mutant on: its netlist of the block, built
+from the RTL and simulated with the same bench, gave wrong data from the first
+data cell of every run, while the RTL passed. A high phase of 2 ns passed, so
+the failure comes from the falling edge sharing the time step of the SRAM
+models' output hold; its mechanism in the netlist was not found. core_clk has
+its half period again (12be311), and the mutant check's runs with no mutant on
+pass all twelve runs.
+
+.. list-table:: Instructions of the resets run (callgrind), RTL of 12be311
    :header-rows: 1
 
    * - Bench
-     - resets run
-     - stagger run
-     - Time steps a core cycle (stagger)
+     - Instructions
+     - Time steps a core cycle
    * - 7b945b7
-     - 3,343 M
-     - 1,292 M
+     - 3,373 M
      - 5.1
-   * - constant delays
-     - 2,855 M
-     - 1,103 M
+   * - constant delays (6ba4d5e)
+     - 2,871 M
      - 5.1
-   * - both clocks high 1 ns
-     - 2,480 M
-     - 958 M
-     - 3.9
-   * - in_clk falls with core_clk
-     - 2,248 M
-     - 868 M
-     - 3.0
+   * - in_clk falls with core_clk (12be311)
+     - 2,582 M
+     - 4.0
 
-Sign-off's bench check (``signoff run signoff/egret_cet.toml --only
-lock,design,bench``, the old bench from an export of 7b945b7 with ``--only
-design,bench``) was run on both benches one after the other, three times, with
-the other engineers' flow, sign-off and mutant runs on the machine:
+Sign-off's bench check was run at 12be311 on an export with the old bench and
+the eleven runs of 7b945b7 (``--only design,bench``), on one with the new bench
+and the same eleven runs, and on the checkout with twelve runs (``--only
+lock,design,bench``), one after the other at a load of 15 to 16:
 
-.. list-table:: rtl_simulation_s
-   :header-rows: 1
-
-   * - Pair
-     - Load (1 min)
-     - 7b945b7
-     - After
-     - Change
-   * - first
-     - 34 to 38
-     - 42.9 s
-     - 31.0 s (at 8a26fc5)
-     - −28%
-   * - second
-     - 28 to 29
-     - 38.4 s
-     - 30.1 s (at 8a26fc5)
-     - −22%
-   * - third
-     - 21 to 23
-     - 40.6 s
-     - 26.0 s (at 92ccc70)
-     - −36%
-
-.. list-table:: CPU seconds of each run, third pair
+.. list-table:: CPU seconds of each run
    :header-rows: 1
 
    * - Run
-     - 7b945b7
-     - 92ccc70
+     - Old bench
+     - New bench
+     - Checkout
    * - test=frames,gaps=10
-     - 6.49
-     - 4.09
+     - 5.68
+     - 4.53
+     - 4.21
    * - test=pilots,sink=random,seed=3
-     - 8.05
-     - 4.50
+     - 6.78
+     - 5.84
+     - 5.81
    * - test=backtoback,sink=random,seed=5
-     - 2.25
-     - 1.21
+     - 1.91
+     - 1.40
+     - 1.81
    * - test=config,gaps=30,sink=random,seed=7
-     - 3.87
-     - 2.57
+     - 3.73
+     - 2.90
+     - 3.03
    * - test=restart,phase=6
-     - 3.48
-     - 2.13
-   * - test=input_reset,fill_at_cut,phase=3
+     - 3.77
+     - 1.71
      - 2.60
-     - 1.68
+   * - test=input_reset,fill_at_cut,phase=3
+     - 2.50
+     - 2.01
+     - 2.28
    * - test=resets
-     - 1.11
-     - 0.63
+     - 1.16
+     - 0.59
+     - 0.83
    * - test=stagger,stagger,phase=5,ready_within=16
-     - 0.45
-     - 0.28
+     - 0.41
+     - 0.31
+     - 0.38
    * - test=random_start,random_start,seed=11,verilator+rand+reset+2
-     - 0.69
-     - 0.51
+     - 0.70
+     - 0.59
+     - 0.62
    * - test=doppler
-     - 3.47
-     - 2.06
+     - 3.23
+     - 2.99
+     - 2.61
    * - test=workload,sink=workload
-     - 8.18
-     - 6.35
+     - 9.25
+     - 6.81
+     - 7.10
+   * - test=pilots_tracking,then=sparse_acquisition
+     -
+     -
+     - 10.73
    * - all runs
-     - 40.64
-     - 26.00
+     - 39.11
+     - 29.69
+     - 42.00
 
-All runs passed in both benches, and the workload figure stayed at 7.619
-cycles per cell.
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 33 s
+   figures: bench_cycles_per_cell=7.619
+   note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+The same runs vary by up to a third between one sign-off run and the next on
+this machine (restart 1.71 s and 2.60 s above), so single figures are rough.
+All runs passed in every bench, and the workload figure stayed at 7.619 cycles
+per cell. At 974102a, with the bench of 12be311, ``make bench`` (the kit's SRAM
+models, 53.9 s of wall time), ``make bench-four-state`` (65.4 s on four
+threads) and ``make xcheck`` passed, and sign-off's mutant check at 12be311 ran
+all twelve runs with no mutant on.
 
 Twelve runs
 -----------
 
 The two pilots-only cases (44,750 input words, a third more than the eleven
-runs before) share a twelfth run, since sign-off allows twelve. The bench also
-reads case lines field by field now, which takes a third of the time of
-``$sscanf`` (0.04 s in place of 0.13 s for the workload case, 8857d9c). With the
-RTL and cases of 10df2fc, sign-off's bench check passed all twelve runs:
-
-.. code-block:: text
-
-   PASS  bench        16 of 16 items passed, 42 s
-   figures: bench_cycles_per_cell=7.619
-   (report.json) rtl_simulation_s 36.027
-
-.. list-table:: CPU seconds of each run at 10df2fc, load 23 to 29
-   :header-rows: 1
-
-   * - Run
-     - Seconds
-   * - test=frames,gaps=10
-     - 3.87
-   * - test=pilots,sink=random,seed=3
-     - 4.41
-   * - test=backtoback,sink=random,seed=5
-     - 1.27
-   * - test=config,gaps=30,sink=random,seed=7
-     - 3.01
-   * - test=restart,phase=6
-     - 2.20
-   * - test=input_reset,fill_at_cut,phase=3
-     - 1.80
-   * - test=resets
-     - 0.74
-   * - test=stagger,stagger,phase=5,ready_within=16
-     - 0.21
-   * - test=random_start,random_start,seed=11,verilator+rand+reset+2
-     - 0.55
-   * - test=doppler
-     - 2.46
-   * - test=workload,sink=workload
-     - 7.06
-   * - test=pilots_tracking,then=sparse_acquisition
-     - 8.44
-   * - all runs
-     - 36.03
-
-An earlier run of the same twelve at 4074800, before the RTL's change to held
-lattice points, gave 30.0 s at a load of 20. The margin is 4 to 10 s of 40,
-which a heavier load can take. At 10df2fc ``make bench`` (the kit's SRAM
-models, 46.9 s of wall time for the twelve runs), ``make bench-four-state``
-(55.3 s on four threads) and ``make xcheck`` passed as well.
-
-The eight grid macros clock their unused port 1 in every cycle, and the SRAM
-model wakes two processes for it each time. An RTL copy with that clock tied
-low took 7.7% fewer instructions on the resets run (2,070 M in place of
-2,242 M). The bench cannot change this.
+runs before) share a twelfth run, since sign-off allows twelve. That run takes
+about 10 s, so the new bench's saving of a quarter is spent again, and the sum
+stands at about 40 s.
 
 Open
 ----
 
-The machine's load stayed between 20 and 38 while these runs were made, so no
-run on a quiet machine was made. The old bench took 38.6 s at a load of 4 to 7
-and 40.6 s at 22, so the CPU time depends little on the load. For the eleven
-runs the instruction counts fall by a third, which would leave about 25 s on a
-quiet machine, well above the 15 s aimed at, and the twelve runs need about
-30 s. What remains is the design's own evaluation. In the stagger run the
-scheduler's coroutines and delay queue take 26% (55 coroutine resumptions a
-core cycle, nearly all in the SRAM models), the triggers 24% and the clock
-gates' latches 22%, and the resets run at 10df2fc shows the same shares.
+The machine's load stayed between 14 and 38 while these runs were made, so no
+run on a quiet machine was made, and the 15 s aimed at is far from reach. The
+old bench took 38.6 s at a load of 4 to 7 and 39.1 s at 15, so the CPU time
+depends little on the load. What remains is the design's own evaluation. In the
+resets run at 12be311 the scheduler's coroutines and delay queue take about a
+quarter (55 coroutine resumptions a core cycle, nearly all in the SRAM models),
+the triggers a quarter and the clock gates' latches a fifth. Two changes outside
+the bench would shorten every run:
+
+* The eight grid macros clock their unused port 1 in every cycle, and the SRAM
+  model wakes two processes for it each time. An RTL copy with that clock tied
+  low took 7.7% fewer instructions on the resets run (2,070 M in place of
+  2,242 M, with the bench of 92ccc70).
+* Each pilots-only case spends most of its words on the P2 symbols that every
+  frame starts with (13,640 of pilots_tracking's 21,669).
+
+Sign-off's mutant check at 12be311 caught 25 of 30 in its first group, below
+the 85% bar (83.3%), and 18 of 20 in the control group (90%). Four survivors
+of the first group are those that the testbench document gives. The fifth, ``read_third != 2'd2`` stuck at 0 in the
+time predictor's lattice read (egret_time_predictor.sv), changes only PP1
+pilots-only symbols with n ≥ 1, which no case has. It needs a case in PP1 that
+stays on pilots past its first symbol.
 
 An in_clk that fell in a process woken by core_clk's edge (instead of in the
 core clock's own process) lost its falling edge in Verilator: an ``always
