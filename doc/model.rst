@@ -136,10 +136,12 @@ decided cells.
      - 2K frame of 10 symbols: 8 P2, a PP1 QPSK data symbol with decisions and
        a PP2 64-QAM closing symbol, PN chips of 0 and 1, continual pilots
    * - pilots
-     - 24,491
+     - 26,197
      - 0
-     - 2K, 8 P2 symbols and one data symbol in each of PP2, PP3, PP5, PP6, PP7
-       and PP8 in 64-QAM and 256-QAM, each pattern change a restart
+     - 2K, 8 P2 symbols and one data symbol in each of PP1, PP3, PP2, PP5, PP6,
+       PP7 and PP8 in 64-QAM and 256-QAM, each pattern change a restart, so
+       that the PP1 symbol holds and predicts its lattice points from the P2
+       symbols' grid
    * - backtoback
      - 7,733
      - 0
@@ -199,7 +201,7 @@ decided cells.
        data symbol, five pilots-only symbols with ACQUISITION 1 and 300 cells
        of the first symbol with decisions
    * - total
-     - 173,484
+     - 175,190
      -
      -
 
@@ -208,10 +210,10 @@ a frame start, and every frame starts with 8 P2 symbols in 2K or 4 in 4K,
 13,640 words either way, so each case that needs a data symbol spends that
 before it. Five cases need data symbols (frames, pilots, workload,
 pilots_tracking and sparse_acquisition). The scattered patterns are covered in
-data symbols by frames (PP1), workload (PP4), pilots (the other six), and in
-pilots-only operation with n ≥ 1 by pilots_tracking (PP7) and
-sparse_acquisition (PP5). The pilots case restarts at every data symbol, so it
-writes interpolated points but never reads them back.
+data symbols by frames (PP1), workload (PP4), pilots (all but PP4), and in
+pilots-only operation with n ≥ 1 by pilots (PP1), pilots_tracking (PP7) and
+sparse_acquisition (PP5). The pilots case restarts at every later data symbol,
+so it writes interpolated points but never reads them back.
 
 Figures
 -------

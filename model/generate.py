@@ -160,18 +160,19 @@ def case_frames(taps):
 def case_pilots(taps):
     case = Case("pilots", taps)
     case.features = [
-        "2K, 8 P2 symbols in PP3 64-QAM, then one data symbol in each of PP3 (256-QAM),",
-        "PP2 (64-QAM), PP5 (64-QAM), PP6 (256-QAM), PP7 (64-QAM) and PP8 (256-QAM)",
-        "equalized on pilots alone; each pattern change restarts acquisition at its symbol start",
-        "continual pilots flagged in every data symbol",
+        "2K, 8 P2 symbols in PP1 64-QAM, then one data symbol in each of PP1 (256-QAM),",
+        "PP3 (256-QAM), PP2 (64-QAM), PP5 (64-QAM), PP6 (256-QAM), PP7 (64-QAM) and PP8",
+        "(256-QAM) equalized on pilots alone; each pattern change restarts acquisition at its",
+        "symbol start, so only the PP1 symbol holds and predicts lattice points from the P2",
+        "symbols' grid; continual pilots flagged in every data symbol",
     ]
     tables = frame_tables(taps, 0)
-    waveform = Waveform(fft_4k=0, pattern=PP3, constellation=QAM64, frame_length=64)
+    waveform = Waveform(fft_4k=0, pattern=PP1, constellation=QAM64, frame_length=64)
     program(case, tables, waveform, default_class=0x42)
     channel = Channel([(0.0, 1.0, 0.03), (0.06, 0.5, 0.03)], seed=21, snr_db=30)
     transmission = Transmission(channel, seed=22)
-    plan = [(PP3, QAM64)] * 8 + [(PP3, QAM256), (PP2, QAM64), (PP5, QAM64), (PP6, QAM256), (PP7, QAM64),
-                                 (PP8, QAM256)]
+    plan = [(PP1, QAM64)] * 8 + [(PP1, QAM256), (PP3, QAM256), (PP2, QAM64), (PP5, QAM64), (PP6, QAM256),
+                                 (PP7, QAM64), (PP8, QAM256)]
     for symbol, (pattern, constellation) in enumerate(plan):
         current = Waveform(fft_4k=0, pattern=pattern, constellation=constellation, frame_length=64)
         inserts = {}
