@@ -58,9 +58,8 @@ module egret_cet_tb;
   localparam real ResetNs = 8.0 * ((CorePeriodNs > InPeriodNs) ? CorePeriodNs : InPeriodNs);
   localparam real InStartNs = 3.117;
   localparam real CoreStartNs = 5.0;
-  localparam real DriveNs = 1.0;
-
   localparam real CoreHighNs = real'($rtoi(CorePeriodNs * 500.0 + 0.5)) / 1000.0;
+  localparam real DriveNs = 1.0;
   localparam real ResetLeadNs = 0.3;
   localparam int MaxReported = 5;
 
