@@ -393,9 +393,10 @@ pull its point towards the odd carrier's channel.
 A held point starts from its prediction instead, with base P(g) for c = 2g. A
 held point is a lattice point of a pilots-only symbol with n ≥ 1 on neither of
 whose carriers lies a reference pilot, so its O is P(g), which is its last grid
-value (section Time predictor), and its grid value stays the same. Only in PP1 can the odd carrier of a lattice point (g mod 3 = 1)
-carry the pilot, and then the point is not held. The held value enters the
-window like any other observation.
+value (section Time predictor), and its grid value stays the same. Only in PP1
+can the odd carrier of a lattice point (g mod 3 = 1) carry the pilot, and then
+the point is not held. The held value enters the window like any other
+observation.
 
 Time predictor
 ~~~~~~~~~~~~~~
