@@ -153,7 +153,10 @@ All runs passed in every bench, and the workload figure stayed at 7.619 cycles
 per cell. At 974102a, with the bench of 12be311, ``make bench`` (the kit's SRAM
 models, 53.9 s of wall time), ``make bench-four-state`` (65.4 s on four
 threads) and ``make xcheck`` passed, and sign-off's mutant check at 12be311 ran
-all twelve runs with no mutant on.
+all twelve runs with no mutant on. Sign-off's gate-level check was not run. The
+final bench, built the way that check builds it on the synthesized netlist of
+an earlier whole sign-off run, passed the resets run (all ones) and the stagger
+run (random start); no other run was tried on a netlist.
 
 Twelve runs
 -----------
