@@ -437,7 +437,7 @@ restart the symbol with n = 0 uses no prediction and writes every point of the
 band, and the symbol with n = 1 uses G1 alone, with G2 forced to zero.
 
 Time energy bit 32 (egret_estimator.sv, time_energy). A symbol-lag term adds
-(|hs_l|² + |hs_l−1|²) >> 1 with each axis of hs between −2048 and 2047, so a
+``(|hs_l|² + |hs_l−1|²) >> 1`` with each axis of hs between −2048 and 2047, so a
 term is at most 2^23. Terms come only from carriers k mod 12 = 0 of one symbol,
 at most 3456 / 12 + 1 = 289 of them, and the first cell of every symbol clears
 the sum. The largest sum, 289 · 2^23 = 2,424,307,712, is below 2^32, so bit 32
