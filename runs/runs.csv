@@ -8,4 +8,4 @@ first_signoff,1c9cd39,sign-off,-2.602,-63.660,0.090,0,14,3327719,"whole run FAIL
 second_signoff,5b2a8dd,sign-off,-1.807,-45.050,,0,0,3316990,"SIGNOFF OPEN: 28 passed, only the pending shift-mode reset paths fail; DRC and LVS clean; flow: setup +0.355 ns ss, hold +0.076 ns ff"
 shift_resets,c06be64,sign-off (slack only),8.295,0.000,0.329,0,,,"shift mode with both resets held inactive; slack, sdc, constrained and exceptions pass on the second run's layout; not a whole run"
 handoff,7ae0f83,hand-off views,0.475,0.000,0.080,,,,"layout rebuilt as in the second whole run; sign-off slack, electrical and clocks pass (--only); SPEF per corner and the six standalone SDCs equal sign-off's; handoff-check 9 passed, 0 failed"
-third_signoff,7b945b7,sign-off,0.475,0.000,0.080,0,0,850210,"SIGNOFF FAIL: 27 passed, only crossings failed on the stale shift-mode reset entry (removed in 6fa5ec9); shift setup +8.295 ns; 102 minutes at a load of about 30"
+third_signoff,7b945b7,sign-off,0.475,0.000,0.080,0,0,3317230,"SIGNOFF FAIL: 27 passed, only crossings failed on the stale shift-mode reset entry (removed in 6fa5ec9); shift setup +8.295 ns; 102 minutes at a load of about 30"
