@@ -425,89 +425,167 @@ threshold write come just before its end cell. The doppler run's source sends
 at a steady rate, which brings that write to the right cycle. A change of the
 words before that point can lose it, which the mutant check would show.
 
-The other six change no output under any input that the ports allow, for the
-reasons below. Sign-off's proof did not decide them in its time.
+The other survivors of this draw, and those of a second draw (``--seed 2``),
+change no output under any input that the ports allow, except the last one
+below. Each was taken to a proof on the unit that holds it, which
+``make mutants-prove`` runs (scripts/prove_mutants.py, with the entries of
+tests/cases/mutant_proofs.toml).
 
-Grid address bit (egret_grid_ram.sv, u_grid_bank2_odd, address bit 8
-inverted). Port 1 of the macro is tied off, so every read and every write
-passes through the same inverted bit, and the mutant stores word a at a XOR 256
-and reads it back from there. This differs only for a read of a word that no
-write has set since power-up. No such word reaches an estimate: after every
-restart the symbol with n = 0 uses no prediction and writes every point of the
-band, and the symbol with n = 1 uses G1 alone, with G2 forced to zero.
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Time energy bit 32 (egret_estimator.sv, time_energy). A symbol-lag term adds
-``(|hs_l|² + |hs_l−1|²) >> 1`` with each axis of hs between −2048 and 2047, so a
-term is at most 2^23. Terms come only from carriers k mod 12 = 0 of one symbol,
-at most 3456 / 12 + 1 = 289 of them, and the first cell of every symbol clears
-the sum. The largest sum, 289 · 2^23 = 2,424,307,712, is below 2^32, so bit 32
-is never set.
+A proof reads the unit's RTL from a commit twice, once as written and once
+with the survivor's edit, and compares the two copies at the unit's ports.
+Both copies get the same inputs and start with every register at zero, the
+unit's reset is asserted in the first cycle, and every output is compared in
+every cycle. The mutation lies inside the unit and reaches the ports of
+egret_cet only through the unit's outputs, so equal unit outputs mean an
+unchanged block. Where the table names a qualifier, the output is compared
+only under it, and that step rests on the consumer's RTL as quoted there.
 
-Sign of zs = 0 (egret_equalizer.sv, ``sliced_q < 0`` read as
-``sliced_q < 1``). Only a Q axis with zs_Q = 0 is decided differently, as −m
-in place of +m. With zs_Q = 0 the level index is 0 unless L_0 + L_1 = 0, and
-the axis's distance is L of that index. For every constellation m_0 equals the
-weight step q, so the distance is Q, or 0 with Q = 0 when L_0 + L_1 = 0. In
-both cases D < Q fails, the weight is 0 and the cell gives no sample. The
-decided value enters only u and h, which the interpolator and the estimator
-use only with the sample's valid bit, so no output changes.
+The kit's parts are modeled as follows:
 
-Extra grid read (u_core.u_predictor.select_next, bit 3 of a constant inverted
-in an ``or``). Every regular prediction read also selects the odd macro of
-bank 1, as a read. A read leaves the macro's contents unchanged, and no write
-falls in that cycle: a cell reads the grid in cycle 10 of its slot and writes
-it in cycle 14, so a read and a write of two cells would meet only if their
-slots were 4 cycles apart, and slots are at least 8 cycles apart. The data lands in that
-macro's read register, which is used only in cycle 13 of a cell whose own read
-selected the macro in cycle 10. A read of another cell lands at least 8 cycles
-away, never between a read and its use.
+* sky130_fd_sc_hd__inv_8 inverts;
+* every flip-flop behind a sky130_fd_sc_hd__sdlclkp_4 takes an enable of
+  GATE or SCE on the ungated clock, which is what the latch gives at the
+  rising edge;
+* a macro is cut at its pins or replaced by a model under the kit's name
+  (tests/cases/formal_macros.sv). Cut, its read data is an input common to
+  both copies, and the proof requires csb0 and csb1 to be equal in both copies,
+  as well as web0 and addr0 while port 0 is selected, din0 and wmask0 while it
+  writes and addr1 while port 1 reads, so that both copies would hold and read
+  the same words. The model reads in one cycle, keeps its last word where the
+  kit's model turns unknown (no wrapper captures it then), and starts with
+  zero contents.
 
-Band edge of the window (egret_interpolator.sv, early_in_band stuck at 1).
-The top ahead entry then takes the pending prediction on every shift, where
-the shifts past the band keep its value. The last prediction of a symbol is
-read for cell Kmax − TAPS − 4 (point G_last) and reaches the pending register
-before cell Kmax − TAPS − 2 makes the last shift in the band, which copies it
-into the top entry. No further prediction is read in the symbol, and the pending register
-is next written at the next symbol's start, so on every later shift it holds
-the top entry's own value.
+A unit inside egret_core gets the inputs that egret_core gives it: one entry
+in 8 cycles at most (the front end's slot counter), cell_slot and the copies
+entry_prepared, entry_early and entry_late loaded as egret_core loads them,
+raw grid reads and writes only in cycles 7 and 8 of a cell (egret_estimator),
+and scan enable low. These facts are read from the RTL of egret_core,
+egret_front_end and egret_estimator and are not proved. The input FIFO gets
+both clocks, where in_clk rises again only after core_clk has risen, and reset
+ports held low for 7 rising edges of in_clk and 8 of core_clk at least, each
+through a two-stage synchronizer as in egret_cet. Every other input is free.
 
-Doppler class used (egret_estimator.sv, ``cell_slot[0] && entry.flags[0]``
-inverted for doppler_used and delay_used). The used classes then copy the
-reported classes in every cycle except that of a symbol's first cell, in
-place of that cycle only. The reported classes change only at a symbol end
-cell and at a restart, which sets both copies, and the used classes are read
-only by the symbol report, taken at the end cell. A symbol end is always
-followed by a start cell or a restart before the next end, at least 8 cycles
-later, so at every end cell the used classes equal the reported classes of the
-previous end in both versions.
+The miter goes to ABC's sequential equivalence (register correspondence,
+induction, interpolation, property-directed reachability), so no SMT solver
+decides a proof. A proof that ends undecided or out of time is open, and the
+target fails while any survivor is open. The entry bad_decision_bit12, bit 12
+of the negated Q level in decision_q inverted (a mutant that the bench
+catches), must come out different, and does, in frame 5.
 
-A second draw (``--seed 2``) left six other survivors. Five change no output,
-for these reasons:
+.. list-table::
+   :header-rows: 1
 
-* bit 5 of the low partial product of the equalizer's step multiplier stuck
-  at 0: the high partial product enters shifted by 8 bits, so bit 5 of the sum
-  is that bit alone and carries nothing into bits 12 and up, the only ones
-  used for Q;
-* the synchronizer that carries the read side's enable to the write side
-  losing the reset of its first stage: that stage then follows the enable,
-  which is low throughout an input reset of the minimum length, so both
-  stages leave the reset at 0 as before;
-* the update of waiting_index inverted (every cycle but cycle 20 after the
-  cell enters the equalizer): it copies tag_index, which changes only in
-  cycle 18 of a cell, so in cycle 21, where it is used, it holds the same
-  value;
-* the update of blend_one inverted (every cycle but cycle 7): it follows the
-  late entry, which holds the same cell from cycle 7 to 14, so in cycle 14,
-  where the write-back uses it, it holds the same value;
-* the front end's capture_valid losing its reset: it then takes take_word in
-  every cycle, which is low throughout a core reset because the FIFO's read
-  side is held off, so it leaves the reset at 0 as before.
+   * - Survivor (draw)
+     - Unit and qualifier
+     - Result
+   * - bit 5 of u_step's low partial product stuck at 0 (seed 2)
+     - egret_equalizer
+     - proved, 13 s: the stuck bit has no load, since only bits 12 and up of
+       the sum are taken
+   * - address bit 8 of u_grid_bank2_odd inverted (default)
+     - egret_grid_ram, macro as model
+     - proved from zero contents, 444 s
+   * - capture_valid never reset (seed 2)
+     - egret_front_end
+     - proved, 8 s, with fifo_valid free
+   * - blend_one updated in every cycle but cycle 7 (seed 2)
+     - egret_time_predictor, macros at their pins
+     - proved, 63 s
+   * - waiting_index updated in every cycle but cycle 20 (seed 2)
+     - egret_time_predictor, macros at their pins, waiting_index compared
+       while waiting_valid is high (the interpolator reads it only in the
+       enables waiting_valid && waiting_index == j)
+     - proved, 19 s
+   * - capture stage of u_read_enabled_to_in never reset (seed 2)
+     - egret_cell_fifo with both clocks and resets
+     - proved, 1,166 s
+   * - extra read of bank 1's odd macro (default)
+     - egret_time_predictor, that macro as model, the others at their pins
+     - undecided: no difference in 20 cycles, then out of time at 2,400 s
+   * - ``sliced_q < 1`` in place of ``sliced_q < 0`` (default)
+     - egret_equalizer, every output but decision_q, and a weight of 0 in
+       cycle 7 of every cell whose decision of cycle 4 differs
+     - undecided: reachability stopped at frame 11 after 1,200 s, and no difference in 17 cycles
+   * - doppler_used and delay_used updated in every cycle but a symbol's
+       first cell (default)
+     - egret_estimator
+     - undecided: reachability stopped at frame 42 after 1,200 s, and no difference in 45 cycles
+   * - early_in_band stuck at 1 (default)
+     - egret_interpolator
+     - undecided: out of time at 2,400 s
+   * - bit 32 of time_energy stuck at 0 (default)
+     - none
+     - argued below
+   * - bit 15 of the scaled level stuck at 0 in the slicer's Q distance
+       (seed 2)
+     - none
+     - changes outputs, see below
 
-The sixth, bit 15 of the scaled level stuck at 0 in the slicer's Q distance,
-does change outputs, but only for a decided cell whose level times es reaches
-2^27, which needs an estimate of at least 7.4 times the unit (rotated 16-QAM)
-to 9.5 times (QPSK). No case drives the channel that high, and none is planned,
-because the cells would then clip at the 12-bit input.
+The figures are those of the proof runs in the record Proofs of the mutant
+survivors, on the RTL of c2dd295.
+
+These steps stay argued, and so does each survivor that its proof left undecided:
+
+* Grid address bit. The proof starts both macros empty. With other power-up
+  contents the mutant reads word a XOR 256 where the RTL reads word a, which
+  differs only for a word that no write has set since power-up. No such word
+  reaches an estimate: after every restart the symbol with n = 0 uses no
+  prediction and writes every point of the band, and the symbol with n = 1
+  uses G1 alone, with G2 forced to zero.
+* Time energy bit 32. A symbol-lag term adds ``(|hs_l|² + |hs_l−1|²) >> 1`` with
+  each axis of hs between −2048 and 2047, so a term is at most 2^23. A term
+  comes from every twelfth cell of a symbol, at most 3456 / 12 + 1 = 289 of
+  them, and the first cell of every symbol clears the sum. The largest sum,
+  289 · 2^23 = 2,424,307,712, is below 2^32, so bit 32 is never set. A proof
+  would need the number of cells in a symbol, which the estimator's ports do
+  not bound, and about 49,000 cycles to set the bit with free entries.
+* Extra grid read. Every regular prediction read also selects the odd macro
+  of bank 1, as a read. A read leaves the macro's contents unchanged, and no
+  write falls in that cycle: a cell reads the grid in cycle 10 of its slot and
+  writes it in cycle 14, so a read and a write of two cells would meet only if
+  their slots were 4 cycles apart, and slots are at least 8 cycles apart. The
+  data lands in that macro's read register, which is used only in cycle 13 of
+  a cell whose own read selected the macro in cycle 10. A read of another cell
+  lands at least 8 cycles away, never between a read and its use.
+* Sign of zs = 0. Only a Q axis with zs_Q = 0 is decided differently, as −m in
+  place of +m. With zs_Q = 0 the level index is 0 unless L_0 + L_1 = 0, and
+  the axis's distance is L of that index. For every constellation m_0 equals
+  the weight step q, so the distance is Q, or 0 with Q = 0 when
+  L_0 + L_1 = 0. In both cases D < Q fails, the weight is 0 and the pilot
+  former marks the sample invalid. The interpolator and the estimator use a
+  sample only with its valid bit, the estimator storing that bit with the raw
+  sample in bank 3.
+* Band edge of the window. The top ahead entry then takes the pending
+  prediction on every shift, where the shifts past the band keep its value.
+  The last prediction of a symbol is read for cell Kmax − TAPS − 4 (point
+  G_last) and reaches the pending register before cell Kmax − TAPS − 2 makes
+  the last shift in the band, which copies it into the top entry. No further
+  prediction is read in the symbol, and the pending register is next written
+  at the next symbol's start, so on every later shift it holds the top entry's
+  own value. The argument rests on the order of the indices in a symbol, which the
+  proof's free entries do not follow.
+* Doppler class used. The used classes then copy the reported classes in
+  every cycle except that of a symbol's first cell, in place of that cycle
+  only. The reported classes change only at a symbol end cell and at a
+  restart, which sets both copies, and the used classes are read only by the
+  symbol report, taken at the end cell. A symbol end is always followed by a
+  start cell or a restart before the next end, at least 8 cycles later, so at
+  every end cell the used classes equal the reported classes of the previous
+  end in both versions. The argument rests on the order of start and end cells,
+  which the proof's free entries do not follow.
+
+Bit 15 of the scaled level stuck at 0 in the slicer's Q distance changes
+outputs under legal inputs. Boost-4/3 pilots received as ±(2044 + 2044j) give
+an estimate of 24528 on each axis, so es = 36720 and, in rotated 16-QAM,
+L_7 = 43416, with bit 15 set. The cell y = −1867 + 1758j is then decided on
+levels 0 and 7 at D = 259 against Q = 1048, so at weight 128, and at weight 0
+without bit 15. ``make slicer-test`` (tb/egret_slicer_tb.sv) drives this cell
+into egret_equalizer and fails on a copy without the bit. Being outside the
+bench, it does not count for the mutant check, which keeps the survivor until
+a case drives such a cell at the ports.
 
 The default draw on the RTL with held lattice points (12be311) caught 25 of 30
 in its first group, below the bar. Besides the survivors above it left
