@@ -393,7 +393,19 @@ def abc_prove(entry, files, folder):
     else:
         result = "UNKNOWN"
     frame = re.findall(r"asserted in frame (\d+)", log)
-    return {"status": result, "detail": header, "step": frame[-1] if frame else ""}
+    reached = re.findall(r"Reached timeout \(\d+ seconds\) in frame (\d+)", log)
+    detail = f"{header}; reachability to frame {reached[-1]}" if reached and result == "UNKNOWN" else header
+    if result == "UNKNOWN" and "bound" in entry:
+        code = run(["yosys-abc", "-c", f"read_aiger miter.aig; {entry['bound']} -v"], folder / "bound.log", folder,
+                   timeout=timeout)
+        bound = (folder / "bound.log").read_text()
+        if "was asserted in frame" in bound:
+            result = "FAIL"
+            frame = re.findall(r"asserted in frame (\d+)", bound)
+        else:
+            depth = re.findall(r"No output asserted in (\d+) frames", bound)
+            detail += f"; no difference in {depth[-1]} cycles" if depth else "; bound not reached"
+    return {"status": result, "detail": detail, "step": frame[-1] if frame else ""}
 
 
 def sby_prove(entry, files, folder):
@@ -511,15 +523,15 @@ def main():
         if outcome in ("open", "missed", "argued"):
             bad += 1
         rows.append((entry["name"], entry.get("unit", ""), entry.get("engine", "abc"), result["status"], outcome,
-                     result["seconds"], result["step"]))
+                     result["seconds"], result["step"], result.get("detail", "")))
         print(f"{entry['name']:<24} {entry.get('unit', ''):<22} {entry.get('engine', 'abc'):<10} "
-              f"{result['status']:<8} {outcome:<8} {result['seconds']:>6} s")
+              f"{result['status']:<8} {outcome:<8} {result['seconds']:>6} s  {result.get('detail', '')}")
     for survivor in unmatched:
         bad += 1
         print(f"no entry: {Path(survivor['folder']).name} #{survivor['number']}: {survivor['change']}")
     with open(out / "results.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["name", "unit", "engine", "status", "outcome", "seconds", "step"])
+        writer.writerow(["name", "unit", "engine", "status", "outcome", "seconds", "step", "detail"])
         writer.writerows(rows)
     proved = sum(1 for row in rows if row[4] == "proved")
     print(f"prove-mutants: {proved} proved, {bad} open or missed, {len(unmatched)} without an entry")
