@@ -364,18 +364,104 @@ The raw samples of carriers k mod 12 = 0 are kept for one symbol in the
 otherwise unused words of the bank 3 grid macros, with a flag for a missing
 sample.
 
-At each symbol end, for each correlation whose count N has reached MIN_TERMS,
-the sums are normalized with the least shift s for which E >> s < 2^15, as
-R' = R >> s and E' = E >> s, and the class is the number of thresholds j (0 to
-14) with R'·2^15 < T_j·E'. The symbol-lag correlation uses DOPPLER_THRESHOLD
-and selects the Doppler class. The carrier-lag correlation uses
-LAG2_THRESHOLD at lag 2 and LAG3_THRESHOLD at lag 3 and selects the
-delay-spread class. A correlation below its count leaves its class as it was,
-and so does the carrier-lag correlation of a symbol without a lag, whatever
-MIN_TERMS.
+One symbol's symbol-lag correlation is not enough to select the Doppler class.
+Every carrier sees the same few Doppler components of each path, so the beat
+between them moves the correlation of one symbol by several classes at 0.08 to
+0.14 cycles per symbol, and no sum over the carriers can remove it. The
+symbol-lag sums are therefore averaged over symbols before the class is
+selected. The average is the pair S_R (signed, 37 bits) and S_E (unsigned, 36
+bits). At the end of a symbol whose count N_t has reached MIN_TERMS, both are
+updated with K = 4 and arithmetic shifts (a negative S_R rounds towards minus
+infinity):
+
+* S_R ← S_R − (S_R >> K) + R_t;
+* S_E ← S_E − (S_E >> K) + E_t.
+
+A symbol with N_t below MIN_TERMS leaves S_R, S_E and the Doppler class as they
+were. This is the case for the first symbol of every frame, which has no
+symbol-lag terms, and for data symbols without decisions, in which only
+carriers 0 and Kmax carry a sample in two symbols running (no pattern has
+Dy = 1). A restart and a core reset clear S_R and S_E, while a frame start
+keeps them.
+
+At each symbol end a class is selected from a correlation pair (R, E), which is
+(S_R, S_E) after the update for the Doppler class and the symbol's own (R_f,
+E_f) for the delay-spread class. The pair is normalized with the least shift s
+for which E >> s < 2^15, as R' = R >> s and E' = E >> s, and the class is the
+number of thresholds j (0 to 14) with R'·2^15 < T_j·E'. The Doppler class uses
+DOPPLER_THRESHOLD and is selected only when N_t has reached MIN_TERMS. The
+delay-spread class uses LAG2_THRESHOLD at lag 2 and LAG3_THRESHOLD at lag 3
+and is selected only when N_f has reached MIN_TERMS. A symbol without a lag
+leaves the delay-spread class as it was, whatever MIN_TERMS.
+
+The widths follow from the terms. Each axis of hs lies between −2048 and 2047,
+so a term of E is at most 2^23 and a term of R is no larger in magnitude than
+the E term beside it. A symbol has at most 3456 / 12 + 1 = 289 symbol-lag terms,
+so R_t and E_t stay below 289·2^23 < 2^31.2, and the average stays below 2^K
+times that, 2^35.2. For the same reason |S_R| ≤ S_E holds after every update,
+so R' always fits in 17 bits.
 
 The classes selected at the end of symbol l are used from symbol l + 2, so the
 next symbol never waits for the estimator or for the coefficient load.
+
+The delay-spread class is not averaged. The carrier-lag correlation of one
+symbol sums about 280 products across the band, and the products of two paths
+rotate with their delay difference from carrier to carrier, so one symbol
+already averages the cross terms that the symbol lag cannot. The lag also
+changes between P2 symbols and symbols with decisions, which an average over
+symbols would mix.
+
+Settling and following
+~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol counts towards the average when its N_t reaches MIN_TERMS: a P2 symbol
+other than a frame's first, and a data or frame closing symbol with decisions.
+With pilots alone only the P2 symbols count, 7 in a 2K frame and 3 in a 4K
+frame.
+
+The average starts from zero after a restart. The ratio S_R / S_E therefore has
+no start-up bias, and the first counted symbol selects from its own
+correlation, as the class did before averaging. Each symbol's weight in the
+average then falls by 15/16 for every later counted symbol. The model's sweep
+takes the class as settled from symbol 16 after a restart (15 counted symbols
+in a 2K frame), and from there a steady channel holds its class within one
+class of its median at every Doppler of the sweep, 0 to 0.14 cycles per symbol.
+
+After a step of the Doppler the averaged correlation moves a share
+1 − (15/16)^m of the way to its new value in m counted symbols, as long as the
+channel power stays the same. The class comes within one class of its new value
+when the correlation passes the threshold one class short of it. With the
+thresholds of Egret-CET reference model (Jakes correlation J0(2π·ν), classes
+0.01 cycles per symbol apart) this takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (cycles per symbol)
+     - Correlation
+     - Threshold passed
+     - Counted symbols
+   * - 0.02 to 0.12
+     - 0.996 to 0.863
+     - 0.893 (class 11)
+     - 23
+   * - 0.12 to 0.02
+     - 0.863 to 0.996
+     - 0.987 (class 3)
+     - 41
+   * - 0.04 to 0.08
+     - 0.984 to 0.938
+     - 0.958 (class 7)
+     - 13
+   * - 0.08 to 0.04
+     - 0.938 to 0.984
+     - 0.969 (class 5)
+     - 17
+
+A step down takes longer because the classes of low Doppler lie closer in
+correlation (0.006 apart near class 3, against 0.022 near class 12). With
+pilots alone only the P2 symbols count, so the slowest step above takes about
+6 frames in 2K and 14 in 4K.
 
 Pipeline and decision loop
 --------------------------
