@@ -87,6 +87,8 @@ class Mode:
 
 
 class EgretModel:
+    average_shift = 4
+
     def __init__(self, taps=12, trace=None):
         if taps not in (12, 14, 16):
             raise ValueError("TAPS must be 12, 14 or 16")
@@ -501,8 +503,10 @@ class EgretModel:
 
     # estimator
 
-    def _clear_estimator(self):
+    def _clear_estimator(self, averages=True):
         self.sums = {"time": [0, 0, 0], "carrier": [0, 0, 0]}
+        if averages:
+            self.time_average = [0, 0]
 
     def _estimate(self, k, sample):
         scaled = None if sample is None else (sample[0] >> 4, sample[1] >> 4)
@@ -535,10 +539,7 @@ class EgretModel:
         sums[1] += (first[0] ** 2 + first[1] ** 2 + second[0] ** 2 + second[1] ** 2) >> 1
         sums[2] += 1
 
-    def _select(self, name, thresholds, current):
-        correlation, energy, count = self.sums[name]
-        if count < self.mode.min_terms:
-            return current
+    def _select(self, correlation, energy, thresholds):
         shift = 0
         while energy >> shift >= 1 << 15:
             shift += 1
@@ -549,12 +550,22 @@ class EgretModel:
     def _symbol_end(self):
         mode = self.mode
         doppler_next, delay_next = self.doppler_selected, self.delay_selected
-        self.doppler_selected = self._select("time", self.thresholds[0], self.doppler_selected)
-        if self.decisions:
-            self.delay_selected = self._select("carrier", self.thresholds[1], self.delay_selected)
-        elif self.symbol_type == SYMBOL_P2:
-            self.delay_selected = self._select("carrier", self.thresholds[2], self.delay_selected)
-        self._clear_estimator()
+
+        # symbol-lag averages, S = S - (S >> K) + R
+        correlation, energy, count = self.sums["time"]
+        if count >= mode.min_terms:
+            average = self.time_average
+            average[0] += correlation - (average[0] >> self.average_shift)
+            average[1] += energy - (average[1] >> self.average_shift)
+            self.doppler_selected = self._select(average[0], average[1], self.thresholds[0])
+
+        correlation, energy, count = self.sums["carrier"]
+        if count >= mode.min_terms:
+            if self.decisions:
+                self.delay_selected = self._select(correlation, energy, self.thresholds[1])
+            elif self.symbol_type == SYMBOL_P2:
+                self.delay_selected = self._select(correlation, energy, self.thresholds[2])
+        self._clear_estimator(averages=False)
         report = (
             self.doppler_used
             | self.delay_used << 4

@@ -282,3 +282,50 @@ def test_decisions_reproduced():
     assert case.model.decided_cells > 1000
     with open(os.path.join(ROOT, "tests", "cases", "frames.vec")) as handle:
         assert case.text() == handle.read()
+
+
+# Doppler class from the average over symbols
+
+
+def end_symbol(model, time_sums):
+    model.sums["time"] = list(time_sums)
+    model._symbol_end()
+    model.state = "closed"
+    model.feed(0x01, 0, 0)
+
+
+def test_doppler_average():
+    model = EgretModel()
+    thresholds = [32768 - 2048 * (j + 1) for j in range(15)]
+    configure(model, [(0x000, 0x0000), (0x004, 4)] + [(0x040 + j, t) for j, t in enumerate(thresholds)])
+    model.feed(0x05, 0, 0)
+    assert model.time_average == [0, 0]
+
+    # first counted symbol: its own ratio, 3000 / 4000 = 0.75
+    end_symbol(model, (3000, 4000, 4))
+    assert model.time_average == [3000, 4000]
+    assert model.doppler_selected == sum(1 for t in thresholds if 3000 * 32768 < t * 4000)
+
+    # below MIN_TERMS the average and the class stay
+    selected = model.doppler_selected
+    end_symbol(model, (-4000, 4000, 3))
+    assert model.time_average == [3000, 4000]
+    assert model.doppler_selected == selected
+
+    # S - (S >> 4) + R, with the shift rounding towards minus infinity
+    end_symbol(model, (-50000, 60000, 4))
+    assert model.time_average == [3000 - 187 - 50000, 4000 - 250 + 60000]
+    end_symbol(model, (0, 0, 4))
+    assert model.time_average == [-47187 + 2950, 63750 - 3984]
+
+    # normalized by the least shift that brings S_E below 2^15
+    correlation, energy = -44237 >> 1, 59766 >> 1
+    assert model.doppler_selected == sum(1 for t in thresholds if correlation * 32768 < t * energy)
+    assert model.doppler_selected == 15
+
+    # a restart clears the average
+    configure(model, [(0x000, 0x0004)])
+    model.state = "closed"
+    model.feed(0x01, 0, 0)
+    assert model.restarted
+    assert model.time_average == [0, 0]
