@@ -176,7 +176,7 @@ decided cells.
        going to 12 to 15
    * - workload
      - 31,341
-     - 3,380
+     - 3,329
      - 4K PP4 over 9 symbols with a Doppler ramp, rotated QPSK, 16-QAM and
        rotated 16-QAM with decisions, frame coefficients in the next frame
    * - total
@@ -195,7 +195,7 @@ Figures
 -------
 
 ``python3 -m model.figures`` runs the experiments below in four processes in
-about 20 seconds and prints the tables quoted here. Errors are mean |Ĥ − H|²
+about two minutes and prints the tables quoted here. Errors are mean |Ĥ − H|²
 over the data cells, where the channel power is 1.
 
 Acquisition is measured after a pattern change into a data symbol (2K, 64-QAM,
@@ -240,32 +240,142 @@ channel's delays. Pilots restore only their own points and the few behind them
 in the window. With decisions every carrier gives a sample, and the drift does
 not occur.
 
-The sweeps run 2K PP2 QPSK at 30 dB over 14 symbols and list the class selected
-at each symbol end (the first one is the default class).
+The Doppler sweep runs 2K PP2 QPSK at 30 dB over 48 symbols (8 P2 symbols,
+then data symbols with decisions) on six paths 0.01 Tu apart, and lists the
+class selected at each symbol end. The first entry is the default class, since
+a frame's first symbol has no symbol-lag terms. Each channel is run twice, with
+the specified average over symbols (K = 4) and with the class taken from one
+symbol's correlation alone, as first specified (the comparison model
+``SingleSymbolModel``, K = 0). The spread is the least and the greatest class
+minus the median, from symbol 16 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ν (cycles per symbol)
+     - Design class
+     - One symbol: median, spread
+     - Averaged: median, spread
+   * - 0.00
+     - 0
+     - 0, 0 to 0
+     - 0, 0 to 0
+   * - 0.02
+     - 2
+     - 3, −2 to +2
+     - 2, 0 to +1
+   * - 0.04
+     - 4
+     - 4, −1 to +1
+     - 4, 0 to 0
+   * - 0.06
+     - 6
+     - 5, −2 to +4
+     - 5, 0 to +1
+   * - 0.08
+     - 8
+     - 9, −4 to +6
+     - 9, −1 to 0
+   * - 0.10
+     - 10
+     - 10, −5 to +5
+     - 10, −1 to +1
+   * - 0.12
+     - 12
+     - 11, −5 to +4
+     - 11, −1 to +1
+   * - 0.14
+     - 14
+     - 15, −8 to 0
+     - 15, 0 to 0
+
+The classes selected with the average, from the same run:
 
 .. code-block:: text
 
-   nu=0.00 design class  0 median  0:  2  0  0  0  0  0  0  0  0  0  0  0  0  0
-   nu=0.02 design class  2 median  1:  2  0  0  0  1  1  1  1  2  2  2  3  3  3
-   nu=0.04 design class  4 median  5:  2  4  4  4  4  5  5  6  6  6  5  5  4  4
-   nu=0.06 design class  6 median  6:  2  6  6  5  5  4  4  5  5  6  7  7  7  6
-   nu=0.08 design class  8 median  9:  2  9  7  6  7  9 11 13 11  9  7  6  7  9
-   nu=0.10 design class 10 median 11:  2 14 11  9 10 12 14 15 12  9  7  7  9 12
-   nu=0.12 design class 12 median 10:  2  7  8 13 15 13  7  6 11 15 14 10  7  9
-   nu=0.14 design class 14 median 15:  2 15 13 11 15 15 13 13 15 15 12 11 15 15
+   nu=0.00:  2  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+   nu=0.02:  2  0  0  0  0  1  1  1  1  1  1  1  1  2  2  2  2  2  2  2  2  2  2  3  2  2  2  2  2  2  2  2  2  2  2  2  2  2  2  2  2  2  2  3  3  3  3  3
+   nu=0.04:  2  4  4  4  4  4  5  5  5  5  5  5  5  5  5  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4  4
+   nu=0.06:  2  6  6  5  5  5  5  5  5  5  5  5  6  6  6  5  5  5  5  5  5  5  6  6  6  6  6  6  6  6  6  5  5  5  5  5  5  5  5  5  5  5  5  5  5  6  6  6
+   nu=0.08:  2  9  8  7  7  7  8  9  9  9  9  8  8  8  9  9  9  9  9  8  8  8  9  9  9  9  9  8  8  8  9  9  9  9  8  8  8  9  9  9  9  9  9  9  9  9  9  9
+   nu=0.10:  2 14 13 11 11 11 12 12 12 11 10 10 10 10 10 11 11 11 10 10 10 11 11 11 11 10 10 10 10 10 10 10 10 10 10 10 10 10 10 10  9 10 10 10 10 10 10 10
+   nu=0.12:  2  7  7  9 11 11 10  9 10 10 11 11 10 10 10 10 11 11 11 11 11 11 11 11 11 11 11 11 11 11 11 12 12 11 11 11 11 11 11 11 11 10 11 11 11 11 11 11
+   nu=0.14:  2 15 15 14 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15 15
+
+The first 14 symbols of the single-symbol runs are the sweep as it stood before
+the average:
+
+.. code-block:: text
+
+   nu=0.00:  2  0  0  0  0  0  0  0  0  0  0  0  0  0
+   nu=0.02:  2  0  0  0  1  1  1  1  2  2  2  3  3  3
+   nu=0.04:  2  4  4  4  4  5  5  6  6  6  5  5  4  4
+   nu=0.06:  2  6  6  5  5  4  4  5  5  6  7  7  7  6
+   nu=0.08:  2  9  7  6  7  9 11 13 11  9  7  6  7  9
+   nu=0.10:  2 14 11  9 10 12 14 15 12  9  7  7  9 12
+   nu=0.12:  2  7  8 13 15 13  7  6 11 15 14 10  7  9
+   nu=0.14:  2 15 13 11 15 15 13 13 15 15 12 11 15 15
+
+One symbol's lag-1 correlation is that of the channel's instantaneous phase
+change, which the beat between the sinusoids of each path moves by up to eight
+classes from 0.08 cycles per symbol up. With the average every Doppler of the
+sweep holds within one class of its median from symbol 16 on. The medians stay
+within one class of the design class. Where they differ, the eight sinusoids of
+each path give a Doppler spectrum that is not quite the Jakes spectrum the
+thresholds assume.
+
+The step experiment runs the same channel (seed 450) for 128 symbols and
+changes the Doppler of every path before symbol 24. The table gives the
+symbols after the step until the class first comes within one class of the
+median of the last 32 symbols, against the counted symbols that Egret-CET
+design specification, section Doppler and delay-spread estimator, derives for
+the design correlations. Symbol 64 starts a frame and does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (cycles per symbol)
+     - Final median
+     - Symbols to within one class
+     - Derived
+   * - 0.02 to 0.12
+     - 12
+     - 23
+     - 23
+   * - 0.12 to 0.02
+     - 2
+     - 33
+     - 41
+   * - 0.04 to 0.08
+     - 8
+     - 10
+     - 13
+   * - 0.08 to 0.04
+     - 4
+     - 11
+     - 17
+
+The measured times differ from the derived ones because this channel's own
+correlations are not the design values (before the steps from 0.12, 0.04 and
+0.08 its class was 13, 5 and 9), and because its power changes from symbol to
+symbol, which weights each symbol's share of the average. Every measured step
+was followed no later than derived.
+
+The delay-spread sweep runs nine equal paths over the spread, with the same
+waveform over 14 symbols. Its class is not averaged.
+
+.. code-block:: text
+
    spread=0.0156 Tu design class  0 median  0:  0  0  0  0  0  0  0  0  0  0  0  0  0  0
    spread=0.0312 Tu design class  1 median  1:  1  1  1  1  1  1  1  1  1  1  1  1  1  1
    spread=0.0625 Tu design class  3 median  2:  2  2  2  2  2  2  2  2  2  2  3  3  3  3
    spread=0.0938 Tu design class  5 median  4:  4  4  4  4  4  4  4  4  4  4  4  4  4  4
    spread=0.1250 Tu design class  7 median  8:  8  8  8  8  8  8  9  9  7  8  8  8  8  8
-   spread=0.1562 Tu design class  9 median 12: 10 10 10 11 11 11 12 12 15 15 15 15 13 12
+   spread=0.1562 Tu design class  9 median 12: 10 10 10 11 11 11 12 12 15 15 15 15 15 11
    spread=0.1875 Tu design class 11 median 12: 11 11 11 11 11 12 12 12 14 15 15 15 15 15
    spread=0.2500 Tu design class 15 median 15: 14 14 15 15 15 15 15 15 15 15 15 15 15 15
 
-Both classes follow on the median. The Doppler class scatters by several
-classes from 0.08 cycles per symbol up, because one symbol's lag-1 correlation
-is that of the channel's instantaneous phase change, and no averaging over
-symbols is specified. The delay-spread class rises above the design for the
+The delay-spread class follows on the median. It rises above the design for the
 larger spreads once the data symbols (lag 2) take over from the P2 symbols
 (lag 3).
 
@@ -278,10 +388,10 @@ The six directed experiments gave:
      - Result
    * - 1. Odd-carrier samples fused into even points (4K PP1 64-QAM, echo at
        Tu/8, 40 dB, data symbols 6 to 13)
-     - As specified, the error within two carriers of a pilot is −6.3 dB for
-       even pilots and −9.8 dB for odd ones (−14.4 and −16.0 dB over all data
+     - As specified, the error within two carriers of a pilot is −6.2 dB for
+       even pilots and −9.7 dB for odd ones (−14.3 and −16.0 dB over all data
        cells). Taking an odd carrier's innovation against Ĥ(2g) instead gives
-       +4.2 and +4.8 dB, so the specified rule is the one that works. Both
+       +4.4 and +5.0 dB, so the specified rule is the one that works. Both
        figures are dominated by the drift of pilots-only operation.
    * - 2. Pilots-only tracking after a step of every path phase (4K PP7
        64-QAM, paths 0.03 Tu apart)
@@ -318,6 +428,7 @@ Unit tests
 ``python3 -m pytest tests/test_model.py`` runs in about 5 seconds. Besides the
 constants, pilot positions, an exactly equalized flat channel (H = 3060/4096,
 for which both the P2 and the 4/3 pilot gains give exact samples), register
-read-back, status packets and the order check, it regenerates the frames,
+read-back, status packets, the order check and the Doppler average (its
+update, floor shift, MIN_TERMS hold and restart), it regenerates the frames,
 resets and random_start cases and compares them with the committed files, so
 any change of a rounding rule fails it.

@@ -113,17 +113,52 @@ def acquisition(pattern):
 # class selection sweeps
 
 
-def sweep_doppler(nu):
+class SingleSymbolModel(EgretModel):
+    """Variant for comparison only: the Doppler class from each symbol's lag-1 correlation alone."""
+
+    average_shift = 0
+
+
+SWEEP_SYMBOLS = 48
+SETTLED = 16
+
+
+def sweep_doppler(nu, model_class=EgretModel):
     class_tables = ClassTables(TAPS, gap=gap(0))
     waveform = Waveform(fft_4k=0, pattern=1, constellation=QPSK)
-    model = new_model(class_tables, waveform, acquisition=0, default_class=0x22)
+    model = new_model(class_tables, waveform, acquisition=0, default_class=0x22, model_class=model_class)
     paths = [(0.01 * j, 0.8 ** j, nu) for j in range(6)]
     transmission = Transmission(Channel(paths, seed=400 + int(nu * 1000), snr_db=30), seed=401)
     selected = []
-    for symbol in range(14):
+    for symbol in range(SWEEP_SYMBOLS):
         result = run_symbol(model, transmission, waveform, frame_start=symbol == 0)
         selected.append(result.doppler_selected)
-    return nu, selected
+    return nu, model_class.average_shift, selected
+
+
+# Doppler steps, 2K PP2 QPSK with decisions in every symbol after the P2 symbols
+
+STEP_SYMBOL = 24
+STEP_SYMBOLS = 128
+
+
+def doppler_step(before, after):
+    class_tables = ClassTables(TAPS, gap=gap(0))
+    waveform = Waveform(fft_4k=0, pattern=1, constellation=QPSK)
+    model = new_model(class_tables, waveform, acquisition=0, default_class=0x22)
+    speed = lambda t: before if t < STEP_SYMBOL - 0.5 else after
+    paths = [(0.01 * j, 0.8 ** j, speed) for j in range(6)]
+    transmission = Transmission(Channel(paths, seed=450, snr_db=30), seed=451)
+    selected = []
+    for symbol in range(STEP_SYMBOLS):
+        result = run_symbol(model, transmission, waveform, frame_start=symbol % 64 == 0)
+        selected.append(result.doppler_selected)
+    final = int(np.median(selected[-32:]))
+    followed = next(
+        (symbol - STEP_SYMBOL for symbol in range(STEP_SYMBOL, STEP_SYMBOLS) if abs(selected[symbol] - final) <= 1),
+        None,
+    )
+    return before, after, selected, final, followed
 
 
 def sweep_delay(spread):
@@ -304,7 +339,10 @@ def main():
     arguments = parser.parse_args()
 
     jobs = [(acquisition, (p,)) for p in range(8)]
-    jobs += [(sweep_doppler, (nu,)) for nu in (0.0, 0.02, 0.04, 0.06, 0.08, 0.10, 0.12, 0.14)]
+    dopplers = (0.0, 0.02, 0.04, 0.06, 0.08, 0.10, 0.12, 0.14)
+    jobs += [(sweep_doppler, (nu, SingleSymbolModel)) for nu in dopplers]
+    jobs += [(sweep_doppler, (nu,)) for nu in dopplers]
+    jobs += [(doppler_step, steps) for steps in ((0.02, 0.12), (0.12, 0.02), (0.04, 0.08), (0.08, 0.04))]
     jobs += [(sweep_delay, (s,)) for s in (1 / 64, 2 / 64, 4 / 64, 6 / 64, 8 / 64, 10 / 64, 12 / 64, 16 / 64)]
     jobs += [(odd_pilots, (v,)) for v in (False, True)]
     jobs += [(tracking_step, (nu,)) for nu in (0.002, 0.005, 0.01)]
@@ -330,10 +368,18 @@ def main():
 
     print()
     print("Doppler sweep (2K PP2 QPSK, 30 dB): class selected after each symbol end")
-    for nu, selected in grouped["sweep_doppler"]:
+    print(f"spread: least and greatest class minus the median, from symbol {SETTLED} on")
+    for nu, shift, selected in grouped["sweep_doppler"]:
         expected = round(nu / DOPPLER_STEP)
-        median = int(np.median(selected[1:]))
-        print(f"nu={nu:.2f} design class {expected:2d} median {median:2d}: {' '.join(f'{c:2d}' for c in selected)}")
+        settled = selected[SETTLED:]
+        median = int(np.median(settled))
+        rule = "one symbol" if shift == 0 else f"average K={shift}"
+        print(f"nu={nu:.2f} {rule:13s} design class {expected:2d} median {median:2d} "
+              f"spread {min(settled) - median:+d} {max(settled) - median:+d}: {' '.join(f'{c:2d}' for c in selected)}")
+    print(f"Doppler steps before symbol {STEP_SYMBOL} (same channel, K={EgretModel.average_shift})")
+    for before, after, selected, final, followed in grouped["doppler_step"]:
+        print(f"{before:.2f} to {after:.2f}: final median {final:2d}, within one class of it "
+              f"{followed} symbols after the step: {' '.join(f'{c:2d}' for c in selected)}")
     print("Delay-spread sweep (nine equal paths over the spread, 2K PP2 QPSK, 30 dB)")
     for spread, selected in grouped["sweep_delay"]:
         expected = max(0, round(spread / DELAY_STEP) - 1)
