@@ -189,16 +189,22 @@ module egret_estimator (
     end
   end
 
-  // sums of the symbol, started anew by its first cell
+  // Sums of the symbol, started anew by its first cell. The symbol-lag sums
+  // start from the kept average less its leak, S - (S >> 4), so that they end
+  // the symbol on the updated average.
+  localparam int AVERAGE_SHIFT = 4;
+
   logic               carrier_term;
   logic               time_term;
   logic               symbol_first;
   logic signed [36:0] carrier_correlation;
   logic [35:0]        carrier_energy;
   logic [11:0]        carrier_count;
-  logic signed [33:0] time_correlation_sum;
-  logic [32:0]        time_energy;
+  logic signed [36:0] time_correlation_sum;
+  logic [35:0]        time_energy;
   logic [11:0]        time_count;
+  logic signed [36:0] time_start_correlation;
+  logic [35:0]        time_start_energy;
 
   assign symbol_first = entry_late.flags[0];
   assign carrier_term = (lag_two || lag_three) && sample_valid && partner_valid;
@@ -248,10 +254,10 @@ module egret_estimator (
   end
 
   always_ff @(posedge time_clock) begin
-    time_correlation_sum <= (symbol_first ? 34'sd0 : time_correlation_sum)
-                            + (time_term ? 34'(time_correlation) : 34'sd0);
-    time_energy <= (symbol_first ? 33'd0 : time_energy)
-                   + (time_term ? 33'(time_term_energy) : 33'd0);
+    time_correlation_sum <= (symbol_first ? time_start_correlation : time_correlation_sum)
+                            + (time_term ? 37'(time_correlation) : 37'sd0);
+    time_energy <= (symbol_first ? time_start_energy : time_energy)
+                   + (time_term ? 36'(time_term_energy) : 36'd0);
     time_count <= (symbol_first ? 12'd0 : time_count) + 12'(time_term);
   end
 
@@ -302,7 +308,7 @@ module egret_estimator (
 
   always_ff @(posedge clock) begin
     if (ending) begin
-      time_shift <= normal_shift(36'(time_energy));
+      time_shift <= normal_shift(time_energy);
       carrier_shift <= normal_shift(carrier_energy);
     end
     if (cell_slot[ENTER + 16] && closing) begin
@@ -349,6 +355,20 @@ module egret_estimator (
   logic restart_now;
 
   assign restart_now = cell_slot[0] && entry.restart;
+
+  // symbol-lag average, kept as the next symbol's start
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      time_start_correlation <= 37'sd0;
+      time_start_energy <= 36'd0;
+    end else if (restart_now) begin
+      time_start_correlation <= 37'sd0;
+      time_start_energy <= 36'd0;
+    end else if (ending && time_count >= closing_min_terms) begin
+      time_start_correlation <= time_correlation_sum - (time_correlation_sum >>> AVERAGE_SHIFT);
+      time_start_energy <= time_energy - (time_energy >> AVERAGE_SHIFT);
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -510,6 +530,12 @@ module egret_estimator (
   end
 
   assert property (@(posedge clock) disable iff (!reset_n || !read_check_armed) reading |-> since_end < 6'd8);
+
+  // The front end holds a restarted symbol's first cell for the coefficient
+  // load, so the last symbol end has passed its cycle 15 before a restart
+  // clears the average.
+  assert property (@(posedge clock) disable iff (!reset_n || !read_check_armed)
+                   restart_now |-> !(|cell_slot[ENTER + 14:1]));
 
   // symbol report, taken as the end cell arrives
   always_ff @(posedge clock) begin
