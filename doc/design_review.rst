@@ -184,3 +184,36 @@ Second review
        and in the first symbol after a restart, and a1 = 1, a2 = 0 in the
        second.
      - model figure S6, bench runs test=frames and test=restart
+
+Later findings
+--------------
+
+The finding below came from the reference model's class sweep after RTL
+freeze, and its fix changes the estimator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - 2K PP2 QPSK at 30 dB, six paths at a steady 0.12 cycles per symbol:
+       the Doppler class, taken from one symbol's lag-1 correlation, ran
+       7 8 13 15 13 7 6 11 15 14 10 7 9, so most symbols were given a
+       predictor for the wrong Doppler. From 0.08 cycles per symbol up the
+       class scattered by up to eight classes.
+     - The Doppler class is selected from a first-order average of the
+       symbol-lag sums over symbols (K = 4), cleared at a restart, with no
+       added cycle at the symbol end. Every Doppler of the sweep then holds
+       within one class of its median from symbol 16 after a restart, and a
+       step from 0.02 to 0.12 cycles per symbol is followed within 23
+       symbols (33 for the step back). The delay-spread class is left as it
+       was.
+     - model Doppler sweep and step experiment, model unit test of the
+       average, bench runs test=doppler, test=frames, test=pilots and
+       test=workload
