@@ -401,6 +401,11 @@ so R_t and E_t stay below 289·2^23 < 2^31.2, and the average stays below 2^K
 times that, 2^35.2. For the same reason |S_R| ≤ S_E holds after every update,
 so R' always fits in 17 bits.
 
+The estimator keeps S − (S >> K) in place of S, as the value from which the
+next symbol's symbol-lag sums start. The sums then end each symbol on the
+updated average, so the normalization takes no extra cycle and the threshold
+reads keep their slots.
+
 The classes selected at the end of symbol l are used from symbol l + 2, so the
 next symbol never waits for the estimator or for the coefficient load.
 
