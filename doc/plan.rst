@@ -360,9 +360,9 @@ correlations:
   in P2 symbols, and none in other symbols: when carriers k and k − L both have
   a sample, R_f += Re(hs(k)·conj(hs(k − L))), E_f and N_f as above.
 
-The raw samples of carriers k mod 12 = 0 are kept for one symbol in the
-otherwise unused words of the bank 3 grid macros, with a flag for a missing
-sample.
+The scaled samples hs (12 + 12 bits) of carriers k mod 12 = 0 are kept for one
+symbol in the otherwise unused words of the bank 3 grid macros, each with a flag
+for a missing sample (25 of the 32 bits).
 
 One symbol's symbol-lag correlation is not enough to select the Doppler class.
 Every carrier sees the same few Doppler components of each path, so the beat
@@ -378,11 +378,20 @@ infinity):
 * S_E ← S_E − (S_E >> K) + E_t.
 
 A symbol with N_t below MIN_TERMS leaves S_R, S_E and the Doppler class as they
-were. This is the case for the first symbol of every frame, which has no
-symbol-lag terms, and for data symbols without decisions, in which only
-carriers 0 and Kmax carry a sample in two symbols running (no pattern has
-Dy = 1). A restart and a core reset clear S_R and S_E, while a frame start
-keeps them.
+were. This is always the case for the first symbol of a frame, which has no
+symbol-lag terms, and for a data symbol without decisions that follows a data
+symbol, where only carriers 0 and Kmax carry a sample in both (Dy is at least 2
+in every pattern). Other symbols without decisions can reach MIN_TERMS with
+their pilots alone, and are then counted like any other symbol: the first data
+symbol after the P2 symbols, whose pilots on carriers k mod 12 = 0 meet the P2
+pilots (143 terms in 2K PP1 and PP2, about 20 in 2K PP7 and PP8, and 37 to 285
+in 4K), and a frame closing symbol after a data symbol whose pilots lie on
+carriers k mod 12 = 0 (up to 143 terms in 2K PP1).
+
+A restart and a core reset clear S_R and S_E, while a frame start keeps them. A
+restart also cancels every selection still pending: the restarted symbol and
+the one after it use DEFAULT_CLASS, and the first selection after the restart
+is made at the end of the restarted symbol at the earliest.
 
 At each symbol end a class is selected from a correlation pair (R, E), which is
 (S_R, S_E) after the update for the Doppler class and the symbol's own (R_f,
@@ -399,38 +408,48 @@ so a term of E is at most 2^23 and a term of R is no larger in magnitude than
 the E term beside it. A symbol has at most 3456 / 12 + 1 = 289 symbol-lag terms,
 so R_t and E_t stay below 289·2^23 < 2^31.2, and the average stays below 2^K
 times that, 2^35.2. For the same reason |S_R| ≤ S_E holds after every update,
-so R' always fits in 17 bits.
+so R' always fits in 17 bits. The carrier-lag sums run over every carrier of
+the symbol, at most 3456 − 2 + 1 = 3455 terms, so N_f is 12 bits and E_f stays
+below 3455·2^23 < 2^34.8. They are kept in 37 bits (R_f, signed) and 36 bits
+(E_f), as wide as the average.
 
-The estimator keeps S − (S >> K) in place of S, as the value from which the
-next symbol's symbol-lag sums start. The sums then end each symbol on the
-updated average, so the normalization takes no extra cycle and the threshold
-reads keep their slots.
+The estimator keeps f(S) = S − (S >> K) in place of S, as the value from which
+the next symbol's symbol-lag sums start, so the sums end each symbol on
+f(S) + R_t, the updated average. S itself is never needed again, because every
+later update and selection uses only f(S). A symbol below MIN_TERMS leaves the
+kept f(S) as it was, which keeps S. The normalization therefore takes no extra
+cycle, and the threshold reads keep their slots.
 
 The classes selected at the end of symbol l are used from symbol l + 2, so the
 next symbol never waits for the estimator or for the coefficient load.
 
 The delay-spread class is not averaged. The carrier-lag correlation of one
-symbol sums about 280 products across the band, and the products of two paths
-rotate with their delay difference from carrier to carrier, so one symbol
-already averages the cross terms that the symbol lag cannot. The lag also
-changes between P2 symbols and symbols with decisions, which an average over
-symbols would mix.
+symbol sums about 570 (2K P2 symbol) to 3,400 (4K with decisions) products
+across the band, and the products of two paths rotate with their delay
+difference from carrier to carrier, so one symbol already averages the cross
+terms that the symbol lag cannot. The lag also changes between P2 symbols and
+symbols with decisions, which an average over symbols would mix.
 
 Settling and following
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol counts towards the average when its N_t reaches MIN_TERMS: a P2 symbol
-other than a frame's first, and a data or frame closing symbol with decisions.
-With pilots alone only the P2 symbols count, 7 in a 2K frame and 3 in a 4K
-frame.
+other than a frame's first, a data or frame closing symbol with decisions, and
+the symbols without decisions listed above. With pilots alone and the reset
+MIN_TERMS of 32 that is 7 to 9 symbols of a 2K frame and 4 or 5 of a 4K frame.
 
 The average starts from zero after a restart. The ratio S_R / S_E therefore has
 no start-up bias, and the first counted symbol selects from its own
 correlation, as the class did before averaging. Each symbol's weight in the
-average then falls by 15/16 for every later counted symbol. The model's sweep
-takes the class as settled from symbol 16 after a restart (15 counted symbols
-in a 2K frame), and from there a steady channel holds its class within one
-class of its median at every Doppler of the sweep, 0 to 0.14 cycles per symbol.
+average then falls by 15/16 for every later counted symbol, so in the first 16
+updates after a restart the average covers every counted symbol since the
+restart, the oldest with at least (15/16)^15 = 38% of the newest one's weight.
+The class is not held at DEFAULT_CLASS until the average is full, because the
+default can be many classes from the channel, while the average of the symbols
+so far scatters less with each update. The model's sweep takes the class as
+settled from symbol 16 after a restart (15 counted symbols in a 2K frame), and
+from there a steady channel holds its class within one class of its median at
+every Doppler of the sweep, 0 to 0.14 cycles per symbol.
 
 After a step of the Doppler the averaged correlation moves a share
 1 − (15/16)^m of the way to its new value in m counted symbols, as long as the
@@ -465,8 +484,7 @@ thresholds of Egret-CET reference model (Jakes correlation J0(2π·ν), classes
 
 A step down takes longer because the classes of low Doppler lie closer in
 correlation (0.006 apart near class 3, against 0.022 near class 12). With
-pilots alone only the P2 symbols count, so the slowest step above takes about
-6 frames in 2K and 14 in 4K.
+pilots alone the slowest step above takes up to 6 frames in 2K and 11 in 4K.
 
 Pipeline and decision loop
 --------------------------
