@@ -243,39 +243,42 @@ predictor for the stated Doppler, since the class tables are programmed.
        symbol (N_t = 0) with S_R = 1000, S_E = 2000 the kept start is 938 and
        1875, so S cannot be restored, and a model and RTL written from the two
        rules disagree.
-     - Open. Proposed: commit S only when N_t ≥ MIN_TERMS, from separate
-       per-symbol sums, or drop the rule and state the decay.
-     - open
+     - No fault. Every later update and selection uses only the kept
+       value S − (S >> K) + R_t, so nothing is lost when a symbol has too few
+       terms. The specification now says so.
+     - specification, Doppler and delay-spread estimator; model unit
+       test of the average; bench run test=doppler
    * - T4
      - moderate
      - Estimator: after a restart the first update gives S from one symbol,
        used from n = 3, and updates 2 to 15 average fewer than 2^K symbols.
-     - Open. Proposed: hold DEFAULT_CLASS until 2^K updates (or a stated
-       minimum) have been made since the restart.
-     - open
+     - Kept as designed, with the reason in the specification: the
+       default class can be many classes off, while the early average only
+       improves.
+     - model Doppler step experiment
    * - T5
      - minor
      - Estimator: more carriers than 0 and Kmax carry samples in two symbols
        running without decisions, such as the first data symbol after the P2
        symbols (285 terms in 4K PP1 and PP2, 18 in 2K PP7) and a frame-closing
        symbol after a data symbol in PP1 (143 terms in 2K).
-     - Open. Proposed: correct the statement and accept or exclude those
-       updates by rule.
-     - open
+     - The specification lists which symbols without decisions count,
+       with the term counts measured in the model.
+     - specification, Doppler and delay-spread estimator
    * - T6
      - minor
      - Estimator: the carrier-lag sums have no stated carrier set or width.
        Over every carrier of a 4K symbol E_f reaches 3407·2^23 (35 bits) and
        N_f needs 12 bits.
-     - Open. Proposed: state the carrier set and the widths.
-     - open
+     - The carrier-lag widths and carrier set are stated.
+     - specification, Doppler and delay-spread estimator
    * - T7
      - minor
      - A class selected at the end of a 2K symbol l is due at l + 2, but a
        change to 4K restarts at l + 1 with DEFAULT_CLASS. Whether the pending
        selection applies is not stated.
-     - Open. Proposed: a restart cancels pending selections.
-     - open
+     - A restart cancels every pending selection, as model and RTL did.
+     - specification; bench run test=restart
    * - T8
      - minor
      - The loop table gives weight and h in cycles 6 to 7 and the innovation
@@ -305,5 +308,39 @@ predictor for the stated Doppler, since the class tables are programmed.
      - minor
      - A raw sample h (2 × 16 bits) and its missing-sample flag need 33 bits in
        a 32-bit bank 3 word.
-     - Open. Proposed: state that hs (2 × 12 bits) and the flag are stored.
-     - open
+     - The specification states that hs (12 + 12 bits) and the flag are
+       stored.
+     - specification, Doppler and delay-spread estimator
+
+Later findings
+--------------
+
+The finding below came from the reference model's class sweep after RTL
+freeze, and its fix changes the estimator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - 2K PP2 QPSK at 30 dB, six paths at a steady 0.12 cycles per symbol:
+       the Doppler class, taken from one symbol's lag-1 correlation, ran
+       7 8 13 15 13 7 6 11 15 14 10 7 9, so most symbols were given a
+       predictor for the wrong Doppler. From 0.08 cycles per symbol up the
+       class scattered by up to eight classes.
+     - The Doppler class is selected from a first-order average of the
+       symbol-lag sums over symbols (K = 4), cleared at a restart, with no
+       added cycle at the symbol end. Every Doppler of the sweep then holds
+       within one class of its median from symbol 16 after a restart, and a
+       step from 0.02 to 0.12 cycles per symbol is followed within 23
+       symbols (33 for the step back). The delay-spread class is left as it
+       was.
+     - model Doppler sweep and step experiment, model unit test of the
+       average, bench runs test=doppler, test=frames, test=pilots and
+       test=workload
