@@ -265,7 +265,7 @@ signoff:
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST); \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
-		--lef $(CHECK_LEFS); \
+		--lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
 	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift; \
 	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
 	step xcheck $(MAKE) xcheck; \
@@ -295,10 +295,12 @@ include tools/equivalence.mk
 
 # checks of the placed design and the netlists
 CHECK_LEFS = $(STD_LEF) $(MACRO_LEFS)
+# die of the outline frozen at RTL freeze (doc/plan.rst, RTL freeze)
+FROZEN_DIE = 1906.70 3794.40
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
-		--lef $(CHECK_LEFS)
+		--lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE)
 
 check-withdrawn: $(NETLIST) $(PLACED_DEF) $(CELL_BUILD)/withdrawn.txt
 	$(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(NETLIST)
@@ -311,12 +313,15 @@ test-checks: $(CELL_BUILD)/withdrawn.txt $(VIEWS)/views.done
 	@! $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt tests/cases/no_such_netlist.v \
 		|| { echo "check_withdrawn passed a missing netlist"; exit 1; }
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
-		--floorplan-def tests/cases/floorplan_bad.def --lef $(CHECK_LEFS) \
+		--floorplan-def tests/cases/floorplan_bad.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE) \
 		|| { echo "check_floorplan passed a bad floorplan"; exit 1; }
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/no_such_layout.def \
 		--floorplan-def tests/cases/no_such_layout.def --lef $(CHECK_LEFS) \
 		|| { echo "check_floorplan passed a missing layout"; exit 1; }
-	@echo "4 passed, 0 failed"
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+		--floorplan-def tests/cases/floorplan_bad.def --lef $(CHECK_LEFS) --frozen-die 100 200 \
+		| grep -q "not the frozen" || { echo "check_floorplan passed a die other than the frozen one"; exit 1; }
+	@echo "5 passed, 0 failed"
 
 flow-times:
 	@for stage in $(SYNTH_BUILD)/synth 1_floorplan 2_macros 3_pins 4_grid 5_insert 6_global_place 7_scan_stitch 8_place; do \

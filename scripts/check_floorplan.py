@@ -175,7 +175,7 @@ def core_box(design):
             max(r[1] for r in rows) + ROW_HEIGHT)
 
 
-def check_utilization(floorplan, lef, faults, figures):
+def check_utilization(floorplan, lef, faults, figures, frozen=None):
     area = 0.0
     for component in floorplan["components"].values():
         if component["master"] == TAP_CELL:
@@ -188,7 +188,15 @@ def check_utilization(floorplan, lef, faults, figures):
     utilization = area / ((x1 - x0) * (y1 - y0))
     figures["core_um"] = "%.2f x %.2f" % (x1 - x0, y1 - y0)
     figures["floorplan_utilization_pct"] = "%.2f" % (100 * utilization)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    # After RTL freeze the outline is the frozen one, and the utilization is
+    # only reported, since a netlist changed after freeze moves it.
+    if frozen:
+        die = floorplan["die"]
+        width, height = die[2] - die[0], die[3] - die[1]
+        figures["die_um"] = "%.2f x %.2f (frozen %.2f x %.2f)" % (width, height, frozen[0], frozen[1])
+        if abs(width - frozen[0]) > 0.005 or abs(height - frozen[1]) > 0.005:
+            faults.append("die is %.2f x %.2f um, not the frozen %.2f x %.2f um" % (width, height, frozen[0], frozen[1]))
+    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append("utilization at the floorplan is %.2f%%, not %.1f%%" % (100 * utilization, 100 * UTILIZATION))
     height, width = y1 - y0, x1 - x0
     if abs(height / width - 2.0) > 0.01:
@@ -438,6 +446,8 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="DEF of the placed design")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan after scan insertion")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--frozen-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die of the outline frozen at RTL freeze, in um")
     args = parser.parse_args()
 
     faults = []
@@ -446,7 +456,7 @@ def main():
         lef = read_lef(args.lef)
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed)
-        check_utilization(floorplan, lef, faults, figures)
+        check_utilization(floorplan, lef, faults, figures, args.frozen_die)
         pairs = check_macros(placed, lef, faults)
         check_keepouts(placed, lef, pairs, faults)
         check_pins(placed, faults)
