@@ -316,12 +316,24 @@ def write_miter(entry, top, ports, gate_ports, macros, folder):
         lines.append(f"    assert (gold_{name} == gate_{name});")
         checked.append(name)
     for macro in macros:
+        pins = {pin: (f"gold_{port}", f"gate_{port}") for pin, port in macro["pins"].items()}
+        csb0, web0, addr0, din0, wmask0 = (pins[pin] for pin in ("csb0", "web0", "addr0", "din0", "wmask0"))
+        csb1, addr1 = pins["csb1"], pins["addr1"]
+        if entry.get("pins") == "writes":
+            # Reads may differ in time: equal writes keep equal contents, and a
+            # read data word shared by both copies is then right whenever both
+            # read the same word, and free where only one of them reads.
+            lines.append(f"    assert ((!{csb0[0]} && !{web0[0]}) == (!{csb0[1]} && !{web0[1]}));")
+            lines.append(f"    if (!{csb0[0]} && !{web0[0]}) assert ({addr0[0]} == {addr0[1]} && {din0[0]} == {din0[1]} && {wmask0[0]} == {wmask0[1]});")
+            lines.append(f"    if (!{csb0[0]} && {web0[0]} && !{csb0[1]} && {web0[1]}) assert ({addr0[0]} == {addr0[1]});")
+            lines.append(f"    if (!{csb1[0]} && !{csb1[1]}) assert ({addr1[0]} == {addr1[1]});")
+        else:
+            lines.append(f"    assert ({csb0[0]} == {csb0[1]});")
+            lines.append(f"    assert ({csb1[0]} == {csb1[1]});")
+            lines.append(f"    if (!{csb0[0]}) assert ({web0[0]} == {web0[1]} && {addr0[0]} == {addr0[1]});")
+            lines.append(f"    if (!{csb0[0]} && !{web0[0]}) assert ({din0[0]} == {din0[1]} && {wmask0[0]} == {wmask0[1]});")
+            lines.append(f"    if (!{csb1[0]}) assert ({addr1[0]} == {addr1[1]});")
         pins = macro["pins"]
-        lines.append(f"    assert (gold_{pins['csb0']} == gate_{pins['csb0']});")
-        lines.append(f"    assert (gold_{pins['csb1']} == gate_{pins['csb1']});")
-        lines.append(f"    if (!gold_{pins['csb0']}) assert (gold_{pins['web0']} == gate_{pins['web0']} && gold_{pins['addr0']} == gate_{pins['addr0']});")
-        lines.append(f"    if (!gold_{pins['csb0']} && !gold_{pins['web0']}) assert (gold_{pins['din0']} == gate_{pins['din0']} && gold_{pins['wmask0']} == gate_{pins['wmask0']});")
-        lines.append(f"    if (!gold_{pins['csb1']}) assert (gold_{pins['addr1']} == gate_{pins['addr1']});")
         for pin in ("clk0", "clk1"):
             lines.append(f"    assert (gold_{pins[pin]} == {clock} && gate_{pins[pin]} == {clock});")
     lines.extend(widths(entry.get("assertions", "")).splitlines())
