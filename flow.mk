@@ -43,7 +43,7 @@ export FLOW_SDC = $(SDC)
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: cells views synth synth-units floorplan place cts route eco gds handoff signoff layout-picture early equivalence check-floorplan check-withdrawn \
-	test-checks flow-times flow-clean FORCE
+	test-checks clock-report flow-times flow-clean FORCE
 
 # cell list
 cells: $(CELL_BUILD)/withdrawn.txt
@@ -199,6 +199,24 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) flow/handoff.t
 	@ls $(HANDOFF)
 	@touch $@
 
+# insertion delay, skew and levels of each clock tree at every corner, on the
+# final layout with sign-off's extracted parasitics
+CLOCK_BUILD = build/clock
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_SPEF_DIR ?= build/signoff/slack/parasitics
+CLOCK_NAMES = core_clk in_clk
+
+clock-report:
+	@rm -rf $(CLOCK_BUILD) && mkdir -p $(CLOCK_BUILD)
+	@for corner in $(HANDOFF_CORNERS); do \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+		CLOCK_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib CLOCK_SDC=$(SDC) CLOCK_NAMES="$(CLOCK_NAMES)" \
+		CLOCK_OUT=$(CLOCK_BUILD)/$$corner.txt \
+		$(call run_layout,flow/clock_report.tcl,$(CLOCK_BUILD)/$$corner.log) \
+			|| { grep -E "Error|ERROR|clock:" $(CLOCK_BUILD)/$$corner.log | tail -5; exit 1; }; \
+		cat $(CLOCK_BUILD)/$$corner.txt; \
+	done
+
 # The whole sign-off on a build to GDS, then the project's own checks of the
 # final layout and netlist. Every step runs, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -260,7 +278,11 @@ test-checks: $(CELL_BUILD)/withdrawn.txt $(VIEWS)/views.done
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/no_such_layout.def \
 		--floorplan-def tests/cases/no_such_layout.def --lef $(CHECK_LEFS) \
 		|| { echo "check_floorplan passed a missing layout"; exit 1; }
-	@echo "4 passed, 0 failed"
+	@! CLOCK_CORNER=ss_100C_1v60 CLOCK_DEF=tests/cases/floorplan_bad.def CLOCK_SPEF=tests/cases/no_such_parasitics.spef \
+		CLOCK_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib CLOCK_SDC=$(SDC) CLOCK_NAMES="$(CLOCK_NAMES)" \
+		CLOCK_OUT=build/clock_missing.txt $(call run_layout,flow/clock_report.tcl,build/clock_missing.log) \
+		|| { echo "clock_report passed missing parasitics"; exit 1; }
+	@echo "5 passed, 0 failed"
 
 flow-times:
 	@for stage in $(SYNTH_BUILD)/synth 1_floorplan 2_macros 3_pins 4_grid 5_insert 6_global_place 7_scan_stitch 8_place; do \
