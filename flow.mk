@@ -232,6 +232,7 @@ signoff:
 	step layout $(MAKE) gds ECO=$(ECO); \
 	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
+	step clock-report $(MAKE) clock-report CLOCK_SPEF_DIR=build/signoff/$(TOP)/parasitics; \
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST); \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
 		--lef $(CHECK_LEFS); \
