@@ -71,14 +71,11 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 
 # clock tree
-set cts_clocks {core_clk in_clk}
-set cts_inverter sky130_fd_sc_hd__clkinv_8
-set cts_buffer sky130_fd_sc_hd__clkbuf_8
-set cts_trunk_spacing 400
-set cts_split_levels 3
-set cts_leaf_registers 20
-set cts_leaf_span 100
-set cts_leaf_fanout 4
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_cluster_size 32
+set cts_cluster_diameter 60
 set setup_margin 0.05
 set hold_margin 0.1
 
