@@ -148,33 +148,82 @@ Clock trees
 
 Both clocks enter on the south edge and are buffered inside the block. Each
 has its own tree of sky130_fd_sc_hd clock buffers and clock inverters of drive
-8 or less (clkbuf_4, clkbuf_8, clkinv_4, clkinv_8), with at most 32 registers
-on a leaf. The core_clk tree runs from its pin up the logic region to the loop
-cluster and into the four bank channels. The in_clk tree serves only the
-FIFO's write side beside the ci_ pins. Every SRAM clock pin has a clkbuf_8 of
-its own beside the pin, fed from the tree one level above the leaf of that
-macro's read registers, so that the macro and its read registers are clocked
-together.
+8 or less (clkbuf_4, clkbuf_8, clkinv_4, clkinv_8), built by the tree builder
+with at most 32 registers on a leaf. The core_clk tree runs from its pin up the
+logic region to the loop cluster and into the four bank channels. The in_clk
+tree serves only the FIFO's write side beside the ci_ pins. Every SRAM port-0
+clock pin has a clkbuf_8 of its own beside the pin, fed from the tree one level
+above the leaf of that macro's read registers, so that the macro and its read
+registers are clocked together. The port-1 clock pins, whose port is never
+selected, are sinks of the tree like the registers.
+
+The figures below come from ``make clock-report`` on the flow's routed layout,
+with sign-off's extracted parasitics of each corner, as the run record Clock
+tree gives them. An arrival is taken midway between the early and the late rise at the
+clock pin, as the port budgets count it. Levels are the clock cells (buffers,
+inverters and clock gates) between the pin and a register, and skew is the
+latest register arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Registers
-     - Clock cells
-     - Mean arrival at the registers (ss, tt, ff)
+     - Corner
+     - Levels
+     - Mean arrival
+     - Earliest
+     - Latest
+     - Skew
    * - core_clk
-     - 11,335 and 9 SRAMs
-     - 2,639 and 9
-     - 4.63, 2.54, 1.69 ns
+     - ss_100C_1v60
+     - 16 to 20
+     - 5.095 ns
+     - 4.784 ns
+     - 5.510 ns
+     - 0.726 ns
+   * - core_clk
+     - tt_025C_1v80
+     - 16 to 20
+     - 2.791 ns
+     - 2.639 ns
+     - 3.024 ns
+     - 0.384 ns
+   * - core_clk
+     - ff_n40C_1v95
+     - 16 to 20
+     - 1.851 ns
+     - 1.755 ns
+     - 2.003 ns
+     - 0.248 ns
    * - in_clk
-     - 701
-     - 280
-     - 2.65, 1.46, 0.98 ns
+     - ss_100C_1v60
+     - 8 to 9
+     - 2.395 ns
+     - 2.346 ns
+     - 2.476 ns
+     - 0.129 ns
+   * - in_clk
+     - tt_025C_1v80
+     - 8 to 9
+     - 1.304 ns
+     - 1.272 ns
+     - 1.344 ns
+     - 0.072 ns
+   * - in_clk
+     - ff_n40C_1v95
+     - 8 to 9
+     - 0.872 ns
+     - 0.850 ns
+     - 0.894 ns
+     - 0.043 ns
 
-The arrivals are sign-off's, on extracted parasitics. The port budgets count
-from the mean clock arrival at the block's registers, so the chip sees each
-port as if clocked at that latency, which the Liberty views carry.
+core_clk reaches 11,326 registers through 2,597 clock cells and 150 clock
+gates, and in_clk 701 registers through 276 clock cells and 16 gates. The 18
+SRAM clock pins arrive between 4.825 and 5.440 ns at ss_100C_1v60 (mean 5.166
+ns). Paths into the SRAMs rest on their typical-only view, so the figures at
+those pins are estimates. The port budgets count from the mean arrival at the
+block's registers, so the chip sees each port as if clocked at that latency,
+which the Liberty views carry.
 
 Scan
 ----

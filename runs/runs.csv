@@ -7,3 +7,4 @@ sram_clock_buffers,73f5b9c,detailed route,0.685,0.000,0.094,0,0,3327494,"a clkbu
 first_signoff,1c9cd39,sign-off,-2.602,-63.660,0.090,0,14,3327719,"whole run FAIL; func setup +0.824 ns at ss, the misses are the shift-mode reset paths (recovery -2.48 ns); drc npc.2 at 14 and2_0 abutments; power workload misnamed; no record row; LVS and routing pass"
 second_signoff,5b2a8dd,sign-off,-1.807,-45.050,,0,0,3316990,"SIGNOFF OPEN: 28 passed, only the pending shift-mode reset paths fail; DRC and LVS clean; flow: setup +0.355 ns ss, hold +0.076 ns ff"
 shift_resets,c06be64,sign-off (slack only),8.295,0.000,0.329,0,,,"shift mode with both resets held inactive; slack, sdc, constrained and exceptions pass on the second run's layout; not a whole run"
+clock_tree,7c5819d,"sign-off (slack, electrical, clocks)",1.040,0.000,0.066,,,3338389,"designed clock inverter tree, 14 cells to every core_clk register, mean arrival 3.87 ns at ss against 5.09 ns with the tree builder; port skew 0.613 ns at one register over the 0.5 ns limit, so the flow keeps the tree builder; not a whole run"
