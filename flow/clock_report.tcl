@@ -58,13 +58,18 @@ if {$counts != 2} { error "clock: the parasitic annotation report was not unders
 # walk each tree from its port
 # Buffers, inverters and clock gates are stages of the tree. Every other load
 # must be a register or macro clock pin, and counts as a sink at its depth.
+# Antenna diodes, and buffers that only load a clock net for antenna repair,
+# drive nothing and are neither.
 proc cell_kind {cell} {
     set lib_cell [get_property $cell liberty_cell]
     if {$lib_cell eq ""} { error "clock: [get_full_name $cell] has no Liberty cell" }
     if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} { return macro }
     if {[get_property $lib_cell is_clock_gate]} { return gate }
     if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} { return stage }
-    return other
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "output"} { return other }
+    }
+    return load
 }
 
 proc walk {port} {
@@ -85,16 +90,21 @@ proc walk {port} {
                 if {$kind eq "gate" && ![get_property $port_of_pin is_clock]} {
                     error "clock: [get_full_name $pin] takes $port as data"
                 }
+                if {$kind eq "load"} continue
                 if {$kind in {stage gate}} {
-                    if {$kind eq "gate"} { incr gates } else { incr stages }
+                    set drives 0
                     foreach output [get_pins -of_objects $cell] {
                         if {[get_property $output direction] ne "output"} continue
+                        set driven [get_nets -quiet -of_objects $output]
+                        if {[llength $driven] == 0 || [llength [get_pins -of_objects $driven]] < 2} continue
                         if {[dict exists $::unannotated [string map {\\ {}} [get_full_name $output]]]} {
                             error "clock: [get_full_name $output] on the $port tree has no parasitics"
                         }
-                        set driven [get_nets -quiet -of_objects $output]
-                        if {[llength $driven]} { lappend next [list $driven [expr {$depth + 1}]] }
+                        lappend next [list $driven [expr {$depth + 1}]]
+                        set drives 1
                     }
+                    if {$drives && $kind eq "gate"} { incr gates }
+                    if {$drives && $kind eq "stage"} { incr stages }
                     continue
                 }
                 if {($kind eq "macro" && [get_property $port_of_pin is_clock]) || [get_property $port_of_pin is_register_clock]} {
