@@ -159,10 +159,10 @@ selected, are sinks of the tree like the registers.
 
 The figures below come from ``make clock-report`` on the flow's routed layout,
 with sign-off's extracted parasitics of each corner, as the run record Clock
-tree gives them. An arrival is taken midway between the early and the late rise at the
-clock pin, as the port budgets count it. Levels are the clock cells (buffers,
-inverters and clock gates) between the pin and a register, and skew is the
-latest register arrival less the earliest.
+tree gives them. An arrival is taken midway between the early and the late
+rise at the clock pin, as the port budgets count it. Levels are the clock
+cells (buffers, inverters and clock gates) between the pin and a register, and
+skew is the latest register arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
