@@ -49,10 +49,10 @@ slack and electrical passed, and clocks failed on port timing alone:
 
 That register, whose path ends at scan_out[6], is also the latest port
 register of the builder's tree. In the designed tree its leaf hangs below
-three levels of cells at the bank 1 channel mouth, each driving four cells
-along the channel at 0.4 to 0.5 ns of slew, so that branch is 0.8 ns later
-than the mean. A tree that keeps port registers near the mean needs timing
-after it is built, which neither design has.
+three levels of cells beside the macro column near the bank 1 channel, each
+driving four cells along the channel at 0.4 to 0.5 ns of slew, so that branch
+reaches the register 0.6 ns after the mean. A tree that keeps port registers
+near the mean needs timing after it is built, which neither design has.
 
 Before the designs, these were seen at the clock tree stage (placement
 parasitics, not routed): the builder below a trunk of the script's own, with
