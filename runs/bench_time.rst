@@ -76,12 +76,14 @@ pass all twelve runs.
      - 2,582 M
      - 4.0
 
-Sign-off's bench check was run at 12be311 on an export with the old bench and
-the eleven runs of 7b945b7 (``--only design,bench``), on one with the new bench
-and the same eleven runs, and on the checkout with twelve runs (``--only
-lock,design,bench``), one after the other at a load of 15 to 16:
+Sign-off's bench check was run on an export with the old bench and the eleven
+runs of 7b945b7 (``--only design,bench``), on one with the new bench and the
+same eleven runs, and on the checkout with twelve runs (``--only
+lock,design,bench``), one after the other, with the RTL and cases of f5c0393
+(held lattice points and the Doppler average included) at a load of 5.5 to 11,
+the quietest seen in the session:
 
-.. list-table:: CPU seconds of each run
+.. list-table:: CPU seconds of each run, f5c0393
    :header-rows: 1
 
    * - Run
@@ -89,66 +91,67 @@ lock,design,bench``), one after the other at a load of 15 to 16:
      - New bench
      - Checkout
    * - test=frames,gaps=10
-     - 5.68
-     - 4.53
-     - 4.21
+     - 6.61
+     - 5.34
+     - 5.33
    * - test=pilots,sink=random,seed=3
-     - 6.78
-     - 5.84
-     - 5.81
+     - 8.03
+     - 6.40
+     - 6.33
    * - test=backtoback,sink=random,seed=5
-     - 1.91
-     - 1.40
-     - 1.81
+     - 2.49
+     - 1.86
+     - 1.88
    * - test=config,gaps=30,sink=random,seed=7
-     - 3.73
-     - 2.90
-     - 3.03
+     - 4.07
+     - 3.04
+     - 2.12
    * - test=restart,phase=6
      - 3.77
-     - 1.71
-     - 2.60
+     - 2.69
+     - 2.67
    * - test=input_reset,fill_at_cut,phase=3
-     - 2.50
-     - 2.01
-     - 2.28
+     - 2.86
+     - 2.21
+     - 2.10
    * - test=resets
-     - 1.16
-     - 0.59
-     - 0.83
+     - 0.94
+     - 0.88
+     - 0.86
    * - test=stagger,stagger,phase=5,ready_within=16
-     - 0.41
-     - 0.31
-     - 0.38
+     - 0.46
+     - 0.36
+     - 0.33
    * - test=random_start,random_start,seed=11,verilator+rand+reset+2
-     - 0.70
-     - 0.59
+     - 0.89
+     - 0.62
      - 0.62
    * - test=doppler
-     - 3.23
-     - 2.99
-     - 2.61
+     - 2.98
+     - 2.19
+     - 2.80
    * - test=workload,sink=workload
-     - 9.25
-     - 6.81
-     - 7.10
+     - 10.43
+     - 6.01
+     - 7.69
    * - test=pilots_tracking,then=sparse_acquisition
      -
      -
-     - 10.73
+     - 9.08
    * - all runs
-     - 39.11
-     - 29.69
-     - 42.00
+     - 43.52
+     - 31.61
+     - 41.81
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 33 s
-   figures: bench_cycles_per_cell=7.619
+   PASS  bench        16 of 16 items passed, 30 s
    note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
 
-The same runs vary by up to a third between one sign-off run and the next on
-this machine (restart 1.71 s and 2.60 s above), so single figures are rough.
+The same three at 12be311 and a load of 15 to 16 gave 39.1 s, 29.7 s and
+42.0 s.
+The same run varies by up to a third between one sign-off run and the next on
+this machine (config 3.04 s and 2.12 s above), so single figures are rough.
 All runs passed in every bench, and the workload figure stayed at 7.619 cycles
 per cell. At 974102a, with the bench of 12be311, ``make bench`` (the kit's SRAM
 models, 53.9 s of wall time), ``make bench-four-state`` (65.4 s on four
@@ -163,16 +166,17 @@ Twelve runs
 
 The two pilots-only cases (44,750 input words, a third more than the eleven
 runs before) share a twelfth run, since sign-off allows twelve. That run takes
-about 10 s, so the new bench's saving of a quarter is spent again, and the sum
-stands at about 40 s.
+about 9 to 11 s, so the new bench's saving of a quarter is spent again, and the
+sum stands at 41.8 to 42.0 s, just over the 40 s.
 
 Open
 ----
 
-The machine's load stayed between 14 and 38 while these runs were made, so no
-run on a quiet machine was made, and the 15 s aimed at is far from reach. The
-old bench took 38.6 s at a load of 4 to 7 and 39.1 s at 15, so the CPU time
-depends little on the load. What remains is the design's own evaluation. In the
+The quietest runs, at a load of 5.5 to 11 with sign-off's own four runs at a
+time, give the new bench 31.6 s for the eleven runs and 41.8 s for the twelve,
+so the 15 s aimed at is far from reach. The RTL itself has grown slower to
+simulate: the old bench took 38.6 s on the RTL of 7b945b7 and 43.5 s on that
+of f5c0393 at similar loads. What remains is the design's own evaluation. In the
 resets run at 12be311 the scheduler's coroutines and delay queue take about a
 quarter (55 coroutine resumptions a core cycle, nearly all in the SRAM models),
 the triggers a quarter and the clock gates' latches a fifth. Two changes outside
@@ -187,9 +191,10 @@ the bench would shorten every run:
 
 Sign-off's mutant check at 12be311 caught 25 of 30 in its first group, below
 the 85% bar (83.3%), and 18 of 20 in the control group (90%). Four survivors
-of the first group are those that the testbench document gives. The fifth, ``read_third != 2'd2`` stuck at 0 in the
-time predictor's lattice read (egret_time_predictor.sv), changes only PP1
-pilots-only symbols with n ≥ 1, which no case has. It needs a case in PP1 that
+of the first group are those that the testbench document gives. The fifth,
+``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read
+(egret_time_predictor.sv), changes only PP1 pilots-only symbols with n ≥ 1,
+which no case has. It needs a case in PP1 that
 stays on pilots past its first symbol.
 
 An in_clk that fell in a process woken by core_clk's edge (instead of in the
