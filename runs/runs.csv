@@ -10,3 +10,4 @@ shift_resets,c06be64,sign-off (slack only),8.295,0.000,0.329,0,,,"shift mode wit
 handoff,7ae0f83,hand-off views,0.475,0.000,0.080,,,,"layout rebuilt as in the second whole run; sign-off slack, electrical and clocks pass (--only); SPEF per corner and the six standalone SDCs equal sign-off's; handoff-check 9 passed, 0 failed"
 third_signoff,7b945b7,sign-off,0.475,0.000,0.080,0,0,3317230,"SIGNOFF FAIL: 27 passed, only crossings failed on the stale shift-mode reset entry (removed in 6fa5ec9); shift setup +8.295 ns; 102 minutes at a load of about 30"
 clock_tree,7c5819d,"sign-off (slack, electrical, clocks)",1.040,0.000,0.066,,,3338389,"designed clock inverter tree, 14 cells to every core_clk register, mean arrival 3.87 ns at ss against 5.09 ns with the tree builder; port skew 0.613 ns at one register over the 0.5 ns limit, so the flow keeps the tree builder; not a whole run"
+post_freeze_rtl,99fc3de,"sign-off (slack, electrical, clocks)",0.532,0.000,0.079,0.0991,,,"pilots-only tracking and the Doppler average in the RTL; 74,935 cells by unit, 70,911 flat; 45.74% at the frozen outline; address chains and read registers at their pins; not a whole run"
