@@ -908,16 +908,18 @@ frozen RTL whose layout the second whole sign-off run judged (layout commit
    * - utilization at the floorplan (scripts/check_floorplan.py)
      - 45.03%
 
-One change followed the freeze. Review S2 and the reference model's
+Two changes followed the freeze. Review S2 and the reference model's
 acquisition figure showed that on pilots alone the estimate drifted away from
 the channel on every pattern but PP2, so the pilots-only rules of section
-Acquisition replaced the old recursion (RTL commits a60510d to 676785f). The
-unit count rose from 70,532 to 74,588 cells and the flat synthesis from 66,206
-to 69,796 cells, mostly for the time predictor's lattice interpolation and the
-interpolator's third version of the next symbol's first points. The flat
-synthesis adds about 35,000 um² of instances, which raises the utilization of
-the frozen core by about half a point, an estimate before scan insertion. The
-outline stays as frozen.
+Acquisition replaced the old recursion (RTL commits a60510d to 676785f).
+Review L1 showed the Doppler class scattering on a steady channel, so the
+class is now selected from an average over symbols (commit 7ffb291). Together
+they raise the unit count from 70,532 to 74,935 cells and the flat synthesis
+from 66,206 to 70,911 cells, mostly for the time predictor's lattice
+interpolation, the interpolator's third version of the next symbol's first
+points and the estimator's averages. The outline stays as frozen, and the
+utilization at the floorplan rises to 45.74% (run record RTL change after
+freeze).
 
 Clock distribution
 ------------------
