@@ -454,7 +454,10 @@ The kit's parts are modeled as follows:
   both copies, and the proof requires csb0 and csb1 to be equal in both copies,
   as well as web0 and addr0 while port 0 is selected, din0 and wmask0 while it
   writes and addr1 while port 1 reads, so that both copies would hold and read
-  the same words. The model reads in one cycle, keeps its last word where the
+  the same words. For a survivor that only adds reads, only the writes and
+  the addresses of reads made by both copies at once are held equal, and the
+  shared read data is then free where one copy alone reads. The model reads
+  in one cycle, keeps its last word where the
   kit's model turns unknown (no wrapper captures it then), and starts with
   zero contents.
 
@@ -503,8 +506,9 @@ catches), must come out different, and does, in frame 5.
      - egret_cell_fifo with both clocks and resets
      - proved, 1,166 s
    * - extra read of bank 1's odd macro (default)
-     - egret_time_predictor, that macro as model, the others at their pins
-     - undecided: no difference in 20 cycles, then out of time at 2,400 s
+     - egret_time_predictor, macros at their pins with only writes held equal
+     - undecided: no difference in 29 cycles, no answer from the proof in
+       1,374 s
    * - ``sliced_q < 1`` in place of ``sliced_q < 0`` (default)
      - egret_equalizer, every output but decision_q, and a weight of 0 in
        cycle 7 of every cell whose decision of cycle 4 differs
