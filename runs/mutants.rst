@@ -57,8 +57,9 @@ from the source, the unit, its environment and the engine's limits. A survivor
 without an entry fails the target. The RTL is read from a commit (``--revision``,
 HEAD by default), so that edits in the checkout do not enter a proof. Every
 entry was run with ``--revision c2dd295``, where the survivors were drawn, and
-the six that proved there were run again on today's RTL (974102a, after the
-pilots-only change), with 4 processes at most.
+five of the six that proved there were run again on today's RTL (974102a,
+after the pilots-only change), with 4 processes at most. The files of the
+sixth, egret_cell_fifo.sv and egret_sync.sv, are the same in both commits.
 
 The unit is read twice, the mutant copy with every egret module renamed, and
 both are flattened. Clock gates become enables, macros are cut at their pins
@@ -116,9 +117,9 @@ Results
      - proved, 1,166 s
      - files unchanged, not rerun
    * - select_next_bit3
-     - egret_time_predictor, bank 1 odd as model
-     - 35,109
-     - open: no difference in 20 cycles, out of time at 2,400 s
+     - egret_time_predictor, writes held equal
+     - 2,277
+     - open: no answer in 1,374 s, no difference in 29 cycles
      - not run
    * - negative_q_zero
      - egret_equalizer
@@ -165,7 +166,13 @@ entry copies, raw reads and writes in cycles 7 and 8) and the consumer's
 qualifier on waiting_index were read from the RTL and are not proved. Proofs at
 the ports of egret_core, with the macros at their pins, ran out of time for
 blend_one (1,193 s, 14,337 latches) and select_next (49,469 latches), and both
-moved to egret_time_predictor.
+moved to egret_time_predictor. There select_next was first tried with bank 1's
+odd macro as a model (35,109 latches), which gave no difference in 20 cycles
+and ran out of time at 2,400 s. Since the mutant only adds reads, every macro
+was then cut at its pins with only its writes, and the addresses of reads
+that both copies make at once, held equal. The read data shared by both
+copies is free where only the mutant reads, which covers any word of the
+macro. That miter is far smaller, but the proof still gave no answer.
 
 The slicer's bit 15
 -------------------
