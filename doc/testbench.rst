@@ -593,12 +593,14 @@ a case drives such a cell at the ports.
 
 The default draw on the RTL with held lattice points (12be311) caught 25 of 30
 in its first group, below the bar. Besides the survivors above it left
-``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read. That
-marks no point of a PP1 pilots-only symbol as a lattice point, which changes
-outputs only in PP1 symbols on pilots alone with n ≥ 1. No case has such a
-symbol (frames uses PP1 with decisions from its first data symbol), so the
-mutant survives until a case in PP1 stays on pilots past its first symbol. The
-staggered-reset and threshold-read mutants of the first draw were caught.
+``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read, which
+marks no point of a PP1 pilots-only symbol as a lattice point and so changes
+outputs only in PP1 symbols on pilots alone with n ≥ 1. No case had such a
+symbol then. With a PP1 data symbol on pilots alone added to the pilots case
+(c188412) the draw at d6361f3 caught it in ``+test=pilots``, and caught 28 of
+30 in its first group and 18 of 20 in the control group. Its four survivors
+are among those above, and the staggered-reset and threshold-read mutants of
+the first draw were caught.
 
 Limits
 ------

@@ -190,12 +190,12 @@ the bench would shorten every run:
   frame starts with (13,640 of pilots_tracking's 21,669).
 
 Sign-off's mutant check at 12be311 caught 25 of 30 in its first group, below
-the 85% bar (83.3%), and 18 of 20 in the control group (90%). Four survivors
-of the first group are those that the testbench document gives. The fifth,
-``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read
-(egret_time_predictor.sv), changes only PP1 pilots-only symbols with n ≥ 1,
-which no case has. It needs a case in PP1 that
-stays on pilots past its first symbol.
+the 85% bar (83.3%), and 18 of 20 in the control group (90%). The new survivor,
+``read_third != 2'd2`` stuck at 0 in the time predictor's lattice read, changed
+only PP1 pilots-only symbols with n ≥ 1, which no case had. At d6361f3, after a
+PP1 data symbol on pilots alone joined the pilots case (c188412), the check
+passed: 28 of 30 (93.3%) and 18 of 20 (90%), that mutant caught by
+``+test=pilots``.
 
 An in_clk that fell in a process woken by core_clk's edge (instead of in the
 core clock's own process) lost its falling edge in Verilator: an ``always
