@@ -10,3 +10,4 @@ shift_resets,c06be64,sign-off (slack only),8.295,0.000,0.329,0,,,"shift mode wit
 handoff,7ae0f83,hand-off views,0.475,0.000,0.080,,,,"layout rebuilt as in the second whole run; sign-off slack, electrical and clocks pass (--only); SPEF per corner and the six standalone SDCs equal sign-off's; handoff-check 9 passed, 0 failed"
 third_signoff,7b945b7,sign-off,0.475,0.000,0.080,0,0,3317230,"SIGNOFF FAIL: 27 passed, only crossings failed on the stale shift-mode reset entry (removed in 6fa5ec9); shift setup +8.295 ns; 102 minutes at a load of about 30"
 clock_tree,7c5819d,"sign-off (slack, electrical, clocks)",1.040,0.000,0.066,,,3338389,"designed clock inverter tree, 14 cells to every core_clk register, mean arrival 3.87 ns at ss against 5.09 ns with the tree builder; port skew 0.613 ns at one register over the 0.5 ns limit, so the flow keeps the tree builder; not a whole run"
+clock_tree_ports,f5c0393,"sign-off (slack, electrical, clocks)",0.479,0.000,0.094,,,3419079,"second designed tree on the grown RTL with late port registers fed from higher on their branch; clocks pass (port skew 0.436 ns core_clk, 0.455 ns in_clk), electrical fails on din0[6] of both bank 2 macros at 0.765 ns (a hold buffer), and setup is below the builder's +0.532 ns, so the flow keeps the tree builder; the first run had +0.617 ns and ten slew pins over; not a whole run"
