@@ -53,12 +53,13 @@ proc read_constraints {} {
 }
 
 # Some cells abutting others leave n-poly shapes closer than the npc.2
-# spacing: conb_1 on either side, and and2_0 on its left beside o21ai_0,
-# a21boi_0 or a32oi_1 (14 markers in the first sign-off). They keep a site
-# clear there at every legalization.
+# spacing: conb_1 on either side, and and2_0 on its own left edge beside
+# o21ai_0, o21ai_1, a21boi_0 or a32oi_1 (14 markers in the first sign-off, one
+# in the fourth at an and2_0 placed rotated, whose own left edge lies on the
+# right). They keep a site clear on both sides at every legalization.
 proc pad_cells {} {
     set_placement_padding -masters $::tie_cell -left 1 -right 1
-    set_placement_padding -masters $::npc_left_padded -left 1
+    set_placement_padding -masters $::npc_left_padded -left 1 -right 1
 }
 
 proc run_hook {stage} {
