@@ -12,3 +12,4 @@ third_signoff,7b945b7,sign-off,0.475,0.000,0.080,0,0,3317230,"SIGNOFF FAIL: 27 p
 clock_tree,7c5819d,"sign-off (slack, electrical, clocks)",1.040,0.000,0.066,,,3338389,"designed clock inverter tree, 14 cells to every core_clk register, mean arrival 3.87 ns at ss against 5.09 ns with the tree builder; port skew 0.613 ns at one register over the 0.5 ns limit, so the flow keeps the tree builder; not a whole run"
 post_freeze_rtl,99fc3de,"sign-off (slack, electrical, clocks)",0.532,0.000,0.079,0.0991,,,"pilots-only tracking and the Doppler average in the RTL; 74,935 cells by unit, 70,911 flat; 45.74% at the frozen outline; address chains and read registers at their pins; not a whole run"
 clock_tree_ports,f5c0393,"sign-off (slack, electrical, clocks)",0.479,0.000,0.094,,,3419079,"second designed tree on the grown RTL with late port registers fed from higher on their branch; clocks pass (port skew 0.436 ns core_clk, 0.455 ns in_clk), electrical fails on din0[6] of both bank 2 macros at 0.765 ns (a hold buffer), and setup is below the builder's +0.532 ns, so the flow keeps the tree builder; the first run had +0.617 ns and ten slew pins over; not a whole run"
+fourth_signoff,d6361f3,sign-off,0.532,0.000,0.079,0.0991,1,3383840,"SIGNOFF FAIL: 28 passed, one npc.2 marker at a rotated and2_0 (padding on both sides since 443a78b); power 131.1 mW, IR 0.066%; 73 minutes"
