@@ -10,62 +10,79 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
 
-**Status: not signed off.** The full-size design has reached GDS, and its
-second whole sign-off run ended SIGNOFF OPEN: 28 checks passed, and only the
-shift-mode reset paths, then listed in signoff/pending, failed. The constraints
-now hold both resets inactive in shift mode, and sign-off's slack, sdc,
-constrained and exceptions checks pass with them on the same routed layout,
-but no whole run has been made since, so SIGNOFF PASS has not been seen. The
-RTL is frozen at commit c2dd295 (doc/plan.rst, RTL freeze).
+**Status: not signed off.** The fourth whole sign-off run, made by `make
+signoff` on a clean build of commit d6361f3, ended SIGNOFF FAIL on one DRC
+marker (npc.2 at a rotated and2_0) with every other check passing, and the
+project's own checks of `make signoff` passed. The flow now pads and2_0 on
+both sides (commit 443a78b); a whole run of that layout has not finished. The RTL was
+frozen at commit c2dd295 and changed twice since, for pilots-only tracking and
+the averaged Doppler class, on the frozen outline (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Figures of the second whole sign-off run (layout of commit 5b2a8dd, RTL
-c2dd295) unless noted. Paths through the SRAMs rest on their typical-only
-timing view, and their power on the stated 5 and 2 mW, so those figures are
-estimates.
+Figures of the fourth whole sign-off run (runs/fourth_signoff.rst; layout and
+RTL of commit d6361f3) unless noted. Paths through the SRAMs rest on their
+typical-only timing view, and their power on the stated 5 and 2 mW, so those
+figures are estimates.
 
 | Target | Limit | Result | Where from |
 |---|---|---|---|
-| core_clk setup, func, ss_100C_1v60 | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.475 ns | runs/second_signoff.rst |
-| setup, func, tt and ff | | +3.941 ns, +4.544 ns | runs/second_signoff.rst |
-| hold, func, ss and ff | 50 ps uncertainty | +0.329 ns, +0.080 ns | runs/second_signoff.rst |
-| shift mode (50 ns), every corner | no negative slack | passes with resets held in shift (commit c06be64); the run before missed by 2.06 ns on the reset paths | runs/shift_resets.rst |
-| port skew, clock slew | 2% or 300 ps of the mean; 150 ps | 0.415 ns core_clk (limit 0.5 with macros), 117.5 ps | sign-off clocks check |
-| throughput | at most 8 core cycles a word | 7.619 (worst drain of the workload; 8.0 once the output buffer's burst is spent) | bench run test=workload |
-| decision loop | 16 core cycles | 12 cycles, by assertion and bit-exact comparison | doc/plan.rst, bench |
-| outline | 2:1, long edge west, 45% at the floorplan | 1,906.70 × 3,794.40 um die, 45.03% | doc/plan.rst, RTL freeze |
+| core_clk setup, func, ss_100C_1v60 | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.532 ns | runs/fourth_signoff.rst |
+| setup, func, tt and ff | | +3.854 ns, +4.620 ns | runs/fourth_signoff.rst |
+| hold, func, ss and ff | 50 ps uncertainty | +0.371 ns, +0.079 ns | runs/fourth_signoff.rst |
+| shift mode (50 ns), every corner | no negative slack | setup +8.495 ns (ss), hold +0.079 ns (ff), resets held inactive | runs/fourth_signoff.rst |
+| port skew, clock slew | 0.5 ns at port registers; 150 ps | 0.196 ns core_clk (ss), 130.5 ps (tt) | runs/fourth_signoff.rst |
+| throughput | at most 8 core cycles a word | 7.619 (worst drain of the workload) | bench run test=workload |
+| decision loop | 16 core cycles | 12 cycles, by assertion and bit-exact comparison | doc/plan.rst, Pipeline and decision loop |
+| outline | 2:1, long edge west, 45% at the floorplan | 1,906.70 × 3,794.40 um die, frozen at 45.03%; 45.74% with the changed RTL | runs/post_freeze_rtl.rst |
 | layers | signals met1 to met4, met5 power | held by the flow and scripts/check_floorplan.py | sign-off routing check |
-| static IR drop | 3% per rail | 0.066% vccd1, 0.051% vssd1 (estimate), fed over every met5 strap | sign-off ir check |
-| power | | 126.7 mW at tt on the workload (estimate) | sign-off power check |
-| DRC, LVS, antennas, routing | no violation | 0 markers, clean, 0, 0 | runs/second_signoff.rst |
+| static IR drop | 3% per rail | 0.066% vccd1, 0.051% vssd1 (estimate) | runs/fourth_signoff.rst |
+| power | | 131.1 mW at tt on the workload (estimate) | runs/fourth_signoff.rst |
+| DRC, LVS, antennas, routing | no violation | DRC: 1 npc.2 marker, mended in the flow since (commit 443a78b); LVS clean; 0 antenna and routing faults | runs/fourth_signoff.rst |
 | withdrawn cells in the final netlist | 0 | 0 | scripts/check_withdrawn.py in `make signoff` |
-| scan | 8 chains, shift at 20 MHz | 7 × 1,618 core_clk flops and 701 in_clk flops, all shift | `make scan-shift` |
-| cells | about 38,000 planned | 70,532 at TAPS = 12 (plan corrected), 84,549 placed with scan, tree and repair | runs/first_synthesis.rst |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.3% lines and branches; 26 of 30 and 18 of 20 | sign-off coverage and mutants |
-| SRAM address pin slew | 40 ps | about 50 ps, held to the constraints' limit as macro pins | runs/first_placement.rst |
+| scan | 8 chains, shift at 20 MHz | 7 × 1,751 core_clk flops and 701 in_clk flops, all shift | `make scan-shift` in `make signoff` |
+| SRAM address pin slew | 40 ps | 37.8 to 39.5 ps at ss, every port-0 address pin | runs/sram_pins.rst |
+| cells | about 38,000 planned | 74,935 by unit, 70,911 flat (TAPS = 12, plan corrected), 90,522 routed with scan, tree and repair | runs/post_freeze_rtl.rst |
+| coverage, mutants | 90%; 85% and 70% caught | 99.6% lines, 99.7% branches; 28 of 30 and 18 of 20 | runs/fourth_signoff.rst |
+| bench time | 40 s for all runs | 43 s (noted by sign-off, not failed) | runs/bench_time.rst |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (doc/), the bit-exact
-reference model and its cases, the full RTL (frozen), the self-checking
-testbench with eleven runs that pass bit for bit, the four-state reset check,
-the scan shift simulation, the cell list and its checks, the constraints for
-both modes, and the flow from synthesis to GDS with the hand-off views
-(`make handoff`).
+reference model and its cases, the RTL with pilots-only tracking and the
+averaged Doppler class, the self-checking testbench with twelve runs that pass
+bit for bit, the four-state reset check, the scan shift simulation, the cell
+list and its checks, the constraints for both modes, the flow from synthesis
+to GDS with the SRAM address chains and read registers placed at their pins,
+and the hand-off views with a standalone SDC for each mode and corner
+(`make handoff`, `make handoff-check`).
 
 Open:
 
-* a whole sign-off run with the shift-mode constraints, which is the only step
-  left to SIGNOFF PASS;
-* the pilots-only tracking weakness of the specification (doc/design_review.rst,
-  S2): with 64-QAM and above the estimate drifts, and PP5 to PP8 do not reach
-  the decision range within Dy + 8 symbols in the model;
-* the SRAM address pins, which no drive-8 driver brings to 40 ps;
-* the SRAM read registers lie up to about 800 um from their macros instead of
-  in the channels;
-* the bench's summed run time is near sign-off's 40 s bar on a loaded machine
-  (about 30 s alone).
+* the designed clock tree: three scripted trees were tried in place of the
+  tree builder's (runs/clock_tree.rst). The best cut core_clk's mean arrival at
+  ss from 5.09 to 3.87 ns and raised func setup to +1.040 ns, but left one port
+  register 0.613 ns after the mean, over the 0.5 ns that the clocks check
+  allows; the third met port skew but missed the 0.75 ns slew limit at two
+  SRAM data pins after hold repair. The flow keeps the tree builder (16 to 20
+  levels, 5.09 ns at ss);
+* pilots-only tracking on a channel with paths 0.03 Tu apart
+  (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
+  16-QAM decision range, PP7 reaches neither range, and 4K PP7 64-QAM at
+  0.01 cycles per symbol drifts from −16 to −10 dB after a phase step. Within
+  the specification's promise (delays within Tu/(6·Dx)) every pattern reaches
+  both ranges by n = Dy + 1;
+* the bench's runs take 43 s together against sign-off's 40 s guideline
+  (runs/bench_time.rst); what remains is the design's own evaluation;
+* mutant survivors: of the argued survivors, six are proved at their units'
+  ports and four stay undecided, one is argued only, and the slicer's bit 15,
+  which legal inputs reach, has a unit test (`make slicer-test`) but no bench
+  case (runs/mutants.rst);
+* the final netlist carries about 1,700 hold buffers (724 before the SRAM
+  read registers were fixed at their pins), about half on scan inputs, which
+  was not traced;
+* the locked limits give 76,000 cells where the requirements plan about
+  38,000; nothing fails under either.
 
 ## Using the repository
 
@@ -76,6 +93,9 @@ Open:
 | `make gds`, `make handoff` | routed layout and GDS; GDS, LEF and netlist, and for each corner SPEF, Liberty and a standalone SDC for each mode |
 | `make handoff-check` | reads each standalone SDC with the hand-off netlist in a fresh timer session |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
+| `make worst-paths`, `make clock-report` | worst paths of each mode, and clock levels, insertion delay and skew, on a sign-off run's parasitics |
+| `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
+| `make mutants-proof`, `make slicer-test` | proofs of the mutant survivors at their units' ports; the slicer's directed unit test |
 | `make bench` | the testbench's runs in Verilator |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
