@@ -161,9 +161,9 @@ above the leaf of that macro's read registers, so that the macro and its read
 registers are clocked together. The port-1 clock pins, whose port is never
 selected, are sinks of the tree like the registers.
 
-The figures below come from ``make clock-report`` on the flow's routed layout,
-with sign-off's extracted parasitics of each corner, as the run record Clock
-tree gives them. An arrival is taken midway between the early and the late
+The figures below come from ``make clock-report`` in the fourth whole sign-off
+run (layout of commit d6361f3), with sign-off's extracted parasitics of each
+corner. An arrival is taken midway between the early and the late
 rise at the clock pin, as the port budgets count it. Levels are the clock
 cells (buffers, inverters and clock gates) between the pin and a register, and
 skew is the latest register arrival less the earliest.
@@ -181,49 +181,49 @@ skew is the latest register arrival less the earliest.
    * - core_clk
      - ss_100C_1v60
      - 16 to 20
-     - 5.095 ns
-     - 4.784 ns
-     - 5.510 ns
-     - 0.726 ns
+     - 4.696 ns
+     - 4.436 ns
+     - 5.018 ns
+     - 0.582 ns
    * - core_clk
      - tt_025C_1v80
      - 16 to 20
-     - 2.791 ns
-     - 2.639 ns
-     - 3.024 ns
-     - 0.384 ns
+     - 2.589 ns
+     - 2.444 ns
+     - 2.773 ns
+     - 0.329 ns
    * - core_clk
      - ff_n40C_1v95
      - 16 to 20
-     - 1.851 ns
-     - 1.755 ns
-     - 2.003 ns
-     - 0.248 ns
+     - 1.727 ns
+     - 1.628 ns
+     - 1.836 ns
+     - 0.207 ns
    * - in_clk
      - ss_100C_1v60
-     - 8 to 9
-     - 2.395 ns
-     - 2.346 ns
-     - 2.476 ns
-     - 0.129 ns
-   * - in_clk
-     - tt_025C_1v80
-     - 8 to 9
-     - 1.304 ns
-     - 1.272 ns
-     - 1.344 ns
+     - 9 to 11
+     - 2.490 ns
+     - 2.449 ns
+     - 2.521 ns
      - 0.072 ns
    * - in_clk
+     - tt_025C_1v80
+     - 9 to 11
+     - 1.364 ns
+     - 1.337 ns
+     - 1.389 ns
+     - 0.052 ns
+   * - in_clk
      - ff_n40C_1v95
-     - 8 to 9
-     - 0.872 ns
-     - 0.850 ns
-     - 0.894 ns
-     - 0.043 ns
+     - 9 to 11
+     - 0.914 ns
+     - 0.895 ns
+     - 0.935 ns
+     - 0.040 ns
 
-core_clk reaches 11,326 registers through 2,597 clock cells and 150 clock
-gates, and in_clk 701 registers through 276 clock cells and 16 gates. The 18
-SRAM clock pins arrive between 4.825 and 5.440 ns at ss_100C_1v60 (mean 5.166
+core_clk reaches 12,257 registers through 2,988 clock cells and 150 clock
+gates, and in_clk 701 registers through 280 clock cells and 16 gates. The 18
+SRAM clock pins arrive between 4.470 and 4.985 ns at ss_100C_1v60 (mean 4.740
 ns). Paths into the SRAMs rest on their typical-only view, so the figures at
 those pins are estimates. The port budgets count from the mean arrival at the
 block's registers, so the chip sees each port as if clocked at that latency,
