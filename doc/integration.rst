@@ -161,8 +161,8 @@ above the leaf of that macro's read registers, so that the macro and its read
 registers are clocked together. The port-1 clock pins, whose port is never
 selected, are sinks of the tree like the registers.
 
-The figures below come from ``make clock-report`` in the fourth whole sign-off
-run (layout of commit d6361f3), with sign-off's extracted parasitics of each
+The figures below come from ``make clock-report`` in the fifth whole sign-off
+run (layout of commit 443a78b), with sign-off's extracted parasitics of each
 corner. An arrival is taken midway between the early and the late
 rise at the clock pin, as the port budgets count it. Levels are the clock
 cells (buffers, inverters and clock gates) between the pin and a register, and
@@ -180,50 +180,50 @@ skew is the latest register arrival less the earliest.
      - Skew
    * - core_clk
      - ss_100C_1v60
-     - 16 to 20
-     - 4.696 ns
-     - 4.436 ns
-     - 5.018 ns
-     - 0.582 ns
+     - 15 to 18
+     - 4.739 ns
+     - 4.480 ns
+     - 5.185 ns
+     - 0.706 ns
    * - core_clk
      - tt_025C_1v80
-     - 16 to 20
-     - 2.589 ns
-     - 2.444 ns
-     - 2.773 ns
-     - 0.329 ns
+     - 15 to 18
+     - 2.602 ns
+     - 2.460 ns
+     - 2.857 ns
+     - 0.397 ns
    * - core_clk
      - ff_n40C_1v95
-     - 16 to 20
-     - 1.727 ns
-     - 1.628 ns
-     - 1.836 ns
-     - 0.207 ns
+     - 15 to 18
+     - 1.731 ns
+     - 1.635 ns
+     - 1.885 ns
+     - 0.250 ns
    * - in_clk
      - ss_100C_1v60
-     - 9 to 11
-     - 2.490 ns
-     - 2.449 ns
-     - 2.521 ns
-     - 0.072 ns
+     - 9 to 10
+     - 2.590 ns
+     - 2.537 ns
+     - 2.643 ns
+     - 0.106 ns
    * - in_clk
      - tt_025C_1v80
-     - 9 to 11
-     - 1.364 ns
-     - 1.337 ns
-     - 1.389 ns
-     - 0.052 ns
+     - 9 to 10
+     - 1.418 ns
+     - 1.383 ns
+     - 1.456 ns
+     - 0.074 ns
    * - in_clk
      - ff_n40C_1v95
-     - 9 to 11
-     - 0.914 ns
-     - 0.895 ns
-     - 0.935 ns
-     - 0.040 ns
+     - 9 to 10
+     - 0.948 ns
+     - 0.924 ns
+     - 0.973 ns
+     - 0.049 ns
 
-core_clk reaches 12,257 registers through 2,988 clock cells and 150 clock
-gates, and in_clk 701 registers through 280 clock cells and 16 gates. The 18
-SRAM clock pins arrive between 4.470 and 4.985 ns at ss_100C_1v60 (mean 4.740
+core_clk reaches 12,257 registers through 3,188 clock cells and 150 clock
+gates, and in_clk 701 registers through 274 clock cells and 16 gates. The 18
+SRAM clock pins arrive between 4.682 and 5.124 ns at ss_100C_1v60 (mean 4.850
 ns). Paths into the SRAMs rest on their typical-only view, so the figures at
 those pins are estimates. The port budgets count from the mean arrival at the
 block's registers, so the chip sees each port as if clocked at that latency,

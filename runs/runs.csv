@@ -13,3 +13,4 @@ clock_tree,7c5819d,"sign-off (slack, electrical, clocks)",1.040,0.000,0.066,,,33
 post_freeze_rtl,99fc3de,"sign-off (slack, electrical, clocks)",0.532,0.000,0.079,0.0991,,,"pilots-only tracking and the Doppler average in the RTL; 74,935 cells by unit, 70,911 flat; 45.74% at the frozen outline; address chains and read registers at their pins; not a whole run"
 clock_tree_ports,f5c0393,"sign-off (slack, electrical, clocks)",0.479,0.000,0.094,,,3419079,"second designed tree on the grown RTL with late port registers fed from higher on their branch; clocks pass (port skew 0.436 ns core_clk, 0.455 ns in_clk), electrical fails on din0[6] of both bank 2 macros at 0.765 ns (a hold buffer), and setup is below the builder's +0.532 ns, so the flow keeps the tree builder; the first run had +0.617 ns and ten slew pins over; not a whole run"
 fourth_signoff,d6361f3,sign-off,0.532,0.000,0.079,0.0991,1,3383840,"SIGNOFF FAIL: 28 passed, one npc.2 marker at a rotated and2_0 (padding on both sides since 443a78b); power 131.1 mW, IR 0.066%; 73 minutes"
+fifth_signoff,443a78b,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 29 passed; make signoff 0 failed; power 132.0 mW, IR 0.066%; 55 minutes"

@@ -10,41 +10,40 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
 
-**Status: not signed off.** The fourth whole sign-off run, made by `make
-signoff` on a clean build of commit d6361f3, ended SIGNOFF FAIL on one DRC
-marker (npc.2 at a rotated and2_0) with every other check passing, and the
-project's own checks of `make signoff` passed. The flow now pads and2_0 on
-both sides (commit 443a78b); a whole run of that layout has not finished. The RTL was
-frozen at commit c2dd295 and changed twice since, for pilots-only tracking and
-the averaged Doppler class, on the frozen outline (doc/plan.rst, RTL freeze).
+**Status: signed off.** The fifth whole sign-off run, made by `make signoff`
+on a clean build of commit 443a78b, ended SIGNOFF PASS (29 checks passed,
+none open), and the project's own checks of `make signoff` passed. The RTL
+was frozen at commit c2dd295 and changed twice since, for pilots-only tracking
+and the averaged Doppler class, on the frozen outline (doc/plan.rst, RTL
+freeze). Design weaknesses that no check fails are listed below under Open.
 
 ## Targets and results
 
-Figures of the fourth whole sign-off run (runs/fourth_signoff.rst; layout and
-RTL of commit d6361f3) unless noted. Paths through the SRAMs rest on their
+Figures of the fifth whole sign-off run (runs/fifth_signoff.rst; layout and
+RTL of commit 443a78b) unless noted. Paths through the SRAMs rest on their
 typical-only timing view, and their power on the stated 5 and 2 mW, so those
 figures are estimates.
 
 | Target | Limit | Result | Where from |
 |---|---|---|---|
-| core_clk setup, func, ss_100C_1v60 | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.532 ns | runs/fourth_signoff.rst |
-| setup, func, tt and ff | | +3.854 ns, +4.620 ns | runs/fourth_signoff.rst |
-| hold, func, ss and ff | 50 ps uncertainty | +0.371 ns, +0.079 ns | runs/fourth_signoff.rst |
-| shift mode (50 ns), every corner | no negative slack | setup +8.495 ns (ss), hold +0.079 ns (ff), resets held inactive | runs/fourth_signoff.rst |
-| port skew, clock slew | 0.5 ns at port registers; 150 ps | 0.196 ns core_clk (ss), 130.5 ps (tt) | runs/fourth_signoff.rst |
+| core_clk setup, func, ss_100C_1v60 | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.960 ns | runs/fifth_signoff.rst |
+| setup, func, tt and ff | | +3.870 ns, +4.613 ns | runs/fifth_signoff.rst |
+| hold, func, ss and ff | 50 ps uncertainty | +0.373 ns, +0.092 ns | runs/fifth_signoff.rst |
+| shift mode (50 ns), every corner | no negative slack | setup +8.526 ns (ss), hold +0.092 ns (ff), resets held inactive | runs/fifth_signoff.rst |
+| port skew, clock slew | 0.5 ns at port registers; 150 ps | 0.118 ns core_clk (ss), 126.1 ps (tt) | runs/fifth_signoff.rst |
 | throughput | at most 8 core cycles a word | 7.619 (worst drain of the workload) | bench run test=workload |
 | decision loop | 16 core cycles | 12 cycles, by assertion and bit-exact comparison | doc/plan.rst, Pipeline and decision loop |
 | outline | 2:1, long edge west, 45% at the floorplan | 1,906.70 × 3,794.40 um die, frozen at 45.03%; 45.74% with the changed RTL | runs/post_freeze_rtl.rst |
 | layers | signals met1 to met4, met5 power | held by the flow and scripts/check_floorplan.py | sign-off routing check |
-| static IR drop | 3% per rail | 0.066% vccd1, 0.051% vssd1 (estimate) | runs/fourth_signoff.rst |
-| power | | 131.1 mW at tt on the workload (estimate) | runs/fourth_signoff.rst |
-| DRC, LVS, antennas, routing | no violation | DRC: 1 npc.2 marker, mended in the flow since (commit 443a78b); LVS clean; 0 antenna and routing faults | runs/fourth_signoff.rst |
+| static IR drop | 3% per rail | 0.066% vccd1, 0.051% vssd1 (estimate) | runs/fifth_signoff.rst |
+| power | | 132.0 mW at tt on the workload (estimate) | runs/fifth_signoff.rst |
+| DRC, LVS, antennas, routing | no violation | 0 DRC markers, LVS clean, 0 antenna and routing faults | runs/fifth_signoff.rst |
 | withdrawn cells in the final netlist | 0 | 0 | scripts/check_withdrawn.py in `make signoff` |
 | scan | 8 chains, shift at 20 MHz | 7 × 1,751 core_clk flops and 701 in_clk flops, all shift | `make scan-shift` in `make signoff` |
-| SRAM address pin slew | 40 ps | 37.8 to 39.5 ps at ss, every port-0 address pin | runs/sram_pins.rst |
-| cells | about 38,000 planned | 74,935 by unit, 70,911 flat (TAPS = 12, plan corrected), 90,522 routed with scan, tree and repair | runs/post_freeze_rtl.rst |
-| coverage, mutants | 90%; 85% and 70% caught | 99.6% lines, 99.7% branches; 28 of 30 and 18 of 20 | runs/fourth_signoff.rst |
-| bench time | 40 s for all runs | 43 s (noted by sign-off, not failed) | runs/bench_time.rst |
+| SRAM address pin slew | 40 ps | within 40 ps at every corner (sign-off electrical check); 37.8 to 39.5 ps at ss on the layout of runs/sram_pins.rst | runs/fifth_signoff.rst, runs/sram_pins.rst |
+| cells | about 38,000 planned | 74,935 by unit, 70,911 flat (TAPS = 12, plan corrected), about 91,000 routed with scan, tree and repair | runs/post_freeze_rtl.rst |
+| coverage, mutants | 90%; 85% and 70% caught | 99.6% lines, 99.7% branches; 28 of 30 and 18 of 20 | runs/fifth_signoff.rst |
+| bench time | 40 s for all runs | 41 s (noted by sign-off, not failed) | runs/fifth_signoff.rst, runs/bench_time.rst |
 
 ## What is closed and what is open
 
@@ -64,15 +63,15 @@ Open:
   ss from 5.09 to 3.87 ns and raised func setup to +1.040 ns, but left one port
   register 0.613 ns after the mean, over the 0.5 ns that the clocks check
   allows; the third met port skew but missed the 0.75 ns slew limit at two
-  SRAM data pins after hold repair. The flow keeps the tree builder (16 to 20
-  levels, 5.09 ns at ss);
+  SRAM data pins after hold repair. The flow keeps the tree builder (15 to 18
+  levels, mean arrival 4.74 ns at ss in the fifth run);
 * pilots-only tracking on a channel with paths 0.03 Tu apart
   (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
   16-QAM decision range, PP7 reaches neither range, and 4K PP7 64-QAM at
   0.01 cycles per symbol drifts from −16 to −10 dB after a phase step. Within
   the specification's promise (delays within Tu/(6·Dx)) every pattern reaches
   both ranges by n = Dy + 1;
-* the bench's runs take 43 s together against sign-off's 40 s guideline
+* the bench's runs take 41 to 43 s together against sign-off's 40 s guideline
   (runs/bench_time.rst); what remains is the design's own evaluation;
 * mutant survivors: of the argued survivors, six are proved at their units'
   ports and four stay undecided, one is argued only, and the slicer's bit 15,
