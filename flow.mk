@@ -15,11 +15,13 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 STD_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 
 CELL_BUILD = build/cells
 SYNTH_BUILD = build/synth
@@ -42,7 +44,7 @@ export FLOW_SDC = $(SDC)
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff handoff-check signoff layout-picture early worst-paths equivalence check-floorplan check-withdrawn \
+.PHONY: cells views synth synth-units floorplan place cts route eco gds handoff handoff-commit handoff-check views-check pin-swap-test signoff layout-picture early worst-paths equivalence check-floorplan check-withdrawn \
 	test-checks clock-report flow-times flow-clean FORCE
 
 # cell list
@@ -175,78 +177,9 @@ $(FINAL_GDS): $(FLOW_BUILD)/11_finish.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
 
-# Hand-off views: GDS, netlist and abstract, and for each corner the
-# parasitics with the RC rules that sign-off times that corner with, a
-# standalone SDC for each mode and a Liberty view. Parasitics and SDC come from
-# sign-off's timer, the view from the layout tool, each in a session of its own.
-HANDOFF = build/handoff
-LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
-RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-HANDOFF_MODES = func shift
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_parasitics.tcl flow/handoff_sdc.tcl
+# hand-off views and their checks
+include handoff/handoff.mk
 
-handoff: $(HANDOFF)/handoff.done
-
-$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
-	@export HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FINAL_DEF); \
-	for pair in $(HANDOFF_CORNERS); do \
-		corner=$${pair%:*}; \
-		echo "handoff: $$corner parasitics with the $${pair#*:} rules"; \
-		HANDOFF_CORNER=$$corner HANDOFF_RULES=$(RC_RULES).$${pair#*:}.calibre HANDOFF_CUT_LEF=$(CUT_LEF) \
-		$(call run_signoff_timer,flow/handoff_parasitics.tcl,$(HANDOFF)/$${corner}_parasitics.log) \
-			|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_parasitics.log | tail -5; exit 1; }; \
-		for mode in $(HANDOFF_MODES); do \
-			HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-			$(call run_signoff_timer,flow/handoff_sdc.tcl,$(HANDOFF)/$${corner}_$$mode.log) \
-				|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_$$mode.log | tail -5; exit 1; }; \
-			grep "^handoff:" $(HANDOFF)/$${corner}_$$mode.log; \
-		done; \
-		grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_func_$$corner.sdc > $(HANDOFF)/$(TOP)_views_$$corner.sdc; \
-		echo "handoff: $$corner view"; \
-		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner \
-		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views_$$corner.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
-		$(call run_layout,flow/handoff.tcl,$(HANDOFF)/$${corner}_view.log) \
-			|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_view.log | tail -5; exit 1; }; \
-	done
-	@ls $(HANDOFF)
-	@touch $@
-
-# Each standalone SDC is read in a fresh timer session with the hand-off
-# netlist, the corner's Liberty and parasitics and no project file. A warning or
-# an error fails, so an object that matches nothing or a command that the timer
-# can't read is caught. The bad cases, the working SDC among them, must fail.
-# $(call check_sdc,SDC,SPEF,CORNER,LOG)
-check_sdc = HANDOFF_SDC=$(1) HANDOFF_SPEF=$(2) HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v \
-	HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$(3).lib $(SRAM_LIBS)" $(call run_timer,flow/handoff_check.tcl,$(4)) \
-	&& grep -q "^handoff-check: read$$" $(4) && ! grep -E "^(Warning|Error)" $(4)
-HANDOFF_BAD_CASES = tests/cases/handoff_missing_port.sdc tests/cases/handoff_unread_command.sdc $(SDC)
-
-handoff-check: $(HANDOFF)/handoff.done flow/handoff_check.tcl
-	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
-	@passed=0; failed=0; \
-	for pair in $(HANDOFF_CORNERS); do \
-		corner=$${pair%:*}; \
-		for mode in $(HANDOFF_MODES); do \
-			name=$(TOP)_$${mode}_$$corner; \
-			if $(call check_sdc,$(HANDOFF)/$$name.sdc,$(HANDOFF)/$(TOP)_$$corner.spef,$$corner,$(HANDOFF)/check/$$name.log); then \
-				echo "handoff-check: $$name.sdc read clean, $$(grep WNS $(HANDOFF)/check/$$name.log | cut -d' ' -f2-)"; passed=$$((passed + 1)); \
-			else echo "handoff-check: $$name.sdc FAILED, see $(HANDOFF)/check/$$name.log"; failed=$$((failed + 1)); fi; \
-		done; \
-	done; \
-	for case in $(HANDOFF_BAD_CASES); do \
-		name=$$(basename $$case .sdc); \
-		if $(call check_sdc,$$case,,ss_100C_1v60,$(HANDOFF)/check/$$name.log) > /dev/null; then \
-			echo "handoff-check: the bad case $$name passed"; failed=$$((failed + 1)); \
-		else echo "handoff-check: the bad case $$name failed as it must"; passed=$$((passed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 # insertion delay, skew and levels of each clock tree at every corner, on the
 # final layout with sign-off's extracted parasitics
 CLOCK_BUILD = build/clock
@@ -266,9 +199,10 @@ clock-report:
 		cat $(CLOCK_BUILD)/$$corner.txt; \
 	done
 
-# The whole sign-off on a build to GDS, then the project's own checks of the
-# final layout and netlist. Every step runs, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off on a build to GDS and the hand-off views, then the
+# project's own checks of the final layout, netlists and views. Every step
+# runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -279,17 +213,38 @@ signoff:
 		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
 		test $$status = PASS || tail -15 build/signoff/$$name.log; }; \
 	step layout $(MAKE) gds ECO=$(ECO); \
+	step handoff $(MAKE) handoff; \
 	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
 	step clock-report $(MAKE) clock-report CLOCK_SPEF_DIR=build/signoff/$(TOP)/parasitics; \
-	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST); \
+	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST) \
+		$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v; \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
 		--lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
+	step pin-swap $(MAKE) pin-swap-test; \
+	step handoff-check $(MAKE) handoff-check; \
+	step views-check $(MAKE) views-check; \
 	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift; \
 	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
 	step xcheck $(MAKE) xcheck; \
 	echo "make signoff: $$failed failed"; \
 	test $$failed -eq 0
+
+# The floorplan check must fail on the routed DEF with two west-edge pins
+# swapped, naming the first pin out of the interface's order.
+PIN_SWAP_DEF = build/signoff/pin_swap.def
+
+pin-swap-test: $(FINAL_DEF)
+	@sed -e 's/^    - ci_index\[3\] + NET ci_index\[3\] /    - SWAPPED /' \
+		-e 's/^    - ci_index\[4\] + NET ci_index\[4\] /    - ci_index[3] + NET ci_index[3] /' \
+		-e 's/^    - SWAPPED /    - ci_index[4] + NET ci_index[4] /' $(FINAL_DEF) > $(PIN_SWAP_DEF)
+	@! cmp -s $(FINAL_DEF) $(PIN_SWAP_DEF) || { echo "pin-swap-test: no pin was swapped"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --def $(PIN_SWAP_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
+		--lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE) > $(PIN_SWAP_DEF).log 2>&1; then \
+		echo "pin-swap-test: the floorplan check passed swapped pins"; exit 1; fi
+	@grep "out of order from ci_index\[3\]" $(PIN_SWAP_DEF).log || { echo "pin-swap-test: the check failed for another reason"; \
+		tail -5 $(PIN_SWAP_DEF).log; exit 1; }
+	@rm -f $(PIN_SWAP_DEF)
 
 # picture of the routed block, committed under runs/
 LAYOUT_PICTURE = runs/layout.png

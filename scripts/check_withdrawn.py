@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Lists every instance of a withdrawn cell in a gate netlist (Verilog) or a layout (DEF).
+"""Lists every instance of a withdrawn cell in gate netlists (Verilog) or layouts (DEF).
 
-Exits 1 when any is found, and 2 when the netlist or the cell list is missing,
+Exits 1 when any is found, and 2 when a netlist or the cell list is missing,
 unreadable or holds no instance at all.
 """
 
@@ -80,20 +80,29 @@ def read_instances(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist")
+    parser.add_argument("netlists", nargs="+")
     parser.add_argument("--list", help="withdrawn.txt of cell_list.py; else the list is built from Liberty")
     args = parser.parse_args()
     try:
         cells = withdrawn_cells(args.list)
-        instances = read_instances(args.netlist)
     except NetlistError as error:
         print("check_withdrawn: %s" % error, file=sys.stderr)
         return 2
-    hits = [(cell, name) for cell, name in instances if cell in cells]
-    for cell, name in hits:
-        print("%s\t%s\t%s" % (name, cell, cells[cell]))
-    print("check_withdrawn: %s: %d instances, %d withdrawn" % (args.netlist, len(instances), len(hits)))
-    return 1 if hits else 0
+    status = 0
+    for netlist in args.netlists:
+        try:
+            instances = read_instances(netlist)
+        except NetlistError as error:
+            print("check_withdrawn: %s" % error, file=sys.stderr)
+            status = 2
+            continue
+        hits = [(cell, name) for cell, name in instances if cell in cells]
+        for cell, name in hits:
+            print("%s\t%s\t%s" % (name, cell, cells[cell]))
+        print("check_withdrawn: %s: %d instances, %d withdrawn" % (netlist, len(instances), len(hits)))
+        if hits and status == 0:
+            status = 1
+    return status
 
 
 if __name__ == "__main__":

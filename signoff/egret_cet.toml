@@ -117,3 +117,13 @@ reason = "since_end only serves the assertion that threshold reads end within 8 
 module = "egret_interpolator"
 text = ["end else if (weight[5]) begin"]
 reason = "a valid sample always has weight 256 (pilot), 128, 64 or 32 (decision), since a decision of weight 0 gives no sample, so the innovation never falls through all four weights"
+
+# the abstract and timing models committed beside their generator, against
+# those that make handoff has just written from the routed layout
+[[rebuilt]]
+committed = "handoff/egret_cet.lef"
+built = "build/handoff/egret_cet.lef"
+
+[[rebuilt]]
+committed = "handoff/egret_cet_*.lib"
+built = "build/handoff/egret_cet_*.lib"
