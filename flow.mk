@@ -235,6 +235,7 @@ signoff:
 PIN_SWAP_DEF = build/signoff/pin_swap.def
 
 pin-swap-test: $(FINAL_DEF)
+	@mkdir -p $(dir $(PIN_SWAP_DEF))
 	@sed -e 's/^    - ci_index\[3\] + NET ci_index\[3\] /    - SWAPPED /' \
 		-e 's/^    - ci_index\[4\] + NET ci_index\[4\] /    - ci_index[3] + NET ci_index[3] /' \
 		-e 's/^    - SWAPPED /    - ci_index[4] + NET ci_index[4] /' $(FINAL_DEF) > $(PIN_SWAP_DEF)
