@@ -89,8 +89,9 @@ passes to set_dont_use when it reads the constraints (read_constraints in
 flow/common.tcl). The clock tree, hold repair and ECO stages read their
 constraints the same way, so they see the same bar.
 
-scripts/check_withdrawn.py lists every instance of a withdrawn cell in a
-Verilog netlist or a DEF, and exits with 1 when it finds one and with 2 when
-the netlist or the list cannot be read. ``make check-withdrawn`` runs it on the
-synthesized netlist and on the placed DEF, and ``make test-checks`` shows it
+scripts/check_withdrawn.py lists every instance of a withdrawn cell in
+Verilog netlists or DEFs, and exits with 1 when it finds one and with 2 when a
+netlist or the list cannot be read. ``make check-withdrawn`` runs it on the
+synthesized netlist and on the placed DEF, ``make signoff`` on the final
+netlist and on both hand-off netlists, and ``make test-checks`` shows it
 failing on tests/cases/withdrawn_cells.v.

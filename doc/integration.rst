@@ -41,13 +41,22 @@ Pins
 
 Coordinates are in um from the die's lower left corner. The west-edge pins
 are met3 rectangles of 2.0 x 0.3 um against the die edge, on met3 tracks, at a
-pitch of 6.8 um and centred on the edge, in the order of Egret-CET interface,
-section Pin order, from south to north (96 pins). At the last run ci_valid is
-at y = 1573.86 and co_data[23] at y = 2219.86. The south-edge pins are met2
-rectangles of 0.14 x 2.0 um on met2 tracks, at a pitch of 9.2 um from
-x = 119.83, in the order core_clk, core_rst_n, in_clk, in_rst_n, scan_mode,
-scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]. The east and
-north edges have no signal pins.
+pitch of 6.8 um, in the order of Egret-CET interface, section Pin order, from
+south to north (96 pins). The south-edge pins are met2 rectangles of 0.14 x
+2.0 um on met2 tracks, at a pitch of 9.2 um, in the order core_clk,
+core_rst_n, in_clk, in_rst_n, scan_mode, scan_en, scan_in[0] to scan_in[7],
+scan_out[0] to scan_out[7]. The east and north edges have no signal pins.
+
+The pin file below is written from the routed DEF by ``make handoff`` and
+committed as handoff/egret_cet_pins.txt. ``make signoff`` fails when the
+committed file differs from the one just built, and the floorplan check fails
+when the routed DEF leaves the order of Egret-CET interface (it is run once on
+the routed DEF with ci_index[3] and ci_index[4] swapped, and must fail there).
+Each line gives the position in the order, the port, its edge, its layer and
+the centre of its shape.
+
+.. include:: ../handoff/egret_cet_pins.txt
+   :literal:
 
 Every port that switches has a buffer of its own inside the block, and the
 clocks a tree. The port budgets of the block's constraints count from the mean
@@ -155,7 +164,7 @@ has its own tree of sky130_fd_sc_hd clock buffers and clock inverters of drive
 8 or less (clkbuf_4, clkbuf_8, clkinv_4, clkinv_8), built by the tree builder
 with at most 32 registers on a leaf. The core_clk tree runs from its pin up the
 logic region to the loop cluster and into the four bank channels. The in_clk
-tree serves only the FIFO's write side beside the ci_ pins. Every SRAM port-0
+tree serves only the FIFO's write side beside the ``ci_`` pins. Every SRAM port-0
 clock pin has a clkbuf_8 of its own beside the pin, fed from the tree one level
 above the leaf of that macro's read registers, so that the macro and its read
 registers are clocked together. The port-1 clock pins, whose port is never
@@ -229,6 +238,35 @@ those pins are estimates. The port budgets count from the mean arrival at the
 block's registers, so the chip sees each port as if clocked at that latency,
 which the Liberty views and the standalone SDC carry.
 
+Resets
+------
+
+core_rst_n and in_rst_n are active low and asserted asynchronously. Each is
+released through a synchronizer of its own domain, and each domain sees the
+other's reset as a synchronized level. Each reset must be held for at least 8
+cycles of both clocks, which is 109.4 ns at the functional periods (8 in_clk
+cycles) and 400 ns in shift mode. A reset of one domain alone does the
+following; Egret-CET interface, section Resets, gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect at the ports
+   * - core_rst_n alone
+     - co_valid is low during the reset, and the configuration returns to
+       its defaults. The FIFO is flushed, ci_ready is low until it is empty,
+       and the core drops cells up to the next frame start, then acquires.
+   * - in_rst_n alone
+     - ci_ready is low during the reset and until the FIFO is empty. The
+       configuration is kept, the core sends a loss report on the output and
+       drops cells up to the next frame start.
+   * - both
+     - Both of the above, without a loss report.
+
+In shift mode the resets act straight from their ports, and the constraints
+hold them inactive. Every reset path is bounded by 12.5 ns in func mode.
+
 Scan
 ----
 
@@ -259,9 +297,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/handoff/ from the final routed
-layout, and ``make handoff-check`` reads each standalone SDC back. CORNER
-stands for ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and MODE for func or
-shift.
+layout, each timing view in a session of its own with only its corner loaded.
+``make handoff-check`` reads each standalone SDC back, and ``make views-check``
+reads the abstract into the router and the timing models into the timer and
+compares them with the flat timing of the routed block. ``make signoff`` runs
+all three. CORNER stands for ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and
+MODE for func or shift.
 
 .. list-table::
    :header-rows: 1
@@ -272,18 +313,30 @@ shift.
      - layout, with the cells' and SRAMs' layouts merged and the pin shapes
        drawn as metal (datatype 20) as well as pins (datatype 16)
    * - egret_cet.lef
-     - abstract of the block: outline, pins and obstructions
+     - abstract of the block: outline, signal pins on met2 and met3, the met5
+       supply straps as the pins vccd1 and vssd1, and obstructions over the
+       whole die on met1 to met4 (li1 and the wells too)
    * - egret_cet.v
      - final netlist, without tap and fill cells
+   * - egret_cet_power.v
+     - final netlist with the supply pins of every cell and of the block,
+       for the chip's LVS; tap and fill cells hold no device and are left out
+   * - egret_cet_pins.txt
+     - pin file (see Pins)
    * - egret_cet_CORNER.spef
      - parasitics of the corner
    * - egret_cet_MODE_CORNER.sdc
      - standalone constraints of the mode, resolved at the corner
    * - egret_cet_CORNER.lib
-     - timing model of the corner
+     - timing model of the corner, func mode, with the clocks' insertion
+       delay in its arcs
    * - egret_cet_views_CORNER.sdc
      - the corner's func constraints without set_driving_cell, from which
        its timing model was written
+
+The abstract, the three timing models and the pin file are also committed in
+handoff/, beside the scripts that write them. Each whole sign-off run compares
+the committed abstract and models with those just built from its layout.
 
 Parasitics
 ~~~~~~~~~~

@@ -47,7 +47,7 @@ Constant tables
 ---------------
 
 ``python3 -m model.tables`` checks the slicer levels and weight steps against
-their definition (round(4096·|a·cos θ − b·sin θ|)) and prints them, the pilot
+their definition (round(4096·\|a·cos θ − b·sin θ\|)) and prints them, the pilot
 gains, the reference sequence and the reciprocal table. The reciprocal table has
 69 entries by constellation and level-index pair, 60 of them for rotated 16-QAM
 (every pair except those of levels 117 and 866, whose s_x is below 2^21), and
@@ -219,7 +219,7 @@ Figures
 -------
 
 ``python3 -m model.figures`` runs the experiments below in four processes in
-about two minutes and prints the tables quoted here. Errors are mean |Ĥ − H|²
+about two minutes and prints the tables quoted here. Errors are mean \|Ĥ − H\|²
 over the data cells, where the channel power is 1. Where a table gives figures
 before pilots-only operation (Egret-CET design specification, section
 Acquisition), they come from the same command on the model as it stood before
@@ -228,7 +228,7 @@ that change.
 Acquisition is measured after a pattern change into a data symbol (64-QAM,
 pilots alone, two paths of power 1 and 0.5, 30 dB, classes held at Doppler 1
 and delay spread 3). The estimate lies within the decision range when at least
-99% of the data cells have |Ĥ/H − 1| below 0.2, which keeps a noise-free 16-QAM
+99% of the data cells have \|Ĥ/H − 1\| below 0.2, which keeps a noise-free 16-QAM
 corner point in its decision region, or below 0.5 for QPSK. The share is taken
 over all data cells, and also over the cells whose channel power reaches 1/8,
 the level at which the reset CSI_FLOOR of 8 lets a decision give a sample. The

@@ -236,7 +236,7 @@ symbols, which adds an error
 of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν
 cycles per symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic
 interpolation reproduces a path at delay τ within 0.03 of its amplitude while
-|τ|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice (|τ| ≤ 1/19 in
+\|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice (\|τ\| ≤ 1/19 in
 PP1), with τ counted from the centre of the FFT window. In the first and the
 last lattice interval, where the missing outer lattice point is replaced by its
 neighbour, the error reaches 0.09 of the amplitude (0.14 in PP1). The delays
@@ -330,15 +330,15 @@ every axis carries one projection, so the same levels serve I and Q.
      - 117, 866, 1614, 2363, 2597, 3346, 4094, 4843
      - 117
 
-The levels are round(4096·|a·cos θ − b·sin θ|) over the constellation's
+The levels are round(4096·\|a·cos θ − b·sin θ\|) over the constellation's
 coordinates a and b, and q is half the least distance between two levels of
 the axis (the pair ±m_0 included). For each axis:
 
 * L_k = (m_k·es) >> 12;
-* the level index k̂ is the number of j in 0 to M − 2 with 2·|zs| ≥ L_j + L_{j+1};
+* the level index k̂ is the number of j in 0 to M − 2 with 2·\|zs\| ≥ L_j + L_{j+1};
 * the decided value is x̂ = m_k̂ with the sign of zs (zs = 0 counts as
   positive);
-* the distance is d = | |zs| − L_k̂ |.
+* the distance is d = \| \|zs\| − L_k̂ \|.
 
 With D = d_I + d_Q and Q = (q·es) >> 12 the decision weight is 128 if 4·D < Q,
 64 if 2·D < Q, 32 if D < Q, and 0 otherwise.
@@ -351,7 +351,7 @@ A reference pilot gives h = sat16(round(s·y·g, 8)) on each axis at weight
 A_P2 (round(4096/A)).
 
 A data cell gives a sample when decisions are in use, co_csi ≥ CSI_FLOOR,
-s_x = m_I² + m_Q² ≥ 2^21 (|x̂|² at least 1/8, where m_I and m_Q are the decided
+s_x = m_I² + m_Q² ≥ 2^21 (\|x̂\|² at least 1/8, where m_I and m_Q are the decided
 magnitudes), and its weight is above 0. Its sample is
 
 * u = y·conj(x̂) with x̂ = (±m_I, ±m_Q), then u16 = sat16(round(u, 9)) on each axis;
@@ -555,7 +555,7 @@ correlations:
 * the symbol-lag correlation, over carriers k with k mod 12 = 0: when carrier k
   has a sample in symbol l and had one in symbol l − 1, with n ≥ 1 and l not
   the first symbol of a frame, R_t += Re(hs_l(k)·conj(hs_{l−1}(k))),
-  E_t += (|hs_l(k)|² + |hs_{l−1}(k)|²) >> 1 and N_t += 1;
+  E_t += (\|hs_l(k)\|² + \|hs_{l−1}(k)\|²) >> 1 and N_t += 1;
 * the carrier-lag correlation at lag L, 2 in symbols that use decisions and 3
   in P2 symbols, and none in other symbols: when carriers k and k − L both have
   a sample, R_f += Re(hs(k)·conj(hs(k − L))), E_f and N_f as above.
@@ -607,7 +607,7 @@ The widths follow from the terms. Each axis of hs lies between −2048 and 2047,
 so a term of E is at most 2^23 and a term of R is no larger in magnitude than
 the E term beside it. A symbol has at most 3456 / 12 + 1 = 289 symbol-lag terms,
 so R_t and E_t stay below 289·2^23 < 2^31.2, and the average stays below 2^K
-times that, 2^35.2. For the same reason |S_R| ≤ S_E holds after every update,
+times that, 2^35.2. For the same reason \|S_R\| ≤ S_E holds after every update,
 so R' always fits in 17 bits. The carrier-lag sums run over every carrier of
 the symbol, at most 3456 − 2 + 1 = 3455 terms, so N_f is 12 bits and E_f stays
 below 3455·2^23 < 2^34.8. They are kept in 37 bits (R_f, signed) and 36 bits
@@ -875,7 +875,7 @@ clock buffer of each macro stands beside its clk0 pin on the west face, 41 um
 outside the channel, where the pin is.
 
 The logic lies west of the column along the pin edge. The input FIFO sits at
-the ci_ pins and the output buffer at the co_ pins, both near the middle of the
+the ``ci_`` pins and the output buffer at the ``co_`` pins, both near the middle of the
 west edge, and the decision loop forms one cluster at their height. The time
 predictor lies between that cluster and the middle of the column.
 
