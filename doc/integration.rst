@@ -418,7 +418,73 @@ Timing models
 Each Liberty view is written in a session of its own, with only that corner's
 library loaded, from the corner's parasitics and its func constraints without
 the set_driving_cell lines, so that no view carries a port driver in its arcs.
-Path exceptions with -through or -to are left out of the models, which can
-make them tighter than the block. Paths that touch the SRAMs rest on their
-typical-only Liberty view at every corner, so the timing figures of those
-paths are estimates.
+The models cover func mode only; shift mode must be timed flat with the
+netlist, the parasitics and the shift SDC. Path exceptions with -through or
+-to are left out of the models, which can make them tighter than the block.
+Paths that touch the SRAMs rest on their typical-only Liberty view at every
+corner, so the timing figures of those paths are estimates.
+
+Every data input has a setup and a hold arc against its clock, and every
+output a clock-to-output arc with late and early times, all counted from the
+clock port, so they carry the clocks' insertion delay. The early times stand
+in the groups marked with an sdf_cond, which the chip's timer must read as
+the early ones. The setup and hold arcs include the block's 5% on-chip
+variation derate, and the clock-to-output arcs do not: the chip must derate
+the models' cell delays as it derates its own cells (early 0.95, late 1.05).
+scan_en and scan_mode have no arc. The resets have none either, because they
+assert asynchronously and are released through synchronizers inside the
+block, and their bound of 12.5 ns ignores clock latency, which a model can't
+express. Inside the block each reset reaches every register within the 12.5 ns
+that the block's constraints allow, and the chip needs no timing between a
+reset and a clock at the pin.
+
+``make views-check`` reads the abstract with the technology LEF alone in a
+fresh router session and compares its outline, pins and layers with the
+routed DEF and the pin file. It then times each model in a fresh timer session
+inside a wrapper that connects every port, and times the routed netlist flat
+with the same corner's parasitics, both under the constraints that the model
+was written from, with the port delays counted from the clock ports. For every
+port it compares the latest and earliest arrival that the setup and hold checks
+allow at an input, and the late and early arrival at an output. A model may be
+optimistic by at most 5 ps in any of these figures, and pessimistic by at most
+10 ps, or by 1% of a hold or clock-to-output figure where that is more. The
+bounds are about three times the largest optimism measured and just above the
+largest pessimism, but for the hold of co_ready, where the layout tool that
+writes the models gives the last gate (an a22o_1) an early delay 29 ps shorter
+than the timer does. The check must fail on the abstract with a pin removed or
+a layer renamed, and on the model of the clock-tree database of the same block,
+with wires estimated from placement, against the routed block. The differences
+of the models against flat timing were, in ps, with positive figures where the
+model is pessimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output late
+     - Output early
+   * - ss_100C_1v60
+     - −1.3 to +0.3
+     - −0.1 to +30.6 (co_ready)
+     - +5.3 to +8.9
+     - −1.6 to +3.7
+   * - tt_025C_1v80
+     - −0.4 to +0.4
+     - −0.3 to +14.2 (co_ready)
+     - +0.8 to +4.8
+     - −0.4 to +2.1
+   * - ff_n40C_1v95
+     - −0.2 to +0.3
+     - −0.3 to +8.1 (co_ready)
+     - +0.3 to +1.2
+     - −0.2 to +2.1
+
+The model of the clock-tree database differs from the routed block's flat
+timing by −433.5 to +515.6 ps at ss_100C_1v60 and fails, as it must.
+
+The abstract obstructs met1 to met4, li1 and the wells over the whole outline,
+so the chip's router reaches each signal pin from outside the block, across
+the die edge. met5 carries only the supply straps, which are the pins vccd1
+and vssd1, and is not obstructed.

@@ -17,6 +17,13 @@ HANDOFF_SCRIPTS = handoff/views.tcl handoff/parasitics.tcl handoff/constraints.t
 COMMITTED_VIEWS = $(TOP).lef $(foreach corner,$(HANDOFF_CORNER_NAMES),$(TOP)_$(corner).lib) $(TOP)_pins.txt
 COMMITTED_PINS = $(TOP)_pins.txt
 
+# The resets assert asynchronously and are released through synchronizers
+# inside the block. Their bound of 12.5 ns ignores clock latency, which a
+# timing model can't hold: written as setup arcs it would let a release arrive
+# up to 4.9 ns later than the block allows. The models therefore carry no reset
+# arc, and the integration notes give the bound.
+VIEWS_RESET_EXCEPTION = set_false_path -from [get_ports {core_rst_n in_rst_n}]
+
 handoff: $(HANDOFF)/handoff.done
 
 $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC)
@@ -37,7 +44,8 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRI
 				|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_$$mode.log | tail -5; exit 1; }; \
 			grep "^handoff:" $(HANDOFF)/$${corner}_$$mode.log; \
 		done; \
-		grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_func_$$corner.sdc > $(HANDOFF)/$(TOP)_views_$$corner.sdc; \
+		{ grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_func_$$corner.sdc; echo "$(VIEWS_RESET_EXCEPTION)"; } \
+			> $(HANDOFF)/$(TOP)_views_$$corner.sdc; \
 		echo "handoff: $$corner view"; \
 		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner \
 		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views_$$corner.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
@@ -83,3 +91,6 @@ handoff-check: $(HANDOFF)/handoff.done handoff/check_sdc.tcl
 	else echo "handoff-check: handoff/$(COMMITTED_PINS) differs from the pin file just built"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# read-back of the abstract and the timing models
+include handoff/compare.mk
