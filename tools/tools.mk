@@ -3,7 +3,8 @@
 #   layout          laypnr, running the Tcl stages in flow/
 #   equivalence     gatesyn ref and eqcheck, with the job in tools/eqcheck.yaml
 #   hand-off        openroad for parasitics and standalone SDC, as sign-off
-#                   runs them, and sta for the check of each SDC
+#                   runs them, laypnr for the views, and sta for the check of
+#                   each SDC and each timing model
 
 THREADS ?= 8
 
