@@ -34,7 +34,15 @@ then on.
 
 The values are those of the flow run of the frozen RTL (TAPS = 12) whose
 layout the second whole sign-off run judged (layout commit 5b2a8dd), and they
-stay fixed while the RTL changes after freeze.
+stay fixed while the RTL changes after freeze. In the release run the placed
+cells and macros fill 48.75% of the core.
+
+The block obstructs met1 to met4 over its whole outline, so the chip routes
+no signal across it and reaches its pins across the west and south die edges.
+Over the block met5 may carry only the chip's supply straps, on the block's
+strap centres (see Supplies). The block's cells stay in its core, 10 um inside
+the outline, and the chip keeps its own shapes the kit's spacing away from the
+outline, as from any macro.
 
 Pins
 ----
@@ -125,10 +133,22 @@ x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
 the met4 straps join the met5 straps. Over the macros only met5 runs; it
 joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
 drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
-coefficient macro. Sign-off measured a static drop of 0.07% (1.2 mV) at
-tt_025C_1v80 with 127 mW, fed over every met5 strap of the block as the chip's
-straps would feed it. The SRAMs' share of that power is only their stated
-figure, so the drop is an estimate.
+coefficient macro. In the release run sign-off measured a static drop of
+0.066% (1.19 mV) on vccd1 and 0.051% (0.92 mV) on vssd1, both worst at a grid
+macro, with the grid fed over every met5 strap of the block as the chip's
+straps would feed it. The macros' share rests on their stated power, so the
+drop is an estimate.
+
+Power
+-----
+
+Sign-off estimates 132.0 mW at tt_025C_1v80 on the testbench's sustained 4K
+workload, with the switching activity of that run on all 332,667 pins. Of
+this, 80.6 mW is the nine SRAMs, from the power tables of their typical-only
+views, and 18.1 mW the clock trees; leakage is 0.15 mW. The SRAMs dominate and
+rest on a typical-only view, and the activity is that of one workload, so the
+figure is an estimate. The static drop above is computed with the stated 5
+and 2 mW for the macros instead.
 
 Floorplan
 ---------
@@ -170,9 +190,8 @@ above the leaf of that macro's read registers, so that the macro and its read
 registers are clocked together. The port-1 clock pins, whose port is never
 selected, are sinks of the tree like the registers.
 
-The figures below come from ``make clock-report`` in the fifth whole sign-off
-run (layout of commit 443a78b), with sign-off's extracted parasitics of each
-corner. An arrival is taken midway between the early and the late
+The figures below come from ``make clock-report`` in the release run, with
+sign-off's extracted parasitics of each corner (runs/release.rst). An arrival is taken midway between the early and the late
 rise at the clock pin, as the port budgets count it. Levels are the clock
 cells (buffers, inverters and clock gates) between the pin and a register, and
 skew is the latest register arrival less the earliest.
@@ -275,10 +294,10 @@ Scan
 
    * - Chain
      - Clock
-     - Flip-flops at the last run
+     - Flip-flops in the release run
    * - 0 to 6
      - core_clk
-     - 1,618 each
+     - 1,751 each
    * - 7
      - in_clk
      - 701
@@ -488,3 +507,15 @@ The abstract obstructs met1 to met4, li1 and the wells over the whole outline,
 so the chip's router reaches each signal pin from outside the block, across
 the die edge. met5 carries only the supply straps, which are the pins vccd1
 and vssd1, and is not obstructed.
+
+What was not run
+----------------
+
+The block's timing is signed off in func and shift mode only. Capture mode
+(scan_en low with scan_mode high) is not timed, and no ATPG or fault coverage
+was run on the chains, whose shift alone is simulated. The SRAMs are timed
+and powered from their typical-only views at every corner, so every path into
+or out of a macro, the static drop and the power are estimates at the slow and
+fast corners. The block was not timed in the chip, and the chip's own on-chip
+variation and crosstalk are not part of these figures. The LVS netlist with
+supplies was written but not run through an LVS of the chip.

@@ -14,3 +14,4 @@ post_freeze_rtl,99fc3de,"sign-off (slack, electrical, clocks)",0.532,0.000,0.079
 clock_tree_ports,f5c0393,"sign-off (slack, electrical, clocks)",0.479,0.000,0.094,,,3419079,"second designed tree on the grown RTL with late port registers fed from higher on their branch; clocks pass (port skew 0.436 ns core_clk, 0.455 ns in_clk), electrical fails on din0[6] of both bank 2 macros at 0.765 ns (a hold buffer), and setup is below the builder's +0.532 ns, so the flow keeps the tree builder; the first run had +0.617 ns and ten slew pins over; not a whole run"
 fourth_signoff,d6361f3,sign-off,0.532,0.000,0.079,0.0991,1,3383840,"SIGNOFF FAIL: 28 passed, one npc.2 marker at a rotated and2_0 (padding on both sides since 443a78b); power 131.1 mW, IR 0.066%; 73 minutes"
 fifth_signoff,443a78b,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 29 passed; make signoff 0 failed; power 132.0 mW, IR 0.066%; 55 minutes"
+sixth_signoff,afba124,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 30 passed, record within 2%; make signoff 0 failed; the fifth run repeated on a clean build on another machine, with every figure equal; 64 minutes"
