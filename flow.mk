@@ -202,7 +202,8 @@ clock-report:
 # The whole sign-off on a build to GDS and the hand-off views, then the
 # project's own checks of the final layout, netlists and views. Every step
 # runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, and --release applies the release bars.
+# runs/signoff.csv, and --release applies the release bars, which compare the
+# figures with that record, so the two go in separate runs.
 SIGNOFF_ARGS ?=
 
 signoff:

@@ -125,7 +125,7 @@ full width of the die:
      - 3.2 um
      - 54.4 um
 
-At the last run this gives 70 vccd1 and 69 vssd1 straps. The chip's met5
+In the release run this gives 70 vccd1 and 69 vssd1 straps. The chip's met5
 straps over the block must lie on the same centres, or the chip must connect
 to every strap at both die edges. Inside the block, met1 rails along the
 rows join vertical met4 straps (1.6 um wide, 55.2 um pitch, vccd1 at
@@ -404,7 +404,7 @@ pin, the clock pin of the register whose arrival lies nearest to the mean of
 its clock at that corner. The chip's timer, with the hand-off netlist and the
 same corner's parasitics, then counts each budget from the latency that
 sign-off counts it from. The register differs between corners, which is why
-the constraints are given for each corner. At the last run both modes name
+the constraints are given for each corner. In the release run both modes name
 these registers:
 
 .. list-table::
@@ -414,14 +414,14 @@ these registers:
      - core_clk
      - in_clk
    * - ss_100C_1v60
-     - u_config.read_address[5]$_DFFE_PP_/CLK
-     - u_fifo.gen_word[0].stored[28]$_DFF_P_/CLK
+     - u_core.u_interpolator.gen_waiting[5].frame_point[19]$_DFF_P_/CLK
+     - u_fifo.gen_word[15].stored[13]$_DFF_P_/CLK
    * - tt_025C_1v80
-     - u_core.u_interpolator.pending[6]$_DFFE_PP_/CLK
-     - u_fifo.gen_word[0].stored[1]$_DFF_P_/CLK
+     - u_core.u_interpolator.gen_phase[1].gen_word[2].word[18]$_DFF_P_/CLK
+     - u_fifo.gen_word[11].stored[19]$_DFF_P_/CLK
    * - ff_n40C_1v95
-     - u_output.gen_word[5].stored[37]$_DFF_P_/CLK
-     - u_fifo.gen_word[14].stored[22]$_DFF_P_/CLK
+     - u_core.u_estimator.time_count[7]$_DFF_P_/CLK
+     - u_fifo.gen_word[4].stored[28]$_DFF_P_/CLK
 
 ``make handoff-check`` reads each standalone SDC in a fresh timer session
 with the hand-off netlist, the corner's Liberty files and parasitics, and no
@@ -473,8 +473,8 @@ writes the models gives the last gate (an a22o_1) an early delay 29 ps shorter
 than the timer does. The check must fail on the abstract with a pin removed or
 a layer renamed, and on the model of the clock-tree database of the same block,
 with wires estimated from placement, against the routed block. The differences
-of the models against flat timing were, in ps, with positive figures where the
-model is pessimistic:
+of the models against flat timing in the release run were, in ps, with
+positive figures where the model is pessimistic:
 
 .. list-table::
    :header-rows: 1

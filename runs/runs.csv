@@ -15,3 +15,4 @@ clock_tree_ports,f5c0393,"sign-off (slack, electrical, clocks)",0.479,0.000,0.09
 fourth_signoff,d6361f3,sign-off,0.532,0.000,0.079,0.0991,1,3383840,"SIGNOFF FAIL: 28 passed, one npc.2 marker at a rotated and2_0 (padding on both sides since 443a78b); power 131.1 mW, IR 0.066%; 73 minutes"
 fifth_signoff,443a78b,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 29 passed; make signoff 0 failed; power 132.0 mW, IR 0.066%; 55 minutes"
 sixth_signoff,afba124,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 30 passed, record within 2%; make signoff 0 failed; the fifth run repeated on a clean build on another machine, with every figure equal; 64 minutes"
+release,929ac8f,sign-off (release),0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS with --release: 31 passed, rebuilt and record pass; make signoff 0 failed with the hand-off views, handoff-check and views-check; 84 minutes"
