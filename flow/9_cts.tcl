@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 
 # read registers of each SRAM
 # The registers that take a macro's read data lie in its channel. The macro's
-# clock pin leaves the tree while it is built and is then hung on the net that
-# clocks those registers, so that the pin and its own read registers see the
-# same edge.
+# clock gate leaves the tree while it is built and is then hung on the net
+# that clocks those registers, so that the macro and its own read registers
+# see the same edge.
 proc read_registers {macro} {
     set found {}
     set front {}
@@ -53,11 +53,18 @@ set macro_clocks {}
 foreach macro [insts_of [list $grid_macro $coef_macro]] {
     set registers [read_registers $macro]
     if {[llength $registers] == 0} { error "flow: no read register found for [$macro getName]" }
-    set pin [$macro findITerm clk0]
-    lappend macro_clocks [list $pin [$pin getNet] $registers]
+    set macro_net [[$macro findITerm clk0] getNet]
+    if {$macro_net ne [[$macro findITerm clk1] getNet]} { error "flow: clk0 and clk1 of [$macro getName] differ" }
+    set source [driver_of $macro_net]
+    if {$source eq "" || ![string match "*dlclkp_*" [master_of [$source getInst]]]} {
+        error "flow: the clock of [$macro getName] does not come from its clock gate"
+    }
+    set gate [$source getInst]
+    set pin [$gate findITerm CLK]
+    lappend macro_clocks [list $macro $gate $pin $registers]
     $pin disconnect
 }
-puts "flow: [llength $macro_clocks] SRAM clock pins held out of the tree"
+puts "flow: [llength $macro_clocks] SRAM clock gates held out of the tree"
 
 # clock trees
 # core_clk and in_clk both enter on the south edge. The builder runs a trunk
@@ -70,16 +77,14 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
     -sink_clustering_max_diameter $cts_cluster_diameter
 set_max_fanout $max_fanout [current_design]
 
-# SRAM clock pins
-# Each pin gets a clock buffer of its own beside it, fed from the net one
-# level above the leaf of its read registers, so that the pin sees the edge of
-# those registers however far placement has taken them from the macro, and
-# the leaf does not drive the long wire to the pin.
-set db [ord::get_db]
+# SRAM clock gates
+# Each gate is placed beside its macro's clk0 and fed from the net one level
+# above the leaf of the macro's read registers, so that the macro sees the
+# edge of those registers however far placement has taken them, and the leaf
+# does not drive the long wire to the macro.
 set gap [to_dbu $address_driver_gap]
 foreach entry $macro_clocks {
-    lassign $entry pin old registers
-    set macro [$pin getInst]
+    lassign $entry macro gate pin registers
     set nets {}
     foreach register $registers {
         set net [[$register findITerm CLK] getNet]
@@ -91,22 +96,16 @@ foreach entry $macro_clocks {
     if {$leaf_driver eq ""} { error "flow: clock net [$leaf getName] has no driver" }
     set parent [[[$leaf_driver getInst] findITerm A] getNet]
 
-    set name "[$macro getName]_clock"
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "${name}_buffer"]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    $buffer setDoNotTouch 1
+    $pin connect $parent
+    $gate setDoNotTouch 1
 
-    set box [$pin getBBox]
-    set master [$buffer getMaster]
+    set box [[$macro findITerm clk0] getBBox]
+    set master [$gate getMaster]
     set x [expr {[$box xMin] - $gap - [$master getWidth]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "flow: [$macro getName]/clk0 fed beside its pin from [$parent getName], above the leaf of\
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "flow: [$gate getName] placed beside [$macro getName]/clk0 and fed from [$parent getName], above the leaf of\
         [dict get $nets $leaf] of [llength $registers] read registers"
 }
 

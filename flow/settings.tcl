@@ -75,7 +75,6 @@ set repair_cap_margin 10
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
 set cts_cluster_diameter 60
 set setup_margin 0.05

@@ -289,12 +289,13 @@ module egret_config (
   end
 
   egret_coef_ram u_coef_ram (
-    .clock      (clock),
-    .select     (ram_select),
-    .write      (ram_write),
-    .address    (ram_address),
-    .write_data ({access_data, holding}),
-    .read_data  (ram_read_data)
+    .clock       (clock),
+    .test_enable (test_enable),
+    .select      (ram_select),
+    .write       (ram_write),
+    .address     (ram_address),
+    .write_data  ({access_data, holding}),
+    .read_data   (ram_read_data)
   );
 
   // coefficient words into the core, two cycles after their read

@@ -103,6 +103,7 @@ module egret_core #(
 
   egret_equalizer u_equalizer (
     .clock          (clock),
+    .test_enable    (test_enable),
     .cell_slot      (cell_slot),
     .entry_prepared (entry_prepared),
     .entry_early    (entry_early),
@@ -128,6 +129,7 @@ module egret_core #(
 
   egret_pilot_former u_former (
     .clock         (clock),
+    .test_enable   (test_enable),
     .cell_slot     (cell_slot),
     .entry_early   (entry_early),
     .cell_value    (cell_value),

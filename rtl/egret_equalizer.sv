@@ -1,5 +1,6 @@
 module egret_equalizer (
   input  logic                clock,
+  input  logic                test_enable,
 
   input  logic [31:0]         cell_slot,
   input  egret_pkg::entry_t   entry_prepared,
@@ -23,6 +24,32 @@ module egret_equalizer (
 
   // cell_slot[ENTER + k] is high in cycle k after the equalizer entry
   localparam int ENTER = 10;
+
+  // slot gates
+  logic energy_clock;
+  logic scale_clock;
+  logic entry_clock;
+
+  egret_clock_gate u_energy_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 3]),
+    .test_enable (test_enable),
+    .gated_clock (energy_clock)
+  );
+
+  egret_clock_gate u_scale_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 2]),
+    .test_enable (test_enable),
+    .gated_clock (scale_clock)
+  );
+
+  egret_clock_gate u_entry_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 1]),
+    .test_enable (test_enable),
+    .gated_clock (entry_clock)
+  );
 
   // projected levels of the constellation in use, unit 4096
   function automatic logic [12:0] level(input logic [1:0] constellation, input logic rotated, input int k);
@@ -175,10 +202,8 @@ module egret_equalizer (
     .product (square_q)
   );
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER - 3]) begin
-      energy <= unsigned'(square_i) + unsigned'(square_q);
-    end
+  always_ff @(posedge energy_clock) begin
+    energy <= unsigned'(square_i) + unsigned'(square_q);
   end
 
   // CSI and the slicer scale
@@ -190,11 +215,9 @@ module egret_equalizer (
   assign csi_next = csi_full > 15'd255 ? 8'd255 : csi_full[7:0];
   assign energy_scaled = energy[31] ? 16'hffff : energy[30:15];
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER - 2]) begin
-      csi <= csi_next;
-      csi_ok <= csi_next >= entry_prepared.csi_floor;
-    end
+  always_ff @(posedge scale_clock) begin
+    csi <= csi_next;
+    csi_ok <= csi_next >= entry_prepared.csi_floor;
   end
 
   // level products L_k and the weight limit Q
@@ -214,10 +237,8 @@ module egret_equalizer (
       .product (level_product[k])
     );
 
-    always_ff @(posedge clock) begin
-      if (cell_slot[ENTER - 1]) begin
-        level_scaled[k] <= level_product[k][28:12];
-      end
+    always_ff @(posedge entry_clock) begin
+      level_scaled[k] <= level_product[k][28:12];
     end
   end
 
@@ -228,10 +249,8 @@ module egret_equalizer (
     .product (step_product)
   );
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER - 1]) begin
-      limit <= step_product[28:12];
-    end
+  always_ff @(posedge entry_clock) begin
+    limit <= step_product[28:12];
   end
 
   // cell and estimate at the equalizer entry
@@ -239,11 +258,9 @@ module egret_equalizer (
 
   assign entry_estimate = entry_early.index[0] ? estimate_odd : estimate_even;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER - 1]) begin
-      cell_value <= entry_early.data;
-      cell_estimate <= entry_estimate;
-    end
+  always_ff @(posedge entry_clock) begin
+    cell_value <= entry_early.data;
+    cell_estimate <= entry_estimate;
   end
 
   // z = y conj(H)

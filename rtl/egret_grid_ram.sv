@@ -1,5 +1,6 @@
 module egret_grid_ram (
   input  logic        clock,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -15,6 +16,17 @@ module egret_grid_ram (
 
   assign address_n = ~address;
 
+  // The macro's Liberty counts its internal power on every edge of clk0 and
+  // clk1, selected or not, so both ports are clocked only in an access cycle.
+  logic macro_clock;
+
+  egret_clock_gate u_macro_gate (
+    .clock       (clock),
+    .enable      (select),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   // drive-8 last stage at the macro face for the 40 ps slew limit
   for (genvar i = 0; i < 9; i++) begin : gen_address
     sky130_fd_sc_hd__inv_8 u_address_driver (
@@ -24,14 +36,14 @@ module egret_grid_ram (
   end
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_ram (
-    .clk0   (clock),
+    .clk0   (macro_clock),
     .csb0   (~select),
     .web0   (~write),
     .wmask0 (4'b1111),
     .addr0  (macro_address),
     .din0   (write_data),
     .dout0  (macro_data),
-    .clk1   (clock),
+    .clk1   (macro_clock),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_data)

@@ -1,5 +1,6 @@
 module egret_pilot_former (
   input  logic               clock,
+  input  logic               test_enable,
 
   input  logic [31:0]        cell_slot,
   input  egret_pkg::entry_t  entry_early,
@@ -110,14 +111,21 @@ module egret_pilot_former (
 
   assign decided_next = eligible && weight != 9'd0;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 7]) begin
-      decided <= decided_next;
-      sample_valid <= reference || decided_next;
-      sample[15:0] <= saturate16((34'(sample_product_i) + 34'sd2048) >>> 12);
-      sample[31:16] <= saturate16((34'(sample_product_q) + 34'sd2048) >>> 12);
-      sample_weight <= reference ? 9'd256 : decided_next ? weight : 9'd0;
-    end
+  logic sample_clock;
+
+  egret_clock_gate u_sample_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 7]),
+    .test_enable (test_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    decided <= decided_next;
+    sample_valid <= reference || decided_next;
+    sample[15:0] <= saturate16((34'(sample_product_i) + 34'sd2048) >>> 12);
+    sample[31:16] <= saturate16((34'(sample_product_q) + 34'sd2048) >>> 12);
+    sample_weight <= reference ? 9'd256 : decided_next ? weight : 9'd0;
   end
 
 endmodule

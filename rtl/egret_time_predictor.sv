@@ -577,42 +577,42 @@ module egret_time_predictor #(
 
   // grid macros, index {bank, odd symbol}
   egret_grid_ram u_grid_bank0_even (
-    .clock (clock), .select (select[0]), .write (write[0]), .address (bank_address[0]),
+    .clock (clock), .test_enable (test_enable), .select (select[0]), .write (write[0]), .address (bank_address[0]),
     .write_data (bank_data[0]), .read_data (read_data[0])
   );
 
   egret_grid_ram u_grid_bank0_odd (
-    .clock (clock), .select (select[1]), .write (write[1]), .address (bank_address[0]),
+    .clock (clock), .test_enable (test_enable), .select (select[1]), .write (write[1]), .address (bank_address[0]),
     .write_data (bank_data[0]), .read_data (read_data[1])
   );
 
   egret_grid_ram u_grid_bank1_even (
-    .clock (clock), .select (select[2]), .write (write[2]), .address (bank_address[1]),
+    .clock (clock), .test_enable (test_enable), .select (select[2]), .write (write[2]), .address (bank_address[1]),
     .write_data (bank_data[1]), .read_data (read_data[2])
   );
 
   egret_grid_ram u_grid_bank1_odd (
-    .clock (clock), .select (select[3]), .write (write[3]), .address (bank_address[1]),
+    .clock (clock), .test_enable (test_enable), .select (select[3]), .write (write[3]), .address (bank_address[1]),
     .write_data (bank_data[1]), .read_data (read_data[3])
   );
 
   egret_grid_ram u_grid_bank2_even (
-    .clock (clock), .select (select[4]), .write (write[4]), .address (bank_address[2]),
+    .clock (clock), .test_enable (test_enable), .select (select[4]), .write (write[4]), .address (bank_address[2]),
     .write_data (bank_data[2]), .read_data (read_data[4])
   );
 
   egret_grid_ram u_grid_bank2_odd (
-    .clock (clock), .select (select[5]), .write (write[5]), .address (bank_address[2]),
+    .clock (clock), .test_enable (test_enable), .select (select[5]), .write (write[5]), .address (bank_address[2]),
     .write_data (bank_data[2]), .read_data (read_data[5])
   );
 
   egret_grid_ram u_grid_bank3_even (
-    .clock (clock), .select (select[6]), .write (write[6]), .address (bank_address[3]),
+    .clock (clock), .test_enable (test_enable), .select (select[6]), .write (write[6]), .address (bank_address[3]),
     .write_data (bank_data[3]), .read_data (read_data[6])
   );
 
   egret_grid_ram u_grid_bank3_odd (
-    .clock (clock), .select (select[7]), .write (write[7]), .address (bank_address[3]),
+    .clock (clock), .test_enable (test_enable), .select (select[7]), .write (write[7]), .address (bank_address[3]),
     .write_data (bank_data[3]), .read_data (read_data[7])
   );
 
