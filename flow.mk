@@ -45,7 +45,7 @@ export FLOW_SDC = $(SDC)
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: cells views synth synth-units floorplan place cts route eco gds handoff handoff-commit handoff-check views-check pin-swap-test signoff layout-picture early worst-paths equivalence check-floorplan check-withdrawn \
-	test-checks clock-report flow-times flow-clean FORCE
+	test-checks clock-report hold-trace flow-times flow-clean FORCE
 
 # cell list
 cells: $(CELL_BUILD)/withdrawn.txt
@@ -198,6 +198,18 @@ clock-report:
 			|| { grep -E "Error|ERROR|clock:" $(CLOCK_BUILD)/$$corner.log | tail -5; exit 1; }; \
 		cat $(CLOCK_BUILD)/$$corner.txt; \
 	done
+
+# hold buffers of the final netlist traced to the clock branches of their
+# launch and capture registers at ff, with sign-off's extracted parasitics
+HOLD_BUILD = build/hold
+
+hold-trace:
+	@mkdir -p $(HOLD_BUILD)
+	@HOLD_DEF=$(CLOCK_DEF) HOLD_SPEF=$(CLOCK_SPEF_DIR)/ff_n40C_1v95.spef HOLD_SDC=$(SDC) \
+		HOLD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib HOLD_OUT=$(HOLD_BUILD)/trace.txt \
+		$(call run_layout,scripts/hold_trace.tcl,$(HOLD_BUILD)/trace.log) \
+		|| { grep -E "Error|ERROR|hold:" $(HOLD_BUILD)/trace.log | tail -5; exit 1; }
+	$(PYTHON) scripts/hold_groups.py $(HOLD_BUILD)/trace.txt
 
 # The whole sign-off on a build to GDS and the hand-off views, then the
 # project's own checks of the final layout, netlists and views. Every step

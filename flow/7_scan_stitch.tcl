@@ -74,34 +74,73 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders flip-flops up the west half of their strip and back down the east
-# half, so that a chain starts and ends near the south edge.
-proc order_chain {insts} {
-    set placed {}
-    foreach inst $insts { lappend placed [concat $inst [location $inst]] }
-    set placed [lsort -integer -index 1 $placed]
-    set half [expr {[llength $placed] / 2}]
-    set up [lsort -integer -index 2 [lrange $placed 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $placed $half end]]
-    return [lmap entry [concat $up $down] { lindex $entry 0 }]
+# The clock gate that a clock pin hangs behind, or free.
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return free
 }
 
-proc split_strips {insts count} {
-    set placed {}
-    foreach inst $insts { lappend placed [concat $inst [location $inst]] }
-    set placed [lsort -integer -index 1 $placed]
-    set strips {}
-    set total [llength $placed]
+# Orders the flip-flops of one clock along a Hilbert curve, each clock gate's
+# flip-flops together at the place of their centre and free flip-flops at
+# their own places. Consecutive flip-flops then share a gate and lie close,
+# and the chains pull the registers of each gate together in placement.
+proc order_flops {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL"} { set pin [$inst findITerm CLK_N] }
+        dict lappend groups [clock_gate $pin] $inst
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set placed {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [location $inst] x y
+            lappend placed [list $inst [curve_index $x $y]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$gate eq "free"} {
+            foreach entry $placed { lappend keyed [list [lindex $entry 0] [lindex $entry 1] [lindex $entry 1]] }
+            continue
+        }
+        set count [llength $members]
+        set centre [curve_index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        foreach entry $placed { lappend keyed [list [lindex $entry 0] $centre [lindex $entry 1]] }
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set free [expr {[dict exists $groups free] ? [llength [dict get $groups free]] : 0}]
+    puts "flow: [expr {[llength $insts] - $free}] flip-flops behind [expr {[dict size $groups] - ($free > 0)}] clock gates,\
+        $free free"
+    return [lmap entry $keyed { lindex $entry 0 }]
+}
+
+proc split_chains {ordered count} {
+    set chains {}
+    set total [llength $ordered]
     for {set index 0} {$index < $count} {incr index} {
         set from [expr {$index * $total / $count}]
         set to [expr {($index + 1) * $total / $count - 1}]
-        lappend strips [lmap entry [lrange $placed $from $to] { lindex $entry 0 }]
+        lappend chains [lrange $ordered $from $to]
     }
-    return $strips
+    return $chains
 }
 
-set chains [split_strips [dict get $domains core_clk] $core_chains]
-lappend chains [dict get $domains in_clk]
+set chains [split_chains [order_flops [dict get $domains core_clk]] $core_chains]
+lappend chains [order_flops [dict get $domains in_clk]]
 if {[llength $chains] != $scan_chains} { error "flow: [llength $chains] chains, wanted $scan_chains" }
 
 set report [open $flow_build/scan_chains.txt w]
@@ -113,10 +152,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set clock [expr {$chain < $core_chains ? "core_clk" : "in_clk"}]
 
     # falling-edge flip-flops lead, so that each bit moves one stage a cycle
-    set ordered [order_chain $members]
     set falling {}
     set rising {}
-    foreach inst $ordered {
+    foreach inst $members {
         if {[dict get $edge $inst]} { lappend falling $inst } else { lappend rising $inst }
     }
     set ordered [concat $falling $rising]

@@ -68,20 +68,40 @@ puts "flow: [llength $macro_clocks] SRAM clock gates held out of the tree"
 
 # clock trees
 # core_clk and in_clk both enter on the south edge. The builder runs a trunk
-# from each port to its registers with clock buffers and inverters of drive 8
-# at most. The fanout limit of the data nets is set only after the tree, so
-# that a leaf can drive a full cluster of registers and the tree is one level
-# shallower.
+# from each port to its registers with clock inverters of drive 8 at most. The
+# fanout limit of the data nets is set only after the tree, so that a leaf can
+# drive a full cluster of registers and the tree is one level shallower.
+# The builder may copy clock gates, which splits the large subtrees behind
+# them. A gate of 209 registers with a subtree of five levels gave its
+# registers their edge 0.5 ns after their free neighbours at ss.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_max_diameter $cts_cluster_diameter -clone_clock_gates
 set_max_fanout $max_fanout [current_design]
 
+# The builder sizes gates and their copies by load, and a copy of drive 1
+# with four registers on its output gave them 157 ps of slew at tt, so every
+# gate that drives registers itself is given drive 4 again.
+set strong_gate [[ord::get_db] findMaster $cts_gate]
+set resized 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst getMaster] eq $strong_gate} continue
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] findITerm SCD] ne "NULL"} {
+            $inst swapMaster $strong_gate
+            incr resized
+            break
+        }
+    }
+}
+puts "flow: $resized clock gates that drive registers given drive 4"
+
 # SRAM clock gates
-# Each gate is placed beside its macro's clk0 and fed from the net one level
-# above the leaf of the macro's read registers, so that the macro sees the
-# edge of those registers however far placement has taken them, and the leaf
-# does not drive the long wire to the macro.
+# Each gate is placed beside its macro's clk0 and fed from a net just above
+# the leaf of the macro's read registers, so that the macro sees the edge of
+# those registers however far placement has taken them, and the leaf does not
+# drive the long wire to the macro.
 set gap [to_dbu $address_driver_gap]
 foreach entry $macro_clocks {
     lassign $entry macro gate pin registers
@@ -92,9 +112,19 @@ foreach entry $macro_clocks {
     }
     if {[dict size $nets] == 0} { error "flow: read registers of [$macro getName] have no clock" }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]
-    set leaf_driver [driver_of $leaf]
-    if {$leaf_driver eq ""} { error "flow: clock net [$leaf getName] has no driver" }
-    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    # The feed is the nearest net up the branch with the leaf's polarity,
+    # since the tree is built of inverters.
+    set parent $leaf
+    set inverted 0
+    while {1} {
+        set driver [driver_of $parent]
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            error "flow: no feed of the leaf's polarity above [$leaf getName]"
+        }
+        if {[regexp {__(clkinv|inv)_\d+$} [master_of [$driver getInst]]]} { set inverted [expr {!$inverted}] }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {!$inverted} break
+    }
 
     $pin connect $parent
     $gate setDoNotTouch 1
@@ -107,7 +137,139 @@ foreach entry $macro_clocks {
     $gate setPlacementStatus PLACED
     puts "flow: [$gate getName] placed beside [$macro getName]/clk0 and fed from [$parent getName], above the leaf of\
         [dict get $nets $leaf] of [llength $registers] read registers"
+
+    # clk1 lies at the far corner of the macro, about 1,000 um round it, where
+    # the gate alone gave it 1.2 ns of slew at ss, so a clock buffer beside the
+    # gate drives that wire.
+    set buffer_master [[ord::get_db] findMaster $sram_clk1_buffer]
+    set buffer [insert_buffer -buffer_cell $sram_clk1_buffer -load_pins [list [$macro getName]/clk1] \
+        -location [list [to_um [expr {$x - [$buffer_master getWidth] - $gap}]] [to_um $y]] \
+        -buffer_name [$macro getName]_clk1_driver -net_name [$macro getName]_clk1]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
 }
+
+# scan order along the tree
+# Each chain keeps its flip-flops and its two ends and is ordered again by the
+# tree just built, leaf after leaf in the order of a walk down the tree, so
+# that a shift path leaves its leaf only for one near it on the same branch.
+# Shift paths between leaves that part near the root took most of the hold
+# delay left after the stitch by clock gate and place.
+proc tree_ranks {port} {
+    set ranks [dict create]
+    set stack [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend loads [list $load [curve_index $x $y]]
+        }
+        set below {}
+        foreach entry [lsort -integer -index 1 $loads] {
+            set load [lindex $entry 0]
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] in {CLK CLK_N} && [$inst findITerm SCD] ne "NULL"} {
+                dict set ranks $inst [dict size $ranks]
+                continue
+            }
+            set gated [expr {[$inst findITerm GCLK] ne "NULL" && [[$load getMTerm] getName] eq "CLK"}]
+            if {$gated || [regexp {__(clkinv|clkbuf|inv|buf)_\d+$} [master_of $inst]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
+                }
+            }
+        }
+        # the first branch is walked first
+        lappend stack {*}[lreverse $below]
+    }
+    return $ranks
+}
+
+# The scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each with the load on that net that leads to it.
+proc scan_reach {net} {
+    set found {}
+    set seen [dict create]
+    set front [list [list $net ""]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry current first
+            if {[dict exists $seen $current]} continue
+            dict set seen $current 1
+            foreach bterm [$current getBTerms] {
+                if {[string match "scan_out*" [$bterm getName]]} { lappend found [list port $bterm $first] }
+            }
+            foreach load [$current getITerms] {
+                if {![$load isInputSignal]} continue
+                set lead [expr {$first eq "" ? $load : $first}]
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    lappend found [list flop [$load getInst] $lead]
+                    continue
+                }
+                set inst [$load getInst]
+                if {![regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [master_of $inst]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] $lead]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+set ranks [dict merge [tree_ranks core_clk] [tree_ranks in_clk]]
+set report [open $flow_build/scan_chains.txt w]
+puts $report "# chain length clock first last"
+set listing {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set reached [scan_reach $net]
+        if {[llength $reached] != 1} { error "flow: chain $chain reaches [llength $reached] scan inputs or ports after [llength $members]" }
+        lassign [lindex $reached 0] kind target lead
+        if {$kind eq "port"} break
+        if {[llength $members] > 20000} { error "flow: chain $chain does not end" }
+        lappend members $target
+        set net [[$target findITerm Q] getNet]
+    }
+    if {[llength $members] < 3} continue
+    set middle {}
+    foreach inst [lrange $members 1 end-1] {
+        if {![dict exists $ranks $inst]} { error "flow: [$inst getName] of chain $chain is not on a clock tree" }
+        lappend middle [list $inst [expr {[$inst findITerm CLK] ne "NULL"}] [dict get $ranks $inst]]
+    }
+    set middle [lsort -integer -index 2 $middle]
+    set middle [lsort -integer -index 1 $middle]
+    set ordered [concat [lrange $members 0 0] [lmap entry $middle { lindex $entry 0 }] [lrange $members end end]]
+    set same 0
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+        set previous [lindex $ordered [expr {$index - 1}]]
+        set inst [lindex $ordered $index]
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect [[$previous findITerm Q] getNet]
+        foreach pin {CLK CLK_N} {
+            set here [$inst findITerm $pin]
+            set there [$previous findITerm $pin]
+            if {$here ne "NULL" && $there ne "NULL" && [$here getNet] eq [$there getNet]} { incr same }
+        }
+    }
+    set clock [expr {$chain < $core_chains ? "core_clk" : "in_clk"}]
+    puts $report "$chain [llength $ordered] $clock [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+    foreach inst $ordered { lappend listing "$chain [$inst getName]" }
+    puts "flow: chain $chain ordered along the tree, $same of [expr {[llength $ordered] - 1}] shift paths within a leaf"
+}
+puts $report "# chain member"
+puts $report [join $listing "\n"]
+close $report
+remove_unloaded
 
 # timing with the tree
 set ::clock_tree_built 1

@@ -140,6 +140,28 @@ proc read_registers {macro} {
 proc to_um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
+# position along a Hilbert curve over the core, in cells of scan_curve_cell
+proc curve_index {x y} {
+    set size [expr {1 << $::scan_curve_order}]
+    set cell [to_dbu $::scan_curve_cell]
+    set x [expr {min($size - 1, max(0, $x / $cell))}]
+    set y [expr {min($size - 1, max(0, $y / $cell))}]
+    set index 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) > 0}]
+        set up [expr {($y & $step) > 0}]
+        set index [expr {$index + $step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
 # macros: inside the core, R0 or MX, fixed, on the manufacturing grid, apart
 proc check_macros {} {
     set block [ord::get_db_block]

@@ -57,6 +57,8 @@ set macro_grid_halo 2.0
 # scan
 set scan_chains 8
 set core_chains 7
+set scan_curve_cell 4.0
+set scan_curve_order 10
 
 # address drivers at the SRAM faces
 set address_driver sky130_fd_sc_hd__clkinv_8
@@ -73,10 +75,14 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 
 # clock tree
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+# Inverters alone: a stage of clkinv_8 costs 0.2 to 0.3 ns at ss against 0.3
+# to 0.45 ns for a clock buffer, which took the tree 0.5 ns later.
+set cts_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
 set cts_cluster_diameter 60
+set cts_gate sky130_fd_sc_hd__sdlclkp_4
+set sram_clk1_buffer sky130_fd_sc_hd__clkbuf_8
 set setup_margin 0.05
 set hold_margin 0.1
 
