@@ -206,6 +206,11 @@ clock-report:
 # figures with that record, so the two go in separate runs.
 SIGNOFF_ARGS ?=
 
+# release 1.1 targets that sign-off does not measure: hold buffers in the
+# final netlist, and core_clk's mean register arrival at ss in ns
+TARGET_HOLD_BUFFERS = 300
+TARGET_ARRIVAL = 4.2
+
 signoff:
 	@mkdir -p build/signoff
 	@failed=0; \
@@ -218,6 +223,9 @@ signoff:
 	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
 	step clock-report $(MAKE) clock-report CLOCK_SPEF_DIR=build/signoff/$(TOP)/parasitics; \
+	step targets $(PYTHON) scripts/check_targets.py --netlist $(FINAL_NETLIST) --clock-report $(CLOCK_BUILD)/ss_100C_1v60.txt \
+		--pending signoff/pending --hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
+	cat build/signoff/targets.log; \
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST) \
 		$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v; \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
@@ -301,7 +309,13 @@ test-checks: $(CELL_BUILD)/withdrawn.txt $(VIEWS)/views.done
 		CLOCK_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib CLOCK_SDC=$(SDC) CLOCK_NAMES="$(CLOCK_NAMES)" \
 		CLOCK_OUT=build/clock_missing.txt $(call run_layout,flow/clock_report.tcl,build/clock_missing.log) \
 		|| { echo "clock_report passed missing parasitics"; exit 1; }
-	@echo "6 passed, 0 failed"
+	@$(PYTHON) scripts/check_targets.py --netlist tests/cases/hold_chain.v --clock-report tests/cases/clock_report_late.txt \
+		--pending tests/cases/pending_targets.txt --hold-buffers 2 --arrival 4.8 | grep -q "^FAIL  hold_buffers: 3 hold buffers" \
+		|| { echo "check_targets passed three hold buffers against a target of two"; exit 1; }
+	@! $(PYTHON) scripts/check_targets.py --netlist tests/cases/hold_chain.v --clock-report tests/cases/floorplan_bad.def \
+		--pending tests/cases/pending_targets.txt --hold-buffers 300 --arrival 4.2 \
+		|| { echo "check_targets passed an unreadable clock report"; exit 1; }
+	@echo "8 passed, 0 failed"
 
 flow-times:
 	@for stage in $(SYNTH_BUILD)/synth 1_floorplan 2_macros 3_pins 4_grid 5_insert 6_global_place 7_scan_stitch 8_place; do \

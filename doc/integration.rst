@@ -184,11 +184,11 @@ has its own tree of sky130_fd_sc_hd clock buffers and clock inverters of drive
 8 or less (clkbuf_4, clkbuf_8, clkinv_4, clkinv_8), built by the tree builder
 with at most 32 registers on a leaf. The core_clk tree runs from its pin up the
 logic region to the loop cluster and into the four bank channels. The in_clk
-tree serves only the FIFO's write side beside the ``ci_`` pins. Every SRAM port-0
-clock pin has a clkbuf_8 of its own beside the pin, fed from the tree one level
-above the leaf of that macro's read registers, so that the macro and its read
-registers are clocked together. The port-1 clock pins, whose port is never
-selected, are sinks of the tree like the registers.
+tree serves only the FIFO's write side beside the ``ci_`` pins. Both clock pins
+of every SRAM come from a clock gate of its own beside clk0, fed from the tree
+one level above the leaf of that macro's read registers, so that the macro and
+its read registers are clocked together. The gate passes an edge only in the
+macro's access cycles.
 
 The figures below come from ``make clock-report`` in the release run, with
 sign-off's extracted parasitics of each corner (runs/release.rst). An arrival is taken midway between the early and the late

@@ -933,6 +933,34 @@ because larger ones are withdrawn. Registers behind clock gates
 the grid and estimator state and the class tables. In shift mode every gate is
 open through its test enable.
 
+Clock gating and power
+----------------------
+
+A register group that loads in one cycle of the eight-cycle slot is clocked
+through its own clock gate, and it then sees one edge a slot in place of
+eight. The gate's enable is the slot bit of that cycle (cell_slot), or the
+slot bit AND one registered flag, taken straight from flip-flops, because the
+gate's clock pin sees the edge earlier than the registers behind it do. Every
+gate shares its enable with all the groups of its module that load in the same
+cycle. Conditions inside a group stay as enables of its own registers. Groups
+narrower than 8 bits, registers with an asynchronous reset and the pipeline
+registers that load in every cycle (the multipliers' first stages, the
+equalizer's and slicer's stages) stay on the free clock.
+
+Each SRAM's clk0 and clk1 come from a gate of their own in the macro's
+wrapper, enabled by the registered select of port 0. The macros' Liberty
+charges the same energy on every clock edge of either port, selected or not,
+so a free-running clock gives each macro about 4.3 mW whether it is read or
+not. With the gate the macros see only their access cycles, which are two
+reads and one write every 16 cycles for a bank and 16 reads a symbol for the
+coefficient macro. Port 1 is deselected and shares the gate of port 0, so that
+its clock pin stays timed. The read registers remain on the free clock, with
+read_pending as their enable, so that their clock keeps the edge that the
+macro's gate is balanced with (section Clock distribution).
+
+In shift mode every gate, the macros' gates included, is open through its test
+enable (scan_en), so the chains and the macros see every edge.
+
 Structure
 ---------
 

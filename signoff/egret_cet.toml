@@ -51,7 +51,7 @@ load_ff = 10
 
 [[timing.macro_pin]]
 name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr1*", "u_config.u_coef_ram.u_ram/addr1*"]
-reason = "Port 1 of every SRAM is deselected. The wrappers tie csb1 high and addr1 low, and in the routed netlist each of these pins hangs on a conb_1 output (clk1 alone stays on core_clk). The timer gives these tie nets up to 0.19 ns of slew at the slow corner, but the pins never switch, so they are held to the SDC's limit."
+reason = "Port 1 of every SRAM is deselected. The wrappers tie csb1 high and addr1 low, and in the routed netlist each of these pins hangs on a conb_1 output (clk1 alone is clocked, from the macro's own clock gate with clk0). The timer gives these tie nets up to 0.19 ns of slew at the slow corner, but the pins never switch, so they are held to the SDC's limit."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -127,3 +127,23 @@ built = "build/handoff/egret_cet.lef"
 [[rebuilt]]
 committed = "handoff/egret_cet_*.lib"
 built = "build/handoff/egret_cet_*.lib"
+
+# Release 1.1 recovers power and area on the 1.0 function. The standard
+# cells' power is the whole less the macros', and the area may not grow past
+# 1.0's. Setup keeps at least 0.5 ns of the 0.96 ns that 1.0 signed off.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.2
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 926322
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
