@@ -220,10 +220,22 @@ module egret_interpolator #(
     end else if (prediction_valid) begin
       pending <= prediction;
     end
-    if (shift_now) begin
+  end
+
+  logic shift_clock;
+
+  egret_clock_gate u_shift_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 5]),
+    .test_enable (test_enable),
+    .gated_clock (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    if (early_shift) begin
       leaving <= ahead[0];
     end
-    if (shift_now && early_last_shift) begin
+    if (early_shift && early_last_shift) begin
       final_point <= ahead[1];
     end
   end
@@ -347,8 +359,17 @@ module egret_interpolator #(
     group_q <= group_q_next;
   end
 
+  logic partial_clock;
+
+  egret_clock_gate u_partial_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 6] || cell_slot[ENTER - 5] || cell_slot[ENTER + 9]),
+    .test_enable (test_enable),
+    .gated_clock (partial_clock)
+  );
+
   // the rounding constant of the estimate rides in the partial sum
-  always_ff @(posedge clock) begin
+  always_ff @(posedge partial_clock) begin
     if (start_sum0 || start_sum1 || cell_slot[ENTER + 9] && late_loop) begin
       partial_i <= 37'(group_i[0]) + 37'(group_i[1]) + 37'sd8192;
       partial_q <= 37'(group_q[0]) + 37'(group_q[1]) + 37'sd8192;
@@ -375,15 +396,23 @@ module egret_interpolator #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 4]) begin
-      below_sum <= early_first_two ? below_next : 20'sd0;
-      above_sum <= early_acquiring ? above_next : 20'sd0;
-      newest_tap <= tap_coefficient[NEWEST];
-    end
-    if (cell_slot[ENTER + 5]) begin
-      copy_weight <= 20'(newest_tap) + below_sum + above_sum;
-    end
+  logic tap_sum_clock;
+
+  egret_clock_gate u_tap_sum_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 4]),
+    .test_enable (test_enable),
+    .gated_clock (tap_sum_clock)
+  );
+
+  always_ff @(posedge tap_sum_clock) begin
+    below_sum <= early_first_two ? below_next : 20'sd0;
+    above_sum <= early_acquiring ? above_next : 20'sd0;
+    newest_tap <= tap_coefficient[NEWEST];
+  end
+
+  always_ff @(posedge shift_clock) begin
+    copy_weight <= 20'(newest_tap) + below_sum + above_sum;
   end
 
   // new observation O and its change d
@@ -398,10 +427,17 @@ module egret_interpolator #(
   logic signed [16:0] change_i;
   logic signed [16:0] change_q;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 7]) begin
-      loop_estimate <= cell_estimate;
-    end
+  logic loop_estimate_clock;
+
+  egret_clock_gate u_loop_estimate_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 7]),
+    .test_enable (test_enable),
+    .gated_clock (loop_estimate_clock)
+  );
+
+  always_ff @(posedge loop_estimate_clock) begin
+    loop_estimate <= cell_estimate;
   end
 
   // round(wt (h - H), 8) for wt of 256, 128, 64 or 32
@@ -445,19 +481,26 @@ module egret_interpolator #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 8]) begin
-      increment_i <= innovation(sample[15:0], loop_estimate[15:0], sample_valid, sample_weight);
-      increment_q <= innovation(sample[31:16], loop_estimate[31:16], sample_valid, sample_weight);
-      held <= held_next;
-      held_change_i <= 17'($signed(leaving[15:0])) - 17'($signed(loop_estimate[15:0]));
-      held_change_q <= 17'($signed(leaving[31:16])) - 17'($signed(loop_estimate[31:16]));
-      base <= base_next;
-      high_gap_i <= 17'sd32767 - 17'($signed(base_next[15:0]));
-      high_gap_q <= 17'sd32767 - 17'($signed(base_next[31:16]));
-      low_gap_i <= -17'sd32768 - 17'($signed(base_next[15:0]));
-      low_gap_q <= -17'sd32768 - 17'($signed(base_next[31:16]));
-    end
+  logic increment_clock;
+
+  egret_clock_gate u_increment_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 8]),
+    .test_enable (test_enable),
+    .gated_clock (increment_clock)
+  );
+
+  always_ff @(posedge increment_clock) begin
+    increment_i <= innovation(sample[15:0], loop_estimate[15:0], sample_valid, sample_weight);
+    increment_q <= innovation(sample[31:16], loop_estimate[31:16], sample_valid, sample_weight);
+    held <= held_next;
+    held_change_i <= 17'($signed(leaving[15:0])) - 17'($signed(loop_estimate[15:0]));
+    held_change_q <= 17'($signed(leaving[31:16])) - 17'($signed(loop_estimate[31:16]));
+    base <= base_next;
+    high_gap_i <= 17'sd32767 - 17'($signed(base_next[15:0]));
+    high_gap_q <= 17'sd32767 - 17'($signed(base_next[31:16]));
+    low_gap_i <= -17'sd32768 - 17'($signed(base_next[15:0]));
+    low_gap_q <= -17'sd32768 - 17'($signed(base_next[31:16]));
   end
 
   logic signed [17:0] raised_i;
@@ -489,12 +532,19 @@ module egret_interpolator #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 9]) begin
-      observation <= observation_next;
-      change_i <= held ? held_change_i : change_i_next;
-      change_q <= held ? held_change_q : change_q_next;
-    end
+  logic observation_clock;
+
+  egret_clock_gate u_observation_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 9]),
+    .test_enable (test_enable),
+    .gated_clock (observation_clock)
+  );
+
+  always_ff @(posedge observation_clock) begin
+    observation <= observation_next;
+    change_i <= held ? held_change_i : change_i_next;
+    change_q <= held ? held_change_q : change_q_next;
   end
 
   // C d, added to the partial sum

@@ -94,25 +94,38 @@ module egret_time_predictor #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 7]) begin
-      blend_one <= entry_late.acquisition_count == 8'd0
-                   || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0
-                   || entry_late.lattice_pilot;
-      blend <= time_current.b;
-      writeback_prediction <= point_prediction;
-      writeback_point <= late_index[11:1];
-    end
+  logic writeback_clock;
+
+  egret_clock_gate u_writeback_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 7]),
+    .test_enable (test_enable),
+    .gated_clock (writeback_clock)
+  );
+
+  always_ff @(posedge writeback_clock) begin
+    blend_one <= entry_late.acquisition_count == 8'd0
+                 || entry_late.acquisition_count != 8'd1 && entry_late.frame_symbol_0
+                 || entry_late.lattice_pilot;
+    blend <= time_current.b;
+    writeback_prediction <= point_prediction;
+    writeback_point <= late_index[11:1];
   end
 
   logic signed [16:0] innovation_i;
   logic signed [16:0] innovation_q;
+  logic               read_clock;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 10]) begin
-      innovation_i <= 17'($signed(observation[15:0])) - 17'($signed(writeback_prediction[15:0]));
-      innovation_q <= 17'($signed(observation[31:16])) - 17'($signed(writeback_prediction[31:16]));
-    end
+  egret_clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 10]),
+    .test_enable (test_enable),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    innovation_i <= 17'($signed(observation[15:0])) - 17'($signed(writeback_prediction[15:0]));
+    innovation_q <= 17'($signed(observation[31:16])) - 17'($signed(writeback_prediction[31:16]));
   end
 
   // predictions: a regular point of this symbol, or a first point of the next
@@ -177,45 +190,43 @@ module egret_time_predictor #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 10]) begin
-      if (regular_read) begin
-        read_address <= read_point[10:0];
-        older_unused <= late_first_loop || entry_late.pilots_only && read_lattice;
-        if (late_first_loop || entry_late.pilots_only && read_lattice) begin
-          class_first <= ONE;
-          class_second <= '0;
-        end else if (entry_late.frame_symbol_0) begin
-          class_first <= time_current.frame_a1_0;
-          class_second <= time_current.frame_a2_0;
-        end else if (entry_late.frame_symbol_1) begin
-          class_first <= time_current.frame_a1_1;
-          class_second <= time_current.frame_a2_1;
-        end else begin
-          class_first <= time_current.a1;
-          class_second <= time_current.a2;
-        end
+  always_ff @(posedge read_clock) begin
+    if (regular_read) begin
+      read_address <= read_point[10:0];
+      older_unused <= late_first_loop || entry_late.pilots_only && read_lattice;
+      if (late_first_loop || entry_late.pilots_only && read_lattice) begin
+        class_first <= ONE;
+        class_second <= '0;
+      end else if (entry_late.frame_symbol_0) begin
+        class_first <= time_current.frame_a1_0;
+        class_second <= time_current.frame_a2_0;
+      end else if (entry_late.frame_symbol_1) begin
+        class_first <= time_current.frame_a1_1;
+        class_second <= time_current.frame_a2_1;
+      end else begin
+        class_first <= time_current.a1;
+        class_second <= time_current.a2;
+      end
+      frame_first <= ONE;
+      frame_second <= '0;
+    end else begin
+      read_address <= 11'(waiting_offset);
+      older_unused <= late_acquiring;
+      if (late_acquiring) begin
+        class_first <= ONE;
+        class_second <= '0;
         frame_first <= ONE;
         frame_second <= '0;
       end else begin
-        read_address <= 11'(waiting_offset);
-        older_unused <= late_acquiring;
-        if (late_acquiring) begin
-          class_first <= ONE;
-          class_second <= '0;
-          frame_first <= ONE;
-          frame_second <= '0;
+        if (entry_late.frame_symbol_0) begin
+          class_first <= time_next.frame_a1_1;
+          class_second <= time_next.frame_a2_1;
         end else begin
-          if (entry_late.frame_symbol_0) begin
-            class_first <= time_next.frame_a1_1;
-            class_second <= time_next.frame_a2_1;
-          end else begin
-            class_first <= time_next.a1;
-            class_second <= time_next.a2;
-          end
-          frame_first <= time_next.frame_a1_0;
-          frame_second <= time_next.frame_a2_0;
+          class_first <= time_next.a1;
+          class_second <= time_next.a2;
         end
+        frame_first <= time_next.frame_a1_0;
+        frame_second <= time_next.frame_a2_0;
       end
     end
   end
@@ -278,7 +289,7 @@ module egret_time_predictor #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge read_clock) begin
     if (lattice_close) begin
       lattice_value[0] <= observation;
       lattice_index[0] <= closing_point;
@@ -465,16 +476,32 @@ module egret_time_predictor #(
     taken_last <= fed_last;
     lattice_taken_i <= lattice_product_i;
     lattice_taken_q <= lattice_product_q;
-    if (taken) begin
-      lattice_sum_i <= (taken_first ? 27'sd128 : lattice_sum_i) + 27'(lattice_taken_i);
-      lattice_sum_q <= (taken_first ? 27'sd128 : lattice_sum_q) + 27'(lattice_taken_q);
-    end
   end
 
-  always_ff @(posedge clock) begin
-    if (summed) begin
-      lattice_data <= {saturate_sum(lattice_sum_q >>> 8), saturate_sum(lattice_sum_i >>> 8)};
-    end
+  logic lattice_sum_clock;
+  logic lattice_data_clock;
+
+  egret_clock_gate u_lattice_sum_gate (
+    .clock       (clock),
+    .enable      (taken),
+    .test_enable (test_enable),
+    .gated_clock (lattice_sum_clock)
+  );
+
+  always_ff @(posedge lattice_sum_clock) begin
+    lattice_sum_i <= (taken_first ? 27'sd128 : lattice_sum_i) + 27'(lattice_taken_i);
+    lattice_sum_q <= (taken_first ? 27'sd128 : lattice_sum_q) + 27'(lattice_taken_q);
+  end
+
+  egret_clock_gate u_lattice_data_gate (
+    .clock       (clock),
+    .enable      (summed),
+    .test_enable (test_enable),
+    .gated_clock (lattice_data_clock)
+  );
+
+  always_ff @(posedge lattice_data_clock) begin
+    lattice_data <= {saturate_sum(lattice_sum_q >>> 8), saturate_sum(lattice_sum_i >>> 8)};
   end
 
   assign lattice_write = issue;
@@ -627,11 +654,18 @@ module egret_time_predictor #(
   assign read_bank = read_waiting ? 2'd0 : read_address[10:9];
   assign newer_odd = read_waiting ? parity : !parity;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 13]) begin
-      newer_grid <= read_data[{read_bank, newer_odd}];
-      older_grid <= older_unused ? 32'd0 : read_data[{read_bank, !newer_odd}];
-    end
+  logic grid_data_clock;
+
+  egret_clock_gate u_grid_data_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 13]),
+    .test_enable (test_enable),
+    .gated_clock (grid_data_clock)
+  );
+
+  always_ff @(posedge grid_data_clock) begin
+    newer_grid <= read_data[{read_bank, newer_odd}];
+    older_grid <= older_unused ? 32'd0 : read_data[{read_bank, !newer_odd}];
   end
 
   // one multiplier pair, its operands registered: write-back at 11, then
@@ -684,11 +718,9 @@ module egret_time_predictor #(
   logic signed [17:0] step_i;
   logic signed [17:0] step_q;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 13]) begin
-      step_i <= 18'((34'(product_i) + 34'sd8192) >>> 14);
-      step_q <= 18'((34'(product_q) + 34'sd8192) >>> 14);
-    end
+  always_ff @(posedge grid_data_clock) begin
+    step_i <= 18'((34'(product_i) + 34'sd8192) >>> 14);
+    step_q <= 18'((34'(product_q) + 34'sd8192) >>> 14);
   end
 
   assign grid_value = blend_one ? observation
@@ -722,18 +754,33 @@ module egret_time_predictor #(
 
   logic       tag_waiting;
   logic [3:0] tag_index;
+  logic       prediction_clock;
+  logic       waiting_clock;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 18]) begin
-      prediction <= {saturate16(class_sum_q >>> 14), saturate16(class_sum_i >>> 14)};
-      tag_index <= read_address[3:0];
-    end
-    if (cell_slot[ENTER + 20]) begin
-      waiting_class <= prediction;
-      waiting_frame <= {saturate16(frame_sum_q >>> 14), saturate16(frame_sum_i >>> 14)};
-      waiting_held <= newer_grid;
-      waiting_index <= tag_index;
-    end
+  egret_clock_gate u_prediction_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 18]),
+    .test_enable (test_enable),
+    .gated_clock (prediction_clock)
+  );
+
+  egret_clock_gate u_waiting_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 20]),
+    .test_enable (test_enable),
+    .gated_clock (waiting_clock)
+  );
+
+  always_ff @(posedge prediction_clock) begin
+    prediction <= {saturate16(class_sum_q >>> 14), saturate16(class_sum_i >>> 14)};
+    tag_index <= read_address[3:0];
+  end
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_class <= prediction;
+    waiting_frame <= {saturate16(frame_sum_q >>> 14), saturate16(frame_sum_i >>> 14)};
+    waiting_held <= newer_grid;
+    waiting_index <= tag_index;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
