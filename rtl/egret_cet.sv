@@ -95,6 +95,7 @@ module egret_cet #(
   egret_front_end u_front (
     .clock                  (core_clk),
     .reset_n                (core_reset_n),
+    .test_enable            (scan_en),
     .fifo_valid             (fifo_valid),
     .fifo_read              (fifo_read),
     .fifo_data              (fifo_data),

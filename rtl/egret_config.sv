@@ -372,10 +372,17 @@ module egret_config (
   logic [1:0]  tap_read;
   logic        tap_high;
 
-  always_ff @(posedge clock) begin
-    if (access_read) begin
-      read_address <= address;
-    end
+  logic read_address_clock;
+
+  egret_clock_gate u_read_address_gate (
+    .clock       (clock),
+    .enable      (access_read),
+    .test_enable (test_enable),
+    .gated_clock (read_address_clock)
+  );
+
+  always_ff @(posedge read_address_clock) begin
+    read_address <= address;
   end
 
   always_comb begin

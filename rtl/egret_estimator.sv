@@ -70,13 +70,19 @@ module egret_estimator (
   logic               previous_valid;
   logic signed [11:0] previous_i;
   logic signed [11:0] previous_q;
+  logic               lag_clock;
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 10]) begin
-      previous_valid <= raw_read_data[24];
-      previous_i <= raw_read_data[11:0];
-      previous_q <= raw_read_data[23:12];
-    end
+  egret_clock_gate u_lag_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 10]),
+    .test_enable (test_enable),
+    .gated_clock (lag_clock)
+  );
+
+  always_ff @(posedge lag_clock) begin
+    previous_valid <= raw_read_data[24];
+    previous_i <= raw_read_data[11:0];
+    previous_q <= raw_read_data[23:12];
   end
 
   // the last three samples, for the carrier lag
@@ -96,15 +102,22 @@ module egret_estimator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 11]) begin
-      recent_i[0] <= scaled_i;
-      recent_q[0] <= scaled_q;
-      recent_i[1] <= recent_i[0];
-      recent_q[1] <= recent_q[0];
-      recent_i[2] <= recent_i[1];
-      recent_q[2] <= recent_q[1];
-    end
+  logic recent_clock;
+
+  egret_clock_gate u_recent_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 11]),
+    .test_enable (test_enable),
+    .gated_clock (recent_clock)
+  );
+
+  always_ff @(posedge recent_clock) begin
+    recent_i[0] <= scaled_i;
+    recent_q[0] <= scaled_q;
+    recent_i[1] <= recent_i[0];
+    recent_q[1] <= recent_q[0];
+    recent_i[2] <= recent_i[1];
+    recent_q[2] <= recent_q[1];
   end
 
   // lag 2 with decisions, 3 in P2 symbols, none otherwise
@@ -171,22 +184,58 @@ module egret_estimator (
 
   assign product_sum = 25'(product_i) + 25'(product_q);
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 9]) begin
-      power <= product_sum[23:0];
-    end
-    if (cell_slot[ENTER + 10]) begin
-      lag_correlation <= product_sum;
-    end
-    if (cell_slot[ENTER + 11]) begin
-      partner_power <= product_sum[23:0];
-    end
-    if (cell_slot[ENTER + 12]) begin
-      time_correlation <= product_sum;
-    end
-    if (cell_slot[ENTER + 13]) begin
-      previous_power <= product_sum[23:0];
-    end
+  // product clocks, those of cycles 12 and 14 shared with the sums
+  logic power_clock;
+  logic carrier_clock;
+  logic previous_power_clock;
+  logic time_clock;
+
+  egret_clock_gate u_power_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 9]),
+    .test_enable (test_enable),
+    .gated_clock (power_clock)
+  );
+
+  egret_clock_gate u_carrier_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 12]),
+    .test_enable (test_enable),
+    .gated_clock (carrier_clock)
+  );
+
+  egret_clock_gate u_previous_power_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 13]),
+    .test_enable (test_enable),
+    .gated_clock (previous_power_clock)
+  );
+
+  egret_clock_gate u_time_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 14]),
+    .test_enable (test_enable),
+    .gated_clock (time_clock)
+  );
+
+  always_ff @(posedge power_clock) begin
+    power <= product_sum[23:0];
+  end
+
+  always_ff @(posedge lag_clock) begin
+    lag_correlation <= product_sum;
+  end
+
+  always_ff @(posedge recent_clock) begin
+    partner_power <= product_sum[23:0];
+  end
+
+  always_ff @(posedge carrier_clock) begin
+    time_correlation <= product_sum;
+  end
+
+  always_ff @(posedge previous_power_clock) begin
+    previous_power <= product_sum[23:0];
   end
 
   // Sums of the symbol, started anew by its first cell. The symbol-lag sums
@@ -211,23 +260,6 @@ module egret_estimator (
   assign time_term = store_here && sample_valid && previous_valid && entry_late.acquisition_count != 8'd0
                      && !entry_late.frame_symbol_0;
 
-  logic carrier_clock;
-  logic time_clock;
-
-  egret_clock_gate u_carrier_gate (
-    .clock       (clock),
-    .enable      (cell_slot[ENTER + 12]),
-    .test_enable (test_enable),
-    .gated_clock (carrier_clock)
-  );
-
-  egret_clock_gate u_time_gate (
-    .clock       (clock),
-    .enable      (cell_slot[ENTER + 14]),
-    .test_enable (test_enable),
-    .gated_clock (time_clock)
-  );
-
   logic        carrier_add;
   logic [23:0] carrier_term_energy;
   logic [23:0] time_term_energy;
@@ -239,10 +271,8 @@ module egret_estimator (
   assign carrier_term_energy = carrier_power_sum[24:1];
   assign time_term_energy = time_power_sum[24:1];
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 9]) begin
-      carrier_add <= carrier_term;
-    end
+  always_ff @(posedge power_clock) begin
+    carrier_add <= carrier_term;
   end
 
   always_ff @(posedge carrier_clock) begin
@@ -296,27 +326,41 @@ module egret_estimator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cell_slot[ENTER + 14]) begin
-      closing_min_terms <= entry_late.min_terms;
-      closing_lag_two <= lag_two;
-      closing_lag_three <= lag_three;
-    end
+  always_ff @(posedge time_clock) begin
+    closing_min_terms <= entry_late.min_terms;
+    closing_lag_two <= lag_two;
+    closing_lag_three <= lag_three;
   end
 
   assign ending = cell_slot[ENTER + 15] && closing;
 
-  always_ff @(posedge clock) begin
-    if (ending) begin
-      time_shift <= normal_shift(time_energy);
-      carrier_shift <= normal_shift(carrier_energy);
-    end
-    if (cell_slot[ENTER + 16] && closing) begin
-      time_ratio <= 18'(time_correlation_sum >>> time_shift);
-      time_scale <= 15'(time_energy >> time_shift);
-      carrier_ratio <= 18'(carrier_correlation >>> carrier_shift);
-      carrier_scale <= 15'(carrier_energy >> carrier_shift);
-    end
+  logic shift_clock;
+  logic ratio_clock;
+
+  egret_clock_gate u_shift_gate (
+    .clock       (clock),
+    .enable      (ending),
+    .test_enable (test_enable),
+    .gated_clock (shift_clock)
+  );
+
+  egret_clock_gate u_ratio_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 16] && closing),
+    .test_enable (test_enable),
+    .gated_clock (ratio_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    time_shift <= normal_shift(time_energy);
+    carrier_shift <= normal_shift(carrier_energy);
+  end
+
+  always_ff @(posedge ratio_clock) begin
+    time_ratio <= 18'(time_correlation_sum >>> time_shift);
+    time_scale <= 15'(time_energy >> time_shift);
+    carrier_ratio <= 18'(carrier_correlation >>> carrier_shift);
+    carrier_scale <= 15'(carrier_energy >> carrier_shift);
   end
 
   // Thresholds are read one a cycle from the end cell's cycle 16 on. A
@@ -449,13 +493,20 @@ module egret_estimator (
   assign compare_ratio = 34'(compare_carrier[1] ? carrier_ratio : time_ratio) <<< 15;
   assign compare_result = compare_ratio < 34'(threshold_product);
 
-  always_ff @(posedge clock) begin
-    if (compare_valid[1]) begin
-      if (compare_carrier[1]) begin
-        carrier_above[compare_index[1]] <= compare_result;
-      end else begin
-        time_above[compare_index[1]] <= compare_result;
-      end
+  logic compare_clock;
+
+  egret_clock_gate u_compare_gate (
+    .clock       (clock),
+    .enable      (compare_valid[1]),
+    .test_enable (test_enable),
+    .gated_clock (compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    if (compare_carrier[1]) begin
+      carrier_above[compare_index[1]] <= compare_result;
+    end else begin
+      time_above[compare_index[1]] <= compare_result;
     end
   end
 
@@ -538,11 +589,18 @@ module egret_estimator (
                    restart_now |-> !(|cell_slot[ENTER + 14:1]));
 
   // symbol report, taken as the end cell arrives
-  always_ff @(posedge clock) begin
-    if (cell_slot[0] && entry.flags[1]) begin
-      report_data <= {5'd0, entry.symbol_type, entry.acquisition, delay_class_next, doppler_class_next,
-                      delay_used, doppler_used};
-    end
+  logic report_clock;
+
+  egret_clock_gate u_report_gate (
+    .clock       (clock),
+    .enable      (cell_slot[0] && entry.flags[1]),
+    .test_enable (test_enable),
+    .gated_clock (report_clock)
+  );
+
+  always_ff @(posedge report_clock) begin
+    report_data <= {5'd0, entry.symbol_type, entry.acquisition, delay_class_next, doppler_class_next,
+                    delay_used, doppler_used};
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module egret_front_end (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   input  logic        fifo_valid,
   output logic        fifo_read,
@@ -125,7 +126,18 @@ module egret_front_end (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The gate opens while the slot is free, and take_word picks the cycle,
+  // because the FIFO's flag is too deep to feed the gate.
+  logic word_clock;
+
+  egret_clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (slot_count == 3'd0),
+    .test_enable (test_enable),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (take_word) begin
       word_flags <= fifo_data[41:36];
       word_index <= fifo_data[35:24];
@@ -234,6 +246,24 @@ module egret_front_end (
   assign accepted = cell_word && (dropping ? restart_cell && !symbol_end : !out_of_order);
   assign restart = restart_cell || mode_change;
 
+  // clocks of the cell word and of the symbol's first word
+  logic cell_clock;
+  logic symbol_clock;
+
+  egret_clock_gate u_cell_gate (
+    .clock       (clock),
+    .enable      (cell_word),
+    .test_enable (test_enable),
+    .gated_clock (cell_clock)
+  );
+
+  egret_clock_gate u_symbol_gate (
+    .clock       (clock),
+    .enable      (cell_word && symbol_start),
+    .test_enable (test_enable),
+    .gated_clock (symbol_clock)
+  );
+
   // symbol state
   logic [11:0] frame_symbol;
   logic [7:0]  complete_symbols;
@@ -333,12 +363,15 @@ module egret_front_end (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge cell_clock) begin
     if (accepted) begin
       expected_index <= word_index + 12'd1;
       expected_last <= word_index + 12'd1 == kmax;
     end
-    if (accepted && symbol_start) begin
+  end
+
+  always_ff @(posedge symbol_clock) begin
+    if (accepted) begin
       frame_symbol <= cell_frame_symbol;
       symbol_count <= cell_count;
       symbol_pn <= cell_pn;
@@ -376,7 +409,7 @@ module egret_front_end (
   assign cell_period = symbol_start ? 7'd0 : count_period;
   assign cell_sequence = symbol_start ? 11'h7ff : sequence_state;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge cell_clock) begin
     if (accepted) begin
       count_three <= cell_three == 2'd2 ? 2'd0 : cell_three + 2'd1;
       count_dx <= cell_dx == pilot_dx - 5'd1 ? 5'd0 : cell_dx + 5'd1;
@@ -396,7 +429,7 @@ module egret_front_end (
   // the even carrier's pilot, for the odd carrier that closes its point
   logic previous_pilot;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge cell_clock) begin
     if (accepted) begin
       previous_pilot <= reference_pilot;
     end
@@ -499,7 +532,8 @@ module egret_front_end (
   // two stages to the issue, the second waiting out a restart load
   logic   stage_valid [2];
   logic   stage_read [2];
-  entry_t stage_entry [2];
+  entry_t first_stage_entry;
+  entry_t second_stage_entry;
   logic   issue;
 
   assign holding = stage_valid[1] && restart_busy;
@@ -523,19 +557,46 @@ module egret_front_end (
     end
   end
 
-  // a read answer joins its entry in the cycle of the issue
-  always_ff @(posedge clock) begin
+  logic first_stage_clock;
+  logic second_stage_clock;
+  logic issue_clock;
+
+  egret_clock_gate u_first_stage_gate (
+    .clock       (clock),
+    .enable      (word_valid || word_loss),
+    .test_enable (test_enable),
+    .gated_clock (first_stage_clock)
+  );
+
+  egret_clock_gate u_second_stage_gate (
+    .clock       (clock),
+    .enable      (!holding),
+    .test_enable (test_enable),
+    .gated_clock (second_stage_clock)
+  );
+
+  egret_clock_gate u_issue_gate (
+    .clock       (clock),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clock (issue_clock)
+  );
+
+  always_ff @(posedge first_stage_clock) begin
     if (make_entry) begin
-      stage_entry[0] <= word_entry;
+      first_stage_entry <= word_entry;
     end
-    if (!holding) begin
-      stage_entry[1] <= stage_entry[0];
-    end
-    if (issue) begin
-      entry <= stage_entry[1];
-      if (stage_read[1]) begin
-        entry.data <= {8'h00, access_read_value};
-      end
+  end
+
+  always_ff @(posedge second_stage_clock) begin
+    second_stage_entry <= first_stage_entry;
+  end
+
+  // a read answer joins its entry in the cycle of the issue
+  always_ff @(posedge issue_clock) begin
+    entry <= second_stage_entry;
+    if (stage_read[1]) begin
+      entry.data <= {8'h00, access_read_value};
     end
   end
 

@@ -142,7 +142,18 @@ module egret_output #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The gate opens while the ring holds a word, because co_ready is too late
+  // for it.
+  logic head_clock;
+
+  egret_clock_gate u_head_gate (
+    .clock       (clock),
+    .enable      (write_pointer != read_pointer),
+    .test_enable (test_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (head_load) begin
       {co_flags, co_index, co_csi, co_data} <= ring[read_pointer[POINTER_WIDTH-1:0]];
     end
