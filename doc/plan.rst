@@ -937,29 +937,41 @@ Clock gating and power
 ----------------------
 
 A register group that loads in one cycle of the eight-cycle slot is clocked
-through its own clock gate, and it then sees one edge a slot in place of
-eight. The gate's enable is the slot bit of that cycle (cell_slot), or the
-slot bit AND one registered flag, taken straight from flip-flops, because the
-gate's clock pin sees the edge earlier than the registers behind it do. Every
-gate shares its enable with all the groups of its module that load in the same
-cycle. Conditions inside a group stay as enables of its own registers. Groups
-narrower than 8 bits, registers with an asynchronous reset and the pipeline
-registers that load in every cycle (the multipliers' first stages, the
-equalizer's and slicer's stages) stay on the free clock.
+through a clock gate, so it sees one edge a slot in place of eight. A module
+has one gate for each distinct enable, and every group of the module with that
+enable shares it. The enable is a slot bit (cell_slot), an OR of slot bits,
+or a slot bit AND a registered flag, taken straight from flip-flops because
+the gate's clock pin sees the edge earlier than the registers behind it. The
+enable must be known from the first cycle after a reset, since an unknown
+enable would clock a whole group. A gate
+replaces only an enable under which every assignment of its group stood, so
+each register changes in exactly the cycles it did with a free clock, and a
+clear or reset value that such a group takes is taken in its own slot cycle.
+Conditions inside a group stay as enables of its own registers. Groups
+narrower than 8 bits, registers with an asynchronous reset, groups loaded in
+more than one way (if and else-if chains) and the pipeline registers that load
+in every cycle (the multipliers' first stages, the equalizer's and slicer's
+stages) stay on the free clock.
 
-Each SRAM's clk0 and clk1 come from a gate of their own in the macro's
-wrapper, enabled by the registered select of port 0. The macros' Liberty
-charges the same energy on every clock edge of either port, selected or not,
-so a free-running clock gives each macro about 4.3 mW whether it is read or
-not. With the gate the macros see only their access cycles, which are two
-reads and one write every 16 cycles for a bank and 16 reads a symbol for the
-coefficient macro. Port 1 is deselected and shares the gate of port 0, so that
-its clock pin stays timed. The read registers remain on the free clock, with
+Each SRAM's clk0 and clk1 come from a gate of its own in the macro's wrapper,
+enabled by the registered select of port 0. The macros' typical Liberty view
+charges the same energy on every edge of either clock pin, selected or not, so
+a free-running clock would cost each macro about 4.3 mW at 80 MHz in that view
+(an estimate, since no other corner exists). With the gate a macro sees only
+its access cycles: in the bank being processed, a read of both macros and one
+write every 16 cycles, in bank 3 also the raw samples of every twelfth
+carrier, and in the coefficient macro 16 reads a symbol and the configuration
+writes. Port 1 is deselected and shares the gate of port 0, so that its clock
+pin stays timed. The read registers remain on the free clock, with
 read_pending as their enable, so that their clock keeps the edge that the
-macro's gate is balanced with (section Clock distribution).
+macro's gate is balanced with (section Clock distribution). The static IR
+drop is still computed with the stated 5 mW for each grid macro and 2 mW for
+the coefficient macro.
 
 In shift mode every gate, the macros' gates included, is open through its test
-enable (scan_en), so the chains and the macros see every edge.
+enable (scan_en). The chains then see every edge, and the macros are clocked
+with whatever the chains hold on their inputs, which may write them. No test
+relies on SRAM contents.
 
 Structure
 ---------
