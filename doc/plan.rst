@@ -930,8 +930,10 @@ balanced with its own read registers. in_clk has a small tree at the FIFO's
 write side. Both trees use clock buffers and inverters of drive 8 or less,
 because larger ones are withdrawn. Registers behind clock gates
 (egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,
-the grid and estimator state and the class tables. In shift mode every gate is
-open through its test enable.
+the grid and estimator state, the class tables, and every group that loads in
+one cycle of the slot (section Clock gating and power). Each SRAM's clock pins
+come from a gate of their own. In shift mode every gate is open through its
+test enable.
 
 Clock gating and power
 ----------------------
@@ -939,9 +941,11 @@ Clock gating and power
 A register group that loads in one cycle of the eight-cycle slot is clocked
 through a clock gate, so it sees one edge a slot in place of eight. A module
 has one gate for each distinct enable, and every group of the module with that
-enable shares it. The enable is a slot bit (cell_slot), an OR of slot bits,
-or a slot bit AND a registered flag, taken straight from flip-flops because
-the gate's clock pin sees the edge earlier than the registers behind it. The
+enable shares it. The enable is a slot bit (cell_slot), an OR of slot bits or
+a slot bit AND a registered flag, and outside the slot pipeline (the front
+end's issue stage, the output ring) a registered flag alone. It is taken
+straight from flip-flops, because the gate's clock pin sees the edge earlier
+than the registers behind it. The
 enable must be known from the first cycle after a reset, since an unknown
 enable would clock a whole group. A gate
 replaces only an enable under which every assignment of its group stood, so

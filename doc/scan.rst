@@ -44,9 +44,9 @@ Shift mode
 ----------
 
 In shift mode scan_mode and scan_en are both 1. scan_en selects the scan input
-of every flip-flop. scan_mode opens every clock gate through its test enable
-and takes each reset straight from its port, so the reset synchronizers are
-bypassed. Both clocks run at 50 ns. A bit driven on scan_in[i] after a rising
+of every flip-flop and opens every clock gate through its test enable.
+scan_mode takes each reset straight from its port, so the reset synchronizers
+are bypassed. Both clocks run at 50 ns. A bit driven on scan_in[i] after a rising
 edge appears on scan_out[i] after as many rising edges as the chain holds
 flip-flops.
 
