@@ -344,3 +344,103 @@ freeze, and its fix changes the estimator.
      - model Doppler sweep and step experiment, model unit test of the
        average, bench runs test=doppler, test=frames, test=pilots and
        test=workload
+
+Clock gating review
+-------------------
+
+Release 1.1 puts the slot-enabled register groups and the SRAM clocks behind
+clock gates (Egret-CET design specification, Clock gating and power). A
+reviewer who had only the requirements and the changed specification worked
+scan shift and capture, the first cycle after a reset, enables from long
+paths, the decision loop and the SRAM read and write cycles through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A register with a reset value or a synchronous clear behind a gate
+       whose enable is held low by the reset keeps its old value after a core
+       reset (a limit written to 100 still reads 100).
+     - A gate replaces only an enable under which every assignment of its
+       group stood, so a clear is taken in the group's own slot cycle as
+       before, and registers with a reset keep the free clock or, as the
+       class tables do, a gate that a reset opens.
+     - bench runs test=resets and test=input_reset (each reset alone in
+       mid-traffic, then traffic compared bit for bit)
+   * - G2
+     - minor
+     - An enable taken from a flip-flop without a reset is unknown after
+       reset, so the whole group behind its gate goes unknown.
+     - Every gate's enable must be known from the first cycle after a reset.
+     - four-state reset check (make xcheck), which watches the enable of
+       every clock gate
+   * - G3
+     - minor
+     - Capture mode (scan_mode 1, scan_en 0) is not a mode of the
+       constraints, and the SRAM read registers capture macro outputs that
+       automatic test generation would see as unknown. In shift the macros
+       are clocked and may be written.
+     - Shift is specified with the macros clocked and their contents of no
+       value. Capture-mode timing and test generation are not part of this
+       release.
+     - scan shift simulation through every chain (make scan-shift); capture
+       not run
+   * - G4
+     - none
+     - An enable from a long combinational path would miss the gate's own
+       earlier clock edge.
+     - Holds: every enable comes straight from flip-flops.
+     - sign-off slack check, func, ss_100C_1v60 (clock gating checks)
+   * - G5
+     - none
+     - A gated loop register could move a value to another cycle.
+     - Holds: a gate enabled by cell_slot[k] passes the edge that ends
+       cycle k, as the load enable did.
+     - bench run test=workload (full rate, bit for bit, loop assertion)
+   * - G6
+     - none
+     - A read in the cycle after a write to the same macro, with the macro
+       clocked through its gate and the read data registered after the
+       falling edge.
+     - Holds: the gate passes both edges of the access cycle, and the
+       macro's gate is fed from above the leaf of its read registers.
+     - sign-off slack check at ss and ff on the macro pins; every bench run
+       that reads a grid point after its write-back
+   * - G7
+     - minor
+     - After a read the coefficient macro is left with its select latched
+       and its clock held low for the rest of the symbol, a state that the
+       typical-only view does not describe.
+     - None in the design. The macro's model latches its inputs at the
+       rising edge, and a held-low clock is its idle phase.
+     - not covered: no transistor-level run of the macro
+   * - G8
+     - minor
+     - clk1 shares the gate of clk0 and is routed around the macro, and its
+       edges still cost port-1 energy.
+     - Kept: a tied clk1 would leave the port-1 pins unclocked. Its slew is
+       judged like every clock pin.
+     - sign-off electrical and clocks checks (clock slew at every corner)
+   * - G9
+     - minor
+     - The specification gave 4.3 mW per macro without its source, and
+       counted only the bank being processed.
+     - The figure is marked as the typical view's estimate, and bank 3's
+       raw samples and the coefficient writes are named. IR drop keeps the
+       stated 5 and 2 mW.
+     - sign-off power and ir checks on the workload
+   * - G10
+     - minor
+     - "Its own gate" conflicted with sharing one gate per enable, and the
+       rule had no check on the netlist.
+     - One gate per distinct enable in a module. The enables' rule is held
+       by the four-state reset check and by sign-off's slack check on every
+       gate, not by a netlist script.
+     - make xcheck; sign-off slack check
