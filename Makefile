@@ -7,6 +7,7 @@ SIGNOFF_CONFIG ?= signoff/egret_cet.toml
 include flow.mk
 include tools/bench.mk
 include tools/scan.mk
+include power.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
 
