@@ -347,13 +347,15 @@ MODE for func or shift.
    * - egret_cet_MODE_CORNER.sdc
      - standalone constraints of the mode, resolved at the corner
    * - egret_cet_CORNER.lib
-     - timing model of the corner, func mode, with the clocks' insertion
-       delay in its arcs
-   * - egret_cet_views_CORNER.sdc
-     - the corner's func constraints without set_driving_cell, from which
-       its timing model was written
+     - timing model of the corner in func mode, with the clocks' insertion
+       delay and the block's derate in its arcs
+   * - egret_cet_shift_CORNER.lib
+     - timing model of the corner in shift mode, alike
+   * - egret_cet_views_MODE_CORNER.sdc
+     - the standalone constraints of the mode without set_driving_cell, from
+       which the timing model of the mode and corner was written
 
-The abstract, the three timing models and the pin file are also committed in
+The abstract, the six timing models and the pin file are also committed in
 handoff/, beside the scripts that write them. Each whole sign-off run compares
 the committed abstract and models with those just built from its layout.
 
@@ -435,46 +437,142 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty view is written in a session of its own, with only that corner's
-library loaded, from the corner's parasitics and its func constraints without
-the set_driving_cell lines, so that no view carries a port driver in its arcs.
-The models cover func mode only; shift mode must be timed flat with the
-netlist, the parasitics and the shift SDC. Path exceptions with -through or
--to are left out of the models, which can make them tighter than the block.
-Paths that touch the SRAMs rest on their typical-only Liberty view at every
-corner, so the timing figures of those paths are estimates.
+library loaded, from the corner's parasitics and the standalone constraints of
+one mode without the set_driving_cell lines, so that no view carries a port
+driver in its arcs. Every model holds one cell, egret_cet. The chip loads
+egret_cet_CORNER.lib for functional analysis and egret_cet_shift_CORNER.lib
+for scan shift. Path exceptions with -through or -to are left out of the
+models, which can make them tighter than the block. Paths that touch the SRAMs
+rest on their typical-only Liberty view at every corner, so the timing figures
+of those paths are estimates.
 
 Every data input has a setup and a hold arc against its clock, and every
 output a clock-to-output arc with late and early times, all counted from the
 clock port, so they carry the clocks' insertion delay. The early times stand
 in the groups marked with an sdf_cond, which the chip's timer must read as
-the early ones. The setup and hold arcs include the block's 5% on-chip
-variation derate, and the clock-to-output arcs do not: the chip must derate
-the models' cell delays as it derates its own cells (early 0.95, late 1.05).
-scan_en and scan_mode have no arc. The resets have none either, because they
+the early ones. The scan inputs and outputs have arcs in both modes, since the
+scan flip-flops check their data and scan inputs whatever scan_en holds. On
+the release layout the shift models therefore differ from the func models
+only in the minimum period of in_clk (5.62 ns against 6.48 ns at
+ss_100C_1v60). scan_en and scan_mode have no arc in either mode, because each
+mode holds them constant (0 in func, 1 in shift), and their change between
+shift and capture is not timed. The resets have no arc either, because they
 assert asynchronously and are released through synchronizers inside the
 block, and their bound of 12.5 ns ignores clock latency, which a model can't
 express. Inside the block each reset reaches every register within the 12.5 ns
 that the block's constraints allow, and the chip needs no timing between a
-reset and a clock at the pin.
+reset and a clock at the pin. In shift mode both resets are held inactive.
+
+Derates
+^^^^^^^
+
+Every arc of the models carries the block's own on-chip variation derate
+(0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the SRAMs' own
+delays), so the chip must leave the models out of its own derates. The checks
+allow no other rule. A setup or hold arc is one table that holds the
+difference between a data delay and a clock delay inside the block, each
+derated in its own direction, and the chip's timer can only scale the whole
+table. A check derate (-cell_check) scales the difference, and a delay derate
+(-cell_delay, or one with no kind given) does not reach a check at all. The
+model writer folds the derates into the checks (setup, hold, pulse width and
+minimum period) but writes the clock-to-output arcs at nominal delay, so
+``make handoff`` scales their late groups by 1.05 and their early groups by
+0.95. This is exact, because every cell and wire on those paths has the same
+derate and no path to an output runs through an SRAM. The clock tree path
+groups of core_clk and in_clk are not timing arcs. They give the chip's clock
+tree builder the insertion delay and stay nominal. Each corner's model then
+serves both setup and hold at that corner. Arcs of the release layout at
+ss_100C_1v60, in ns, at the smallest clock slew and load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Written without derates
+     - Written with the block's derates
+     - Hand-off model
+   * - co_ready hold, rising
+     - 3.4651
+     - 3.7546
+     - 3.7546
+   * - co_ready setup, rising
+     - −1.4581
+     - −1.1091
+     - −1.1091
+   * - co_data[0] clock to output, late, rising
+     - 6.7070
+     - 6.7070
+     - 7.0424
+   * - co_data[0] clock to output, early, rising
+     - 6.6974
+     - 6.6974
+     - 6.3626
+
+With its own derates in place, the chip's timer runs these commands for the
+model, whichever mode and corner it loads:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */egret_cet]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */egret_cet]
+   set_timing_derate -cell_check -early 1.0 [get_lib_cells */egret_cet]
+   set_timing_derate -cell_check -late 1.0 [get_lib_cells */egret_cet]
+
+The same commands on the block's instance in place of its library cell give
+the same figures. The chip's derates of its own cells and of its wires up to
+the block's pins stay as they are, so each part of a path across the boundary
+is derated exactly once. The differences from the block's flat timing at
+ss_100C_1v60 in func mode, in ps, with positive figures where the model is
+pessimistic, show what each omission costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip's commands for the model
+     - Input setup
+     - Input hold
+     - Output late
+     - Output early
+   * - the four above
+     - −1.3 to +0.3
+     - −0.1 to +30.6
+     - +5.3 to +8.9
+     - −1.6 to +3.7
+   * - none
+     - −1.3 to +0.3
+     - −0.1 to +30.6
+     - +214.8 to +382.7
+     - +189.4 to +333.5
+   * - none, with a check derate of 0.95 and 1.05 on the chip
+     - −141.1 to +24.5
+     - −185.4 to −76.1
+     - +214.8 to +382.7
+     - +189.4 to +333.5
+
+Checks
+^^^^^^
 
 ``make views-check`` reads the abstract with the technology LEF alone in a
 fresh router session and compares its outline, pins and layers with the
-routed DEF and the pin file. It then times each model in a fresh timer session
-inside a wrapper that connects every port, and times the routed netlist flat
-with the same corner's parasitics, both under the constraints that the model
-was written from, with the port delays counted from the clock ports. For every
-port it compares the latest and earliest arrival that the setup and hold checks
-allow at an input, and the late and early arrival at an output. A model may be
-optimistic by at most 5 ps in any of these figures, and pessimistic by at most
-10 ps, or by 1% of a hold or clock-to-output figure where that is more. The
-bounds are about three times the largest optimism measured and just above the
-largest pessimism, but for the hold of co_ready, where the layout tool that
-writes the models gives the last gate (an a22o_1) an early delay 29 ps shorter
-than the timer does. The check must fail on the abstract with a pin removed or
-a layer renamed, and on the model of the clock-tree database of the same block,
-with wires estimated from placement, against the routed block. The differences
-of the models against flat timing in the release run were, in ps, with
-positive figures where the model is pessimistic:
+routed DEF and the pin file. It then times each model of each mode in a fresh
+timer session inside a wrapper that connects every port, under the
+constraints that the model was written from, with the block's derate of cells
+and wires standing for the chip's own and the four commands above. It times
+the routed netlist flat with the same corner's parasitics under the same
+constraints and the block's own derates. Port delays count from the clock
+ports in both sessions. For every port it compares the latest and earliest
+arrival that the setup and hold checks allow at an input, and the late and
+early arrival at an output. A model may be optimistic by at most 5 ps in any
+of these figures, and pessimistic by at most 10 ps, or by 1% of a hold or
+clock-to-output figure where that is more. The bounds are about three times
+the largest optimism measured and just above the largest pessimism, but for
+the hold of co_ready, where the layout tool that writes the models gives the
+last gate (an a22o_1) an early delay 29 ps shorter than the timer does. The
+check must fail on the abstract with a pin removed or a layer renamed, on the
+models of the clock-tree database of the same block in both modes, with wires
+estimated from placement, against the routed block, and on the func model at
+ss_100C_1v60 without the four commands. The differences of the models against
+flat timing on the release layout were, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +598,10 @@ positive figures where the model is pessimistic:
      - +0.3 to +1.2
      - −0.2 to +2.1
 
-The model of the clock-tree database differs from the routed block's flat
-timing by −433.5 to +515.6 ps at ss_100C_1v60 and fails, as it must.
+The func and shift models gave the same ranges at every corner. The models of
+the clock-tree database differ from the routed block's flat timing by −433.5
+to +515.6 ps at ss_100C_1v60 in both modes, and the func model without the
+four commands by +189.4 to +382.7 ps, and all three fail, as they must.
 
 The abstract obstructs met1 to met4, li1 and the wells over the whole outline,
 so the chip's router reaches each signal pin from outside the block, across
@@ -517,5 +617,7 @@ was run on the chains, whose shift alone is simulated. The SRAMs are timed
 and powered from their typical-only views at every corner, so every path into
 or out of a macro, the static drop and the power are estimates at the slow and
 fast corners. The block was not timed in the chip, and the chip's own on-chip
-variation and crosstalk are not part of these figures. The LVS netlist with
+variation and crosstalk are not part of these figures. The derate commands
+for the models were tried in one timer only, the one that the views check
+runs, with the block's derate standing for the chip's. The LVS netlist with
 supplies was written but not run through an LVS of the chip.

@@ -1,11 +1,13 @@
 # Read-back of the abstract and the timing models. The abstract is read alone
 # with the technology LEF in a fresh router session and checked against the
-# routed DEF and the pin file. Each corner's model is timed in a fresh timer
-# session inside a wrapper that connects every port, and compared port by port
-# with flat timing of the routed netlist and parasitics under the same
-# constraints. Bad cases must fail: the abstract with a pin removed or a layer
-# renamed, and the model of another layout of the block (the clock-tree
-# database with estimated wires) against the routed block's flat timing.
+# routed DEF and the pin file. The model of each corner and mode is timed in a
+# fresh timer session inside a wrapper that connects every port, under the
+# design's derate with the model excluded from it as the integration notes
+# tell the chip, and compared port by port with flat timing of the routed
+# netlist and parasitics under the block's own constraints. Bad cases must
+# fail: the abstract with a pin removed or a layer renamed, the models of
+# another layout of the block (the clock-tree database with estimated wires)
+# in both modes, and a model that the design's derate reaches again.
 VIEWS_CHECK = $(HANDOFF)/views_check
 VIEWS_BAD_CORNER = $(firstword $(HANDOFF_CORNER_NAMES))
 
@@ -26,18 +28,28 @@ port_table = VIEWS_TOP=$(1) VIEWS_LIBS="$(2)" VIEWS_NETLIST=$(3) VIEWS_SPEF=$(4)
 	$(call run_timer,handoff/compare_views.tcl,$(6).log) \
 	&& grep -q "^compare-views: [0-9]* ports of $(1) written$$" $(6).log && ! grep -E "^(Warning|Error)" $(6).log
 
-# $(call compare_tables,CORNER,MODEL,FLAT)
-compare_tables = $(PYTHON) handoff/compare_views.py compare --corner $(1) --model $(2) --flat $(3) \
+# $(call compare_tables,CORNER,MODE,MODEL,FLAT)
+compare_tables = $(PYTHON) handoff/compare_views.py compare --corner $(1) --mode $(2) --model $(3) --flat $(4) \
 	--optimism $(VIEWS_OPTIMISM) --pessimism $(VIEWS_PESSIMISM) \
 	--pessimism-share $(VIEWS_PESSIMISM_SHARE)
 
-VIEWS_CHECK_SCRIPTS = handoff/compare_views.py handoff/compare_views.tcl handoff/read_lef.tcl handoff/cts_model.tcl
+VIEWS_CHECK_SCRIPTS = handoff/compare_views.py handoff/compare_views.tcl handoff/read_lef.tcl handoff/cts_model.tcl \
+	handoff/timing_model.tcl
 
 views-check: $(HANDOFF)/handoff.done $(VIEWS_CHECK_SCRIPTS)
 	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	@passed=0; failed=0; \
 	pass() { echo "views-check: $$1"; passed=$$((passed + 1)); }; \
 	miss() { echo "views-check: $$1"; failed=$$((failed + 1)); }; \
+	bad() { name=$$1; lib=$$2; sdc=$$3; dir=$$4; mkdir -p $$dir; \
+		if ! $(call port_table,$(TOP)_wrapper,$$lib,$(VIEWS_CHECK)/$${corner}_$$mode/wrapper.v,,$$sdc,$$dir/model); then \
+			miss "the bad case, $$name, has no model session, see $$dir/model.log"; \
+		elif $(call compare_tables,$$corner,$$mode,$$dir/model.txt,$(VIEWS_CHECK)/$${corner}_$$mode/flat.txt) > $$dir/compare.txt; then \
+			miss "the bad case, $$name, passed"; \
+		elif grep -q "^$$corner $$mode: FAIL, [0-9]* figures outside the tolerance$$" $$dir/compare.txt; then \
+			grep -E " ports, from |FAIL" $$dir/compare.txt; \
+			pass "the bad case, $$name, failed as it must ($$(( $$(date +%s) - start )) s)"; \
+		else miss "the bad case, $$name, failed for another reason, see $$dir/compare.txt"; fi; }; \
 	start=$$(date +%s); \
 	if $(call read_lef,$(HANDOFF)/$(TOP).lef,$(VIEWS_CHECK)/lef.log) > /dev/null; then \
 		grep "^read-lef:" $(VIEWS_CHECK)/lef.log; pass "$(TOP).lef read clean"; \
@@ -54,31 +66,36 @@ views-check: $(HANDOFF)/handoff.done $(VIEWS_CHECK_SCRIPTS)
 	done; \
 	echo "views-check: abstract $$(( $$(date +%s) - start )) s"; \
 	for corner in $(HANDOFF_CORNER_NAMES); do \
-		start=$$(date +%s); \
-		dir=$(VIEWS_CHECK)/$$corner; \
-		$(PYTHON) handoff/compare_views.py sessions --sdc $(HANDOFF)/$(TOP)_views_$$corner.sdc \
-			--netlist $(HANDOFF)/$(TOP).v --top $(TOP) --out $$dir || { miss "$$corner sessions not written"; continue; }; \
-		$(call port_table,$(TOP)_wrapper,$(HANDOFF)/$(TOP)_$$corner.lib,$$dir/wrapper.v,,$$dir/model.sdc,$$dir/model) \
-			|| { miss "$$corner model session FAILED, see $$dir/model.log"; continue; }; \
-		$(call port_table,$(TOP),$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS),$(HANDOFF)/$(TOP).v,$(HANDOFF)/$(TOP)_$$corner.spef,$$dir/flat.sdc,$$dir/flat) \
-			|| { miss "$$corner flat session FAILED, see $$dir/flat.log"; continue; }; \
-		if $(call compare_tables,$$corner,$$dir/model.txt,$$dir/flat.txt) > $$dir/compare.txt; then \
-			grep -E " ports, from " $$dir/compare.txt; pass "$(TOP)_$$corner.lib agrees with flat timing ($$(( $$(date +%s) - start )) s)"; \
-		else grep -E " ports, from |: [a-z_]+(\[[0-9]+\])? [a-z]+ differs|timed in one|ports differ|no port has|^compare_views" $$dir/compare.txt; \
-			miss "$(TOP)_$$corner.lib FAILED, see $$dir/compare.txt"; fi; \
+		for mode in $(HANDOFF_MODES); do \
+			start=$$(date +%s); \
+			dir=$(VIEWS_CHECK)/$${corner}_$$mode; model=$(MODEL_NAME); \
+			$(PYTHON) handoff/compare_views.py sessions --sdc $(HANDOFF)/$(TOP)_views_$${mode}_$$corner.sdc \
+				--netlist $(HANDOFF)/$(TOP).v --top $(TOP) --out $$dir || { miss "$$corner $$mode sessions not written"; continue; }; \
+			$(call port_table,$(TOP)_wrapper,$(HANDOFF)/$$model.lib,$$dir/wrapper.v,,$$dir/model.sdc,$$dir/model) \
+				|| { miss "$$corner $$mode model session FAILED, see $$dir/model.log"; continue; }; \
+			$(call port_table,$(TOP),$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS),$(HANDOFF)/$(TOP).v,$(HANDOFF)/$(TOP)_$$corner.spef,$$dir/flat.sdc,$$dir/flat) \
+				|| { miss "$$corner $$mode flat session FAILED, see $$dir/flat.log"; continue; }; \
+			if $(call compare_tables,$$corner,$$mode,$$dir/model.txt,$$dir/flat.txt) > $$dir/compare.txt; then \
+				grep -E " ports, from " $$dir/compare.txt; pass "$$model.lib agrees with flat timing ($$(( $$(date +%s) - start )) s)"; \
+			else grep -E " ports, from |: [a-z_]+(\[[0-9]+\])? [a-z]+ differs|timed in one|ports differ|no port has|^compare_views" $$dir/compare.txt; \
+				miss "$$model.lib FAILED, see $$dir/compare.txt"; fi; \
+		done; \
 	done; \
-	start=$$(date +%s); \
-	dir=$(VIEWS_CHECK)/cts; corner=$(VIEWS_BAD_CORNER); mkdir -p $$dir; \
-	if ! test -f $(FLOW_BUILD)/9_cts.odb; then miss "the bad case has no clock-tree database $(FLOW_BUILD)/9_cts.odb"; \
-	elif ! STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_SDC=$(HANDOFF)/$(TOP)_views_$$corner.sdc \
-		VIEWS_OUT=$$dir/$(TOP)_cts_$$corner.lib $(call run_layout,handoff/cts_model.tcl,$$dir/model_written.log); then \
-		miss "the bad case's model was not written, see $$dir/model_written.log"; \
-	elif ! $(call port_table,$(TOP)_wrapper,$$dir/$(TOP)_cts_$$corner.lib,$(VIEWS_CHECK)/$$corner/wrapper.v,,$(VIEWS_CHECK)/$$corner/model.sdc,$$dir/model); then \
-		miss "the bad case's model session FAILED, see $$dir/model.log"; \
-	elif $(call compare_tables,$$corner,$$dir/model.txt,$(VIEWS_CHECK)/$$corner/flat.txt) > $$dir/compare.txt; then \
-		miss "the bad case, the clock-tree database's model, passed"; \
-	elif grep -q "^$$corner: FAIL, [0-9]* figures outside the tolerance$$" $$dir/compare.txt; then \
-		grep -E " ports, from |FAIL" $$dir/compare.txt; pass "the bad case, the clock-tree database's model, failed as it must ($$(( $$(date +%s) - start )) s)"; \
-	else miss "the bad case failed for another reason, see $$dir/compare.txt"; fi; \
+	corner=$(VIEWS_BAD_CORNER); \
+	for mode in $(HANDOFF_MODES); do \
+		start=$$(date +%s); \
+		dir=$(VIEWS_CHECK)/cts_$$mode; mkdir -p $$dir; \
+		if ! test -f $(VIEWS_CHECK)/$${corner}_$$mode/flat.txt; then miss "the $$mode bad case has no flat timing of $$corner"; \
+		elif ! test -f $(FLOW_BUILD)/9_cts.odb; then miss "the bad case has no clock-tree database $(FLOW_BUILD)/9_cts.odb"; \
+		elif ! STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEWS_SDC=$(HANDOFF)/$(TOP)_views_$${mode}_$$corner.sdc \
+			VIEWS_OUT=$$dir/$(TOP)_cts.lib $(call run_layout,handoff/cts_model.tcl,$$dir/model_written.log); then \
+			miss "the bad case's $$mode model was not written, see $$dir/model_written.log"; \
+		else bad "the clock-tree database's $$mode model" $$dir/$(TOP)_cts.lib $(VIEWS_CHECK)/$${corner}_$$mode/model.sdc $$dir; fi; \
+	done; \
+	start=$$(date +%s); mode=func; \
+	if test -f $(VIEWS_CHECK)/$${corner}_$$mode/flat.txt; then \
+		bad "the func model derated again by the design's derate" $(HANDOFF)/$(call model_name,func,$(VIEWS_BAD_CORNER)).lib \
+			$(VIEWS_CHECK)/$${corner}_$$mode/derated_twice.sdc $(VIEWS_CHECK)/derated_twice; \
+	else miss "the bad case derated twice has no flat timing of $$corner"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -60,15 +60,21 @@ def write_wrapper(ports, top, path):
         handle.write("\n".join(lines))
 
 
+def model_exclusion(top):
+    """Commands by which the chip's timer leaves the model out of its own
+    derates, since every arc of the model carries the block's."""
+    return ["set_timing_derate -%s -%s 1.0 [get_lib_cells */%s]" % (kind, edge, top)
+            for kind in ("cell_delay", "cell_check") for edge in ("early", "late")]
+
+
 def session_constraints(sdc):
     """Splits the views SDC into the conditions both sessions share, the
     derates of the SRAM cells, which only the flat session has, and the port
     delays, which lose their reference pins and so count from the clock ports.
 
-    The model's delay arcs carry no derate, and its setup and hold arcs carry
-    the block's, so the global derate goes to both sessions: the timer then
-    derates the model's clock-to-output arcs as the chip's timer will, and
-    leaves its checks alone."""
+    The design's derate goes to both sessions. In the model session it stands
+    for the chip's own derate, from which the model is then excluded as the
+    integration notes say."""
     shared, derates, delays = [], [], []
     for line in commands(read_text(sdc)):
         command = line.split()[0]
@@ -89,6 +95,8 @@ def session_constraints(sdc):
             fail("unread command in %s: %s" % (sdc, line[:100]))
     if not delays or not any(line.startswith("create_clock") for line in shared):
         fail("%s has no clocks or no port delays" % sdc)
+    if not any(line.startswith(DERATE) for line in shared):
+        fail("%s has no derate of the design" % sdc)
     return shared, derates, delays
 
 
@@ -97,12 +105,18 @@ def write_sessions(args):
     ports = block_ports(args.netlist, args.top)
     write_wrapper(ports, args.top, os.path.join(args.out, "wrapper.v"))
     shared, derates, delays = session_constraints(args.sdc)
-    with open(os.path.join(args.out, "model.sdc"), "w") as handle:
-        handle.write("\n".join(shared + delays) + "\n")
-    with open(os.path.join(args.out, "flat.sdc"), "w") as handle:
-        handle.write("\n".join(shared + derates + delays) + "\n")
-    print("compare_views: %d ports, %d shared commands, %d SRAM derates, %d port delays"
-          % (len(ports), len(shared), len(derates), len(delays)))
+    exclusion = model_exclusion(args.top)
+    sessions = {
+        "model.sdc": shared + exclusion + delays,
+        "flat.sdc": shared + derates + delays,
+        # the bad case of a chip that derates the model again
+        "derated_twice.sdc": shared + delays,
+    }
+    for name, lines in sessions.items():
+        with open(os.path.join(args.out, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    print("compare_views: %d ports, %d shared commands, %d SRAM derates, %d model exclusions, %d port delays"
+          % (len(ports), len(shared), len(derates), len(exclusion), len(delays)))
 
 
 # figures of a port table: name, direction, then the four times in ns or "-"
@@ -136,6 +150,7 @@ def allowed(figure, flat_value, args):
 
 
 def compare(args):
+    label = "%s %s" % (args.corner, args.mode)
     model = read_table(args.model)
     flat = read_table(args.flat)
     faults = []
@@ -167,7 +182,7 @@ def compare(args):
                               % (name, figure, difference * 1000.0, low * 1000.0, high * 1000.0, first, second))
         rows.append(row)
 
-    print("%s: model against flat in ps, positive where the model is pessimistic" % args.corner)
+    print("%s: model against flat in ps, positive where the model is pessimistic" % label)
     print("%-14s %-6s %12s %12s %12s %12s" % (("port", "dir") + FIGURES))
     for row in rows:
         print("%-14s %-6s %12s %12s %12s %12s" % tuple(row))
@@ -176,15 +191,15 @@ def compare(args):
             faults.append("no port has a %s figure" % figure)
             continue
         low, high = min(extremes[figure]), max(extremes[figure])
-        print("%s %s: %d ports, from %+.1f ps (%s) to %+.1f ps (%s)" % (args.corner, figure, len(extremes[figure]),
+        print("%s %s: %d ports, from %+.1f ps (%s) to %+.1f ps (%s)" % (label, figure, len(extremes[figure]),
               low[0] * 1000.0, low[1], high[0] * 1000.0, high[1]))
     for fault in faults:
-        print("%s: %s" % (args.corner, fault))
+        print("%s: %s" % (label, fault))
     if faults:
-        print("%s: FAIL, %d figures outside the tolerance" % (args.corner, len(faults)))
+        print("%s: FAIL, %d figures outside the tolerance" % (label, len(faults)))
         sys.exit(1)
     print("%s: PASS, no figure optimistic by more than %.0f ps or pessimistic by more than %.0f ps (hold and"
-          " clock-to-output: or %.0f%% of the figure)" % (args.corner, args.optimism * 1000.0, args.pessimism * 1000.0,
+          " clock-to-output: or %.0f%% of the figure)" % (label, args.optimism * 1000.0, args.pessimism * 1000.0,
                                                           args.pessimism_share * 100.0))
 
 
@@ -200,6 +215,7 @@ def main():
     tables.add_argument("--model", required=True)
     tables.add_argument("--flat", required=True)
     tables.add_argument("--corner", required=True)
+    tables.add_argument("--mode", required=True)
     tables.add_argument("--optimism", type=float, required=True, help="ns")
     tables.add_argument("--pessimism", type=float, required=True, help="ns")
     tables.add_argument("--pessimism-share", type=float, required=True,

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] timing_model.tcl]
 
 # The timing model of another layout of the block: the clock-tree database,
 # before hold repair and routing, with wires estimated from placement. It is
@@ -7,6 +8,5 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 load_stage 9_cts
 source [flow_env RC_SETTINGS]
 estimate_parasitics -placement
-read_sdc [flow_env VIEWS_SDC]
-write_timing_model -library_name ${top}_cts [flow_env VIEWS_OUT]
+write_model [flow_env VIEWS_SDC] ${top}_cts [flow_env VIEWS_OUT]
 puts "compare-views: model of the clock-tree database written"

@@ -1,27 +1,37 @@
 # Hand-off views: GDS, netlists and abstract, the pin file, and for each corner
-# the parasitics with the RC rules that sign-off times that corner with, a
-# standalone SDC for each mode and a Liberty view. Parasitics and SDC come from
-# sign-off's timer, the views from the layout tool, each in a session of its
-# own with one corner loaded.
+# the parasitics with the RC rules that sign-off times that corner with, and
+# for each mode a standalone SDC and a Liberty view. Parasitics and SDC come
+# from sign-off's timer, the views from the layout tool, each in a session of
+# its own with one corner loaded.
 HANDOFF = build/handoff
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_CORNER_NAMES = $(foreach pair,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(pair))))
 HANDOFF_MODES = func shift
-HANDOFF_SCRIPTS = handoff/views.tcl handoff/parasitics.tcl handoff/constraints.tcl handoff/pin_file.py
+HANDOFF_SCRIPTS = handoff/views.tcl handoff/timing_model.tcl handoff/parasitics.tcl handoff/constraints.tcl \
+	handoff/pin_file.py
+
+# timing model of a mode and corner: egret_cet_CORNER.lib in func mode and
+# egret_cet_MODE_CORNER.lib in the others
+# $(call model_name,MODE,CORNER)
+model_name = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
+# the same in a recipe's loop, from the shell variables mode and corner
+MODEL_NAME = $(TOP)_$$(test $$mode = func || echo $${mode}_)$$corner
 
 # The abstract, the timing models and the pin file are committed here beside
 # their generator. Sign-off's rebuilt check compares the committed abstract and
 # models with those just built, and handoff-check the pin file.
-COMMITTED_VIEWS = $(TOP).lef $(foreach corner,$(HANDOFF_CORNER_NAMES),$(TOP)_$(corner).lib) $(TOP)_pins.txt
+COMMITTED_VIEWS = $(TOP).lef $(TOP)_pins.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER_NAMES),$(call model_name,$(mode),$(corner)).lib))
 COMMITTED_PINS = $(TOP)_pins.txt
 
 # The resets assert asynchronously and are released through synchronizers
 # inside the block. Their bound of 12.5 ns ignores clock latency, which a
 # timing model can't hold: written as setup arcs it would let a release arrive
 # up to 4.9 ns later than the block allows. The models therefore carry no reset
-# arc, and the integration notes give the bound.
+# arc, and the integration notes give the bound. In shift mode both resets are
+# held inactive by case analysis.
 VIEWS_RESET_EXCEPTION = set_false_path -from [get_ports {core_rst_n in_rst_n}]
 
 handoff: $(HANDOFF)/handoff.done
@@ -44,13 +54,16 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRI
 				|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_$$mode.log | tail -5; exit 1; }; \
 			grep "^handoff:" $(HANDOFF)/$${corner}_$$mode.log; \
 		done; \
-		{ grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_func_$$corner.sdc; echo "$(VIEWS_RESET_EXCEPTION)"; } \
-			> $(HANDOFF)/$(TOP)_views_$$corner.sdc; \
-		echo "handoff: $$corner view"; \
-		STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner \
-		HANDOFF_SDC=$(HANDOFF)/$(TOP)_views_$$corner.sdc HANDOFF_ABSTRACT=$$(test $$corner = tt_025C_1v80 && echo 1 || echo 0) \
-		$(call run_layout,handoff/views.tcl,$(HANDOFF)/$${corner}_view.log) \
-			|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_view.log | tail -5; exit 1; }; \
+		for mode in $(HANDOFF_MODES); do \
+			views=$(HANDOFF)/$(TOP)_views_$${mode}_$$corner.sdc; \
+			{ grep -v "^set_driving_cell" $(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc; echo "$(VIEWS_RESET_EXCEPTION)"; } > $$views; \
+			echo "handoff: $$corner $$mode view $(MODEL_NAME).lib"; \
+			STD_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$$views \
+			HANDOFF_ABSTRACT=$$(test $$corner$$mode = tt_025C_1v80func && echo 1 || echo 0) \
+			$(call run_layout,handoff/views.tcl,$(HANDOFF)/$${corner}_$${mode}_view.log) \
+				|| { grep -E "Error|ERROR" $(HANDOFF)/$${corner}_$${mode}_view.log | tail -5; exit 1; }; \
+			grep "^views:" $(HANDOFF)/$${corner}_$${mode}_view.log; \
+		done; \
 	done
 	@ls $(HANDOFF)
 	@touch $@
