@@ -81,8 +81,11 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 }
 
 # slew
-# The SRAM address and mask pins carry a 40 ps limit in Liberty that no cell
-# meets at the slow corner, so they are held to this one instead.
+# The address drivers at the macro faces meet the SRAMs' own 40 ps limit on
+# the address pins at every corner. The flow reads a copy of the SRAM views
+# without that limit, so that repair does not stop on it, and holds those pins
+# to this one. Sign-off holds only the port-1 address pins, which are tied and
+# never switch, to this limit in place of their own.
 set_max_transition 0.75 [current_design]
 
 # port budgets against the mean clock arrival
