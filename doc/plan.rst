@@ -952,10 +952,17 @@ replaces only an enable under which every assignment of its group stood, so
 each register changes in exactly the cycles it did with a free clock, and a
 clear or reset value that such a group takes is taken in its own slot cycle.
 Conditions inside a group stay as enables of its own registers. Groups
-narrower than 8 bits, registers with an asynchronous reset, groups loaded in
-more than one way (if and else-if chains) and the pipeline registers that load
-in every cycle (the multipliers' first stages, the equalizer's and slicer's
-stages) stay on the free clock.
+narrower than 8 bits, registers with an asynchronous reset and groups loaded
+in more than one way (if and else-if chains) stay on the free clock.
+
+A multiplier's first stage (egret_multiplier) is gated by one of two rules.
+Where every register that its inputs come from loads only in cycle k of the
+slot, the stage is clocked in cycle k + 1 and holds exactly what a free stage
+would. Where every register that reads its product loads only in cycle k, the
+stage is clocked in cycle k − 1, and the values it holds in other cycles are
+never taken. A stage that neither rule covers, and the other pipeline stages
+of the equalizer and slicer, stay on the free clock. The gate of each stage
+names its rule in a comment.
 
 Each SRAM's clk0 and clk1 come from a gate of its own in the macro's wrapper,
 enabled by the registered select of port 0. The macros' typical Liberty view

@@ -26,9 +26,19 @@ module egret_equalizer (
   localparam int ENTER = 10;
 
   // slot gates
+  logic square_clock;
   logic energy_clock;
   logic scale_clock;
   logic entry_clock;
+  logic product_clock;
+
+  // |H|^2 is read only in cycle -3
+  egret_clock_gate u_square_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 4]),
+    .test_enable (test_enable),
+    .gated_clock (square_clock)
+  );
 
   egret_clock_gate u_energy_gate (
     .clock       (clock),
@@ -49,6 +59,14 @@ module egret_equalizer (
     .enable      (cell_slot[ENTER - 1]),
     .test_enable (test_enable),
     .gated_clock (entry_clock)
+  );
+
+  // the cell and its estimate change only at the edge that ends cycle -1
+  egret_clock_gate u_product_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER]),
+    .test_enable (test_enable),
+    .gated_clock (product_clock)
   );
 
   // projected levels of the constellation in use, unit 4096
@@ -189,14 +207,14 @@ module egret_equalizer (
   assign estimate_q = estimate_word[31:16];
 
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_i (
-    .clock   (clock),
+    .clock   (square_clock),
     .a       (estimate_i),
     .b       (estimate_i),
     .product (square_i)
   );
 
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_q (
-    .clock   (clock),
+    .clock   (square_clock),
     .a       (estimate_q),
     .b       (estimate_q),
     .product (square_q)
@@ -229,9 +247,10 @@ module egret_equalizer (
 
   assign scale = {1'b0, energy_scaled};
 
+  // the level and step products are read only in cycle -1
   for (genvar k = 0; k < 8; k++) begin : gen_level
     egret_multiplier #(.A_WIDTH(14), .B_WIDTH(17)) u_level (
-      .clock   (clock),
+      .clock   (scale_clock),
       .a       ({1'b0, level(entry_prepared.constellation, entry_prepared.rotated, k)}),
       .b       (scale),
       .product (level_product[k])
@@ -243,7 +262,7 @@ module egret_equalizer (
   end
 
   egret_multiplier #(.A_WIDTH(14), .B_WIDTH(17)) u_step (
-    .clock   (clock),
+    .clock   (scale_clock),
     .a       ({1'b0, step(entry_prepared.constellation, entry_prepared.rotated)}),
     .b       (scale),
     .product (step_product)
@@ -279,19 +298,19 @@ module egret_equalizer (
   assign held_q = cell_estimate[31:16];
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_product_ii (
-    .clock (clock), .a (value_i), .b (held_i), .product (product_ii)
+    .clock (product_clock), .a (value_i), .b (held_i), .product (product_ii)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_product_qq (
-    .clock (clock), .a (value_q), .b (held_q), .product (product_qq)
+    .clock (product_clock), .a (value_q), .b (held_q), .product (product_qq)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_product_qi (
-    .clock (clock), .a (value_q), .b (held_i), .product (product_qi)
+    .clock (product_clock), .a (value_q), .b (held_i), .product (product_qi)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_product_iq (
-    .clock (clock), .a (value_i), .b (held_q), .product (product_iq)
+    .clock (product_clock), .a (value_i), .b (held_q), .product (product_iq)
   );
 
   logic signed [29:0] z_i;

@@ -23,6 +23,33 @@ module egret_pilot_former (
   // cell_slot[ENTER + k] is high in cycle k after the equalizer entry
   localparam int ENTER = 10;
 
+  // u, u16 and h are read only by the next stage, and the sample only in
+  // cycle 7, so each stage takes its inputs in one cycle of the slot
+  logic product_clock;
+  logic scaled_clock;
+  logic sample_product_clock;
+
+  egret_clock_gate u_product_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 4]),
+    .test_enable (test_enable),
+    .gated_clock (product_clock)
+  );
+
+  egret_clock_gate u_scaled_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 5]),
+    .test_enable (test_enable),
+    .gated_clock (scaled_clock)
+  );
+
+  egret_clock_gate u_sample_product_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 6]),
+    .test_enable (test_enable),
+    .gated_clock (sample_product_clock)
+  );
+
   function automatic logic [15:0] saturate16(input logic signed [33:0] value);
     if (value > 34'sd32767) begin
       return 16'h7fff;
@@ -49,19 +76,19 @@ module egret_pilot_former (
   logic signed [15:0] scaled_q;
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(14)) u_product_ii (
-    .clock (clock), .a (value_i), .b (decision_i), .product (product_ii)
+    .clock (product_clock), .a (value_i), .b (decision_i), .product (product_ii)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(14)) u_product_qq (
-    .clock (clock), .a (value_q), .b (decision_q), .product (product_qq)
+    .clock (product_clock), .a (value_q), .b (decision_q), .product (product_qq)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(14)) u_product_qi (
-    .clock (clock), .a (value_q), .b (decision_i), .product (product_qi)
+    .clock (product_clock), .a (value_q), .b (decision_i), .product (product_qi)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(14)) u_product_iq (
-    .clock (clock), .a (value_i), .b (decision_q), .product (product_iq)
+    .clock (product_clock), .a (value_i), .b (decision_q), .product (product_iq)
   );
 
   logic signed [33:0] sum_i;
@@ -70,7 +97,7 @@ module egret_pilot_former (
   assign sum_i = 34'(product_ii) + 34'(product_qq);
   assign sum_q = 34'(product_qi) - 34'(product_iq);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge scaled_clock) begin
     if (entry_early.reference_pilot) begin
       scaled_i <= saturate16((sum_i + 34'sd128) >>> 8);
       scaled_q <= saturate16((sum_q + 34'sd128) >>> 8);
@@ -88,11 +115,11 @@ module egret_pilot_former (
   assign reciprocal_signed = {1'b0, reciprocal};
 
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_sample_i (
-    .clock (clock), .a (scaled_i), .b (reciprocal_signed), .product (sample_product_i)
+    .clock (sample_product_clock), .a (scaled_i), .b (reciprocal_signed), .product (sample_product_i)
   );
 
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_sample_q (
-    .clock (clock), .a (scaled_q), .b (reciprocal_signed), .product (sample_product_q)
+    .clock (sample_product_clock), .a (scaled_q), .b (reciprocal_signed), .product (sample_product_q)
   );
 
   // sample and weight
