@@ -16,3 +16,6 @@ fourth_signoff,d6361f3,sign-off,0.532,0.000,0.079,0.0991,1,3383840,"SIGNOFF FAIL
 fifth_signoff,443a78b,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 29 passed; make signoff 0 failed; power 132.0 mW, IR 0.066%; 55 minutes"
 sixth_signoff,afba124,sign-off,0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS: 30 passed, record within 2%; make signoff 0 failed; the fifth run repeated on a clean build on another machine, with every figure equal; 64 minutes"
 release,929ac8f,sign-off (release),0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS with --release: 31 passed, rebuilt and record pass; make signoff 0 failed with the hand-off views, handoff-check and views-check; 84 minutes"
+gating_macros,9cd137f,route (flow) and power check,0.342,0.000,0.086,,,3377365,"flow figures; SRAM clocks gated by select, equalizer and former slot groups gated; power 91.8 mW (132.0 before), standard cells 48.8 mW, clock 16.5 mW; 1,690 hold buffers"
+gating_slots,998874c,route (flow) and power check,0.377,0.000,0.094,,,3359507,"flow figures; every unit's slot groups gated; power 84.9 mW, standard cells 41.9 mW, clock 15.2 mW; 2,026 hold buffers"
+gating_multipliers,3d2f515,route (flow) and power check,0.684,0.000,0.093,,,3372341,"flow figures; equalizer and former multiplier stages gated; power 80.1 mW, standard cells 37.1 mW, clock 13.2 mW; 1,420 hold buffers"
