@@ -167,12 +167,22 @@ module egret_estimator (
     end
   end
 
+  logic product_clock;
+
+  // read only in cycles 9 to 13
+  egret_clock_gate u_product_gate (
+    .clock       (clock),
+    .enable      (|cell_slot[ENTER + 12:ENTER + 8]),
+    .test_enable (test_enable),
+    .gated_clock (product_clock)
+  );
+
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(12)) u_product_i (
-    .clock (clock), .a (first_i), .b (second_i), .product (product_i)
+    .clock (product_clock), .a (first_i), .b (second_i), .product (product_i)
   );
 
   egret_multiplier #(.A_WIDTH(12), .B_WIDTH(12)) u_product_q (
-    .clock (clock), .a (first_q), .b (second_q), .product (product_q)
+    .clock (product_clock), .a (first_q), .b (second_q), .product (product_q)
   );
 
   logic [23:0]        power;
@@ -479,8 +489,18 @@ module egret_estimator (
 
   assign compare_scale = compare_carrier[0] ? carrier_scale : time_scale;
 
+  logic threshold_clock;
+
+  // read only where compare_valid[1] is high, a cycle after compare_valid[0]
+  egret_clock_gate u_threshold_gate (
+    .clock       (clock),
+    .enable      (compare_valid[0]),
+    .test_enable (test_enable),
+    .gated_clock (threshold_clock)
+  );
+
   egret_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_threshold (
-    .clock   (clock),
+    .clock   (threshold_clock),
     .a       ({1'b0, compare_threshold}),
     .b       ({1'b0, compare_scale}),
     .product (threshold_product)

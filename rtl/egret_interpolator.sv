@@ -300,6 +300,16 @@ module egret_interpolator #(
   logic signed [31:0] tap_product_q [TAPS];
   logic signed [15:0] tap_coefficient [TAPS];
 
+  logic tap_product_clock;
+
+  // read only by the partial sum in cycles -6, -5 and 9, through the pair and group sums
+  egret_clock_gate u_tap_product_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER - 9] || cell_slot[ENTER - 8] || cell_slot[ENTER + 6]),
+    .test_enable (test_enable),
+    .gated_clock (tap_product_clock)
+  );
+
   for (genvar i = 0; i < TAPS; i++) begin : gen_multiplier
     logic signed [15:0] coefficient;
 
@@ -307,14 +317,14 @@ module egret_interpolator #(
     assign tap_coefficient[i] = coefficient;
 
     egret_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_tap_i (
-      .clock   (clock),
+      .clock   (tap_product_clock),
       .a       (coefficient),
       .b       (tap_value[i][15:0]),
       .product (tap_product_i[i])
     );
 
     egret_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_tap_q (
-      .clock   (clock),
+      .clock   (tap_product_clock),
       .a       (coefficient),
       .b       (tap_value[i][31:16]),
       .product (tap_product_q[i])
@@ -551,15 +561,25 @@ module egret_interpolator #(
   logic signed [36:0] correction_i;
   logic signed [36:0] correction_q;
 
+  logic correction_clock;
+
+  // read only in cycle 11, by the estimate registers
+  egret_clock_gate u_correction_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 10]),
+    .test_enable (test_enable),
+    .gated_clock (correction_clock)
+  );
+
   egret_multiplier #(.A_WIDTH(20), .B_WIDTH(17)) u_correction_i (
-    .clock   (clock),
+    .clock   (correction_clock),
     .a       (copy_weight),
     .b       (change_i),
     .product (correction_i)
   );
 
   egret_multiplier #(.A_WIDTH(20), .B_WIDTH(17)) u_correction_q (
-    .clock   (clock),
+    .clock   (correction_clock),
     .a       (copy_weight),
     .b       (change_q),
     .product (correction_q)

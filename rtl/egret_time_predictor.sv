@@ -428,15 +428,25 @@ module egret_time_predictor #(
   logic signed [26:0] lattice_sum_i;
   logic signed [26:0] lattice_sum_q;
 
+  logic lattice_product_clock;
+
+  // read only where taken is high, which is two cycles after feed
+  egret_clock_gate u_lattice_product_gate (
+    .clock       (clock),
+    .enable      (feed),
+    .test_enable (test_enable),
+    .gated_clock (lattice_product_clock)
+  );
+
   egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_i (
-    .clock   (clock),
+    .clock   (lattice_product_clock),
     .a       (term_weight),
     .b       (term_value[15:0]),
     .product (lattice_product_i)
   );
 
   egret_multiplier #(.A_WIDTH(9), .B_WIDTH(16)) u_lattice_product_q (
-    .clock   (clock),
+    .clock   (lattice_product_clock),
     .a       (term_weight),
     .b       (term_value[31:16]),
     .product (lattice_product_q)
@@ -706,12 +716,23 @@ module egret_time_predictor #(
     operand_q <= operand_q_next;
   end
 
+  logic product_clock;
+
+  // read only in cycles 13 and 16 to 19
+  egret_clock_gate u_product_gate (
+    .clock       (clock),
+    .enable      (cell_slot[ENTER + 12] || cell_slot[ENTER + 15] || cell_slot[ENTER + 16] || cell_slot[ENTER + 17]
+                  || cell_slot[ENTER + 18]),
+    .test_enable (test_enable),
+    .gated_clock (product_clock)
+  );
+
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_product_i (
-    .clock (clock), .a (factor), .b (operand_i), .product (product_i)
+    .clock (product_clock), .a (factor), .b (operand_i), .product (product_i)
   );
 
   egret_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_product_q (
-    .clock (clock), .a (factor), .b (operand_q), .product (product_q)
+    .clock (product_clock), .a (factor), .b (operand_q), .product (product_q)
   );
 
   // write-back value
