@@ -930,8 +930,59 @@ balanced with its own read registers. in_clk has a small tree at the FIFO's
 write side. Both trees use clock buffers and inverters of drive 8 or less,
 because larger ones are withdrawn. Registers behind clock gates
 (egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,
-the grid and estimator state and the class tables. In shift mode every gate is
-open through its test enable.
+the grid and estimator state, the class tables, and every group that loads in
+one cycle of the slot (section Clock gating and power). Each SRAM's clock pins
+come from a gate of their own. In shift mode every gate is open through its
+test enable.
+
+Clock gating and power
+----------------------
+
+A register group that loads in one cycle of the eight-cycle slot is clocked
+through a clock gate, so it sees one edge a slot in place of eight. A module
+has one gate for each distinct enable, and every group of the module with that
+enable shares it. The enable is a slot bit (cell_slot), an OR of slot bits or
+a slot bit AND a registered flag, and outside the slot pipeline (the front
+end's issue stage, the output ring) a registered flag alone. It is taken
+straight from flip-flops, because the gate's clock pin sees the edge earlier
+than the registers behind it. The
+enable must be known from the first cycle after a reset, since an unknown
+enable would clock a whole group. A gate
+replaces only an enable under which every assignment of its group stood, so
+each register changes in exactly the cycles it did with a free clock, and a
+clear or reset value that such a group takes is taken in its own slot cycle.
+Conditions inside a group stay as enables of its own registers. Groups
+narrower than 8 bits, registers with an asynchronous reset and groups loaded
+in more than one way (if and else-if chains) stay on the free clock.
+
+A multiplier's first stage (egret_multiplier) is gated by one of two rules.
+Where every register that its inputs come from loads only in cycle k of the
+slot, the stage is clocked in cycle k + 1 and holds exactly what a free stage
+would. Where every register that reads its product loads only in cycle k, the
+stage is clocked in cycle k − 1, and the values it holds in other cycles are
+never taken. A stage that neither rule covers, and the other pipeline stages
+of the equalizer and slicer, stay on the free clock. The gate of each stage
+names its rule in a comment.
+
+Each SRAM's clk0 and clk1 come from a gate of its own in the macro's wrapper,
+enabled by the registered select of port 0. The macros' typical Liberty view
+charges the same energy on every edge of either clock pin, selected or not, so
+a free-running clock would cost each macro about 4.3 mW at 80 MHz in that view
+(an estimate, since no other corner exists). With the gate a macro sees only
+its access cycles: in the bank being processed, a read of both macros and one
+write every 16 cycles, in bank 3 also the raw samples of every twelfth
+carrier, and in the coefficient macro 16 reads a symbol and the configuration
+writes. Port 1 is deselected and shares the gate of port 0, so that its clock
+pin stays timed. The read registers remain on the free clock, with
+read_pending as their enable, so that their clock keeps the edge that the
+macro's gate is balanced with (section Clock distribution). The static IR
+drop is still computed with the stated 5 mW for each grid macro and 2 mW for
+the coefficient macro.
+
+In shift mode every gate, the macros' gates included, is open through its test
+enable (scan_en). The chains then see every edge, and the macros are clocked
+with whatever the chains hold on their inputs, which may write them. No test
+relies on SRAM contents.
 
 Structure
 ---------
