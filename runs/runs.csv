@@ -19,3 +19,4 @@ release,929ac8f,sign-off (release),0.960,0.000,0.092,,0,3393342,"SIGNOFF PASS wi
 gating_macros,9cd137f,route (flow) and power check,0.342,0.000,0.086,,,3377365,"flow figures; SRAM clocks gated by select, equalizer and former slot groups gated; power 91.8 mW (132.0 before), standard cells 48.8 mW, clock 16.5 mW; 1,690 hold buffers"
 gating_slots,998874c,route (flow) and power check,0.377,0.000,0.094,,,3359507,"flow figures; every unit's slot groups gated; power 84.9 mW, standard cells 41.9 mW, clock 15.2 mW; 2,026 hold buffers"
 gating_multipliers,3d2f515,route (flow) and power check,0.684,0.000,0.093,,,3372341,"flow figures; equalizer and former multiplier stages gated; power 80.1 mW, standard cells 37.1 mW, clock 13.2 mW; 1,420 hold buffers"
+gating_all_multipliers,8a92c36,route (flow) and power check,0.591,0.000,0.073,,,3388087,"flow figures; multiplier stages of the interpolator, predictor and estimator gated; power 76.9 mW, standard cells 33.9 mW, clock 13.3 mW; 3,639 hold buffers, 1,543 of them at scan inputs"
