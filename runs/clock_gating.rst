@@ -32,7 +32,7 @@ predictor and estimator in the cycles before their readers load.
      - 1.0 (96135d1)
      - macros and equalizer (9cd137f)
      - every slot group (998874c)
-     - multiplier stages (3d2f515)
+     - equalizer and former multipliers (3d2f515)
      - all multiplier stages (8a92c36)
    * - power_mw
      - 132.04
