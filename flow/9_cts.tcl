@@ -66,22 +66,97 @@ foreach macro [insts_of [list $grid_macro $coef_macro]] {
 }
 puts "flow: [llength $macro_clocks] SRAM clock gates held out of the tree"
 
+# clock gates split by place
+# A gate whose registers spread far had a deep subtree of its own, which the
+# builder matched by delaying every other branch: the interpolator's tap
+# product gate, with 1,176 registers over 1,000 by 760 um, had nine levels
+# below it and set the latency of the whole tree. Registers of two gates that
+# copy one another parted near the root when one gate had a deeper subtree
+# than the other. Every gate is therefore copied once for each part of its
+# registers, halved by place until a part holds at most gate_part_size, and
+# each copy stands at the centre of its part and drives its part itself, so
+# that every gated branch ends in the same way.
+proc halves {insts limit} {
+    if {[llength $insts] <= $limit} { return [list $insts] }
+    set placed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $x $y]
+    }
+    set xs [lsort -integer [lmap entry $placed { lindex $entry 1 }]]
+    set ys [lsort -integer [lmap entry $placed { lindex $entry 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half [expr {[llength $placed] / 2}]
+    set first [lmap entry [lrange $placed 0 [expr {$half - 1}]] { lindex $entry 0 }]
+    set second [lmap entry [lrange $placed $half end] { lindex $entry 0 }]
+    return [concat [halves $first $limit] [halves $second $limit]]
+}
+
+proc centre_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set copies 0
+set split 0
+foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$gate findITerm CLK] getNet] eq "NULL"} continue
+    set clocks {}
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getInst] findITerm SCD] eq "NULL"} { set clocks {}; break }
+        lappend clocks $load
+    }
+    if {[llength $clocks] <= $gate_part_size} continue
+    set pin_of [dict create]
+    foreach load $clocks { dict set pin_of [$load getInst] $load }
+    set parts [halves [dict keys $pin_of] $gate_part_size]
+    set name [$gate getName]
+    set index 0
+    foreach part $parts {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "${name}_part$index"]
+            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[[$output getNet] getName]_part$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach register $part {
+                set pin [dict get $pin_of $register]
+                $pin disconnect
+                $pin connect $net
+            }
+            incr copies
+        }
+        $copy setLocation {*}[centre_of $part]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    incr split
+}
+puts "flow: $split clock gates split by place into $copies more copies"
+
 # clock trees
 # core_clk and in_clk both enter on the south edge. The builder runs a trunk
 # from each port to its registers with clock inverters of drive 8 at most. The
 # fanout limit of the data nets is set only after the tree, so that a leaf can
 # drive a full cluster of registers and the tree is one level shallower.
-# The builder may copy clock gates, which splits the large subtrees behind
-# them. A gate of 209 registers with a subtree of five levels gave its
-# registers their edge 0.5 ns after their free neighbours at ss.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -clone_clock_gates
+    -sink_clustering_max_diameter $cts_cluster_diameter
 set_max_fanout $max_fanout [current_design]
 
-# The builder sizes gates and their copies by load, and a copy of drive 1
-# with four registers on its output gave them 157 ps of slew at tt, so every
-# gate that drives registers itself is given drive 4 again.
+# The builder sizes gates by load, and a gate of drive 1 with four registers
+# on its output gave them 157 ps of slew at tt, so every gate that drives
+# registers itself is given drive 4 again.
 set strong_gate [[ord::get_db] findMaster $cts_gate]
 set resized 0
 foreach inst [$block getInsts] {

@@ -82,6 +82,7 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_gate sky130_fd_sc_hd__sdlclkp_4
+set gate_part_size 8
 set sram_clk1_buffer sky130_fd_sc_hd__clkbuf_8
 set setup_margin 0.05
 set hold_margin 0.1
