@@ -221,7 +221,14 @@ release 1.0, although each level is now an inverter and the mean arrival is
 0.66 ns earlier. 58 registers of the front end and core sit on level 18. The
 tree holds 1,614 clock gates, and each of them is clocked every cycle.
 
-Sign-off's power check on the last layout gave POWER_FIGURES. The chains are
+Sign-off's power check on the last layout (``--only power``) gave 81.85 mW
+at tt on the workload, the standard cells 38.87 mW (target 41.2) and the clock
+18.09 mW (target 13.5). The same RTL with the tree of release 1.0 had given
+76.87 and 13.31 mW (run record Clock gating). The clock power rose by 4.8 mW
+because each of the 1,614 gates and copies takes the edge on its clock pin in
+every cycle, so the clock power target is missed with this tree, and it stands
+in signoff/pending. Fewer and larger parts (sixteen registers or more) would
+trade copies against hold buffers and latency; that was not run. The chains are
 now ordered at the clock tree stage, so the scan shift simulation must run on
 the final netlist: it passed there for all eight chains, and the floorplan
 check passed on the final DEF. Not run on these layouts: a whole sign-off
