@@ -927,8 +927,15 @@ Clock distribution
 core_clk enters on the south edge and is distributed by a tree with branches
 to the logic cluster and to each bank channel, where each SRAM clock pin is
 balanced with its own read registers. in_clk has a small tree at the FIFO's
-write side. Both trees use clock buffers and inverters of drive 8 or less,
-because larger ones are withdrawn. Registers behind clock gates
+write side. The core_clk tree is built of clock inverters of drive 8 or less,
+because larger ones are withdrawn and an inverter stage is faster than a
+buffer. Before the tree is built every clock gate is copied once for each part
+of its registers, halved by place until a part holds at most eight, and each
+copy stands at the centre of its part and drives it directly. Every gated
+branch then ends the same way as a free leaf, so registers that copy one
+another across two gates see the edge at nearly the same time. The scan
+chains keep each gate's registers together and are ordered again along the
+built tree, leaf after leaf. Registers behind clock gates
 (egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,
 the grid and estimator state, the class tables, and every group that loads in
 one cycle of the slot (section Clock gating and power). Each SRAM's clock pins
