@@ -20,3 +20,8 @@ gating_macros,9cd137f,route (flow) and power check,0.342,0.000,0.086,,,3377365,"
 gating_slots,998874c,route (flow) and power check,0.377,0.000,0.094,,,3359507,"flow figures; every unit's slot groups gated; power 84.9 mW, standard cells 41.9 mW, clock 15.2 mW; 2,026 hold buffers"
 gating_multipliers,3d2f515,route (flow) and power check,0.684,0.000,0.093,,,3372341,"flow figures; equalizer and former multiplier stages gated; power 80.1 mW, standard cells 37.1 mW, clock 13.2 mW; 1,420 hold buffers"
 gating_all_multipliers,8a92c36,route (flow) and power check,0.591,0.000,0.073,,,3388087,"flow figures; multiplier stages of the interpolator, predictor and estimator gated; power 76.9 mW, standard cells 33.9 mW, clock 13.3 mW; 3,639 hold buffers, 1,543 of them at scan inputs"
+tree_scan_stitch,9cd137f,route (flow),0.502,,,,,,"flow figures; scan chains stitched by clock gate along a Hilbert curve; 774 hold buffers (1,690 before)"
+tree_inverters,9cd137f,"sign-off (slack, clocks, electrical)",0.364,0.000,0.095,,,,"core_clk of clock inverters; mean arrival 4.016 ns at ss; 486 hold buffers; electrical fails on clk1 of the SRAMs (1.214 ns slew); not a whole run"
+tree_gate_copies,9cd137f,"sign-off (slack, clocks, electrical)",1.097,0.000,0.088,,,,"the builder copies clock gates, clk1 behind a clock buffer; 329 hold buffers; clocks fail on slew, 156.8 ps at tt behind drive-1 copies; not a whole run"
+tree_chain_order,9cd137f,"sign-off (slack, clocks, electrical)",0.740,0.000,0.075,,,,"gates at drive 4, chains ordered along the built tree; 168 hold buffers, mean arrival 4.121 ns; all three checks pass; not a whole run"
+tree_gates_by_place,aebda12,"sign-off (slack, clocks, electrical) and power",1.103,0.000,0.080,,,3382676,"fully gated RTL; every gate copied by place down to eight registers (1,614 gates); 157 hold buffers, mean arrival 4.075 ns, port skew 0.126 ns, clock slew 133.6 ps at tt; power 81.9 mW, standard cells 38.9 mW, clock 18.1 mW (goal 13.5); not a whole run"
