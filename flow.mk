@@ -245,7 +245,7 @@ signoff:
 	step pin-swap $(MAKE) pin-swap-test; \
 	step handoff-check $(MAKE) handoff-check; \
 	step views-check $(MAKE) views-check; \
-	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift; \
+	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
 	step xcheck $(MAKE) xcheck; \
 	echo "make signoff: $$failed failed"; \

@@ -25,3 +25,4 @@ tree_inverters,9cd137f,"sign-off (slack, clocks, electrical)",0.364,0.000,0.095,
 tree_gate_copies,9cd137f,"sign-off (slack, clocks, electrical)",1.097,0.000,0.088,,,,"the builder copies clock gates, clk1 behind a clock buffer; 329 hold buffers; clocks fail on slew, 156.8 ps at tt behind drive-1 copies; not a whole run"
 tree_chain_order,9cd137f,"sign-off (slack, clocks, electrical)",0.740,0.000,0.075,,,,"gates at drive 4, chains ordered along the built tree; 168 hold buffers, mean arrival 4.121 ns; all three checks pass; not a whole run"
 tree_gates_by_place,aebda12,"sign-off (slack, clocks, electrical) and power",1.103,0.000,0.080,,,3382676,"fully gated RTL; every gate copied by place down to eight registers (1,614 gates); 157 hold buffers, mean arrival 4.075 ns, port skew 0.126 ns, clock slew 133.6 ps at tt; power 81.9 mW, standard cells 38.9 mW, clock 18.1 mW (goal 13.5); not a whole run"
+record_1_1,5e3bbfd,sign-off (record),1.103,0.000,0.080,,0,3383119,"SIGNOFF FAIL: 28 passed, crossings failed (core_rst_n on 2,160 reset pins through a consensus term of the reset bypass), goals open on clock power 18.1 mW; power 81.8 mW, standard cells 38.9 mW; 157 hold buffers, core_clk 4.075 ns at ss; make signoff 1 failed; 85 minutes"

@@ -10,15 +10,50 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
 
-**Status: release 1.0, signed off.** The release run, `make signoff` with
-`signoff run --release` on a clean build of commit 929ac8f, ended SIGNOFF PASS
-with nothing open, and every check of the project's own in `make signoff`
-passed, the hand-off views and their checks among them (runs/release.rst).
-The RTL was frozen at commit c2dd295 and changed twice since, for pilots-only
-tracking and the averaged Doppler class, on the frozen outline (doc/plan.rst,
-RTL freeze). Design weaknesses that no check fails are listed below under Open.
+**Status: release 1.0 is signed off at commit 96135d1; release 1.1 is under
+way on main and is not signed off.** Release 1.0's release run, `make signoff`
+with `signoff run --release` on a clean build of commit 929ac8f, ended SIGNOFF
+PASS with nothing open (runs/release.rst), and its figures stand in the
+release 1.0 tables below. Release 1.1 recovers power and area on the same
+function: clock gates on the slot-enabled registers, the multipliers' first
+stages and the SRAM clocks, a clock tree with gates copied by place and scan
+chains stitched by gate, and timing models whose every arc carries the block's
+derate, with shift-mode models beside them. Its first whole run is the record
+run of commit 5e3bbfd (runs/record_1_1.rst), which left the items of
+signoff/pending open, so no release run was made.
 
-## Exit criteria
+## Release 1.1 progress
+
+Figures of the record run, `make signoff SIGNOFF_ARGS=--record` on an empty
+build/ at commit 5e3bbfd, beside release 1.0's. Power rests on the
+macros' typical-only views and is an estimate.
+
+| Figure | Release 1.0 (929ac8f) | Record run 1.1 (5e3bbfd) | 1.1 target | |
+|---|---|---|---|---|
+| power_mw, tt, workload | 132.0 mW | 81.8 mW | | |
+| standard cells (power_mw less macro_power_mw) | 51.5 mW | 38.9 mW | at most 41.2 mW | met |
+| clock_power_mw | 18.1 mW | 18.1 mW | at most 13.5 mW | open |
+| macro_power_mw (42.0 mW of it stated) | 80.6 mW | 43.0 mW | | |
+| hold buffers in the final netlist | 1,187 | 157 | at most 300 | met |
+| cell_area_um2 | 926,322 um² | 916,099 um² | not above 1.0 | met |
+| core_clk mean arrival, ss | 4.74 ns | 4.075 ns, 13 to 18 levels, 1,027 tree cells and 1,614 gates | at most 4.2 ns | met |
+| port skew, clock slew | 0.118 ns, 126.1 ps | 0.126 ns, 133.6 ps | 0.5 ns, 150 ps | met |
+| setup slack, func, ss | +0.960 ns | +1.103 ns | at least +0.5 ns | met |
+| hold slack, ff | +0.092 ns | +0.080 ns | no negative slack | met |
+| shift setup, ss | +8.526 ns | +8.265 ns | no negative slack | met |
+| static IR drop | 0.066% | 0.036% (stated macro power) | 3% | met |
+| DRC, LVS, antennas, routing | clean | clean | | met |
+| throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 8; 85%, 70% | met |
+| crossings | pass | fail: core_rst_n reaches 2,160 reset pins structurally (signoff/pending) | pass | open |
+
+The record run took about 85 minutes (runs/record_1_1.rst). Its sign-off ended SIGNOFF FAIL
+with 28 checks passed, the goals open on clock power and crossings failed, and
+both items now stand in signoff/pending with their cause. The excepted
+endpoints rose from 232 to 4,548. That was not traced, but the false path from
+the reset ports would cover the 2,160 reset pins that the consensus term
+reaches, and their gates, which accounts for most of the rise.
+
+## Release 1.0 exit criteria
 
 | Exit criterion | Evidence in the release run (commit 929ac8f) |
 |---|---|
@@ -27,7 +62,7 @@ RTL freeze). Design weaknesses that no check fails are listed below under Open.
 | 3. The sustained 4K workload meets the throughput and the 16-cycle loop while the Doppler class moves across the table | bench run test=workload: worst drain 7.619 core cycles a cell (limit 8); loop term at cycle 12 by assertion and bit-exact comparison; the case raises the Doppler from 0.01 to 0.14 cycles per symbol over nine 4K PP4 symbols, and the classes that the block reports at each symbol end equal the model's |
 | 4. GDS, abstract, timing models, pin order and cell-list script built on one clean rebuild | `make handoff` in the release run: GDS, abstract, three Liberty models, netlists, SPEF, standalone SDC and pin file; the committed abstract and models equal those rebuilt (sign-off's rebuilt check); `make handoff-check` and `make views-check` pass; scripts/cell_list.py builds the list at every build |
 
-## Targets and results
+## Release 1.0 targets and results
 
 Figures of the release run (runs/release.rst; layout and RTL of commit
 929ac8f) unless noted. Paths through the SRAMs and their power rest on their
@@ -68,13 +103,16 @@ and the hand-off views (handoff/, doc/integration.rst) with their checks.
 
 Open:
 
-* the designed clock tree: three scripted trees were tried in place of the
-  tree builder's (runs/clock_tree.rst). The best cut core_clk's mean arrival at
-  ss from 5.09 to 3.87 ns and raised func setup to +1.040 ns, but left one port
-  register 0.613 ns after the mean, over the 0.5 ns that the clocks check
-  allows; the third met port skew but missed the 0.75 ns slew limit at two
-  SRAM data pins after hold repair. The flow keeps the tree builder (15 to 18
-  levels, mean arrival 4.74 ns at ss in the release run);
+* release 1.1 is not released. Its record run left two items open
+  (signoff/pending): the clock power goal, 18.1 mW against 13.5, because the
+  1,614 clock gates and copies of the new tree each take every edge (the same
+  RTL with release 1.0's tree gave 13.3 mW but 3,639 hold buffers and a later
+  clock), and the crossings check, where synthesis mapped the scan_mode reset
+  bypass with a consensus term that leaves core_rst_n structurally on every
+  reset pin (an explicit mux cell in the reset synchronizer wrapper is the
+  fix, not yet built). The release run follows once both are closed;
+* the capture mode (scan_mode 1, scan_en 0) is not a mode of the constraints,
+  and no test patterns were generated (doc/design_review.rst, G3);
 * pilots-only tracking on a channel with paths 0.03 Tu apart
   (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
   16-QAM decision range, PP7 reaches neither range, and 4K PP7 64-QAM at
@@ -87,16 +125,8 @@ Open:
   ports and four stay undecided, one is argued only, and the slicer's bit 15,
   which legal inputs reach, has a unit test (`make slicer-test`) but no bench
   case (runs/mutants.rst);
-* the final netlist carries 1,187 hold buffers, traced in runs/release.rst:
-  the largest group (241 chains on data and 235 on scan inputs) feeds the
-  interpolator's working coefficient registers, which copy the standby words
-  with no logic between across two clock gates; nothing was changed for it;
-* the timing models' clock-to-output arcs carry no on-chip variation derate,
-  while their setup and hold arcs do, so the chip must derate them as its own
-  cells (doc/integration.rst, Timing models); the hold arc of co_ready is 8 to
-  31 ps pessimistic, within the view check's tolerance, because the layout
-  tool that writes the models gives its last gate a shorter early delay than
-  the timer does;
+* the hold arc of co_ready in the timing models is up to 31 ps pessimistic,
+  within the view check's tolerance (doc/integration.rst, Timing models);
 * the locked limits give 76,000 cells where the requirements plan about
   38,000; nothing fails under either.
 
