@@ -4,11 +4,14 @@ Egret-CET scan chains
 Every flip-flop of ``egret_cet`` is a scan flip-flop of sky130_fd_sc_hd
 (sdfxtp, sdfrtp or sdfstp), and every clock gate is an sdlclkp whose test
 enable is driven in shift mode. The flip-flops are swapped after the floorplan
-and stitched into eight chains after the first global placement, by location.
-The core_clk flip-flops are sorted by x and cut into seven strips of equal
-count, one chain each. Each strip is ordered up its west half and back down its
-east half, so that a chain starts and ends near the scan pins on the south
-edge. Chain 7 holds every in_clk flip-flop. The cell list has no lockup latch,
+and stitched into eight chains after the first global placement, by clock
+gate and location. The core_clk flip-flops are ordered along a Hilbert curve
+over the core, with the flip-flops of each clock gate kept together at the
+place of their centre, and cut into seven chains of equal length. After the
+clock tree is built each chain is ordered again, leaf after leaf along a walk
+down the tree, with its members and both ends kept, so that most shift paths
+stay on one leaf and need no hold buffer. Chain 7 holds every in_clk
+flip-flop. The cell list has no lockup latch,
 so no chain changes clock. Falling-edge flip-flops would lead their chain, and
 no chain ends on the first stage of a synchronizer, because that stage would
 reach scan_out. The layout stage writes the chains to

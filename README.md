@@ -100,6 +100,13 @@ bit for bit, the four-state reset check, the scan shift simulation, the cell
 list and its checks, the constraints for both modes, the flow from synthesis
 to GDS with the SRAM address chains and read registers placed at their pins,
 and the hand-off views (handoff/, doc/integration.rst) with their checks.
+For release 1.1: the power report of 1.0 (runs/power_1_0.rst, `make
+power-report`), the clock gating rules and their review (doc/plan.rst, Clock
+gating and power; doc/design_review.rst, G1 to G10), the gated RTL on the
+locked testbench, the clock tree with gates copied by place and chains
+stitched by gate (157 hold buffers, 4.075 ns mean arrival), and timing models
+whose every arc carries the block's derate, with shift-mode models
+(doc/integration.rst, Timing models).
 
 Open:
 
