@@ -49,7 +49,10 @@ Shift mode
 In shift mode scan_mode and scan_en are both 1. scan_en selects the scan input
 of every flip-flop and opens every clock gate through its test enable.
 scan_mode takes each reset straight from its port, so the reset synchronizers
-are bypassed. Both clocks run at 50 ns. A bit driven on scan_in[i] after a rising
+are bypassed. The bypass is a mux2 cell instance in egret_reset_sync, which
+synthesis keeps: written as logic, it was once mapped to an and-or cell with
+the consensus term of the raw reset and the synchronized one, through which
+the raw port reached every reset pin in func mode too. Both clocks run at 50 ns. A bit driven on scan_in[i] after a rising
 edge appears on scan_out[i] after as many rising edges as the chain holds
 flip-flops.
 

@@ -15,7 +15,15 @@ module egret_reset_sync (
     end
   end
 
-  // the raw port drives every reset in shift mode
-  assign synchronized_reset_n = scan_mode ? reset_n : stage[1];
+  // The raw port drives every reset in shift mode. The bypass is a mux cell
+  // kept through synthesis: written as logic, it may be mapped to an
+  // and-or cell with the consensus term reset_n AND stage[1], through which
+  // the raw port reaches the resets in func mode too.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (reset_n),
+    .S  (scan_mode),
+    .X  (synchronized_reset_n)
+  );
 
 endmodule

@@ -7,6 +7,17 @@ module sky130_fd_sc_hd__inv_8 (
 
 endmodule
 
+module sky130_fd_sc_hd__mux2_1 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
 // Kept as a box: the proof script turns every flip-flop behind it into one
 // with an enable of GATE or SCE on the ungated clock.
 (* blackbox *)
