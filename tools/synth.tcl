@@ -53,6 +53,13 @@ set gates [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__*dlclkp
 if {[llength $gates] > 0} { set_dont_touch $gates }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
+# The reset synchronizers' scan bypass muxes stay as written, so that no
+# and-or cell takes the raw reset past scan_mode.
+set bypass [get_cells -hierarchical -filter {ref_name == sky130_fd_sc_hd__mux2_1}]
+if {[llength $bypass] != 2} { error "synth.tcl: [llength $bypass] reset bypass muxes, 2 expected" }
+set_dont_touch $bypass
+puts "synth: [llength $bypass] reset bypass muxes kept"
+
 synthesize -effort medium -stages $reports/stages
 
 report_results > $reports/results.txt
