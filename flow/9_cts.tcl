@@ -285,7 +285,8 @@ proc scan_reach {net} {
                     continue
                 }
                 set inst [$load getInst]
-                if {![regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [master_of $inst]]} continue
+                # the placer's repair also drives scan inputs through bufinv
+                if {![regexp {__(buf|bufinv|inv|clkbuf|clkinv)_\d+$} [master_of $inst]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend next [list [$output getNet] $lead]

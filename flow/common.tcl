@@ -262,7 +262,7 @@ proc remove_unloaded {} {
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![regexp {__(conb|buf|inv|clkbuf|clkinv)_\d+$} [master_of $inst]] || [$inst isDoNotTouch]} continue
+            if {![regexp {__(conb|buf|bufinv|inv|clkbuf|clkinv)_\d+$} [master_of $inst]] || [$inst isDoNotTouch]} continue
             set loaded 0
             set outputs {}
             foreach iterm [$inst getITerms] {
