@@ -185,8 +185,8 @@ Both clocks enter on the south edge and are buffered inside the block. Each
 has its own tree of sky130_fd_sc_hd clock cells of drive 8 or less, built by
 the tree builder with at most 32 registers on a leaf. The core_clk tree is of
 clock inverters (clkinv_4, clkinv_8) below a clkbuf_8 root, and every clock
-gate is copied by place so that no copy drives more than eight registers. The core_clk tree runs from its pin up the
-logic region to the loop cluster and into the four bank channels. The in_clk
+gate is copied by place so that no copy drives more than 64 registers. The
+core_clk tree runs from its pin up the logic region to the loop cluster and into the four bank channels. The in_clk
 tree serves only the FIFO's write side beside the ``ci_`` pins. Both clock pins
 of every SRAM come from a clock gate of its own beside clk0, fed from the tree
 one level above the leaf of that macro's read registers, so that the macro and

@@ -930,10 +930,12 @@ balanced with its own read registers. in_clk has a small tree at the FIFO's
 write side. The core_clk tree is built of clock inverters of drive 8 or less,
 because larger ones are withdrawn and an inverter stage is faster than a
 buffer. Before the tree is built every clock gate is copied once for each part
-of its registers, halved by place until a part holds at most eight, and each
-copy stands at the centre of its part and drives it directly. Every gated
-branch then ends the same way as a free leaf, so registers that copy one
-another across two gates see the edge at nearly the same time. The scan
+of its registers, halved by place until a part holds at most 64, and each
+copy stands at the centre of its part, so that no gate has a deep subtree of
+its own that sets the latency of the whole tree. Each gate and copy takes
+the edge in every cycle, which sets the part size: parts of eight registers
+gave the fewest hold buffers but 1,742 gates and copies, which took 5.9 of the
+18.1 mW of clock power in the release 1.1 record run. The scan
 chains keep each gate's registers together and are ordered again along the
 built tree, leaf after leaf. Registers behind clock gates
 (egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,

@@ -235,3 +235,108 @@ check passed on the final DEF. Not run on these layouts: a whole sign-off
 (equivalence with the copied gates among the rest), the hand-off views and the
 bench on the routed netlist. The SRAM clock pins arrive 0.12 ns after the
 mean register at ss, with 0.738 ns between the earliest and latest of them.
+
+Part size and clock power
+-------------------------
+
+The release 1.1 record run (runs/record_1_1.rst) left clock_power_mw at 18.09
+mW against the goal of 13.5. Sign-off's power report of that run, summed by
+cell, gives where it goes: the 1,742 clock gates and copies took 5.9 mW, the
+tree's clkinv_8 and clkinv_4 cells 12.2 mW, most of it the switching of the
+nets they drive. Each gate's clock pin costs 27 fJ an edge whatever its drive
+or enable (the Liberty's internal power of sdlclkp_1, _2 and _4 at tt differs
+by 1%), so 2.2 uW at 80 MHz, and its 4.3 fF of pin and the wire to it load the
+tree in every cycle too. The number of copies, set by the part size, is
+therefore the lever on clock power, and the hold buffers and latency trade
+against it.
+
+Each trial below is a layout of 1d0fd74 (the reset bypass as a mux cell, which
+changes the netlist slightly) with only the setting named, judged by
+``signoff run signoff/egret_cet.toml --only slack,clocks,electrical,power,crossings``
+with its own output folder; hold buffers are counted in the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gates and copies
+     - Clock power (goal 13.5 mW)
+     - Hold buffers (at most 300)
+     - Mean arrival, ss (at most 4.2 ns)
+     - Setup, ss
+     - Hold, ff
+     - Port skew
+     - Clock slew, tt
+   * - parts of 8 (record run, 5e3bbfd)
+     - 1,742
+     - 18.09
+     - 157
+     - 4.075
+     - +1.103
+     - +0.080
+     - 0.126
+     - 133.6
+   * - parts of 8
+     - 1,742
+     - 20.77
+     - 327
+     - 4.332
+     - +1.056
+     - +0.095
+     - 0.389
+     - 144.6
+   * - parts of 32
+     - 496
+     - 13.51
+     - 536
+     - 4.300
+     - +0.718
+     - +0.093
+     - 0.229
+     - 114.0
+   * - parts of 64
+     - 313
+     - 12.07
+     - 313
+     - 4.072
+     - +0.742
+     - +0.085
+     - 0.230
+     - 115.1
+   * - regions of 128 registers of all gates
+     - 936
+     - not measured
+     - 705
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+Gates and copies count every sdlclkp in the final netlist, the nine SRAM
+gates among them. The arrival is sign-off's mean core_clk arrival at ss.
+The two runs with parts of eight differ only by the reset bypass cell, which
+moved the placement a little, and show how far the hold buffer count and the
+tree's figures move between nearly equal netlists: 157 and 327 buffers, 4.075
+and 4.332 ns.
+
+Parts of 64 meet the clock power goal (12.07 mW, standard cells 32.7 mW) and
+every other target but the hold buffers, 313 against 300, so they are the
+flow's setting. The hold trace of that layout (``make hold-trace`` on its
+sign-off parasitics) leaves 250 chains; 203 are register copies between two
+gates, 91 of them the interpolator's word to tap copy. Of the 218 register
+pairs that take a buffer, 196 lie within 50 um of each other, but their two
+gates stand at the centres of their parts, half of them over 100 um apart,
+and the builder hangs them on branches that part at its third or fourth
+level, 1.5 ns of clock path apart at ff, whose 5% derate alone takes a copy
+under the hold margin.
+
+The last trial aimed at that cause: the registers of all gates together were
+halved by place down to regions of 128 (and of 64), and each gate got one
+copy in each region, placed at its registers' centre there, so that the
+copies of two gates that copy one another stood together. The builder did
+not keep them on one branch: the pairs still parted 1.8 ns of clock path
+apart, latency rose, and the hold buffers grew to 705 (and 884 with regions
+of 64) in the flow, so it was dropped at that stage and its script not kept.
+The hold buffer target stays in signoff/pending with the best figure of the
+chosen setting and this cause.

@@ -26,3 +26,7 @@ tree_gate_copies,9cd137f,"sign-off (slack, clocks, electrical)",1.097,0.000,0.08
 tree_chain_order,9cd137f,"sign-off (slack, clocks, electrical)",0.740,0.000,0.075,,,,"gates at drive 4, chains ordered along the built tree; 168 hold buffers, mean arrival 4.121 ns; all three checks pass; not a whole run"
 tree_gates_by_place,aebda12,"sign-off (slack, clocks, electrical) and power",1.103,0.000,0.080,,,3382676,"fully gated RTL; every gate copied by place down to eight registers (1,614 gates); 157 hold buffers, mean arrival 4.075 ns, port skew 0.126 ns, clock slew 133.6 ps at tt; power 81.9 mW, standard cells 38.9 mW, clock 18.1 mW (goal 13.5); not a whole run"
 record_1_1,5e3bbfd,sign-off (record),1.103,0.000,0.080,,0,3383119,"SIGNOFF FAIL: 28 passed, crossings failed (core_rst_n on 2,160 reset pins through a consensus term of the reset bypass), goals open on clock power 18.1 mW; power 81.8 mW, standard cells 38.9 mW; 157 hold buffers, core_clk 4.075 ns at ss; make signoff 1 failed; 85 minutes"
+tree_parts_8_mux,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)",1.056,0.000,0.095,,,,"reset bypass as a mux cell, gates copied down to 8 registers (1,742 gates); crossings pass; 327 hold buffers, mean arrival 4.332 ns, clock 20.77 mW; not a whole run"
+tree_parts_32,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)",0.718,0.000,0.093,,,,"gates copied down to 32 registers (496 gates); 536 hold buffers, mean arrival 4.300 ns, clock 13.51 mW; electrical fails on 3 data pins at 0.784 ns of slew at ss; not a whole run"
+tree_parts_64,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)",0.742,0.000,0.085,,,,"gates copied down to 64 registers (313 gates); 313 hold buffers, mean arrival 4.072 ns, port skew 0.230 ns, clock 12.07 mW, power 75.7 mW, standard cells 32.7 mW; not a whole run"
+tree_regions_128,1d0fd74,routing (flow),,,,,,,"gates copied by regions of 128 registers of all gates (936 gates); 705 hold buffers, pairs still part 1.8 ns of clock path apart; dropped, script not kept"
