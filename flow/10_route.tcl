@@ -23,7 +23,7 @@ stage_report 10_global_route_before
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/congestion_repaired.rpt
 estimate_parasitics -global_routing

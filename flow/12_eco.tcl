@@ -58,7 +58,7 @@ global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
     puts [format "flow: round %d, setup %.3f ns, hold %.3f ns" $round $setup $hold]

@@ -356,7 +356,7 @@ report_clock_skew -digits 3 > $flow_build/cts_skew.rpt
 # repair: setup at the slow corner, hold at both with a margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 pad_cells
 detailed_placement
 check_placement -verbose -report_file_name $flow_build/cts_placement.rpt

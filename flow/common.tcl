@@ -52,6 +52,17 @@ proc read_constraints {} {
     }
 }
 
+# Hold repair with delay cells alone. The ends that miss hold are register
+# copies whose two clock paths part high in the tree, and each needs 0.05 to
+# 0.2 ns at ff; built of clkbuf_1 and buf_2 they took chains of up to five
+# cells, where one delay cell serves.
+proc repair_hold {} {
+    set_dont_use $::hold_cells_withheld
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $::hold_cells_withheld
+    set_dont_use $::withdrawn_cells
+}
+
 # Some cells abutting others leave n-poly shapes closer than the npc.2
 # spacing: conb_1 on either side, and and2_0 on its own left edge beside
 # o21ai_0, o21ai_1, a21boi_0 or a32oi_1 (14 markers in the first sign-off, one

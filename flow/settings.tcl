@@ -90,6 +90,9 @@ set gate_part_size 64
 set sram_clk1_buffer sky130_fd_sc_hd__clkbuf_8
 set setup_margin 0.05
 set hold_margin 0.1
+set hold_cells_withheld {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__bufbuf_8}
 
 # routing
 set route_adjust_met1 0.45
