@@ -88,7 +88,7 @@ set cts_gate sky130_fd_sc_hd__sdlclkp_4
 # with a few more hold buffers (Clock tree, release 1.1, in runs/).
 set gate_part_size 64
 set sram_clk1_buffer sky130_fd_sc_hd__clkbuf_8
-set setup_margin 0.05
+set setup_margin 0.5
 set hold_margin 0.1
 set hold_cells_withheld {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
     sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
