@@ -83,9 +83,9 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_gate sky130_fd_sc_hd__sdlclkp_4
 # Each gate copy takes the clock edge in every cycle (2.1 uW for its clock pin
-# at tt, besides the wire to it). Parts of 8 registers gave 1,614 gates and
-# copies and 18.1 mW of clock power; parts of 64 give about 300 and 12.1 mW,
-# with a few more hold buffers (Clock tree, release 1.1, in runs/).
+# at tt, besides the wire to it). Parts of 8 registers gave 1,742 gates and
+# copies and 18.1 mW of clock power; parts of 64 give 313 and 12.1 mW
+# (Clock tree, release 1.1, in runs/).
 set gate_part_size 64
 set sram_clk1_buffer sky130_fd_sc_hd__clkbuf_8
 set setup_margin 0.5
