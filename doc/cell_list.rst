@@ -87,7 +87,9 @@ build/cells/withdrawn.txt (cell, family and reason), build/cells/dont_use.txt
 for synthesis and build/cells/dont_use.tcl, a Tcl list that every layout stage
 passes to set_dont_use when it reads the constraints (read_constraints in
 flow/common.tcl). The clock tree, hold repair and ECO stages read their
-constraints the same way, so they see the same bar.
+constraints the same way, so they see the same bar. Hold repair withholds the
+buffers and clock buffers as well while it runs, so that it inserts delay
+cells alone, and then sets the list again.
 
 scripts/check_withdrawn.py lists every instance of a withdrawn cell in
 Verilog netlists or DEFs, and exits with 1 when it finds one and with 2 when a

@@ -937,7 +937,12 @@ the edge in every cycle, which sets the part size: parts of eight registers
 gave the fewest hold buffers but 1,742 gates and copies, which took 5.9 of the
 18.1 mW of clock power in the release 1.1 record run. The scan
 chains keep each gate's registers together and are ordered again along the
-built tree, leaf after leaf. Registers behind clock gates
+built tree, leaf after leaf. The hold misses that remain, mostly copies
+between registers of two gates whose branches part high in the tree, are
+repaired with delay cells alone (dlygate4sd1 to dlygate4sd3), because each
+needs 0.05 to 0.2 ns at ff and buffers took chains of up to five cells for it.
+Hold repair keeps a margin of 0.1 ns at ff, and setup repair aims at 0.5 ns at
+ss in every stage. Registers behind clock gates
 (egret_clock_gate, an sdlclkp cell) hold the window, the coefficient buffers,
 the grid and estimator state, the class tables, and every group that loads in
 one cycle of the slot (section Clock gating and power). Each SRAM's clock pins

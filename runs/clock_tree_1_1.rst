@@ -340,3 +340,72 @@ apart, latency rose, and the hold buffers grew to 705 (and 884 with regions
 of 64) in the flow, so it was dropped at that stage and its script not kept.
 The hold buffer target stays in signoff/pending with the best figure of the
 chosen setting and this cause.
+
+A further trial kept the parts of 64 but formed them apart for registers that
+copy one gate's registers through wires and buffers alone, so that such a
+group's copy would stand beside its source gate. The flow left 389 hold
+buffers, more than the plain halving, and it was dropped.
+
+Hold repair with delay cells
+----------------------------
+
+In the layout of parts of 64 the 313 hold buffers formed 250 chains of one to
+five clkbuf_1 and buf_2 cells, since repair_timing takes the smallest buffer
+and adds another while the end still misses. The ends need 0.05 to 0.2 ns at
+ff, where a single delay cell is enough. The hold repair of the clock tree, routing and ECO stages now
+withholds the buffers and clock buffers (``repair_hold`` in flow/common.tcl)
+and restores the cell list after it, so that the withdrawn cells stay barred.
+The hold margin stays at 0.1 ns.
+
+With delay cells alone the flow left 248 hold buffers, but sign-off's setup
+slack fell to +0.349 ns at ss on a path from cell_slot[27] to class_sum_i[33]
+in the estimator, which no hold buffer touches. The flow's setup margin of
+0.05 ns had left the 0.5 ns goal to the placement's chance, so setup repair
+now aims at 0.5 ns in every stage. Figures from sign-off's slack, clocks,
+electrical, power and crossings checks on each layout (own --out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Hold buffers
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+     - Clock power (mW)
+     - Standard cells (mW)
+     - Mean arrival, ss (ns)
+     - Port skew (ns)
+     - Clock slew, tt (ps)
+   * - parts of 64, buffers
+     - 313
+     - +0.742
+     - +0.085
+     - 12.07
+     - 32.7
+     - 4.072
+     - 0.230
+     - 115.1
+   * - delay cells, setup margin 0.05 ns
+     - 248
+     - +0.349
+     - +0.086
+     - not read
+     - 32.5
+     - not read
+     - not read
+     - not read
+   * - delay cells, setup margin 0.5 ns
+     - 255
+     - +1.383
+     - +0.088
+     - 12.09
+     - 33.0
+     - 4.097
+     - 0.186
+     - 113.7
+
+The last layout holds 247 dlygate4sd1_1, 4 dlygate4sd2_1, 3 dlygate4sd3_1 and
+one clkbuf_1 in hold positions, 87,132 standard cells and 892,945 um² by the
+flow's count, and passes all five checks. Its settings are the flow's, so the
+hold buffer target is no longer listed in signoff/pending. The figures of the
+whole run stand in the record of release 1.1.

@@ -30,3 +30,6 @@ tree_parts_8_mux,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)
 tree_parts_32,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)",0.718,0.000,0.093,,,,"gates copied down to 32 registers (496 gates); 536 hold buffers, mean arrival 4.300 ns, clock 13.51 mW; electrical fails on 3 data pins at 0.784 ns of slew at ss; not a whole run"
 tree_parts_64,1d0fd74,"sign-off (slack, clocks, electrical, power, crossings)",0.742,0.000,0.085,,,,"gates copied down to 64 registers (313 gates); 313 hold buffers, mean arrival 4.072 ns, port skew 0.230 ns, clock 12.07 mW, power 75.7 mW, standard cells 32.7 mW; not a whole run"
 tree_regions_128,1d0fd74,routing (flow),,,,,,,"gates copied by regions of 128 registers of all gates (936 gates); 705 hold buffers, pairs still part 1.8 ns of clock path apart; dropped, script not kept"
+tree_pair_parts,3c28c4a,routing (flow),,,,,,,"parts of 64 formed apart for registers that copy one source gate's registers; 389 hold buffers in the flow against 313; dropped, not kept"
+hold_delay_cells,a74a38b,"sign-off (slack, clocks, electrical, power, crossings)",0.349,0.000,0.086,,,,"hold repair with delay cells alone; 248 hold buffers; setup goal of 0.5 ns missed on an estimator path that no hold buffer touches, left by the flow's 0.05 ns setup margin; not a whole run"
+hold_delay_setup_05,c80eae2,"sign-off (slack, clocks, electrical, power, crossings)",1.383,0.000,0.088,,,,"delay-cell hold repair and setup repair aimed at 0.5 ns; 255 hold buffers, mean arrival 4.097 ns, port skew 0.186 ns, clock 12.09 mW, power 76.0 mW, standard cells 33.0 mW; all five checks pass; not a whole run"
