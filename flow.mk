@@ -110,13 +110,15 @@ $(PLAN)/floorplan.json: $(PLAN)/plan.inputs
 $(PLAN)/floorplan.tcl $(PLAN)/macros.tcl $(PLAN)/pins.tcl $(PLAN)/targets.tcl: $(PLAN)/floorplan.json
 
 # layout stages
-STAGE_COMMON = flow/common.tcl flow/settings.tcl $(SDC) $(DONT_USE_TCL) $(MACRO_LEFS) $(MACRO_LIBS) \
-	$(wildcard $(FLOW_HOOKS)/*.tcl)
+STAGE_COMMON = flow/common.tcl flow/settings.tcl $(SDC) $(DONT_USE_TCL) $(MACRO_LEFS) $(MACRO_LIBS)
+
+# a stage's own hook, named without its number (route for 10_route)
+stage_hook = $(wildcard $(FLOW_HOOKS)/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl)
 
 # $(call stage,NAME,INPUTS)
 define stage
-$(FLOW_BUILD)/$(1).inputs: $(2) $(STAGE_COMMON) FORCE
-	@$$(STAMP) $$@ flow/$(1).tcl $(2) $(STAGE_COMMON)
+$(FLOW_BUILD)/$(1).inputs: $(2) $(STAGE_COMMON) $(call stage_hook,$(1)) FORCE
+	@$$(STAMP) $$@ flow/$(1).tcl $(2) $(STAGE_COMMON) $(call stage_hook,$(1))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	@echo "layout: $(1)"

@@ -36,7 +36,7 @@ VIEWS_RESET_EXCEPTION = set_false_path -from [get_ports {core_rst_n in_rst_n}]
 
 handoff: $(HANDOFF)/handoff.done
 
-$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC)
+$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC) $(wildcard $(FLOW_HOOKS)/handoff.tcl)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
