@@ -527,7 +527,10 @@ the same figures. The chip's derates of its own cells and of its wires up to
 the block's pins stay as they are, so each part of a path across the boundary
 is derated exactly once. The differences from the block's flat timing at
 ss_100C_1v60 in func mode, in ps, with positive figures where the model is
-pessimistic, show what each omission costs:
+pessimistic, show what each omission costs. They were measured on the layout
+of commit 514102d, whose models were still written with inputs that carry one
+signal switching together (see Checks below), which gave the 30.6 ps on the
+hold of co_ready:
 
 .. list-table::
    :header-rows: 1
@@ -568,15 +571,20 @@ ports in both sessions. For every port it compares the latest and earliest
 arrival that the setup and hold checks allow at an input, and the late and
 early arrival at an output. A model may be optimistic by at most 5 ps in any
 of these figures, and pessimistic by at most 10 ps, or by 1% of a hold or
-clock-to-output figure where that is more. The bounds are about three times
-the largest optimism measured and just above the largest pessimism, but for
-the hold of co_ready, where the layout tool that writes the models gives the
-last gate (an a22o_1) an early delay 29 ps shorter than the timer does. The
-check must fail on the abstract with a pin removed or a layer renamed, on the
+clock-to-output figure where that is more. The bounds are about twice the
+largest optimism measured and just above the largest pessimism. The layout
+tool that writes the models times by default the inputs of one gate that
+carry one signal as switching together, which shortens their early delay,
+while the timer and sign-off take them one by one. That gave the hold of
+co_ready 30.6 ps of pessimism on an earlier layout (the last gate, an
+a22o_1) and the hold of ci_valid 39.3 ps on the present one (an a32o_1), so
+the models are now written with the inputs taken one by one, as sign-off
+takes them (tools/README.rst). The check must fail on the abstract with a pin removed or a layer renamed, on the
 models of the clock-tree database of the same block in both modes, with wires
 estimated from placement, against the routed block, and on the func model at
 ss_100C_1v60 without the four commands. The differences of the models against
-flat timing on the release layout were, in ps:
+flat timing on the layout of commit 0bfa658 (``make views-check``) were, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -587,25 +595,25 @@ flat timing on the release layout were, in ps:
      - Output late
      - Output early
    * - ss_100C_1v60
-     - −1.3 to +0.3
-     - −0.1 to +30.6 (co_ready)
-     - +5.3 to +8.9
-     - −1.6 to +3.7
+     - −2.7 to +0.2
+     - −0.1 to +1.1
+     - +0.0 to +8.3
+     - −1.8 to +3.8
    * - tt_025C_1v80
-     - −0.4 to +0.4
-     - −0.3 to +14.2 (co_ready)
-     - +0.8 to +4.8
-     - −0.4 to +2.1
+     - −0.1 to +0.4
+     - −0.4 to +0.0
+     - −0.4 to +4.8
+     - −0.5 to +3.6
    * - ff_n40C_1v95
-     - −0.2 to +0.3
-     - −0.3 to +8.1 (co_ready)
-     - +0.3 to +1.2
-     - −0.2 to +2.1
+     - −0.1 to +0.4
+     - −0.3 to +0.0
+     - +0.2 to +1.8
+     - −0.1 to +2.0
 
 The func and shift models gave the same ranges at every corner. The models of
-the clock-tree database differ from the routed block's flat timing by −433.5
-to +515.6 ps at ss_100C_1v60 in both modes, and the func model without the
-four commands by +189.4 to +382.7 ps, and all three fail, as they must.
+the clock-tree database differ from the routed block's flat timing by −344.1
+to +434.6 ps at ss_100C_1v60 in both modes, and the func model without the
+four commands by +181.7 to +408.9 ps, and all three fail, as they must.
 
 The abstract obstructs met1 to met4, li1 and the wells over the whole outline,
 so the chip's router reaches each signal pin from outside the block, across

@@ -129,6 +129,43 @@ mean-arrival procedures picked other reference registers for both clocks.
 Both steps therefore run in sign-off's timer, and the views in the layout tool
 (see tools/README.rst).
 
+Inputs switching together (release 1.1)
+---------------------------------------
+
+On the layout with delay-cell hold repair, ``make views-check`` failed on the
+hold of ci_valid in all six models, pessimistic by 39.3 ps at ss_100C_1v60,
+18.7 ps at tt_025C_1v80 and 10.4 ps at ff_n40C_1v95 against allowances of
+13.9, 10.0 and 10.0 ps. Both sessions took the same path, from ci_valid
+through a fanout-7 inv_2 to u_fifo.write_binary[4], with the same slews, but
+report_dcalc in the layout tool gave the last gate an extra term for inputs
+that switch together. The a32o_1 has two inputs on that net, and the layout tool's timer, which
+writes the models, takes such inputs as switching together by default. Its
+early delay of that gate was 0.325 ns where the timer of the flat session
+gave 0.362 ns. Sign-off takes the inputs one by one, as flat timing does, so
+the hand-off step now sets the layout tool to that too (a hook in tools/).
+The same cause had given the hold of co_ready its 30.6 ps on earlier layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input hold, model against flat (ps)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - inputs switching together
+     - −0.1 to +39.3
+     - −0.4 to +18.7
+     - −0.3 to +10.4
+   * - inputs one by one
+     - −0.1 to +1.1
+     - −0.4 to +0.0
+     - −0.3 to +0.0
+
+With the change all twelve models agree with flat timing and the bad cases
+fail as they must (12 passed, 0 failed). The layout itself still uses the
+default in every stage, which makes hold repair see early delays shorter than
+sign-off's on such gates and so can only add margin.
+
 Open
 ----
 
