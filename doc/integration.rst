@@ -133,21 +133,21 @@ x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
 the met4 straps join the met5 straps. Over the macros only met5 runs; it
 joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
 drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
-coefficient macro. In the release 1.1 record run sign-off measured a worst static
-drop of 0.036% (0.65 mV), with the grid fed over every met5 strap of the block as the chip's
-straps would feed it. The macros' share rests on their stated power, so the
+coefficient macro. In the second release 1.1 record run sign-off measured a
+worst static drop of 0.036% (0.65 mV), with the grid fed over every met5 strap
+of the block as the chip's straps would feed it. The macros' share rests on their stated power, so the
 drop is an estimate.
 
 Power
 -----
 
-Sign-off estimates 81.8 mW at tt_025C_1v80 on the testbench's sustained 4K
-workload in the release 1.1 record run, with the switching activity of that
-run on every pin (132.0 mW in release 1.0). Of this, 43.0 mW is the nine SRAMs,
-42.0 mW of it their stated power and the rest from the power tables of their
-typical-only views, which charge every clock edge, so each SRAM is clocked
-only in its access cycles. The clock trees take 18.1 mW and leakage 0.15
-mW. The SRAMs dominate and
+Sign-off estimates 76.0 mW at tt_025C_1v80 on the testbench's sustained 4K
+workload in the second release 1.1 record run, with the switching activity of
+that run on every pin (132.0 mW in release 1.0). Of this, 43.0 mW is the nine
+SRAMs, 42.0 mW of it their stated power and the rest from the power tables of
+their typical-only views, which charge every clock edge, so each SRAM is
+clocked only in its access cycles. The standard cells take 33.0 mW, of which
+the clock trees take 12.1 mW and leakage 0.15 mW. The SRAMs dominate and
 rest on a typical-only view, and the activity is that of one workload, so the
 figure is an estimate. The static drop above is computed with the stated 5
 and 2 mW for the macros instead.
@@ -193,8 +193,9 @@ one level above the leaf of that macro's read registers, so that the macro and
 its read registers are clocked together. The gate passes an edge only in the
 macro's access cycles.
 
-The figures below come from ``make clock-report`` in the release 1.1 record
-run, with sign-off's extracted parasitics of each corner (runs/record_1_1.rst).
+The figures below come from ``make clock-report`` in the second release 1.1
+record run, with sign-off's extracted parasitics of each corner
+(runs/record_1_1_second.rst).
 An arrival is taken midway between the early and the late rise at the clock
 pin, as the port budgets count it. Levels are the clock cells (buffers,
 inverters and clock gates) between the pin and a register, and skew is the
@@ -212,51 +213,51 @@ latest register arrival less the earliest.
      - Skew
    * - core_clk
      - ss_100C_1v60
-     - 13 to 18
-     - 4.075 ns
-     - 3.850 ns
-     - 4.337 ns
-     - 0.486 ns
+     - 13 to 17
+     - 4.097 ns
+     - 3.911 ns
+     - 4.373 ns
+     - 0.462 ns
    * - core_clk
      - tt_025C_1v80
-     - 13 to 18
-     - 2.256 ns
-     - 2.121 ns
-     - 2.409 ns
-     - 0.288 ns
+     - 13 to 17
+     - 2.259 ns
+     - 2.157 ns
+     - 2.382 ns
+     - 0.226 ns
    * - core_clk
      - ff_n40C_1v95
-     - 13 to 18
-     - 1.511 ns
-     - 1.423 ns
-     - 1.618 ns
-     - 0.195 ns
+     - 13 to 17
+     - 1.503 ns
+     - 1.437 ns
+     - 1.576 ns
+     - 0.139 ns
    * - in_clk
      - ss_100C_1v60
-     - 8 to 9
-     - 2.196 ns
-     - 2.114 ns
-     - 2.321 ns
-     - 0.207 ns
+     - 9 to 12
+     - 2.449 ns
+     - 2.392 ns
+     - 2.496 ns
+     - 0.105 ns
    * - in_clk
      - tt_025C_1v80
-     - 8 to 9
-     - 1.201 ns
-     - 1.177 ns
-     - 1.262 ns
-     - 0.085 ns
+     - 9 to 12
+     - 1.333 ns
+     - 1.317 ns
+     - 1.358 ns
+     - 0.041 ns
    * - in_clk
      - ff_n40C_1v95
-     - 8 to 9
-     - 0.808 ns
-     - 0.792 ns
-     - 0.839 ns
-     - 0.046 ns
+     - 9 to 12
+     - 0.888 ns
+     - 0.874 ns
+     - 0.903 ns
+     - 0.029 ns
 
-core_clk reaches 12,257 registers through 1,027 clock cells and 1,614 clock
-gates and gate copies, and in_clk 701 registers through 62 clock cells and 128
-gates. The 18 SRAM clock pins arrive between 3.886 and 4.624 ns at
-ss_100C_1v60 (mean 4.199 ns). Paths into the SRAMs rest on their typical-only
+core_clk reaches 12,257 registers through 3,183 clock buffers and inverters
+and 297 clock gates and gate copies, and in_clk 701 registers through 232
+clock cells and 16 gates. The 18 SRAM clock pins arrive between 3.760 and
+4.439 ns at ss_100C_1v60 (mean 4.069 ns). Paths into the SRAMs rest on their typical-only
 view, so the figures at those pins are estimates. The port budgets count from
 the mean arrival at the block's registers, so the chip sees each port as if
 clocked at that latency, which the Liberty views and the standalone SDC carry.
