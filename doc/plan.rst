@@ -935,7 +935,8 @@ copy stands at the centre of its part, so that no gate has a deep subtree of
 its own that sets the latency of the whole tree. Each gate and copy takes
 the edge in every cycle, which sets the part size: parts of eight registers
 gave the fewest hold buffers but 1,742 gates and copies, which took 5.9 of the
-18.1 mW of clock power in the release 1.1 record run. The scan
+18.1 mW of clock power in the first release 1.1 record run. Parts of 64 give
+297 gates and copies on core_clk and 12.1 mW of clock power. The scan
 chains keep each gate's registers together and are ordered again along the
 built tree, leaf after leaf. The hold misses that remain, mostly copies
 between registers of two gates whose branches part high in the tree, are
