@@ -10,9 +10,10 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
 
-**Status: release 1.0 is signed off at commit 96135d1. Release 1.1 passed
-its record run at commit 0bfa658 (SIGNOFF PASS, every goal met, nothing
-pending); its release run is under way.** Release 1.0's release run, `make
+**Status: release 1.1 is signed off at commit a25b5f8: `make signoff
+SIGNOFF_ARGS=--release` on an empty build/ ended SIGNOFF PASS (31 passed),
+with every goal met and nothing pending (runs/release_1_1.rst). Release 1.0
+stays signed off at commit 96135d1.** Release 1.0's release run, `make
 signoff` with `signoff run --release` on a clean build of commit 929ac8f,
 ended SIGNOFF PASS with nothing open (runs/release.rst), and its figures
 stand in the release 1.0 tables below. Release 1.1 recovers power and area on
@@ -24,11 +25,12 @@ with shift-mode models beside them.
 
 ## Release 1.1
 
-Figures of the second record run, `make signoff SIGNOFF_ARGS=--record` on an
-empty build/ at commit 0bfa658 (runs/record_1_1_second.rst), beside release
-1.0's. Power rests on the macros' typical-only views and is an estimate.
+Figures of the release run of commit a25b5f8 (runs/release_1_1.rst), beside
+release 1.0's. The second record run, at commit 0bfa658 with the same flow,
+RTL and views (runs/record_1_1_second.rst), gave the same figures. Power rests
+on the macros' typical-only views and is an estimate.
 
-| Figure | Release 1.0 (929ac8f) | Release 1.1 (0bfa658) | 1.1 target | |
+| Figure | Release 1.0 (929ac8f) | Release 1.1 (a25b5f8) | 1.1 target | |
 |---|---|---|---|---|
 | power_mw, tt, workload | 132.0 mW | 76.0 mW | | |
 | standard cells (power_mw less macro_power_mw) | 51.5 mW | 33.0 mW | at most 41.2 mW | met |
@@ -48,7 +50,7 @@ empty build/ at commit 0bfa658 (runs/record_1_1_second.rst), beside release
 | throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 8; 85%, 70% | met |
 | timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −2.7 to +8.3 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
 
-The run took about 55 minutes and every project check of `make signoff`
+Each run took about 55 minutes and every project check of `make signoff`
 passed. The path to it, and the attempts that missed, are in the run records
 Clock gating, Clock tree (release 1.0 and 1.1), Record run of release 1.1 and
 Hand-off views, and in runs/runs.csv.
@@ -109,14 +111,13 @@ hold repair with delay cells (255 hold buffers), timing models whose every
 arc carries the block's derate, with shift-mode models, and models that now
 agree with flat timing within 2.7 ps optimistic and 8.3 ps pessimistic
 (doc/integration.rst, Timing models). Every target of release 1.1 is met in
-its record run, and signoff/pending is empty. The bench's runs took 29 s in
-that run's sign-off, under the 40 s guideline that they passed by 1 to 3 s
-on a loaded machine (runs/bench_time.rst).
+its record and release runs, and signoff/pending is empty.
 
 Open:
 
-* release 1.1 has no release run yet; the README names its commit once that
-  run has passed;
+* the bench's runs took 32.6 s together in the record run and 40.9 s in
+  the release run, where sign-off noted them over its 40 s guideline; the
+  time follows the machine's load (runs/bench_time.rst);
 * the core_clk tree of 1.1 has fewer levels than 1.0's (13 to 17 against 15
   to 18) but not fewer cells (3,183 buffers and inverters and 297 gates and
   copies, against 3,188 and 150), since each gate copy of 64 registers gets
