@@ -51,7 +51,10 @@ on the macros' typical-only views and is an estimate.
 | timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −2.7 to +8.3 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
 
 Each run took about 55 minutes and every project check of `make signoff`
-passed. The path to it, and the attempts that missed, are in the run records
+passed. The exit criteria hold for release 1.1 as they did for 1.0 (table
+below): SIGNOFF PASS with `--release` at every corner and mode, 0 withdrawn
+instances of 89,103 in the final and both hand-off netlists, the workload at
+7.619 cycles a cell, and the hand-off views rebuilt equal to those committed. The path to it, and the attempts that missed, are in the run records
 Clock gating, Clock tree (release 1.0 and 1.1), Record run of release 1.1 and
 Hand-off views, and in runs/runs.csv.
 
