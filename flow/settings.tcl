@@ -80,7 +80,11 @@ set repair_cap_margin 10
 set cts_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
-set cts_cluster_diameter 60
+# A gate copy's 64 registers spread over more than 60 um, so clusters of 60 um
+# held five registers on average and the gated subtrees took 2,700 cells.
+# At 150 um the tree has a third fewer cells; at 100 um the clock slew at
+# tt was 169 ps at some leaves, against 142 ps here.
+set cts_cluster_diameter 150
 set cts_gate sky130_fd_sc_hd__sdlclkp_4
 # Each gate copy takes the clock edge in every cycle (2.1 uW for its clock pin
 # at tt, besides the wire to it). Parts of 8 registers gave 1,742 gates and
