@@ -409,3 +409,67 @@ one clkbuf_1 in hold positions, 87,132 standard cells and 892,945 um² by the
 flow's count, and passes all five checks. Its settings are the flow's, so the
 hold buffer target is no longer listed in signoff/pending. The figures of the
 whole run stand in the record of release 1.1.
+
+Leaf clusters
+-------------
+
+The second record run (runs/record_1_1_second.rst) met every target, but its
+core_clk tree had 3,183 buffers and inverters beside 297 gates and copies,
+against 3,188 and 150 in release 1.0. Of the 3,406 clock cells of the final
+netlist, 2,692 lay below the clock gates and 2,457 were leaves, about five
+registers each. A gate copy's 64 registers spread over 100 to 200 um, and the
+builder's leaf clusters were held to 60 um across, so each part took several
+leaves and a subtree above them. Two layouts with wider clusters, sign-off's
+slack, clocks, electrical and power checks on each (own --out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster diameter
+     - Clock cells in final.v
+     - Hold buffers
+     - Clock power (mW)
+     - Standard cells (mW)
+     - Mean arrival, ss (ns)
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+     - Port skew (ns)
+     - Clock slew, tt (ps)
+   * - 60 um (record run)
+     - 3,406
+     - 255
+     - 12.09
+     - 33.0
+     - 4.097
+     - +1.383
+     - +0.088
+     - 0.186
+     - 113.7
+   * - 100 um
+     - 2,326
+     - 292
+     - 11.16
+     - 32.1
+     - 4.144
+     - +1.267
+     - +0.098
+     - 0.267
+     - 168.5 (fail)
+   * - 150 um
+     - 2,158
+     - 221
+     - 11.18
+     - 32.0
+     - 3.884
+     - +0.886
+     - +0.095
+     - 0.225
+     - 141.9
+
+At 100 um the clocks check failed on 62 register clock pins at tt, up to
+168.5 ps against 150 ps (u_core.u_interpolator.loop_estimate[8]), where a
+clkinv_4 leaf drove a cluster that the wider bound had let grow. At 150 um
+the builder chose more clkinv_8 and clkbuf_8 stages (255 and 171 against 242
+and 12), and every check passed, with 8 ps of the slew limit left. Its
+clusters are the flow's setting, and its whole runs are the third record run
+and the release run of release 1.1.
