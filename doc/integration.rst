@@ -133,7 +133,7 @@ x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
 the met4 straps join the met5 straps. Over the macros only met5 runs; it
 joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
 drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
-coefficient macro. In the second release 1.1 record run sign-off measured a
+coefficient macro. In the third release 1.1 record run sign-off measured a
 worst static drop of 0.036% (0.65 mV), with the grid fed over every met5 strap
 of the block as the chip's straps would feed it. The macros' share rests on their stated power, so the
 drop is an estimate.
@@ -141,13 +141,13 @@ drop is an estimate.
 Power
 -----
 
-Sign-off estimates 76.0 mW at tt_025C_1v80 on the testbench's sustained 4K
-workload in the second release 1.1 record run, with the switching activity of
+Sign-off estimates 75.0 mW at tt_025C_1v80 on the testbench's sustained 4K
+workload in the third release 1.1 record run, with the switching activity of
 that run on every pin (132.0 mW in release 1.0). Of this, 43.0 mW is the nine
 SRAMs, 42.0 mW of it their stated power and the rest from the power tables of
 their typical-only views, which charge every clock edge, so each SRAM is
-clocked only in its access cycles. The standard cells take 33.0 mW, of which
-the clock trees take 12.1 mW and leakage 0.15 mW. The SRAMs dominate and
+clocked only in its access cycles. The standard cells take 32.0 mW, of which
+the clock trees take 11.2 mW and leakage 0.15 mW. The SRAMs dominate and
 rest on a typical-only view, and the activity is that of one workload, so the
 figure is an estimate. The static drop above is computed with the stated 5
 and 2 mW for the macros instead.
@@ -193,9 +193,9 @@ one level above the leaf of that macro's read registers, so that the macro and
 its read registers are clocked together. The gate passes an edge only in the
 macro's access cycles.
 
-The figures below come from ``make clock-report`` in the second release 1.1
+The figures below come from ``make clock-report`` in the third release 1.1
 record run, with sign-off's extracted parasitics of each corner
-(runs/record_1_1_second.rst).
+(runs/record_1_1_third.rst).
 An arrival is taken midway between the early and the late rise at the clock
 pin, as the port budgets count it. Levels are the clock cells (buffers,
 inverters and clock gates) between the pin and a register, and skew is the
@@ -213,51 +213,51 @@ latest register arrival less the earliest.
      - Skew
    * - core_clk
      - ss_100C_1v60
-     - 13 to 17
-     - 4.097 ns
-     - 3.911 ns
-     - 4.373 ns
-     - 0.462 ns
+     - 12 to 19
+     - 3.884 ns
+     - 3.634 ns
+     - 4.129 ns
+     - 0.494 ns
    * - core_clk
      - tt_025C_1v80
-     - 13 to 17
-     - 2.259 ns
-     - 2.157 ns
-     - 2.382 ns
-     - 0.226 ns
+     - 12 to 19
+     - 2.139 ns
+     - 1.987 ns
+     - 2.255 ns
+     - 0.268 ns
    * - core_clk
      - ff_n40C_1v95
-     - 13 to 17
-     - 1.503 ns
-     - 1.437 ns
-     - 1.576 ns
-     - 0.139 ns
+     - 12 to 19
+     - 1.432 ns
+     - 1.332 ns
+     - 1.510 ns
+     - 0.179 ns
    * - in_clk
      - ss_100C_1v60
-     - 9 to 12
-     - 2.449 ns
-     - 2.392 ns
-     - 2.496 ns
-     - 0.105 ns
+     - 11 to 14
+     - 3.303 ns
+     - 3.226 ns
+     - 3.364 ns
+     - 0.138 ns
    * - in_clk
      - tt_025C_1v80
-     - 9 to 12
-     - 1.333 ns
-     - 1.317 ns
-     - 1.358 ns
-     - 0.041 ns
+     - 11 to 14
+     - 1.784 ns
+     - 1.761 ns
+     - 1.819 ns
+     - 0.058 ns
    * - in_clk
      - ff_n40C_1v95
-     - 9 to 12
-     - 0.888 ns
-     - 0.874 ns
-     - 0.903 ns
-     - 0.029 ns
+     - 11 to 14
+     - 1.179 ns
+     - 1.161 ns
+     - 1.205 ns
+     - 0.044 ns
 
-core_clk reaches 12,257 registers through 3,183 clock buffers and inverters
-and 297 clock gates and gate copies, and in_clk 701 registers through 232
-clock cells and 16 gates. The 18 SRAM clock pins arrive between 3.760 and
-4.439 ns at ss_100C_1v60 (mean 4.069 ns). Paths into the SRAMs rest on their typical-only
+core_clk reaches 12,257 registers through 1,989 clock buffers and inverters
+and 297 clock gates and gate copies, and in_clk 701 registers through 178
+clock cells and 16 gates. The 18 SRAM clock pins arrive between 3.558 and
+4.197 ns at ss_100C_1v60 (mean 3.870 ns). Paths into the SRAMs rest on their typical-only
 view, so the figures at those pins are estimates. The port budgets count from
 the mean arrival at the block's registers, so the chip sees each port as if
 clocked at that latency, which the Liberty views and the standalone SDC carry.
@@ -572,7 +572,7 @@ ports in both sessions. For every port it compares the latest and earliest
 arrival that the setup and hold checks allow at an input, and the late and
 early arrival at an output. A model may be optimistic by at most 5 ps in any
 of these figures, and pessimistic by at most 10 ps, or by 1% of a hold or
-clock-to-output figure where that is more. The bounds are about twice the
+clock-to-output figure where that is more. The bounds are several times the
 largest optimism measured and just above the largest pessimism. The layout
 tool that writes the models times by default the inputs of one gate that
 carry one signal as switching together, which shortens their early delay,
@@ -584,8 +584,8 @@ takes them (tools/README.rst). The check must fail on the abstract with a pin re
 models of the clock-tree database of the same block in both modes, with wires
 estimated from placement, against the routed block, and on the func model at
 ss_100C_1v60 without the four commands. The differences of the models against
-flat timing on the layout of commit 0bfa658 (``make views-check``) were, in
-ps:
+flat timing on the layout of commit ce0dfb6 (``make views-check`` in the
+third record run) were, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -596,25 +596,25 @@ ps:
      - Output late
      - Output early
    * - ss_100C_1v60
-     - −2.7 to +0.2
-     - −0.1 to +1.1
-     - +0.0 to +8.3
-     - −1.8 to +3.8
+     - −0.7 to +0.5
+     - −0.6 to +0.7
+     - +4.2 to +8.8
+     - −1.5 to +5.8
    * - tt_025C_1v80
-     - −0.1 to +0.4
-     - −0.4 to +0.0
-     - −0.4 to +4.8
-     - −0.5 to +3.6
+     - −0.4 to +0.9
+     - −0.2 to +0.5
+     - +0.0 to +5.7
+     - −0.9 to +3.1
    * - ff_n40C_1v95
-     - −0.1 to +0.4
-     - −0.3 to +0.0
-     - +0.2 to +1.8
-     - −0.1 to +2.0
+     - −0.2 to +0.5
+     - −0.3 to +0.1
+     - +0.1 to +1.8
+     - −0.1 to +1.9
 
 The func and shift models gave the same ranges at every corner. The models of
-the clock-tree database differ from the routed block's flat timing by −344.1
-to +434.6 ps at ss_100C_1v60 in both modes, and the func model without the
-four commands by +181.7 to +408.9 ps, and all three fail, as they must.
+the clock-tree database differ from the routed block's flat timing by −456.8
+to +392.9 ps at ss_100C_1v60 in both modes, and the func model without the
+four commands by +217.8 to +391.5 ps, and all three fail, as they must.
 
 The abstract obstructs met1 to met4, li1 and the wells over the whole outline,
 so the chip's router reaches each signal pin from outside the block, across

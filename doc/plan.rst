@@ -936,10 +936,10 @@ its own that sets the latency of the whole tree. Each gate and copy takes
 the edge in every cycle, which sets the part size: parts of eight registers
 gave the fewest hold buffers but 1,742 gates and copies, which took 5.9 of the
 18.1 mW of clock power in the first release 1.1 record run. Parts of 64 give
-297 gates and copies on core_clk and 12.1 mW of clock power. A part's
+297 gates and copies on core_clk and 11.2 mW of clock power. A part's
 registers spread over 100 to 200 um, so the tree builder's leaf clusters may
-reach 150 um across, which takes a third fewer tree cells than clusters of
-60 um. The scan
+reach 150 um across, which took the tree from 3,183 to 1,989 buffers and
+inverters. The scan
 chains keep each gate's registers together and are ordered again along the
 built tree, leaf after leaf. The hold misses that remain, mostly copies
 between registers of two gates whose branches part high in the tree, are

@@ -471,5 +471,9 @@ At 100 um the clocks check failed on 62 register clock pins at tt, up to
 clkinv_4 leaf drove a cluster that the wider bound had let grow. At 150 um
 the builder chose more clkinv_8 and clkbuf_8 stages (255 and 171 against 242
 and 12), and every check passed, with 8 ps of the slew limit left. Its
-clusters are the flow's setting, and its whole runs are the third record run
-and the release run of release 1.1.
+clusters are the flow's setting. The third record run of that setting
+(runs/record_1_1_third.rst) passed sign-off with every goal met, 1,989
+buffers and inverters and 297 gates on core_clk, 221 hold buffers and
+11.18 mW of clock power. Its levels spread from 12 to 19, against 13 to 17
+with clusters of 60 um, since the builder added stages to drive the larger
+leaves.
