@@ -34,7 +34,8 @@ tree_pair_parts,3c28c4a,routing (flow),,,,,,,"parts of 64 formed apart for regis
 hold_delay_cells,a74a38b,"sign-off (slack, clocks, electrical, power, crossings)",0.349,0.000,0.086,,,,"hold repair with delay cells alone; 248 hold buffers; setup goal of 0.5 ns missed on an estimator path that no hold buffer touches, left by the flow's 0.05 ns setup margin; not a whole run"
 hold_delay_setup_05,c80eae2,"sign-off (slack, clocks, electrical, power, crossings)",1.383,0.000,0.088,,,,"delay-cell hold repair and setup repair aimed at 0.5 ns; 255 hold buffers, mean arrival 4.097 ns, port skew 0.186 ns, clock 12.09 mW, power 76.0 mW, standard cells 33.0 mW; all five checks pass; not a whole run"
 record_1_1_second,0bfa658,sign-off (record),1.383,0.000,0.088,,0,3385481,"SIGNOFF PASS: 30 passed, goals met; power 76.0 mW, standard cells 33.0 mW, clock 12.09 mW; 255 hold buffers, core_clk 4.097 ns at ss, 13 to 17 levels, 3,183 tree cells with 297 gates; every project check of make signoff passes; 55 minutes"
-release_1_1,a25b5f8,sign-off (release),1.383,0.000,0.088,,0,3385481,"SIGNOFF PASS: 31 passed, rebuilt 7 of 7, record 17 of 17, goals 7 of 7; every figure equal to the second record run but the bench time (40.9 s, noted); every project check of make signoff passes; 55 minutes"
+release_1_1_clusters_60,a25b5f8,sign-off (release),1.383,0.000,0.088,,0,3385481,"SIGNOFF PASS: 31 passed, rebuilt 7 of 7, record 17 of 17, goals 7 of 7; every figure equal to the second record run but the bench time (40.9 s, noted); every project check of make signoff passes; 55 minutes"
 tree_cluster_100,516f5a3,"sign-off (slack, clocks, electrical, power)",1.267,0.000,0.098,,,,"leaf clusters up to 100 um; 2,326 clock cells, 292 hold buffers, clock 11.16 mW, mean arrival 4.144 ns; clocks fail on 62 pins at 168.5 ps of slew at tt; not a whole run"
 tree_cluster_150,516f5a3,"sign-off (slack, clocks, electrical, power)",0.886,0.000,0.095,,,,"leaf clusters up to 150 um; 2,158 clock cells, 221 hold buffers, clock 11.18 mW, standard cells 32.0 mW, mean arrival 3.884 ns, port skew 0.225 ns, clock slew 141.9 ps; all four checks pass; not a whole run"
 record_1_1_third,ce0dfb6,sign-off (record),0.886,0.000,0.095,,0,3371111,"SIGNOFF PASS: 30 passed, goals met; leaf clusters of 150 um; power 75.0 mW, standard cells 32.0 mW, clock 11.18 mW; 221 hold buffers, core_clk 3.884 ns at ss, 12 to 19 levels, 1,989 tree cells with 297 gates; every project check of make signoff passes; 55 minutes"
+release_1_1,751cbc7,sign-off (release),0.886,0.000,0.095,,0,3371111,"SIGNOFF PASS: 31 passed, rebuilt 7 of 7, record 17 of 17, goals 7 of 7; every figure equal to the third record run; every project check of make signoff passes; 50 minutes"

@@ -10,7 +10,7 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
 
-**Status: release 1.1 is signed off at commit a25b5f8: `make signoff
+**Status: release 1.1 is signed off at commit 751cbc7: `make signoff
 SIGNOFF_ARGS=--release` on an empty build/ ended SIGNOFF PASS (31 passed),
 with every goal met and nothing pending (runs/release_1_1.rst). Release 1.0
 stays signed off at commit 96135d1.** Release 1.0's release run, `make
@@ -19,44 +19,48 @@ ended SIGNOFF PASS with nothing open (runs/release.rst), and its figures
 stand in the release 1.0 tables below. Release 1.1 recovers power and area on
 the same function: clock gates on the slot-enabled registers, the
 multipliers' first stages and the SRAM clocks, a clock tree with gates copied
-in parts of 64 registers and scan chains stitched by gate, hold repair with
+in parts of 64 registers with leaf clusters up to 150 um across and scan
+chains stitched by gate, hold repair with
 delay cells, and timing models whose every arc carries the block's derate,
 with shift-mode models beside them.
 
 ## Release 1.1
 
-Figures of the release run of commit a25b5f8 (runs/release_1_1.rst), beside
-release 1.0's. The second record run, at commit 0bfa658 with the same flow,
-RTL and views (runs/record_1_1_second.rst), gave the same figures. Power rests
+Figures of the release run of commit 751cbc7 (runs/release_1_1.rst), beside
+release 1.0's. The third record run, at commit ce0dfb6 with the same flow,
+RTL and views (runs/record_1_1_third.rst), gave the same figures. Power rests
 on the macros' typical-only views and is an estimate.
 
-| Figure | Release 1.0 (929ac8f) | Release 1.1 (a25b5f8) | 1.1 target | |
+| Figure | Release 1.0 (929ac8f) | Release 1.1 (751cbc7) | 1.1 target | |
 |---|---|---|---|---|
-| power_mw, tt, workload | 132.0 mW | 76.0 mW | | |
-| standard cells (power_mw less macro_power_mw) | 51.5 mW | 33.0 mW | at most 41.2 mW | met |
-| clock_power_mw | 18.1 mW | 12.1 mW | at most 13.5 mW | met |
+| power_mw, tt, workload | 132.0 mW | 75.0 mW | | |
+| standard cells (power_mw less macro_power_mw) | 51.5 mW | 32.0 mW | at most 41.2 mW | met |
+| clock_power_mw | 18.1 mW | 11.2 mW | at most 13.5 mW | met |
 | macro_power_mw (42.0 mW of it stated) | 80.6 mW | 43.0 mW | | |
-| hold buffers in the final netlist | 1,187 | 255 (delay cells) | at most 300 | met |
-| cell_area_um2 | 926,322 um² | 918,461 um² | not above 1.0 | met |
-| core_clk mean arrival, ss | 4.74 ns | 4.097 ns | at most 4.2 ns | met |
-| core_clk tree | 15 to 18 levels, 3,188 cells, 150 gates | 13 to 17 levels, 3,183 cells, 297 gates and copies | fewer levels and cells | levels only |
-| port skew, clock slew | 0.118 ns, 126.1 ps | 0.186 ns, 113.7 ps | 0.5 ns, 150 ps | met |
-| setup slack, func, ss | +0.960 ns | +1.383 ns | at least +0.5 ns | met |
-| hold slack, ff | +0.092 ns | +0.088 ns | no negative slack | met |
-| shift setup, ss | +8.526 ns | +8.588 ns | no negative slack | met |
+| hold buffers in the final netlist | 1,187 | 221 (delay cells) | at most 300 | met |
+| cell_area_um2 | 926,322 um² | 904,091 um² | not above 1.0 | met |
+| core_clk mean arrival, ss | 4.74 ns | 3.884 ns | at most 4.2 ns | met |
+| core_clk tree | 15 to 18 levels, 3,188 cells, 150 gates | 12 to 19 levels, 1,989 cells, 297 gates and copies | fewer levels and cells | cells only |
+| port skew, clock slew | 0.118 ns, 126.1 ps | 0.225 ns, 141.9 ps | 0.5 ns, 150 ps | met |
+| setup slack, func, ss | +0.960 ns | +0.886 ns | at least +0.5 ns | met |
+| hold slack, ff | +0.092 ns | +0.095 ns | no negative slack | met |
+| shift setup, ss | +8.526 ns | +8.558 ns | no negative slack | met |
 | static IR drop | 0.066% | 0.036% (stated macro power) | 3% | met |
 | DRC, LVS, antennas, routing | clean | clean | | met |
 | crossings | pass | pass | pass | met |
 | throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 8; 85%, 70% | met |
-| timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −2.7 to +8.3 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
+| timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −1.5 to +8.8 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
 
 Each run took about 55 minutes and every project check of `make signoff`
 passed. The exit criteria hold for release 1.1 as they did for 1.0 (table
 below): SIGNOFF PASS with `--release` at every corner and mode, 0 withdrawn
-instances of 89,103 in the final and both hand-off netlists, the workload at
+instances of 88,721 in the final and both hand-off netlists, the workload at
 7.619 cycles a cell, and the hand-off views rebuilt equal to those committed. The path to it, and the attempts that missed, are in the run records
-Clock gating, Clock tree (release 1.0 and 1.1), Record run of release 1.1 and
-Hand-off views, and in runs/runs.csv.
+Clock gating, Clock tree (release 1.0 and 1.1), the three record runs of
+release 1.1 and Hand-off views, and in runs/runs.csv. An earlier release run,
+of commit a25b5f8 with leaf clusters of 60 um, also ended SIGNOFF PASS with
+every goal met; the wider clusters then took a third of the tree's cells
+away.
 
 ## Release 1.0 exit criteria
 
@@ -110,22 +114,23 @@ power-report`), the clock gating rules and their review (doc/plan.rst, Clock
 gating and power; doc/design_review.rst, G1 to G10), the gated RTL on the
 locked testbench, the reset bypass as a mux cell (crossings pass), the clock
 tree with gates copied in parts of 64 registers and chains stitched by gate,
-hold repair with delay cells (255 hold buffers), timing models whose every
+hold repair with delay cells (221 hold buffers), timing models whose every
 arc carries the block's derate, with shift-mode models, and models that now
-agree with flat timing within 2.7 ps optimistic and 8.3 ps pessimistic
+agree with flat timing within 1.5 ps optimistic and 8.8 ps pessimistic
 (doc/integration.rst, Timing models). Every target of release 1.1 is met in
 its record and release runs, and signoff/pending is empty.
 
 Open:
 
-* the bench's runs took 32.6 s together in the record run and 40.9 s in
-  the release run, where sign-off noted them over its 40 s guideline; the
-  time follows the machine's load (runs/bench_time.rst);
-* the core_clk tree of 1.1 has fewer levels than 1.0's (13 to 17 against 15
-  to 18) but not fewer cells (3,183 buffers and inverters and 297 gates and
-  copies, against 3,188 and 150), since each gate copy of 64 registers gets
-  its own subtree; parts of 8 registers gave fewer cells but missed the clock
-  power goal (runs/record_1_1_second.rst, Clock tree);
+* the bench's runs took 29.9 to 40.9 s together in the record and release
+  runs of release 1.1, and sign-off noted them once over its 40 s guideline;
+  the time follows the machine's load (runs/bench_time.rst);
+* the core_clk tree of 1.1 has fewer cells than 1.0's (1,989 buffers and
+  inverters and 297 gates and copies, against 3,188 and 150) and a lower mean
+  arrival, but not fewer levels at its deepest register (12 to 19 against 15
+  to 18), since the builder adds stages to drive the wider leaf clusters;
+  clusters of 60 um gave 13 to 17 levels with 3,183 cells
+  (runs/record_1_1_third.rst, Clock tree);
 * the layout stages keep the placer's default of timing a gate's inputs on
   one signal as switching together, which sign-off does not. It shortened an
   early delay by 37 ps on the one gate traced, so hold repair may add a
