@@ -122,7 +122,7 @@ its record and release runs, and signoff/pending is empty.
 
 Open:
 
-* the bench's runs took 29.9 to 40.9 s together in the record and release
+* the bench's runs took 28.3 to 40.9 s together in the record and release
   runs of release 1.1, and sign-off noted them once over its 40 s guideline;
   the time follows the machine's load (runs/bench_time.rst);
 * the core_clk tree of 1.1 has fewer cells than 1.0's (1,989 buffers and
