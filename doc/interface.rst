@@ -305,9 +305,10 @@ Working registers
      -
    * - 0x005
      - DEFAULT_CLASS
-     - [3:0] Doppler class, [7:4] delay-spread class after a restart
+     - [3:0] Doppler class, [7:4] delay-spread class, [8] FIXED
      - 0x0000
-     -
+     - classes after a restart, and with FIXED set the classes of every
+       symbol (see Fixed classes)
 
 Class tables
 ~~~~~~~~~~~~
@@ -367,6 +368,86 @@ writes the whole word with the holding register's value. An even tap must
 therefore be written just before its odd neighbor, with no other tap write
 between them. A read of a tap reads its half of the word. Taps from TAPS to 15
 of each phase are stored and read back, but not used.
+
+Fixed classes
+~~~~~~~~~~~~~
+
+Release 1.2 adds bit 8 of DEFAULT_CLASS, FIXED, which fixes the classes of
+every symbol at those of DEFAULT_CLASS. Its reset value is 0, it reads back as
+written, and like every working register it takes effect at the next symbol
+start. While FIXED is clear the classes are selected as in release 1.1. While
+it is set, every symbol uses the time coefficients of Doppler class
+DEFAULT_CLASS[3:0] and the interpolator coefficients of delay-spread class
+DEFAULT_CLASS[7:4], once the latency below has passed, and its symbol report
+gives these classes as used and as next. The estimator keeps accumulating its
+correlations and term counts and keeps updating the symbol-lag average, but the
+classes that it selects are replaced by the fixed ones. Setting or clearing
+FIXED does not restart acquisition, because a restart still follows only from
+the FFT size, the carrier mode and the pilot pattern. When FIXED clears,
+selection resumes from the fixed classes, and a class changes only when its
+term count reaches MIN_TERMS, as always.
+
+For a symbol m, D(m) denotes the two classes in the active copy of
+DEFAULT_CLASS, F(m) its FIXED bit, and S(m) the classes selected after the end
+of symbol m. The latency follows from three rules:
+
+* In the load slots of symbol m (cells 16 to 31) the coefficients of symbol
+  m + 1 are loaded, those of D(m) if F(m) is 1 and those of S(m − 1) otherwise.
+* After the end of a symbol with F(m) = 1, S(m) = D(m). After a symbol with
+  F(m) = 0, S(m) is selected from S(m − 1) as in release 1.1.
+* The report of symbol m gives as next the classes whose coefficients symbol
+  m + 1 uses, which are D(m) if F(m) is 1 and S(m − 1) otherwise. Its used
+  classes are the next classes of the report of symbol m − 1.
+
+A restart is unchanged from release 1.1. The restarted symbol R loads the
+coefficients of D(R), S is set to D(R), and both classes of R's report are
+D(R). The symbols R and R + 1 therefore use DEFAULT_CLASS whatever FIXED is.
+
+In the table below, s is the symbol in which a write enters the core. A write
+reaches the active copy at the start of symbol s + 1 wherever it enters in s,
+and a write that enters after the end cell of s and before the first cell of
+s + 1 counts in s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Coefficients
+     - Symbol reports
+   * - FIXED set by a write in symbol s before its cell 16
+     - s + 1 uses S(s − 1), and s + 2 is the first symbol that uses the
+       fixed classes
+     - s + 1 gives the fixed classes as next, s + 2 as used and next
+   * - FIXED set by a write in symbol s after its cell 31
+     - as above, first fixed symbol s + 2
+     - as above
+   * - FIXED set by the configuration word that directly follows the end cell
+       of symbol s
+     - as above, first fixed symbol s + 2
+     - the report of s is unchanged, and s + 1 gives the fixed classes as next
+   * - DEFAULT_CLASS[7:0] changed by a write in symbol s while FIXED stays set
+     - s + 1 uses the former fixed classes, and s + 2 is the first symbol that
+       uses the new ones
+     - s + 1 gives the new classes as next
+   * - FIXED cleared by a write in symbol s
+     - s + 1 and s + 2 use the fixed classes D(s), and s + 3 is the first
+       symbol that uses selected classes, S(s + 1), which start from D(s)
+     - s + 1 gives D(s) as next, s + 2 gives S(s + 1) as next
+   * - a restart R (FFT size, carrier mode or pilot pattern changed, or the
+       frame start after dropping) with FIXED set in R's active copy
+     - R, R + 1 and every later symbol while FIXED stays set use the fixed
+       classes
+     - every report gives the fixed classes as used and next
+   * - a core reset with FIXED set
+     - FIXED and both classes return to 0. Until DEFAULT_CLASS is written
+       again, the restarted symbol R and R + 1 use classes 0 and R + 2 uses
+       S(R), as in release 1.1
+     - as in release 1.1, and DEFAULT_CLASS reads 0
+   * - an input reset alone with FIXED set
+     - DEFAULT_CLASS is kept, and the symbol restarted at the next frame
+       start and every later one while FIXED stays set use the fixed classes
+     - every report gives the fixed classes as used and next, and
+       DEFAULT_CLASS reads back with bit 8 set
 
 Status packets
 --------------
@@ -469,6 +550,10 @@ Where requests meet
    * - a tap read or write and the coefficient load
      - both use the coefficient memory's single port in different cycles of
        their own slots, so neither waits, and the order is that of the stream
+   * - a write of DEFAULT_CLASS and the coefficient load of a symbol
+     - the write acts from the next symbol start wherever it enters the
+       symbol, so the first symbol to follow it is two symbols on (see Fixed
+       classes)
    * - a read request of a working register after a write to it
      - returns the written value, even before it is active
    * - a read of an even tap between its write and the odd tap's write

@@ -621,7 +621,10 @@ kept f(S) as it was, which keeps S. The normalization therefore takes no extra
 cycle, and the threshold reads keep their slots.
 
 The classes selected at the end of symbol l are used from symbol l + 2, so the
-next symbol never waits for the estimator or for the coefficient load.
+next symbol never waits for the estimator or for the coefficient load. Release
+1.2 adds the FIXED bit of DEFAULT_CLASS, which replaces the selected classes by
+DEFAULT_CLASS while the sums and the average keep running (Egret-CET interface,
+section Fixed classes).
 
 The delay-spread class is not averaged. The carrier-lag correlation of one
 symbol sums about 570 (2K P2 symbol) to 3,400 (4K with decisions) products
@@ -1058,8 +1061,9 @@ time coefficients (time_coefficients_t) in the slot of cell 16, and the 16
 interpolator words in the slots of cells 16 to 31, each into the core's second
 coefficient buffer. The core swaps its buffers when a symbol's first cell
 reaches the interpolator. The classes to load are the core's classes for the
-next symbol. After a restart the front end holds the restarted symbol's first
-cell until the default classes' coefficients are loaded.
+next symbol, or those of the active DEFAULT_CLASS while its FIXED bit is set.
+After a restart the front end holds the restarted symbol's first cell until the
+default classes' coefficients are loaded.
 
 The next symbol's first grid points are predicted during the last points of the
 current symbol, before it is known whether the next symbol starts a frame. The

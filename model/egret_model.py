@@ -31,10 +31,15 @@ WORKING_REGISTERS = (
     (0x002, "ACQUISITION", 0x000F, 0x0002),
     (0x003, "CSI_FLOOR", 0x00FF, 0x0008),
     (0x004, "MIN_TERMS", 0x0FFF, 0x0020),
-    (0x005, "DEFAULT_CLASS", 0x00FF, 0x0000),
+    (0x005, "DEFAULT_CLASS", 0x01FF, 0x0000),
 )
 REGISTER_MASK = {address: mask for address, _, mask, _ in WORKING_REGISTERS}
 REGISTER_RESET = {address: value for address, _, _, value in WORKING_REGISTERS}
+
+# release 1.2 adds DEFAULT_CLASS bit 8 (FIXED)
+RELEASES = ("1.1", "1.2")
+RELEASE_1_1_MASK = dict(REGISTER_MASK)
+RELEASE_1_1_MASK[0x005] = 0x00FF
 
 FRAME_COEFFICIENT_RESET = (0x4000, 0x0000, 0x4000, 0x0000)
 
@@ -95,6 +100,7 @@ class Mode:
         self.min_terms = registers[0x004] & 0xFFF
         self.default_doppler = registers[0x005] & 0xF
         self.default_delay = (registers[0x005] >> 4) & 0xF
+        self.fixed = (registers[0x005] >> 8) & 1
         self.kmax = tables.KMAX[(self.fft_4k, self.extended)]
         self.last_point = self.kmax // 2
         self.p2_symbols = tables.P2_SYMBOLS[self.fft_4k]
@@ -112,10 +118,14 @@ class Mode:
 class EgretModel:
     average_shift = 4
 
-    def __init__(self, taps=12, trace=None):
+    def __init__(self, taps=12, trace=None, release="1.2"):
         if taps not in (12, 14, 16):
             raise ValueError("TAPS must be 12, 14 or 16")
+        if release not in RELEASES:
+            raise ValueError("release must be 1.1 or 1.2")
         self.taps = taps
+        self.release = release
+        self.register_mask = RELEASE_1_1_MASK if release == "1.1" else REGISTER_MASK
         self.trace = trace
         self.coefficient_memory = [0] * 256
         self.tap_holding = 0
@@ -192,8 +202,8 @@ class EgretModel:
         return []
 
     def write_register(self, address, value):
-        if address in REGISTER_MASK:
-            self.written[address] = value & REGISTER_MASK[address]
+        if address in self.register_mask:
+            self.written[address] = value & self.register_mask[address]
         elif 0x006 <= address <= 0x009:
             self.frame_coefficients[address - 0x006] = value
         elif 0x010 <= address <= 0x01F:
@@ -212,7 +222,7 @@ class EgretModel:
                 self.tap_holding = value
 
     def read_register(self, address):
-        if address in REGISTER_MASK:
+        if address in self.register_mask:
             return self.written[address]
         if 0x006 <= address <= 0x009:
             return self.frame_coefficients[address - 0x006]
@@ -569,11 +579,17 @@ class EgretModel:
 
     # coefficient load for the next symbol
 
+    def _following_classes(self):
+        if self.mode.fixed:
+            return self.mode.default_doppler, self.mode.default_delay
+        return self.doppler_selected, self.delay_selected
+
     def _load_coefficients(self, c):
         if 16 <= c <= 31:
-            self._load_word(self.taps_next, self.delay_selected, c - 16)
+            doppler_class, delay_class = self._following_classes()
+            self._load_word(self.taps_next, delay_class, c - 16)
             if c == 16:
-                self.time_next = self._time_coefficients(self.doppler_selected)
+                self.time_next = self._time_coefficients(doppler_class)
 
     # estimator
 
@@ -623,7 +639,7 @@ class EgretModel:
 
     def _symbol_end(self):
         mode = self.mode
-        doppler_next, delay_next = self.doppler_selected, self.delay_selected
+        doppler_next, delay_next = self._following_classes()
 
         # symbol-lag averages, S = S - (S >> K) + R
         correlation, energy, count = self.sums["time"]
@@ -639,6 +655,10 @@ class EgretModel:
                 self.delay_selected = self._select(correlation, energy, self.thresholds[1])
             elif self.symbol_type == SYMBOL_P2:
                 self.delay_selected = self._select(correlation, energy, self.thresholds[2])
+
+        # fixed classes replace the selection, while the average keeps running
+        if mode.fixed:
+            self.doppler_selected, self.delay_selected = mode.default_doppler, mode.default_delay
         self._clear_estimator(averages=False)
         report = (
             self.doppler_used

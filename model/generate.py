@@ -8,6 +8,7 @@ from model.egret_model import EgretModel
 CASE_FOLDER = os.path.join("tests", "cases")
 CONFIG = 0x10
 READ = 0x800
+OUT_STATUS = 0x10
 # words before a cut that must hold no configuration word, frame start or change of dropping
 CUT_MARGIN = 32
 
@@ -25,10 +26,10 @@ class Segment:
 
 
 class Case:
-    def __init__(self, name, taps):
+    def __init__(self, name, taps, release):
         self.name = name
         self.taps = taps
-        self.model = EgretModel(taps)
+        self.model = EgretModel(taps, release=release)
         self.segments = [Segment("none", -1)]
         self.features = []
 
@@ -77,6 +78,34 @@ class Case:
 
     def input_words(self):
         return sum(len(segment.words) for segment in self.segments)
+
+    def replay(self, release):
+        """Outputs of each segment from a model of another release, on the same input words."""
+        model = EgretModel(self.taps, release=release)
+        events = {"in": model.input_reset, "core": model.core_reset, "both": model.both_reset}
+        replayed = []
+        for number, segment in enumerate(self.segments):
+            outputs = [output + (-1,) for output in events[segment.event]()] if number else []
+            for word, (flags, index, data) in enumerate(segment.words):
+                outputs += [output + (word,) for output in model.feed(flags, index, data)]
+            replayed.append(outputs)
+        return replayed
+
+    def reports(self, outputs=None):
+        if outputs is None:
+            outputs = [output for segment in self.segments for output in segment.outputs]
+        return [output[3] for output in outputs if output[0] == OUT_STATUS | 1]
+
+    def check_taps(self):
+        # The coefficient memory keeps the taps of the case run before, so every
+        # delay-spread class that a case uses must have its taps written in it.
+        written = set()
+        for segment in self.segments:
+            written |= {(index - 0x400) >> 5 for flags, index, _ in segment.words
+                        if flags & CONFIG and 0x400 <= index < 0x600}
+        used = {(report >> shift) & 0xF for report in self.reports() for shift in (4, 12)}
+        if not used <= written:
+            raise AssertionError(f"{self.name}: taps of delay classes {sorted(used - written)} not written")
 
     def text(self):
         lines = [
@@ -134,7 +163,7 @@ def frame_tables(taps, fft_4k, nu=0.05):
 
 
 def case_frames(taps):
-    case = Case("frames", taps)
+    case = Case("frames", taps, "1.1")
     case.features = [
         "2K frame of 10 symbols: 8 P2 symbols in PP1, a PP1 QPSK data symbol with decisions",
         "and a frame closing symbol in PP2 64-QAM, whose pattern change restarts acquisition;",
@@ -158,7 +187,7 @@ def case_frames(taps):
 
 
 def case_pilots(taps):
-    case = Case("pilots", taps)
+    case = Case("pilots", taps, "1.1")
     case.features = [
         "2K, 8 P2 symbols in PP1 64-QAM, then one data symbol in each of PP1 (256-QAM),",
         "PP3 (256-QAM), PP2 (64-QAM), PP5 (64-QAM), PP6 (256-QAM), PP7 (64-QAM) and PP8",
@@ -185,7 +214,7 @@ def case_pilots(taps):
 
 
 def case_backtoback(taps):
-    case = Case("backtoback", taps)
+    case = Case("backtoback", taps, "1.1")
     case.features = [
         "two back-to-back 4K PP7 symbols (P2) and the start of a third, through a moving channel,",
         "so that window entries cross both band edges and the predictions of a symbol's",
@@ -209,8 +238,8 @@ REGISTER_ADDRESSES = (
 EMPTY_ADDRESSES = (0x00A, 0x00F, 0x04F, 0x05F, 0x06F, 0x070, 0x3FF, 0x600, 0x7FF)
 
 
-def case_config(taps):
-    case = Case("config", taps)
+def case_config(taps, name="config", release="1.1"):
+    case = Case(name, taps, release)
     case.features = [
         "reset values of every register and table read back, then every register, table word,",
         "tap and empty address written with a pattern and read back, undefined bits included",
@@ -284,7 +313,7 @@ def case_config(taps):
 
 
 def case_restart(taps):
-    case = Case("restart", taps)
+    case = Case("restart", taps, "1.1")
     case.features = [
         "acquisition after each kind of restart, 2K: a pattern change (PP2 to PP4) at a",
         "symbol start, an out-of-order cell (index jump), an input reset and a core reset,",
@@ -321,7 +350,7 @@ def case_restart(taps):
 
 
 def case_input_reset(taps):
-    case = Case("input_reset", taps)
+    case = Case("input_reset", taps, "1.1")
     case.features = [
         "2K PP3 16-QAM: an input reset 10 words after a symbol start (the start still in the FIFO)",
         "with the source continuing its frame, so the core drops to the next frame start;",
@@ -361,7 +390,7 @@ def case_input_reset(taps):
 
 
 def case_resets(taps):
-    case = Case("resets", taps)
+    case = Case("resets", taps, "1.1")
     case.features = [
         "2K PP4 QPSK in mid-symbol: a core reset, an input reset and both together,",
         "each followed by a read request as the first word; the tables are written",
@@ -391,7 +420,7 @@ def case_resets(taps):
 
 
 def case_stagger(taps):
-    case = Case("stagger", taps)
+    case = Case("stagger", taps, "1.1")
     case.features = [
         "2K PP4 QPSK: two symbols cut by a reset of both domains, meant for the run that applies",
         "it as a core reset followed by an input reset; a read request first after each, then",
@@ -413,7 +442,7 @@ def case_stagger(taps):
 
 
 def case_random_start(taps):
-    case = Case("random_start", taps)
+    case = Case("random_start", taps, "1.1")
     case.features = [
         "reset values read back first, then a 2K PP5 symbol cut by both resets together,",
         "after which every table is written again and a whole symbol follows",
@@ -434,7 +463,7 @@ def case_random_start(taps):
 
 
 def case_doppler(taps):
-    case = Case("doppler", taps)
+    case = Case("doppler", taps, "1.1")
     case.features = [
         "2K PP6 with extended carriers, 7 P2 symbols: Doppler rises from 0.01 to 0.12 cycles",
         "per symbol and the delay spread from one path to three at symbol 3; the symbol",
@@ -465,7 +494,7 @@ def case_doppler(taps):
 
 
 def case_workload(taps):
-    case = Case("workload", taps)
+    case = Case("workload", taps, "1.1")
     case.features = [
         "sustained 4K PP4 traffic over 9 symbols with the Doppler rising from 0.01 to 0.14",
         "cycles per symbol: a frame of 7 symbols (4 P2, 2 data, closing) and the next",
@@ -498,7 +527,7 @@ def case_workload(taps):
 
 
 def case_pilots_tracking(taps):
-    case = Case("pilots_tracking", taps)
+    case = Case("pilots_tracking", taps, "1.1")
     case.features = [
         "4K PP7 64-QAM on pilots alone through a moving channel: 4 P2 symbols, two data",
         "symbols and the first 600 cells of a third, so that held lattice points, the",
@@ -517,7 +546,7 @@ def case_pilots_tracking(taps):
 
 
 def case_sparse_acquisition(taps):
-    case = Case("sparse_acquisition", taps)
+    case = Case("sparse_acquisition", taps, "1.1")
     case.features = [
         "2K acquisition on PP5 pilots up to the first decisions: 8 P2 symbols in PP4, a",
         "change to PP5 QPSK that restarts acquisition at the first data symbol, five",
@@ -538,6 +567,120 @@ def case_sparse_acquisition(taps):
     return case
 
 
+def case_config_1_2(taps):
+    case = case_config(taps, "config_1_2", "1.2")
+    case.features = [
+        "the configuration case's input words with release 1.2 expectations, where DEFAULT_CLASS",
+        "defines bit 8 (FIXED) and the read of 0xb7b6 returns 0x01b6",
+    ] + case.features
+    return case
+
+
+def release_differences(case):
+    old = case.replay("1.1")
+    new = [segment.outputs for segment in case.segments]
+    reports = sum(1 for first, second in zip(new, old)
+                  for a, b in zip(case.reports(first), case.reports(second)) if a != b)
+    words = sum(1 for first, second in zip(new, old) for a, b in zip(first, second) if a != b)
+    return reports, words
+
+
+def case_fixed_ramp(taps):
+    case = Case("fixed_ramp", taps, "1.2")
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, rotated=1, frame_length=64)
+    program(case, tables, waveform, acquisition=0, default_class=0x31, min_terms=24)
+    speed = lambda t: 0.01 + 0.13 * min(1.0, t / 12)
+    channel = Channel([(0.0, 1.0, speed), (0.03, 0.5, speed), (0.07, 0.25, speed)], seed=131, snr_db=28)
+    transmission = Transmission(channel, seed=132)
+
+    # DEFAULT_CLASS writes by symbol and cell
+    inserts = {
+        2: {10: [(CONFIG, 0x005, 0x10F), (CONFIG, READ | 0x005, 0)]},
+        4: {1000: [(CONFIG, 0x005, 0x190)]},
+        5: {10: [(CONFIG, 0x005, 0x090), (CONFIG, READ | 0x005, 0)]},
+        8: {1200: [(CONFIG, 0x005, 0x12C), (CONFIG, READ | 0x005, 0)]},
+        10: {10: [(CONFIG, 0x005, 0x02C)]},
+    }
+    for symbol in range(14):
+        case.cells(transmission.symbol(waveform, frame_start=symbol == 0), inserts.get(symbol))
+        if symbol == 11:
+            case.write(0x005, 0x105)
+            case.read(0x005)
+    case.check_taps()
+
+    reports, words = release_differences(case)
+    case.features = [
+        "2K PP4 rotated QPSK, a frame's first 14 symbols (8 P2, 6 with decisions), the Doppler",
+        "rising from 0.01 to 0.14 cycles per symbol, MIN_TERMS 24; FIXED set by a write at cell 10",
+        "of symbol 2 (classes 15 and 0 from symbol 4), classes changed at cell 1000 of symbol 4",
+        "(0 and 9 from symbol 6), FIXED cleared at cell 10 of symbol 5 (selection from symbol 8),",
+        "set at cell 1200 of symbol 8 (12 and 2 from symbol 10), cleared at cell 10 of symbol 10",
+        "and set in the word after the end cell of symbol 11 (5 and 0 from symbol 13); read-backs",
+        f"with bit 8 set and clear; {reports} of 14 symbol reports and {words} output words differ",
+        "from release 1.1's on the same input",
+    ]
+    return case
+
+
+def case_fixed_resets(taps):
+    case = Case("fixed_resets", taps, "1.2")
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP2, constellation=QPSK, frame_length=64)
+    changed = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    cut = 100
+
+    # lag-3 thresholds 0 to 4 at their largest, so that a P2 symbol selects delay class 5
+    def working_registers(mode):
+        case.write(0x000, mode.mode_register())
+        case.write(0x001, mode.frame_register())
+        for j in range(5):
+            case.write(0x060 + j, 0xFFFF)
+
+    tables_without_taps(case, tables)
+    for address, value in tables.tap_writes([0, 1, 5]):
+        case.write(address, value)
+    working_registers(waveform)
+    case.write(0x005, 0x112)
+    case.read(0x005)
+    channel = Channel([(0.0, 1.0, 0.04), (0.05, 0.5, 0.04)], seed=141, snr_db=28)
+    transmission = Transmission(channel, seed=142)
+
+    # pattern change from PP2 to PP4 at symbol 1
+    case.cells(transmission.symbol(waveform, frame_start=True), {900: [(CONFIG, 0x000, changed.mode_register())]})
+    case.cells(transmission.symbol(changed), {500: [(CONFIG, READ | 0x005, 0)]})
+    case.cells(transmission.symbol(changed))
+    case.cells(transmission.symbol(changed)[:cut])
+    case.reset("core")
+
+    case.read(0x005)
+    working_registers(changed)
+    case.cells(transmission.symbol(changed, frame_start=True))
+    case.cells(transmission.symbol(changed), {10: [(CONFIG, 0x005, 0x113), (CONFIG, READ | 0x005, 0)]})
+    case.cells(transmission.symbol(changed)[:cut])
+    case.reset("in")
+
+    case.read(0x005)
+    case.cells(transmission.symbol(changed, frame_start=True))
+    case.cells(transmission.symbol(changed))
+    case.cells(transmission.symbol(changed)[:cut])
+    case.check_taps()
+
+    reports, words = release_differences(case)
+    case.features = [
+        "2K P2 symbols from a frame start, DEFAULT_CLASS FIXED set (classes 2 and 1) and lag-3",
+        "thresholds 0 to 4 at 0xffff, so that every symbol end selects delay class 5; a pattern",
+        f"change from PP2 to PP4 restarts symbol 1, and symbols 1, 2 and the first {cut} cells of 3",
+        "use the fixed classes; a core reset there clears FIXED, the symbol after the restarted",
+        "one reports class 5 as next and the first cells of the third use it; FIXED set at cell 10",
+        f"of the second (classes 3 and 1), an input reset {cut} cells into the third, and the",
+        f"restarted symbol, the one after it and the first {cut} cells of a third use the fixed",
+        f"classes; DEFAULT_CLASS read after each; {reports} symbol reports and {words} output words",
+        "differ from release 1.1's on the same input",
+    ]
+    return case
+
+
 CASES = (
     case_frames,
     case_pilots,
@@ -552,6 +695,9 @@ CASES = (
     case_workload,
     case_pilots_tracking,
     case_sparse_acquisition,
+    case_config_1_2,
+    case_fixed_ramp,
+    case_fixed_resets,
 )
 
 

@@ -11,7 +11,7 @@ sys.path.insert(0, ROOT)
 
 from model import egret_model, generate, tables  # noqa: E402
 from model.channel import Channel, Transmission, Waveform  # noqa: E402
-from model.coefficients import ClassTables  # noqa: E402
+from model.coefficients import ClassTables, quantize, unsigned  # noqa: E402
 from model.egret_model import EgretModel, round_off, saturate  # noqa: E402
 
 CONFIG = 0x10
@@ -267,7 +267,7 @@ def test_register_read_back():
     assert read(model, 0x006)[3] == 0x4000
     assert read(model, 0x01F)[3] == 0x4000
     assert read(model, 0x030)[3] == 0x2000
-    masks = [0x00FF, 0x1FFF, 0x000F, 0x00FF, 0x0FFF, 0x00FF]
+    masks = [0x00FF, 0x1FFF, 0x000F, 0x00FF, 0x0FFF, 0x01FF]
     for address, mask in enumerate(masks):
         model.feed(CONFIG, address, 0xFFFF)
         assert read(model, address)[3] == mask
@@ -423,3 +423,117 @@ def test_doppler_average():
     model.feed(0x01, 0, 0)
     assert model.restarted
     assert model.time_average == [0, 0]
+
+
+# fixed classes, DEFAULT_CLASS bit 8 from release 1.2
+
+
+def test_default_class_bits_by_release():
+    for release, mask in (("1.1", 0x00FF), ("1.2", 0x01FF)):
+        model = EgretModel(release=release)
+        model.feed(CONFIG, 0x005, 0xFFFF)
+        assert read(model, 0x005)[3] == mask
+        model.core_reset()
+        assert read(model, 0x005)[3] == 0
+    with pytest.raises(ValueError):
+        EgretModel(release="1.3")
+
+
+def report_classes(report):
+    return tuple((report[3] >> shift) & 0xF for shift in (0, 4, 8, 12))
+
+
+def fixed_symbols(release):
+    # 2K P2 symbols whose selection gives Doppler class 7 and delay-spread class 5
+    class_tables = ClassTables()
+    waveform = Waveform(fft_4k=0, pattern=0, constellation=tables.QPSK, frame_length=64)
+    model = EgretModel(release=release)
+    configure(model, class_tables.register_writes())
+    configure(model, [(0x000, waveform.mode_register()), (0x004, 16)])
+    configure(model, [(0x040 + j, 0xFFFF if j < 7 else 0) for j in range(15)])
+    configure(model, [(0x060 + j, 0xFFFF if j < 5 else 0) for j in range(15)])
+    channel = Channel([(0.0, 1.0, 0.03), (0.05, 0.5, 0.03)], seed=9, snr_db=30)
+    transmission = Transmission(channel, seed=10)
+    writes = {2: 0x112, 4: 0x012}
+    reports = []
+    coefficients = []
+    for symbol in range(8):
+        for flags, index, data in transmission.symbol(waveform, frame_start=symbol == 0):
+            if index == 10 and symbol in writes:
+                configure(model, [(0x005, writes[symbol])])
+            outputs = model.feed(flags, index, data)
+            if index == 0:
+                coefficients.append((model.time_in_use[:3], [list(phase) for phase in model.taps_in_use]))
+        reports.append(report_classes(outputs[-1]))
+    return class_tables, reports, coefficients
+
+
+def test_fixed_classes_latency():
+    class_tables, reports, coefficients = fixed_symbols("1.2")
+    # used Doppler, used delay spread, next Doppler, next delay spread
+    assert reports == [
+        (0, 0, 0, 0),
+        (0, 0, 0, 5),
+        (0, 5, 7, 5),
+        (7, 5, 2, 1),
+        (2, 1, 2, 1),
+        (2, 1, 2, 1),
+        (2, 1, 7, 5),
+        (7, 5, 7, 5),
+    ]
+    for symbol, (doppler, delay, _, _) in enumerate(reports):
+        time, taps = coefficients[symbol]
+        a1, a2, b = class_tables.time[doppler]
+        assert time == tuple(unsigned(quantize(value)) for value in (a1, a2, b))
+        assert [[egret_model.signed(tap, 16) for tap in phase] for phase in taps] == [
+            [egret_model.signed(tap, 16) for tap in class_tables.interpolator[delay][phase]] for phase in range(2)
+        ]
+
+
+def test_release_1_1_selects_through_fixed():
+    _, reports, _ = fixed_symbols("1.1")
+    assert [report[:2] for report in reports[3:]] == [(7, 5)] * 5
+
+
+@pytest.mark.parametrize("name", ["config_1_2", "fixed_ramp", "fixed_resets"])
+def test_release_1_2_cases_reproduced(name):
+    case = getattr(generate, f"case_{name}")(12)
+    with open(os.path.join(ROOT, "tests", "cases", f"{name}.vec")) as handle:
+        assert case.text() == handle.read()
+
+
+def test_config_1_2_differs_in_one_read():
+    old = generate.case_config(12)
+    new = generate.case_config_1_2(12)
+    assert [s.words for s in old.segments] == [s.words for s in new.segments]
+    pairs = list(zip(old.segments[0].outputs, new.segments[0].outputs))
+    assert len(old.segments[0].outputs) == len(new.segments[0].outputs)
+    changed = [(a, b) for a, b in pairs if a != b]
+    assert changed == [((0x10, 0x805, 0, 0x00B6, 229), (0x10, 0x805, 0, 0x01B6, 229))]
+
+
+def test_fixed_cases_differ_from_release_1_1():
+    case = generate.case_fixed_resets(12)
+    old = case.replay("1.1")
+    assert case.replay("1.2") == [segment.outputs for segment in case.segments]
+    differing = [a != b for first, second in zip(case.segments, old)
+                 for a, b in zip(case.reports(first.outputs), case.reports(second))]
+    assert sum(differing) == 2
+
+
+def test_unwritten_taps_caught():
+    waveform = Waveform(fft_4k=0, pattern=0, constellation=tables.QPSK, frame_length=64)
+    transmission = Transmission(Channel([(0.0, 1.0, 0.01)], seed=3, snr_db=30), seed=4)
+    words = transmission.symbol(waveform, frame_start=True)
+    for classes, caught in (([0], True), ([0, 3], False)):
+        case = generate.Case("taps", 12, "1.2")
+        for address, value in ClassTables().tap_writes(classes):
+            case.write(address, value)
+        case.write(0x000, waveform.mode_register())
+        case.write(0x005, 0x30)
+        case.cells(words)
+        if caught:
+            with pytest.raises(AssertionError, match=r"classes \[3\]"):
+                case.check_taps()
+        else:
+            case.check_taps()
