@@ -8,6 +8,7 @@ include flow.mk
 include tools/bench.mk
 include tools/scan.mk
 include power.mk
+include eco/sources.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
 

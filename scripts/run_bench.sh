@@ -6,14 +6,21 @@ cd "$root"
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
+# design description and testbench, which BENCH_DESIGN and BENCH_TESTBENCH can replace
+design=${BENCH_DESIGN:-design.json}
+testbench=${BENCH_TESTBENCH:-tb/egret_cet_tb.sv}
+for file in ${BENCH_DESIGN:-} ${BENCH_TESTBENCH:-}; do
+  [ -f "$file" ] || { echo "missing file $file"; exit 1; }
+done
+
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
 # file list, which BENCH_FILES can replace
 if [ -n "${BENCH_FILES:-}" ]; then
   design_files=$BENCH_FILES
-elif [ -f design.json ]; then
-  design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+elif [ -f "$design" ]; then
+  design_files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 else
   design_files="rtl/egret_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/egret_pkg.sv$' | tr '\n' ' ')"
 fi
@@ -32,9 +39,9 @@ filter=${1:-}
 
 # runs and the first clock's period
 runs_file=$build/runs.txt
-if [ -f design.json ] && python3 -c 'import json,sys; sys.exit(0 if (json.load(open("design.json")).get("bench") or {}).get("plusargs") else 1)'; then
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$runs_file"
-  period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+if [ -f "$design" ] && python3 -c 'import json,sys; sys.exit(0 if (json.load(open(sys.argv[1])).get("bench") or {}).get("plusargs") else 1)' "$design"; then
+  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$runs_file"
+  period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 else
   cat > "$runs_file" <<'EOF'
 +test=frames +gaps=10
@@ -61,7 +68,7 @@ if [ -z "${BENCH_COMMAND:-}" ]; then
   verilator --binary --timing -j 4 --x-initial unique --x-assign unique --timescale 1ns/1ps \
     -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style \
     --top egret_cet_tb -Mdir "$build/verilator" -o egret_cet_tb \
-    -f "$build/files.f" tb/egret_cet_tb.sv > "$build/logs/build.log" 2>&1 \
+    -f "$build/files.f" "$testbench" > "$build/logs/build.log" 2>&1 \
     || { tail -30 "$build/logs/build.log"; echo "bench build failed"; exit 1; }
   printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
   command="$build/verilator/egret_cet_tb +verilator+quiet +verilator+error+limit+100"
