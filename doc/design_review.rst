@@ -444,3 +444,124 @@ paths, the decision loop and the SRAM read and write cycles through it.
        by the four-state reset check and by sign-off's slack check on every
        gate, not by a netlist script.
      - make xcheck; sign-off slack check
+
+Fixed-classes ECO review
+------------------------
+
+Release 1.2 adds FIXED, bit 8 of DEFAULT_CLASS, as a functional ECO on the
+signed-off release 1.1 layout (Egret-CET interface, section Fixed classes). A
+reviewer who had only the requirements, the specification change and the ECO
+plan worked the netlist comparison, the edits, the new flops' clocks, resets
+and scan chains, the repair and route stages and the release 1.1 cases
+through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - classes_fixed added as the last field of the packed entry record takes
+       bit 0 and moves every other field up by one. Every entry register bit
+       (113 in each of the front end's three stages, and the core's copies)
+       then changes its name, and the ECO, which pairs registers by name,
+       would rewire every reader of an entry field, far past 200 added cells.
+     - classes_fixed is the record's first field, so every older field keeps
+       its bit positions.
+     - ECO netlist report (changed registers), in the ECO's run record
+   * - F2
+     - serious
+     - Each SRAM address pin is driven by a chain that the layout added (a
+       prestage buffer and drive-8 inverters at the macro's face), where the
+       synthesized netlist has the wrapper's single inverter. An ECO that
+       compares the pin's driver directly sees every address pin as changed
+       and would sweep the drivers that hold the 40 ps pin slew.
+     - The netlist comparison takes buffers, delay cells and pairs of
+       inverters as transparent and attaches a changed cone at the start of
+       the chain, so the drivers stay.
+     - ECO netlist report, sign-off electrical check on the ECO layout
+   * - F3
+     - serious
+     - The time-class select feeds the class multiplexers of the 48
+       time-coefficient registers and the register reads. Copying every gate
+       behind a changed net would copy those multiplexers, about 240 cells.
+     - The change is made where the function changes, at the select itself.
+       The unchanged gates behind it keep their places, with their select
+       pins on the new net.
+     - cells added in the ECO's frozen check (goal at most 200)
+   * - F4
+     - serious
+     - Repair and antenna diodes in the route stage need legalization, which
+       would move standing cells unless they are locked.
+     - Every standing cell stays LOCKED through every legalization of the
+       ECO's stages.
+     - frozen placement check, cells_moved (goal 0)
+   * - F5
+     - minor
+     - The router may move neighboring wires and clock trunks, so
+       nets_rerouted and the clock slew margin (141.9 ps of 150 in release
+       1.1) are known only after routing.
+     - Both are measured and compared before and after. If more than 1,000
+       nets are rerouted, a route of the changed nets alone is the next step.
+     - nets_rerouted in the frozen check, sign-off clocks and electrical
+       checks
+   * - F6
+     - minor
+     - Only the clock connection of the new flops was stated, not their reset
+       and scan enable.
+     - Each new flop takes the reset and scan enable nets of its nearest
+       sibling register.
+     - scan shift simulation, recovery and removal slack
+   * - F7
+     - minor
+     - selection_fixed has an asynchronous reset and is a one-bit group, so
+       under the release 1.1 gating rules it stays on the free-running clock.
+       On a gated leaf it would not load at end cells.
+     - Its clock is the leaf net of its nearest sibling on the free-running
+       core clock.
+     - the ECO's bench runs at gate level (sign-off gatesim on the final
+       netlist)
+   * - F8
+     - minor
+     - A new flop stitched after an in_clk flop would mix clocks in a chain,
+       and the cell list has no lockup latch.
+     - Each new flop follows its nearest sibling, which shares its clock, in
+       that sibling's chain.
+     - scan shift simulation through every chain, sign-off crossings check
+   * - F9
+     - minor
+     - The plan counted the core's entry copies among the new flops, but
+       synthesis drops their classes_fixed bits because nothing in the core
+       reads them, and a frozen exception that matches nothing fails
+       sign-off.
+     - The exception list names the new flops that the ECO netlist report
+       gives.
+     - the frozen check's listed item
+   * - F10
+     - minor
+     - The specification first said that symbol s + 1 still uses the selected
+       classes also when FIXED was already set and only the class fields
+       change, where it uses the former fixed classes. The release 1.1
+       configuration case, which writes 0xb7b6 to DEFAULT_CLASS, would read
+       back 0x01b6.
+     - The table of Egret-CET interface, section Fixed classes, states the
+       case of the former fixed classes. The model takes a release choice, and
+       the release 1.2 configuration case replaces the release 1.1 one in the
+       ECO's bench.
+     - make cases-check, the ECO's bench run test=config_1_2
+
+No fault was found in FIXED set before, during and after the load slots of
+cells 16 to 31 or in the word after an end cell, in a class change while it is
+set, in its clearing, in any kind of restart, in the report fields or in the
+precedence of the time-class select. Nor was one found in the read-back of bits
+15:9 as 0, in the four-state enables after reset, in the written and active
+bit 8 within their banks' clock gates, which the test enable opens, or in the
+new logic, all of which runs on core_clk. No cell comes between the 0xb7b6 and
+0x0033 writes of the configuration case, and no other release 1.1 case sets
+bit 8. Local density and the routing tracks near the configuration logic were
+not measured by the reviewer.

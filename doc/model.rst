@@ -13,6 +13,38 @@ uses Python integers through ``round_off`` and ``saturate``, which are the
 specification's round and sat. TAPS is 12 by default, and 14 and 16 are also
 accepted, because the window is defined for an even TAPS only.
 
+Releases
+--------
+
+``EgretModel(taps, release="1.2")`` models release 1.2 by default, in which bit
+8 of DEFAULT_CLASS is FIXED (Egret-CET interface, section Fixed classes). With
+``release="1.1"`` a write of DEFAULT_CLASS keeps bits 7:0 alone, as in release
+1.1, so FIXED is never set and every output is that of release 1.1. The two
+releases differ in nothing else, since the fixed-classes rules act only through
+the stored bit. Any other release is refused with ``ValueError``.
+
+Each case is generated with the release that it is written for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Cases
+   * - 1.1
+     - frames, pilots, backtoback, config, restart, input_reset, resets,
+       stagger, random_start, doppler, workload, pilots_tracking and
+       sparse_acquisition, each exactly as committed for release 1.1
+   * - 1.2
+     - config_1_2, fixed_ramp and fixed_resets
+
+config_1_2 is the configuration case made again with release 1.2. Its input
+words are those of config, and its expected outputs differ in one word, the read
+of DEFAULT_CLASS after its write of 0xb7b6, which returns 0x01b6 in place of
+0x00b6. The generator's ``Case.replay`` runs a case's input words through a
+model of the other release, and the headers of fixed_ramp and fixed_resets give
+the number of symbol reports and output words in which the two releases differ
+on them.
+
 Tracing
 -------
 
@@ -119,9 +151,13 @@ Test cases
 seconds, identically on each run. ``--taps N`` writes the cases for another
 TAPS, which the RTL must match, and ``--only NAME`` a single case. Every case
 begins by writing the class tables it can reach: all 16 interpolator classes
-where the classes can change, and only the default class where MIN_TERMS is
-4095. Each file lists in its comments the features it covers and its number of
-decided cells.
+where the classes can change, only the default class where MIN_TERMS is 4095,
+and in fixed_resets the three delay-spread classes that its thresholds and
+DEFAULT_CLASS allow (0, 1 and 5). The coefficient memory keeps the taps of the
+case run before, so for fixed_ramp and fixed_resets the generator also checks
+that every delay-spread class in their symbol reports has its taps written in
+the case, and stops otherwise. Each file lists in its comments the features it
+covers and its number of decided cells.
 
 .. list-table::
    :header-rows: 1
@@ -196,24 +232,40 @@ decided cells.
        equalized
    * - sparse_acquisition
      - 23,081
-     - 243
+     - 245
      - 2K, 8 P2 symbols in PP4, a change to PP5 QPSK that restarts at the first
        data symbol, five pilots-only symbols with ACQUISITION 1 and 300 cells
        of the first symbol with decisions
+   * - config_1_2
+     - 7,485
+     - 0
+     - the input words of config, with release 1.2's outputs
+   * - fixed_ramp
+     - 24,495
+     - 3,164
+     - 2K PP4 rotated QPSK, 8 P2 and 6 data symbols while the Doppler rises,
+       with FIXED set, its classes changed and FIXED cleared by writes before
+       cell 16, after cell 31 and in the word after an end cell
+   * - fixed_resets
+     - 12,450
+     - 0
+     - 2K P2 symbols with FIXED set across a pattern change, a core reset and
+       an input reset
    * - total
-     - 175,190
+     - 219,620
      -
      -
 
 The set is larger than the 90,000 words first planned. Every case must start at
 a frame start, and every frame starts with 8 P2 symbols in 2K or 4 in 4K,
 13,640 words either way, so each case that needs a data symbol spends that
-before it. Five cases need data symbols (frames, pilots, workload,
-pilots_tracking and sparse_acquisition). The scattered patterns are covered in
-data symbols by frames (PP1), workload (PP4), pilots (all but PP4), and in
-pilots-only operation with n ≥ 1 by pilots (PP1), pilots_tracking (PP7) and
-sparse_acquisition (PP5). The pilots case restarts at every later data symbol,
-so it writes interpolated points but never reads them back.
+before it. Six cases need data symbols (frames, pilots, workload,
+pilots_tracking, sparse_acquisition and fixed_ramp). The scattered patterns are
+covered in data symbols by frames (PP1), workload and fixed_ramp (PP4), pilots
+(all but PP4), and in pilots-only operation with n ≥ 1 by pilots (PP1),
+pilots_tracking (PP7) and sparse_acquisition (PP5). The pilots case restarts at
+every later data symbol, so it writes interpolated points but never reads them
+back.
 
 Figures
 -------
@@ -563,7 +615,7 @@ The six directed experiments gave:
 Unit tests
 ----------
 
-``python3 -m pytest tests/test_model.py`` runs in about 7 seconds. Besides the
+``python3 -m pytest tests/test_model.py`` runs in about 6 seconds. Besides the
 constants, pilot positions, an exactly equalized flat channel (H = 3060/4096,
 for which both the P2 and the 4/3 pilot gains give exact samples), register
 read-back, status packets, the order check and the Doppler average (its
@@ -576,3 +628,42 @@ every held lattice point keeps it and every other point is written as the cubic
 interpolation of the lattice observations, and that in 2K PP5 after a restart
 each pilot of a lattice point replaces its value. Each test was seen to fail
 with its rule switched off, and the first two with one weight changed by one.
+
+Nine tests cover the fixed classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - default class bits by release
+     - DEFAULT_CLASS reads back 0x00ff in release 1.1 and 0x01ff in release
+       1.2 after a write of 0xffff, and 0 after a core reset, and an unknown
+       release is refused
+   * - fixed classes latency
+     - eight 2K P2 symbols whose selection gives Doppler class 7 and
+       delay-spread class 5, with FIXED set (classes 2 and 1) at cell 10 of
+       symbol 2 and cleared at cell 10 of symbol 4, checked in the four
+       classes of every symbol report and in the time and interpolator
+       coefficients in use in every symbol, against the class tables
+   * - release 1.1 selects through FIXED
+     - the same input in release 1.1 keeps the selected classes 7 and 5
+   * - release 1.2 cases reproduced (three)
+     - config_1_2, fixed_ramp and fixed_resets equal the committed files
+   * - config_1_2 differs in one read
+     - config and config_1_2 have the same input words, and their outputs
+       differ in the read of DEFAULT_CLASS for input word 229 alone
+       (0x00b6 and 0x01b6)
+   * - fixed cases differ from release 1.1
+     - a replay of fixed_resets in release 1.2 gives its committed outputs, and
+       in release 1.1 two of its symbol reports differ
+   * - unwritten taps caught
+     - a case that uses a delay-spread class whose taps it did not write stops
+       the generator
+
+With either fixed-classes rule of the model switched off (the load of the
+defaults, or the selection replaced by them) the latency test and the
+reproduction of fixed_ramp fail. With bit 8 kept in release 1.1 as well, six
+of the nine fail, every one that compares the releases among them.
+``make cases-check`` regenerates all 16 cases and compares
+them with the committed files, the 13 release 1.1 cases included.

@@ -248,8 +248,10 @@ Sign-off allows twelve runs, so the two pilots-only cases share the twelfth.
 With ``+then=NAME`` the bench sends the first case, waits until every output
 of its last segment has arrived (4,000 idle core cycles at most, after which
 the missing outputs fail), and applies a reset of both domains at the minimum
-length, at phase 0, before the second case. The second case
-then begins as after the power-up reset, except that the interpolator taps and
+length before the second case. Its phase is counted as for every other reset
+of the run, so it is phase 0 in the pilots-only run, whose first reset it is.
+The second case then begins as after the power-up reset, except that the
+interpolator taps and
 the grid and coefficient memories keep what the first left. Every case writes
 the taps it uses, and Egret-CET design specification, section Acquisition,
 keeps stale grid contents out of every estimate, so the second case's outputs
@@ -334,9 +336,11 @@ the design's files (design.json, else rtl/ with egret_pkg.sv first), the
 sky130_fd_sc_hd models of the kit (with ``FUNCTIONAL`` and an empty
 ``UNIT_DELAY``) and the SRAM macros' models of the kit. It runs every entry of
 design.json's bench plusargs, or its own list above, with ``+period_ns`` added
-last, and prints each run's time and result. ``make bench`` runs it. The make
-include in tools/ runs the same runs in the four-state simulator and holds the
-four-state reset check below.
+last, and prints each run's time and result. ``make bench`` runs it.
+``BENCH_DESIGN`` and ``BENCH_TESTBENCH`` replace the design description and the
+testbench, which ``make eco-bench`` sets to the ECO's (see Release 1.2 bench).
+The make include in tools/ runs the same runs in the four-state simulator and
+holds the four-state reset check below.
 
 Run time
 --------
@@ -602,6 +606,93 @@ symbol then. With a PP1 data symbol on pilots alone added to the pilots case
 are among those above, and the staggered-reset and threshold-read mutants of
 the first draw were caught.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds FIXED, bit 8 of DEFAULT_CLASS (Egret-CET interface, section
+Fixed classes), as an ECO on release 1.1. rtl/ and tb/ stay as released, and so
+do design.json and its twelve runs (Runs above), which pass unchanged on the
+released RTL. The changes to the RTL and the bench are the patches in eco/,
+which ``make eco-sources`` applies to copies under build/eco/rtl and
+build/eco/tb. A hunk that does not apply exactly fails that step. The ECO's
+design description (eco/design.json) names the patched copies, and ``make
+eco-bench`` runs its twelve runs on them under build/eco/bench.
+
+Fixed-classes check
+~~~~~~~~~~~~~~~~~~~
+
+The patched bench follows DEFAULT_CLASS in the configuration words that the
+source sends, as it follows MODE, FRAME and ACQUISITION. Its written copy
+changes at once, returns to 0 at a core reset or a reset of both domains and
+is kept through an input reset, and each symbol takes it as its active copy at
+its first cell. Every symbol report is then checked against the rules of
+Egret-CET interface, section Fixed classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure
+   * - in the report of a symbol whose active copy has FIXED set, the next
+       classes (bits 15:8) equal that copy's bits 7:0
+     - expected next classes, which are fixed
+   * - in the report of a symbol that follows one with FIXED set, and is not
+       a restarted symbol, the used classes (bits 7:0) equal bits 7:0 of the
+       previous symbol's active copy
+     - expected used classes, fixed in the symbol before
+   * - the reports judged by either rule are at least ``+fixed_reports=N``
+       (0 by default)
+     - the count and the number asked for
+
+The run prints how many reports it judged. A restarted symbol reports the
+defaults of its own active copy as used, which the word comparison checks.
+These rules come from the input words alone, not from the model, so a
+latency error common to the model and the RTL would still fail. On the
+released RTL, which matches the model's release 1.1, copies of fixed_ramp and
+fixed_resets with release 1.1's expected words failed this check alone.
+fixed_resets failed at the two reports that differ between the releases. The
+first five failures of fixed_ramp, after which a run stops, were all of this
+check, from the report of its first symbol with FIXED set on. With
+``+fixed_reports=6`` the run of resets and fixed_resets on the patched RTL fails
+on the count, which is 5.
+
+Runs
+~~~~
+
+eco/design.json holds the release 1.1 runs with three changes, twelve runs in
+all, which is what sign-off allows. The other nine runs are as in Runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - What it adds
+   * - ``+test=config_1_2 +gaps=30 +sink=random +seed=7``
+     - as the configuration run
+     - in place of config, the same input words with the read-back of
+       DEFAULT_CLASS that release 1.2 gives (Egret-CET verification, section
+       Release 1.2 runs)
+   * - ``+test=resets +then=fixed_resets +fixed_reports=5``
+     - resets at phases 0 to 2, the join at 3, the core and input resets of
+       fixed_resets at 4 and 5
+     - FIXED across a pattern change, a core reset and an input reset
+   * - ``+test=doppler +then=fixed_ramp +fixed_reports=9``
+     - the join at phase 0
+     - FIXED set, changed and cleared in a Doppler ramp with decisions, at
+       cell 10, after cell 31 and in the word after an end cell
+
+The two new cases are chained onto the two short runs. The doppler and resets
+cases never set FIXED, so every judged report comes from the chained case.
+A reset of both domains clears the bench's copy of DEFAULT_CLASS at the join,
+as it clears the block's.
+
+In the sign-off run of signoff/egret_cet_eco.toml with the lock, design and
+bench checks, the bench check passed 16 of 16 items in 23 s with ``-j 4``, and
+the twelve runs took 32.0 s together (rtl_simulation_s), against the 40 s that
+sign-off allows. These are the figures of that run, and the time follows the
+machine's load.
+
 Limits
 ------
 
@@ -622,6 +713,8 @@ Limits
 * ci_ready may stay high for three in_clk edges after a core reset asserts, as
   Egret-CET interface allows, and the bench offers no word then, so a word
   taken in those edges and not discarded would go unseen.
+* The fixed-classes check judges the classes in the symbol reports. The
+  coefficients that a symbol uses are checked by the word comparison alone.
 * Scan shift is not exercised, and scan_en and scan_mode are held at 0 outside
   the random start.
 * The four-state check watches the control signals listed above, not every

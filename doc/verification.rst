@@ -137,6 +137,114 @@ outputs left in that time, and it prints the worst ratio as
 ``FIGURE cycles_per_cell N``, which must be 8 or less. A configuration write
 counts as a word although it sends no output.
 
+Release 1.2 runs
+----------------
+
+Release 1.2 adds FIXED, bit 8 of DEFAULT_CLASS (Egret-CET interface, section
+Fixed classes), as an ECO on the signed-off release 1.1. The released RTL and
+testbench stay as they are, with their twelve runs unchanged, and the ECO's
+bench runs the patched RTL with the patched testbench (build/eco/rtl and
+build/eco/tb) in the twelve runs of the ECO's design description, as many as
+sign-off allows. These are the release 1.1 runs with three changes.
+
+The release 1.1 configuration run cannot pass unchanged on the patched RTL. It
+writes 0xb7b6 to DEFAULT_CLASS, which sets the now defined bit 8, and reads the
+register back, so the patched RTL returns 0x01b6 where the case expects 0x00b6
+(output 117, for input word 229). Its release 1.2 twin config_1_2 therefore
+runs in its place. It has the same input words, and that read is its only
+different output. The 1,861 words between the writes of 0xb7b6 and 0x0033 are
+all configuration words, so FIXED never reaches an active copy, and no other
+release 1.1 case sets bit 8. The other eleven release 1.1 runs pass on the
+patched RTL as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+     - Review findings
+   * - test=config_1_2
+     - the configuration run's input words with release 1.2's read-back of
+       DEFAULT_CLASS, in place of test=config
+     - F10
+   * - test=resets, then=fixed_resets
+     - the resets run, then FIXED across a pattern change, a core reset and an
+       input reset, with at least 5 reports judged by the fixed-classes check
+     - F7
+   * - test=doppler, then=fixed_ramp
+     - the Doppler run, then FIXED set, changed and cleared in a Doppler ramp
+       with decisions, with at least 9 reports judged by the fixed-classes
+       check
+     - F7
+
+Both new cases are chained with ``+then`` onto a short run, and each run names
+with ``+fixed_reports`` the number of its symbol reports that the bench must
+judge against the classes that it wrote (Egret-CET testbench, section Release
+1.2 bench). The model's headers count where release 1.2 differs from release
+1.1 on the same input, in 10 of 14 symbol reports and 17,044 output words of
+fixed_ramp, and in 2 reports and 206 output words of fixed_resets.
+
+fixed_ramp is 2K PP4 rotated QPSK over a frame's first 14 symbols, 8 P2 and 6
+with decisions, while the Doppler of three paths rises from 0.01 to 0.14
+cycles per symbol, with MIN_TERMS 24 and DEFAULT_CLASS 0x031 at first. Its
+DEFAULT_CLASS writes are listed below, each with the case of Egret-CET
+interface, section Fixed classes, that it takes (classes given as Doppler and
+delay spread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Written in
+     - Value
+     - Case
+     - Symbols and reports
+   * - symbol 2, cell 10, read back
+     - 0x10f
+     - FIXED set before cell 16
+     - symbol 3 gives 15 and 0 as next, symbol 4 is the first to use them
+   * - symbol 4, cell 1000
+     - 0x190
+     - classes changed while FIXED stays set
+     - symbol 5 still uses 15 and 0 and gives 0 and 9 as next, symbol 6 uses
+       0 and 9
+   * - symbol 5, cell 10, read back
+     - 0x090
+     - FIXED cleared
+     - symbols 6 and 7 use 0 and 9, symbol 8 the selected classes
+   * - symbol 8, cell 1200, read back
+     - 0x12c
+     - FIXED set after cell 31
+     - symbol 9 gives 12 and 2 as next, symbol 10 is the first to use them
+   * - symbol 10, cell 10
+     - 0x02c
+     - FIXED cleared
+     - symbols 11 and 12 use 12 and 2
+   * - the word after the end cell of symbol 11, read back
+     - 0x105
+     - FIXED set in the word after an end cell
+     - symbol 12 gives 5 and 0 as next, symbol 13 uses them
+
+fixed_resets runs 2K P2 symbols from a frame start with DEFAULT_CLASS 0x112
+(FIXED, classes 2 and 1) and the lag-3 thresholds 0 to 4 at 0xffff, so that
+every symbol end selects delay-spread class 5, which no fixed class is. Its
+symbols are counted here as sent:
+
+* A pattern change from PP2 to PP4 restarts symbol 1, and symbols 0 to 2 and
+  the first 100 cells of symbol 3 use the fixed classes.
+* A core reset there clears FIXED, and DEFAULT_CLASS reads 0. The restarted
+  symbol 4 and symbol 5 use classes 0, symbol 5 reports class 5 as next, and
+  the first cells of symbol 6 use it.
+* FIXED is set again at cell 10 of symbol 5 (0x113, classes 3 and 1), and an
+  input reset falls 100 cells into symbol 6. DEFAULT_CLASS then reads back with
+  bit 8 set, and the restarted symbol 7, symbol 8 and the first 100 cells of
+  symbol 9 use the fixed classes.
+
+DEFAULT_CLASS is also read after each write and in symbol 1.
+
+CI runs the ECO's sources and the lock, design and bench checks of the ECO's
+sign-off configuration on every landing, beside those of the release 1.1
+configuration.
+
 Loop assertion
 --------------
 
