@@ -9,6 +9,7 @@ include tools/bench.mk
 include tools/scan.mk
 include power.mk
 include eco/sources.mk
+include eco/layout.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
 

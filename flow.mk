@@ -214,8 +214,9 @@ hold-trace:
 	$(PYTHON) scripts/hold_groups.py $(HOLD_BUILD)/trace.txt
 
 # The whole sign-off on a build to GDS and the hand-off views, then the
-# project's own checks of the final layout, netlists and views. Every step
-# runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# project's own checks of the final layout, netlists and views, first of
+# release 1.1 and then of release 1.2's ECO layout under its own
+# configuration. Every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, and --release applies the release bars, which compare the
 # figures with that record, so the two go in separate runs.
 SIGNOFF_ARGS ?=
@@ -224,6 +225,10 @@ SIGNOFF_ARGS ?=
 # final netlist, and core_clk's mean register arrival at ss in ns
 TARGET_HOLD_BUFFERS = 300
 TARGET_ARRIVAL = 4.2
+
+# release 1.2's ECO layout, judged by its own configuration after 1.1's
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CLOCK_BUILD = build/eco/clock
 
 signoff:
 	@mkdir -p build/signoff
@@ -250,6 +255,25 @@ signoff:
 	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
 	step xcheck $(MAKE) xcheck; \
+	step eco-layout $(MAKE) eco-gds; \
+	step eco-handoff $(MAKE) eco-handoff; \
+	step eco-sign-off signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
+	grep -E "^SIGNOFF " build/signoff/eco-sign-off.log || true; \
+	step eco-clock-report $(MAKE) clock-report CLOCK_BUILD=$(ECO_CLOCK_BUILD) CLOCK_DEF=$(ECO_FINAL_DEF) \
+		CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics; \
+	step eco-targets $(PYTHON) scripts/check_targets.py --netlist $(ECO_FINAL_NETLIST) \
+		--clock-report $(ECO_CLOCK_BUILD)/ss_100C_1v60.txt --pending signoff/pending \
+		--hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
+	cat build/signoff/eco-targets.log; \
+	step eco-withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(ECO_FINAL_NETLIST) \
+		$(ECO_HANDOFF)/$(TOP).v $(ECO_HANDOFF)/$(TOP)_power.v; \
+	step eco-floorplan $(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) \
+		--floorplan-def $(FLOW_BUILD)/5_insert.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
+	step eco-handoff-check $(MAKE) eco-handoff-check; \
+	step eco-views-check $(MAKE) eco-views-check; \
+	step eco-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_BUILD=$(ECO_BUILD)/scan; \
+	step eco-xcheck $(MAKE) xcheck BENCH_BUILD=$(ECO_BUILD)/xcheck BENCH_DESIGN=$(ECO_DESIGN) \
+		XCHECK_BENCH=$(ECO_BUILD)/tb/egret_cet_xcheck_tb.sv; \
 	echo "make signoff: $$failed failed"; \
 	test $$failed -eq 0
 

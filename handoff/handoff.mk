@@ -34,9 +34,15 @@ COMMITTED_PINS = $(TOP)_pins.txt
 # held inactive by case analysis.
 VIEWS_RESET_EXCEPTION = set_false_path -from [get_ports {core_rst_n in_rst_n}]
 
+# A release's views: the routed database they come from, and the folder where
+# its abstract, models and pin file are committed (release 1.2's ECO layout
+# sets both, see eco/layout.mk).
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)/11_finish.odb
+HANDOFF_COMMITTED ?= handoff
+
 handoff: $(HANDOFF)/handoff.done
 
-$(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC) $(wildcard $(FLOW_HOOKS)/handoff.tcl)
+$(HANDOFF)/handoff.done: $(HANDOFF_LAYOUT) $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC) $(wildcard $(FLOW_HOOKS)/handoff.tcl)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
@@ -70,7 +76,8 @@ $(HANDOFF)/handoff.done: $(FLOW_BUILD)/11_finish.odb $(FINAL_GDS) $(HANDOFF_SCRI
 
 # copies the views just built over the committed ones, after a layout change
 handoff-commit: $(HANDOFF)/handoff.done
-	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$view handoff/$$view; echo "handoff/$$view"; done
+	@mkdir -p $(HANDOFF_COMMITTED)
+	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$view $(HANDOFF_COMMITTED)/$$view; echo "$(HANDOFF_COMMITTED)/$$view"; done
 
 # Each standalone SDC is read in a fresh timer session with the hand-off
 # netlist, the corner's Liberty and parasitics and no project file. A warning or
@@ -100,8 +107,8 @@ handoff-check: $(HANDOFF)/handoff.done handoff/check_sdc.tcl
 			echo "handoff-check: the bad case $$name passed"; failed=$$((failed + 1)); \
 		else echo "handoff-check: the bad case $$name failed as it must"; passed=$$((passed + 1)); fi; \
 	done; \
-	if cmp -s $(HANDOFF)/$(COMMITTED_PINS) handoff/$(COMMITTED_PINS); then echo "handoff-check: handoff/$(COMMITTED_PINS) equals the pin file just built"; passed=$$((passed + 1)); \
-	else echo "handoff-check: handoff/$(COMMITTED_PINS) differs from the pin file just built"; failed=$$((failed + 1)); fi; \
+	if cmp -s $(HANDOFF)/$(COMMITTED_PINS) $(HANDOFF_COMMITTED)/$(COMMITTED_PINS); then echo "handoff-check: $(HANDOFF_COMMITTED)/$(COMMITTED_PINS) equals the pin file just built"; passed=$$((passed + 1)); \
+	else echo "handoff-check: $(HANDOFF_COMMITTED)/$(COMMITTED_PINS) differs from the pin file just built"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

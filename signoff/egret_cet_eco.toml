@@ -129,16 +129,87 @@ except = [
   "u_config.active_default_class[8]*",
   "u_core.u_estimator.selection_fixed*",
   "u_front.*entry[113]*",
+  # removed by the ECO, as make eco-frozen-except lists them
+  "_071246_",
+  "_076636_",
+  "_076637_",
+  "_076638_",
+  "_076639_",
+  "_076640_",
+  "_076642_",
+  "_076643_",
+  "_076645_",
+  "_076652_",
+  "_084829_",
+  "_084830_",
+  "_084831_",
+  "_084914_",
+  "_084915_",
+  "_085041_",
+  "_085042_",
+  "_085044_",
+  "_085045_",
+  "_085047_",
+  "_085048_",
+  "_085058_",
+  "_088400_",
+  "_088401_",
+  "_088402_",
+  "_088720_",
+  "_088721_",
+  "_089597_",
+  "_093214_",
+  "_093215_",
+  "_093216_",
+  "_093217_",
+  "_093218_",
+  "_093219_",
+  "_093220_",
+  "_093221_",
+  "_093222_",
+  "_093223_",
+  "_096745_",
+  "_096763_",
+  "_096764_",
+  "_096765_",
+  "_096766_",
+  "_096767_",
+  "_096768_",
+  "_096769_",
+  "_096770_",
+  "_096771_",
+  "_096772_",
+  "_096773_",
+  "_096774_",
+  "_096901_",
+  "_096902_",
+  "_100869_",
+  "_104077_",
+  "_104078_",
+  "_108594_",
+  "rebuffer10773",
+  "rebuffer30980",
+  "rebuffer6434",
+  "rebuffer680",
+  "rebuffer683",
+  "rebuffer684",
+  "rebuffer685",
+  "rebuffer686",
+  "rebuffer687",
+  "rebuffer7530",
+  "rebuffer7531",
+  "rebuffer7532",
+  "remap27882",
 ]
-reason = "Release 1.2 is a functional ECO on the signed-off 1.1 layout, so the ports, pins, outline, power straps, placement and clock tree of 1.1 stay. The exceptions are the flops that the change adds: bit 8 (FIXED) of the written and active DEFAULT_CLASS, the estimator's selection_fixed, and the classes_fixed bit of the front end's entry stages, which the core's entry copies drop because no reader there uses it."
+reason = "Release 1.2 is a functional ECO on the signed-off 1.1 layout, so the ports, pins, outline, power straps, placement and clock tree of 1.1 stay. The exceptions are the flops that the change adds, which join the clock tree as new sinks (bit 8, FIXED, of the written and active DEFAULT_CLASS, the estimator's selection_fixed, and the classes_fixed bit of the front end's three entry stages; the core's entry copies drop it, as no reader there uses it), and the 70 gates of the changed cones that the ECO netlist script sweeps once the copied logic drives their loads."
 
 # the ECO's abstract and timing models against those just built from its layout
 [[rebuilt]]
-committed = "handoff_eco/egret_cet.lef"
+committed = "handoff/release_1_2/egret_cet.lef"
 built = "build/eco/handoff/egret_cet.lef"
 
 [[rebuilt]]
-committed = "handoff_eco/egret_cet_*.lib"
+committed = "handoff/release_1_2/egret_cet_*.lib"
 built = "build/eco/handoff/egret_cet_*.lib"
 
 # Release 1.2 keeps every goal of release 1.1, and the ECO may move no cell
