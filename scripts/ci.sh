@@ -10,6 +10,7 @@ steps=(
   "own checks fail on bad inputs|make test-checks"
   "sign-off lock, design, bench, coverage and mutants|make signoff-bench"
   "ECO sources from the patches|make eco-sources"
+  "ECO netlist script on its small case|make eco-netlist-test"
   "ECO sign-off lock, design and bench|signoff run signoff/egret_cet_eco.toml --only lock,design,bench --out build/signoff/eco_bench"
   "bench runs in the four-state simulator|make bench-four-state"
   "control outputs known after each reset|make xcheck"
