@@ -10,6 +10,7 @@ ECO_FINAL_DEF = $(ECO_FLOW_BUILD)/final.def
 ECO_FINAL_GDS = $(ECO_FLOW_BUILD)/final.gds
 ECO_FINAL_NETLIST = $(ECO_FLOW_BUILD)/final.v
 ECO_BASE_DB = $(FLOW_BUILD)/final.odb
+ECO_BASE_NETLIST = $(FLOW_BUILD)/final.v
 
 .PHONY: eco-synth eco-netlist eco-edit eco-route eco-gds eco-layout-picture
 
@@ -30,11 +31,11 @@ $(ECO_NETLIST): $(ECO_SYNTH_BUILD)/synth.inputs
 # changed cones, from the released and the patched netlists into the routed one
 eco-netlist: $(ECO_EDIT_BUILD)/edits.tcl
 
-$(ECO_EDIT_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) $(FINAL_NETLIST) FORCE
-	@$(STAMP) $@ scripts/eco_netlist.py $(ECO_NETLIST) $(NETLIST) $(FINAL_NETLIST) $(STD_LIB) $(DONT_USE_LIST)
+$(ECO_EDIT_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) $(ECO_BASE_NETLIST) FORCE
+	@$(STAMP) $@ scripts/eco_netlist.py $(ECO_NETLIST) $(NETLIST) $(ECO_BASE_NETLIST) $(STD_LIB) $(DONT_USE_LIST)
 
 $(ECO_EDIT_BUILD)/edits.tcl: $(ECO_EDIT_BUILD)/edits.inputs
-	$(PYTHON) scripts/eco_netlist.py --released $(NETLIST) --new $(ECO_NETLIST) --routed $(FINAL_NETLIST) \
+	$(PYTHON) scripts/eco_netlist.py --released $(NETLIST) --new $(ECO_NETLIST) --routed $(ECO_BASE_NETLIST) \
 		--macro-liberty $(MACRO_LIBS) \
 		--liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --ignore-port scan_out --out $(ECO_EDIT_BUILD)
 
