@@ -514,8 +514,9 @@ through it.
      - minor
      - Only the clock connection of the new flops was stated, not their reset
        and scan enable.
-     - Each new flop takes the reset and scan enable nets of its nearest
-       sibling register.
+     - Each new flop takes the scan enable net of its nearest sibling
+       register and the nearest net of its reset's buffer tree, so the
+       scan_mode bypass of the reset stays in its path.
      - scan shift simulation, recovery and removal slack
    * - F7
      - minor

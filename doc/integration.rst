@@ -621,6 +621,49 @@ so the chip's router reaches each signal pin from outside the block, across
 the die edge. met5 carries only the supply straps, which are the pins vccd1
 and vssd1, and is not obstructed.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one configuration bit, FIXED, bit 8 of DEFAULT_CLASS, which
+fixes the Doppler and delay-spread classes at those of DEFAULT_CLASS
+(Egret-CET interface, section Fixed classes). It is made as an ECO on the
+release 1.1 layout, so the chip keeps its floorplan of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against 1.1
+   * - outline, pins, pin order, met5 straps and their vias
+     - unchanged; the abstract (handoff/release_1_2/egret_cet.lef) and the
+       pin file equal release 1.1's byte for byte
+   * - netlist and layout
+     - 154 cells added (6 of them flip-flops) and 70 removed, no standing
+       cell moved, 424 nets routed anew, all on met1 to met4
+   * - timing models
+     - new files under handoff/release_1_2, written from the ECO layout as
+       1.1's were; the port arcs are those of the same paths
+   * - parasitics, standalone SDC, GDS
+     - written by ``make eco-handoff`` into build/eco/handoff, named as in
+       release 1.1
+   * - scan
+     - the six new flip-flops are in core_clk chains, each after its nearest
+       register of the same clock, so chain 1 holds 1,752 flip-flops and
+       chain 3 1,756, against 1,751 in every core_clk chain of release 1.1
+   * - software
+     - DEFAULT_CLASS bit 8 reads back as written; it reads 0 after reset
+       and in release 1.1
+
+The ECO is reapplied from the committed files alone. ``make eco-gds``
+rebuilds the release 1.1 database from the unchanged stages, applies
+eco/rtl.patch and eco/tb.patch to copies of rtl/ and tb/ under build/eco,
+synthesizes the patched RTL with the released synthesis script, copies the
+changed logic into the 1.1 final database (scripts/eco_netlist.py, then
+flow/13_eco_edit.tcl) and repairs and routes the changed nets
+(flow/14_eco_route.tcl). ``make eco-handoff`` writes its views and
+``make signoff`` judges both releases, the ECO under
+signoff/egret_cet_eco.toml, whose [frozen] table holds it to the 1.1 layout.
+
 What was not run
 ----------------
 

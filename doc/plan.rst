@@ -924,6 +924,9 @@ points and the estimator's averages. The outline stays as frozen, and the
 utilization at the floorplan rises to 45.74% (run record RTL change after
 freeze).
 
+Release 1.2 changes the RTL once more, as an ECO on the signed-off release 1.1
+layout (section Release 1.2 ECO).
+
 Clock distribution
 ------------------
 
@@ -1070,3 +1073,41 @@ current symbol, before it is known whether the next symbol starts a frame. The
 core therefore keeps both predictions of those points, with the class
 coefficients and with the frame coefficients, and the first cell's frame start
 flag selects one.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the FIXED bit of DEFAULT_CLASS to the signed-off release 1.1
+layout without changing its floorplan. rtl/ and tb/ stay as released, and the
+change stands in eco/rtl.patch and eco/tb.patch, which make applies to copies
+under build/eco. The RTL patch widens the written and active DEFAULT_CLASS to
+9 bits, carries the active bit in each entry as classes_fixed, and changes the
+coefficient load, the time-class select and the estimator's reported and
+selected classes. classes_fixed is the entry record's first field, so that
+every older field keeps its bit position and its registers their names.
+
+The patched RTL is synthesized with the released script, and
+scripts/eco_netlist.py compares that netlist with the routed 1.1 netlist.
+Registers, ports and macro pins are paired by name. Gates are matched by
+structure, with buffers, delay cells and pairs of inverters transparent and
+drive strengths ignored, and then by a signature over 4,096 random patterns,
+each signature match proved by decision diagrams before it is used, because
+patterns never reach a rare condition such as one slot of a sequence. An
+endpoint whose new driver does not match the net at that pin is changed. A
+changed net is driven anew where its function changes, so the unchanged gates
+behind it keep their cells, and only the logic that the 1.1 netlist lacks is
+copied. Gates that then drive nothing are swept.
+
+The edit stage reads the 1.1 final database, takes out the fillers, applies
+the edits and places the new cells at the mean of the middles of their data
+nets, in 40 rounds, before legalizing them with every standing cell LOCKED.
+Each new flip-flop takes the clock leaf, scan enable and chain place of its
+nearest sibling, the register of its own module that shares its clock in the
+RTL, and the nearest net of its reset's buffer tree, so that it is gated exactly as that register is under the
+rules of section Clock gating and power. The route stage holds every standing
+cell and every net without a new pin, repairs slew, load, setup and hold
+(delay cells only) on the global routes, takes out the wires of the nets whose
+pins changed and routes them, repairs antennas, and places the fillers again.
+signoff/egret_cet_eco.toml judges the result with the same limits and a
+[frozen] table that starts from the 1.1 final layout as make builds it.
+

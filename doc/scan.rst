@@ -43,6 +43,13 @@ and nine SRAM macros):
      - 701
      - true
 
+These counts are those of that placed netlist. Release 1.1 has 1,751
+flip-flops in each core_clk chain, and release 1.2's ECO puts each of its six
+new flip-flops after its nearest register of the same clock, so chain 1 then
+holds 1,752 and chain 3 1,756, as the scan shift simulation of the ECO layout
+traces them (scan_shift.py trace on build/eco/flow/final.v). The edit stage
+writes where each new flip-flop went to build/eco/flow/eco_flops.txt.
+
 Shift mode
 ----------
 
