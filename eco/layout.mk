@@ -137,4 +137,11 @@ eco-netlist-test: $(CELL_BUILD)/withdrawn.txt
 		then echo "eco-netlist-test: a missing netlist passed"; exit 1; fi
 	@grep -q "no_such_netlist.v is missing" $(ECO_NETLIST_TEST)/missing.log \
 		|| { echo "eco-netlist-test: the missing netlist failed for another reason"; cat $(ECO_NETLIST_TEST)/missing.log; exit 1; }
-	@echo "eco-netlist-test: one changed cone and one new flop found, a withdrawn cell and a missing netlist refused"
+	@$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST_CASE)/rare_released.v --routed $(ECO_NETLIST_CASE)/rare_routed.v \
+		--new $(ECO_NETLIST_CASE)/rare_patched.v --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt \
+		--out $(ECO_NETLIST_TEST)/rare > $(ECO_NETLIST_TEST)/rare.log 2>&1 || { cat $(ECO_NETLIST_TEST)/rare.log; exit 1; }
+	@grep -qx "eco_connect eco_d3_ A x" $(ECO_NETLIST_TEST)/rare/edits.tcl \
+		|| { echo "eco-netlist-test: the new gate may take a net that only the patterns call equal"; \
+			grep eco_d3_ $(ECO_NETLIST_TEST)/rare/edits.tcl; exit 1; }
+	@echo "eco-netlist-test: one changed cone and one new flop found, a withdrawn cell and a missing netlist refused,"
+	@echo "eco-netlist-test: and a net whose signature only the patterns share is not offered as a nearer copy"

@@ -152,9 +152,12 @@ nets of the chosen net's own buffer tree only, and the check passed:
    PASS  equiv        6 of 6 items passed, 64 s
            note: compared only with scan_en = 0, scan_mode = 0
 
-The script's own small case (make eco-netlist-test) does not hold a
-signature-equal net of another function, so it would not catch that fault
-again. This is listed as a weakness.
+The script's small cases (make eco-netlist-test) now hold that fault: in
+tests/cases/eco_netlist/rare_*.v a new gate needs b OR the AND of 20 inputs,
+which the routed netlist builds with other gates, so that it matches only by
+a proved signature, which b and its buffered copy share. The script before
+the fix offered b and its copy as nearer nets, and the test failed on it; it
+passes now.
 
 Frozen check
 ------------
