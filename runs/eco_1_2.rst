@@ -235,3 +235,20 @@ equivalence fix, which changed the connections of one copied gate and the
 routes of its nets only. slack, clocks, electrical, routing, antenna, grid,
 macros and placement passed there. Paths through the SRAMs rest on their
 typical-only views and are estimates.
+
+Abstract
+--------
+
+The ECO layout's abstract and pin file, written by ``make eco-handoff`` and
+committed under handoff/release_1_2, were compared with release 1.1's in
+handoff/:
+
+.. code-block:: text
+
+   $ cmp handoff/egret_cet_pins.txt handoff/release_1_2/egret_cet_pins.txt && echo equal
+   equal
+   $ diff handoff/egret_cet.lef handoff/release_1_2/egret_cet.lef | wc -l
+   0
+
+So the outline, every pin shape and layer, the pin order and the
+obstructions are those of release 1.1.
