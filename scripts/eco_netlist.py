@@ -1093,10 +1093,12 @@ class Eco:
             known = {root: self.diagrams.net(self.new.netlist, other, self.new_diagrams)
                      for root, other in (substitutes or {}).items()}
             equal = self.diagrams.net(self.model, net, known) == expected
+            self.proofs["proved" if equal else "refuted"] += 1
         except Unproved:
-            equal = False
+            self.diagrams = Diagrams(DIAGRAM_NODES)
+            self.new_diagrams = {}
             self.proofs["too_large"] += 1
-        self.proofs["equal" if equal else "different"] += 1
+            equal = False
         return equal
 
     def remember(self, name):
@@ -1775,7 +1777,25 @@ def cone_of(new, eco, net):
     return sorted(found)
 
 
-def verify(path, library, eco, new, classes, minimum, undriven_before, ignored):
+def prove_endpoints(new, edited, pins, clones):
+    """(proved, unproved, different) endpoints of the edited netlist against the new one."""
+    proved, unproved, different = [], [], []
+    diagrams = Diagrams(DIAGRAM_NODES)
+    known_new, known_edited = {}, {}
+    for name, pin in pins:
+        try:
+            expected = diagrams.net(new, endpoint_net(new, clones.get(name, name), pin), known_new)
+            found = diagrams.net(edited, endpoint_net(edited, name, pin), known_edited)
+            (proved if expected == found else different).append((name, pin))
+        except Unproved:
+            unproved.append((name, pin))
+            diagrams = Diagrams(DIAGRAM_NODES)
+            known_new, known_edited = {}, {}
+    return proved, unproved, different
+
+
+def verify(path, library, eco, new, classes, minimum, undriven_before, ignored, touched):
+    """(problems, endpoints proved, endpoints left to the signatures) of the edited netlist."""
     problems = []
     edited = Netlist(path, library)
     for name in eco.added_cells:
@@ -1797,7 +1817,9 @@ def verify(path, library, eco, new, classes, minimum, undriven_before, ignored):
     flops_added, flops_removed, _ = check_registers(new.netlist, design)
     problems += ["flop %s is missing" % name for name in flops_added]
     problems += ["flop %s is left over" % name for name in flops_removed]
-    return problems
+    proved, unproved, different = prove_endpoints(new.netlist, edited, touched, eco.clones)
+    problems += ["endpoint %s/%s differs from the new netlist's" % endpoint for endpoint in different]
+    return problems, proved, unproved
 
 
 def run(args):
@@ -1845,7 +1867,6 @@ def run(args):
     eco.add_flops(new_flops)
     fixed = eco.substitute(changed, args.substitution_share)
     eco.apply_substitutions()
-    cones = []
     for name, pin in changed:
         if (name, pin) not in fixed:
             eco.reconnect(name, pin)
@@ -1853,6 +1874,11 @@ def run(args):
     eco.remove_flops(removed_flops)
     eco.sweep()
     eco.finish()
+    lines = eco.commands()
+    edited_path = os.path.join(args.out, "edited.v")
+    routed_netlist.write(edited_path)
+
+    cones = []
     for name, pin in changed + added:
         if (name, pin) in fixed:
             continue
@@ -1861,10 +1887,6 @@ def run(args):
     substitutions = [{"replaced": database_name(root), "by": database_name(eco.mapping[net]),
                       "gates": [database_name(gate) for gate in cone_of(new, eco, net)]}
                      for root, net in eco.substitutions]
-    lines = eco.commands()
-    edited_path = os.path.join(args.out, "edited.v")
-    routed_netlist.write(edited_path)
-
     added_masters = collections.Counter(routed_netlist.instances[name].master for name in eco.added_cells)
     removed_masters = collections.Counter(eco.removed.values())
     by_register = collections.defaultdict(list)
@@ -1890,7 +1912,7 @@ def run(args):
                        "siblings": [database_name(sibling) for sibling in siblings[name]]} for name in new_flops],
         "removed_flops": [database_name(name) for name in removed_flops],
         "clock_gate_clones": len(clones),
-        "proofs": dict(sorted(eco.proofs.items())),
+        "match_proofs": dict(sorted(eco.proofs.items())),
         "leaf_pins": dict(sorted(collections.Counter(
             {"literal": "by_structure", "key": "by_signature", "substituted": "by_substituted_signature"}[match[0]]
             for match in eco.leaf_pins.values()).items())),
@@ -1898,7 +1920,12 @@ def run(args):
         "edits": len(lines),
     }
 
-    problems = verify(edited_path, library, eco, new, classes, minimum, undriven_before, ignored)
+
+    touched = sorted(eco.changed_pins(changed) | set(added))
+    problems, proved, unproved = verify(edited_path, library, eco, new, classes, minimum, undriven_before, ignored,
+                                        touched)
+    report["endpoints_proved"] = len(proved)
+    report["endpoints_unproved"] = ["%s/%s" % (database_name(name), pin) for name, pin in unproved]
     for master in added_masters:
         if master in withdrawn:
             problems.append("added cells include the withdrawn %s" % master)
