@@ -152,6 +152,15 @@ nets of the chosen net's own buffer tree only, and the check passed:
    PASS  equiv        6 of 6 items passed, 64 s
            note: compared only with scan_en = 0, scan_mode = 0
 
+The flow's own equivalence checker (tools/README.rst) was also run on the
+script's edited netlist, outside make. Against the patched synthesized
+netlist, with cloned gates allowed, it proved them equivalent in 3,202 s.
+Against the patched RTL, in the job that make equivalence runs on the placed
+netlist, it stayed undecided, as it does for the release 1.1 routed netlist
+against the 1.1 RTL, so that job cannot judge a routed netlist. Sign-off's
+equiv and rtl checks of the whole run judge the routed ECO netlist
+(runs/record_1_2.rst).
+
 The script's small cases (make eco-netlist-test) now hold that fault: in
 tests/cases/eco_netlist/rare_*.v a new gate needs b OR the AND of 20 inputs,
 which the routed netlist builds with other gates, so that it matches only by
