@@ -39,3 +39,8 @@ tree_cluster_100,516f5a3,"sign-off (slack, clocks, electrical, power)",1.267,0.0
 tree_cluster_150,516f5a3,"sign-off (slack, clocks, electrical, power)",0.886,0.000,0.095,,,,"leaf clusters up to 150 um; 2,158 clock cells, 221 hold buffers, clock 11.18 mW, standard cells 32.0 mW, mean arrival 3.884 ns, port skew 0.225 ns, clock slew 141.9 ps; all four checks pass; not a whole run"
 record_1_1_third,ce0dfb6,sign-off (record),0.886,0.000,0.095,,0,3371111,"SIGNOFF PASS: 30 passed, goals met; leaf clusters of 150 um; power 75.0 mW, standard cells 32.0 mW, clock 11.18 mW; 221 hold buffers, core_clk 3.884 ns at ss, 12 to 19 levels, 1,989 tree cells with 297 gates; every project check of make signoff passes; 55 minutes"
 release_1_1,751cbc7,sign-off (release),0.886,0.000,0.095,,0,3371111,"SIGNOFF PASS: 31 passed, rebuilt 7 of 7, record 17 of 17, goals 7 of 7; every figure equal to the third record run; every project check of make signoff passes; 50 minutes"
+eco_first_netlist,3ca6418,ECO netlist,,,,,,,"release 1.2 patch against the 1.1 routed netlist, first script (uncommitted): every gate behind a changed net copied, 759 cells added and 1,034 removed; not laid out"
+eco_single_pass,3ca6418,ECO route (global route),-22.097,-1385.826,0.456,,,,"new gates placed once at their neighbours' mean (uncommitted stage): nets up to 2 mm; repair added 239 buffers for slew and load and 169 for setup; routed +0.399 ns in the flow's extraction"
+eco_settled,66d74c8,"sign-off (frozen, equiv, layout and timing groups)",0.886,0.000,0.095,,0,3371705,"40 rounds of placement: 132 cells from the script and 22 from repair, 70 removed, 0 moved, 424 nets rerouted; clock slew 141.9 ps, port skew 0.225 ns as in 1.1; equiv first failed on addr0[4:7] of the coefficient macro (a same-signature net offered as nearer), fixed by the buffer-tree rule; not a whole run"
+record_1_2_base,aed1342,sign-off (record),0.886,0.000,0.095,,0,3371111,"release 1.1 rebuilt in the release 1.2 record run: SIGNOFF PASS, 30 passed, figures equal to the 1.1 record"
+record_1_2_eco,aed1342,sign-off (record),0.886,0.000,0.095,,0,3371688,"release 1.2 ECO in the same run: SIGNOFF PASS, 31 passed, goals 11 of 11; 155 cells added, 70 removed, 0 moved, 430 nets rerouted; clock slew 141.9 ps, port skew 0.2246 ns; 222 hold buffers; every project check of make signoff passes; 96 minutes for both"
