@@ -8,59 +8,68 @@ sky130 block (sky130_fd_sc_hd) at 80 MHz with nine SRAM macros and about 70,000
 standard cells, built only from a yield-approved cell list, with all wide
 interfaces on the west edge in the neighboring core's pin order.
 
-<img src="runs/layout.png" width="160" alt="routed Egret-CET: macro column on the east, logic west">
+<img src="runs/layout_1_2.png" width="160" alt="routed Egret-CET, release 1.2: macro column on the east, logic west">
 
-**Status: release 1.1 is signed off at commit 751cbc7: `make signoff
-SIGNOFF_ARGS=--release` on an empty build/ ended SIGNOFF PASS (31 passed),
-with every goal met and nothing pending (runs/release_1_1.rst). Release 1.0
-stays signed off at commit 96135d1.** Release 1.0's release run, `make
-signoff` with `signoff run --release` on a clean build of commit 929ac8f,
-ended SIGNOFF PASS with nothing open (runs/release.rst), and its figures
-stand in the release 1.0 tables below. Release 1.1 recovers power and area on
-the same function: clock gates on the slot-enabled registers, the
-multipliers' first stages and the SRAM clocks, a clock tree with gates copied
-in parts of 64 registers with leaf clusters up to 150 um across and scan
-chains stitched by gate, hold repair with
-delay cells, and timing models whose every arc carries the block's derate,
-with shift-mode models beside them.
+**Status: release 1.1 is signed off at commit 751cbc7 (runs/release_1_1.rst).
+Release 1.2 adds the FIXED bit of DEFAULT_CLASS as a functional ECO on the
+1.1 layout. Its record run, `make signoff SIGNOFF_ARGS=--record` on an empty
+build/ at commit aed1342, ended SIGNOFF PASS for both configurations, release
+1.1's (30 passed) and the ECO's (31 passed, goals 11 of 11), with every
+project check passing (runs/record_1_2.rst). Its release run with
+`--release` has not yet ended, so release 1.2 is not signed off.** Release
+1.0 stays signed off at commit 96135d1 (runs/release.rst).
 
-## Release 1.1
+Release 1.1 recovered power and area on the 1.0 function: clock gates on the
+slot-enabled registers, the multipliers' first stages and the SRAM clocks, a
+clock tree with gates copied in parts of 64 registers and leaf clusters up to
+150 um, hold repair with delay cells, and timing models whose every arc
+carries the block's derate, with shift-mode models beside them. Release 1.2
+keeps that layout: rtl/ and tb/ stay as released, the RTL and bench changes
+are patches in eco/, and a scripted ECO copies only the changed logic into
+the 1.1 database (doc/plan.rst, Release 1.2 ECO; doc/integration.rst, Release
+1.2).
 
-Figures of the release run of commit 751cbc7 (runs/release_1_1.rst), beside
-release 1.0's. The third record run, at commit ce0dfb6 with the same flow,
-RTL and views (runs/record_1_1_third.rst), gave the same figures. Power rests
-on the macros' typical-only views and is an estimate.
+## Releases 1.1 and 1.2
 
-| Figure | Release 1.0 (929ac8f) | Release 1.1 (751cbc7) | 1.1 target | |
-|---|---|---|---|---|
-| power_mw, tt, workload | 132.0 mW | 75.0 mW | | |
-| standard cells (power_mw less macro_power_mw) | 51.5 mW | 32.0 mW | at most 41.2 mW | met |
-| clock_power_mw | 18.1 mW | 11.2 mW | at most 13.5 mW | met |
-| macro_power_mw (42.0 mW of it stated) | 80.6 mW | 43.0 mW | | |
-| hold buffers in the final netlist | 1,187 | 221 (delay cells) | at most 300 | met |
-| cell_area_um2 | 926,322 um² | 904,091 um² | not above 1.0 | met |
-| core_clk mean arrival, ss | 4.74 ns | 3.884 ns | at most 4.2 ns | met |
-| core_clk tree | 15 to 18 levels, 3,188 cells, 150 gates | 12 to 19 levels, 1,989 cells, 297 gates and copies | fewer levels and cells | cells only |
-| port skew, clock slew | 0.118 ns, 126.1 ps | 0.225 ns, 141.9 ps | 0.5 ns, 150 ps | met |
-| setup slack, func, ss | +0.960 ns | +0.886 ns | at least +0.5 ns | met |
-| hold slack, ff | +0.092 ns | +0.095 ns | no negative slack | met |
-| shift setup, ss | +8.526 ns | +8.558 ns | no negative slack | met |
-| static IR drop | 0.066% | 0.036% (stated macro power) | 3% | met |
-| DRC, LVS, antennas, routing | clean | clean | | met |
-| crossings | pass | pass | pass | met |
-| throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 8; 85%, 70% | met |
-| timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −1.5 to +8.8 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
+Figures of release 1.1's release run (commit 751cbc7) and of release 1.2's
+record run (commit aed1342), beside release 1.0's. Release 1.1, rebuilt in
+the 1.2 record run, gave the same figures again. Power rests on the macros'
+typical-only views and is an estimate.
 
-Each run took about 55 minutes and every project check of `make signoff`
-passed. The exit criteria hold for release 1.1 as they did for 1.0 (table
-below): SIGNOFF PASS with `--release` at every corner and mode, 0 withdrawn
-instances of 88,721 in the final and both hand-off netlists, the workload at
-7.619 cycles a cell, and the hand-off views rebuilt equal to those committed. The path to it, and the attempts that missed, are in the run records
-Clock gating, Clock tree (release 1.0 and 1.1), the three record runs of
-release 1.1 and Hand-off views, and in runs/runs.csv. An earlier release run,
-of commit a25b5f8 with leaf clusters of 60 um, also ended SIGNOFF PASS with
-every goal met; the wider clusters then took a third of the tree's cells
-away.
+| Figure | Release 1.0 (929ac8f) | Release 1.1 (751cbc7) | Release 1.2 ECO (aed1342, record) | Target | |
+|---|---|---|---|---|---|
+| power_mw, tt, workload | 132.0 mW | 75.0 mW | 75.0 mW | | |
+| standard cells (power_mw less macro_power_mw) | 51.5 mW | 32.0 mW | 32.0 mW | at most 41.2 mW | met |
+| clock_power_mw | 18.1 mW | 11.2 mW | 11.2 mW | at most 13.5 mW | met |
+| macro_power_mw (42.0 mW of it stated) | 80.6 mW | 43.0 mW | 43.0 mW | | |
+| hold buffers in the final netlist | 1,187 | 221 (delay cells) | 222 | at most 300 | met |
+| cell_area_um2 | 926,322 um² | 904,091 um² | 904,668 um² | not above 1.0 | met |
+| core_clk mean arrival, ss | 4.74 ns | 3.884 ns | 3.885 ns | at most 4.2 ns | met |
+| core_clk tree | 15 to 18 levels, 3,188 cells, 150 gates | 12 to 19 levels, 1,989 cells, 297 gates and copies | unchanged (1.1's tree) | fewer levels and cells | cells only |
+| port skew, clock slew | 0.118 ns, 126.1 ps | 0.225 ns, 141.9 ps | 0.225 ns, 141.9 ps | 0.5 ns, 150 ps | met |
+| setup slack, func, ss | +0.960 ns | +0.886 ns | +0.886 ns | at least +0.5 ns | met |
+| hold slack, ff | +0.092 ns | +0.095 ns | +0.095 ns | no negative slack | met |
+| shift setup, ss | +8.526 ns | +8.558 ns | +8.558 ns | no negative slack | met |
+| static IR drop | 0.066% | 0.036% (stated macro power) | 0.036% | 3% | met |
+| DRC, LVS, antennas, routing | clean | clean | clean | | met |
+| crossings | pass | pass | pass | pass | met |
+| throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 8; 85%, 70% | met |
+| timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −1.5 to +8.8 ps | −1.5 to +8.9 ps | 5 ps optimistic, 10 ps or 1% pessimistic | met |
+| ECO: cells added, removed, moved; nets rerouted | | | 155, 70, 0; 430 | at most 200, 100, 0; 1,000 | met |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree, met5, via4 | | | no change but the listed exceptions | | met |
+
+The 1.1 release run took about 50 minutes, and the 1.2 record run 96
+minutes for both configurations. The exit criteria hold for release 1.1 as
+they did for 1.0 (table below): SIGNOFF PASS with `--release` at every corner
+and mode, 0 withdrawn instances of 88,721 in the final and both hand-off
+netlists, the workload at 7.619 cycles a cell, and the hand-off views rebuilt
+equal to those committed. For release 1.2 the record run shows the same on
+the ECO layout (0 withdrawn instances, its views rebuilt equal to those in
+handoff/release_1_2, whose abstract and pin file equal 1.1's), but its
+release run is still to come. The path to each, and the attempts that
+missed, are in the run records (Clock gating, Clock tree, the record runs of
+release 1.1, Hand-off views, Release 1.2 ECO, Release 1.2 record run) and in
+runs/runs.csv.
 
 ## Release 1.0 exit criteria
 
@@ -119,8 +128,30 @@ arc carries the block's derate, with shift-mode models, and models that now
 agree with flat timing within 1.5 ps optimistic and 8.8 ps pessimistic
 (doc/integration.rst, Timing models). Every target of release 1.1 is met in
 its record and release runs, and signoff/pending is empty.
+For release 1.2: the FIXED bit's specification and latency table
+(doc/interface.rst, Fixed classes), the model's release choice with every 1.1
+case generated unchanged and three new cases, the review of the change
+(doc/design_review.rst, F1 to F10), the RTL and bench patches in eco/ with the
+ECO's design description and twelve runs, which CI runs beside the base
+configuration's, the ECO netlist script and its tests, the edit and route
+stages on the 1.1 final database, signoff/egret_cet_eco.toml with its [frozen]
+table and goals, the ECO's hand-off views under handoff/release_1_2, and its
+record run, SIGNOFF PASS with every goal and project check met
+(runs/eco_1_2.rst, runs/record_1_2.rst).
 
 Open:
+
+* release 1.2's release run (`make signoff SIGNOFF_ARGS=--release` on an
+  empty build/ of the commit that holds the record's runs/signoff.csv) has
+  not yet ended, so release 1.2 is not signed off;
+* the release 1.1 configuration run cannot pass on the patched RTL: it writes
+  0xb7b6 to DEFAULT_CLASS and reads back 0x00b6, where release 1.2 defines
+  bit 8 and reads 0x01b6. The ECO's bench runs config_1_2, the same stimulus
+  with release 1.2's expectations, in its place (doc/verification.rst);
+* make equivalence judges the placed netlist against the RTL; the same job
+  stays undecided on a routed netlist, the 1.1 one included, so the routed
+  ECO netlist rests on sign-off's equiv and rtl checks and on a proof against
+  the patched synthesized netlist run outside make (runs/eco_1_2.rst);
 
 * the bench's runs took 28.3 to 40.9 s together in the record and release
   runs of release 1.1, and sign-off noted them once over its 40 s guideline;
@@ -168,6 +199,9 @@ Open:
 | `make bench` | the testbench's runs in Verilator |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
+| `make eco-sources`, `make eco-bench` | release 1.2's patched copies of rtl/ and tb/ under build/eco, and the ECO's twelve bench runs |
+| `make eco-gds`, `make eco-handoff` | release 1.2's ECO layout on the 1.1 database, and its hand-off views (`make eco-handoff-commit`, `eco-handoff-check`, `eco-views-check` as for 1.1) |
+| `make eco-netlist-test`, `make eco-frozen-except` | the ECO netlist script on its small cases; the removed cells for the ECO's [frozen] except list |
 
 CI runs `.ci/run`, which calls `make ci`. Build results go to build/.
 
@@ -183,11 +217,12 @@ sky130_sram_macros under `$PDK_ROOT`.
 | doc/ | specification (plan.rst), interface, integration notes, design review, cell list, verification, testbench, model |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and the four-state reset check |
+| eco/ | release 1.2's RTL and bench patches, their design description, and the ECO's make includes |
 | model/ | reference model, channel simulator, class tables, case generator, figures |
 | tests/ | model unit tests, cases |
 | constraints/ | SDC for func and shift |
 | flow/ | layout stages and their Python steps |
-| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file |
+| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2) |
 | scripts/ | cell list, own checks, CI steps, layout picture |
 | tools/ | everything that names the flow tools |
 | signoff/ | sign-off configuration and the locked limits |
