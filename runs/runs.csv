@@ -44,3 +44,4 @@ eco_single_pass,3ca6418,ECO route (global route),-22.097,-1385.826,0.456,,,,"new
 eco_settled,66d74c8,"sign-off (frozen, equiv, layout and timing groups)",0.886,0.000,0.095,,0,3371705,"40 rounds of placement: 132 cells from the script and 22 from repair, 70 removed, 0 moved, 424 nets rerouted; clock slew 141.9 ps, port skew 0.225 ns as in 1.1; equiv first failed on addr0[4:7] of the coefficient macro (a same-signature net offered as nearer), fixed by the buffer-tree rule; not a whole run"
 record_1_2_base,aed1342,sign-off (record),0.886,0.000,0.095,,0,3371111,"release 1.1 rebuilt in the release 1.2 record run: SIGNOFF PASS, 30 passed, figures equal to the 1.1 record"
 record_1_2_eco,aed1342,sign-off (record),0.886,0.000,0.095,,0,3371688,"release 1.2 ECO in the same run: SIGNOFF PASS, 31 passed, goals 11 of 11; 155 cells added, 70 removed, 0 moved, 430 nets rerouted; clock slew 141.9 ps, port skew 0.2246 ns; 222 hold buffers; every project check of make signoff passes; 96 minutes for both"
+release_1_2,0ea6cb2,sign-off (release),0.886,0.000,0.095,,0,3371688,"SIGNOFF PASS for both configurations: egret_cet 31 passed, egret_cet_eco 32 passed (rebuilt 7 of 7, record 17 of 17, goals 11 of 11, frozen 9 of 9); every project check of make signoff passes; 115 minutes"

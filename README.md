@@ -10,14 +10,14 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout_1_2.png" width="160" alt="routed Egret-CET, release 1.2: macro column on the east, logic west">
 
-**Status: release 1.1 is signed off at commit 751cbc7 (runs/release_1_1.rst).
-Release 1.2 adds the FIXED bit of DEFAULT_CLASS as a functional ECO on the
-1.1 layout. Its record run, `make signoff SIGNOFF_ARGS=--record` on an empty
-build/ at commit aed1342, ended SIGNOFF PASS for both configurations, release
-1.1's (30 passed) and the ECO's (31 passed, goals 11 of 11), with every
-project check passing (runs/record_1_2.rst). Its release run with
-`--release` has not yet ended, so release 1.2 is not signed off.** Release
-1.0 stays signed off at commit 96135d1 (runs/release.rst).
+**Status: release 1.2 is signed off at commit 0ea6cb2: `make signoff
+SIGNOFF_ARGS=--release` on an empty build/ ended SIGNOFF PASS for release
+1.1's configuration (31 passed) and for the ECO's (32 passed, rebuilt 7 of 7, record 17 of 17, goals 11 of 11), with every
+project check passing and nothing pending (runs/release_1_2.rst). Its record
+run at commit aed1342 gave the same figures (runs/record_1_2.rst). Release
+1.2 adds the FIXED bit of DEFAULT_CLASS as a functional ECO on the 1.1
+layout.** Release 1.1 stays signed off at commit 751cbc7
+(runs/release_1_1.rst) and release 1.0 at commit 96135d1 (runs/release.rst).
 
 Release 1.1 recovered power and area on the 1.0 function: clock gates on the
 slot-enabled registers, the multipliers' first stages and the SRAM clocks, a
@@ -32,11 +32,12 @@ the 1.1 database (doc/plan.rst, Release 1.2 ECO; doc/integration.rst, Release
 ## Releases 1.1 and 1.2
 
 Figures of release 1.1's release run (commit 751cbc7) and of release 1.2's
-record run (commit aed1342), beside release 1.0's. Release 1.1, rebuilt in
-the 1.2 record run, gave the same figures again. Power rests on the macros'
+release run (commit 0ea6cb2), beside release 1.0's. Release 1.2's record run
+(aed1342) gave the same figures, and release 1.1, rebuilt in both, its own
+again. Power rests on the macros'
 typical-only views and is an estimate.
 
-| Figure | Release 1.0 (929ac8f) | Release 1.1 (751cbc7) | Release 1.2 ECO (aed1342, record) | Target | |
+| Figure | Release 1.0 (929ac8f) | Release 1.1 (751cbc7) | Release 1.2 ECO (0ea6cb2) | Target | |
 |---|---|---|---|---|---|
 | power_mw, tt, workload | 132.0 mW | 75.0 mW | 75.0 mW | | |
 | standard cells (power_mw less macro_power_mw) | 51.5 mW | 32.0 mW | 32.0 mW | at most 41.2 mW | met |
@@ -58,15 +59,15 @@ typical-only views and is an estimate.
 | ECO: cells added, removed, moved; nets rerouted | | | 155, 70, 0; 430 | at most 200, 100, 0; 1,000 | met |
 | ECO: frozen ports, pins, pin order, outline, placement, clock tree, met5, via4 | | | no change but the listed exceptions | | met |
 
-The 1.1 release run took about 50 minutes, and the 1.2 record run 96
-minutes for both configurations. The exit criteria hold for release 1.1 as
+The 1.1 release run took about 50 minutes, and the 1.2 record and release
+runs 96 and 115 minutes for both configurations. The exit criteria hold for release 1.1 as
 they did for 1.0 (table below): SIGNOFF PASS with `--release` at every corner
 and mode, 0 withdrawn instances of 88,721 in the final and both hand-off
 netlists, the workload at 7.619 cycles a cell, and the hand-off views rebuilt
-equal to those committed. For release 1.2 the record run shows the same on
-the ECO layout (0 withdrawn instances, its views rebuilt equal to those in
-handoff/release_1_2, whose abstract and pin file equal 1.1's), but its
-release run is still to come. The path to each, and the attempts that
+equal to those committed. Release 1.2's release run shows the same on the
+ECO layout: SIGNOFF PASS with `--release`, 0 withdrawn instances, and its
+views rebuilt equal to those in handoff/release_1_2, whose abstract and pin
+file equal 1.1's. The path to each, and the attempts that
 missed, are in the run records (Clock gating, Clock tree, the record runs of
 release 1.1, Hand-off views, Release 1.2 ECO, Release 1.2 record run) and in
 runs/runs.csv.
@@ -136,14 +137,11 @@ ECO's design description and twelve runs, which CI runs beside the base
 configuration's, the ECO netlist script and its tests, the edit and route
 stages on the 1.1 final database, signoff/egret_cet_eco.toml with its [frozen]
 table and goals, the ECO's hand-off views under handoff/release_1_2, and its
-record run, SIGNOFF PASS with every goal and project check met
-(runs/eco_1_2.rst, runs/record_1_2.rst).
+record and release runs, SIGNOFF PASS with every goal and project check met
+(runs/eco_1_2.rst, runs/record_1_2.rst, runs/release_1_2.rst).
 
 Open:
 
-* release 1.2's release run (`make signoff SIGNOFF_ARGS=--release` on an
-  empty build/ of the commit that holds the record's runs/signoff.csv) has
-  not yet ended, so release 1.2 is not signed off;
 * the release 1.1 configuration run cannot pass on the patched RTL: it writes
   0xb7b6 to DEFAULT_CLASS and reads back 0x00b6, where release 1.2 defines
   bit 8 and reads 0x01b6. The ECO's bench runs config_1_2, the same stimulus
