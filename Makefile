@@ -10,6 +10,7 @@ include tools/scan.mk
 include power.mk
 include eco/sources.mk
 include eco/layout.mk
+include spare/layout.mk
 include flow/dft.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture

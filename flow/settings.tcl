@@ -111,3 +111,22 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 
 # engineering change
 set eco_rounds 3
+
+# spares and decap
+# Groups stand on a lattice whose points lie at most one pitch from any
+# place, so that with the spread of a legalized group every standard cell has
+# a group centre within spare_distance. Points with spare_full_cells or more
+# standard cells take a full group, the others a small one.
+set spare_lattice 110
+set spare_distance 120
+set spare_full_cells 300
+set spare_keep_out 5.0
+set spare_reach 100
+set spare_extra_groups 20
+set spare_tie_loads 25
+set spare_tie_reach 40
+set spare_full_mix {inv_1 inv_1 buf_2 buf_4 nand2_1 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 mux2_1
+    a21oi_1 o21ai_1 a22o_1 a22o_1 sdfrtp_1 sdfrtp_1}
+set spare_small_mix {inv_1 nand2_1 nor2_1 a22o_1 sdfrtp_1}
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -49,7 +49,7 @@ $(HANDOFF)/handoff.done: $(HANDOFF_LAYOUT) $(FINAL_GDS) $(HANDOFF_SCRIPTS) $(SDC
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
 	$(PYTHON) handoff/pin_file.py --def $(FINAL_DEF) --out $(HANDOFF)/$(TOP)_pins.txt
-	$(if $(filter 1,$(HANDOFF_SCAN_CHAINS)),$(PYTHON) scripts/scan_shift.py describe --netlist $(FINAL_NETLIST) \
+	$(if $(filter 1,$(HANDOFF_SCAN_CHAINS)),$(PYTHON) scripts/scan_shift.py $(if $(HANDOFF_SPARES),--spares '$(HANDOFF_SPARES)') describe --netlist $(FINAL_NETLIST) \
 		--liberty $(STD_LIB) --out $(HANDOFF)/$(TOP)_scan_chains.txt)
 	@export HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(FINAL_DEF); \
 	for pair in $(HANDOFF_CORNERS); do \

@@ -7,6 +7,7 @@ missing or cannot be read.
 
 import argparse
 import collections
+import fnmatch
 import hashlib
 import json
 import os
@@ -436,8 +437,11 @@ def trace(design):
                        "members": [member["name"] for member in members],
                        "cells": [member["cell"] for member in members], "parities": parities})
 
+    # Spare flip-flops of a base revision for metal-only changes stand in no
+    # chain until a change uses them.
     scan_flops = [i["name"] for i in design.netlist.instances if design.is_scan(i)]
-    loose = [name for name in scan_flops if name not in chained]
+    loose = [name for name in scan_flops if name not in chained
+             and not (SPARES and fnmatch.fnmatchcase(name, SPARES))]
     if loose:
         faults.append("%d scan flip-flops lie in no chain, among them %s" % (len(loose), loose[0]))
     return chains, faults
@@ -825,8 +829,13 @@ def swap(args):
     return 0
 
 
+SPARES = ""
+
+
 def main():
+    global SPARES
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--spares", default="", help="pattern of spare flip-flops, which stand in no chain")
     commands = parser.add_subparsers(dest="command", required=True)
 
     for name in ("trace", "prepare", "edit"):
@@ -865,6 +874,7 @@ def main():
     check_command.add_argument("--out", required=True, help="run folder")
     check_command.add_argument("--log", required=True, help="simulation log")
     args = parser.parse_args()
+    SPARES = args.spares
 
     try:
         if args.command == "check":

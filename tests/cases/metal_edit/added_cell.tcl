@@ -1,0 +1,1 @@
+eco_cell metal_test_buffer sky130_fd_sc_hd__buf_2

@@ -1,0 +1,6 @@
+eco_reuse spare_g092_inv_0
+eco_reuse spare_g092_inv_1
+eco_net metal_test_chain
+eco_connect spare_g092_inv_0 A spare_g092_lo_0
+eco_connect spare_g092_inv_0 Y metal_test_chain
+eco_connect spare_g092_inv_1 A metal_test_chain
