@@ -1831,6 +1831,7 @@ def run(args):
     library = read_liberty([args.liberty] + args.macro_liberty)
     withdrawn = read_withdrawn(args.withdrawn)
     routed_netlist = Netlist(args.routed, library)
+    metal = metal_only(args, library, routed_netlist)
     new_netlist = Netlist(args.new, library)
     released_netlist = Netlist(args.released, library) if args.released else None
 
@@ -1930,6 +1931,9 @@ def run(args):
         if master in withdrawn:
             problems.append("added cells include the withdrawn %s" % master)
     report["checks"] = problems or "passed"
+    refusal = None
+    if metal is not None and not problems:
+        lines, refusal = metal.apply(eco, new, classes, minimum, ignored, touched, edited_path, report)
     report["seconds"] = round(time.time() - start, 1)
     with open(os.path.join(args.out, "report.json"), "w") as handle:
         json.dump(report, handle, indent=1)
@@ -1939,7 +1943,23 @@ def run(args):
         report["cells_added_total"], report["cells_removed_total"], report["seconds"]))
     if problems:
         raise CheckError("the edited netlist fails %d checks: %s" % (len(problems), "; ".join(problems[:6])))
+    if refusal:
+        raise CheckError(refusal)
     write_edits(edits_path, lines)
+
+
+def metal_only(args, library, routed_netlist):
+    """The spares of the base layout, taken out of the routed netlist until the
+    edits are mapped onto them, or None in the normal mode."""
+    if not args.metal_only:
+        if args.spares_def or args.lef or args.non_scan_flops:
+            raise InputError("--spares-def, --lef and --non-scan-flops belong to --metal-only")
+        return None
+    if not args.spares_def:
+        raise InputError("--metal-only needs --spares-def")
+    sys.modules.setdefault("eco_netlist", sys.modules[__name__])
+    import eco_spares
+    return eco_spares.MetalOnly(args, library, routed_netlist)
 
 
 def main():
@@ -1957,6 +1977,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--substitution-share", type=float, default=0.125,
                         help="largest share of patterns in which a substituted net may differ from the one it replaces")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="map every added gate and flop onto free spare cells of --spares-def, adding, removing "
+                             "and moving no cell")
+    parser.add_argument("--spares-def", help="placed and routed DEF of the base layout with its spare cells")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEF files with the sizes of the DEF's cells (metal-only)")
+    parser.add_argument("--distance", type=float, default=120.0,
+                        help="longest new connection in um, Manhattan between cell centres (metal-only)")
+    parser.add_argument("--non-scan-flops", action="store_true",
+                        help="leave the reused spare flops out of the scan chains (metal-only)")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     try:
