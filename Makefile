@@ -11,6 +11,7 @@ include power.mk
 include eco/sources.mk
 include eco/layout.mk
 include spare/layout.mk
+include spare/report.mk
 include eco/metal.mk
 include flow/dft.mk
 

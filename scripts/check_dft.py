@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan, clock, reset and latch rules on a gate netlist of egret_cet.
+"""Scan, clock, reset and latch rules on a gate netlist of egret_cet, and the spare flip-flops' ties.
 
 Exits 1 when a rule fails, and 2 when an input is missing or cannot be read.
 """
@@ -7,6 +7,7 @@ Exits 1 when a rule fails, and 2 when an input is missing or cannot be read.
 import argparse
 import bisect
 import collections
+import fnmatch
 import itertools
 import os
 import re
@@ -21,6 +22,8 @@ MODE_PORT = "scan_mode"
 MACRO_CLOCK = "core_clk"
 SHOWN = 5
 DEPTH = 256
+SPARE_REASON = ("unused spare whose clock and data are tied low and reset held inactive; a metal change gives it "
+                "a clock leaf and a chain place when it is used")
 
 
 # cell library
@@ -437,6 +440,52 @@ class Paths:
         return None, parity, muxes, "a loop"
 
 
+def spare_faults(flop, library, paths):
+    """Pins of a spare flip-flop that break the spares rule: each input on a tie cell's
+    low output, each asynchronous pin on the output that holds it inactive, each output open."""
+    cell = library[flop["cell"]]
+    design = paths.design
+    faults = []
+    for pin, direction in sorted(cell["pins"].items()):
+        bits = flop["pins"].get(pin)
+        if direction == "output":
+            if not bits:
+                continue
+            net = bits[0]
+            loads = ["%s.%s" % (instance["name"], load) for instance, load in design.loads.get(net, [])]
+            loads += ["%s (assigned)" % left for left in design.alias_loads.get(net, [])]
+            loads += ["the %s port" % net] if paths.ports.get(re.sub(r"\[\d+\]$", "", net)) == "output" else []
+            if loads:
+                faults.append("%s drives %s" % (pin, ", ".join(sorted(loads)[:2]) + (", ..." if len(loads) > 2 else "")))
+            continue
+        if direction != "input":
+            continue
+        active_low = cell["asynchronous"].get(pin)
+        wanted = 1 if active_low else 0
+        side = "high" if wanted else "low"
+        net = bits[0] if bits and len(bits) == 1 else None
+        if net is None:
+            faults.append("%s unconnected" % pin)
+            continue
+        net = paths.resolve(net)
+        source = paths.driver(net)
+        if net.startswith("'"):
+            faults.append("%s on a constant, not a tie cell's %s output" % (pin, side))
+        elif paths.port(net):
+            faults.append("%s on the %s port" % (pin, paths.port(net)))
+        elif source is None:
+            faults.append("%s on undriven net %s" % (pin, net))
+        else:
+            instance, output, name = source
+            value = paths.cells.constant(name, output)
+            if value is None:
+                faults.append("%s on %s from %s %s" % (pin, net, name, instance["name"]))
+            elif value != wanted:
+                faults.append("%s on the %s output of %s, wanted its %s output"
+                              % (pin, "high" if value else "low", instance["name"], side))
+    return faults
+
+
 def walk_chains(design):
     """{flip-flop: chain} along the scan path from each scan_in bit, and the faults on
     the way, with the reach of scan_shift's trace."""
@@ -513,6 +562,9 @@ def check(args):
     cells = Cells(library)
     paths = Paths(design, cells)
     flops = [i for i in netlist.instances if "ff" in library[i["cell"]]["groups"]]
+    spares = [flop for flop in flops if args.spares and fnmatch.fnmatchcase(flop["name"], args.spares)]
+    spare_names = {flop["name"] for flop in spares}
+    ruled = [flop for flop in flops if flop["name"] not in spare_names]
     gates = [i for i in netlist.instances if library[i["cell"]]["gating"]]
     srams = [i for i in netlist.instances if i["cell"] in macros]
     results = []
@@ -523,14 +575,17 @@ def check(args):
     names = {flop["name"] for flop in flops}
     offenders = ["%s (%s)" % (flop["name"], "scan flip-flop in no chain" if design.is_scan(flop)
                                  else "not a scan flip-flop")
-                 for flop in flops if flop["name"] not in chained and flop["name"] not in listed]
+                 for flop in ruled if flop["name"] not in chained and flop["name"] not in listed]
     offenders += ["%s (listed, matches no flip-flop)" % name for name in listed if name not in names]
     offenders += ["%s (listed, in chain %d)" % (name, chained[name]) for name in listed if name in chained]
+    offenders += ["%s (listed, and a spare)" % name for name in listed if name in spare_names and name not in chained]
     lengths = collections.Counter(chained.values())
     outside = [name for name in listed if name in names and name not in chained]
     offenders = faults + sorted(offenders)
     summary = "%s, %d in %s, %d on the non-scan list" % (
         counted(len(flops), "flip-flop"), len(chained), counted(len(lengths), "chain"), len(outside))
+    if args.spares:
+        summary += ", %d spares" % len(spares)
     if offenders:
         summary = "%s among %s: %s" % (counted(len(offenders), "fault"), summary, "; ".join(offenders[:SHOWN])
                                        + ("; ..." if len(offenders) > SHOWN else ""))
@@ -541,7 +596,7 @@ def check(args):
     offenders = []
     reached = {port: {"chains": collections.Counter(), "units": collections.Counter(), "srams": 0}
                for port in CLOCK_PORTS}
-    for flop in flops:
+    for flop in ruled:
         pin = library[flop["cell"]]["clocked_on"].replace(" ", "").strip("()").lstrip("!")
         ports, fault = paths.clock(paths.net_of(flop, pin))
         chain = chained.get(flop["name"])
@@ -563,7 +618,7 @@ def check(args):
                 offenders.append("%s.%s (on %s, wanted %s)" % (sram["name"], pin, next(iter(ports)), MACRO_CLOCK))
             else:
                 reached[MACRO_CLOCK]["srams"] += 1
-    pins = len(flops) + sum(len(library[s["cell"]]["clock_pins"]) for s in srams)
+    pins = len(ruled) + sum(len(library[s["cell"]]["clock_pins"]) for s in srams)
 
     def spread(port, every=False):
         chains = reached[port]["chains"]
@@ -581,7 +636,7 @@ def check(args):
         return text + (" and %d SRAM pins" % reached[port]["srams"] if reached[port]["srams"] else "")
 
     summary = "%d flip-flop and %d SRAM clock pins, %s, %s" % (
-        len(flops), pins - len(flops), counted(len(gates), "clock gate"), ", ".join(spread(port) for port in CLOCK_PORTS))
+        len(ruled), pins - len(ruled), counted(len(gates), "clock gate"), ", ".join(spread(port) for port in CLOCK_PORTS))
     if offenders:
         summary = "%d of %d clock pins fail: %s" % (len(offenders), pins, shown(offenders))
     results.append(("clocks", len(offenders), summary))
@@ -593,6 +648,8 @@ def check(args):
     bypass = set()
     total = 0
     for instance in netlist.instances:
+        if instance["name"] in spare_names:
+            continue
         for pin, active_low in sorted(library[instance["cell"]]["asynchronous"].items()):
             total += 1
             port, inverted, muxes, fault = paths.reset(paths.net_of(instance, pin))
@@ -620,14 +677,44 @@ def check(args):
     results.append(("latches", len(latches), summary))
     details["latches"] = sorted(latches)
 
+    # spare flip-flops, tied and open
+    if args.spares:
+        offenders = []
+        masters = collections.OrderedDict()
+        for flop in spares:
+            problems = spare_faults(flop, library, paths)
+            if problems:
+                offenders.append("%s (%s)" % (flop["name"], "; ".join(problems)))
+            masters.setdefault(flop["cell"], []).append(flop)
+        kinds = []
+        for master, members in masters.items():
+            cell = library[master]
+            inputs = [pin for pin, direction in sorted(cell["pins"].items()) if direction == "input"]
+            low = [pin for pin in inputs if not cell["asynchronous"].get(pin)]
+            high = [pin for pin in inputs if cell["asynchronous"].get(pin)]
+            outputs = [pin for pin, direction in sorted(cell["pins"].items()) if direction == "output"]
+            kinds.append("%s %d: %s on a tie cell's low output%s, %s open" % (
+                master, len(members), ", ".join(low), ", %s on its high output" % ", ".join(high) if high else "",
+                ", ".join(outputs)))
+        summary = "%d spare flip-flops matching %s (%s), each listed as non-scan in the report" % (
+            len(spares), args.spares, "; ".join(kinds))
+        if not spares:
+            offenders = ["no flip-flop matches %s" % args.spares]
+            summary = offenders[0]
+        elif offenders:
+            summary = "%d of %d spare flip-flops fail: %s" % (len(offenders), len(spares), shown(offenders))
+        results.append(("spares", len(offenders), summary))
+        details["spares"] = sorted(offenders) + ["%s non-scan: %s" % (flop["name"], SPARE_REASON)
+                                                 for flop in sorted(spares, key=lambda flop: flop["name"])]
+
     for rule, count, summary in results:
         print("%s  %s: %s" % ("FAIL" if count else "pass", rule, summary))
     failed = [rule for rule, count, _ in results if count]
-    print("check_dft: %s, %d of %d rules fail on %s (%d cells, %s, %d non-scan, %s, %s, %s), %.0f s" % (
+    print("check_dft: %s, %d of %d rules fail on %s (%d cells, %s, %d non-scan, %s%s, %s, %s), %.0f s" % (
         "FAIL" if failed else "PASS", len(failed), len(results), args.netlist, len(netlist.instances),
         counted(len(flops), "flip-flop"), len([flop for flop in flops if not design.is_scan(flop)]),
-        counted(len(gates), "clock gate"), counted(total, "reset pin"), counted(len(srams), "SRAM macro"),
-        time.time() - started))
+        "%d spares, " % len(spares) if args.spares else "", counted(len(gates), "clock gate"),
+        counted(total, "reset pin"), counted(len(srams), "SRAM macro"), time.time() - started))
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as handle:
@@ -645,6 +732,8 @@ def main():
     parser.add_argument("--macro-liberty", action="append", default=[], help="Liberty of an SRAM macro")
     parser.add_argument("--non-scan", required=True, help="flip-flops kept out of the chains, each with a reason")
     parser.add_argument("--report", help="file for every offender of every rule")
+    parser.add_argument("--spares", help="name pattern of the spare flip-flops, which the spares rule judges "
+                        "instead of the chain, clock and reset rules")
     args = parser.parse_args()
     try:
         return check(args)

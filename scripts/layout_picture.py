@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw a small picture of a placed DEF: macros in grey, standard cells as density."""
 import argparse
+import collections
 import json
 import re
 import struct
@@ -136,6 +137,43 @@ def mark_change(arguments, text, centres, pixels, units, die, scale):
         print(f"layout_picture: {len(missing)} nets of {arguments.nets} are gone from the layout: {' '.join(missing)}")
 
 
+SPARE_GROUP = re.compile(r"spare_(g\d{3})_")
+GROUP_COLOURS = [(230, 25, 75), (0, 130, 200), (60, 170, 60), (245, 130, 48), (145, 30, 180), (0, 170, 170),
+                 (220, 40, 220), (130, 130, 0)]
+
+
+def mark_spares(arguments, centres, pixels, scale):
+    groups = collections.defaultdict(list)
+    for name, place in centres.items():
+        found = SPARE_GROUP.match(name)
+        if found:
+            groups[found.group(1)].append(place)
+    if not groups:
+        sys.exit(f"layout_picture: no spare cell in {arguments.def_file}")
+    height, width, _ = pixels.shape
+
+    # groups within 160 um of each other take different colours
+    middles = {group: numpy.mean(places, axis=0) for group, places in groups.items()}
+    colours = {}
+    for group in sorted(groups):
+        taken = {colours[other] for other in colours
+                 if numpy.abs(middles[other] - middles[group]).max() < 160 * scale}
+        free = [index for index in range(len(GROUP_COLOURS)) if index not in taken]
+        colours[group] = free[0] if free else len(colours) % len(GROUP_COLOURS)
+    for group, places in sorted(groups.items()):
+        colour = GROUP_COLOURS[colours[group]]
+        columns = [int(column) for column, _ in places]
+        rows = [int(row) for _, row in places]
+        column0, column1 = max(0, min(columns) - 3), min(width - 1, max(columns) + 3)
+        row0, row1 = max(0, min(rows) - 3), min(height - 1, max(rows) + 3)
+        pixels[row0:row1 + 1, column0] = pixels[row0:row1 + 1, column1] = colour
+        pixels[row0, column0:column1 + 1] = pixels[row1, column0:column1 + 1] = colour
+        for column, row in zip(columns, rows):
+            pixels[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = colour
+    print(f"layout_picture: {sum(len(places) for places in groups.values())} spare and tie cells "
+          f"in {len(groups)} groups marked")
+
+
 def write_png(path, pixels):
     height, width, _ = pixels.shape
     rows = b"".join(b"\x00" + pixels[y].tobytes() for y in range(height))
@@ -159,10 +197,14 @@ def main():
     parser.add_argument("--flops", help="new flip-flops of the change, marked larger (first column)")
     parser.add_argument("--nets", help="nets whose routes the change made, drawn with the nets of the marked cells")
     parser.add_argument("--report", help="netlist report of the change, none of whose gates may be a base cell")
+    parser.add_argument("--spare-groups", action="store_true",
+                        help="mark the spare and tie cells of each group spare_gNNN_*, each group outlined in its colour")
     arguments = parser.parse_args()
     marking = arguments.base_cells is not None
     if not marking and (arguments.flops or arguments.nets or arguments.report):
         sys.exit("layout_picture: --flops, --nets and --report need --base-cells")
+    if marking and arguments.spare_groups:
+        sys.exit("layout_picture: --spare-groups and --base-cells mark different things, give one")
 
     sizes = read_macro_sizes(arguments.lef)
     text = open(arguments.def_file).read()
@@ -198,7 +240,7 @@ def main():
 
     # a change is drawn over the same layout in greys
     pixels = numpy.empty((height, arguments.width, 3), dtype=numpy.uint8)
-    if marking:
+    if marking or arguments.spare_groups:
         # at a few microns a pixel the density is smoothed over 3 by 3 pixels
         padded = numpy.pad(level, 1, mode="edge")
         smooth = sum(padded[row:row + height, column:column + arguments.width]
@@ -219,6 +261,8 @@ def main():
         pixels[min(height - 1, int(y0 + h) - 1), int(x0):int(x0 + w)] = macro_edge
     if marking:
         mark_change(arguments, text, centres, pixels, units, die, scale)
+    if arguments.spare_groups:
+        mark_spares(arguments, centres, pixels, scale)
     pixels[:, 0] = pixels[:, -1] = pixels[0, :] = pixels[-1, :] = (0, 0, 0)
     write_png(arguments.out, pixels[::-1].copy())
 

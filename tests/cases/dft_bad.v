@@ -40,6 +40,10 @@ module egret_cet (core_clk,
  wire loose;
  wire kept;
  wire held;
+ wire spare_g000_lo_0;
+ wire spare_g000_hi_0;
+ wire spare_loaded;
+ wire spare_load;
 
  assign scan_out[6:1] = scan_in[6:1];
 
@@ -157,6 +161,28 @@ module egret_cet (core_clk,
  sky130_fd_sc_hd__dlxtp_1 u_hold (.D(kept),
     .GATE(state1),
     .Q(held));
+
+ // spares
+ sky130_fd_sc_hd__conb_1 spare_g000_tie_0 (.HI(spare_g000_hi_0),
+    .LO(spare_g000_lo_0));
+ sky130_fd_sc_hd__sdfrtp_1 spare_g000_sdfrtp_0 (.CLK(spare_g000_lo_0),
+    .D(spare_g000_lo_0),
+    .RESET_B(spare_g000_hi_0),
+    .SCD(spare_g000_lo_0),
+    .SCE(spare_g000_lo_0));
+ sky130_fd_sc_hd__sdfrtp_1 spare_g000_sdfrtp_1 (.CLK(core_leaf),
+    .D(spare_g000_lo_0),
+    .RESET_B(spare_g000_hi_0),
+    .SCD(spare_g000_lo_0),
+    .SCE(spare_g000_lo_0));
+ sky130_fd_sc_hd__sdfrtp_1 spare_g000_sdfrtp_2 (.CLK(spare_g000_lo_0),
+    .D(spare_g000_lo_0),
+    .RESET_B(spare_g000_hi_0),
+    .SCD(spare_g000_lo_0),
+    .SCE(spare_g000_lo_0),
+    .Q(spare_loaded));
+ sky130_fd_sc_hd__inv_1 u_spare_load (.A(spare_loaded),
+    .Y(spare_load));
 
  sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (.clk0(gated_clock),
     .csb0(held),
