@@ -44,6 +44,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# tester cycle in capture
+if {$mode eq "capture"} {
+    set tester_period 50.0
+    # In slow capture the tester changes a reset in a cycle of its own with
+    # both clocks stopped. Two virtual clocks of that cycle, one for each
+    # reset's own domain, launch the resets. Both are in phase with core_clk
+    # and in_clk and timed against each in full, so that a reset path into
+    # the other domain is a tester-cycle path and not bounded as a crossing.
+    foreach clock {core_tester in_tester} { create_clock -name $clock -period $tester_period }
+    set_clock_uncertainty -setup 0.4 [get_clocks {core_tester in_tester}]
+    set_clock_uncertainty -hold 0.05 [get_clocks {core_tester in_tester}]
+}
+
 # test mode
 # scan_mode takes the resets straight from their ports, past the reset
 # synchronizers. scan_en is the test enable of every clock gate and selects the
@@ -60,10 +73,13 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [port_list scan_mode]
     # scan_en is low through the capture cycles of a pattern
     set_case_analysis 0 [port_list scan_en]
-    # A capture pattern holds both resets inactive. With scan_mode at 1 the
-    # reset ports reach the FIFO's pointer logic straight, which misses the
-    # 12.5 ns bound of an asynchronous input, so no pattern may pulse them.
-    set_case_analysis 1 [port_list {core_rst_n in_rst_n}]
+    if {$mode eq "atspeed"} {
+        # An at-speed pattern holds both resets inactive. Its pulses are one
+        # func period apart, and with scan_mode at 1 the reset ports reach the
+        # FIFO's pointer logic straight, which misses the 12.5 ns bound of an
+        # asynchronous input.
+        set_case_analysis 1 [port_list {core_rst_n in_rst_n}]
+    }
 } elseif {$mode eq "func"} {
     set_case_analysis 0 [port_list {scan_mode scan_en}]
 } else {
@@ -129,11 +145,26 @@ if {$mode eq "layout"} {
     set_input_delay {*}$core_edge -min 0.0 [port_list scan_en]
 }
 
-# resets, each on its own clock
-set_input_delay {*}$core_edge -max 0.0 [port_list core_rst_n]
-set_input_delay {*}$core_edge -min 0.0 [port_list core_rst_n]
-set_input_delay {*}$in_edge -max 0.0 [port_list in_rst_n]
-set_input_delay {*}$in_edge -min 0.0 [port_list in_rst_n]
+# resets, each on its own clock, and on the tester's cycle in capture
+if {$mode eq "capture"} {
+    # The tester changes a reset 20 ns (40%) after the clock edge at the
+    # registers, as it drives the scan inputs, in a cycle in which neither
+    # clock pulses. The virtual clocks count from the pins, so the delay spans
+    # 40% to 50% of the cycle, which holds the clock's insertion delay (up to
+    # 3.9 ns). Hold and removal are checked against the edge that opens that
+    # cycle, which never pulses.
+    set reset_early [expr {0.4 * $tester_period}]
+    set reset_late [expr {0.5 * $tester_period}]
+    set_input_delay -clock core_tester -max $reset_late [port_list core_rst_n]
+    set_input_delay -clock core_tester -min $reset_early [port_list core_rst_n]
+    set_input_delay -clock in_tester -max $reset_late [port_list in_rst_n]
+    set_input_delay -clock in_tester -min $reset_early [port_list in_rst_n]
+} else {
+    set_input_delay {*}$core_edge -max 0.0 [port_list core_rst_n]
+    set_input_delay {*}$core_edge -min 0.0 [port_list core_rst_n]
+    set_input_delay {*}$in_edge -max 0.0 [port_list in_rst_n]
+    set_input_delay {*}$in_edge -min 0.0 [port_list in_rst_n]
+}
 
 # crossings between core_clk and in_clk
 # The clocks are asynchronous and only the input FIFO crosses, with Gray
@@ -152,6 +183,9 @@ set_false_path -hold -from [get_clocks in_clk] -to [get_clocks core_clk]
 # asynchronous resets
 # core_rst_n and in_rst_n assert asynchronously and are released through
 # reset synchronizers (straight from the ports in test mode), so their paths
-# are bounded like the crossings and have no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [port_list {core_rst_n in_rst_n}]
-set_false_path -hold -from [port_list {core_rst_n in_rst_n}]
+# are bounded like the crossings and have no hold check. In capture they come
+# from the tester and are timed in full, recovery and removal included.
+if {$mode ne "capture"} {
+    set_max_delay 12.5 -ignore_clock_latency -from [port_list {core_rst_n in_rst_n}]
+    set_false_path -hold -from [port_list {core_rst_n in_rst_n}]
+}

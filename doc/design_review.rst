@@ -647,10 +647,19 @@ scan_en, clock gates, unknown values and chain order through it.
        missed the 12.5 ns bound of an asynchronous input on 10 endpoints, by
        up to 0.35 ns at the slow corner (u_fifo.read_gray[4]). This was found
        by that run, not by the reviewer.
-     - Every test pattern holds both resets inactive, and the constraints
-       hold them at 1 in capture as in shift and atspeed. The faults that
-       only a reset pulse shows are listed as untested.
-     - sign-off's slack check in capture mode, runs/test_modes.rst
+     - The bound was the wrong requirement. In slow capture the tester
+       changes a reset in a 50 ns cycle without a clock pulse, so the
+       constraints now time the resets in capture from a virtual clock of
+       that cycle for each domain, 20 to 25 ns after its edge, against the
+       50 ns clocks with recovery and removal, and keep the 12.5 ns bound for
+       func. At ss on the ECO layout the worst slacks are +21.25 ns
+       recovery, +15.83 ns removal and +19.43 ns setup at
+       u_fifo.read_gray[4]. Slow capture patterns may
+       pulse a reset, so the stuck-inactive faults of the reset and set pins
+       are testable. Shift and at-speed patterns still hold both resets
+       inactive.
+     - sign-off's slack and crossing checks in capture mode, both
+       configurations, runs/test_modes.rst, runs/capture_resets.rst
 
 No fault was found in the crossings with one clock a pattern, where the other
 domain has been still since the last shift edge, in scan_en and the clock

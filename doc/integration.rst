@@ -133,10 +133,12 @@ x = 37.72 + 55.2·k and vssd1 at x = 65.32 + 55.2·k) in the logic region, and
 the met4 straps join the met5 straps. Over the macros only met5 runs; it
 joins each macro's own vertical met4 stripes of vccd1 and vssd1. The static
 drop target is 3% per rail, with 5 mW for each grid macro and 2 mW for the
-coefficient macro. In the third release 1.1 record run sign-off measured a
-worst static drop of 0.036% (0.65 mV), with the grid fed over every met5 strap
-of the block as the chip's straps would feed it. The macros' share rests on their stated power, so the
-drop is an estimate.
+coefficient macro. Sign-off solves the grid at tt_025C_1v80 and takes the 3%
+against that corner's 1.80 V supply (54 mV). In the third release 1.1 record
+run it measured a worst static drop of 0.65 mV, 0.036% of 1.80 V, with the
+grid fed over every met5 strap of the block as the chip's straps would feed
+it. The macros' share rests on their stated power, so the drop is an
+estimate.
 
 Power
 -----
@@ -288,9 +290,10 @@ following; Egret-CET interface, section Resets, gives the full behaviour.
    * - both
      - Both of the above, without a loss report.
 
-In the test modes the resets act straight from their ports, and the
-constraints hold them inactive. Every reset path is bounded by 12.5 ns in
-func mode.
+In the test modes the resets act straight from their ports. The constraints
+hold them inactive in shift and atspeed and time them in capture as changed
+by the tester (section Test). Every reset path is bounded by 12.5 ns in func
+mode.
 
 Scan
 ----
@@ -332,7 +335,7 @@ Test setup
 
 Test setup sets scan_mode to 1 and keeps it there until the end of the test.
 Both resets are held at 1, both clocks are stopped low, and the chains are
-then shifted.
+then shifted. Both resets stay at 1 whenever scan_en is 1.
 
 Shift
 ~~~~~
@@ -350,8 +353,21 @@ Slow capture
 After the last shift pulse, scan_en falls in a tester cycle in which no clock
 pulses. The pattern then pulses one clock, core_clk or in_clk, once or more at
 50 ns, and scan_en rises in a following cycle without a clock pulse. A
-pattern never pulses both clocks, and both resets stay at 1 (Egret-CET design
-specification, section Test modes, gives the reason).
+pattern never pulses both clocks.
+
+While scan_en is 0 a slow capture pattern may pulse core_rst_n, in_rst_n or
+both. A reset changes only in a tester cycle in which no clock pulses, both
+when it falls and when it rises, 20 ns after the cycle's clock edge at the
+registers, as scan_in does in shift. Counted from the edge at the pins, the
+constraints allow 20 to 25 ns into the cycle, which covers the clock's
+insertion delay at every corner. A pulse therefore lasts whole tester cycles,
+and the constraints time the reset paths in capture mode from that change to
+the next clock pulse, with recovery and removal (Egret-CET design
+specification, section Test modes). Each reset resets its own domain's
+registers at once and reaches the other domain only through a synchronizer,
+which moves only when that domain's clock pulses. A pattern that asserts a
+reset before it unloads tests the stuck-inactive faults of the reset and set
+pins.
 
 At-speed capture
 ~~~~~~~~~~~~~~~~
@@ -360,8 +376,9 @@ At-speed patterns are launch-on-capture. After the last shift pulse and a
 cycle in which scan_en falls, the clock of one domain pulses twice at its func
 period (12.5 ns for core_clk, 13.672 ns for in_clk), and scan_en rises after
 the second pulse. The launch pulse may follow the last shift pulse by any
-number of 50 ns cycles. Both resets stay at 1. The pulse pair is the chip's
-to make, from its own clock generator or test clock controller.
+number of 50 ns cycles. Both resets stay at 1, since the constraints time
+no reset path at the func periods. The pulse pair is the chip's to make, from
+its own clock generator or test clock controller.
 
 Domain rule
 ~~~~~~~~~~~
@@ -404,16 +421,18 @@ is stated.
 
    * - Mode
      - Power on the grid
-     - Static drop, vccd1 and vssd1
+     - Static drop at tt_025C_1v80, vccd1 and vssd1
    * - shift, 20 MHz, scan_en 1
      - 157.2 mW
-     - 0.051% and 0.039%
+     - 0.913 and 0.705 mV (0.051% and 0.039% of 1.80 V)
    * - at-speed capture cycle, scan_en 0
      - 501.8 mW
-     - 0.097% and 0.088%
+     - 1.750 and 1.580 mV (0.097% and 0.088% of 1.80 V)
 
-Both lie far inside the 3% limit. The chip must still budget the at-speed
-cycle's current, about seven times the workload's, in its own supply.
+The 3% limit is taken against the same 1.80 V supply of tt_025C_1v80, the
+corner at which the grid is solved, as in sign-off's drop check (54 mV). Both
+lie far inside it. The chip must still budget the at-speed cycle's current,
+about seven times the workload's, in its own supply.
 
 Test-mode views
 ~~~~~~~~~~~~~~~
@@ -581,8 +600,8 @@ assert asynchronously and are released through synchronizers inside the
 block, and their bound of 12.5 ns ignores clock latency, which a model can't
 express. Inside the block each reset reaches every register within the 12.5 ns
 that the block's constraints allow, and the chip needs no timing between a
-reset and a clock at the pin. In the test modes both resets are held
-inactive.
+reset and a clock at the pin. In shift and atspeed both resets are held
+inactive, and in capture they change only as section Test allows.
 
 Derates
 ^^^^^^^

@@ -32,8 +32,9 @@ COMMITTED_PINS = $(TOP)_pins.txt
 # inside the block. Their bound of 12.5 ns ignores clock latency, which a
 # timing model can't hold: written as setup arcs it would let a release arrive
 # up to 4.9 ns later than the block allows. The models therefore carry no reset
-# arc, and the integration notes give the bound. In the test modes both resets
-# are held inactive by case analysis.
+# arc, and the integration notes give the bound. In shift and atspeed both
+# resets are held inactive by case analysis, and the slow capture models carry
+# no reset arc either; the integration notes give the tester's reset timing.
 VIEWS_RESET_EXCEPTION = set_false_path -from [get_ports {core_rst_n in_rst_n}]
 
 # A release's views: the routed database they come from, and the folder where

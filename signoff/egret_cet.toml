@@ -2,6 +2,10 @@ include = "signoff/egret_cet.limits.toml"
 design = "design.json"
 patience = 4
 
+# In capture each reset is launched by a virtual clock of the tester's cycle
+# that stands for its own domain, as in func each reset is of its own clock.
+related_clocks = [["core_clk", "core_tester"], ["in_clk", "in_tester"]]
+
 [files]
 synth = "build/synth/egret_cet.v"
 def = "build/flow/final.def"
@@ -68,6 +72,13 @@ output_ns = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# In slow capture the tester changes a reset 20 ns after the clock edge at
+# the registers, in a cycle in which no clock pulses.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["capture"]
+input_ns = [20.0, 20.0]
+
 [[timing.macro_pin]]
 name = ["u_core.u_predictor.u_grid_bank*.u_ram/addr1*", "u_config.u_coef_ram.u_ram/addr1*"]
 reason = "Port 1 of every SRAM is deselected. The wrappers tie csb1 high and addr1 low, and in the routed netlist each of these pins hangs on a conb_1 output (clk1 alone is clocked, from the macro's own clock gate with clk0). The timer gives these tie nets up to 0.19 ns of slew at the slow corner, but the pins never switch, so they are held to the SDC's limit."
@@ -125,9 +136,16 @@ from = ["u_fifo.u_core_reset_to_in.data_out"]
 modes = ["capture", "atspeed"]
 reason = "the core reset's level in the in_clk domain, taken back into core_clk through the two-stage synchronizer u_core_release_to_core, which asserts and releases on core_clk; with scan_mode at 1 the other reset levels are bypassed, and this one remains"
 
-# The test modes have no reset crossing at the ports: their constraints hold
-# both reset ports at 1, since the tester keeps them inactive while the chains
-# shift and through every capture.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "in_rst_n"]
+to = ["u_fifo.u_core_reset_to_in.capture", "u_fifo.u_in_reset_to_core.capture"]
+modes = ["capture"]
+reason = "with scan_mode at 1 each reset port reaches the registers of its own domain straight, and the other domain only through the two-stage synchronizer that takes its level there; the tester drives it in a cycle with both clocks stopped"
+
+# In shift and atspeed the constraints hold both reset ports at 1, since the
+# tester keeps them inactive while the chains shift and in every at-speed
+# pattern, so those modes have no reset crossing at the ports.
 
 [[coverage.exclude]]
 module = "egret_equalizer"
