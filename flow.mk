@@ -262,12 +262,14 @@ hold-trace:
 		|| { grep -E "Error|ERROR|hold:" $(HOLD_BUILD)/trace.log | tail -5; exit 1; }
 	$(PYTHON) scripts/hold_groups.py $(HOLD_BUILD)/trace.txt
 
-# The whole sign-off on a build to GDS and the hand-off views, then the
-# project's own checks of the final layout, netlists and views, first of
-# release 1.1 and then of the ECO layout under its own configuration, with the
-# test hand-off's checks. Every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, and --release applies the release bars, which compare the
-# figures with that record, so the two go in separate runs.
+# Each release's sign-off on a build to GDS and the hand-off views, then the
+# project's own checks of its final layout, netlists and views. make signoff
+# judges release 1.4, the base revision, after rebuilding release 1.1 and the
+# release 1.2 ECO layout it stands on; signoff-1-1 and signoff-1-2 judge
+# those two under their own configurations. Every step runs, and the target
+# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
+# --release applies the release bars, which compare the figures with that
+# record, so the two go in separate runs.
 SIGNOFF_ARGS ?=
 
 # release 1.1 targets that sign-off does not measure: hold buffers in the
@@ -275,17 +277,74 @@ SIGNOFF_ARGS ?=
 TARGET_HOLD_BUFFERS = 300
 TARGET_ARRIVAL = 4.2
 
-# release 1.2's ECO layout, judged by its own configuration after 1.1's
+# release 1.2's ECO layout and release 1.4's base revision, each judged by its
+# own configuration
 ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
 ECO_CLOCK_BUILD = build/eco/clock
+SPARE_SIGNOFF_CONFIG = signoff/$(TOP)_spare.toml
+SPARE_CLOCK_BUILD = build/spare/clock
+SPARE_PARASITICS = build/signoff/$(TOP)_spare/parasitics
 
-signoff:
-	@mkdir -p build/signoff
-	@failed=0; \
+SIGNOFF_STEP = mkdir -p build/signoff; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
 		if "$$@" > build/signoff/$$name.log 2>&1; then status=PASS; else status=FAIL; failed=$$((failed + 1)); fi; \
 		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
-		test $$status = PASS || tail -15 build/signoff/$$name.log; }; \
+		test $$status = PASS || tail -15 build/signoff/$$name.log; };
+
+.PHONY: signoff-1-1 signoff-1-2
+
+signoff:
+	@$(SIGNOFF_STEP) \
+	step layout $(MAKE) gds; \
+	step eco-layout $(MAKE) eco-gds; \
+	step base-check $(MAKE) spare-base-check; \
+	step spare-layout $(MAKE) spare-gds; \
+	step spare-handoff $(MAKE) spare-handoff; \
+	step sign-off signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
+	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
+	step clock-report $(MAKE) clock-report CLOCK_BUILD=$(SPARE_CLOCK_BUILD) CLOCK_DEF=$(SPARE_FINAL_DEF) \
+		CLOCK_SPEF_DIR=$(SPARE_PARASITICS); \
+	step targets $(PYTHON) scripts/check_targets.py --netlist $(SPARE_FINAL_NETLIST) \
+		--clock-report $(SPARE_CLOCK_BUILD)/ss_100C_1v60.txt --pending signoff/pending \
+		--hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
+	cat build/signoff/targets.log; \
+	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(SPARE_FINAL_NETLIST) \
+		$(SPARE_HANDOFF)/$(TOP).v $(SPARE_HANDOFF)/$(TOP)_power.v; \
+	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL_DEF) \
+		--floorplan-def $(FLOW_BUILD)/5_insert.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
+	step standing-nets $(MAKE) standing-nets; \
+	step standing-nets-test $(MAKE) standing-nets-test; \
+	step pin-swap $(MAKE) pin-swap-test FINAL_DEF=$(SPARE_FINAL_DEF); \
+	step handoff-check $(MAKE) spare-handoff-check; \
+	step views-check $(MAKE) spare-views-check; \
+	step chains-unchanged $(MAKE) spare-chains-check; \
+	step scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*'; \
+	step xcheck $(MAKE) xcheck BENCH_BUILD=$(SPARE_BUILD)/xcheck BENCH_DESIGN=$(ECO_DESIGN) \
+		XCHECK_BENCH=$(ECO_BUILD)/tb/egret_cet_xcheck_tb.sv; \
+	step dft-check $(MAKE) dft-check DFT_NETLIST=$(SPARE_FINAL_NETLIST) DFT_BUILD=$(SPARE_BUILD)/dft \
+		DFT_SPARES='spare_*'; \
+	step dft-check-test $(MAKE) dft-check-test DFT_BUILD=$(SPARE_BUILD)/dft; \
+	step scan-order $(MAKE) scan-order SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*' \
+		SCAN_CHAINS=$(SPARE_HANDOFF)/$(TOP)_scan_chains.txt; \
+	step scan-order-test $(MAKE) scan-order-test SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*' \
+		SCAN_CHAINS=$(SPARE_HANDOFF)/$(TOP)_scan_chains.txt; \
+	step scan-enable $(MAKE) scan-enable CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
+		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable; \
+	step scan-enable-test $(MAKE) scan-enable-test CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
+		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable; \
+	step test-power $(MAKE) test-power TEST_POWER_BUILD=$(SPARE_BUILD)/test_power TEST_POWER_DEF=$(SPARE_FINAL_DEF) \
+		TEST_POWER_SPEF=$(SPARE_PARASITICS)/tt_025C_1v80.spef; \
+	step mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)_spare/report.json; \
+	cat build/signoff/mode-table.log; \
+	step spare-report $(MAKE) spare-report; \
+	step spare-report-test $(MAKE) spare-report-test; \
+	step eco-metal-test $(MAKE) eco-metal-test; \
+	step metal-edit-test $(MAKE) metal-edit-test; \
+	echo "make signoff: $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-1-1:
+	@$(SIGNOFF_STEP) \
 	step layout $(MAKE) gds ECO=$(ECO); \
 	step handoff $(MAKE) handoff; \
 	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
@@ -305,6 +364,11 @@ signoff:
 	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
 	step xcheck $(MAKE) xcheck; \
 	step dft-check $(MAKE) dft-check DFT_NETLIST=$(FINAL_NETLIST) DFT_BUILD=build/dft; \
+	echo "make signoff-1-1: $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-1-2:
+	@$(SIGNOFF_STEP) \
 	step eco-layout $(MAKE) eco-gds; \
 	step eco-handoff $(MAKE) eco-handoff; \
 	step eco-sign-off signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
@@ -337,7 +401,7 @@ signoff:
 	step eco-test-power $(MAKE) test-power; \
 	step eco-mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)_eco/report.json; \
 	cat build/signoff/eco-mode-table.log; \
-	echo "make signoff: $$failed failed"; \
+	echo "make signoff-1-2: $$failed failed"; \
 	test $$failed -eq 0
 
 # The floorplan check must fail on the routed DEF with two west-edge pins

@@ -32,7 +32,7 @@ $(ECO_NETLIST): $(ECO_SYNTH_BUILD)/synth.inputs
 eco-netlist: $(ECO_EDIT_BUILD)/edits.tcl
 
 $(ECO_EDIT_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) $(ECO_BASE_NETLIST) FORCE
-	@$(STAMP) $@ scripts/eco_netlist.py $(ECO_NETLIST) $(NETLIST) $(ECO_BASE_NETLIST) $(STD_LIB) $(DONT_USE_LIST)
+	@$(STAMP) $@ scripts/eco_netlist.py scripts/eco_spares.py $(ECO_NETLIST) $(NETLIST) $(ECO_BASE_NETLIST) $(STD_LIB) $(DONT_USE_LIST)
 
 $(ECO_EDIT_BUILD)/edits.tcl: $(ECO_EDIT_BUILD)/edits.inputs
 	$(PYTHON) scripts/eco_netlist.py --released $(NETLIST) --new $(ECO_NETLIST) --routed $(ECO_BASE_NETLIST) \

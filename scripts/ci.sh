@@ -11,6 +11,8 @@ steps=(
   "sign-off lock, design, bench, coverage and mutants|make signoff-bench"
   "ECO sources from the patches|make eco-sources"
   "ECO netlist script on its small case|make eco-netlist-test"
+  "metal-only ECO mapping maps and refuses its cases|make eco-metal-test"
+  "standing-net check fails on a rerouted net|make standing-nets-test"
   "ECO sign-off lock, design and bench|signoff run signoff/egret_cet_eco.toml --only lock,design,bench --out build/signoff/eco_bench"
   "bench runs in the four-state simulator|make bench-four-state"
   "control outputs known after each reset|make xcheck"

@@ -195,3 +195,16 @@ metal-edit-test: $(METAL_BASE_DB)
 	@grep -q "1 with other pins or wiring, 0 missing, 1 new nets" $(METAL_TEST)/standing.log \
 		|| { echo "metal-edit-test: the change rerouted other nets than its own"; exit 1; }
 	@echo "metal-edit-test: two spares chained in metal with 2 nets routed alone, an added cell and a used spare refused"
+
+# The base revision's chains are release 1.3's: its chain description equals
+# release 1.3's but for the digest of the netlist it was read from.
+.PHONY: spare-chains-check
+
+spare-chains-check:
+	@for file in $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt handoff/release_1_3/$(TOP)_scan_chains.txt; do \
+		test -f $$file || { echo "spare-chains-check: no $$file"; exit 1; }; done
+	@grep -v "^netlist sha256 " $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt > $(SPARE_BUILD)/chains_1_4.txt
+	@grep -v "^netlist sha256 " handoff/release_1_3/$(TOP)_scan_chains.txt > $(SPARE_BUILD)/chains_1_3.txt
+	@test $$(wc -l < $(SPARE_BUILD)/chains_1_4.txt) -gt 12964 || { echo "spare-chains-check: the description is short"; exit 1; }
+	@cmp $(SPARE_BUILD)/chains_1_4.txt $(SPARE_BUILD)/chains_1_3.txt \
+		&& echo "spare-chains-check: the 8 chains equal release 1.3's, flip-flop by flip-flop"
