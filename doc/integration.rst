@@ -802,8 +802,55 @@ synthesizes the patched RTL with the released synthesis script, copies the
 changed logic into the 1.1 final database (scripts/eco_netlist.py, then
 flow/13_eco_edit.tcl) and repairs and routes the changed nets
 (flow/14_eco_route.tcl). ``make eco-handoff`` writes its views and
-``make signoff`` judges both releases, the ECO under
-signoff/egret_cet_eco.toml, whose [frozen] table holds it to the 1.1 layout.
+``make signoff-1-2`` judges it under signoff/egret_cet_eco.toml, whose
+[frozen] table holds it to the 1.1 layout, and ``make signoff-1-1`` judges
+release 1.1 under signoff/egret_cet.toml.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2's layout with spare cells and decap added in its
+free rows, a base for later fixes made in metal and vias alone (Egret-CET
+design specification, section Release 1.4 base revision). Its function,
+ports and timing arcs are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against 1.2
+   * - outline, pins, pin order, met5 straps and their vias
+     - unchanged; the abstract (handoff/release_1_4/egret_cet.lef) and the
+       pin file equal release 1.3's byte for byte
+   * - layout
+     - 2,083 spare cells in 206 groups, 410 tie cells and 296,053 decap
+       cells (3.47 mm2) added in place of fill; no standing cell moved or
+       removed, no standing net with other pins or wiring
+   * - netlist
+     - the standing netlist with the spares and their ties, whose outputs are
+       open; decap, fill and taps are left out as in earlier releases
+   * - timing models
+     - new files under handoff/release_1_4 for the four modes, written from
+       the base revision's layout as 1.3's were
+   * - scan
+     - the chain description equals release 1.3's flip-flop by flip-flop;
+       the 287 spare flip-flops stand in no chain, with CLK, D, SCD and SCE
+       tied low and RESET_B high, and count as non-scan until a change uses
+       them
+   * - cell area and power
+     - the spares and ties add 21,127 um2, within release 1.1's cell area;
+       decap cells are fill to sign-off and not in its cell area, and add
+       about 12.2 nF between the rails and 959 nW of leakage at tt (the
+       library's figures, estimates)
+
+A later change is mapped onto the spares by ``make metal-layout
+METAL_EDITS=...`` with the edits of scripts/eco_netlist.py --metal-only. It
+adds, removes and moves no cell, so only the metal and via masks change. A
+function that the nearest group lacks is built from a proved composition of
+spares, and the script names the gate when nothing within 120 um fits.
+``make signoff`` rebuilds release 1.1, the release 1.2 ECO layout, which must
+equal the digest in spare/release_1_2_final_def.sha256, and the base
+revision, and judges the last under signoff/egret_cet_spare.toml.
 
 What was not run
 ----------------

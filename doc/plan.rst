@@ -1105,7 +1105,7 @@ ECO layout of release 1.2 is timed.
    * - capture
      - 1
      - 0
-     - held at 1
+     - 1, or changed in a 50 ns cycle without a clock pulse
      - one clock, one or more pulses at 50 ns
    * - atspeed
      - 1
@@ -1134,14 +1134,22 @@ patterns: core_clk patterns for the 12,263 flip-flops of chains 0 to 6 and
 in_clk patterns for the 701 of chain 7.
 
 With scan_mode at 1 each reset comes straight from its port through the
-bypass mux of its reset synchronizer. Every test pattern holds both resets
-inactive, in shift and in both capture modes. A slow capture that pulsed a
-reset was considered and is not allowed: with scan_mode at 1 core_rst_n also
-reaches the input FIFO's pointer-clear logic straight, and those paths miss
-the 12.5 ns bound of an asynchronous input by up to 0.35 ns at the slow corner
-(10 endpoints, runs/test_modes.rst). The reset nets' faults that only a reset
-pulse shows (a reset pin stuck inactive) are therefore not tested, about 1,950
-faults at the 1,946 asynchronous reset and set pins of the final netlist.
+bypass mux of its reset synchronizer, so it reaches the registers of its own
+domain as a reset and as data (core_rst_n also reaches the input FIFO's
+pointer-clear logic), and the other domain only through the synchronizer
+that takes its level there. Shift and at-speed patterns hold both resets
+inactive. A slow capture pattern may pulse either reset: the tester changes
+it in a tester cycle in which no clock pulses, 20 ns after the clock edge at
+the registers as it drives the scan inputs, so a reset path runs from that
+change to the next clock pulse and is timed as a tester-cycle path against
+the 50 ns clocks, recovery and removal included. The 12.5 ns bound of an
+asynchronous input, which these paths missed by up to 0.35 ns
+(runs/test_modes.rst), holds in func mode only, where the resets pass the
+synchronizers. A slow capture can therefore test the faults that only a
+reset pulse shows (a reset pin stuck inactive), about 1,950 faults at the
+1,946 asynchronous reset and set pins of the final netlist
+(runs/capture_resets.rst). At speed they stay untested, and so do the
+transition faults of the reset nets.
 
 Every clock gate's test enable is scan_en. In shift every gate is open. In
 capture and at speed scan_en is 0, so each gate follows its functional
@@ -1211,3 +1219,87 @@ pins changed and routes them, repairs antennas, and places the fillers again.
 signoff/egret_cet_eco.toml judges the result with the same limits and a
 [frozen] table that starts from the 1.1 final layout as make builds it.
 
+
+Release 1.4 base revision
+-------------------------
+
+Release 1.4 is a base revision of the release 1.2 layout for changes in metal
+alone. Its RTL, function, ports, pins, outline, grid, clock tree and the place
+of every standing cell are release 1.2's. A spare stage adds groups of spare
+cells, their tie cells and decap in the free row space of the release 1.2
+final database, and only fill gives way. rtl/, tb/ and the patches in eco/
+stay as released, and signoff/egret_cet_spare.toml judges the result with the
+specification's limits and a [frozen] table that starts from the release 1.2
+final layout as make rebuilds it.
+
+Spare groups stand on a lattice of points (i, j) x 110 um with i + j even,
+whose points lie at most 110 um from any place. Every standard cell belongs to
+its nearest point, and each point that holds a cell takes a group. A point
+with 300 standard cells or more takes a full group, and a sparser one a small
+group. A point on a macro, a blockage or outside the rows moves to its nearest
+own cell. A cell that the lattice's groups still leave farther than 115 um
+from a group centre gets a small group placed at it. The groups then give
+every standard cell a group centre within 120 um, Manhattan, which is the
+stated distance.
+
+The mix follows what changes use. The release 1.2 ECO added 132 gates, most of
+them nand2_1, a22o_1 and inv_1, and six flip-flops with an asynchronous reset.
+
+=============  ============================================================
+Group          Cells
+=============  ============================================================
+full           inv_1 x 2, buf_2, buf_4, nand2_1 x 2, nor2_1, and2_1, or2_1,
+               xor2_1, xnor2_1, mux2_1, a21oi_1, o21ai_1, a22o_1 x 2,
+               sdfrtp_1 x 2
+small          inv_1, nand2_1, nor2_1, a22o_1, sdfrtp_1
+=============  ============================================================
+
+A small group leaves out what a sparse area seldom needs, and the change
+script composes the missing functions from the spares it holds (section
+Metal-only changes). The mix is also held to the cell area that release 1.1
+signed off, which the spares count in.
+
+Each spare cell takes the legal free site nearest to its group's point where
+no met1 wire of the standing nets runs over it, aiming at the point mirrored
+through the centre of the cells already placed, so that a group pushed aside
+by wiring keeps its centre near its point. Over a cell with standing met1
+above it, the router found no access to 678 pins without moving those wires.
+A spare takes the nearest tie cell of its group within 40 um that has room for
+its inputs (25 at most), or a new conb_1 placed at it. Inputs go to the tie's
+LO output, and a spare flip-flop's RESET_B to HI, so that CLK, D, SCD and SCE
+are low and the reset inactive. Outputs stay open. Instance names are
+spare_gNNN_FUNCTION_K for spares and spare_gNNN_tie_K for tie cells, with nets
+spare_gNNN_lo_K and spare_gNNN_hi_K.
+
+Decap fills the free rows. A site beside every padded cell (conb_1 on both
+sides, and2_0) takes fill_1 first. Every gap then takes decap_12, 8, 6, 4 and
+3 widest first, with fill_2 and fill_1 for what is left, so a gap of one or
+two sites holds fill alone.
+
+The tie nets are routed in a session of their own. Every routed standing net
+is turned into a special net whose shapes are its wires, so that the router
+routes the tie nets round them, and the tie nets' wiring alone is put into the
+placed DEF. make standing-nets then compares the wiring of every standing net
+with release 1.2's, and make spare-base-check compares the rebuilt release 1.2
+final DEF with the digest of the one that release 1.3 signed off.
+
+Metal-only changes
+------------------
+
+scripts/eco_netlist.py --metal-only maps the gates that a change adds onto
+free spares of their function, of any drive, or onto a composition of spares
+proved by truth table in scripts/eco_spares.py (and2 as nand2 and inv, mux2 as
+a22o and inv, xor2 as four nand2, among others). Every new connection must lie
+within 120 um of the spare, and a longer one takes a spare buffer or a pair of
+inverters. A new flip-flop takes a free spare sdfrtp_1, and the edit stage
+gives it the clock leaf and scan enable of its nearest sibling and its place
+after that sibling in the chain. The script never adds, removes or moves a
+cell. When nothing fits it stops with the gate, its function and the nearest
+free spare.
+
+flow/18_metal_edit.tcl applies the edits to the base revision's final
+database and refuses an added or removed cell and a spare in use. The nets
+whose pins changed, the reused spares' tie nets among them, lose their wires
+and are routed alone as the tie nets were, and no repair runs. make metal-layout
+runs the stages with METAL_EDITS, and make metal-edit-test carries a change
+between two spares of one group with exactly its two nets routed.
