@@ -311,7 +311,7 @@ signoff:
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(SPARE_FINAL_NETLIST) \
 		$(SPARE_HANDOFF)/$(TOP).v $(SPARE_HANDOFF)/$(TOP)_power.v; \
 	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL_DEF) \
-		--floorplan-def $(FLOW_BUILD)/5_insert.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
+		--floorplan-def $(FLOW_BUILD)/5_insert.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE) --spares 'spare_*'; \
 	step standing-nets $(MAKE) standing-nets; \
 	step standing-nets-test $(MAKE) standing-nets-test; \
 	step pin-swap $(MAKE) pin-swap-test FINAL_DEF=$(SPARE_FINAL_DEF); \

@@ -314,10 +314,18 @@ and scan_en at either value:
   egret_reset_sync, whose select must trace to scan_mode.
 - No latch stands outside the integrated clock gates.
 
+With --spares PATTERN (DFT_SPARES, which make signoff sets to spare_* for the
+base revision) a flip-flop matching the pattern is a spare. It is kept out of
+the three rules above and listed as non-scan with its reason, and a fifth rule
+requires its CLK, D, SCD and SCE on a tie cell's low output, RESET_B on a
+high one and Q open. A spare that a later metal-only change clocks and chains
+keeps its name, so that release's call must narrow the pattern.
+
 The script exits 1 when a rule fails, and 2 when a file is missing, a statement
 cannot be read or a cell is in no Liberty file. ``make dft-check`` checks
 DFT_NETLIST (build/eco/flow/final.v by default), and ``make dft-check-test``
-requires tests/cases/dft_bad.v, which breaks each rule once, to fail all four.
+requires tests/cases/dft_bad.v, which breaks each rule once, to fail all
+five.
 On the ECO layout it finds 12,964 flip-flops in the eight chains, 12,263 of
 them and the 18 SRAM clock pins on core_clk and 701 on in_clk, 313 clock gates,
 and 1,946 reset and set pins (1,941 from core_rst_n and 5 from in_rst_n).

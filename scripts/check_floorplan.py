@@ -6,6 +6,7 @@ Exits 1 on any fault, and 2 when an input is missing or cannot be read.
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -312,7 +313,7 @@ def check_layers(design, faults):
             faults.append("met5 carries %s, which is no supply" % net)
 
 
-def check_chains(design, lef, faults, figures):
+def check_chains(design, lef, faults, figures, spares=""):
     components = design["components"]
     loads = collections.defaultdict(list)
     driver = {}
@@ -432,7 +433,11 @@ def check_chains(design, lef, faults, figures):
                 faults.append("chain %d ends on %s, the first stage of a synchronizer" % (chain, last))
     if count != CHAINS:
         faults.append("%d complete scan chains, wanted %d" % (count, CHAINS))
-    missing = scan_flops - set(chained)
+    # spare flip-flops of a base revision stand in no chain until a change uses them
+    missing = {name for name in scan_flops - set(chained) if not (spares and fnmatch.fnmatchcase(name, spares))}
+    if spares:
+        figures["spare flip-flops"] = "%d in no chain, matching %s" % (
+            len([name for name in scan_flops if fnmatch.fnmatchcase(name, spares)]), spares)
     if missing:
         faults.append("%d scan flip-flops are in no chain, among them %s" % (len(missing), sorted(missing)[0]))
     plain = [name for name, c in components.items()
@@ -448,6 +453,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--frozen-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die of the outline frozen at RTL freeze, in um")
+    parser.add_argument("--spares", default="", help="pattern of spare flip-flops, which stand in no chain")
     args = parser.parse_args()
 
     faults = []
@@ -461,7 +467,7 @@ def main():
         check_keepouts(placed, lef, pairs, faults)
         check_pins(placed, faults)
         check_layers(placed, faults)
-        check_chains(placed, lef, faults, figures)
+        check_chains(placed, lef, faults, figures, args.spares)
     except InputError as error:
         print("check_floorplan: %s" % error, file=sys.stderr)
         return 2
