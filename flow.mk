@@ -209,6 +209,7 @@ SCAN_ENABLE_LIMIT = 25.0
 
 # $(call scan_enable,SPEF,LIMIT,LOG)
 scan_enable = SCAN_ENABLE_DEF=$(CLOCK_DEF) SCAN_ENABLE_SPEF=$(1) SCAN_ENABLE_SDC=$(SDC) SCAN_ENABLE_LIMIT=$(2) \
+	SCAN_ENABLE_SPARES='$(SCAN_ENABLE_SPARES)' \
 	SCAN_ENABLE_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call run_layout,flow/scan_enable.tcl,$(3))
 
 .PHONY: scan-enable scan-enable-test
@@ -329,9 +330,9 @@ signoff:
 	step scan-order-test $(MAKE) scan-order-test SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*' \
 		SCAN_CHAINS=$(SPARE_HANDOFF)/$(TOP)_scan_chains.txt; \
 	step scan-enable $(MAKE) scan-enable CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
-		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable; \
+		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable SCAN_ENABLE_SPARES='spare_*'; \
 	step scan-enable-test $(MAKE) scan-enable-test CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
-		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable; \
+		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable SCAN_ENABLE_SPARES='spare_*'; \
 	step test-power $(MAKE) test-power TEST_POWER_BUILD=$(SPARE_BUILD)/test_power TEST_POWER_DEF=$(SPARE_FINAL_DEF) \
 		TEST_POWER_SPEF=$(SPARE_PARASITICS)/tt_025C_1v80.spef; \
 	step mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)_spare/report.json; \

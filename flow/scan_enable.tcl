@@ -37,6 +37,22 @@ set_input_delay 0.0 -clock core_clk [get_ports scan_en]
 set enable_pins [get_pins */SCE]
 if {[llength $enable_pins] == 0} { error "scan-enable: no SCE pin in the design" }
 
+# Spare flip-flops of the base revision have SCE tied low until a change
+# uses them, and the DFT check judges that tie.
+set spares 0
+if {[info exists ::env(SCAN_ENABLE_SPARES)] && $::env(SCAN_ENABLE_SPARES) ne ""} {
+    set kept {}
+    foreach pin $enable_pins {
+        if {[string match $::env(SCAN_ENABLE_SPARES) [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spares
+        } else {
+            lappend kept $pin
+        }
+    }
+    if {$spares == 0} { error "scan-enable: no SCE pin of a spare matches $::env(SCAN_ENABLE_SPARES)" }
+    set enable_pins $kept
+}
+
 set worst 0.0
 set worst_pin ""
 set unreached 0
@@ -55,8 +71,8 @@ foreach pin $enable_pins {
 }
 if {$unreached > 0} { error "scan-enable: $unreached SCE pins are not reached from scan_en" }
 
-puts [format "scan-enable: %d SCE pins, latest %.3f ns at %s (limit %.3f ns)" \
-    [llength $enable_pins] $worst $worst_pin $limit]
+puts [format "scan-enable: %d SCE pins, latest %.3f ns at %s (limit %.3f ns), %d spare pins left out" \
+    [llength $enable_pins] $worst $worst_pin $limit $spares]
 if {$worst > $limit} {
     puts "scan-enable: FAIL"
 } else {
