@@ -7,7 +7,19 @@ import eco_netlist as core
 MASTER_NAME = re.compile(r"^sky130_fd_sc_hd__([a-z0-9]+)_(\d+)$")
 SPARE_NAME = re.compile(r"^spare_g(\d{3})_([a-z0-9]+)_(\d+)$")
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
-TIE_LOADS = 16
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+
+
+def tie_loads():
+    """Loads that a spare tie cell may drive, as the spare stage ties them."""
+    with open(SETTINGS) as handle:
+        match = re.search(r"^set\s+spare_tie_loads\s+(\d+)\s*$", handle.read(), re.M)
+    if not match:
+        raise SystemExit("eco_spares: no spare_tie_loads in %s" % SETTINGS)
+    return int(match.group(1))
+
+
+TIE_LOADS = tie_loads()
 FLOP_SPARE = "sdfrtp"
 FLOP_FUNCTIONS = ("dfrtp", "dfxtp")
 LAYOUT_PINS = ("CLK", "SCD", "SCE")
