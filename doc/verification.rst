@@ -274,7 +274,9 @@ Other own checks
        a description with two flip-flops swapped
    * - DFT rules
      - every flip-flop in a chain, test-mode clock and reset paths from the
-       ports, and no latch outside the clock gates, on the final netlist
+       ports, and no latch outside the clock gates, on the final netlist; on
+       the base revision each spare flip-flop tied low with RESET_B high and
+       Q open
    * - scan_en delay
      - scan_en reaches every scan and test enable within 25 ns at ss on the
        final layout
@@ -283,3 +285,19 @@ Other own checks
    * - floorplan
      - utilization, keep-outs, pin sides and order, macro orientation, chains
        and routing layers of the placed design
+   * - standing nets of the base revision
+     - every net of the release 1.2 final DEF keeps its pins and wiring in the
+       base revision's DEF, which fails on a net with one wire moved
+   * - spare coverage
+     - every standard cell within 120 um of a spare group's centre, with the
+       spares by region and function and those within reach of LOSS_COUNT's
+       logic; fails at a limit of 50 um naming the farthest cell
+   * - chains of the base revision
+     - its chain description equals release 1.3's flip-flop by flip-flop
+   * - metal-only mapping
+     - a change that maps onto spares with no cell added or removed, and two
+       that are refused, one for want of a spare of its function within 120 um
+       and one for want of a free flip-flop
+   * - metal-only edit stage
+     - a change between two spares carried with exactly its two nets routed,
+       and an added cell and a spare in use refused

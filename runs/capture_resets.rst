@@ -65,8 +65,8 @@ to 25 ns at the pins covers at every corner.
 Runs
 ----
 
-``signoff run CONFIG --only timing,crossings -j 4`` on commit bdcec3b plus
-this change, on the release 1.3 build's layouts (final DEFs equal to those of
+``signoff run CONFIG --only timing,crossings -j 4`` on commit bdcec3b with
+this change, which landed as d8e5bb5, on the release 1.3 build's layouts (final DEFs equal to those of
 the release 1.3 record and release runs), one configuration after the other:
 signoff/egret_cet_eco.toml into the out folder eco_timing and
 signoff/egret_cet.toml into rel11_timing. An early run of release 1.1's

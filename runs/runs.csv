@@ -49,3 +49,8 @@ capture_first,35f348d,"sign-off (timing and crossings, capture modes)",-0.352,,0
 record_1_3_base,4445a6a,sign-off (record),0.886,0.000,0.095,,0,3371111,"release 1.1 rebuilt in the release 1.3 record run, timed in func, shift, capture and atspeed: SIGNOFF PASS, 30 passed"
 record_1_3_eco,4445a6a,sign-off (record),0.886,0.000,0.095,,0,3371688,"release 1.3 on the release 1.2 ECO layout, four modes at every corner: SIGNOFF PASS, 31 passed, rebuilt 14 of 14, goals 11 of 11; capture +8.558 ns, atspeed +0.886 ns setup at ss, hold +0.095 ns at ff; scan order, DFT rules, scan_en 10.01 ns, test drop 0.097% pass; 116 minutes for both"
 release_1_3,151b80d,sign-off (release),0.886,0.000,0.095,,0,3371688,"SIGNOFF PASS for both configurations in func, shift, capture and atspeed: egret_cet 31 passed, egret_cet_eco 32 passed (rebuilt 14 of 14, record 17 of 17, goals 11 of 11, frozen 9 of 9); every project check of make signoff passes, the test hand-off's included; 113 minutes"
+capture_resets_eco,d8e5bb5,"sign-off (timing and crossings, four modes)",0.886,0.000,0.095,,,,"release 1.2 ECO layout with the resets timed as tester inputs in capture: recovery +21.254 ns and removal +15.829 ns at ss, crossings 14 of 14; SIGNOFF PARTIAL, 9 passed"
+capture_resets_base,d8e5bb5,"sign-off (timing and crossings, four modes)",0.886,0.000,0.095,,,,"release 1.1 configuration with the same SDC: recovery +21.263 ns and removal +15.830 ns at ss; SIGNOFF PARTIAL, 9 passed"
+spare_legalized,6f1d19c,"base revision, tie-net routing",,,,,,,"spares legalized onto fill sites under standing met1: DRT-0073, 678 spare pins without an access point; spares then placed only where no standing met1 runs (uncommitted stage)"
+spare_free_sites,6f1d19c,"base revision, tie-net routing",,,,0,0,,"wide groups gave long tie nets, the router's antenna repair added 3 diodes and the splice refused them; ties then placed within 40 um of their spares (uncommitted stage)"
+spare_try,6f1d19c,"sign-off (logic, layout, timing)",0.886,0.000,0.095,,,3392814,"base revision: 206 groups, 2,083 spares, 410 tie cells, 296,053 decap; 21 checks passed; cells added 2,493, moved 0, removed 0; nets_rerouted 662 are the tie nets, no standing net changed"
