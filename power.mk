@@ -52,7 +52,7 @@ test_power_macro_mw = $(shell $(PYTHON) -c 'import sys, tomllib; \
 	$(TEST_POWER_LIMITS))
 
 test_power_report = $(PYTHON) scripts/test_power.py --build $(1) --limits $(TEST_POWER_LIMITS) \
-	--spef $(TEST_POWER_SPEF) --out $(1)/report.rst
+	--spef $(TEST_POWER_SPEF) --layout $(TEST_POWER_DEF) --out $(1)/report.rst
 
 .PHONY: test-power
 

@@ -29,3 +29,18 @@ egret_cet_eco,setup_slack_ns,0.886175
 egret_cet_eco,synth_cells,68324
 egret_cet_eco,timed_endpoints,108416
 egret_cet_eco,wire_length_um,4.17336e+06
+egret_cet_spare,bench_cycles_per_cell,7.619
+egret_cet_spare,cell_area_um2,925794
+egret_cet_spare,cell_power_mw,32.0185
+egret_cet_spare,core_area_um2,7.11693e+06
+egret_cet_spare,die_area_um2,7.23478e+06
+egret_cet_spare,excepted_endpoints,448
+egret_cet_spare,exceptions,12
+egret_cet_spare,hold_slack_ns,0.094711
+egret_cet_spare,max_delays_ns,12.5
+egret_cet_spare,period_ns,12.5
+egret_cet_spare,power_mw,74.9998
+egret_cet_spare,setup_slack_ns,0.886025
+egret_cet_spare,synth_cells,68324
+egret_cet_spare,timed_endpoints,110366
+egret_cet_spare,wire_length_um,4.19094e+06

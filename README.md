@@ -8,21 +8,20 @@ sky130 block (sky130_fd_sc_hd) at 80 MHz with nine SRAM macros and about 70,000
 standard cells, built only from a yield-approved cell list, with all wide
 interfaces on the west edge in the neighboring core's pin order.
 
-<img src="runs/layout_1_2.png" width="160" alt="routed Egret-CET, release 1.2: macro column on the east, logic west">
+<img src="runs/layout_spare_1_4.png" width="160" alt="Egret-CET base revision, release 1.4: macro column on the east, logic west, spare groups marked">
 
-**Status: release 1.3 is signed off at commit 151b80d: `make signoff
-SIGNOFF_ARGS=--release` on an empty build/ ended SIGNOFF PASS for release
-1.1's configuration (31 passed) and for the ECO layout's (32 passed, rebuilt
-14 of 14, record 17 of 17, goals 11 of 11, frozen 9 of 9), both timed in
-func, shift, capture and atspeed at every corner, with every project check
-passing, the test hand-off's included, and nothing pending
-(runs/release_1_3.rst). Its record run at commit 4445a6a gave the same
-figures (runs/record_1_3.rst).** Release
-1.3 signs the release 1.2 ECO layout off in the capture modes (capture at 20
-MHz and atspeed at the functional periods) and hands over what the chip's
-test needs: the chain description, the test-mode timing models, the test
-protocol (doc/integration.rst, Test) and test power. It changes no RTL and
-no layout. Release 1.2 stays signed off at commit 0ea6cb2
+**Status: release 1.4, the base revision for metal-only changes, is built
+and judged by `make signoff` under signoff/egret_cet_spare.toml; its record
+and its record run at commit f07e759 ended SIGNOFF PASS (31 passed, rebuilt
+14 of 14, frozen 10 of 10, goals 17 of 17) with every project check passing
+(runs/record_1_4.rst); the release run is the next step.** Release 1.4 keeps the release 1.2
+layout cell for cell and wire for wire, and adds 2,083 spare cells in 206
+groups with 410 tie cells, and 296,053 decap cells in the free rows, so that
+later fixes need only the metal and via masks (doc/plan.rst, Release 1.4 base
+revision and Metal-only changes; doc/integration.rst, Release 1.4). It also
+lets a slow capture pattern pulse a reset, which is now timed as a tester
+input (runs/capture_resets.rst). Release 1.3 stays signed off at commit
+151b80d (runs/release_1_3.rst), release 1.2 at commit 0ea6cb2
 (runs/release_1_2.rst), release 1.1 at commit 751cbc7 (runs/release_1_1.rst)
 and release 1.0 at commit 96135d1 (runs/release.rst).
 
@@ -36,6 +35,39 @@ are patches in eco/, and a scripted ECO copies only the changed logic into
 the 1.1 database (doc/plan.rst, Release 1.2 ECO; doc/integration.rst, Release
 1.2). runs/layout_eco_1_2.png marks the cells that the ECO added and the
 nets that it routed anew.
+
+## Release 1.4
+
+Figures of the record run (make signoff SIGNOFF_ARGS=--record on an empty
+build, commit f07e759, runs/record_1_4.rst) beside release 1.3's on the same
+release 1.2 layout. Power and the static drop rest on the macros' typical-only
+views and are estimates.
+
+| Figure | Release 1.3 (151b80d) | Release 1.4 (f07e759) | Target | |
+|---|---|---|---|---|
+| spare cells, groups | none | 2,083 in 206 groups (81 full, 125 small), 410 tie cells; 2.81% (spares and ties) of the 88,674 standard cells | about 1.5% to 3% | met |
+| spare mix | | full: inv_1 x 2, buf_2, buf_4, nand2_1 x 2, nor2_1, and2_1, or2_1, xor2_1, xnor2_1, mux2_1, a21oi_1, o21ai_1, a22o_1 x 2, sdfrtp_1 x 2; small: inv_1, nand2_1, nor2_1, a22o_1, sdfrtp_1 | | |
+| distance to a group centre | | every standard cell within 115.1 um | about 120 um | met |
+| decap | fill only | 296,053 cells, 3.47 mm² in place of fill, about 12.2 nF and 959 nW leakage at tt (estimates) | free rows | met |
+| cell_area_um2 (sign-off counts spares and ties, not decap) | 904,668 um² | 925,794 um² with the spares, 904,668 um² without | at most 926,322 um² | met |
+| power_mw, tt, workload | 74.991 mW | 75.000 mW with spares and decap, 74.991 mW without | | |
+| standard cells (power_mw less macro_power_mw), clock_power_mw | 32.0 mW, 11.18 mW | 32.02 mW, 11.19 mW | at most 41.2 mW, 13.5 mW | met |
+| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | +0.886, +8.558, +8.558, +0.886 ns | within 20 ps of 1.3's | met |
+| hold slack at ff: func, shift, capture, atspeed | +0.095 ns in each | +0.095, +0.095, +0.095, +0.095 ns | within 20 ps of 1.3's | met |
+| reset recovery and removal in slow capture, ss | resets held | +21.251 ns and +15.828 ns | no negative slack | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree, logic, met5, via4 | | no change but spare_* (287 spare flip-flops in clock_tree and logic) | | met |
+| cells added, moved, removed; standing nets rerouted | | 2,493, 0, 0; 0 of 94,670 (sign-off's nets_rerouted 662 are the new tie nets) | moved 0, removed 0 | met |
+| chain description | 12,964 flip-flops in 8 chains | equal to 1.3's; 287 spare flip-flops in no chain | | met |
+| DRC, LVS, antennas, routing | clean | clean (DRC 0, LVS 11 of 11, antennas, routing) | | met |
+| timing models against flat timing | 12 models agree | 12 models of four modes agree (views-check 20 passed) | 5 ps optimistic, 10 ps or 1% pessimistic | met |
+
+The spare groups stand on a 110 um lattice over every standard cell, full
+where a point holds 300 cells or more. The release 1.2 ECO added mostly
+nand2_1, a22o_1 and inv_1, and the full groups carry two of each of nand2 and
+a22o. Only inv, nand2, nor2, a22o and sdfrtp are in every group, so a
+function that a small group lacks is built from a composition of spares there
+(runs/spare_report_1_4.rst). `make signoff-1-1` and `make signoff-1-2` judge
+releases 1.1 and 1.2 under their own configurations.
 
 ## Releases 1.1, 1.2 and 1.3
 
@@ -167,6 +199,16 @@ rule check, the scan_en delay check, test power and drop, the capture and
 atspeed models under handoff/release_1_3, the test protocol
 (doc/integration.rst, Test), the corrected release 1.2 figures and the bit 8
 compatibility note, and the picture of the ECO's change.
+For release 1.4: the spare stage on the release 1.2 final database with
+every standing cell and wire kept, the group lattice and mix with its reason,
+decap in the free rows, the tie nets routed alone, the base revision's
+configuration with its [frozen] table and goals, its views under
+handoff/release_1_4, the DFT rule for spare flip-flops, the spare report and
+picture, the metal-only mode of the ECO netlist script with its three cases,
+the metal-only edit stage and its test, reset pulses in slow capture timed as
+tester inputs (both earlier configurations timed with the changed
+constraints, runs/capture_resets.rst), the test power table against the tt
+supply, and make targets that judge each release.
 
 Open:
 
@@ -199,10 +241,28 @@ Open:
   Test). The capture modes are timed but not simulated;
 * test coverage that the design gives up, listed and not changed: at least
   1,420 stuck-at faults at the SRAM pins, which the chains neither observe
-  nor control, and the stuck-inactive faults of the 1,946 reset pins, since
-  no pattern may pulse a reset (the reset port's path to the FIFO pointer
-  logic misses the 12.5 ns bound by 0.35 ns in capture, runs/test_modes.rst);
-  one clock a pattern tests no crossing at speed;
+  nor control, and, at speed only, the stuck-inactive faults of the 1,946
+  reset pins, since an at-speed pattern holds the resets (slow capture may
+  pulse them from release 1.4 on, timed but not simulated); one clock a
+  pattern tests no crossing at speed;
+* spare reach by function: every standard cell has a group centre within
+  115.1 um, but a21oi, and2, buf, mux2, o21ai, or2, xnor2 and xor2 stand in
+  the 81 full groups only, so in the SRAM channels, by the coefficient macro
+  and in sparse logic (4,325 to 8,532 cells each) they must be composed of
+  the spares of the small groups (inv, nand2, nor2, a22o), and a new
+  flip-flop may be up to 150.8 um from a free sdfrtp. Groups in dense logic
+  spread up to 156 um about their centres, since spares go only where no
+  standing met1 runs (runs/spare_report_1_4.rst);
+* the metal-only mapping is greedy and has no timing model of its own, it
+  takes one spare buffer at most on a long link, and a link longer than the
+  distance may be bridged rather than refused; a reused spare flip-flop keeps
+  its spare_ name, so the next release's DFT pattern must leave it out; the
+  edit stage was run on a change between two spares only, since no change is
+  planned in this release; the normal ECO mode run on the base revision
+  would take the spare flip-flops for removed registers;
+* decap fills the free rows of the SRAM channels and of the area by the
+  coefficient macro too (27,106 of the 296,053 cells), not only of the logic
+  region;
 * release 1.1's configuration times the capture modes too, because the
   specification's limits name atspeed in the clock and port entries that
   every configuration includes, and its sdc check fails without that mode;
@@ -223,13 +283,19 @@ Open:
 
 | Command | Does |
 |---|---|
-| `make ci` | every landing check, as CI runs it (about 17 minutes) |
+| `make ci` | every landing check, as CI runs it (about 8 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan, placement |
 | `make gds`, `make handoff` | routed layout and GDS; GDS, abstract, netlists, pin file, and for each corner SPEF, Liberty and a standalone SDC for each mode |
 | `make handoff-check` | reads each standalone SDC with the hand-off netlist in a fresh timer session, and compares the committed pin file |
 | `make views-check` | reads the abstract into the router and compares each timing model with flat timing of the routed block |
 | `make handoff-commit` | copies the views just built over those committed in handoff/, after a layout change |
-| `make signoff` | rebuilds to GDS and the hand-off views, runs the whole sign-off and the project's own checks; `SIGNOFF_ARGS="--release"` for a release |
+| `make signoff` | release 1.4: rebuilds release 1.1, the release 1.2 ECO layout (checked against its digest) and the base revision to GDS with its hand-off views, runs the whole sign-off under signoff/egret_cet_spare.toml and the project's own checks; `SIGNOFF_ARGS="--record"` renews runs/signoff.csv, `SIGNOFF_ARGS="--release"` for a release |
+| `make signoff-1-1`, `make signoff-1-2` | the same for release 1.1 under signoff/egret_cet.toml, and for the release 1.2 ECO layout under signoff/egret_cet_eco.toml |
+| `make spare-layout`, `make spare-gds`, `make spare-handoff` | release 1.4's base revision (plan, spare stage, tie-net routing, finish), its GDS, and its hand-off views with the netlist that holds the spares (`spare-handoff-commit`, `spare-handoff-check`, `spare-views-check` as for 1.1) |
+| `make spare-report`, `make spare-report-test`, `make spare-picture` | spare groups and free spares by region and function, coverage, decap and the spares within reach of LOSS_COUNT's logic; its cases; runs/layout_spare_1_4.png |
+| `make standing-nets`, `make spare-base-check`, `make spare-chains-check` | every standing net's wiring against release 1.2's, the rebuilt release 1.2 final DEF against its digest, and the chain description against release 1.3's |
+| `make metal-layout METAL_EDITS=FILE` | a metal-only change on the base revision from the edits of `scripts/eco_netlist.py --metal-only` |
+| `make eco-metal-test`, `make metal-edit-test`, `make standing-nets-test` | the metal-only mapping on its three cases, the metal-only edit stage on the base revision, and the standing-net check's cases |
 | `make worst-paths`, `make clock-report` | worst paths of each mode, and clock levels, insertion delay and skew, on a sign-off run's parasitics |
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
 | `make mutants-proof`, `make slicer-test` | proofs of the mutant survivors at their units' ports; the slicer's directed unit test |
@@ -240,7 +306,7 @@ Open:
 | `make eco-gds`, `make eco-handoff` | release 1.2's ECO layout on the 1.1 database, and its hand-off views (`make eco-handoff-commit`, `eco-handoff-check`, `eco-views-check` as for 1.1) |
 | `make eco-netlist-test`, `make eco-frozen-except` | the ECO netlist script on its small cases; the removed cells for the ECO's [frozen] except list |
 | `make scan-chains`, `make scan-order`, `make scan-order-test` | the chain description of SCAN_NETLIST, the bench that checks it flip-flop by flip-flop, and its swapped and inverted cases |
-| `make dft-check`, `make dft-check-test` | chain, clock, reset and latch rules of DFT_NETLIST, and the bad case |
+| `make dft-check`, `make dft-check-test` | chain, clock, reset and latch rules of DFT_NETLIST, and the spare rule with DFT_SPARES; the bad case |
 | `make scan-enable`, `make test-power`, `make mode-table` | scan_en's delay at ss, test power and drop, and the slack table of every mode of a sign-off run |
 | `make eco-change-picture` | the ECO layout with its added cells and rerouted nets marked (runs/layout_eco_1_2.png) |
 
@@ -263,7 +329,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | tests/ | model unit tests, cases |
 | constraints/ | SDC for func, shift, capture and atspeed |
 | flow/ | layout stages and their Python steps |
-| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2, release 1.3's with the chain description under handoff/release_1_3) |
+| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2, release 1.3's with the chain description under handoff/release_1_3, release 1.4's under handoff/release_1_4) |
+| spare/ | release 1.4's make includes for the base revision, its reports and metal-only changes, and the digest of the release 1.2 final DEF |
 | scripts/ | cell list, own checks, CI steps, layout picture |
 | tools/ | everything that names the flow tools |
 | signoff/ | sign-off configuration and the locked limits |
