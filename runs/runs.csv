@@ -55,3 +55,4 @@ spare_legalized,6f1d19c,"base revision, tie-net routing",,,,,,,"spares legalized
 spare_free_sites,6f1d19c,"base revision, tie-net routing",,,,0,0,,"wide groups gave long tie nets, the router's antenna repair added 3 diodes and the splice refused them; ties then placed within 40 um of their spares (uncommitted stage)"
 spare_try,6f1d19c,"sign-off (logic, layout, timing)",0.886,0.000,0.095,,,3392814,"base revision: 206 groups, 2,083 spares, 410 tie cells, 296,053 decap; 21 checks passed; cells added 2,493, moved 0, removed 0; nets_rerouted 662 are the tie nets, no standing net changed"
 record_1_4,f07e759,sign-off (record),0.886,0.000,0.095,,0,3392814,"release 1.4 base revision, four modes at every corner: SIGNOFF PASS, 31 passed, rebuilt 14 of 14, frozen 10 of 10, goals 17 of 17; 2,083 spares and 410 ties in 206 groups, 296,053 decap; reset recovery +21.251 ns and removal +15.828 ns in capture at ss; every project check passes; 62 minutes"
+release_1_4,c694639,sign-off (release),0.886,0.000,0.095,,0,3392814,"SIGNOFF PASS for the base revision in func, shift, capture and atspeed: 32 passed (rebuilt 14 of 14, record 17 of 17, goals 17 of 17, frozen 10 of 10); every project check of make signoff passes; figures equal the record run's; 66 minutes"

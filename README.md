@@ -10,11 +10,13 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout_spare_1_4.png" width="160" alt="Egret-CET base revision, release 1.4: macro column on the east, logic west, spare groups marked">
 
-**Status: release 1.4, the base revision for metal-only changes, is built
-and judged by `make signoff` under signoff/egret_cet_spare.toml; its record
-and its record run at commit f07e759 ended SIGNOFF PASS (31 passed, rebuilt
-14 of 14, frozen 10 of 10, goals 17 of 17) with every project check passing
-(runs/record_1_4.rst); the release run is the next step.** Release 1.4 keeps the release 1.2
+**Status: release 1.4, the base revision for metal-only changes, is signed
+off at commit c694639: `make signoff SIGNOFF_ARGS=--release` on an empty
+build/ ended SIGNOFF PASS under signoff/egret_cet_spare.toml (32 passed,
+rebuilt 14 of 14, record 17 of 17, goals 17 of 17, frozen 10 of 10), timed in
+func, shift, capture and atspeed at every corner, with every project check
+passing and nothing pending (runs/release_1_4.rst). Its record run at commit
+f07e759 gave the same figures (runs/record_1_4.rst).** Release 1.4 keeps the release 1.2
 layout cell for cell and wire for wire, and adds 2,083 spare cells in 206
 groups with 410 tie cells, and 296,053 decap cells in the free rows, so that
 later fixes need only the metal and via masks (doc/plan.rst, Release 1.4 base
@@ -39,11 +41,12 @@ nets that it routed anew.
 ## Release 1.4
 
 Figures of the record run (make signoff SIGNOFF_ARGS=--record on an empty
-build, commit f07e759, runs/record_1_4.rst) beside release 1.3's on the same
+build, commit f07e759, runs/record_1_4.rst), which the release run at commit
+c694639 (runs/release_1_4.rst) gave again, beside release 1.3's on the same
 release 1.2 layout. Power and the static drop rest on the macros' typical-only
 views and are estimates.
 
-| Figure | Release 1.3 (151b80d) | Release 1.4 (f07e759) | Target | |
+| Figure | Release 1.3 (151b80d) | Release 1.4 (f07e759, c694639) | Target | |
 |---|---|---|---|---|
 | spare cells, groups | none | 2,083 in 206 groups (81 full, 125 small), 410 tie cells; 2.81% (spares and ties) of the 88,674 standard cells | about 1.5% to 3% | met |
 | spare mix | | full: inv_1 x 2, buf_2, buf_4, nand2_1 x 2, nor2_1, and2_1, or2_1, xor2_1, xnor2_1, mux2_1, a21oi_1, o21ai_1, a22o_1 x 2, sdfrtp_1 x 2; small: inv_1, nand2_1, nor2_1, a22o_1, sdfrtp_1 | | |
@@ -208,7 +211,9 @@ picture, the metal-only mode of the ECO netlist script with its three cases,
 the metal-only edit stage and its test, reset pulses in slow capture timed as
 tester inputs (both earlier configurations timed with the changed
 constraints, runs/capture_resets.rst), the test power table against the tt
-supply, and make targets that judge each release.
+supply, make targets that judge each release, and the record and release
+runs, SIGNOFF PASS with every goal and project check met (runs/spare_1_4.rst,
+runs/record_1_4.rst, runs/release_1_4.rst).
 
 Open:
 
