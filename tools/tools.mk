@@ -15,6 +15,9 @@ EQUIV_TOOL ?= eqcheck
 # $(call run_synthesis,LOG)
 run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# $(call run_metal_synthesis,LOG), the release 1.5 runs that SYNTH_RUN picks
+run_metal_synthesis = $(SYNTH_TOOL) tools/synth_metal.tcl > $(1) 2>&1
+
 # $(call run_unit_count,LOG)
 run_unit_count = $(SYNTH_TOOL) tools/synth_units.tcl > $(1) 2>&1
 
