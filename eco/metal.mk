@@ -7,6 +7,8 @@ ECO_METAL_TEST = $(ECO_BUILD)/metal_test
 ECO_METAL_GATE_REFUSED = eco_netlist: metal-only: no free xor2 within 120 um of eco_45_ (nearest spare_g001_xor2_1 at 159.5 um)
 ECO_METAL_FLOP_REFUSED = eco_netlist: metal-only: no free sdfrtp within 120 um of r7$$_DFF_PN0_ (nearest spare_g002_sdfrtp_1 at 167.6 um)
 
+check_metal_report = $(PYTHON) scripts/check_metal_report.py
+
 # $(call eco_metal_case,NAME,PATCHED,OPTIONS)
 eco_metal_case = $(PYTHON) scripts/eco_netlist.py --routed $(ECO_METAL_CASE)/routed.v --new $(ECO_METAL_CASE)/$(2) \
 	--liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --metal-only --spares-def $(ECO_METAL_CASE)/base.def \
@@ -26,12 +28,7 @@ endef
 eco-metal-test: $(CELL_BUILD)/withdrawn.txt
 	@rm -rf $(ECO_METAL_TEST) && mkdir -p $(ECO_METAL_TEST)
 	@$(call eco_metal_case,maps,patched_maps.v) || { cat $(ECO_METAL_TEST)/maps.log $(ECO_METAL_TEST)/maps.err; exit 1; }
-	@$(PYTHON) -c 'import json, sys; report, expected = (json.load(open(path)) for path in sys.argv[1:]); \
-		found = report.get("metal_only", {}); \
-		differ = [key for key, value in expected.items() if key != "metal_only" and report.get(key) != value]; \
-		differ += ["metal_only " + key for key, value in expected["metal_only"].items() if found.get(key) != value]; \
-		differ and print("\n".join(differ)); sys.exit(bool(differ))' \
-		$(ECO_METAL_TEST)/maps/report.json $(ECO_METAL_CASE)/expected.json \
+	@$(check_metal_report) compare $(ECO_METAL_TEST)/maps/report.json $(ECO_METAL_CASE)/expected.json \
 		|| { echo "eco-metal-test: the report differs from $(ECO_METAL_CASE)/expected.json in the keys above"; exit 1; }
 	@! grep -E "^eco_(cell|remove) " $(ECO_METAL_TEST)/maps/edits.tcl \
 		|| { echo "eco-metal-test: the metal-only edits add or remove cells"; exit 1; }
@@ -39,12 +36,14 @@ eco-metal-test: $(CELL_BUILD)/withdrawn.txt
 	@$(call eco_metal_case,non_scan,patched_maps.v,--non-scan-flops) \
 		|| { cat $(ECO_METAL_TEST)/non_scan.log $(ECO_METAL_TEST)/non_scan.err; exit 1; }
 	@! grep "^eco_flop " $(ECO_METAL_TEST)/non_scan/edits.tcl \
-		&& $(PYTHON) -c 'import json, sys; flops = json.load(open(sys.argv[1]))["metal_only"]["non_scan_flops"]; \
-		sys.exit(len(flops) != 2 or any(flop["stuck_at_faults_given_up"] <= 0 for flop in flops))' \
-		$(ECO_METAL_TEST)/non_scan/report.json \
+		&& $(check_metal_report) non-scan $(ECO_METAL_TEST)/non_scan/report.json --count 2 \
 		|| { echo "eco-metal-test: --non-scan-flops left a flop in a chain or gave no coverage figure"; exit 1; }
 	$(call eco_metal_refused,gate,patched_xor.v,$(ECO_METAL_GATE_REFUSED))
 	$(call eco_metal_refused,flop,patched_flops.v,$(ECO_METAL_FLOP_REFUSED))
-	@echo "eco-metal-test: the change maps onto $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["metal_only"]["spares_used"])' \
-		$(ECO_METAL_TEST)/maps/report.json) spares with no cell added or removed, two flops stay out of the chains on request,"
-	@echo "eco-metal-test: and an xor2 between two new flops 172 um apart and a third flop of the slow clock are refused"
+	@$(call eco_metal_case,link,patched_xor.v,--link-distance 200 --order leaf) \
+		|| { echo "eco-metal-test: the xor2 between two new flops does not map with links of 200 um"; \
+		cat $(ECO_METAL_TEST)/link.err; exit 1; }
+	@used=$$($(check_metal_report) spares-used $(ECO_METAL_TEST)/maps/report.json) || exit 1; \
+		echo "eco-metal-test: the change maps onto $$used spares with no cell added or removed, two flops stay out of the chains on request,"
+	@echo "eco-metal-test: and an xor2 between two new flops 172 um apart and a third flop of the slow clock are refused;"
+	@echo "eco-metal-test: the xor2 maps once links between spares of the change may run 200 um"

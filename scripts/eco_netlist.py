@@ -1442,7 +1442,9 @@ class Eco:
             start, entry, inverted = self.private_chain(target, target_pin)
             edited = self.realise_inverted(new_net) if inverted else self.realise(new_net)
             source = self.model.driver.get(edited)
-            if start is not None and edited in self.added_nets and source[0] in self.gates:
+            # A new cone that reads the standing net itself keeps its driver, or
+            # the net would feed itself.
+            if start is not None and self.private(start) and edited in self.added_nets and source[0] in self.gates:
                 self.redrive(start, edited)
             else:
                 self.attach(entry[0], entry[1], new_net, edited)
@@ -1984,6 +1986,13 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files with the sizes of the DEF's cells (metal-only)")
     parser.add_argument("--distance", type=float, default=120.0,
                         help="longest new connection in um, Manhattan between cell centres (metal-only)")
+    parser.add_argument("--link-distance", type=float,
+                        help="longest connection in um between two spares of the change, where sign-off judges its "
+                             "slew and timing (metal-only; default --distance)")
+    parser.add_argument("--order", choices=("known", "leaf", "constrained"), default="known",
+                        help="which gate takes its spares next: the one with the most placed links; the same, with "
+                             "the leaf of a new flop whose siblings stand close together counted as a link; or, with "
+                             "that leaf, the one with the fewest free spares in reach among those (metal-only)")
     parser.add_argument("--non-scan-flops", action="store_true",
                         help="leave the reused spare flops out of the scan chains (metal-only)")
     args = parser.parse_args()

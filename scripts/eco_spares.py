@@ -1,6 +1,7 @@
 import collections
 import os
 import re
+import sys
 
 import eco_netlist as core
 
@@ -468,6 +469,7 @@ class Item:
         self.function = function
         self.master = master
         self.options = []
+        self.local = None
         self.composition = None
         self.spares = {}
         self.inputs = {}
@@ -488,7 +490,12 @@ class MetalOnly:
         if args.distance <= 0:
             raise core.InputError("--distance must be positive")
         self.limit = args.distance
+        self.link_limit = args.link_distance if args.link_distance is not None else args.distance
+        if self.link_limit < self.limit:
+            raise core.InputError("--link-distance must be at least --distance")
         self.non_scan = args.non_scan_flops
+        self.constrained_first = args.order == "constrained"
+        self.leaf_links = args.order in ("leaf", "constrained")
         self.library = library
         self.layout = Layout(args.spares_def, args.lef)
         self.cells = representatives(library)
@@ -500,6 +507,7 @@ class MetalOnly:
         self.masters = {name: instance.master for name, instance in routed.instances.items()}
         self.nets_before = {net for pins in self.snapshot.values() for net in pins.values()} | routed.port_nets
         self.undriven_before = {net for net, loads in routed.loads.items() if loads and net not in routed.driver}
+        self.loads_before = {net: len(loads) for net, loads in routed.loads.items()}
         self.find_spares(routed)
         for spare in self.free_spares():
             routed.remove(spare.name)
@@ -636,14 +644,34 @@ class MetalOnly:
         """(whether every link lies within the distance, the longest link in um)."""
         worst = 0.0
         fits = True
-        for mode, places, *_ in links:
-            lengths = [distance(place, other) for found in places if found for other in found]
-            if not lengths:
+        for mode, places, *rest in links:
+            limits = self.link_limits(rest, len(places))
+            ends = [(max(distance(place, other) for other in found), limit)
+                    for found, limit in zip(places, limits) if found]
+            if not ends:
                 continue
-            length = min(lengths) if mode == "any" else max(lengths)
+            if mode == "any":
+                length = min(length for length, _ in ends)
+                within = any(length <= limit for length, limit in ends)
+            else:
+                length = max(length for length, _ in ends)
+                within = all(length <= limit for length, limit in ends)
             worst = max(worst, length)
-            fits = fits and length <= self.limit
+            fits = fits and within
         return fits, worst
+
+    def link_limits(self, rest, count):
+        """The longest each end of a link may run: to a spare of the change the
+        link distance, to a standing cell the planning distance."""
+        if not rest:
+            return [self.limit] * count
+        key, endpoints = rest[0], rest[1] if len(rest) > 1 else [None] * count
+        if key == ("inner",):
+            return [self.link_limit] * count
+        if key[0] in ("input", "output"):
+            return [self.link_limit if isinstance(endpoint, tuple) and endpoint[0] in self.items else self.limit
+                    for endpoint in endpoints]
+        return [self.limit] * count
 
     @staticmethod
     def middle(links):
@@ -667,7 +695,19 @@ class MetalOnly:
                 mode, places = self.resolve(link)
                 known = sum(1 for place in places if place)
                 count += min(known, 1) if mode == "any" else known
+        if self.leaf_links and item.kind == "flop" and self.local_leaf(item):
+            count += 1
         return count
+
+    def local_leaf(self, item):
+        """Whether a flop's siblings stand close together, as on one clock gate's
+        leaf, so that they place it as a link would."""
+        if item.local is None:
+            places = [self.layout.cell(core.database_name(sibling)) for sibling in item.siblings]
+            item.local = bool(places) and (max(place.x for place in places) - min(place.x for place in places)
+                                           + max(place.y for place in places) - min(place.y for place in places)
+                                           <= 2 * self.limit)
+        return item.local
 
     def choose(self, function, links, taken, fallback, bridging=False):
         """(spare, bridges): the free spare of a function nearest to the middle of its
@@ -685,7 +725,9 @@ class MetalOnly:
 
         # A spare within the distance of every fixed link is within it of their
         # centre too, since the Manhattan ball is convex.
-        fixed = [place for mode, found, *_ in links if mode == "all" for entry in found if entry for place in entry]
+        fixed = [place for mode, found, *rest in links if mode == "all"
+                 for entry, limit in zip(found, self.link_limits(rest, len(found))) if entry and limit == self.limit
+                 for place in entry]
         if fixed and all(place.box is None for place in fixed):
             middle_of_fixed = centre(fixed)
             candidates = [spare for spare in candidates if distance(middle_of_fixed, spare.place) <= self.limit]
@@ -699,13 +741,17 @@ class MetalOnly:
         A link to a gate or flop of the change counts once it has its spare."""
         found = []
         for mode, places, key, endpoints in links:
-            lengths = [distance(spare.place, other) for entry in places if entry for other in entry]
-            if not lengths or (min(lengths) if mode == "any" else max(lengths)) <= self.limit:
+            if self.fits(spare.place, [(mode, places, key, endpoints)])[0]:
                 continue
             if mode == "any" or key[0] not in ("input", "output"):
                 return None
-            far = [(endpoint, entry) for endpoint, entry in zip(endpoints, places)
-                   if entry and max(distance(spare.place, other) for other in entry) > self.limit]
+            limits = self.link_limits([key, endpoints], len(places))
+            far = [(endpoint, entry, limit) for endpoint, entry, limit in zip(endpoints, places, limits)
+                   if entry and max(distance(spare.place, other) for other in entry) > limit]
+            # a link between two spares of the change is never bridged here
+            if any(limit > self.limit for _, _, limit in far):
+                return None
+            far = [(endpoint, entry) for endpoint, entry, _ in far]
             ends = [place for _, entry in far for place in entry]
             sources, loads = (ends, [spare.place]) if key[0] == "input" else ([spare.place], ends)
             buffer = self.buffer_item(sources, loads, taken)
@@ -843,6 +889,11 @@ class MetalOnly:
         while waiting:
             # ties go to the first name
             name = max(waiting, key=lambda name: self.known(self.items[name]))
+            if self.constrained_first:
+                placed = [other for other in waiting if self.known(self.items[other]) > 0]
+                if placed:
+                    name = min(placed, key=lambda other: (-self.known(self.items[other]),
+                                                          self.choices(self.items[other], taken), other))
             item = self.items[name]
             if self.known(item) == 0:
                 # a flop that reaches no placed cell goes by its siblings alone
@@ -852,6 +903,14 @@ class MetalOnly:
                 name = flops[0]
                 item = self.items[name]
             chosen = self.map_item(item, taken)
+            if os.environ.get("ECO_SPARES_TRACE"):
+                print("plan: %s %s -> %s" % (core.database_name(name), item.function,
+                      " ".join(spare.name for spare in (chosen or {}).values())), file=sys.stderr)
+            if not chosen and os.environ.get("ECO_SPARES_TRACE"):
+                for link in self.links(item, None, {}) if item.kind == "flop" else []:
+                    print("plan:   link %s %s %s" % (link[0], link[2], [
+                        (str(endpoint)[:60], [(round(place.x), round(place.y)) for place in entry] if entry else None)
+                        for endpoint, entry in list(zip(link[3], link[1]))[:4]]), file=sys.stderr)
             if not chosen:
                 raise Refused(self.refusal(item, taken))
             item.spares = chosen
@@ -859,6 +918,18 @@ class MetalOnly:
             taken.update(spare.name for bridge in item.bridges for spare in bridge.spares.values())
             waiting.remove(name)
         self.taken = taken
+
+    def choices(self, item, taken):
+        """Free spares of an item's own function, or of its compositions' functions,
+        that its known links leave it."""
+        if item.kind == "flop":
+            functions = {FLOP_SPARE}
+            links = self.links(item, None, {})
+        else:
+            functions = {node[0] for composition in item.options for node in composition.nodes}
+            links = [self.resolve(link) for link in list(item.inputs.values()) + list(item.outputs.values()) if link]
+        return sum(1 for function in functions for spare in self.available.get(function, [])
+                   if spare.name not in taken and self.fits(spare.place, links)[0])
 
     # long connections of standing cells
 
@@ -1171,8 +1242,9 @@ class MetalOnly:
         for name in sorted(self.taken):
             instance = model.instances[name]
             problems += ["%s/%s is not connected" % (name, pin) for pin in model.cell(name).inputs if pin not in instance.pins]
+        # the base revision ties a few nets past the limit, which the change must not add to
         problems += ["tie net %s has %d loads" % (net, len(model.loads.get(net, ()))) for net in sorted(self.ties)
-                     if len(model.loads.get(net, ())) > TIE_LOADS]
+                     if len(model.loads.get(net, ())) > max(TIE_LOADS, self.loads_before.get(net, 0))]
         undriven = {net for net, loads in model.loads.items() if loads and net not in model.driver}
         problems += ["net %s has loads and no driver" % net for net in sorted(undriven - self.undriven_before)]
 
@@ -1183,7 +1255,8 @@ class MetalOnly:
             for load in loads:
                 length = distance(start, self.place(load)[0])
                 longest = max(longest, length)
-                if length > self.limit:
+                inner = source[0] in self.taken and load[0] in self.taken
+                if length > (self.link_limit if inner else self.limit):
                     problems.append("net %s runs %.1f um from %s to %s" % (
                         core.database_name(net), length, "/".join(source), "/".join(load)))
 
@@ -1307,6 +1380,7 @@ class MetalOnly:
         free_after = collections.Counter(spare.function for spare in self.free_spares() if spare.name not in self.taken)
         return {
             "distance_um": self.limit,
+            "link_distance_um": self.link_limit,
             "groups": len(self.groups),
             "spares": len(self.spares),
             "spares_free_before": len(self.free_spares()),
