@@ -1,0 +1,65 @@
+{
+  "top": "egret_cet",
+  "files": [
+    "build/metal/rtl/egret_pkg.sv",
+    "build/metal/rtl/egret_sync.sv",
+    "build/metal/rtl/egret_reset_sync.sv",
+    "build/metal/rtl/egret_clock_gate.sv",
+    "build/metal/rtl/egret_table_register.sv",
+    "build/metal/rtl/egret_cell_fifo.sv",
+    "build/metal/rtl/egret_front_end.sv",
+    "build/metal/rtl/egret_coef_ram.sv",
+    "build/metal/rtl/egret_loss_count.sv",
+    "build/metal/rtl/egret_loss_merge.sv",
+    "build/metal/rtl/egret_config.sv",
+    "build/metal/rtl/egret_multiplier.sv",
+    "build/metal/rtl/egret_equalizer.sv",
+    "build/metal/rtl/egret_pilot_former.sv",
+    "build/metal/rtl/egret_interpolator.sv",
+    "build/metal/rtl/egret_grid_ram.sv",
+    "build/metal/rtl/egret_time_predictor.sv",
+    "build/metal/rtl/egret_estimator.sv",
+    "build/metal/rtl/egret_core.sv",
+    "build/metal/rtl/egret_output.sv",
+    "build/metal/rtl/egret_cet.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "in_clk", "period_ns": 13.672, "target_ns": 13.672}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "in_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "egret_cet_tb",
+    "files": ["build/metal/tb/egret_cet_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=frames +gaps=10",
+      "+test=pilots +sink=random +seed=3",
+      "+test=backtoback +sink=random +seed=5",
+      "+test=config_1_2 +gaps=30 +sink=random +seed=7",
+      "+test=restart +phase=6",
+      "+test=input_reset +fill_at_cut +phase=3",
+      "+test=resets +then=fixed_resets +fixed_reports=5",
+      "+test=stagger +stagger +phase=5 +ready_within=16",
+      "+test=random_start +random_start +seed=11 +verilator+rand+reset+2",
+      "+test=doppler +then=fixed_ramp +fixed_reports=9",
+      "+test=workload +sink=workload",
+      "+test=pilots_tracking +then=sparse_acquisition",
+      "+test=loss_count +phase=2 +loss_reads=340",
+      "+test=loss_count_fifo +fill_at_cut +all_cuts_filled +phase=4 +loss_reads=4",
+      "+test=loss_count_resets +offer_at_reset +reset_at_answer +phase=1 +loss_reads=6"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/egret_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow.mk", "sdc": ["constraints/egret_cet.sdc"]},
+  "goal": {"figure": "bench_cycles_per_cell", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

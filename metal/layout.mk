@@ -1,0 +1,80 @@
+# Release 1.5: LOSS_COUNT as a metal-only change on the release 1.4 base
+# revision. The patched RTL is synthesized by the released script, and its
+# changed cones are mapped onto the base revision's spare cells.
+
+METAL_SYNTH_BUILD = $(METAL_BUILD)/synth
+METAL_NETLIST = $(METAL_SYNTH_BUILD)/$(TOP).v
+METAL_EDIT_BUILD = $(METAL_BUILD)/netlist
+METAL_FLOW_BUILD = $(METAL_BUILD)/flow
+
+.PHONY: metal-synth metal-netlist
+
+# Synthesis in three runs: the release 1.2 RTL again, whose netlist must be
+# the released one, for the record of its choices; the LOSS_COUNT module alone
+# from the spare groups' functions; and the patched RTL built as that record
+# tells, with the module's netlist kept.
+METAL_MODULES = egret_loss_count egret_loss_merge
+METAL_KEPT_CELLS = u_loss_count u_loss_merge
+METAL_MODULE_NETLISTS = $(foreach module,$(METAL_MODULES),$(METAL_SYNTH_BUILD)/$(module)/$(module).v)
+METAL_CHOICES = $(METAL_SYNTH_BUILD)/released/reports/choices.txt
+METAL_SYNTH_ENV = SYNTH_TAPS=$(TAPS) SYNTH_SDC=$(SDC) DONT_USE_LIST=$(DONT_USE_LIST) THREADS=$(THREADS)
+
+# The counter takes the functions of the spare groups at their drives. The
+# merge takes OR gates, which inverters, buffers and NAND gates must be
+# offered beside, so that each answer bit meets its count bit in one gate.
+METAL_CELLS_egret_loss_count = inv_1 buf_2 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 a22o_1 dfrtp_1 conb_1
+METAL_CELLS_egret_loss_merge = inv_1 buf_2 nand2_1 or2_1
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_SYNTH_BUILD)/released/synth.inputs: $(ECO_SOURCES) $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
+	@mkdir -p $(METAL_SYNTH_BUILD)/released
+	@$(STAMP) $@ tools/synth_metal.tcl $(SDC) $(DONT_USE_LIST) $(MACRO_LIBS) $(ECO_RTL_FILES) TAPS=$(TAPS)
+
+$(METAL_CHOICES): $(METAL_SYNTH_BUILD)/released/synth.inputs $(ECO_NETLIST)
+	@echo "synthesis: $(TOP) with the release 1.2 patch, for its record of choices"
+	@SYNTH_RUN=released SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_OUT=$(METAL_SYNTH_BUILD)/released/$(TOP).v \
+	SYNTH_REPORTS=$(METAL_SYNTH_BUILD)/released/reports $(METAL_SYNTH_ENV) \
+	$(call run_metal_synthesis,$(METAL_SYNTH_BUILD)/released/synth.log) || { tail -20 $(METAL_SYNTH_BUILD)/released/synth.log; exit 1; }
+	@cmp -s $(METAL_SYNTH_BUILD)/released/$(TOP).v $(ECO_NETLIST) \
+		|| { echo "metal-synth: the release 1.2 RTL no longer gives the released netlist $(ECO_NETLIST)"; rm -f $@; exit 1; }
+
+# $(call metal_module,MODULE)
+define metal_module
+$(METAL_SYNTH_BUILD)/$(1)/synth.inputs: $(METAL_SOURCES) $(DONT_USE_LIST) FORCE
+	@mkdir -p $(METAL_SYNTH_BUILD)/$(1)
+	@$$(STAMP) $$@ tools/synth_metal.tcl $(DONT_USE_LIST) $(METAL_BUILD)/rtl/$(1).sv CELLS="$(METAL_CELLS_$(1))"
+
+$(METAL_SYNTH_BUILD)/$(1)/$(1).v: $(METAL_SYNTH_BUILD)/$(1)/synth.inputs
+	@echo "synthesis: $(1) from the spare functions"
+	@SYNTH_RUN=module SYNTH_TOP=$(1) SYNTH_FILES="$(METAL_BUILD)/rtl/$(1).sv" SYNTH_CELLS="$(METAL_CELLS_$(1))" SYNTH_OUT=$$@ \
+	SYNTH_REPORTS=$(METAL_SYNTH_BUILD)/$(1)/reports $(METAL_SYNTH_ENV) \
+	$$(call run_metal_synthesis,$(METAL_SYNTH_BUILD)/$(1)/synth.log) || { tail -20 $(METAL_SYNTH_BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+$(foreach module,$(METAL_MODULES),$(eval $(call metal_module,$(module))))
+
+$(METAL_SYNTH_BUILD)/synth.inputs: $(METAL_SOURCES) $(METAL_MODULE_NETLISTS) $(METAL_CHOICES) $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
+	@mkdir -p $(METAL_SYNTH_BUILD)
+	@$(STAMP) $@ tools/synth_metal.tcl $(SDC) $(DONT_USE_LIST) $(MACRO_LIBS) $(METAL_RTL_FILES) $(METAL_MODULE_NETLISTS) \
+		$(METAL_CHOICES) TAPS=$(TAPS)
+
+$(METAL_NETLIST): $(METAL_SYNTH_BUILD)/synth.inputs
+	@echo "synthesis: $(TOP) with the release 1.2 and 1.5 patches, TAPS=$(TAPS)"
+	@SYNTH_RUN=design SYNTH_TOP=$(TOP) SYNTH_FILES="$(filter-out $(METAL_MODULES:%=$(METAL_BUILD)/rtl/%.sv),$(METAL_RTL_FILES))" \
+	SYNTH_KEPT="$(METAL_MODULE_NETLISTS)" SYNTH_KEPT_CELLS="$(METAL_KEPT_CELLS)" SYNTH_LIKE=$(METAL_CHOICES) SYNTH_OUT=$@ SYNTH_REPORTS=$(METAL_SYNTH_BUILD)/reports \
+	$(METAL_SYNTH_ENV) $(call run_metal_synthesis,$(METAL_SYNTH_BUILD)/synth.log) || { tail -20 $(METAL_SYNTH_BUILD)/synth.log; exit 1; }
+
+# changed cones mapped onto the base revision's spares
+metal-netlist: $(METAL_EDIT_BUILD)/edits.tcl
+
+$(METAL_EDIT_BUILD)/edits.inputs: $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_NETLIST) $(SPARE_FINAL_DEF) FORCE
+	@mkdir -p $(METAL_EDIT_BUILD)
+	@$(STAMP) $@ scripts/eco_netlist.py scripts/eco_spares.py $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_NETLIST) \
+		$(SPARE_FINAL_DEF) $(STD_LIB) $(DONT_USE_LIST)
+
+$(METAL_EDIT_BUILD)/edits.tcl: $(METAL_EDIT_BUILD)/edits.inputs
+	$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST) --new $(METAL_NETLIST) --routed $(SPARE_FINAL_NETLIST) \
+		--macro-liberty $(MACRO_LIBS) --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --ignore-port scan_out \
+		--substitution-share 0 --link-distance 240 --order constrained --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
+		> $(METAL_EDIT_BUILD)/eco_netlist.log 2>&1 || { tail -20 $(METAL_EDIT_BUILD)/eco_netlist.log; exit 1; }
