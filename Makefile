@@ -13,6 +13,9 @@ include eco/layout.mk
 include spare/layout.mk
 include spare/report.mk
 include eco/metal.mk
+include metal/sources.mk
+include metal/layout.mk
+include metal/bench.mk
 include flow/dft.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture

@@ -669,3 +669,44 @@ times, or in the chain counts of the ECO. The reviewer noted that one clock a
 pattern cannot test the crossings, the reset paths, the port paths or the
 paths into and out of the macros at speed, which the specification does not
 claim.
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds LOSS_COUNT (Egret-CET interface, section Loss count) to the
+release 1.4 base revision as a change in metal alone. A reviewer who had the
+requirements, the plan and the release 1.4 documents worked limits, errors and
+mode changes through it. The rows below are the findings on the function and
+its bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M2
+     - serious
+     - A write to 0x00F waits in the FIFO when in_rst_n discards it, and the
+       cause-1 loss report follows. The hardware then reads 2, while a rule
+       that counts from the last write in the input stream gives 1, so a bench
+       written from that rule fails correct RTL. A write accepted just after
+       core_rst_n falls is discarded in the same way.
+     - The count runs from the last write that the core carried out, and a
+       discarded write clears nothing. A read counts every loss report ahead
+       of its answer, also one still in the pipeline when the read is
+       answered.
+     - bench runs test=loss_count_fifo and test=loss_count_resets, reads just
+       after a loss in test=loss_count
+   * - M6
+     - minor
+     - A partial decode of 0x00F that aliases 0x00E, 0x010, 0x08F, 0x40F or
+       ignores the read bit passes every other listed case.
+     - Bench cases read and write each of these addresses, every other
+       single-bit neighbour of 0x00F, and 0x00F with ci_index[11] each way,
+       with the count at 6.
+     - bench run test=loss_count, mutants partial_decode and read_clears of
+       make metal-mutants

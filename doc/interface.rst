@@ -450,6 +450,104 @@ s + 1 counts in s.
      - every report gives the fixed classes as used and next, and
        DEFAULT_CLASS reads back with bit 8 set
 
+Loss count
+~~~~~~~~~~
+
+Release 1.5 adds LOSS_COUNT, a status register at the free address 0x00F that
+counts the loss reports sent by the core. In release 1.4 and every release
+before it, 0x00F holds no register, so a read of it returns 0 and a write to it
+is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Meaning
+   * - 0x00F
+     - LOSS_COUNT
+     - [7:0] loss reports, [15:8] 0
+     - 0x0000
+     - loss reports of either cause since the last core reset or write to
+       0x00F, up to 255
+
+LOSS_COUNT has no written or active copy. A read returns the live count, and a
+symbol start leaves it unchanged. Each loss report adds one, whether its cause
+is an input reset (1) or an out-of-order cell (2), and at 255 the count stays
+until it is cleared. A write to 0x00F clears it, whatever the value written. Only the
+full address reaches the register: a write clears it when ci_index is exactly
+0x00F and a read request returns it when ci_index is exactly 0x80F, so the
+addresses that differ from 0x00F in any one bit (0x00E, 0x08F and 0x40F, for
+example) and 0x010 keep their own meaning, and a read never clears the count.
+
+The count follows stream order. A read of 0x00F returns the number of loss
+reports that leave on the output ahead of the read's own status packet, counted
+from the later of the last core reset and the last write to 0x00F that the core
+carried out ahead of the read, up to 255. The count includes every loss report
+ahead of the read, also the report of an out-of-order cell that is the word just
+before the read, which may still be in the core's pipeline when the read is
+answered.
+
+A word takes its place in this order only if the core carries it out. The core
+carries out every word that it takes from the FIFO before a reset reaches it,
+and sends that word's outputs ahead of an input reset's loss report. A word
+still in the FIFO when the core flushes it is discarded, so a discarded write
+clears nothing and a discarded read request is not answered. Because the core
+sees in_rst_n through its synchronizer, a word accepted just before in_rst_n
+falls may be carried out or discarded, and either outcome is correct. The
+resets act on the count as follows:
+
+* core_rst_n alone clears LOSS_COUNT and sends no loss report.
+* in_rst_n alone keeps LOSS_COUNT. Its loss report (cause 1), which is sent
+  unless the core was already dropping cells, counts like any other.
+* Both together clear LOSS_COUNT and send no loss report.
+
+In test mode the count's flip-flops follow the rules of the other core
+registers with a reset value (Egret-CET design specification, section Test
+modes). They are core_clk scan flip-flops, a capture pulse updates them from the
+loaded state as in functional operation, and a slow capture pattern that pulses
+core_rst_n clears them.
+
+In the table below, N is the count before the words listed. The outcome
+holds for a loss report of either cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream positions
+     - Outcome
+   * - an out-of-order cell, then a write to 0x00F
+     - the write clears the cell's report, and a read after both returns 0
+   * - a write to 0x00F, then an out-of-order cell
+     - a read after both returns 1
+   * - an out-of-order cell, then a read of 0x00F
+     - the read returns N + 1
+   * - a read of 0x00F, then an out-of-order cell
+     - the read returns N, and the next read N + 1
+   * - a read of 0x00F that the core takes before an input reset reaches it
+     - the read returns N and its answer leaves ahead of the loss report, so
+       the next read returns N + 1
+   * - a write to 0x00F, then a read of 0x00F, both taken by the core before an
+       input reset reaches it
+     - the read returns 0, and a read after the reset returns 1
+   * - a write to 0x00F still in the FIFO when an input reset flushes it
+     - the write clears nothing, and a read after the reset returns N + 1
+   * - a read of 0x00F still in the FIFO when an input reset flushes it
+     - the read is not answered, and a read after the reset returns N + 1
+   * - a read of 0x00F as the first word after an input reset
+     - the read returns N + 1, or N if the core was dropping cells
+   * - a write or read of 0x00F accepted in the in_clk edges after core_rst_n
+       falls, or still in the FIFO at the core reset
+     - the flush discards it, so the write clears nothing and the read is not
+       answered, and the count runs from 0 after the reset
+   * - more than 255 loss reports
+     - the count stays at 255, and bits 15:8 read 0
+   * - a symbol start, a restart after a pattern change, or a write to any
+       other address, between two reads of 0x00F
+     - both reads return the same count if no loss report comes between them
+
 Status packets
 --------------
 
@@ -562,3 +660,5 @@ Where requests meet
        holding register
    * - an input reset and a word in the FIFO
      - the word is discarded, and a read request in it is not answered
+   * - a loss report and a read or write of LOSS_COUNT
+     - in stream order (see Loss count)

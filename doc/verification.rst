@@ -245,6 +245,72 @@ CI runs the ECO's sources and the lock, design and bench checks of the ECO's
 sign-off configuration on every landing, beside those of the release 1.1
 configuration.
 
+Release 1.5 runs
+----------------
+
+Release 1.5 adds LOSS_COUNT (Egret-CET interface, section Loss count). Its
+bench runs the patched RTL and testbench under build/metal in the twelve runs
+of release 1.2 and in the three runs below, whose cases the model writes for
+release 1.5. Every earlier case that the bench runs gives the same outputs
+under release 1.5, since none of them reads 0x00F after a loss report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+     - Review findings
+   * - test=loss_count, phase=2, loss_reads=340
+     - the reset value, losses by each kind of out-of-order cell, clears by
+       0x0000 and 0xffff, a write and a loss next to each other both ways
+       round, reads just before and just after a loss, reads and writes of
+       0x00e, 0x010, 0x08f, 0x40f and the other single-bit neighbours of
+       0x00f, and of 0x00f with ci_index[11] each way, reads around a symbol
+       start and a pattern change, 300 losses with a read after each
+       (saturation and bits 15:8), eight input resets each cut after a read,
+       one at each phase, an input reset while dropping, a core reset and
+       both resets together
+     - M6
+   * - test=loss_count_fifo, fill_at_cut, all_cuts_filled, phase=4,
+       loss_reads=4
+     - a write and a read of 0x00f sent last before an input reset with the
+       FIFO full, both discarded, and a write carried out before an input
+       reset
+     - M2
+   * - test=loss_count_resets, offer_at_reset, reset_at_answer, phase=1,
+       loss_reads=6
+     - a write and a read of 0x00f accepted in the in_clk edges just after
+       core_rst_n falls, both discarded, and two input resets while the
+       answer to a read of 0x00f waits at the output, one of them after a
+       write
+     - M2
+
+Three options place a word exactly against a reset. With ``+offer_at_reset``
+the last word before each core reset is offered as core_rst_n falls and must
+be accepted in the three in_clk edges that follow. With ``+reset_at_answer``
+the last word before each input reset must be a read request, the sink holds
+co_ready low once its answer reaches the output, and the reset falls while the
+answer waits there. With ``+all_cuts_filled`` a cut that does not find the
+FIFO full fails the run. The words that such a run keeps from the core are
+queued in the case: they stand last in their segment without outputs, and the
+model does not carry them out. Read requests may stand among the last 32 words
+before a cut, since a read lost in the FIFO changes no state.
+
+Besides the word comparison, the bench keeps its own count of the loss reports
+that leave on the output, cleared at each core reset and at each write to
+0x00F ahead of the output, and checks every answer to a read of 0x00F against
+it. A read whose count a cut leaves open, after a write that may or may not
+have been carried out, is not judged. ``+loss_reads`` gives the least number
+of reads that the run must judge.
+
+``make metal-mutants`` makes eight mutants of the new logic, each by one sed on
+a copy of the patched RTL, and passes only when every mutant builds and fails
+at least one of the three runs and the unmutated copy passes all three. The
+mutants remove the saturation, ignore the clear, hold count bit 7 at 0, hold
+bit 2 of the answer at 1, count only loss reports of cause 2, count
+configuration words in place of loss reports, decode only ci_index[6:0], and
+clear the count on a read.
+
 Loop assertion
 --------------
 

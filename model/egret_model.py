@@ -36,10 +36,12 @@ WORKING_REGISTERS = (
 REGISTER_MASK = {address: mask for address, _, mask, _ in WORKING_REGISTERS}
 REGISTER_RESET = {address: value for address, _, _, value in WORKING_REGISTERS}
 
-# release 1.2 adds DEFAULT_CLASS bit 8 (FIXED)
-RELEASES = ("1.1", "1.2")
+# release 1.2 adds DEFAULT_CLASS bit 8 (FIXED), release 1.5 the status register LOSS_COUNT
+RELEASES = ("1.1", "1.2", "1.5")
 RELEASE_1_1_MASK = dict(REGISTER_MASK)
 RELEASE_1_1_MASK[0x005] = 0x00FF
+LOSS_COUNT = 0x00F
+LOSS_COUNT_LIMIT = 255
 
 FRAME_COEFFICIENT_RESET = (0x4000, 0x0000, 0x4000, 0x0000)
 
@@ -122,10 +124,11 @@ class EgretModel:
         if taps not in (12, 14, 16):
             raise ValueError("TAPS must be 12, 14 or 16")
         if release not in RELEASES:
-            raise ValueError("release must be 1.1 or 1.2")
+            raise ValueError("release must be 1.1, 1.2 or 1.5")
         self.taps = taps
         self.release = release
         self.register_mask = RELEASE_1_1_MASK if release == "1.1" else REGISTER_MASK
+        self.has_loss_count = release == "1.5"
         self.trace = trace
         self.coefficient_memory = [0] * 256
         self.tap_holding = 0
@@ -158,6 +161,7 @@ class EgretModel:
         self.time_in_use = (0x4000, 0, 0x2000) + FRAME_COEFFICIENT_RESET
         self.time_next = self.time_in_use
         self.sample_store = [None] * 289
+        self.loss_count = 0
         self._clear_estimator()
 
     def core_reset(self):
@@ -167,7 +171,7 @@ class EgretModel:
     def input_reset(self):
         outputs = []
         if self.state != "dropping":
-            outputs.append(self._status(STATUS_LOSS, 0, LOSS_INPUT_RESET))
+            outputs.append(self._loss_report(0, LOSS_INPUT_RESET))
         self.state = "dropping"
         return outputs
 
@@ -202,7 +206,9 @@ class EgretModel:
         return []
 
     def write_register(self, address, value):
-        if address in self.register_mask:
+        if address == LOSS_COUNT and self.has_loss_count:
+            self.loss_count = 0
+        elif address in self.register_mask:
             self.written[address] = value & self.register_mask[address]
         elif 0x006 <= address <= 0x009:
             self.frame_coefficients[address - 0x006] = value
@@ -222,6 +228,8 @@ class EgretModel:
                 self.tap_holding = value
 
     def read_register(self, address):
+        if address == LOSS_COUNT and self.has_loss_count:
+            return self.loss_count
         if address in self.register_mask:
             return self.written[address]
         if 0x006 <= address <= 0x009:
@@ -276,7 +284,12 @@ class EgretModel:
 
     def _lose(self, index):
         self.state = "dropping"
-        return [self._status(STATUS_LOSS, index, LOSS_ORDER)]
+        return [self._loss_report(index, LOSS_ORDER)]
+
+    # loss report, counted
+    def _loss_report(self, index, cause):
+        self.loss_count = min(LOSS_COUNT_LIMIT, self.loss_count + 1)
+        return self._status(STATUS_LOSS, index, cause)
 
     # symbol start
 

@@ -9,7 +9,8 @@ CASE_FOLDER = os.path.join("tests", "cases")
 CONFIG = 0x10
 READ = 0x800
 OUT_STATUS = 0x10
-# words before a cut that must hold no configuration word, frame start or change of dropping
+# words before a cut that must hold no configuration word but a read request, no frame start and no
+# change of dropping
 CUT_MARGIN = 32
 
 QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
@@ -23,6 +24,7 @@ class Segment:
         self.words = []
         self.outputs = []
         self.dropping = []
+        self.queued = 0
 
 
 class Case:
@@ -58,13 +60,28 @@ class Case:
                 self.word(*extra)
             self.word(flags, index, data)
 
-    def reset(self, event):
+    def reset(self, event, queued=(), answered=False):
+        """A reset after the words so far. The queued words are sent last and are still in the FIFO
+        when the reset comes, so the core never carries them out. With answered, the last word is a
+        read request whose answer waits at the output when the reset comes."""
         segment = self.segment
-        tail = segment.words[-CUT_MARGIN:]
-        if any(flags & (CONFIG | 0x04) for flags, _, _ in tail):
-            raise AssertionError(f"{self.name}: configuration word or frame start before a cut")
-        if len(set(segment.dropping[-CUT_MARGIN:])) > 1:
-            raise AssertionError(f"{self.name}: dropping changes before a cut")
+        if answered:
+            if event != "in" or not is_read(segment.words[-1]):
+                raise AssertionError(f"{self.name}: an answered cut needs an input reset after a read request")
+        else:
+            tail = [word for word in segment.words[-CUT_MARGIN:] if not is_read(word)]
+            if any(flags & (CONFIG | 0x04) for flags, _, _ in tail):
+                raise AssertionError(f"{self.name}: configuration word or frame start before a cut")
+            if len(set(segment.dropping[-CUT_MARGIN:])) > 1:
+                raise AssertionError(f"{self.name}: dropping changes before a cut")
+        if queued and (answered or event == "both" or segment.dropping[-1]):
+            raise AssertionError(f"{self.name}: queued words need a cut of running cells by one reset")
+        if event == "core" and len(queued) > 1:
+            raise AssertionError(f"{self.name}: a core reset holds back one queued word")
+        for word in queued:
+            segment.words.append(word)
+            segment.dropping.append(segment.dropping[-1])
+        segment.queued = len(queued)
         cut = len(segment.words)
         if event == "in":
             outputs = self.model.input_reset()
@@ -86,7 +103,7 @@ class Case:
         replayed = []
         for number, segment in enumerate(self.segments):
             outputs = [output + (-1,) for output in events[segment.event]()] if number else []
-            for word, (flags, index, data) in enumerate(segment.words):
+            for word, (flags, index, data) in enumerate(segment.words[:len(segment.words) - segment.queued]):
                 outputs += [output + (word,) for output in model.feed(flags, index, data)]
             replayed.append(outputs)
         return replayed
@@ -130,6 +147,11 @@ class Case:
                     lines.append(output_line(pending))
                     pending = next(outputs, None)
         return "\n".join(lines) + "\n"
+
+
+def is_read(word):
+    flags, index, _ = word
+    return bool(flags & CONFIG) and bool(index & READ)
 
 
 def output_line(output):
@@ -681,6 +703,251 @@ def case_fixed_resets(taps):
     return case
 
 
+LOSS_COUNT = 0x00F
+LOSS_REPORT = OUT_STATUS | 2
+# single-bit neighbours of 0x00F, which a partial decode would alias with it
+LOSS_COUNT_ALIASES = (0x00E, 0x00D, 0x00B, 0x007, 0x01F, 0x02F, 0x04F, 0x08F, 0x10F, 0x20F, 0x40F, 0x010)
+
+
+def order_loss(case, cells, kind):
+    """A frame start that restarts the core, then an out-of-order cell: a second symbol start, an
+    index jump or a symbol end before Kmax."""
+    start, second = cells[0], cells[1]
+    case.word(*start)
+    if kind == 0:
+        case.word(*start)
+    elif kind == 1:
+        case.word(second[0], 3, second[2])
+    else:
+        case.word(second[0] | 0x02, 1, second[2])
+    if case.segment.outputs[-1][0] != LOSS_REPORT:
+        raise AssertionError(f"{case.name}: no loss report from the out-of-order cell")
+
+
+def expect_count(case, value):
+    case.read(LOSS_COUNT)
+    answer = case.segment.outputs[-1]
+    if answer[:2] != (OUT_STATUS, READ | LOSS_COUNT) or answer[3] != value:
+        raise AssertionError(f"{case.name}: LOSS_COUNT reads {answer[3]}, expected {value}")
+
+
+def loss_count_tables(case, tables, waveform):
+    program(case, tables, waveform, default_class=0x00, min_terms=0xFFF, classes=[0])
+
+
+def case_loss_count(taps):
+    case = Case("loss_count", taps, "1.5")
+    case.features = [
+        "LOSS_COUNT (0x00f): reset value; losses by each kind of out-of-order cell; a write and a",
+        "loss in neighbouring stream positions both ways round, a read just after a loss and just",
+        "before one; reads and writes of every single-bit neighbour of 0x00f (0x00e, 0x00d, 0x00b,",
+        "0x007, 0x01f, 0x02f, 0x04f, 0x08f, 0x10f, 0x20f, 0x40f) and of 0x010, with the count at 6;",
+        "2K PP2 symbols with reads around a symbol end and start, and around a pattern change and",
+        "the restart that it causes; eight input resets 48 cells into a symbol, each cut after a read",
+        "request, so that over the phases the read is answered before the loss report or lost in",
+        "the FIFO, and a read as the first word after each; an input reset while dropping; a clear",
+        "by 0xffff, 300 losses with a read after each (saturation at 255), a clear by 0x0000; a core",
+        "reset, an input reset and both together, each with a read first after it",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP2, constellation=QPSK, frame_length=64)
+    changed = Waveform(fft_4k=0, pattern=PP4, constellation=QPSK, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.02), (0.05, 0.5, 0.02)], seed=151, snr_db=30)
+    transmission = Transmission(channel, seed=152)
+
+    expect_count(case, 0)
+    loss_count_tables(case, tables, waveform)
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    for kind in range(3):
+        order_loss(case, cells, kind)
+        expect_count(case, kind + 1)
+
+    # a loss then a write, a write then a loss
+    order_loss(case, cells, 0)
+    case.write(LOSS_COUNT, 0x0000)
+    expect_count(case, 0)
+    case.word(*cells[0])
+    case.write(LOSS_COUNT, 0xFFFF)
+    case.word(*cells[0])
+    expect_count(case, 1)
+
+    # a read just before a loss and just after it
+    case.word(*cells[0])
+    expect_count(case, 1)
+    case.word(*cells[0])
+    expect_count(case, 2)
+    expect_count(case, 2)
+    for kind in range(4):
+        order_loss(case, cells, kind % 3)
+    expect_count(case, 6)
+
+    # partial decodes
+    for address in LOSS_COUNT_ALIASES:
+        case.read(address)
+        case.write(address, 0xFFFF)
+        case.read(address)
+        case.write(address, 0x0000)
+        case.read(address)
+        expect_count(case, 6)
+    expect_count(case, 6)
+    loss_count_tables(case, tables, waveform)
+
+    # symbol start and configuration change between reads
+    kmax = waveform.kmax
+    read = [(CONFIG, READ | LOSS_COUNT, 0)]
+    case.cells(transmission.symbol(waveform, frame_start=True), {100: read, kmax: read})
+    expect_count(case, 6)
+    inserts = {10: read, 1200: [(CONFIG, 0x000, changed.mode_register())] + read,
+               1300: [(CONFIG, 0x003, 0x0010)] + read}
+    case.cells(transmission.symbol(waveform), inserts)
+    expect_count(case, 6)
+
+    # input resets, each after a read
+    count = 6
+    case.cells(transmission.symbol(changed)[:60], {5: read})
+    for number in range(8):
+        if number:
+            case.cells(transmission.symbol(changed, frame_start=True)[:48])
+        expect_count(case, count)
+        case.reset("in")
+        count += 1
+        expect_count(case, count)
+
+    # an input reset while dropping sends no loss report
+    cells = transmission.symbol(changed, frame_start=True)[:64]
+    order_loss(case, cells, 1)
+    count += 1
+    case.cells(cells[4:48])
+    case.reset("in")
+    expect_count(case, count)
+
+    # saturation
+    case.write(LOSS_COUNT, 0xFFFF)
+    expect_count(case, 0)
+    for loss in range(300):
+        order_loss(case, cells, loss % 3)
+        expect_count(case, min(255, loss + 1))
+    case.write(LOSS_COUNT, 0x0000)
+    expect_count(case, 0)
+    order_loss(case, cells, 2)
+    expect_count(case, 1)
+
+    # core reset, input reset, both
+    for kind in range(3):
+        order_loss(case, cells, kind)
+    expect_count(case, 4)
+    case.cells(transmission.symbol(changed, frame_start=True)[:48])
+    case.reset("core")
+    expect_count(case, 0)
+    loss_count_tables(case, tables, changed)
+    tables_without_taps(case, tables)
+    cells = transmission.symbol(changed, frame_start=True)[:64]
+    order_loss(case, cells, 0)
+    order_loss(case, cells, 1)
+    case.cells(transmission.symbol(changed, frame_start=True)[:48])
+    case.reset("in")
+    expect_count(case, 3)
+    case.cells(transmission.symbol(changed, frame_start=True)[:48])
+    case.reset("both")
+    expect_count(case, 0)
+    loss_count_tables(case, tables, changed)
+    tables_without_taps(case, tables)
+    cells = transmission.symbol(changed, frame_start=True)[:64]
+    order_loss(case, cells, 2)
+    expect_count(case, 1)
+    case.cells(transmission.symbol(changed, frame_start=True)[:200])
+    expect_count(case, 1)
+    case.check_taps()
+    return case
+
+
+def case_loss_count_fifo(taps):
+    case = Case("loss_count_fifo", taps, "1.5")
+    case.features = [
+        "LOSS_COUNT and words that an input reset discards, for the run that fills the input FIFO",
+        "before each cut: 2K PP2, three losses, then a write of 0x00f sent as the last word before an",
+        "input reset 100 cells into a symbol, which the reset discards (the count reads 4 after the",
+        "reset's loss report), a read request discarded in the same way, which is not answered, and",
+        "a write 20 cells into a symbol that is carried out before the input reset (the count reads 1)",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP2, constellation=QPSK, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.02), (0.05, 0.5, 0.02)], seed=161, snr_db=30)
+    transmission = Transmission(channel, seed=162)
+
+    loss_count_tables(case, tables, waveform)
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    for kind in range(3):
+        order_loss(case, cells, kind)
+    expect_count(case, 3)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:100])
+    case.reset("in", queued=[(CONFIG, LOSS_COUNT, 0x0000)])
+    expect_count(case, 4)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:100])
+    case.reset("in", queued=[(CONFIG, READ | LOSS_COUNT, 0)])
+    expect_count(case, 5)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:100], {20: [(CONFIG, LOSS_COUNT, 0xFFFF)]})
+    case.reset("in")
+    expect_count(case, 1)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:100])
+    case.check_taps()
+    return case
+
+
+def case_loss_count_resets(taps):
+    case = Case("loss_count_resets", taps, "1.5")
+    case.features = [
+        "LOSS_COUNT across resets, for the run that holds the answer of a read at the output while",
+        "an input reset comes and offers a word in the in_clk edges just after core_rst_n falls:",
+        "2K PP2; four losses, a write of 0x00f and a read request as the last two words before an",
+        "input reset (the held answer reads 0, the count 1 after the loss report); three losses and",
+        "a read as the last word (answer 3, then 4); a write of 0x00f accepted just after core_rst_n",
+        "falls, which the reset discards; two losses and a read request accepted in the same way,",
+        "which is not answered; a read first after each reset",
+    ]
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP2, constellation=QPSK, frame_length=64)
+    channel = Channel([(0.0, 1.0, 0.02), (0.05, 0.5, 0.02)], seed=171, snr_db=30)
+    transmission = Transmission(channel, seed=172)
+
+    loss_count_tables(case, tables, waveform)
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    for kind in range(4):
+        order_loss(case, cells, kind % 3)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:60])
+    case.write(LOSS_COUNT, 0x0000)
+    expect_count(case, 0)
+    case.reset("in", answered=True)
+    expect_count(case, 1)
+    for kind in range(2):
+        order_loss(case, cells, kind)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:60])
+    expect_count(case, 3)
+    case.reset("in", answered=True)
+    expect_count(case, 4)
+
+    case.cells(transmission.symbol(waveform, frame_start=True)[:60])
+    case.reset("core", queued=[(CONFIG, LOSS_COUNT, 0x0000)])
+    expect_count(case, 0)
+    loss_count_tables(case, tables, waveform)
+    tables_without_taps(case, tables)
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    for kind in range(2):
+        order_loss(case, cells, kind)
+    expect_count(case, 2)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:60])
+    case.reset("core", queued=[(CONFIG, READ | LOSS_COUNT, 0)])
+    expect_count(case, 0)
+    loss_count_tables(case, tables, waveform)
+    tables_without_taps(case, tables)
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    order_loss(case, cells, 2)
+    expect_count(case, 1)
+    case.cells(transmission.symbol(waveform, frame_start=True)[:100])
+    case.check_taps()
+    return case
+
+
 CASES = (
     case_frames,
     case_pilots,
@@ -698,6 +965,9 @@ CASES = (
     case_config_1_2,
     case_fixed_ramp,
     case_fixed_resets,
+    case_loss_count,
+    case_loss_count_fifo,
+    case_loss_count_resets,
 )
 
 

@@ -537,3 +537,106 @@ def test_unwritten_taps_caught():
                 case.check_taps()
         else:
             case.check_taps()
+
+
+# LOSS_COUNT, release 1.5
+
+
+def order_losses(model, count):
+    outputs = []
+    for _ in range(count):
+        start_symbol(model)
+        outputs += start_symbol(model)
+    return outputs
+
+
+def test_loss_count_by_release():
+    for release, expected in (("1.1", 0), ("1.2", 0), ("1.5", 3)):
+        model = EgretModel(release=release)
+        assert order_losses(model, 3) == [(0x12, 0, 0, 2)] * 3
+        assert read(model, 0x00F)[3] == expected
+        model.feed(CONFIG, 0x00F, 0x1234)
+        assert read(model, 0x00F)[3] == 0
+
+
+def test_loss_count_saturates_and_clears():
+    model = EgretModel(release="1.5")
+    assert read(model, 0x00F) == (0x10, 0x80F, 0, 0)
+    order_losses(model, 254)
+    assert read(model, 0x00F)[3] == 254
+    order_losses(model, 1)
+    assert read(model, 0x00F)[3] == 255
+    order_losses(model, 45)
+    assert read(model, 0x00F) == (0x10, 0x80F, 0, 255)
+    for value in (0x0000, 0xFFFF):
+        order_losses(model, 2)
+        assert model.feed(CONFIG, 0x00F, value) == []
+        assert read(model, 0x00F)[3] == 0
+
+
+def test_loss_count_stream_order():
+    model = EgretModel(release="1.5")
+    order_losses(model, 1)
+    model.feed(CONFIG, 0x00F, 0)
+    assert read(model, 0x00F)[3] == 0
+    start_symbol(model)
+    model.feed(CONFIG, 0x00F, 0)
+    start_symbol(model)
+    assert read(model, 0x00F)[3] == 1
+    start_symbol(model)
+    assert read(model, 0x00F)[3] == 1
+    start_symbol(model)
+    assert read(model, 0x00F)[3] == 2
+    for address in generate.LOSS_COUNT_ALIASES:
+        model.feed(CONFIG, address, 0xFFFF)
+        assert read(model, 0x00F)[3] == 2
+
+
+def test_loss_count_resets():
+    model = EgretModel(release="1.5")
+    order_losses(model, 4)
+    assert model.input_reset() == []
+    assert read(model, 0x00F)[3] == 4
+    start_symbol(model)
+    assert model.input_reset() == [(0x12, 0, 0, 1)]
+    assert read(model, 0x00F)[3] == 5
+    start_symbol(model)
+    assert model.both_reset() == []
+    assert read(model, 0x00F)[3] == 0
+    order_losses(model, 2)
+    assert model.core_reset() == []
+    assert read(model, 0x00F)[3] == 0
+
+
+def test_queued_words_not_carried_out():
+    waveform = Waveform(fft_4k=0, pattern=0, constellation=tables.QPSK, frame_length=64)
+    transmission = Transmission(Channel([(0.0, 1.0, 0.01)], seed=5, snr_db=30), seed=6)
+    case = generate.Case("queued", 12, "1.5")
+    case.write(0x000, waveform.mode_register())
+    cells = transmission.symbol(waveform, frame_start=True)[:64]
+    generate.order_loss(case, cells, 0)
+    case.cells(cells)
+    case.reset("in", queued=[(CONFIG, 0x00F, 0)])
+    generate.expect_count(case, 2)
+    assert case.replay("1.5") == [segment.outputs for segment in case.segments]
+    with pytest.raises(AssertionError, match="queued words"):
+        case.reset("both", queued=[(CONFIG, 0x00F, 0)])
+    with pytest.raises(AssertionError, match="answered cut"):
+        case.reset("core", answered=True)
+
+
+@pytest.mark.parametrize("name", ["loss_count", "loss_count_fifo", "loss_count_resets"])
+def test_release_1_5_cases_reproduced(name):
+    case = getattr(generate, f"case_{name}")(12)
+    with open(os.path.join(ROOT, "tests", "cases", f"{name}.vec")) as handle:
+        assert case.text() == handle.read()
+
+
+# Every case that the release 1.5 bench runs keeps its outputs under release 1.5, since none of
+# them reads 0x00f after a loss report.
+@pytest.mark.parametrize("name", ["frames", "pilots", "backtoback", "config_1_2", "restart", "input_reset",
+                                  "resets", "fixed_resets", "stagger", "random_start", "doppler", "fixed_ramp",
+                                  "workload", "pilots_tracking", "sparse_acquisition"])
+def test_earlier_cases_unchanged_in_release_1_5(name):
+    case = getattr(generate, f"case_{name}")(12)
+    assert case.replay("1.5") == [segment.outputs for segment in case.segments]
