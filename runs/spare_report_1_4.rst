@@ -1,7 +1,7 @@
 Spare report, release 1.4 record run
 ====================================
 
-Written by make spare-report (scripts/spare_report.py) in the release 1.4 record run at commit f07e759, on that run's base revision; the text below is its report.txt without its title.
+Written by make spare-report (scripts/spare_report.py) on the base revision of the release 1.4 record run at commit f07e759, from its final DEF, final netlist and spare plan. The text below is its report.txt without its title.
 
 The base revision build/spare/flow/final.def holds 2083 spare cells in 206 groups with 410 tie cells, and 296053 decap cells. Its standard cells are the 88674 cells of class CORE that are neither decap, spare nor tie cells of the spare stage, the standard cells of the layout it was built on.
 
@@ -81,6 +81,76 @@ sdfrtp            287        150.8               1773      1761           12    
 xnor2              81       1639.4               8532      6438         1888             206  u_core.u_predictor.u_grid_bank0_even.u_ram_24281
 xor2               81       1633.6               6877      4784         1887             206  u_core.u_predictor.u_grid_bank0_even.u_ram_24281
 ========  ===========  ===========  =================  ========  ===========  ==============  ================================================
+
+Groups away from logic
+----------------------
+
+The neighbourhood of a group is every place within 120 um (Manhattan) of its centre. Tie cells are not counted there. Buffers, inverters and delay cells, whose one output follows or inverts their one input in /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib, are told apart from logic cells, the standard cells of every other function.
+
+2 groups have no standard cell in their neighbourhood, and 47 more have only buffers, inverters and delay cells there. All of them are small groups. They are placed because the lattice of the spare plan spans every standard-cell row, rows without logic included, and each point that holds a standard cell of any kind, a tie cell or a buffer among them, takes a group, a small one below 300 cells (Egret-CET design specification, section Release 1.4 base revision). The change script takes a spare only within 120 um of the loads and drivers of its gate, so these spares serve a change mainly as buffers on a long link. The logic band is the span of rows from the lowest full group centre to the highest, y = 1095.0 to 2975.5 um, and of the 49 groups 32 lie south of it, 13 north of it and 4 within it.
+
+========================  ================  ==========================
+Region                    No standard cell  Buffers and inverters only
+========================  ================  ==========================
+logic region                             0                          41
+SRAM channels                            0                           3
+by the coefficient macro                 2                           3
+total                                    2                          47
+========================  ================  ==========================
+
+=====  =====  ========================  ====  ====  ===========  ============================================  ================  =================
+Group  Kind   Region                    x um  y um  Cells there  Functions                                     Nearest logic um  Place
+=====  =====  ========================  ====  ====  ===========  ============================================  ================  =================
+g000   small  logic region                14    16            1  clkbuf 1                                                   463  south of the band
+g001   small  logic region               218    25           29  buf 7, clkbuf 12, dlygate4sd1 1, inv 9                     335  south of the band
+g002   small  logic region               860    30            1  inv 1                                                      747  south of the band
+g003   small  logic region               110   110            6  buf 2, clkbuf 2, inv 2                                     272  south of the band
+g004   small  logic region               330   110            2  buf 1, inv 1                                               361  south of the band
+g005   small  logic region               550   110            3  clkinv 1, inv 2                                            581  south of the band
+g006   small  logic region                36   220            1  inv 1                                                      236  south of the band
+g007   small  logic region               220   219            3  buf 1, inv 2                                               143  south of the band
+g009   small  logic region               330   331            1  inv 1                                                      146  south of the band
+g010   small  logic region               550   329            3  clkbuf 1, clkinv 1, inv 1                                  366  south of the band
+g011   small  logic region               770   329            1  clkinv 1                                                   539  south of the band
+g013   small  logic region                40   468            1  inv 1                                                      268  south of the band
+g014   small  logic region               220   441            2  buf 1, clkinv 1                                            146  south of the band
+g015   small  logic region               440   441            1  inv 1                                                      365  south of the band
+g020   small  logic region               110   551            2  buf 1, clkbuf 1                                            281  south of the band
+g021   small  logic region               330   551            5  clkinv 1, inv 4                                            365  south of the band
+g022   small  logic region               990   550            1  inv 1                                                      261  south of the band
+g027   small  logic region               220   660            8  buf 1, clkinv 2, inv 5                                     364  south of the band
+g028   small  logic region               440   661            1  inv 1                                                      439  south of the band
+g029   small  logic region               660   661            1  clkinv 1                                                   447  south of the band
+g030   small  logic region              1100   660            5  bufinv 1, clkinv 1, inv 3                                  129  south of the band
+g031   small  logic region               110   769            3  buf 2, inv 1                                               472  south of the band
+g032   small  logic region               330   770            3  clkinv 2, inv 1                                            397  south of the band
+g033   small  logic region              1207   760           77  buf 9, bufinv 1, clkbuf 3, clkinv 28, inv 36               138  south of the band
+g034   small  logic region               220   879            5  buf 2, clkbuf 1, clkinv 1, inv 1                           354  south of the band
+g035   small  logic region               440   879            2  clkinv 1, inv 1                                            221  south of the band
+g036   small  logic region               880   881            6  clkinv 6                                                   301  south of the band
+g037   small  logic region              1100   881           20  clkbuf 2, clkinv 1, inv 17                                 351  south of the band
+g038   small  logic region               110   991            6  buf 3, clkbuf 1, inv 2                                     250  south of the band
+g039   small  logic region               330   991            5  buf 1, clkinv 1, inv 3                                     176  south of the band
+g040   small  logic region              1205   989           32  buf 3, bufbuf 3, clkbuf 3, clkinv 3, inv 20                365  south of the band
+g041   small  logic region               220  1100            3  inv 3                                                      133  within the band
+g045   small  logic region              1100  1100           20  bufinv 1, clkinv 1, inv 18                                 257  within the band
+g051   small  logic region              1206  1213           53  buf 8, clkbuf 1, clkinv 24, inv 20                         141  within the band
+g152   small  logic region               330  2970            6  inv 6                                                      149  within the band
+g157   small  logic region               440  3079            5  inv 5                                                      214  north of the band
+g161   small  logic region               550  3191           25  buf 3, clkbuf 1, inv 21                                    181  north of the band
+g162   small  logic region               990  3190            1  inv 1                                                      169  north of the band
+g170   small  logic region              1100  3299           24  clkbuf 2, clkinv 4, inv 18                                 153  north of the band
+g183   small  logic region              1100  3519            4  buf 2, clkinv 2                                            262  north of the band
+g186   small  logic region              1202  3491           28  buf 7, clkinv 21                                           133  north of the band
+g026   small  SRAM channels             1881   537           19  buf 2, clkinv 13, inv 4                                    146  south of the band
+g166   small  SRAM channels             1862  3254           12  buf 2, clkinv 6, inv 4                                     126  north of the band
+g174   small  SRAM channels             1892  3311           10  buf 2, clkinv 6, inv 2                                     152  north of the band
+g169   small  by the coefficient macro   880  3299            1  inv 1                                                      255  north of the band
+g181   small  by the coefficient macro   366  3515           28  buf 7, clkinv 21                                           168  north of the band
+g182   small  by the coefficient macro   880  3519            0  none                                                       312  north of the band
+g184   small  by the coefficient macro   330  3630           13  buf 4, clkinv 9                                            319  north of the band
+g185   small  by the coefficient macro   880  3741            0  none                                                       533  north of the band
+=====  =====  ========================  ====  ====  ===========  ============================================  ================  =================
 
 Decap
 -----

@@ -282,6 +282,18 @@ class Regions:
         return "column"
 
 
+def cell_kind(cell):
+    """tie, buffer (one output that follows or inverts one input) or logic, from a Liberty cell."""
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    functions = [cell["function"].get(pin, "").replace(" ", "") for pin in outputs]
+    if outputs and not inputs and all(function in ("0", "1") for function in functions):
+        return "tie"
+    if len(inputs) == 1 and len(outputs) == 1 and functions[0].strip("()") in (inputs[0], "!" + inputs[0]):
+        return "buffer"
+    return "logic"
+
+
 # report
 
 def report(args):
@@ -447,6 +459,48 @@ def report(args):
                                        "over_by_region": {key: int(((reach_to > distance) & (standard_regions == key)).sum())
                                                           for key, _ in REGIONS}}
 
+    # groups away from logic
+    kinds_of = {}
+    for master in sorted({cells[name][0] for name in standard}):
+        if master not in library:
+            raise InputError("%s of the DEF is in no cell of %s" % (master, args.liberty))
+        kinds_of[master] = cell_kind(library[master])
+    counted_cells = [name for name in standard if kinds_of[cells[name][0]] != "tie"]
+    logic_cells = [name for name in counted_cells if kinds_of[cells[name][0]] == "logic"]
+    if not logic_cells:
+        raise InputError("%s has no logic cell" % args.def_path)
+    counted_places = numpy.array([cells[name][1] for name in counted_cells])
+    logic_places = numpy.array([cells[name][1] for name in logic_cells])
+    to_counted, _ = nearest(centres, counted_places)
+    to_logic, _ = nearest(centres, logic_places)
+    full_rows = [groups[group]["centre"][1] for group in group_names if groups[group]["kind"] == "full"]
+    band = (min(full_rows), max(full_rows)) if full_rows else None
+    region_order = [key for key, _ in REGIONS]
+    away = []
+    for position, group in enumerate(group_names):
+        if to_logic[position] <= distance:
+            continue
+        centre = centres[position]
+        spans = numpy.abs(counted_places[:, 0] - centre[0]) + numpy.abs(counted_places[:, 1] - centre[1])
+        around = collections.Counter(re.sub(r"_\d+$", "", cells[counted_cells[index]][0].replace("sky130_fd_sc_hd__", ""))
+                                     for index in numpy.nonzero(spans <= distance)[0])
+        if band is None or band[0] <= centre[1] <= band[1]:
+            side = "within"
+        else:
+            side = "south" if centre[1] < band[0] else "north"
+        away.append({"group": group, "kind": groups[group]["kind"], "region": groups[group]["region"],
+                     "centre_um": [round(float(value), 1) for value in centre],
+                     "standard_cells": sum(around.values()), "cells": dict(around),
+                     "nearest_standard_um": round(float(to_counted[position]), 1),
+                     "nearest_logic_um": round(float(to_logic[position]), 1), "side": side})
+    away.sort(key=lambda entry: (region_order.index(entry["region"]), entry["group"]))
+    bare = [entry for entry in away if not entry["standard_cells"]]
+    away_rows = [[title, sum(entry["region"] == key and not entry["standard_cells"] for entry in away),
+                  sum(entry["region"] == key and entry["standard_cells"] > 0 for entry in away)]
+                 for key, title in shown_regions]
+    away_rows.append(["total", len(bare), len(away) - len(bare)])
+    sides = collections.Counter(entry["side"] for entry in away)
+
     # decap
     decap_list = sorted(decaps, key=lambda master: lef[master][1])
     unit, leakage = read_leakage(args.liberty, decap_list)
@@ -589,6 +643,44 @@ def report(args):
                      [[function, entry["free"], "%.1f" % entry["distance_um"], entry["over"]]
                       + [entry["over_by_region"][key] for key, _ in shown_regions] + [entry["cell"]]
                       for function, entry in function_coverage.items()]) + "\n")
+    out.append(heading("Groups away from logic", "-"))
+    out.append("The neighbourhood of a group is every place within %.0f um (Manhattan) of its centre. Tie cells are "
+               "not counted there. Buffers, inverters and delay cells, whose one output follows or inverts their one "
+               "input in %s, are told apart from logic cells, the standard cells of every other function.\n\n"
+               % (distance, args.liberty))
+    if not away:
+        out.append("Every group has a logic cell in its neighbourhood.\n\n")
+    else:
+        others = len(away) - len(bare)
+        if bare:
+            found = "%s no standard cell in %s neighbourhood, and %d more %s only buffers, inverters and delay " \
+                    "cells there." % (counted(len(bare), "group") + (" has" if len(bare) == 1 else " have"),
+                                      "its" if len(bare) == 1 else "their", others, "has" if others == 1 else "have")
+        else:
+            found = "Every group has a standard cell in its neighbourhood, and %s only buffers, inverters and " \
+                    "delay cells there." % (counted(others, "group") + (" has" if others == 1 else " have"))
+        full_away = sum(entry["kind"] == "full" for entry in away)
+        kinds = "All of them are small groups." if not full_away else "%d of them are full groups." % full_away
+        if band:
+            place = "The logic band is the span of rows from the lowest full group centre to the highest, y = %.1f " \
+                    "to %.1f um, and of the %d groups %d lie south of it, %d north of it and %d within it." % (
+                        band + (len(away), sides["south"], sides["north"], sides["within"]))
+        else:
+            place = "No group is full, so the report gives no logic band."
+        out.append("%s %s They are placed because the lattice of the spare plan spans every standard-cell row, "
+                   "rows without logic included, and each point that holds a standard cell of any kind, a tie cell "
+                   "or a buffer among them, takes a group, a small one below %s cells (Egret-CET design "
+                   "specification, section Release 1.4 base revision). The change script takes a spare only within "
+                   "%.0f um of the loads and drivers of its gate, so these spares serve a change mainly as buffers "
+                   "on a long link. %s\n\n" % (found, kinds, settings["spare_full_cells"], distance, place))
+        out.append(table(["Region", "No standard cell", "Buffers and inverters only"], away_rows) + "\n")
+        out.append(table(["Group", "Kind", "Region", "x um", "y um", "Cells there", "Functions", "Nearest logic um",
+                          "Place"],
+                         [[entry["group"], entry["kind"], dict(REGIONS)[entry["region"]],
+                           "%.0f" % entry["centre_um"][0], "%.0f" % entry["centre_um"][1], entry["standard_cells"],
+                           mix_text(collections.Counter(entry["cells"])), "%.0f" % entry["nearest_logic_um"],
+                           "within the band" if entry["side"] == "within" else "%s of the band" % entry["side"]]
+                          for entry in away]) + "\n")
     out.append(heading("Decap", "-"))
     out.append("The capacitance is an estimate: the gate area W x L of each transistor of a decap cell in %s times "
                "the thin-oxide capacitance epsrox x e0 / toxe of its model at tt, %s. It leaves out overlap and "
@@ -660,6 +752,11 @@ def report(args):
         "share_of_count": round((len(spares) + len(ties)) / len(standard), 5),
         "share_of_area": round((spare_area + tie_area) / standard_area, 5),
         "coverage": coverage, "function_coverage": function_coverage,
+        "away_from_logic": {"groups": away, "no_standard_cell": [entry["group"] for entry in bare],
+                            "buffers_only": [entry["group"] for entry in away if entry["standard_cells"]],
+                            "logic_band_um": [round(float(value), 1) for value in band] if band else None,
+                            "by_region": {key: {"no_standard_cell": row[1], "buffers_only": row[2]}
+                                          for (key, _), row in zip(shown_regions, away_rows)}},
         "decap": {"cells": decap_figures, "count": decap_count, "area_um2": round(decap_area, 1),
                   "capacitance_nf": round(decap_capacitance, 3), "leakage": round(decap_leakage, 4),
                   "leakage_unit": unit, "oxide_ff_per_um2": {model: round(value, 4) for model, value in per_area.items()}},
@@ -678,6 +775,13 @@ def report(args):
     with open(os.path.join(args.out, "report.json"), "w") as handle:
         json.dump(figures, handle, indent=1, sort_keys=True)
         handle.write("\n")
+    if args.record:
+        title = "Spare report, %s" % args.run
+        with open(args.record, "w") as handle:
+            handle.write("%s\n%s\n\nWritten by make spare-report (scripts/spare_report.py) on the base revision of the "
+                         "%s at commit %s, from its final DEF, final netlist and spare plan. The text below is its "
+                         "report.txt without its title.\n\n" % (title, "=" * len(title), args.run, args.commit))
+            handle.write("".join(out[1:]))
     print("spare_report: %d groups, %d spare cells (%d free) and %d tie cells, %.2f%% of %d standard cells by count"
           % (len(groups), len(spares), sum(free.values()), len(ties), 100.0 * (len(spares) + len(ties)) / len(standard),
              len(standard)))
@@ -686,6 +790,8 @@ def report(args):
     print("spare_report: LOSS_COUNT has %s within %.0f um of its loss-report and register-read cells, %d of either%s"
           % (counted(len(near["both"]), "group"), distance, len(near["either"]),
              ", short of %s" % ", ".join(short) if short else ""))
+    print("spare_report: %s without a standard cell within %.0f um of the centre and %d with only buffers, "
+          "inverters and delay cells" % (counted(len(bare), "group"), distance, len(away) - len(bare)))
     print("spare_report: report in %s" % os.path.join(args.out, "report.txt"))
     print(verdict)
     return 0 if verdict_pass else 1
@@ -708,7 +814,12 @@ def main():
     parser.add_argument("--coefficient-reach", type=float, help="reach of the area by the coefficient macro, um "
                         "(spare_distance of the settings)")
     parser.add_argument("--out", required=True, help="report folder")
+    parser.add_argument("--record", help="run record to write, the report under its own title")
+    parser.add_argument("--run", help="run that built the base revision, for the record")
+    parser.add_argument("--commit", help="commit of that run, for the record")
     args = parser.parse_args()
+    if args.record and not (args.run and args.commit):
+        parser.error("--record needs --run and --commit")
     try:
         return report(args)
     except InputError as error:

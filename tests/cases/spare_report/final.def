@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN egret_cet ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000000 600000 ) ;
-COMPONENTS 89 ;
+COMPONENTS 94 ;
     - DECAP_0 sky130_fd_sc_hd__decap_3 + PLACED ( 249780 100640 ) N ;
     - DECAP_1 sky130_fd_sc_hd__decap_4 + PLACED ( 259900 100640 ) N ;
     - DECAP_2 sky130_fd_sc_hd__decap_6 + PLACED ( 270020 100640 ) N ;
@@ -79,6 +79,10 @@ COMPONENTS 89 ;
     - spare_g005_nand2_0 sky130_fd_sc_hd__nand2_1 + PLACED ( 97980 497760 ) N ;
     - spare_g005_sdfrtp_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 109940 495040 ) N ;
     - spare_g005_tie_0 sky130_fd_sc_hd__conb_1 + PLACED ( 93840 495040 ) N ;
+    - spare_g006_inv_0 sky130_fd_sc_hd__inv_1 + PLACED ( 419980 538560 ) N ;
+    - spare_g006_nand2_0 sky130_fd_sc_hd__nand2_1 + PLACED ( 419980 541280 ) N ;
+    - spare_g006_sdfrtp_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 431940 538560 ) N ;
+    - spare_g006_tie_0 sky130_fd_sc_hd__conb_1 + PLACED ( 415840 538560 ) N ;
     - u_config.read_address\[0\]$_DFF_P_ sky130_fd_sc_hd__dfrtp_1 + PLACED ( 580060 299200 ) N ;
     - u_config.read_stage\[0\]$_DFF_P_ sky130_fd_sc_hd__dfrtp_1 + PLACED ( 599840 320960 ) N ;
     - u_config.tap_high$_DFF_P_ sky130_fd_sc_hd__dfrtp_1 + PLACED ( 609960 350880 ) N ;
@@ -94,5 +98,6 @@ COMPONENTS 89 ;
     - u_front.word_loss$_DFF_PN0_ sky130_fd_sc_hd__dfrtp_1 + PLACED ( 540040 190400 ) N ;
     - u_output.write_pointer\[0\]$_DFF_PN0_ sky130_fd_sc_hd__dfrtp_1 + PLACED ( 500020 119680 ) N ;
     - u_tie_standing sky130_fd_sc_hd__conb_1 + PLACED ( 329820 190400 ) N ;
+    - u_tie_north sky130_fd_sc_hd__conb_1 + PLACED ( 411700 541280 ) N ;
 END COMPONENTS
 END DESIGN

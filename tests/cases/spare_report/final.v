@@ -53,6 +53,10 @@ module egret_cet (clk,
  wire spare_g005_lo_0;
  wire spare_g005_hi_0;
  wire used_load;
+ wire north_hi;
+ wire north_lo;
+ wire spare_g006_lo_0;
+ wire spare_g006_hi_0;
 
  sky130_fd_sc_hd__buf_1 _000000_ (.A(clk),
     .X(n0));
@@ -249,6 +253,18 @@ module egret_cet (clk,
     .RESET_B(spare_g005_hi_0),
     .SCD(spare_g005_lo_0),
     .SCE(spare_g005_lo_0));
+ sky130_fd_sc_hd__conb_1 u_tie_north (.HI(north_hi),
+    .LO(north_lo));
+ sky130_fd_sc_hd__conb_1 spare_g006_tie_0 (.HI(spare_g006_hi_0),
+    .LO(spare_g006_lo_0));
+ sky130_fd_sc_hd__inv_1 spare_g006_inv_0 (.A(spare_g006_lo_0));
+ sky130_fd_sc_hd__nand2_1 spare_g006_nand2_0 (.A(spare_g006_lo_0),
+    .B(spare_g006_lo_0));
+ sky130_fd_sc_hd__sdfrtp_1 spare_g006_sdfrtp_0 (.CLK(spare_g006_lo_0),
+    .D(spare_g006_lo_0),
+    .RESET_B(spare_g006_hi_0),
+    .SCD(spare_g006_lo_0),
+    .SCE(spare_g006_lo_0));
  sky130_fd_sc_hd__buf_1 u_used_load (.A(used_output),
     .X(used_load));
 endmodule
