@@ -54,19 +54,25 @@ set_global_routing_layer_adjustment met3 $route_adjust_met3
 set_global_routing_layer_adjustment met4 $route_adjust_met4
 set_routing_layers -signal $signal_layers
 global_route -congestion_report_file $flow_build/route_nets_congestion.rpt
+# A metal-only change cures antennas with metal alone, since it may add no
+# diode.
+set antenna_options {}
+if {[info exists ::env(ROUTE_METAL_ONLY)] && $::env(ROUTE_METAL_ONLY) eq "1"} {
+    set antenna_options -bridge_antennas
+}
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $flow_build/route_nets_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1 {*}$antenna_options
 
 # the router writes its report only where violations remain
 if {[file size $flow_build/route_nets_drc.rpt] > 0} {
     error "flow: routing violations remain, see $flow_build/route_nets_drc.rpt"
 }
 
-set open 0
+set open {}
 dict for {name value} $listed {
-    if {[[$block findNet $name] getWire] eq "NULL"} { incr open }
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend open $name }
 }
-if {$open} { error "flow: $open listed nets have no wire after routing" }
+if {[llength $open]} { error "flow: [llength $open] listed nets have no wire after routing: [lrange $open 0 9]" }
 # The held shapes are dropped again before the DEF is written, since a
 # router's patch can't stand as a special wire there.
 foreach net $held_nets {

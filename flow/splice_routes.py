@@ -43,7 +43,7 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as handle:
-        listed = [line.strip() for line in handle if line.strip()]
+        listed = [line.strip().replace("\\", "") for line in handle if line.strip()]
     if not listed:
         print("splice_routes: no listed net in %s" % args.nets, file=sys.stderr)
         return 1

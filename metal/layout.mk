@@ -76,5 +76,23 @@ $(METAL_EDIT_BUILD)/edits.inputs: $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_
 $(METAL_EDIT_BUILD)/edits.tcl: $(METAL_EDIT_BUILD)/edits.inputs
 	$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST) --new $(METAL_NETLIST) --routed $(SPARE_FINAL_NETLIST) \
 		--macro-liberty $(MACRO_LIBS) --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --ignore-port scan_out \
-		--substitution-share 0 --link-distance 240 --order constrained --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
+		--substitution-share 0 --link-distance 500 --order leaf --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
 		> $(METAL_EDIT_BUILD)/eco_netlist.log 2>&1 || { tail -20 $(METAL_EDIT_BUILD)/eco_netlist.log; exit 1; }
+
+# The edit, route and finish stages of the base revision's metal-only flow
+# take the change's edits from here.
+$(METAL_BUILD)/edits.tcl: $(METAL_EDIT_BUILD)/edits.tcl
+	cp $< $@
+
+# The release 1.4 final DEF that make rebuilds must be the one that was signed
+# off. Its digest comes from the release run of commit c694639, which built it
+# from an empty build folder.
+METAL_BASE_DIGEST = spare/release_1_4_final_def.sha256
+
+.PHONY: metal-base-check
+
+metal-base-check: $(SPARE_FINAL_DEF)
+	@test -f $(METAL_BASE_DIGEST) || { echo "metal-base-check: $(METAL_BASE_DIGEST) is missing"; exit 1; }
+	@expected=$$(cut -d' ' -f1 $(METAL_BASE_DIGEST)); built=$$(sha256sum $(SPARE_FINAL_DEF) | cut -d' ' -f1); \
+	if [ "$$expected" = "$$built" ]; then echo "metal-base-check: $(SPARE_FINAL_DEF) equals the release 1.4 record ($$built)"; \
+	else echo "metal-base-check: $(SPARE_FINAL_DEF) is $$built, the release 1.4 record is $$expected"; exit 1; fi

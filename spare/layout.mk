@@ -154,7 +154,7 @@ $(METAL_BUILD)/18_metal_edit.odb: $(METAL_BASE_DB) $(METAL_EDITS) flow/18_metal_
 
 $(METAL_BUILD)/19_metal_route.def: $(METAL_BUILD)/18_metal_edit.odb flow/route_nets.tcl flow/splice_routes.py
 	@echo "layout: 19_metal_route"
-	@FLOW_BUILD=$(METAL_BUILD) ROUTE_DEF=$(METAL_BUILD)/18_metal_edit.def ROUTE_NETS=$(METAL_BUILD)/metal_nets.txt \
+	@FLOW_BUILD=$(METAL_BUILD) ROUTE_DEF=$(METAL_BUILD)/18_metal_edit.def ROUTE_NETS=$(METAL_BUILD)/metal_nets.txt ROUTE_METAL_ONLY=1 \
 	ROUTE_OUT=$(METAL_BUILD)/19_metal_scratch.def \
 	$(call run_layout,flow/route_nets.tcl,$(METAL_BUILD)/19_metal_route.log) \
 		|| { grep -E "Error|ERROR|flow:" $(METAL_BUILD)/19_metal_route.log | tail -5; exit 1; }
