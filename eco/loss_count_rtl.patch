@@ -84,7 +84,7 @@
    always_ff @(posedge clock or negedge reset_n) begin
 --- /dev/null
 +++ b/rtl/egret_loss_count.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,63 @@
 +module egret_loss_count (
 +  input  logic        clock,
 +  input  logic        reset_n,
@@ -100,6 +100,9 @@
 +  localparam logic [10:0] ADDRESS = 11'h00f;
 +
 +  logic [7:0] count;
++  logic       low_carry;
++  logic       full;
++  logic       step;
 +  logic       hit;
 +  logic       clear;
 +  logic       read_hit;
@@ -107,13 +110,32 @@
 +  assign hit = access_index[10:0] == ADDRESS;
 +  assign clear = access_valid && !access_index[11] && hit;
 +
++  // The carry out of the low half and the full flag are registered from the
++  // count, because the spares of the change lie far apart. The count changes
++  // at most once in a slot of eight cycles, so both are up to date before its
++  // next change.
++  always_ff @(posedge clock or negedge reset_n) begin
++    if (!reset_n) begin
++      low_carry <= 1'b0;
++      full <= 1'b0;
++    end else begin
++      low_carry <= &count[3:0];
++      full <= &count;
++    end
++  end
++
++  assign step = loss_entry && !full;
++
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      count <= 8'd0;
 +    end else if (clear) begin
 +      count <= 8'd0;
-+    end else if (loss_entry && count != 8'hff) begin
-+      count <= count + 8'd1;
++    end else if (step) begin
++      count[3:0] <= count[3:0] + 4'd1;
++      if (low_carry) begin
++        count[7:4] <= count[7:4] + 4'd1;
++      end
 +    end
 +  end
 +

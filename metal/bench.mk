@@ -6,11 +6,11 @@ METAL_MUTANTS = saturation clear stuck_bit stuck_answer_bit order_losses_only co
 
 # file under rtl/ and the edit of each mutant
 metal_mutant_saturation_file = egret_loss_count.sv
-metal_mutant_saturation_edit = s/loss_entry && count != 8'hff/loss_entry/
+metal_mutant_saturation_edit = s/assign step = loss_entry \&\& !full;/assign step = loss_entry;/
 metal_mutant_clear_file = egret_loss_count.sv
 metal_mutant_clear_edit = s/assign clear = .*;/assign clear = 1'b0;/
 metal_mutant_stuck_bit_file = egret_loss_count.sv
-metal_mutant_stuck_bit_edit = s/count <= count + 8'd1;/count <= (count + 8'd1) \& 8'h7f;/
+metal_mutant_stuck_bit_edit = s/count\[7:4\] <= count\[7:4\] + 4'd1;/count[7:4] <= (count[7:4] + 4'd1) \& 4'h7;/
 metal_mutant_stuck_answer_bit_file = egret_loss_count.sv
 metal_mutant_stuck_answer_bit_edit = s/read_hit ? count : 8'h00;/read_hit ? (count | 8'h04) : 8'h00;/
 metal_mutant_order_losses_only_file = egret_front_end.sv
