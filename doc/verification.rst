@@ -249,10 +249,13 @@ Release 1.5 runs
 ----------------
 
 Release 1.5 adds LOSS_COUNT (Egret-CET interface, section Loss count). Its
-bench runs the patched RTL and testbench under build/metal in the twelve runs
-of release 1.2 and in the three runs below, whose cases the model writes for
-release 1.5. Every earlier case that the bench runs gives the same outputs
-under release 1.5, since none of them reads 0x00F after a loss report.
+bench runs the patched RTL and testbench under build/metal in twelve runs,
+which is what sign-off allows: nine runs of release 1.2 as they are, and the
+three runs below. Each of these sends a case that the model writes for release
+1.5 and then, after a reset of both domains, the case of one of the other
+three release 1.2 runs (restart, input_reset and stagger) with that run's
+options. Every earlier case that the bench runs gives the same outputs under
+release 1.5, since none of them reads 0x00F after a loss report.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,7 @@ under release 1.5, since none of them reads 0x00F after a loss report.
    * - Run
      - Contents
      - Review findings
-   * - test=loss_count, phase=2, loss_reads=340
+   * - test=loss_count, phase=2, loss_reads=340, then=restart, then_phase=6
      - the reset value, losses by each kind of out-of-order cell, clears by
        0x0000 and 0xffff, a write and a loss next to each other both ways
        round, reads just before and just after a loss, reads and writes of
@@ -269,20 +272,21 @@ under release 1.5, since none of them reads 0x00F after a loss report.
        start and a pattern change, 300 losses with a read after each
        (saturation and bits 15:8), eight input resets each cut after a read,
        one at each phase, an input reset while dropping, a core reset and
-       both resets together
+       both resets together, then the restart case
      - M6
    * - test=loss_count_fifo, fill_at_cut, all_cuts_filled, phase=4,
-       loss_reads=4
+       loss_reads=4, then=input_reset, then_fill_at_cut, then_phase=3
      - a write and a read of 0x00f sent last before an input reset with the
        FIFO full, both discarded, and a write carried out before an input
-       reset
+       reset, then the input_reset case
      - M2
    * - test=loss_count_resets, offer_at_reset, reset_at_answer, phase=1,
-       loss_reads=6
+       loss_reads=6, then=stagger, then_stagger, then_phase=5,
+       then_ready_within=16
      - a write and a read of 0x00f accepted in the in_clk edges just after
        core_rst_n falls, both discarded, and two input resets while the
        answer to a read of 0x00f waits at the output, one of them after a
-       write
+       write, then the stagger case
      - M2
 
 Three options place a word exactly against a reset. With ``+offer_at_reset``
@@ -296,6 +300,24 @@ queued in the case: they stand last in their segment without outputs, and the
 model does not carry them out. Read requests may stand among the last 32 words
 before a cut, since a read lost in the FIFO changes no state.
 
+In the release 1.5 bench the options that place resets and cuts belong to a
+case: ``+phase``, ``+fill_at_cut``, ``+all_cuts_filled``, ``+offer_at_reset``,
+``+reset_at_answer``, ``+stagger`` and ``+ready_within``. The first case takes
+them as written, and the case named by ``+then`` takes its own with the prefix
+``then_`` (``+then_phase=6``). A reset takes the options of the case that it
+cuts, so the join of two cases takes the first case's. The FIFO is not filled
+before the join, because the join waits for every output of the first case.
+With ``+then_phase`` the chained case counts its reset phases from that value,
+as a run of its own would. Without it, its resets go on with the first case's
+phases, as in the release 1.2 runs. The three release 1.2 cases therefore see
+the same resets at the same phases as in their own runs, and give the same
+number of outputs. ``+loss_reads`` and ``+fixed_reports`` count over the whole
+run. The run prints for each case how many of its cuts found the FIFO full.
+With ``+then_all_cuts_filled`` added, the loss_count_fifo run fails, because
+one cut of input_reset finds the FIFO not full, and with
+``+then_ready_within=8`` the loss_count_resets run fails at the first staggered
+reset.
+
 Besides the word comparison, the bench keeps its own count of the loss reports
 that leave on the output, cleared at each core reset and at each write to
 0x00F ahead of the output, and checks every answer to a read of 0x00F against
@@ -306,10 +328,10 @@ of reads that the run must judge.
 ``make metal-mutants`` makes eight mutants of the new logic, each by one sed on
 a copy of the patched RTL, and passes only when every mutant builds and fails
 at least one of the three runs and the unmutated copy passes all three. The
-mutants remove the saturation, ignore the clear, hold count bit 7 at 0, hold
-bit 2 of the answer at 1, count only loss reports of cause 2, count
-configuration words in place of loss reports, decode only ci_index[6:0], and
-clear the count on a read.
+chained release 1.2 cases run with them. The mutants remove the saturation,
+ignore the clear, hold count bit 7 at 0, hold bit 2 of the answer at 1, count
+only loss reports of cause 2, count configuration words in place of loss
+reports, decode only ci_index[6:0], and clear the count on a read.
 
 Loop assertion
 --------------

@@ -41,17 +41,14 @@
       "+test=pilots +sink=random +seed=3",
       "+test=backtoback +sink=random +seed=5",
       "+test=config_1_2 +gaps=30 +sink=random +seed=7",
-      "+test=restart +phase=6",
-      "+test=input_reset +fill_at_cut +phase=3",
       "+test=resets +then=fixed_resets +fixed_reports=5",
-      "+test=stagger +stagger +phase=5 +ready_within=16",
       "+test=random_start +random_start +seed=11 +verilator+rand+reset+2",
       "+test=doppler +then=fixed_ramp +fixed_reports=9",
       "+test=workload +sink=workload",
       "+test=pilots_tracking +then=sparse_acquisition",
-      "+test=loss_count +phase=2 +loss_reads=340",
-      "+test=loss_count_fifo +fill_at_cut +all_cuts_filled +phase=4 +loss_reads=4",
-      "+test=loss_count_resets +offer_at_reset +reset_at_answer +phase=1 +loss_reads=6"
+      "+test=loss_count +phase=2 +loss_reads=340 +then=restart +then_phase=6",
+      "+test=loss_count_fifo +fill_at_cut +all_cuts_filled +phase=4 +loss_reads=4 +then=input_reset +then_fill_at_cut +then_phase=3",
+      "+test=loss_count_resets +offer_at_reset +reset_at_answer +phase=1 +loss_reads=6 +then=stagger +then_stagger +then_phase=5 +then_ready_within=16"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,16 +1,46 @@
 --- a/tb/egret_cet_tb.sv
 +++ b/tb/egret_cet_tb.sv
-@@ -79,6 +79,9 @@
-   bit    fill_at_cut = 1'b0;
-   bit    stagger = 1'b0;
+@@ -70,16 +70,27 @@
+   string sink_mode = "ready";
+   real   core_period_ns = CorePeriodNs;
+   int    seed = 1;
+-  int    phase_offset = 0;
+   int    gap_percent = 0;
+   int    timeout_us = 0;
+   int    stall_lead = 48;
+   int    stall_limit = 24;
+-  int    ready_within = 64;
+-  bit    fill_at_cut = 1'b0;
+-  bit    stagger = 1'b0;
    bit    random_start = 1'b0;
-+  bit    offer_at_reset = 1'b0;
-+  bit    reset_at_answer = 1'b0;
-+  bit    all_cuts_filled = 1'b0;
  
++  // reset and cut options of each case
++  int    cases = 0;
++  string case_name[2];
++  int    case_phase[2] = '{0, 0};
++  bit    case_own_phase[2];
++  int    case_first_reset[2] = '{0, 0};
++  int    case_ready_within[2] = '{64, 64};
++  bit    case_fill_at_cut[2];
++  bit    case_all_cuts_filled[2];
++  bit    case_offer_at_reset[2];
++  bit    case_reset_at_answer[2];
++  bit    case_stagger[2];
++  int    case_cuts_filled[2] = '{0, 0};
++  int    case_cuts_tried[2] = '{0, 0};
++
    // case contents
    localparam int EventNone = 0;
-@@ -126,6 +129,17 @@
+   localparam int EventIn = 1;
+@@ -103,6 +114,7 @@
+   int          out_word[$];
+   int          seg_reset_outputs[$];
+   bit          seg_joined[$];
++  int          seg_case[$];
+   int          segments = 0;
+   bit          reset_outputs_listed = 1'b0;
+ 
+@@ -126,6 +138,17 @@
    int          fixed_reports_wanted = 0;
    int          decided_seen = 0;
  
@@ -28,7 +58,16 @@
    // checker state per segment
    localparam int StateWaiting = 0;
    localparam int StateLive = 1;
-@@ -156,6 +170,11 @@
+@@ -145,8 +168,6 @@
+   int  words_sent = 0;
+   int  outputs_seen = 0;
+   int  resets_done = 0;
+-  int  cuts_filled = 0;
+-  int  cuts_fill_tried = 0;
+   int  send_segment = 0;
+   int  accepted_in_segment = 0;
+   int  last_output_segment = -1;
+@@ -156,6 +177,11 @@
  
    // sink control
    bit  co_hold = 1'b0;
@@ -40,7 +79,23 @@
    bit  co_pulse = 1'b0;
    bit  inputs_random = 1'b0;
  
-@@ -697,9 +716,21 @@
+@@ -319,6 +345,7 @@
+           cut = seg_in_count[segments - 1];
+         end
+         seg_joined.push_back(segments > 0 && segments == first_segment);
++        seg_case.push_back(cases);
+         if (segments > 0 && (cut < 0 || cut > seg_in_count[segments - 1]))
+           fail($sformatf("%s:%0d: cut %0d outside the previous segment's %0d words", path, line_number,
+                          cut, seg_in_count[segments - 1]));
+@@ -374,6 +401,7 @@
+       end
+     end
+     $fclose(fd);
++    cases++;
+ 
+     if (segments == first_segment) begin
+       fail($sformatf("%s holds no segment", path));
+@@ -697,9 +725,21 @@
      int rule;
      int first_out;
      int k;
@@ -62,7 +117,7 @@
      if (seg_pos[s] < seg_reset_outputs[s])
        fail($sformatf("segment %0d: output of the reset before it missing, expected %s", s,
                       hex_output(out_flags[k], out_index[k], out_csi[k], out_data[k])));
-@@ -742,6 +773,65 @@
+@@ -742,6 +782,65 @@
                     hex_output(flags, index, csi, data)));
    endtask
  
@@ -128,7 +183,7 @@
    task automatic take_output(logic [5:0] flags, logic [11:0] index, logic [7:0] csi, logic [23:0] data);
      int s;
      int k;
-@@ -763,12 +853,14 @@
+@@ -763,12 +862,14 @@
          if (!same_output(k, flags, index, csi, data))
            report_mismatch(s, k, flags, index, csi, data);
          check_symbol(s, k, flags, data);
@@ -143,7 +198,7 @@
          seg_pos[s]++;
          note_output(s, out_word[k]);
          return;
-@@ -776,10 +868,12 @@
+@@ -776,10 +877,12 @@
        if (!seg_complete[s] && !reset_outputs_listed && is_input_loss(flags, index, csi, data)) begin
          close_tail(s, 1'b1);
          head++;
@@ -156,7 +211,7 @@
          seg_pos[s]++;
          note_output(s, out_word[k]);
          return;
-@@ -911,6 +1005,11 @@
+@@ -911,6 +1014,11 @@
        #(DriveNs);
        sink_random = step_random(sink_random);
        hold = 1;
@@ -168,7 +223,7 @@
        if (inputs_random) begin
          co_ready = sink_random[7];
        end else if (release_request) begin
-@@ -927,14 +1026,15 @@
+@@ -927,14 +1035,15 @@
          co_ready = 1'b0;
        end else if (sink_mode == "random") begin
          co_ready = (sink_random[9:8] != 2'd0);
@@ -187,7 +242,30 @@
        else
          repeat (hold - 1) @(posedge core_clk);
      end
-@@ -1023,6 +1123,65 @@
+@@ -987,7 +1096,7 @@
+       if (ci_ready === 1'b1)
+         break;
+       blocked++;
+-      if (co_hold && fill_at_cut && blocked % 16 == 0)
++      if (co_hold && case_fill_at_cut[seg_case[s]] && blocked % 16 == 0)
+         co_pulse = 1'b1;
+       if (stall_active && ci_valid) begin
+         stall_active = 1'b0;
+@@ -1011,23 +1120,84 @@
+ 
+   task automatic fill_fifo(int s);
+     int waited;
+-    cuts_fill_tried++;
++    case_cuts_tried[seg_case[s]]++;
+     waited = 0;
+     while (ci_ready === 1'b1 && waited < 64) begin
+       @(posedge in_clk);
+       waited++;
+     end
+     if (ci_ready === 1'b0)
+-      cuts_filled++;
++      case_cuts_filled[seg_case[s]]++;
+     else
        $display("note: segment %0d cut with the input FIFO not full", s);
    endtask
  
@@ -197,7 +275,7 @@
 +    int g;
 +    g = seg_in_first[s] + w;
 +    if (!in_flags[g][4] || !in_index[g][11]) begin
-+      fail($sformatf("segment %0d: +reset_at_answer needs a read request before each input reset, not %s", s,
++      fail($sformatf("segment %0d: reset_at_answer needs a read request before each input reset, not %s", s,
 +                     input_text(s, w)));
 +      return;
 +    end
@@ -253,23 +331,47 @@
    task automatic apply_reset(int s);
      int phase;
      int limit;
-@@ -1042,6 +1201,11 @@
+     int event_kind;
++    int options;
+     event_kind = seg_event[s];
++    options = seg_case[s - 1];
+     if (seg_joined[s])
+       drain_segment(s - 1);
+     limit = 0;
+@@ -1042,8 +1212,13 @@
        return;
      end
  
-+    if (event_kind == EventIn && reset_at_answer)
++    if (event_kind == EventIn && case_reset_at_answer[options])
 +      wait_for_answer(s - 1);
-+    else if (event_kind == EventCore && offer_at_reset)
++    else if (event_kind == EventCore && case_offer_at_reset[options])
 +      repeat (7) @(posedge in_clk);
 +
      // a reset falls 0.3 ns before one of the eight core_clk edges that follow the last word
-     phase = (phase_offset + resets_done) % 8;
+-    phase = (phase_offset + resets_done) % 8;
++    phase = (case_phase[options] + resets_done - case_first_reset[options]) % 8;
      @(posedge core_clk);
-@@ -1076,12 +1240,17 @@
+     repeat (phase) @(posedge core_clk);
+     #(CorePeriodNs - ResetLeadNs);
+@@ -1059,11 +1234,11 @@
+ 
+     $display("reset %0d: %0s after input word %0d of segment %0d, phase %0d", resets_done + 1,
+              (event_kind == EventIn) ? "input" : (event_kind == EventCore) ? "core" :
+-             stagger ? "core, then input" : "both", seg_cut[s], s - 1, phase);
++             case_stagger[options] ? "core, then input" : "both", seg_cut[s], s - 1, phase);
+ 
+     // staggered, the input reset falls two in_clk periods after the core reset
+     // rises, while the write side still sees the core reset
+-    if (event_kind == EventBoth && stagger) begin
++    if (event_kind == EventBoth && case_stagger[options]) begin
+       core_rst_n = 1'b0;
+       #(ResetNs);
+       core_rst_n = 1'b1;
+@@ -1076,24 +1251,32 @@
          in_rst_n = 1'b0;
        if (event_kind == EventCore || event_kind == EventBoth)
          core_rst_n = 1'b0;
-+      if (event_kind == EventCore && offer_at_reset)
++      if (event_kind == EventCore && case_offer_at_reset[options])
 +        fork
 +          offer_word(s - 1, seg_cut[s] - 1);
 +        join_none
@@ -278,51 +380,131 @@
        core_rst_n = 1'b1;
      end
      resets_done++;
++    if (seg_joined[s] && case_own_phase[seg_case[s]])
++      case_first_reset[seg_case[s]] = resets_done;
      co_hold = 1'b0;
 +    answer_held = 1'b0;
      first_after_reset = 1'b1;
  
      fork
-@@ -1207,7 +1376,11 @@
+       begin
+         int waited;
+         waited = 0;
+-        while (ci_ready !== 1'b1 && waited < ready_within) begin
++        while (ci_ready !== 1'b1 && waited < case_ready_within[options]) begin
+           @(posedge in_clk);
+           waited++;
+         end
+         if (ci_ready !== 1'b1)
+-          fail($sformatf("ci_ready still low %0d in_clk cycles after reset %0d", ready_within, resets_done));
++          fail($sformatf("ci_ready still low %0d in_clk cycles after reset %0d", case_ready_within[options],
++                         resets_done));
+         else
+           $display("reset %0d: ci_ready high at in_clk edge %0d after the release", resets_done, waited);
+       end
+@@ -1184,6 +1367,21 @@
+     end
+   endtask
+ 
++  // A chained case takes these options with a then_ prefix. Without +then_phase its resets
++  // go on with the first case's phases.
++  task automatic read_case_options(int c, string name, string prefix);
++    case_name[c] = name;
++    case_own_phase[c] = $value$plusargs({prefix, "phase=%d"}, case_phase[c]);
++    if (c > 0 && !case_own_phase[c])
++      case_phase[c] = case_phase[0];
++    void'($value$plusargs({prefix, "ready_within=%d"}, case_ready_within[c]));
++    case_fill_at_cut[c] = $test$plusargs({prefix, "fill_at_cut"});
++    case_all_cuts_filled[c] = $test$plusargs({prefix, "all_cuts_filled"});
++    case_offer_at_reset[c] = $test$plusargs({prefix, "offer_at_reset"});
++    case_reset_at_answer[c] = $test$plusargs({prefix, "reset_at_answer"});
++    case_stagger[c] = $test$plusargs({prefix, "stagger"});
++  endtask
++
+   // main sequence
+   initial begin
+     int total_words;
+@@ -1199,17 +1397,14 @@
+     run_label = (then_name == "") ? test_name : {test_name, " then ", then_name};
+     void'($value$plusargs("period_ns=%f", core_period_ns));
+     void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("phase=%d", phase_offset));
+     void'($value$plusargs("sink=%s", sink_mode));
+     void'($value$plusargs("gaps=%d", gap_percent));
+     void'($value$plusargs("timeout_us=%d", timeout_us));
+     void'($value$plusargs("stall_lead=%d", stall_lead));
      void'($value$plusargs("stalls=%d", stall_limit));
-     void'($value$plusargs("ready_within=%d", ready_within));
+-    void'($value$plusargs("ready_within=%d", ready_within));
      void'($value$plusargs("fixed_reports=%d", fixed_reports_wanted));
+-    fill_at_cut = $test$plusargs("fill_at_cut");
 +    void'($value$plusargs("loss_reads=%d", loss_reads_wanted));
-     fill_at_cut = $test$plusargs("fill_at_cut");
-+    all_cuts_filled = $test$plusargs("all_cuts_filled");
-+    offer_at_reset = $test$plusargs("offer_at_reset");
-+    reset_at_answer = $test$plusargs("reset_at_answer");
      random_start = $test$plusargs("random_start");
-     stagger = $test$plusargs("stagger");
+-    stagger = $test$plusargs("stagger");
      if (sink_mode != "ready" && sink_mode != "random" && sink_mode != "workload") begin
-@@ -1266,11 +1439,14 @@
+       $error("unknown +sink=%s", sink_mode);
+       $display("BENCH FAIL");
+@@ -1224,9 +1419,12 @@
+     source_random = 32'h9e3779b9 ^ seed;
+     sink_random = 32'h7f4a7c15 ^ (seed << 8);
+ 
++    read_case_options(0, test_name, "");
+     load_case({case_dir, "/", test_name, ".vec"});
+-    if (then_name != "")
++    if (then_name != "") begin
++      read_case_options(1, then_name, "then_");
+       load_case({case_dir, "/", then_name, ".vec"});
++    end
+     find_dropping();
+     find_symbols();
+     if (sink_mode == "workload")
+@@ -1266,13 +1464,23 @@
      power_up();
      for (int s = 0; s < segments && !finished; s++) begin
        int send_count;
 +      int offered;
++      int options;
++      bit fill;
        send_segment = s;
        accepted_in_segment = 0;
        if (s > 0)
          apply_reset(s);
++      options = seg_case[s];
        send_count = (s + 1 < segments) ? seg_cut[s + 1] : seg_in_count[s];
-+      offered = (offer_at_reset && s + 1 < segments && seg_event[s + 1] == EventCore && send_count > 0) ? 1 : 0;
++      offered = (case_offer_at_reset[options] && s + 1 < segments && seg_event[s + 1] == EventCore &&
++                 send_count > 0) ? 1 : 0;
 +      send_count -= offered;
++
++      // The join waits for every output of the first case, so the FIFO is not filled before it.
++      fill = case_fill_at_cut[options] && s + 1 < segments && !seg_joined[s + 1];
        for (int w = 0; w < send_count && !finished; w++) begin
-         if (fill_at_cut && s + 1 < segments && w == ((send_count > 48) ? send_count - 48 : 0))
+-        if (fill_at_cut && s + 1 < segments && w == ((send_count > 48) ? send_count - 48 : 0))
++        if (fill && w == ((send_count > 48) ? send_count - 48 : 0))
            co_hold = 1'b1;
-@@ -1281,6 +1457,8 @@
+         if (sink_mode == "workload" && stall_words.size() > 0 && seg_in_first[s] + w == stall_words[0]) begin
+           void'(stall_words.pop_front());
+@@ -1281,13 +1489,15 @@
              stall_active = 1'b1;
            end
          end
-+        if (reset_at_answer && s + 1 < segments && seg_event[s + 1] == EventIn && w + 1 == send_count)
++        if (case_reset_at_answer[options] && s + 1 < segments && seg_event[s + 1] == EventIn && w + 1 == send_count)
 +          hold_answer(s, w);
          send_word(s, w, w + 1 == send_count);
        end
        if (stall_active) begin
-@@ -1299,8 +1477,24 @@
+         stall_active = 1'b0;
+         co_hold = 1'b0;
+       end
+-      if (fill_at_cut && s + 1 < segments) begin
++      if (fill) begin
+         co_hold = 1'b1;
+         fill_fifo(s);
+       end
+@@ -1299,8 +1509,27 @@
        fail($sformatf("%0d symbol reports checked against fixed classes, +fixed_reports asks for %0d", fixed_reports,
                       fixed_reports_wanted));
  
+-    if (fill_at_cut)
+-      $display("cuts with the input FIFO full: %0d of %0d", cuts_filled, cuts_fill_tried);
 +    $display("%0d reads of LOSS_COUNT checked against the loss reports before them, %0d not judged",
 +             loss_reads_checked, loss_reads_open);
 +    if (loss_reads_checked < loss_reads_wanted)
@@ -331,16 +513,19 @@
 +    if (tail_reads_answered + tail_reads_lost > 0)
 +      $display("read requests sent last before an input reset: %0d answered, %0d lost in the FIFO",
 +               tail_reads_answered, tail_reads_lost);
-+    if (offer_at_reset)
++    if (case_offer_at_reset[0] || case_offer_at_reset[1])
 +      $display("words accepted just after core_rst_n fell: %0d", offers_accepted);
-+    if (reset_at_answer)
++    if (case_reset_at_answer[0] || case_reset_at_answer[1])
 +      $display("input resets with a read answer held at the output: %0d", answers_held);
 +
-     if (fill_at_cut)
-       $display("cuts with the input FIFO full: %0d of %0d", cuts_filled, cuts_fill_tried);
-+    if (fill_at_cut && all_cuts_filled && cuts_filled < cuts_fill_tried)
-+      fail($sformatf("%0d of %0d cuts with the input FIFO full, +all_cuts_filled asks for all", cuts_filled,
-+                     cuts_fill_tried));
++    for (int c = 0; c < cases; c++) begin
++      if (case_fill_at_cut[c])
++        $display("cuts of %s with the input FIFO full: %0d of %0d", case_name[c], case_cuts_filled[c],
++                 case_cuts_tried[c]);
++      if (case_fill_at_cut[c] && case_all_cuts_filled[c] && case_cuts_filled[c] < case_cuts_tried[c])
++        fail($sformatf("%0d of %0d cuts of %s with the input FIFO full, all_cuts_filled asks for all",
++                       case_cuts_filled[c], case_cuts_tried[c], case_name[c]));
++    end
      if (sink_mode == "workload") begin
        if (drains == 0) begin
          fail("no drain was measured");
