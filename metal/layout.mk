@@ -76,7 +76,7 @@ $(METAL_EDIT_BUILD)/edits.inputs: $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_
 $(METAL_EDIT_BUILD)/edits.tcl: $(METAL_EDIT_BUILD)/edits.inputs
 	$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST) --new $(METAL_NETLIST) --routed $(SPARE_FINAL_NETLIST) \
 		--macro-liberty $(MACRO_LIBS) --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --ignore-port scan_out \
-		--substitution-share 0 --link-distance 500 --order leaf --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
+		--substitution-share 0 --link-distance 500 --order leaf --anneal 100000 --drive-length 120 --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
 		> $(METAL_EDIT_BUILD)/eco_netlist.log 2>&1 || { tail -20 $(METAL_EDIT_BUILD)/eco_netlist.log; exit 1; }
 
 # The edit, route and finish stages of the base revision's metal-only flow

@@ -1993,6 +1993,12 @@ def main():
                         help="which gate takes its spares next: the one with the most placed links; the same, with "
                              "the leaf of a new flop whose siblings stand close together counted as a link; or, with "
                              "that leaf, the one with the fewest free spares in reach among those (metal-only)")
+    parser.add_argument("--anneal", type=int, default=0,
+                        help="moves in which the gates and flops of the change trade spares to shorten the links "
+                             "between them (metal-only)")
+    parser.add_argument("--drive-length", type=float, default=0.0,
+                        help="a net of the change with loads farther than this from its driver, in um, takes a "
+                             "free spare buffer beside the driver (metal-only; 0 for none)")
     parser.add_argument("--non-scan-flops", action="store_true",
                         help="leave the reused spare flops out of the scan chains (metal-only)")
     args = parser.parse_args()

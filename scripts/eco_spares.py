@@ -1,5 +1,7 @@
 import collections
+import math
 import os
+import random
 import re
 import sys
 
@@ -25,7 +27,9 @@ FLOP_SPARE = "sdfrtp"
 FLOP_FUNCTIONS = ("dfrtp", "dfxtp")
 LAYOUT_PINS = ("CLK", "SCD", "SCE")
 BUFFER = "buf"
+BUFFER_STRONG = "sky130_fd_sc_hd__buf_4"
 BRIDGE_CANDIDATES = 24
+ANNEAL_LENGTH = 100.0
 STATEMENT_COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 STATEMENT_PIN = re.compile(r"-\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
@@ -495,6 +499,9 @@ class MetalOnly:
             raise core.InputError("--link-distance must be at least --distance")
         self.non_scan = args.non_scan_flops
         self.constrained_first = args.order == "constrained"
+        self.anneal_moves = args.anneal
+        self.drive_length = args.drive_length
+        self.drivers_added = []
         self.leaf_links = args.order in ("leaf", "constrained")
         self.library = library
         self.layout = Layout(args.spares_def, args.lef)
@@ -931,6 +938,107 @@ class MetalOnly:
         return sum(1 for function in functions for spare in self.available.get(function, [])
                    if spare.name not in taken and self.fits(spare.place, links)[0])
 
+    def anneal(self):
+        """Moves and swaps of the gates and flops that each take one spare, which
+        shorten the links between spares of the change beyond ANNEAL_LENGTH, while
+        every link to a standing cell stays within the distance."""
+        if not self.anneal_moves:
+            return
+        chance = random.Random(1)
+        movable = {name: item for name, item in sorted(self.items.items())
+                   if len(item.spares) == 1 and not item.bridges}
+
+        def own(endpoint):
+            return isinstance(endpoint, tuple) and endpoint[0] in self.items
+
+        # links to standing cells fix the candidates once; links between spares
+        # of the change are weighed as the spares move
+        candidates = {}
+        own_links = {}
+        neighbours = collections.defaultdict(set)
+        for name, item in movable.items():
+            node, spare = next(iter(item.spares.items()))
+            links = self.links(item, None, {}) if item.kind == "flop" else self.links(item, node, {})
+            standing = []
+            inner = []
+            for mode, places, key, endpoints in links:
+                pairs = list(zip(places, endpoints))
+                fixed = [(place, endpoint) for place, endpoint in pairs if not own(endpoint)]
+                moving = [endpoint for place, endpoint in pairs if own(endpoint)]
+                if fixed:
+                    standing.append((mode, [place for place, _ in fixed], key, [endpoint for _, endpoint in fixed]))
+                if moving and mode == "all":
+                    inner.append(moving)
+                    neighbours[name].update(endpoint[0] for endpoint in moving)
+            candidates[name] = [other for other in self.available.get(spare.function, [])
+                                if self.fits(other.place, standing)[0]]
+            own_links[name] = inner
+        for name in list(neighbours):
+            for other in neighbours[name]:
+                neighbours[other].add(name)
+
+        def cost(name):
+            item = self.items[name]
+            place = next(iter(item.spares.values())).place
+            total = 0.0
+            for endpoints in own_links.get(name, []):
+                length = max(distance(place, other) for endpoint in endpoints for other in self.place(endpoint) or [])
+                if length > self.link_limit:
+                    return None
+                total += max(0.0, length - ANNEAL_LENGTH) ** 2
+            return total
+
+        def area_cost(names):
+            total = 0.0
+            for name in names:
+                value = cost(name)
+                if value is None:
+                    return None
+                total += value
+            return total
+
+        owner = {next(iter(item.spares.values())).name: name for name, item in movable.items()}
+        names = sorted(movable)
+        temperature = 2.0e4
+        cooling = math.exp(math.log(1.0e-2 / temperature) / self.anneal_moves)
+        for _ in range(self.anneal_moves):
+            temperature *= cooling
+            name = chance.choice(names)
+            item = movable[name]
+            node, spare = next(iter(item.spares.items()))
+            if not candidates[name]:
+                continue
+            target = chance.choice(candidates[name])
+            if target.name == spare.name:
+                continue
+            other = owner.get(target.name)
+            if other is None and target.name in self.taken:
+                continue
+            if other is not None and spare not in candidates[other]:
+                continue
+            touched = {name} | neighbours[name]
+            if other is not None:
+                touched |= {other} | neighbours[other]
+            touched &= set(movable)
+            before = area_cost(touched)
+            item.spares[node] = target
+            if other is not None:
+                other_node = next(iter(movable[other].spares))
+                movable[other].spares[other_node] = spare
+            after = area_cost(touched)
+            if after is not None and (after <= before or chance.random() < math.exp((before - after) / temperature)):
+                owner.pop(spare.name, None)
+                owner[target.name] = name
+                if other is not None:
+                    owner[spare.name] = other
+                else:
+                    self.taken.discard(spare.name)
+                    self.taken.add(target.name)
+                continue
+            item.spares[node] = spare
+            if other is not None:
+                movable[other].spares[other_node] = target
+
     # long connections of standing cells
 
     def near_choice(self, name, pin, place):
@@ -1207,6 +1315,51 @@ class MetalOnly:
             model.connect(name, pin, output)
         buffer.output = output
 
+    def place_of(self, name):
+        return self.spares[name].place if name in self.spares else self.layout.cell(core.database_name(name))
+
+    def drive_long_links(self):
+        """A free spare buffer beside the driver of each net of the change whose
+        loads lie beyond the drive length, longest first, since a spare gate of
+        the smallest drive slews too slowly over such a wire."""
+        if not self.drive_length:
+            return
+        model = self.model
+        found = []
+        for source in sorted(self.taken):
+            place = self.spares[source].place
+            cell = model.cell(source)
+            for pin in cell.outputs:
+                net = model.instances[source].pins.get(pin)
+                if not net or net in self.ties:
+                    continue
+                loads = [load for load in sorted(model.loads.get(net, ()))
+                         if load[0] != "port" and model.cell(load[0]).kind != "diode"
+                         and not (load[0] in self.chain and load[1] in LAYOUT_PINS)]
+                far = [load for load in loads if distance(place, self.place_of(load[0])) > self.drive_length]
+                if far:
+                    length = max(distance(place, self.place_of(load[0])) for load in far)
+                    found.append((-length, net, source, far))
+        for length, net, source, far in sorted(found):
+            place = self.spares[source].place
+            options = [spare for spare in self.available.get(BUFFER, []) if spare.name not in self.taken
+                       and distance(place, spare.place) <= self.limit
+                       and all(distance(spare.place, self.place_of(load[0])) <= self.link_limit for load in far)]
+            if not options:
+                continue
+            spare = min(options, key=lambda spare: (distance(place, spare.place), spare.master != BUFFER_STRONG,
+                                                    spare.name))
+            self.taken.add(spare.name)
+            self.reuse(spare)
+            output = self.eco.fresh("eco_" + spare.name)
+            model.connect(spare.name, "A", net)
+            model.connect(spare.name, "X", output)
+            for load, pin in far:
+                model.connect(load, pin, output)
+            self.drivers_added.append({"net": core.database_name(net), "driver": source, "spare": spare.name,
+                                       "loads": len(far), "length_um": round(-length, 1),
+                                       "driver_to_buffer_um": round(distance(place, spare.place), 1)})
+
     def tie_net(self, name, value):
         """The nearest tie net of a value with a load to spare, its own group's first for a spare."""
         place = self.layout.cell(core.database_name(name))
@@ -1398,6 +1551,7 @@ class MetalOnly:
                                "length_um": round(buffer.length, 1),
                                "spares": [buffer.spares[node].name for node in buffer.composition.needed(buffer.outputs)],
                                "new_net": name(buffer.output)} for buffer in self.buffers],
+            "long_link_buffers": self.drivers_added,
             "cells_left_unloaded": {name(cell): master for cell, master in sorted(self.kept.items())},
             "cells_left_with_loads": sorted(name(cell) for cell in self.kept if cell not in unloaded),
             "flops": flops,
@@ -1460,8 +1614,10 @@ class MetalOnly:
             self.keep_swept()
             self.collect_items()
             self.plan()
+            self.anneal()
             self.plan_buffers()
             self.build()
+            self.drive_long_links()
         except Refused as refusal:
             mapped = {core.database_name(name): sorted(spare.name for spare in item.spares.values())
                       for name, item in sorted(getattr(self, "items", {}).items()) if item.placed}
