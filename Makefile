@@ -16,6 +16,7 @@ include eco/metal.mk
 include metal/sources.mk
 include metal/layout.mk
 include metal/bench.mk
+include metal/scan.mk
 include flow/dft.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture

@@ -30,10 +30,12 @@ description of each release gives them in full.
      - Ports
      - Clock
      - Release 1.1 (build/flow/final.v)
-     - ECO layout, releases 1.2 and 1.3 (build/eco/flow/final.v)
-   * - 0, 2, 4, 5, 6
+     - Releases 1.2 to 1.4 (build/eco/flow/final.v, build/spare/flow/final.v)
+     - Release 1.5 (build/metal/final.v)
+   * - 0, 5, 6
      - scan_in[n], scan_out[n]
      - core_clk
+     - 1,751 each
      - 1,751 each
      - 1,751 each
    * - 1
@@ -41,21 +43,46 @@ description of each release gives them in full.
      - core_clk
      - 1,751
      - 1,752
+     - 1,752
+   * - 2
+     - scan_in[2], scan_out[2]
+     - core_clk
+     - 1,751
+     - 1,751
+     - 1,752
    * - 3
      - scan_in[3], scan_out[3]
      - core_clk
      - 1,751
      - 1,756
+     - 1,762
+   * - 4
+     - scan_in[4], scan_out[4]
+     - core_clk
+     - 1,751
+     - 1,751
+     - 1,755
    * - 7
      - scan_in[7], scan_out[7]
      - in_clk
      - 701
      - 701
+     - 701
+   * - All
+     -
+     -
+     - 12,958
+     - 12,964
+     - 12,975
 
 Every chain takes the rising edge and has true polarity. Release 1.1 holds
 12,958 flip-flops. Release 1.2's ECO puts each of its six new flip-flops after
 its nearest register of the same clock, which gives 12,964. The edit stage
-writes where each new flip-flop went to build/eco/flow/eco_flops.txt. The
+writes where each new flip-flop went to build/eco/flow/eco_flops.txt.
+Release 1.4 keeps release 1.3's chains, and its 287 spare flip-flops stand in
+none. Release 1.5 links each of the 11 spare flip-flops that its metal-only
+change uses (one in chain 2, six in chain 3 and four in chain 4) right after
+the register that its edit stage names in build/metal/metal_flops.txt. The
 first synthesis had 12,027 flip-flops (runs/first_synthesis.rst), 1,618 a
 core_clk chain; the counts above are those of the released layouts.
 
@@ -319,7 +346,8 @@ base revision) a flip-flop matching the pattern is a spare. It is kept out of
 the three rules above and listed as non-scan with its reason, and a fifth rule
 requires its CLK, D, SCD and SCE on a tie cell's low output, RESET_B on a
 high one and Q open. A spare that a later metal-only change clocks and chains
-keeps its name, so that release's call must narrow the pattern.
+keeps its name, so that release's call also gives --used-spares with the
+change's netlist report (see Release 1.5 below).
 
 The script exits 1 when a rule fails, and 2 when a file is missing, a statement
 cannot be read or a cell is in no Liberty file. ``make dft-check`` checks
@@ -329,6 +357,54 @@ five.
 On the ECO layout it finds 12,964 flip-flops in the eight chains, 12,263 of
 them and the 18 SRAM clock pins on core_clk and 701 on in_clk, 313 clock gates,
 and 1,946 reset and set pins (1,941 from core_rst_n and 5 from in_rst_n).
+
+Release 1.5
+-----------
+
+A metal-only change clocks and chains some spare flip-flops and leaves the
+others tied. Each check takes the change's netlist report with
+``--used-spares`` (SCAN_ENABLE_USED_SPARES, a list of names, for the scan_en
+check) and reads the used spares from the flops of its metal_only section.
+These must stand in a chain and take scan_en, and only the other spares that
+match the spare pattern are judged as unused: tied, in no chain and left out
+of the scan_en check. A used spare that stands for a register without reset
+may keep RESET_B on its tie cell's high output, and the DFT check counts it as
+held inactive. metal/scan.mk holds the release's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make metal-chains-check``
+     - describes build/metal/final.v and compares the description with
+       handoff/release_1_4/egret_cet_scan_chains.txt
+       (scripts/check_metal_chains.py). Without the used spares every chain
+       must equal release 1.4's, flip-flop by flip-flop. Each used spare must
+       stand exactly once, right after the register that
+       build/metal/metal_flops.txt names, and each chain must grow by its
+       spares
+   * - ``make metal-scan-shift``
+     - the shift simulation of build/metal/final.v, then the order testbench
+       with the description that metal-chains-check wrote
+   * - ``make metal-scan-enable``
+     - the scan_en delay on build/metal/final.def with sign-off's
+       parasitics of the release 1.5 layout (METAL_PARASITICS)
+   * - ``make metal-dft-check``
+     - the five DFT rules on build/metal/final.v
+   * - ``make metal-floorplan-check``
+     - the floorplan check on build/metal/final.def, whose chain rule
+       requires every used spare in a chain and every unused one in none
+
+``make metal-scan-test`` unlinks the first used spare in copies of the netlist
+(``scan_shift.py edit --unlink``) and of the DEF (scripts/unlink_spare.py):
+its SCD goes back to its group's low tie and the flip-flop after it takes the
+scan input that the spare had. The DEF for the scan_en check also ties the
+spare's SCE back. The description, the trace, the shift simulation against
+the intact netlist's chains (the spare's chain returns the pattern one cycle
+early), the order testbench, the DFT check, the floorplan check and the
+scan_en check must each fail, and so must the comparison of a description
+without the spare and of one with the spare a place late.
 
 Limits
 ------

@@ -37,13 +37,27 @@ set_input_delay 0.0 -clock core_clk [get_ports scan_en]
 set enable_pins [get_pins */SCE]
 if {[llength $enable_pins] == 0} { error "scan-enable: no SCE pin in the design" }
 
+# spare flip-flops that a metal-only change chains, one name a line
+set used {}
+if {[info exists ::env(SCAN_ENABLE_USED_SPARES)] && $::env(SCAN_ENABLE_USED_SPARES) ne ""} {
+    set used_file [required_files SCAN_ENABLE_USED_SPARES]
+    set handle [open $used_file]
+    set used [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+    close $handle
+    if {[llength $used] == 0} { error "scan-enable: $used_file names no spare" }
+    foreach name $used {
+        if {[llength [get_pins -quiet $name/SCE]] != 1} { error "scan-enable: used spare $name has no SCE pin" }
+    }
+}
+
 # Spare flip-flops of the base revision have SCE tied low until a change
 # uses them, and the DFT check judges that tie.
 set spares 0
 if {[info exists ::env(SCAN_ENABLE_SPARES)] && $::env(SCAN_ENABLE_SPARES) ne ""} {
     set kept {}
     foreach pin $enable_pins {
-        if {[string match $::env(SCAN_ENABLE_SPARES) [get_full_name [get_cells -of_objects $pin]]]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match $::env(SCAN_ENABLE_SPARES) $name] && [lsearch -exact $used $name] < 0} {
             incr spares
         } else {
             lappend kept $pin
@@ -51,6 +65,21 @@ if {[info exists ::env(SCAN_ENABLE_SPARES)] && $::env(SCAN_ENABLE_SPARES) ne ""}
     }
     if {$spares == 0} { error "scan-enable: no SCE pin of a spare matches $::env(SCAN_ENABLE_SPARES)" }
     set enable_pins $kept
+}
+
+proc latest_arrival {pin} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise eq "" || $fall eq "" || abs($rise) > 1e10 || abs($fall) > 1e10} { return "" }
+    return [expr {max($rise, $fall)}]
+}
+
+# used spares by name
+set used_worst 0.0
+foreach name $used {
+    set arrival [latest_arrival [get_pins $name/SCE]]
+    if {$arrival eq ""} { error "scan-enable: $name/SCE of a used spare is not reached from scan_en" }
+    set used_worst [expr {max($used_worst, $arrival)}]
 }
 
 set worst 0.0
@@ -73,6 +102,9 @@ if {$unreached > 0} { error "scan-enable: $unreached SCE pins are not reached fr
 
 puts [format "scan-enable: %d SCE pins, latest %.3f ns at %s (limit %.3f ns), %d spare pins left out" \
     [llength $enable_pins] $worst $worst_pin $limit $spares]
+if {[llength $used]} {
+    puts [format "scan-enable: %d SCE pins of used spares included, latest %.3f ns" [llength $used] $used_worst]
+}
 if {$worst > $limit} {
     puts "scan-enable: FAIL"
 } else {

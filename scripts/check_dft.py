@@ -14,7 +14,8 @@ import re
 import sys
 import time
 
-from scan_shift import CHAINS, CHAIN_CLOCKS, TOKEN, Design, InputError, Netlist, read_liberty, read_text, stage_of
+from scan_shift import CHAINS, CHAIN_CLOCKS, TOKEN, Design, InputError, Netlist, read_liberty, read_text, \
+    read_used_spares, stage_of
 
 CLOCK_PORTS = ("core_clk", "in_clk")
 RESET_PORTS = ("core_rst_n", "in_rst_n")
@@ -536,6 +537,7 @@ def check(args):
     started = time.time()
     library, macros = read_library(args.liberty, args.macro_liberty)
     listed = read_non_scan(args.non_scan)
+    used = read_used_spares(args.used_spares) if args.used_spares else set()
     netlist = Netlist(args.netlist)
     if not netlist.instances:
         raise InputError("%s holds no instance" % args.netlist)
@@ -562,7 +564,8 @@ def check(args):
     cells = Cells(library)
     paths = Paths(design, cells)
     flops = [i for i in netlist.instances if "ff" in library[i["cell"]]["groups"]]
-    spares = [flop for flop in flops if args.spares and fnmatch.fnmatchcase(flop["name"], args.spares)]
+    spares = [flop for flop in flops if args.spares and fnmatch.fnmatchcase(flop["name"], args.spares)
+              and flop["name"] not in used]
     spare_names = {flop["name"] for flop in spares}
     ruled = [flop for flop in flops if flop["name"] not in spare_names]
     gates = [i for i in netlist.instances if library[i["cell"]]["gating"]]
@@ -579,6 +582,8 @@ def check(args):
     offenders += ["%s (listed, matches no flip-flop)" % name for name in listed if name not in names]
     offenders += ["%s (listed, in chain %d)" % (name, chained[name]) for name in listed if name in chained]
     offenders += ["%s (listed, and a spare)" % name for name in listed if name in spare_names and name not in chained]
+    offenders += ["%s (used spare, matches no flip-flop)" % name for name in used if name not in names]
+    offenders += ["%s (listed, and a used spare)" % name for name in used if name in listed]
     lengths = collections.Counter(chained.values())
     outside = [name for name in listed if name in names and name not in chained]
     offenders = faults + sorted(offenders)
@@ -586,6 +591,8 @@ def check(args):
         counted(len(flops), "flip-flop"), len(chained), counted(len(lengths), "chain"), len(outside))
     if args.spares:
         summary += ", %d spares" % len(spares)
+    if used:
+        summary += ", %d used spares" % len(used & names)
     if offenders:
         summary = "%s among %s: %s" % (counted(len(offenders), "fault"), summary, "; ".join(offenders[:SHOWN])
                                        + ("; ..." if len(offenders) > SHOWN else ""))
@@ -646,6 +653,7 @@ def check(args):
     offenders = []
     ports = collections.Counter()
     bypass = set()
+    held = []
     total = 0
     for instance in netlist.instances:
         if instance["name"] in spare_names:
@@ -655,6 +663,11 @@ def check(args):
             port, inverted, muxes, fault = paths.reset(paths.net_of(instance, pin))
             if fault is None and inverted == active_low:
                 fault = "%s arrives inverted" % port
+            # a used spare that stands for a register without reset keeps its reset tied inactive
+            if fault and instance["name"] in used \
+                    and paths.tie_value(paths.net_of(instance, pin) or "") == (1 if active_low else 0):
+                held.append("%s.%s" % (instance["name"], pin))
+                continue
             if fault:
                 offenders.append("%s.%s (%s)" % (instance["name"], pin, fault))
                 continue
@@ -663,6 +676,8 @@ def check(args):
     summary = "%s, %s, through %s (%s)" % (
         counted(total, "asynchronous pin"), ", ".join("%s %d" % (port, ports[port]) for port in RESET_PORTS),
         counted(len(bypass), "bypass mux"), ", ".join(sorted(bypass)))
+    if held:
+        summary += ", %s of used spares held inactive by a tie cell (%s)" % (counted(len(held), "pin"), shown(held))
     if offenders:
         summary = "%d of %d asynchronous pins fail: %s" % (len(offenders), total, shown(offenders))
     results.append(("resets", len(offenders), summary))
@@ -696,8 +711,8 @@ def check(args):
             kinds.append("%s %d: %s on a tie cell's low output%s, %s open" % (
                 master, len(members), ", ".join(low), ", %s on its high output" % ", ".join(high) if high else "",
                 ", ".join(outputs)))
-        summary = "%d spare flip-flops matching %s (%s), each listed as non-scan in the report" % (
-            len(spares), args.spares, "; ".join(kinds))
+        summary = "%d %sspare flip-flops matching %s (%s), each listed as non-scan in the report" % (
+            len(spares), "unused " if args.used_spares else "", args.spares, "; ".join(kinds))
         if not spares:
             offenders = ["no flip-flop matches %s" % args.spares]
             summary = offenders[0]
@@ -734,6 +749,8 @@ def main():
     parser.add_argument("--report", help="file for every offender of every rule")
     parser.add_argument("--spares", help="name pattern of the spare flip-flops, which the spares rule judges "
                         "instead of the chain, clock and reset rules")
+    parser.add_argument("--used-spares", help="netlist report of a metal-only change, whose spare flip-flops the "
+                        "chain, clock and reset rules judge instead of the spares rule")
     args = parser.parse_args()
     try:
         return check(args)

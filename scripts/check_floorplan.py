@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+import scan_shift
+
 UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.005
 GRID_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -313,7 +315,7 @@ def check_layers(design, faults):
             faults.append("met5 carries %s, which is no supply" % net)
 
 
-def check_chains(design, lef, faults, figures, spares=""):
+def check_chains(design, lef, faults, figures, spares="", used=frozenset()):
     components = design["components"]
     loads = collections.defaultdict(list)
     driver = {}
@@ -435,9 +437,24 @@ def check_chains(design, lef, faults, figures, spares=""):
         faults.append("%d complete scan chains, wanted %d" % (count, CHAINS))
     # spare flip-flops of a base revision stand in no chain until a change uses them
     missing = {name for name in scan_flops - set(chained) if not (spares and fnmatch.fnmatchcase(name, spares))}
-    if spares:
+    if spares and not used:
         figures["spare flip-flops"] = "%d in no chain, matching %s" % (
             len([name for name in scan_flops if fnmatch.fnmatchcase(name, spares)]), spares)
+    if used:
+        unused = {name for name in scan_flops if spares and fnmatch.fnmatchcase(name, spares)} - used
+        figures["spare flip-flops"] = "%d used in chains, %d unused in no chain, matching %s" % (
+            len(used & set(chained)), len(unused - set(chained)), spares or "nothing")
+        absent = sorted(used - scan_flops)
+        if absent:
+            faults.append("%d used spare flip-flops are no scan flip-flop of the layout, among them %s"
+                          % (len(absent), absent[0]))
+        unchained = sorted(used & scan_flops - set(chained))
+        if unchained:
+            faults.append("%d used spare flip-flops are in no chain: %s" % (len(unchained), ", ".join(unchained)))
+        linked = sorted(unused & set(chained))
+        if linked:
+            faults.append("%d unused spare flip-flops are in a chain, among them %s in chain %d"
+                          % (len(linked), linked[0], chained[linked[0]]))
     if missing:
         faults.append("%d scan flip-flops are in no chain, among them %s" % (len(missing), sorted(missing)[0]))
     plain = [name for name, c in components.items()
@@ -454,11 +471,14 @@ def main():
     parser.add_argument("--frozen-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die of the outline frozen at RTL freeze, in um")
     parser.add_argument("--spares", default="", help="pattern of spare flip-flops, which stand in no chain")
+    parser.add_argument("--used-spares", help="netlist report of a metal-only change, whose spare flip-flops "
+                        "must stand in a chain while the other spares stand in none")
     args = parser.parse_args()
 
     faults = []
     figures = {}
     try:
+        used = scan_shift.read_used_spares(args.used_spares) if args.used_spares else set()
         lef = read_lef(args.lef)
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed)
@@ -467,8 +487,8 @@ def main():
         check_keepouts(placed, lef, pairs, faults)
         check_pins(placed, faults)
         check_layers(placed, faults)
-        check_chains(placed, lef, faults, figures, args.spares)
-    except InputError as error:
+        check_chains(placed, lef, faults, figures, args.spares, used)
+    except (InputError, scan_shift.InputError) as error:
         print("check_floorplan: %s" % error, file=sys.stderr)
         return 2
 

@@ -444,7 +444,45 @@ def trace(design):
              and not (SPARES and fnmatch.fnmatchcase(name, SPARES))]
     if loose:
         faults.append("%d scan flip-flops lie in no chain, among them %s" % (len(loose), loose[0]))
+    if USED_SPARES:
+        absent = sorted(USED_SPARES - set(scan_flops))
+        if absent:
+            faults.append("%d used spare flip-flops are no scan flip-flop of the netlist, among them %s"
+                          % (len(absent), absent[0]))
+        unchained = sorted(name for name in USED_SPARES & set(scan_flops) if name not in chained)
+        if unchained:
+            faults.append("%d used spare flip-flops lie in no chain: %s" % (len(unchained), ", ".join(unchained)))
+        unused = sorted(name for name in chained if SPARES and fnmatch.fnmatchcase(name, SPARES)
+                        and name not in USED_SPARES)
+        if unused:
+            faults.append("%d unused spare flip-flops stand in a chain, among them %s in chain %d"
+                          % (len(unused), unused[0], chained[unused[0]]))
     return chains, faults
+
+
+def read_used_spares(path):
+    """Spare flip-flops that a metal-only change chains, from the flops of the
+    metal_only section of its netlist report."""
+    try:
+        report = json.loads(read_text(path))
+    except ValueError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    section = report.get("metal_only") if isinstance(report, dict) else None
+    flops = section.get("flops") if isinstance(section, dict) else None
+    if not isinstance(flops, list):
+        raise InputError("%s has no metal_only flops list" % path)
+    names = set()
+    for flop in flops:
+        name = flop.get("spare") if isinstance(flop, dict) else None
+        if not isinstance(name, str) or not name:
+            raise InputError("%s lists a flop without its spare" % path)
+        if flop.get("scan") != "chain":
+            raise InputError("%s keeps %s out of the chains (scan %s), which these checks do not judge"
+                             % (path, name, flop.get("scan")))
+        if name in names:
+            raise InputError("%s uses %s twice" % (path, name))
+        names.add(name)
+    return names
 
 
 def latency(edges):
@@ -646,6 +684,8 @@ def edit(args, library):
         skipped, following = design.by_name[members[middle]], design.by_name[members[middle + 1]]
         text = reconnect(text, following, "SCD", connection(text, skipped, "SCD")[2])
         print("scan_shift: chain %d bypasses %s" % (chain, skipped["name"]))
+    for name in args.unlink:
+        text = unlink(text, design, name)
     for chain in args.invert:
         target = design.by_name[by_chain[chain]["middle"]]
         net = "scan_test_inverted_%d" % chain
@@ -661,6 +701,28 @@ def edit(args, library):
     with open(args.out, "w") as handle:
         handle.write(text)
     return 0
+
+
+def unlink(text, design, name):
+    """Undoes a metal-only change's link of a spare flip-flop: its scan input goes back
+    to its group's low tie, and the flip-flop after it takes the scan input it had."""
+    flop = design.by_name.get(name)
+    if flop is None or not design.is_scan(flop):
+        raise InputError("%s is no scan flip-flop of the netlist" % name)
+    group = re.match(r"(spare_g\d+)_", name)
+    ties = sorted(net for net in design.driver if group and re.fullmatch(group.group(1) + r"_lo_\d+", net))
+    if not ties:
+        raise InputError("%s has no low tie of a spare group" % name)
+    followers = [instance for net, _ in design.output_nets(flop) for instance, pin in design.loads.get(net, [])
+                 if pin == "SCD" and design.is_scan(instance)]
+    if len(followers) != 1:
+        raise InputError("%s has %d scan flip-flops right after it" % (name, len(followers)))
+    scan_input = connection(text, flop, "SCD")[2]
+    text = reconnect(text, followers[0], "SCD", scan_input)
+    text = reconnect(text, flop, "SCD", ties[0])
+    print("scan_shift: %s unlinked, its scan input tied to %s and %s on %s" % (
+        name, ties[0], followers[0]["name"], scan_input.strip()))
+    return text
 
 
 # chain description
@@ -830,12 +892,15 @@ def swap(args):
 
 
 SPARES = ""
+USED_SPARES = set()
 
 
 def main():
-    global SPARES
+    global SPARES, USED_SPARES
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--spares", default="", help="pattern of spare flip-flops, which stand in no chain")
+    parser.add_argument("--used-spares", help="netlist report of a metal-only change, whose spare flip-flops "
+                        "must stand in a chain while the other spares stand in none")
     commands = parser.add_subparsers(dest="command", required=True)
 
     for name in ("trace", "prepare", "edit"):
@@ -853,6 +918,8 @@ def main():
                         ("skip", "bypass a flip-flop"), ("invert", "add an inverter")):
         edit_command.add_argument("--" + fault, type=int, action="append", default=[], metavar="CHAIN",
                                   choices=range(CHAINS), help=text + " in the middle of CHAIN")
+    edit_command.add_argument("--unlink", action="append", default=[], metavar="FLOP",
+                              help="take a spare flip-flop out of its chain")
     edit_command.add_argument("--out", required=True, help="netlist to write")
     describe_command = commands.add_parser("describe")
     describe_command.add_argument("--netlist", required=True, help="placed or routed netlist of egret_cet")
@@ -873,10 +940,18 @@ def main():
     check_command = commands.add_parser("check")
     check_command.add_argument("--out", required=True, help="run folder")
     check_command.add_argument("--log", required=True, help="simulation log")
+    commands.add_parser("used-spares", help="list the spare flip-flops of --used-spares")
     args = parser.parse_args()
     SPARES = args.spares
 
     try:
+        if args.used_spares:
+            USED_SPARES = read_used_spares(args.used_spares)
+        if args.command == "used-spares":
+            if not args.used_spares:
+                raise InputError("used-spares needs --used-spares")
+            print("\n".join(sorted(USED_SPARES)))
+            return 0
         if args.command == "check":
             return check(args)
         if args.command == "swap":
