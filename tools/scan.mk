@@ -15,7 +15,8 @@ else
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 endif
 
-scan_shift = $(PYTHON) scripts/scan_shift.py $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
+scan_shift = $(PYTHON) scripts/scan_shift.py $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
+	$(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
 scan_models = --cell-models $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog \
 	--sram-models $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 
