@@ -676,8 +676,9 @@ Release 1.5 review
 Release 1.5 adds LOSS_COUNT (Egret-CET interface, section Loss count) to the
 release 1.4 base revision as a change in metal alone. A reviewer who had the
 requirements, the plan and the release 1.4 documents worked limits, errors and
-mode changes through it. The rows below are the findings on the function and
-its bench.
+mode changes through it. The rows below are its findings, each with the test
+or run that covers it. M1 and M3 are not closed, because the change does not
+yet meet timing and slew on the spares (runs/metal_1_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +689,18 @@ its bench.
      - Failing case
      - Fix
      - Covered by
+   * - M1
+     - serious
+     - The leaf slew was budgeted at ss against 150 ps. The limit of 150 ps is
+       at typical, where the worst leaf already reads 141.9 ps, and at ss it
+       reads about 215 ps. A leaf picked by distance alone may take 120 um of
+       wire, about 1 ps per fF at typical.
+     - The new flip-flops' leaves are chosen for slew headroom at typical, with
+       the SDC's 0.75 ns at ss. Each leaf's slew, insertion delay and skew are
+       given before and after.
+     - open: the edit stage still gives each flip-flop its nearest sibling's
+       leaf (build/metal/metal_flops.txt); sign-off's clocks check on the
+       release 1.5 layout, no leaf table yet
    * - M2
      - serious
      - A write to 0x00F waits in the FIFO when in_rst_n discards it, and the
@@ -710,3 +723,31 @@ its bench.
        with the count at 6.
      - bench run test=loss_count, mutants partial_decode and read_clears of
        make metal-mutants
+   * - M3
+     - serious
+     - The coverage estimate ignores net spans. The clear and count-enable nets
+       reach every count bit, whose nearest groups lie up to about 430 um
+       apart, while one bridging buffer covers at most 240 um. An 11-bit
+       compare needs about ten gates, not six, and the write and read decodes
+       are separate.
+     - A dry run of the mapping on a first counter before the patch is final.
+       Links between spares of the change may run longer than 120 um where
+       sign-off judges their slew and timing, and take a spare buffer at the
+       driver. One decode serves the write and the read. Refusals are recorded.
+     - open: runs/metal_1_5.rst holds the dry runs and refusals; the best
+       mapping misses setup by 0.191 ns and the slew limit on 80 pins
+   * - M4
+     - minor
+     - No digest of the release 1.4 final DEF is committed, so "equal to its
+       signed-off digest" cannot be checked.
+     - spare/release_1_4_final_def.sha256, from the release run of c694639,
+       which built the DEF from an empty build folder.
+     - make metal-base-check, seen to fail on a wrong digest
+   * - M5
+     - minor
+     - spare-chains-check and the floorplan check's spare rule would fail on,
+       or pass unchecked, a used spare flip-flop.
+     - Release 1.5's chain, shift, scan_en, DFT and floorplan checks read the
+       used spares from the change's report.
+     - make metal-scan-test, in which each check fails on a used spare
+       flip-flop unlinked from its chain

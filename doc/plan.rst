@@ -1303,3 +1303,39 @@ whose pins changed, the reused spares' tie nets among them, lose their wires
 and are routed alone as the tie nets were, and no repair runs. make metal-layout
 runs the stages with METAL_EDITS, and make metal-edit-test carries a change
 between two spares of one group with exactly its two nets routed.
+
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+LOSS_COUNT (Egret-CET interface, section Loss count) is counted in the front
+end and the configuration unit, where every loss report, write and read passes
+in stream order before the read's answer is formed. A loss entry counts as it
+leaves the front end's first stage, a write of 0x00F clears the count at the
+word stage, and the decode of the write's address, registered on the read
+address register's clock gate, also selects the count for a read. Bits 7:0 of
+the read stage then take the released answer ORed with the selected count, since
+the released answer for 0x00F is 0. Counting at these stages, ahead of the
+read stage, puts every loss report ahead of a read into its count, also one
+that has not yet left the core.
+
+The counter, its decode and the read select form egret_loss_count, and the OR
+gates egret_loss_merge. Each is synthesized alone from the cells that the spare
+groups hold, and the patched design is synthesized with both netlists kept as
+built and every other operator built as in release 1.2, whose record of
+choices the same script writes from the release 1.2 RTL (the run checks that
+this gives the released netlist). Only the eight read-stage bits then change
+among the standing endpoints. The low half's carry and the full flag are
+registered from the count, so that no path runs through more than a few
+spares. This holds because the count changes at most once in a slot of eight
+core cycles.
+
+The mapping keeps the 120 um planning distance between a spare and the
+standing cells it meets. A link between two spares of the change may run to
+500 um, where sign-off judges its slew and timing, because the word-stage
+registers lie some 330 um from the read stage and no spare group between them
+reaches both. Each such link over 120 um takes a free spare buffer beside its
+driver where one stands within 120 um. The mapping runs with
+--substitution-share 0, --order leaf, --anneal 100000 and --drive-length 120
+(metal/layout.mk). The release is not signed off: the best mapping misses
+setup at ss by 0.191 ns and the slew limit of 0.75 ns on 80 pins
+(runs/metal_1_5.rst).

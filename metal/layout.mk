@@ -96,3 +96,18 @@ metal-base-check: $(SPARE_FINAL_DEF)
 	@expected=$$(cut -d' ' -f1 $(METAL_BASE_DIGEST)); built=$$(sha256sum $(SPARE_FINAL_DEF) | cut -d' ' -f1); \
 	if [ "$$expected" = "$$built" ]; then echo "metal-base-check: $(SPARE_FINAL_DEF) equals the release 1.4 record ($$built)"; \
 	else echo "metal-base-check: $(SPARE_FINAL_DEF) is $$built, the release 1.4 record is $$expected"; exit 1; fi
+
+# final views of release 1.5
+METAL_FINAL_DEF = $(METAL_BUILD)/final.def
+METAL_FINAL_GDS = $(METAL_BUILD)/final.gds
+METAL_FINAL_NETLIST = $(METAL_BUILD)/final.v
+
+.PHONY: metal-gds
+
+metal-gds: $(METAL_FINAL_GDS)
+
+ifneq ($(FINAL_GDS),$(METAL_FINAL_GDS))
+$(METAL_FINAL_GDS): $(METAL_BUILD)/17_spare_finish.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
+		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
+endif
