@@ -17,6 +17,7 @@ include metal/sources.mk
 include metal/layout.mk
 include metal/bench.mk
 include metal/scan.mk
+include metal/leaf.mk
 include flow/dft.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
