@@ -17,6 +17,7 @@ steps=(
   "release 1.5 sources from the patches|make metal-sources"
   "release 1.5 sign-off lock, design and bench|signoff run signoff/egret_cet_metal.toml --only lock,design,bench --out build/signoff/metal_bench"
   "LOSS_COUNT mutants killed by the bench|make metal-mutants"
+  "mask list fails on a moved cell|make mask-list-test"
   "bench runs in the four-state simulator|make bench-four-state"
   "control outputs known after each reset|make xcheck"
   "flow through placement|make place"
