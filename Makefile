@@ -15,6 +15,7 @@ include spare/report.mk
 include eco/metal.mk
 include metal/sources.mk
 include metal/layout.mk
+include metal/masks.mk
 include metal/bench.mk
 include metal/scan.mk
 include metal/leaf.mk
