@@ -292,7 +292,41 @@ SIGNOFF_STEP = mkdir -p build/signoff; failed=0; \
 		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
 		test $$status = PASS || tail -15 build/signoff/$$name.log; };
 
-.PHONY: signoff-1-1 signoff-1-2
+.PHONY: signoff-1-1 signoff-1-2 signoff-1-5
+
+# Release 1.5, LOSS_COUNT as a metal-only change of the base revision, is not
+# signed off yet (runs/metal_1_5.rst). Its own target rebuilds every release
+# it stands on, shows the release 1.2 and 1.4 final DEFs equal to their
+# digests, and judges it with its project checks.
+METAL_SIGNOFF = signoff/$(TOP)_metal.toml
+
+signoff-1-5:
+	@$(SIGNOFF_STEP) \
+	step layout $(MAKE) gds; \
+	step eco-layout $(MAKE) eco-gds; \
+	step base-check $(MAKE) spare-base-check; \
+	step spare-layout $(MAKE) spare-gds; \
+	step metal-base-check $(MAKE) metal-base-check; \
+	step metal-layout $(MAKE) metal-gds; \
+	step change-list $(MAKE) metal-change-list-check; \
+	step frozen-list $(MAKE) metal-frozen-list-check; \
+	step metal-sign-off signoff run $(METAL_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS); \
+	grep -E "^SIGNOFF " build/signoff/metal-sign-off.log || true; \
+	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(METAL_FINAL_NETLIST); \
+	step standing-nets $(MAKE) metal-standing-nets; \
+	step chains $(MAKE) metal-chains-check; \
+	step scan-shift $(MAKE) metal-scan-shift; \
+	step scan-enable $(MAKE) metal-scan-enable; \
+	step dft-check $(MAKE) metal-dft-check; \
+	step floorplan $(MAKE) metal-floorplan-check; \
+	step scan-test $(MAKE) metal-scan-test; \
+	step base-parasitics signoff run $(SPARE_SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out build/signoff/spare_parasitics; \
+	step leaf-report $(MAKE) metal-leaf-report LEAF_BASE_PARASITICS=build/signoff/spare_parasitics/parasitics; \
+	step mask-list $(MAKE) mask-list; \
+	step mask-list-test $(MAKE) mask-list-test; \
+	step mutants $(MAKE) metal-mutants; \
+	echo "make signoff-1-5: $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	@$(SIGNOFF_STEP) \

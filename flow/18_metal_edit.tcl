@@ -195,7 +195,7 @@ foreach inst [$block getInsts] {
 set after [net_pins]
 set changed {}
 set emptied 0
-set unloaded 0
+set unloaded {}
 dict for {name members} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
     set net [$block findNet $name]
@@ -208,7 +208,7 @@ dict for {name members} $after {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     # a tie net whose loads all left keeps its tie cell and needs no wire
     if {[llength $members] < 2} {
-        incr unloaded
+        lappend unloaded $name
         continue
     }
     lappend changed $name
@@ -219,7 +219,10 @@ dict for {name members} $before {
 set handle [open $flow_build/metal_nets.txt w]
 puts $handle [join [lsort $changed] "\n"]
 close $handle
-puts "flow: [llength $::reused] spares reused, [llength $::flops] flops clocked and chained, [llength $changed] nets to route, $emptied emptied, $unloaded left with one pin"
+set handle [open $flow_build/metal_unloaded_nets.txt w]
+puts $handle [join [lsort $unloaded] "\n"]
+close $handle
+puts "flow: [llength $::reused] spares reused, [llength $::flops] flops clocked and chained, [llength $changed] nets to route, $emptied emptied, [llength $unloaded] left with one pin"
 if {![llength $changed]} { error "flow: the edits change no net" }
 global_connect
 check_withdrawn_cells

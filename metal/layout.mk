@@ -111,3 +111,54 @@ $(METAL_FINAL_GDS): $(METAL_BUILD)/17_spare_finish.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_FINAL_DEF) --technology $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
 endif
+
+# The change list names each spare of the change, what it stands for and how
+# far it lies from what it meets, each flip-flop's leaf and chain place, and
+# the nets routed. The hand-off carries the committed copy.
+METAL_CHANGE_LIST = $(METAL_BUILD)/egret_cet_change_list.txt
+METAL_CHANGE_LIST_COMMITTED = handoff/release_1_5/egret_cet_change_list.txt
+
+.PHONY: metal-change-list metal-change-list-commit metal-change-list-check
+
+metal-change-list: $(METAL_CHANGE_LIST)
+
+$(METAL_CHANGE_LIST): $(METAL_BUILD)/17_spare_finish.odb scripts/change_list.py
+	$(PYTHON) scripts/change_list.py --report $(METAL_EDIT_BUILD)/report.json --edited $(METAL_EDIT_BUILD)/edited.v \
+		--def $(SPARE_FINAL_DEF) --nets $(METAL_BUILD)/metal_nets.txt --unloaded $(METAL_BUILD)/metal_unloaded_nets.txt \
+		--flops $(METAL_BUILD)/metal_flops.txt \
+		--release "Release 1.5" --out $@
+
+metal-change-list-commit: $(METAL_CHANGE_LIST)
+	@mkdir -p $(dir $(METAL_CHANGE_LIST_COMMITTED))
+	cp $(METAL_CHANGE_LIST) $(METAL_CHANGE_LIST_COMMITTED)
+
+metal-change-list-check: $(METAL_CHANGE_LIST)
+	@cmp -s $(METAL_CHANGE_LIST) $(METAL_CHANGE_LIST_COMMITTED) \
+		&& echo "metal-change-list-check: the change list equals $(METAL_CHANGE_LIST_COMMITTED)" \
+		|| { echo "metal-change-list-check: $(METAL_CHANGE_LIST) differs from $(METAL_CHANGE_LIST_COMMITTED)"; exit 1; }
+
+# Every standing net of the base revision keeps its pins and wiring, but for
+# the nets that the change list names.
+.PHONY: metal-standing-nets
+
+metal-standing-nets: $(METAL_CHANGE_LIST)
+	$(PYTHON) scripts/check_standing_nets.py --base $(SPARE_FINAL_DEF) --layout $(METAL_FINAL_DEF) \
+		--change-list $(METAL_CHANGE_LIST)
+
+# Sign-off's frozen table must name exactly the spare flip-flops that the
+# change list reuses.
+METAL_SIGNOFF_CONFIG ?= signoff/egret_cet_metal.toml
+
+.PHONY: metal-frozen-list-check
+
+metal-frozen-list-check: $(METAL_CHANGE_LIST)
+	@named=$$(grep '^except = ' $(METAL_SIGNOFF_CONFIG) | grep -o 'spare_g[0-9]*_sdfrtp_[0-9]*' | sort); \
+	used=$$(sed -n '/^# flip-flop /,/^# nets routed/p' $(METAL_CHANGE_LIST) | grep -v '^#' | cut -d' ' -f1 | sort); \
+	if [ -n "$$used" ] && [ "$$named" = "$$used" ]; then \
+		echo "metal-frozen-list-check: $(METAL_SIGNOFF_CONFIG) excepts the $$(echo $$used | wc -w) spare flip-flops of the change list"; \
+	else echo "metal-frozen-list-check: $(METAL_SIGNOFF_CONFIG) excepts [$$named], the change list reuses [$$used]"; exit 1; fi
+	@bound=$$(grep -A1 'figure = "nets_rerouted"' $(METAL_SIGNOFF_CONFIG) | sed -n 's/^max = //p'); \
+	nets=$$(sed -n '/^# nets routed/,$$p' $(METAL_CHANGE_LIST) | grep -vc '^#'); \
+	if [ -n "$$bound" ] && [ "$$bound" = "$$nets" ]; then \
+		echo "metal-frozen-list-check: nets_rerouted is bounded by the $$nets nets of the change list"; \
+	else echo "metal-frozen-list-check: nets_rerouted is bounded by [$$bound], the change list names $$nets nets"; exit 1; fi

@@ -56,3 +56,9 @@ spare_free_sites,6f1d19c,"base revision, tie-net routing",,,,0,0,,"wide groups g
 spare_try,6f1d19c,"sign-off (logic, layout, timing)",0.886,0.000,0.095,,,3392814,"base revision: 206 groups, 2,083 spares, 410 tie cells, 296,053 decap; 21 checks passed; cells added 2,493, moved 0, removed 0; nets_rerouted 662 are the tie nets, no standing net changed"
 record_1_4,f07e759,sign-off (record),0.886,0.000,0.095,,0,3392814,"release 1.4 base revision, four modes at every corner: SIGNOFF PASS, 31 passed, rebuilt 14 of 14, frozen 10 of 10, goals 17 of 17; 2,083 spares and 410 ties in 206 groups, 296,053 decap; reset recovery +21.251 ns and removal +15.828 ns in capture at ss; every project check passes; 62 minutes"
 release_1_4,c694639,sign-off (release),0.886,0.000,0.095,,0,3392814,"SIGNOFF PASS for the base revision in func, shift, capture and atspeed: 32 passed (rebuilt 14 of 14, record 17 of 17, goals 17 of 17, frozen 10 of 10); every project check of make signoff passes; figures equal the record run's; 66 minutes"
+metal_output_count,uncommitted,metal-only mapping,,,,,,,"LOSS_COUNT counted in the output unit: 128 endpoints changed on the 16 ring words, 507 cells added and 511 removed; refused (no o22ai spare)"
+metal_read_stage_flat,uncommitted,metal-only mapping,,,,,,,"count at the front end, OR at the read stage, flat synthesis and then the release 1.2 record of choices: 8 endpoints, 134 cells added and 87 removed; refused (no a221oi spare)"
+metal_kept_modules,uncommitted,metal-only mapping,,,,,,,"counter and OR in their own modules from the spare functions, substitutions off: 71 gates and 8 flip-flops; refused an and2 at 135.9 um with every link held to 120 um"
+metal_carry_chain,3c7fdfa,"metal-only change, finish stage",-11.452,-73.576,0.494,0,,,"shared decode, links between spares up to 500 um: 77 spares in 16 groups, longest link 472 um; the counter's carry runs through 14 spares"
+metal_registered_carry,e8d2c77,"metal-only change, sign-off slack and electrical",-2.249,-3.231,0.092,0,,,"low-half carry and full flag registered: 82 spares (11 flip-flops) in 17 groups, longest link 460 um; 150 pins over the 0.75 ns slew limit at ss, 12 over capacitance"
+metal_buffered,da59dcb,"metal-only change, sign-off slack and electrical",-0.191,-0.191,0.093,0,,,"annealed, a spare buffer beside the driver of 27 links over 120 um: 109 spares in 18 groups; 80 pins over the 0.75 ns slew limit at ss, 4 over capacitance"

@@ -43,13 +43,32 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--layout", required=True, help="DEF of the layout built on it")
     parser.add_argument("--limit", type=int, default=0, help="standing nets that may differ")
+    parser.add_argument("--change-list", help="change list whose section of routed nets names the nets that a "
+                                              "metal-only change may rewire")
     args = parser.parse_args()
+    allowed = set()
+    if args.change_list:
+        try:
+            with open(args.change_list) as handle:
+                lines = [line.strip() for line in handle]
+        except OSError as error:
+            raise SystemExit("check_standing_nets: can't read %s: %s" % (args.change_list, error.strerror))
+        if "# nets routed" not in lines:
+            raise SystemExit("check_standing_nets: %s has no section of routed nets" % args.change_list)
+        allowed = {line.replace("\\", "") for line in lines[lines.index("# nets routed") + 1:]
+                   if line and not line.startswith("#")}
+        if not allowed:
+            raise SystemExit("check_standing_nets: %s routes no net" % args.change_list)
     # supply nets are the grid's, which sign-off's frozen layers and grid check judge
     supplies = ("+ USE POWER", "+ USE GROUND")
     base = {name: text for name, text in net_entries(args.base).items() if not any(word in text for word in supplies)}
     layout = net_entries(args.layout)
     missing = sorted(name for name in base if name not in layout)
-    changed = sorted(name for name in base if name in layout and layout[name] != base[name])
+    changed = sorted(name for name in base if name in layout and layout[name] != base[name]
+                     and name.replace("\\", "") not in allowed)
+    if allowed:
+        print("check_standing_nets: %d nets of the change list left out" % len(
+            [name for name in base if name.replace("\\", "") in allowed]))
     added = len([name for name in layout if name not in base])
     print("check_standing_nets: %d standing nets, %d with other pins or wiring, %d missing, %d new nets" % (
         len(base), len(changed), len(missing), added))

@@ -132,7 +132,11 @@ standing-nets-test:
 		--layout tests/cases/standing_nets/no_such_layout.def > build/standing_nets_test.log 2>&1; then \
 		echo "standing-nets-test: a missing layout passed"; exit 1; fi
 	@grep -q "can't read" build/standing_nets_test.log || { echo "standing-nets-test: the missing layout failed for another reason"; exit 1; }
-	@echo "standing-nets-test: equal layouts pass, a rerouted net and a missing layout fail"
+	@$(PYTHON) scripts/check_standing_nets.py --base tests/cases/standing_nets/base.def \
+		--layout tests/cases/standing_nets/rerouted.def --change-list tests/cases/standing_nets/change_list.txt \
+		> build/standing_nets_test.log 2>&1 || { echo "standing-nets-test: a net of the change list failed"; exit 1; }
+	@echo "standing-nets-test: equal layouts pass, a rerouted net and a missing layout fail,"
+	@echo "standing-nets-test: and the rerouted net passes once a change list names it"
 
 # Metal-only change on the base revision: the edits of the ECO netlist
 # script's metal-only mode reuse spares and rewire nets, the changed nets and

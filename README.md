@@ -25,7 +25,9 @@ lets a slow capture pattern pulse a reset, which is now timed as a tester
 input (runs/capture_resets.rst). Release 1.3 stays signed off at commit
 151b80d (runs/release_1_3.rst), release 1.2 at commit 0ea6cb2
 (runs/release_1_2.rst), release 1.1 at commit 751cbc7 (runs/release_1_1.rst)
-and release 1.0 at commit 96135d1 (runs/release.rst).
+and release 1.0 at commit 96135d1 (runs/release.rst). Release 1.5, LOSS_COUNT
+as a metal-only change of the base revision, is open: it maps onto spares
+alone but misses setup and slew (Release 1.5 below).
 
 Release 1.1 recovered power and area on the 1.0 function: clock gates on the
 slot-enabled registers, the multipliers' first stages and the SRAM clocks, a
@@ -37,6 +39,39 @@ are patches in eco/, and a scripted ECO copies only the changed logic into
 the 1.1 database (doc/plan.rst, Release 1.2 ECO; doc/integration.rst, Release
 1.2). runs/layout_eco_1_2.png marks the cells that the ECO added and the
 nets that it routed anew.
+
+## Release 1.5 (open)
+
+Release 1.5 adds LOSS_COUNT (doc/interface.rst, Loss count) to the base
+revision with metal and via changes alone, and is not signed off. The function
+is closed: its specification, model, bench cases, patches in eco/ and eight
+mutants, each killed. The change maps onto 109 spares with no cell added,
+removed or moved, but it misses setup at ss by 0.191 ns, the SDC's 0.75 ns
+slew limit on 80 pins and the 150 ps clock-pin slew at typical on two leaves,
+because the spares near its logic are too few for its links
+(runs/metal_1_5.rst, runs/leaf_report_1_5.rst). `make signoff-1-5` rebuilds
+every release it stands on and judges it; `make signoff` still judges
+release 1.4. Figures of the whole sign-off under signoff/egret_cet_metal.toml
+on the layout of commit da59dcb, in a build that was not clean (SIGNOFF FAIL,
+24 checks passed; runs/metal_1_5.rst).
+
+| Figure | Release 1.4 | Release 1.5 | Target | |
+|---|---|---|---|---|
+| function at RTL and gate level | | 12 bench runs pass on the patched RTL and on the final netlist (sign-off's bench and gatesim), with the three LOSS_COUNT runs; rtl and lvs pass | every listed case | met |
+| LOSS_COUNT mutants | | 8 of 8 killed (make metal-mutants) | all | met |
+| spares used | | 109 in 18 groups: 11 sdfrtp, 27 buf, 17 inv, 13 nand2, 15 nor2, 9 and2, 6 o21ai, 5 or2, 3 a21oi, 2 a22o, 1 xor2 (handoff/release_1_5/egret_cet_change_list.txt) | | |
+| cells added, removed, moved | | 0, 0, 0 (486,670 components, as in release 1.4) | 0 | met |
+| masks changed | | mcon, met1 to met4 and their vias; every other layer equal (handoff/release_1_5/egret_cet_mask_list.rst) | metal and via only | met |
+| nets routed | | 192 (build/metal/metal_nets.txt), every standing net else unchanged | | |
+| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | -0.191 ns in func and atspeed (1 endpoint, read_stage bit 0) | within 20 ps of 1.4's | missed |
+| hold slack at ff | +0.095 ns | +0.093 ns | within 20 ps of 1.4's | met |
+| slew, SDC limit 0.75 ns | met | 80 pins over at ss (worst 1.79 ns), 26 at tt | none over | missed |
+| clock-pin slew at tt, limit 150 ps | 141.9 ps | 198.1 ps on leaf 322, 185.5 ps on the read address gate's leaf; 24 pins over | 150 ps | missed |
+| frozen | | 8 of 10: the except list named one spare flip-flop of an earlier mapping, and nets_rerouted (200) passed the earlier bound of 165; both now follow the change list (make metal-frozen-list-check) | | fixed after the run |
+| equiv, rtl | pass | rtl passes; equiv leaves 34 registers of the equalizer's product undecided, since synthesis rebuilt 11 of 309 operators | no undecided point | missed |
+| standing nets outside the change list | | 0 of 95,332 changed (make metal-standing-nets) | 0 | met |
+| chains | 12,964 flip-flops | 12,975: the 11 used spare flip-flops linked in chains 2, 3 and 4 (doc/scan.rst) | | met |
+| DRC, LVS, antennas, routing, IR | clean | clean | | met |
 
 ## Release 1.4
 
@@ -215,8 +250,32 @@ supply, make targets that judge each release, and the record and release
 runs, SIGNOFF PASS with every goal and project check met (runs/spare_1_4.rst,
 runs/record_1_4.rst, runs/release_1_4.rst).
 
+For release 1.5 (not signed off): LOSS_COUNT's specification and stream-order
+rule, the model's release choice with three generated cases, the bench patch
+(twelve runs, which sign-off's bench and gatesim pass), the eight mutants, the
+RTL patch with the counter at the front end's first stage and the answer at
+the read stage, synthesis of the change from the spare functions with the rest
+built as released, the record of the dry runs and their refusals, the edit and
+route stages without any added cell, the change list and mask list under
+handoff/release_1_5, the digest of the release 1.4 final DEF, the scan checks
+with the used spare flip-flops in their chains, the standing-net check against
+the change list, the leaf report, and review rows M1 to M6.
+
 Open:
 
+* release 1.5 misses setup at ss by 0.191 ns (read_stage bit 0), the SDC's
+  0.75 ns slew limit on 80 pins and the 150 ps typical clock-pin slew on two
+  leaves. Within 220 um of the word-stage registers the base revision holds
+  77 spare cells, 9 of them flip-flops, against the change's 65 gates and 11
+  flip-flops, so its links run up to 433 um from spares of the smallest drive,
+  and only 27 free buffers stand beside their drivers. Five attempts are in
+  runs/metal_1_5.rst. The leaves were taken from the nearest sibling, not for
+  headroom, and two spare flip-flops lie 136 and 151 um from their leaf's
+  driver (runs/leaf_report_1_5.rst). sign-off's equiv leaves 34 registers of
+  the equalizer's product undecided, because the synthesis of the patched RTL
+  rebuilds 11 of its 309 operators; rtl passes. Release 1.5's hand-off timing
+  models and abstract were not built, no record row exists, and make
+  signoff-1-5 has not run from a clean build;
 * the release 1.1 configuration run cannot pass on the patched RTL: it writes
   0xb7b6 to DEFAULT_CLASS and reads back 0x00b6, where release 1.2 defines
   bit 8 and reads 0x01b6. The ECO's bench runs config_1_2, the same stimulus
@@ -300,6 +359,11 @@ Open:
 | `make spare-report`, `make spare-report-test`, `make spare-picture` | spare groups and free spares by region and function, coverage, decap and the spares within reach of LOSS_COUNT's logic; its cases; runs/layout_spare_1_4.png |
 | `make standing-nets`, `make spare-base-check`, `make spare-chains-check` | every standing net's wiring against release 1.2's, the rebuilt release 1.2 final DEF against its digest, and the chain description against release 1.3's |
 | `make metal-layout METAL_EDITS=FILE` | a metal-only change on the base revision from the edits of `scripts/eco_netlist.py --metal-only` |
+| `make signoff-1-5` | release 1.5: rebuilds releases 1.1, 1.2 and 1.4 (each final DEF against its digest), maps LOSS_COUNT onto the spares, builds its layout and GDS, runs the sign-off under signoff/egret_cet_metal.toml and its project checks |
+| `make metal-sources`, `make metal-synth`, `make metal-netlist`, `make metal-layout`, `make metal-gds` | release 1.5's patched sources under build/metal, synthesis of the change, its mapping onto spares, the edit, route and finish stages, and the GDS |
+| `make metal-change-list`, `make mask-list`, `make metal-standing-nets`, `make metal-leaf-report` | the change list, the mask list against release 1.4's GDS, the standing nets outside the change list, and the clock leaves that the change joined |
+| `make metal-chains-check`, `make metal-scan-shift`, `make metal-scan-enable`, `make metal-dft-check`, `make metal-floorplan-check`, `make metal-scan-test` | release 1.5's scan checks with the used spare flip-flops, and each one's failure on an unlinked flip-flop |
+| `make metal-mutants`, `make mask-list-test`, `make metal-base-check`, `make metal-frozen-list-check` | the LOSS_COUNT mutants, the mask list on a moved cell, the release 1.4 final DEF against its digest, and sign-off's except list against the change list |
 | `make eco-metal-test`, `make metal-edit-test`, `make standing-nets-test` | the metal-only mapping on its three cases, the metal-only edit stage on the base revision, and the standing-net check's cases |
 | `make worst-paths`, `make clock-report` | worst paths of each mode, and clock levels, insertion delay and skew, on a sign-off run's parasitics |
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
@@ -329,13 +393,14 @@ sky130_sram_macros under `$PDK_ROOT`.
 | doc/ | specification (plan.rst), interface, integration notes, design review, cell list, verification, testbench, model |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, the four-state reset check, the scan shift and chain order benches |
-| eco/ | release 1.2's RTL and bench patches, their design description, and the ECO's make includes |
+| eco/ | release 1.2's and release 1.5's RTL and bench patches, their design descriptions, and the ECO's make includes |
 | model/ | reference model, channel simulator, class tables, case generator, figures |
 | tests/ | model unit tests, cases |
 | constraints/ | SDC for func, shift, capture and atspeed |
 | flow/ | layout stages and their Python steps |
-| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2, release 1.3's with the chain description under handoff/release_1_3, release 1.4's under handoff/release_1_4) |
-| spare/ | release 1.4's make includes for the base revision, its reports and metal-only changes, and the digest of the release 1.2 final DEF |
+| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2, release 1.3's with the chain description under handoff/release_1_3, release 1.4's under handoff/release_1_4, release 1.5's change list and mask list under handoff/release_1_5) |
+| spare/ | release 1.4's make includes for the base revision, its reports and metal-only changes, and the digests of the release 1.2 and 1.4 final DEFs |
+| metal/ | release 1.5's make includes: patched sources, synthesis and mapping, layout, bench and mutants, scan checks, mask list and leaf report |
 | scripts/ | cell list, own checks, CI steps, layout picture |
 | tools/ | everything that names the flow tools |
 | signoff/ | sign-off configuration and the locked limits |
