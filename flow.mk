@@ -308,6 +308,7 @@ signoff-1-5:
 	step spare-layout $(MAKE) spare-gds; \
 	step metal-base-check $(MAKE) metal-base-check; \
 	step metal-layout $(MAKE) metal-gds; \
+	step synth-reference $(MAKE) metal-synth-reference; \
 	step change-list $(MAKE) metal-change-list-check; \
 	step frozen-list $(MAKE) metal-frozen-list-check; \
 	step metal-sign-off signoff run $(METAL_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS); \

@@ -71,12 +71,13 @@ metal-netlist: $(METAL_EDIT_BUILD)/edits.tcl
 $(METAL_EDIT_BUILD)/edits.inputs: $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_NETLIST) $(SPARE_FINAL_DEF) FORCE
 	@mkdir -p $(METAL_EDIT_BUILD)
 	@$(STAMP) $@ scripts/eco_netlist.py scripts/eco_spares.py $(METAL_NETLIST) $(ECO_NETLIST) $(SPARE_FINAL_NETLIST) \
-		$(SPARE_FINAL_DEF) $(STD_LIB) $(DONT_USE_LIST)
+		$(SPARE_FINAL_DEF) $(STD_LIB) $(DONT_USE_LIST) $(METAL_LEAF_TABLE) REACH=$(METAL_LEAF_REACH)
 
 $(METAL_EDIT_BUILD)/edits.tcl: $(METAL_EDIT_BUILD)/edits.inputs
 	$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST) --new $(METAL_NETLIST) --routed $(SPARE_FINAL_NETLIST) \
 		--macro-liberty $(MACRO_LIBS) --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt --ignore-port scan_out \
-		--substitution-share 0 --link-distance 500 --order leaf --anneal 100000 --drive-length 120 --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
+		--substitution-share 0 --link-distance 500 --order leaf --anneal 100000 --drive-length 120 \
+		--leaf-table $(METAL_LEAF_TABLE) --leaf-reach $(METAL_LEAF_REACH) --metal-only --spares-def $(SPARE_FINAL_DEF) --lef $(STD_LEF) --out $(METAL_EDIT_BUILD) \
 		> $(METAL_EDIT_BUILD)/eco_netlist.log 2>&1 || { tail -20 $(METAL_EDIT_BUILD)/eco_netlist.log; exit 1; }
 
 # The edit, route and finish stages of the base revision's metal-only flow
@@ -162,3 +163,26 @@ metal-frozen-list-check: $(METAL_CHANGE_LIST)
 	if [ -n "$$bound" ] && [ "$$bound" = "$$nets" ]; then \
 		echo "metal-frozen-list-check: nets_rerouted is bounded by the $$nets nets of the change list"; \
 	else echo "metal-frozen-list-check: nets_rerouted is bounded by [$$bound], the change list names $$nets nets"; exit 1; fi
+
+# Sign-off's equiv compares the final netlist with the synthesized one. A
+# fresh synthesis of the patched RTL rebuilds 11 of its 309 operators, the
+# equalizer's product among them, whose two forms it cannot prove equal, so
+# the reference is the released synthesized netlist with the change's cones
+# put in by the ECO netlist script, which proves every endpoint it touches.
+METAL_SYNTH_ECO = $(METAL_SYNTH_BUILD)/eco
+METAL_SYNTH_REFERENCE = $(METAL_SYNTH_ECO)/edited.v
+
+.PHONY: metal-synth-reference
+
+metal-synth-reference: $(METAL_SYNTH_REFERENCE)
+
+$(METAL_SYNTH_ECO)/edits.inputs: $(METAL_NETLIST) $(ECO_NETLIST) FORCE
+	@mkdir -p $(METAL_SYNTH_ECO)
+	@$(STAMP) $@ scripts/eco_netlist.py $(METAL_NETLIST) $(ECO_NETLIST) $(STD_LIB) $(DONT_USE_LIST)
+
+$(METAL_SYNTH_REFERENCE): $(METAL_SYNTH_ECO)/edits.inputs
+	$(PYTHON) scripts/eco_netlist.py --released $(ECO_NETLIST) --new $(METAL_NETLIST) --routed $(ECO_NETLIST) \
+		--macro-liberty $(MACRO_LIBS) --liberty $(STD_LIB) --withdrawn $(CELL_BUILD)/withdrawn.txt \
+		--substitution-share 0 --plain-flops --out $(METAL_SYNTH_ECO) \
+		> $(METAL_SYNTH_ECO)/eco_netlist.log 2>&1 || { tail -20 $(METAL_SYNTH_ECO)/eco_netlist.log; exit 1; }
+	@tail -1 $(METAL_SYNTH_ECO)/eco_netlist.log

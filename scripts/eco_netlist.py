@@ -1187,10 +1187,10 @@ class Eco:
             self.model.connect(name, pin, edited)
             self.mapping[net] = edited
 
-    def add_flops(self, names):
+    def add_flops(self, names, plain=False):
         for name in names:
             instance = self.new.netlist.instances[name]
-            master = scan_twin(instance.master)
+            master = instance.master if plain else scan_twin(instance.master)
             if master is None or master not in self.library:
                 raise CheckError("%s of the new netlist is a %s, which has no scan twin" % (name, instance.master))
             if master in self.withdrawn or instance.master in self.withdrawn:
@@ -1209,7 +1209,7 @@ class Eco:
                 self.model.connect(name, pin, edited)
                 self.mapping[net] = edited
 
-    def connect_flops(self, names, siblings):
+    def connect_flops(self, names, siblings, plain=False):
         for name in names:
             instance = self.new.netlist.instances[name]
             for pin in endpoint_pins(self.library[instance.master]):
@@ -1217,7 +1217,7 @@ class Eco:
                     self.attach(name, pin, instance.pins[pin])
             self.flops[name] = siblings[name]
             first = self.model.instances[siblings[name][0]].pins
-            for pin in ("CLK",) + SCAN_PINS:
+            for pin in ("CLK",) + (() if plain else SCAN_PINS):
                 if first.get(pin) is None:
                     raise CheckError("sibling %s of %s has no %s" % (siblings[name][0], name, pin))
                 self.model.connect(name, pin, first[pin])
@@ -1442,10 +1442,15 @@ class Eco:
             start, entry, inverted = self.private_chain(target, target_pin)
             edited = self.realise_inverted(new_net) if inverted else self.realise(new_net)
             source = self.model.driver.get(edited)
-            # A new cone that reads the standing net itself keeps its driver, or
-            # the net would feed itself.
-            if start is not None and self.private(start) and edited in self.added_nets and source[0] in self.gates:
+            # A new cone that reads the net at the head of the endpoint's
+            # private chain takes the chain's first stage, and one that reads a
+            # net further along leaves the chain as it stands and feeds the
+            # endpoint itself, or the chain would feed itself.
+            start_now, entry_now, _ = self.private_chain(target, target_pin)
+            if start is not None and start_now == start and edited in self.added_nets and source[0] in self.gates:
                 self.redrive(start, edited)
+            elif entry_now != entry:
+                self.attach(target, target_pin, new_net, self.realise(new_net))
             else:
                 self.attach(entry[0], entry[1], new_net, edited)
 
@@ -1695,13 +1700,14 @@ def stage_depths(netlist, order):
     return depth
 
 
-def sibling_flops(new, routed, names):
-    """Standing scan flops that share each new flop's clock net in the new
-    netlist, or its clock gate where none shares the net."""
+def sibling_flops(new, routed, names, plain=False):
+    """Standing scan flops (any standing flops if plain) that share each new
+    flop's clock net in the new netlist, or its clock gate where none shares
+    the net."""
     by_net = collections.defaultdict(list)
     by_source = collections.defaultdict(list)
     for name in new.instances:
-        if new.cell(name).kind == "flop" and name in routed.instances and "SCE" in routed.cell(name).directions:
+        if new.cell(name).kind == "flop" and name in routed.instances and (plain or "SCE" in routed.cell(name).directions):
             net = clock_net(new, name)
             by_net[net].append(name)
             by_source[clock_source(new, net)].append(name)
@@ -1710,7 +1716,7 @@ def sibling_flops(new, routed, names):
         net = clock_net(new, name)
         found = by_net.get(net) or by_source.get(clock_source(new, net))
         if not found:
-            raise CheckError("new flop %s has no standing scan flop on its clock %s" % (name, net))
+            raise CheckError("new flop %s has no standing %sflop on its clock %s" % (name, "" if plain else "scan ", net))
         siblings[name] = sorted(found)
     return siblings
 
@@ -1864,16 +1870,16 @@ def run(args):
     unchanged, changed, added = compare(new, routed, ignored)
     keys = new.matched_keys(routed)
     counts = match_counts(new, routed, keys)
-    siblings = sibling_flops(new_netlist, routed_netlist, new_flops)
+    siblings = sibling_flops(new_netlist, routed_netlist, new_flops, args.plain_flops)
 
     eco = Eco(new, routed, withdrawn, clones)
-    eco.add_flops(new_flops)
+    eco.add_flops(new_flops, args.plain_flops)
     fixed = eco.substitute(changed, args.substitution_share)
     eco.apply_substitutions()
     for name, pin in changed:
         if (name, pin) not in fixed:
             eco.reconnect(name, pin)
-    eco.connect_flops(new_flops, siblings)
+    eco.connect_flops(new_flops, siblings, args.plain_flops)
     eco.remove_flops(removed_flops)
     eco.sweep()
     eco.finish()
@@ -1999,6 +2005,13 @@ def main():
     parser.add_argument("--drive-length", type=float, default=0.0,
                         help="a net of the change with loads farther than this from its driver, in um, takes a "
                              "free spare buffer beside the driver (metal-only; 0 for none)")
+    parser.add_argument("--leaf-table", help="clock leaves of the base layout with their drivers' places: a new "
+                                             "flop then takes a spare within --leaf-reach of a leaf of its siblings "
+                                             "(metal-only)")
+    parser.add_argument("--leaf-reach", type=float, default=120.0, help="reach from a leaf's driver in um (metal-only)")
+    parser.add_argument("--plain-flops", action="store_true",
+                        help="the netlist that takes the change has no scan, as a synthesized one: new flops keep "
+                             "their masters and take only the clock of a sibling")
     parser.add_argument("--non-scan-flops", action="store_true",
                         help="leave the reused spare flops out of the scan chains (metal-only)")
     args = parser.parse_args()

@@ -451,6 +451,26 @@ def direct(function, cell):
     return Composition(function, {cell.outputs[0]: node})
 
 
+def read_leaf_table(path):
+    """{leaf net: place of its driver} of the clock leaf table."""
+    places = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise core.InputError("can't read %s: %s" % (path, error.strerror))
+    with handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 6:
+                raise core.InputError("%s has a line that was not understood: %s" % (path, line.strip()))
+            places[words[0].replace("\\", "")] = Place(float(words[1]), float(words[2]))
+    if not places:
+        raise core.InputError("%s lists no leaf" % path)
+    return places
+
+
 # spares
 
 class Spare:
@@ -500,6 +520,8 @@ class MetalOnly:
         self.non_scan = args.non_scan_flops
         self.constrained_first = args.order == "constrained"
         self.anneal_moves = args.anneal
+        self.leaf_places = read_leaf_table(args.leaf_table) if args.leaf_table else None
+        self.leaf_reach = args.leaf_reach
         self.drive_length = args.drive_length
         self.drivers_added = []
         self.leaf_links = args.order in ("leaf", "constrained")
@@ -616,6 +638,10 @@ class MetalOnly:
                 links += self.external(item.inputs[pin], ("input", pin))
             for pin in sorted(item.outputs):
                 links += self.external(item.outputs[pin], ("output", pin))
+            if self.leaf_places is not None:
+                leaves = sorted({self.snapshot[sibling].get("CLK", "").replace("\\", "") for sibling in item.siblings}
+                                & set(self.leaf_places))
+                return links + [("any", [[self.leaf_places[leaf]] for leaf in leaves], ("leaf",), leaves)]
             siblings = [[self.layout.cell(core.database_name(sibling))] for sibling in item.siblings]
             return links + [("any", siblings, ("sibling",), item.siblings)]
         for argument in node[1]:
@@ -675,6 +701,8 @@ class MetalOnly:
         key, endpoints = rest[0], rest[1] if len(rest) > 1 else [None] * count
         if key == ("inner",):
             return [self.link_limit] * count
+        if key == ("leaf",):
+            return [self.leaf_reach] * count
         if key[0] in ("input", "output"):
             return [self.link_limit if isinstance(endpoint, tuple) and endpoint[0] in self.items else self.limit
                     for endpoint in endpoints]

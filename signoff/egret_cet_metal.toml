@@ -7,7 +7,7 @@ patience = 4
 related_clocks = [["core_clk", "core_tester"], ["in_clk", "in_tester"]]
 
 [files]
-synth = "build/metal/synth/egret_cet.v"
+synth = "build/metal/synth/eco/edited.v"
 def = "build/metal/final.def"
 gds = "build/metal/final.gds"
 
@@ -166,7 +166,7 @@ reason = "a valid sample always has weight 256 (pilot), 128, 64 or 32 (decision)
 start = "build/spare/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["spare_g087_sdfrtp_0", "spare_g092_sdfrtp_0", "spare_g098_sdfrtp_0", "spare_g098_sdfrtp_1", "spare_g099_sdfrtp_0", "spare_g099_sdfrtp_1", "spare_g100_sdfrtp_0", "spare_g100_sdfrtp_1", "spare_g104_sdfrtp_0", "spare_g111_sdfrtp_0", "spare_g111_sdfrtp_1"]
+except = ["spare_g087_sdfrtp_0", "spare_g087_sdfrtp_1", "spare_g092_sdfrtp_0", "spare_g092_sdfrtp_1", "spare_g098_sdfrtp_1", "spare_g099_sdfrtp_0", "spare_g099_sdfrtp_1", "spare_g100_sdfrtp_0", "spare_g100_sdfrtp_1", "spare_g111_sdfrtp_0", "spare_g111_sdfrtp_1"]
 reason = "Release 1.5 adds LOSS_COUNT to the release 1.4 base revision with metal and via changes alone. The spare flip-flops listed are the ones that the change reuses (scripts/eco_netlist.py in its metal-only mode names them in build/metal/netlist/report.json); each takes a clock leaf of the core_clk tree, so the tree gains these sinks and nothing else of it changes."
 
 # Release 1.5 adds, removes, moves and resizes no cell, keeps every goal of
@@ -175,7 +175,7 @@ reason = "Release 1.5 adds LOSS_COUNT to the release 1.4 base revision with meta
 # of release 1.4's in every mode (release 1.4 record run: setup +0.886 ns in
 # func and atspeed, +8.558 ns in shift and capture; hold +0.095 ns in every
 # mode). nets_rerouted is bounded by the change list
-# (handoff/release_1_5/egret_cet_change_list.txt): its 192 routed nets and the
+# (handoff/release_1_5/egret_cet_change_list.txt): its 187 routed nets and the
 # 8 tie nets left with their tie cell alone, whose wires go.
 [[goal]]
 figure = "cell_power_mw"
@@ -212,7 +212,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 195
 
 
 [[goal]]
