@@ -134,6 +134,24 @@ proc eco_flop {name siblings} { lappend ::flops [list $name $siblings] }
 
 source [flow_env METAL_EDITS]
 
+# With a table of the base revision's leaves, a flip-flop takes, among its
+# siblings' leaves whose driver stands within the reach, the one with the
+# lowest sink slew at typical, since a sink added to a leaf near its limit
+# breaks it. Without the table it takes its nearest sibling's leaf.
+set leaf_table [dict create]
+if {[info exists ::env(METAL_LEAF_TABLE)] && $::env(METAL_LEAF_TABLE) ne ""} {
+    set handle [open $::env(METAL_LEAF_TABLE)]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 6} { error "flow: $::env(METAL_LEAF_TABLE) has a line that was not understood: $line" }
+        lassign $line net leaf_x leaf_y leaf_gate leaf_sinks leaf_slew
+        dict set leaf_table $net [list $leaf_x $leaf_y $leaf_slew]
+    }
+    close $handle
+    if {![dict size $leaf_table]} { error "flow: $::env(METAL_LEAF_TABLE) lists no leaf" }
+    set leaf_reach [flow_env METAL_LEAF_REACH]
+}
+
 set report [open $flow_build/metal_flops.txt w]
 puts $report "# flop sibling clock_net chain_after distance_um"
 foreach flop $::flops {
@@ -149,6 +167,26 @@ foreach flop $::flops {
     set ranked [lsort -integer -index 1 $ranked]
     if {![llength $ranked]} { error "flow: flop $name has no sibling" }
     set clock_from [lindex $ranked 0 0]
+    if {[dict size $leaf_table]} {
+        set best ""
+        foreach pair $ranked {
+            set leaf [[[[lindex $pair 0] findITerm CLK] getNet] getName]
+            if {![dict exists $leaf_table $leaf]} continue
+            lassign [dict get $leaf_table $leaf] leaf_x leaf_y leaf_slew
+            set reach [expr {abs([to_um $x] - $leaf_x) + abs([to_um $y] - $leaf_y)}]
+            if {$reach > $leaf_reach} continue
+            if {$best eq "" || $leaf_slew < [lindex $best 1]} { set best [list [lindex $pair 0] $leaf_slew] }
+        }
+        if {$best eq ""} { error "flow: no leaf of the siblings of $name has its driver within $leaf_reach um" }
+        set clock_from [lindex $best 0]
+        set on_leaf {}
+        foreach pair $ranked {
+            if {[[[[lindex $pair 0] findITerm CLK] getNet] getName] eq [[[$clock_from findITerm CLK] getNet] getName]} {
+                lappend on_leaf $pair
+            }
+        }
+        set ranked [concat $on_leaf $ranked]
+    }
     eco_connect $name CLK [[[$clock_from findITerm CLK] getNet] getName]
     eco_connect $name SCE [[[$clock_from findITerm SCE] getNet] getName]
     set chained ""

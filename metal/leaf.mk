@@ -61,3 +61,31 @@ metal-leaf-report-test:
 		|| { echo "$@: leaf_report failed for another reason"; tail -3 $(LEAF_BUILD)/test/bad.log; exit 1; }
 	@test ! -f $(LEAF_BUILD)/test/bad.txt || { echo "$@: leaf_report wrote a report for a bad input"; exit 1; }
 	@echo "$@: a leaf net that is not in the layout fails the report"
+
+# Every core_clk leaf of the base revision at typical, with its driver's place
+# and its worst sink slew, from which the edit stage picks a leaf with
+# headroom. The table is committed, so that the edit stage does not wait for a
+# sign-off run of the base revision; make metal-leaf-table-check rebuilds and
+# compares it.
+LEAF_TABLE_COMMITTED = spare/core_clk_leaves_1_4.txt
+LEAF_TABLE_BUILT = $(LEAF_BUILD)/core_clk_leaves_1_4.txt
+
+.PHONY: metal-leaf-table metal-leaf-table-commit metal-leaf-table-check
+
+metal-leaf-table:
+	@mkdir -p $(LEAF_BUILD)
+	@test -f $(LEAF_BASE_PARASITICS)/tt_025C_1v80.spef || { echo "$@: $(LEAF_BASE_PARASITICS)/tt_025C_1v80.spef is missing"; exit 1; }
+	@LEAF_CORNER=tt_025C_1v80 LEAF_DEF=$(LEAF_BASE_DEF) LEAF_SPEF=$(LEAF_BASE_PARASITICS)/tt_025C_1v80.spef \
+	LEAF_LIB=$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib LEAF_SDC=$(SDC) LEAF_FLOPS= LEAF_TABLE=$(LEAF_TABLE_BUILT) \
+	LEAF_OUT=$(LEAF_BUILD)/table_tt.txt LEAF_CLOCK=core_clk LEAF_SEARCH=$(LEAF_SEARCH) \
+	$(call run_layout,flow/leaf_report.tcl,$(LEAF_BUILD)/table_tt.log) \
+		|| { grep -E "Error|ERROR|leaf:" $(LEAF_BUILD)/table_tt.log | tail -5; exit 1; }
+	@grep "^leaf: " $(LEAF_BUILD)/table_tt.log
+
+metal-leaf-table-commit: metal-leaf-table
+	cp $(LEAF_TABLE_BUILT) $(LEAF_TABLE_COMMITTED)
+
+metal-leaf-table-check: metal-leaf-table
+	@cmp -s $(LEAF_TABLE_BUILT) $(LEAF_TABLE_COMMITTED) \
+		&& echo "metal-leaf-table-check: the leaf table equals $(LEAF_TABLE_COMMITTED)" \
+		|| { echo "metal-leaf-table-check: $(LEAF_TABLE_BUILT) differs from $(LEAF_TABLE_COMMITTED)"; exit 1; }

@@ -144,14 +144,17 @@ standing-nets-test:
 # or placed again.
 METAL_BUILD ?= build/metal
 METAL_EDITS ?= $(METAL_BUILD)/edits.tcl
+METAL_LEAF_TABLE ?= spare/core_clk_leaves_1_4.txt
+METAL_LEAF_REACH ?= 90
 METAL_BASE_DB = $(SPARE_FLOW_BUILD)/final.odb
 
 .PHONY: metal-layout metal-edit-test
 
-$(METAL_BUILD)/18_metal_edit.odb: $(METAL_BASE_DB) $(METAL_EDITS) flow/18_metal_edit.tcl $(STAGE_COMMON)
+$(METAL_BUILD)/18_metal_edit.odb: $(METAL_BASE_DB) $(METAL_EDITS) $(METAL_LEAF_TABLE) flow/18_metal_edit.tcl $(STAGE_COMMON)
 	@mkdir -p $(METAL_BUILD)
 	@echo "layout: 18_metal_edit with $(METAL_EDITS)"
 	@FLOW_BUILD=$(METAL_BUILD) METAL_BASE_DB=$(METAL_BASE_DB) METAL_EDITS=$(METAL_EDITS) \
+	METAL_LEAF_TABLE=$(METAL_LEAF_TABLE) METAL_LEAF_REACH=$(METAL_LEAF_REACH) \
 	$(call run_layout,flow/18_metal_edit.tcl,$(METAL_BUILD)/18_metal_edit.log) \
 		|| { grep -E "Error|ERROR|flow:" $(METAL_BUILD)/18_metal_edit.log | tail -5; exit 1; }
 	@grep "^flow:" $(METAL_BUILD)/18_metal_edit.log || true
