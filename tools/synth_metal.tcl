@@ -96,8 +96,12 @@ if {$run eq "design"} {
     puts "synth: [llength $::env(SYNTH_KEPT_CELLS)] modules kept as built"
 }
 
+# A module of the change is built for a short period, since its spares lie
+# far apart and every stage between them costs a long wire.
 if {$run eq "design"} {
     synthesize -effort medium -stages $reports/stages -like $::env(SYNTH_LIKE)
+} elseif {$run eq "module" && [info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
+    synthesize -effort medium -stages $reports/stages -period $::env(SYNTH_PERIOD)
 } else {
     synthesize -effort medium -stages $reports/stages
 }
