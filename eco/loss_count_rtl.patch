@@ -34,7 +34,7 @@
  
    output logic        coefficient_valid,
    output logic [3:0]  coefficient_index,
-@@ -418,8 +419,28 @@
+@@ -418,8 +419,27 @@
      end
    end
  
@@ -45,7 +45,6 @@
 +  egret_loss_count u_loss_count (
 +    .clock        (clock),
 +    .reset_n      (reset_n),
-+    .read_clock   (read_address_clock),
 +    .loss_entry   (loss_entry),
 +    .access_valid (access_valid),
 +    .access_index (access_index),
@@ -84,11 +83,10 @@
    always_ff @(posedge clock or negedge reset_n) begin
 --- /dev/null
 +++ b/rtl/egret_loss_count.sv
-@@ -0,0 +1,63 @@
+@@ -0,0 +1,64 @@
 +module egret_loss_count (
 +  input  logic        clock,
 +  input  logic        reset_n,
-+  input  logic        read_clock,
 +
 +  input  logic        loss_entry,
 +  input  logic        access_valid,
@@ -139,10 +137,12 @@
 +    end
 +  end
 +
-+  // The read address register's clock takes the decode with the address, so
++  // The decode is taken with every read request, as the read address is, so
 +  // that one compare serves the write and the read.
-+  always_ff @(posedge read_clock) begin
-+    read_hit <= hit;
++  always_ff @(posedge clock) begin
++    if (access_valid && access_index[11]) begin
++      read_hit <= hit;
++    end
 +  end
 +
 +  assign read_count = read_hit ? count : 8'h00;

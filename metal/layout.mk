@@ -25,6 +25,11 @@ METAL_SYNTH_ENV = SYNTH_TAPS=$(TAPS) SYNTH_SDC=$(SDC) DONT_USE_LIST=$(DONT_USE_L
 METAL_CELLS_egret_loss_count = inv_1 buf_2 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 a22o_1 dfrtp_1 conb_1
 METAL_CELLS_egret_loss_merge = inv_1 buf_2 nand2_1 or2_1
 
+# The counter is built for 3 ns, which gives it fewer and shallower gates than
+# a build for area alone, since every stage between its spares costs a long
+# wire.
+METAL_PERIOD_egret_loss_count = 3
+
 metal-synth: $(METAL_NETLIST)
 
 $(METAL_SYNTH_BUILD)/released/synth.inputs: $(ECO_SOURCES) $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
@@ -43,11 +48,13 @@ $(METAL_CHOICES): $(METAL_SYNTH_BUILD)/released/synth.inputs $(ECO_NETLIST)
 define metal_module
 $(METAL_SYNTH_BUILD)/$(1)/synth.inputs: $(METAL_SOURCES) $(DONT_USE_LIST) FORCE
 	@mkdir -p $(METAL_SYNTH_BUILD)/$(1)
-	@$$(STAMP) $$@ tools/synth_metal.tcl $(DONT_USE_LIST) $(METAL_BUILD)/rtl/$(1).sv CELLS="$(METAL_CELLS_$(1))"
+	@$$(STAMP) $$@ tools/synth_metal.tcl $(DONT_USE_LIST) $(METAL_BUILD)/rtl/$(1).sv CELLS="$(METAL_CELLS_$(1))" \
+		PERIOD=$(METAL_PERIOD_$(1))
 
 $(METAL_SYNTH_BUILD)/$(1)/$(1).v: $(METAL_SYNTH_BUILD)/$(1)/synth.inputs
 	@echo "synthesis: $(1) from the spare functions"
-	@SYNTH_RUN=module SYNTH_TOP=$(1) SYNTH_FILES="$(METAL_BUILD)/rtl/$(1).sv" SYNTH_CELLS="$(METAL_CELLS_$(1))" SYNTH_OUT=$$@ \
+	@SYNTH_RUN=module SYNTH_TOP=$(1) SYNTH_FILES="$(METAL_BUILD)/rtl/$(1).sv" SYNTH_CELLS="$(METAL_CELLS_$(1))" \
+	SYNTH_PERIOD="$(METAL_PERIOD_$(1))" SYNTH_OUT=$$@ \
 	SYNTH_REPORTS=$(METAL_SYNTH_BUILD)/$(1)/reports $(METAL_SYNTH_ENV) \
 	$$(call run_metal_synthesis,$(METAL_SYNTH_BUILD)/$(1)/synth.log) || { tail -20 $(METAL_SYNTH_BUILD)/$(1)/synth.log; exit 1; }
 endef
