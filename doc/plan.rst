@@ -1311,8 +1311,8 @@ LOSS_COUNT (Egret-CET interface, section Loss count) is counted in the front
 end and the configuration unit, where every loss report, write and read passes
 in stream order before the read's answer is formed. A loss entry counts as it
 leaves the front end's first stage, a write of 0x00F clears the count at the
-word stage, and the decode of the write's address, registered on the read
-address register's clock gate, also selects the count for a read. Bits 7:0 of
+word stage, and the same decode of the address, registered with each read
+request as the read address is, selects the count for a read. Bits 7:0 of
 the read stage then take the released answer ORed with the selected count, since
 the released answer for 0x00F is 0. Counting at these stages, ahead of the
 read stage, puts every loss report ahead of a read into its count, also one
@@ -1327,15 +1327,20 @@ this gives the released netlist). Only the eight read-stage bits then change
 among the standing endpoints. The low half's carry and the full flag are
 registered from the count, so that no path runs through more than a few
 spares. This holds because the count changes at most once in a slot of eight
-core cycles.
+core cycles. The counter is synthesized for a 3 ns period, which gives fewer
+and shallower gates than a build for area.
 
 The mapping keeps the 120 um planning distance between a spare and the
 standing cells it meets. A link between two spares of the change may run to
 500 um, where sign-off judges its slew and timing, because the word-stage
 registers lie some 330 um from the read stage and no spare group between them
 reaches both. Each such link over 120 um takes a free spare buffer beside its
-driver where one stands within 120 um. The mapping runs with
---substitution-share 0, --order leaf, --anneal 100000 and --drive-length 120
-(metal/layout.mk). The release is not signed off: the best mapping misses
-setup at ss by 0.191 ns and the slew limit of 0.75 ns on 80 pins
-(runs/metal_1_5.rst).
+driver where one stands within 120 um. A new flip-flop takes a spare within
+90 um of the driver of one of its siblings' leaves, and the edit stage gives
+it, among those leaves, the one with the lowest sink slew at typical in the
+base revision's leaf table (spare/core_clk_leaves_1_4.txt), since the
+clock-pin slew limit of 150 ps at typical leaves some leaves little room. The
+mapping runs with --substitution-share 0, --order leaf, --anneal 100000,
+--drive-length 120 and --leaf-reach 90 (metal/layout.mk). The release is not
+signed off, because the change misses the slew limit of 0.75 ns on many pins
+and setup at ss by a few picoseconds (runs/metal_1_5.rst).

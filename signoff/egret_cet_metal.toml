@@ -166,7 +166,7 @@ reason = "a valid sample always has weight 256 (pilot), 128, 64 or 32 (decision)
 start = "build/spare/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["spare_g087_sdfrtp_0", "spare_g087_sdfrtp_1", "spare_g092_sdfrtp_0", "spare_g092_sdfrtp_1", "spare_g098_sdfrtp_1", "spare_g099_sdfrtp_0", "spare_g099_sdfrtp_1", "spare_g100_sdfrtp_0", "spare_g100_sdfrtp_1", "spare_g111_sdfrtp_0", "spare_g111_sdfrtp_1"]
+except = ["spare_g086_sdfrtp_1", "spare_g087_sdfrtp_0", "spare_g092_sdfrtp_0", "spare_g092_sdfrtp_1", "spare_g099_sdfrtp_0", "spare_g099_sdfrtp_1", "spare_g100_sdfrtp_0", "spare_g100_sdfrtp_1", "spare_g111_sdfrtp_0", "spare_g111_sdfrtp_1", "spare_g204_sdfrtp_0"]
 reason = "Release 1.5 adds LOSS_COUNT to the release 1.4 base revision with metal and via changes alone. The spare flip-flops listed are the ones that the change reuses (scripts/eco_netlist.py in its metal-only mode names them in build/metal/netlist/report.json); each takes a clock leaf of the core_clk tree, so the tree gains these sinks and nothing else of it changes."
 
 # Release 1.5 adds, removes, moves and resizes no cell, keeps every goal of
@@ -176,7 +176,7 @@ reason = "Release 1.5 adds LOSS_COUNT to the release 1.4 base revision with meta
 # func and atspeed, +8.558 ns in shift and capture; hold +0.095 ns in every
 # mode). nets_rerouted is bounded by the change list
 # (handoff/release_1_5/egret_cet_change_list.txt): its 187 routed nets and the
-# 8 tie nets left with their tie cell alone, whose wires go.
+# 7 tie nets left with their tie cell alone, whose wires go.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -212,7 +212,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 195
+max = 194
 
 
 [[goal]]
