@@ -322,6 +322,7 @@ signoff-1-5:
 	step floorplan $(MAKE) metal-floorplan-check; \
 	step scan-test $(MAKE) metal-scan-test; \
 	step base-parasitics signoff run $(SPARE_SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out build/signoff/spare_parasitics; \
+	step leaf-table $(MAKE) metal-leaf-table-check LEAF_BASE_PARASITICS=build/signoff/spare_parasitics/parasitics; \
 	step leaf-report $(MAKE) metal-leaf-report LEAF_BASE_PARASITICS=build/signoff/spare_parasitics/parasitics; \
 	step mask-list $(MAKE) mask-list; \
 	step mask-list-test $(MAKE) mask-list-test; \

@@ -677,8 +677,8 @@ Release 1.5 adds LOSS_COUNT (Egret-CET interface, section Loss count) to the
 release 1.4 base revision as a change in metal alone. A reviewer who had the
 requirements, the plan and the release 1.4 documents worked limits, errors and
 mode changes through it. The rows below are its findings, each with the test
-or run that covers it. M1 and M3 are not closed, because the change does not
-yet meet timing and slew on the spares (runs/metal_1_5.rst).
+or run that covers it. M3 is not closed, because the change does not yet meet
+the slew limit and setup on the spares (runs/metal_1_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -698,9 +698,10 @@ yet meet timing and slew on the spares (runs/metal_1_5.rst).
      - The new flip-flops' leaves are chosen for slew headroom at typical, with
        the SDC's 0.75 ns at ss. Each leaf's slew, insertion delay and skew are
        given before and after.
-     - open: the edit stage still gives each flip-flop its nearest sibling's
-       leaf (build/metal/metal_flops.txt); sign-off's clocks check on the
-       release 1.5 layout, no leaf table yet
+     - sign-off's clocks check on the release 1.5 layout; runs/leaf_report_1_5.rst
+       with each leaf's slew, insertion delay and offset before and after. A
+       new flip-flop takes a spare within 90 um of a leaf driver of its
+       siblings and the leaf with the lowest slew in the base revision's table
    * - M2
      - serious
      - A write to 0x00F waits in the FIFO when in_rst_n discards it, and the
@@ -734,8 +735,8 @@ yet meet timing and slew on the spares (runs/metal_1_5.rst).
        Links between spares of the change may run longer than 120 um where
        sign-off judges their slew and timing, and take a spare buffer at the
        driver. One decode serves the write and the read. Refusals are recorded.
-     - open: runs/metal_1_5.rst holds the dry runs and refusals; the best
-       mapping misses setup by 0.191 ns and the slew limit on 80 pins
+     - open: runs/metal_1_5.rst holds the dry runs and refusals; the last
+       mapping misses setup by 0.020 ns and the slew limit on 74 pins
    * - M4
      - minor
      - No digest of the release 1.4 final DEF is committed, so "equal to its

@@ -118,6 +118,18 @@ Results
      - 433 um
      - -0.191 ns, 1 endpoint
      - 80 pins, worst 1.79 ns
+   * - as above, each flip-flop within 90 um of a leaf driver
+     - 111 (11)
+     - 17
+     - 463 um
+     - -0.007 ns, 1 endpoint
+     - 79 pins, worst 1.78 ns
+   * - as above, read select on an ungated leaf, counter built for 3 ns
+     - 107 (11)
+     - 17
+     - 438 um
+     - -0.020 ns, 1 endpoint
+     - 74 pins, worst 2.03 ns
 
 Hold at ff stayed at +0.092 ns against +0.095 ns in release 1.4. The last
 attempt's worst setup path runs from u_config.restart_busy through the
@@ -172,6 +184,38 @@ lies 136 and 151 um away, and leaf 322 reads 198.1 ps at typical with two
 sinks more (109.5 ps before). The read select's flip-flop joins the read
 address register's gate, whose leaf reads 185.5 ps.
 
-What remains is a counter that fits the spares where they stand: fewer links
-across the 330 um between the word stage and the read stage, repeaters on
-those that remain, and leaves chosen for their headroom.
+Leaves with headroom
+--------------------
+
+The mapping and the edit stage then read a table of the base revision's 1,259
+core_clk leaves at typical (spare/core_clk_leaves_1_4.txt, from sign-off's
+parasitics of the release 1.4 release run). A new flip-flop takes a spare
+within 90 um of a leaf driver of its siblings (at 80 um the read select's
+flip-flop found none, nearest 81.0 um), and the edit stage gives it the leaf
+with the lowest sink slew among those. Only the read address gate's leaf then
+failed, at 177.1 ps with its flip-flop 83 um from the gate. The read select now
+takes the decode on core_clk with the read request as its enable, as the
+address register does through its gate, so that its flip-flop joins an
+ungated leaf. Synthesized again for area, the counter's carry then ran
+through 12 spares in five groups (finish stage -2.982 ns at ss). Built for a
+period of 3 ns it has 67 cells in place of 71, and no path crosses more than
+a few spares.
+
+On that layout (commit a2c1321) a whole sign-off run (44 minutes) ended
+SIGNOFF FAIL with 27 checks passed. equiv, rtl, bench, gatesim, frozen (10 of
+10), lvs, drc, routing, antenna, grid, ir and power (75.077 mW) pass, and slack,
+electrical, goals and record (no row) fail. Its clocks check passes at every
+corner: every leaf that the change joined is within 150 ps at typical
+(runs/leaf_report_1_5.rst). Setup at ss misses by 0.020 ns on bit 0 of the
+read stage, through the released read decode and its OR gate, and 74 pins
+exceed the 0.75 ns slew limit at ss (worst 2.03 ns on the read select's
+fan-out to the AND gates), with one output over its capacitance limit. Hold
+at ff is +0.096 ns. equiv, with the released synthesized netlist and the
+change's cones as its reference (make metal-synth-reference), passed in the
+same run.
+
+What remains is the slew: 74 pins on links from spares of the smallest
+drive, for which no free buffer stands beside the driver. After the buffered
+attempt, 13 inverters, 2 buffers, 16 nand2 and 3 nor2 spares were still free
+within 550 by 600 um around the change, too few to repeat every link that runs
+beyond about 120 um.

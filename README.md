@@ -45,33 +45,32 @@ nets that it routed anew.
 Release 1.5 adds LOSS_COUNT (doc/interface.rst, Loss count) to the base
 revision with metal and via changes alone, and is not signed off. The function
 is closed: its specification, model, bench cases, patches in eco/ and eight
-mutants, each killed. The change maps onto 109 spares with no cell added,
-removed or moved, but it misses setup at ss by 0.191 ns, the SDC's 0.75 ns
-slew limit on 80 pins and the 150 ps clock-pin slew at typical on two leaves,
-because the spares near its logic are too few for its links
-(runs/metal_1_5.rst, runs/leaf_report_1_5.rst). `make signoff-1-5` rebuilds
-every release it stands on and judges it; `make signoff` still judges
-release 1.4. Figures of the whole sign-off under signoff/egret_cet_metal.toml
-on the layout of commit da59dcb, in a build that was not clean (SIGNOFF FAIL,
-24 checks passed; runs/metal_1_5.rst).
+mutants, each killed. The change maps onto 107 spares with no cell added,
+removed or moved, changes only the metal and via masks, and passes equiv,
+frozen and the clock-pin slew limit, but it misses the SDC's 0.75 ns slew limit
+on 74 pins and setup at ss by 0.020 ns, because the spares near its logic are
+too few and too weak for its links (runs/metal_1_5.rst). `make signoff-1-5`
+rebuilds every release it stands on and judges it, and has not yet run from a
+clean build; `make signoff` still judges release 1.4. Figures of the whole
+sign-off under signoff/egret_cet_metal.toml on the layout of commit a2c1321,
+in a build that was not clean: SIGNOFF FAIL, 27 checks passed, slack,
+electrical and goals failed, and no record row exists (runs/metal_1_5.rst).
 
 | Figure | Release 1.4 | Release 1.5 | Target | |
 |---|---|---|---|---|
-| function at RTL and gate level | | 12 bench runs pass on the patched RTL and on the final netlist (sign-off's bench and gatesim), with the three LOSS_COUNT runs; rtl and lvs pass | every listed case | met |
+| function at RTL and gate level | | 12 bench runs pass on the patched RTL and on the final netlist (sign-off's bench and gatesim), the three LOSS_COUNT runs among them; rtl and equiv pass | every listed case | met |
 | LOSS_COUNT mutants | | 8 of 8 killed (make metal-mutants) | all | met |
-| spares used | | 109 in 18 groups: 11 sdfrtp, 27 buf, 17 inv, 13 nand2, 15 nor2, 9 and2, 6 o21ai, 5 or2, 3 a21oi, 2 a22o, 1 xor2 (handoff/release_1_5/egret_cet_change_list.txt) | | |
-| cells added, removed, moved | | 0, 0, 0 (486,670 components, as in release 1.4) | 0 | met |
+| spares used | | 107 in 17 groups: 11 sdfrtp, 27 buf, 16 nor2, 15 nand2, 12 inv, 11 and2, 5 o21ai, 4 or2, 4 xor2, 2 a22o (handoff/release_1_5/egret_cet_change_list.txt) | | |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 (486,670 components, as in release 1.4) | 0 | met |
 | masks changed | | mcon, met1 to met4 and their vias; every other layer equal (handoff/release_1_5/egret_cet_mask_list.rst) | metal and via only | met |
-| nets routed | | 192 (build/metal/metal_nets.txt), every standing net else unchanged | | |
-| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | -0.191 ns in func and atspeed (1 endpoint, read_stage bit 0) | within 20 ps of 1.4's | missed |
-| hold slack at ff | +0.095 ns | +0.093 ns | within 20 ps of 1.4's | met |
-| slew, SDC limit 0.75 ns | met | 80 pins over at ss (worst 1.79 ns), 26 at tt | none over | missed |
-| clock-pin slew at tt, limit 150 ps | 141.9 ps | 198.1 ps on leaf 322, 185.5 ps on the read address gate's leaf; 24 pins over | 150 ps | missed |
-| frozen | | 8 of 10: the except list named one spare flip-flop of an earlier mapping, and nets_rerouted (200) passed the earlier bound of 165; both now follow the change list (make metal-frozen-list-check) | | fixed after the run |
-| equiv, rtl | pass | rtl passes; equiv leaves 34 registers of the equalizer's product undecided, since synthesis rebuilt 11 of 309 operators | no undecided point | missed |
-| standing nets outside the change list | | 0 of 95,332 changed (make metal-standing-nets) | 0 | met |
+| nets | | 187 routed and 7 tie nets left with their tie cell (nets_rerouted 194); 0 of 95,332 other standing nets changed (make metal-standing-nets) | the change list's | met |
+| frozen: ports, pins, pin order, outline, placement, base layers, clock tree, met5, via4 | | 10 of 10, the 11 used spare flip-flops excepted | | met |
+| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | -0.020 ns in func and atspeed (1 endpoint, read_stage bit 0), +8.557 in shift and capture | within 20 ps of 1.4's | missed |
+| hold slack at ff | +0.095 ns | +0.096 ns | within 20 ps of 1.4's | met |
+| slew, SDC limit 0.75 ns | met | 74 pins over at ss (worst 2.03 ns), 18 at tt; 1 output over its capacitance limit | none over | missed |
+| clock-pin slew at tt, limit 150 ps | 141.9 ps | within 150 ps; the change's eight leaves at most 115.3 ps (runs/leaf_report_1_5.rst) | 150 ps | met |
 | chains | 12,964 flip-flops | 12,975: the 11 used spare flip-flops linked in chains 2, 3 and 4 (doc/scan.rst) | | met |
-| DRC, LVS, antennas, routing, IR | clean | clean | | met |
+| DRC, LVS, antennas, routing, IR, power | clean | clean; power 75.077 mW at tt on the workload (estimate) | | met |
 
 ## Release 1.4
 
@@ -256,26 +255,23 @@ rule, the model's release choice with three generated cases, the bench patch
 RTL patch with the counter at the front end's first stage and the answer at
 the read stage, synthesis of the change from the spare functions with the rest
 built as released, the record of the dry runs and their refusals, the edit and
-route stages without any added cell, the change list and mask list under
-handoff/release_1_5, the digest of the release 1.4 final DEF, the scan checks
-with the used spare flip-flops in their chains, the standing-net check against
-the change list, the leaf report, and review rows M1 to M6.
+route stages without any added cell, leaves chosen for their headroom, the
+change list and mask list under handoff/release_1_5, the digest of the
+release 1.4 final DEF, the scan checks with the used spare flip-flops in
+their chains, the standing-net check against the change list, the leaf report,
+and review rows M1 to M6.
 
 Open:
 
-* release 1.5 misses setup at ss by 0.191 ns (read_stage bit 0), the SDC's
-  0.75 ns slew limit on 80 pins and the 150 ps typical clock-pin slew on two
-  leaves. Within 220 um of the word-stage registers the base revision holds
-  77 spare cells, 9 of them flip-flops, against the change's 65 gates and 11
-  flip-flops, so its links run up to 433 um from spares of the smallest drive,
-  and only 27 free buffers stand beside their drivers. Five attempts are in
-  runs/metal_1_5.rst. The leaves were taken from the nearest sibling, not for
-  headroom, and two spare flip-flops lie 136 and 151 um from their leaf's
-  driver (runs/leaf_report_1_5.rst). sign-off's equiv leaves 34 registers of
-  the equalizer's product undecided, because the synthesis of the patched RTL
-  rebuilds 11 of its 309 operators; rtl passes. Release 1.5's hand-off timing
-  models and abstract were not built, no record row exists, and make
-  signoff-1-5 has not run from a clean build;
+* release 1.5 misses the SDC's 0.75 ns slew limit on 74 pins at ss and setup
+  at ss by 0.020 ns (read_stage bit 0, through the released read decode and
+  its OR gate). Within 220 um of the word-stage registers the base revision
+  holds 77 spare cells, 9 of them flip-flops, against the change's 63 gates
+  and 11 flip-flops, so its links run up to 438 um from spares of the
+  smallest drive, and only 27 free buffers stand beside their drivers; seven
+  attempts are in runs/metal_1_5.rst. Release 1.5's hand-off timing models
+  and abstract were not built, no record row exists, and make signoff-1-5 has
+  not run from a clean build;
 * the release 1.1 configuration run cannot pass on the patched RTL: it writes
   0xb7b6 to DEFAULT_CLASS and reads back 0x00b6, where release 1.2 defines
   bit 8 and reads 0x01b6. The ECO's bench runs config_1_2, the same stimulus
@@ -363,7 +359,7 @@ Open:
 | `make metal-sources`, `make metal-synth`, `make metal-netlist`, `make metal-layout`, `make metal-gds` | release 1.5's patched sources under build/metal, synthesis of the change, its mapping onto spares, the edit, route and finish stages, and the GDS |
 | `make metal-change-list`, `make mask-list`, `make metal-standing-nets`, `make metal-leaf-report` | the change list, the mask list against release 1.4's GDS, the standing nets outside the change list, and the clock leaves that the change joined |
 | `make metal-chains-check`, `make metal-scan-shift`, `make metal-scan-enable`, `make metal-dft-check`, `make metal-floorplan-check`, `make metal-scan-test` | release 1.5's scan checks with the used spare flip-flops, and each one's failure on an unlinked flip-flop |
-| `make metal-mutants`, `make mask-list-test`, `make metal-base-check`, `make metal-frozen-list-check` | the LOSS_COUNT mutants, the mask list on a moved cell, the release 1.4 final DEF against its digest, and sign-off's except list against the change list |
+| `make metal-mutants`, `make mask-list-test`, `make metal-base-check`, `make metal-frozen-list-check`, `make metal-synth-reference`, `make metal-leaf-table` | the LOSS_COUNT mutants, the mask list on a moved cell, the release 1.4 final DEF against its digest, sign-off's except list and nets_rerouted bound against the change list, the released synthesized netlist with the change's cones (equiv's reference), and the base revision's leaf table |
 | `make eco-metal-test`, `make metal-edit-test`, `make standing-nets-test` | the metal-only mapping on its three cases, the metal-only edit stage on the base revision, and the standing-net check's cases |
 | `make worst-paths`, `make clock-report` | worst paths of each mode, and clock levels, insertion delay and skew, on a sign-off run's parasitics |
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
