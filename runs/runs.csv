@@ -64,4 +64,4 @@ metal_registered_carry,e8d2c77,"metal-only change, sign-off slack and electrical
 metal_buffered,da59dcb,"metal-only change, sign-off slack and electrical",-0.191,-0.191,0.093,0,,,"annealed, a spare buffer beside the driver of 27 links over 120 um: 109 spares in 18 groups; 80 pins over the 0.75 ns slew limit at ss, 4 over capacitance"
 metal_leaf_reach,c13d089,"metal-only change, sign-off slack, clocks and electrical",-0.007,-0.007,0.092,0,,,"each new flip-flop within 90 um of a leaf driver of its siblings, on the leaf with the lowest typical slew: 111 spares; clocks fail only on the read address gate's leaf (177.1 ps at tt, 12 pins); 79 slew pins over 0.75 ns at ss"
 metal_ungated_select,a2c1321,"metal-only change, sign-off slack, clocks and electrical",-0.020,-0.020,0.096,0,,,"read select on core_clk with the read request as enable, counter synthesized for 3 ns (67 cells): 107 spares in 17 groups; clocks pass; 74 slew pins over 0.75 ns at ss (worst 2.03 ns), 1 over capacitance"
-metal_signoff_whole,a2c1321,sign-off (whole),-0.020,-0.020,0.096,,0,3392810,"release 1.5 layout, not a clean build: SIGNOFF FAIL, 27 passed; equiv, rtl, bench, gatesim, frozen 10 of 10, clocks, DRC and LVS pass; slack, electrical (74 slew pins at ss), goals and record fail; 44 minutes"
+metal_signoff_whole,a2c1321,sign-off (whole),-0.020,-0.020,0.096,,0,3392814,"release 1.5 layout, not a clean build: SIGNOFF FAIL, 27 passed; equiv, rtl, bench, gatesim, frozen 10 of 10, clocks, DRC and LVS pass; slack, electrical (74 slew pins at ss), goals and record fail; 44 minutes"
