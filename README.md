@@ -268,7 +268,7 @@ Open:
   its OR gate). Within 220 um of the word-stage registers the base revision
   holds 77 spare cells, 9 of them flip-flops, against the change's 63 gates
   and 11 flip-flops, so its links run up to 438 um from spares of the
-  smallest drive, and only 27 free buffers stand beside their drivers; seven
+  smallest drive, and only 27 free buffers stand beside their drivers; eight
   attempts are in runs/metal_1_5.rst. Release 1.5's hand-off timing models
   and abstract were not built, no record row exists, and make signoff-1-5 has
   not run from a clean build;
