@@ -14,6 +14,7 @@ include spare/layout.mk
 include spare/report.mk
 include eco/metal.mk
 include metal/sources.mk
+include eco/release.mk
 include metal/layout.mk
 include metal/masks.mk
 include metal/bench.mk
