@@ -14,7 +14,8 @@ Ports
 -----
 
 Every transfer is valid/ready and takes place in a cycle in which both are
-high. A source must hold its word stable while valid is high and ready is low.
+high. A source keeps valid high and its word stable until the transfer, unless a
+reset of its domain withdraws the word.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +397,9 @@ of symbol m. The latency follows from three rules:
   m + 1 are loaded, those of D(m) if F(m) is 1 and those of S(m − 1) otherwise.
 * After the end of a symbol with F(m) = 1, S(m) = D(m). After a symbol with
   F(m) = 0, S(m) is selected from S(m − 1) as in release 1.1.
-* The report of symbol m gives as next the classes whose coefficients symbol
-  m + 1 uses, which are D(m) if F(m) is 1 and S(m − 1) otherwise. Its used
-  classes are the next classes of the report of symbol m − 1.
+* The report of symbol m gives as next D(m) if F(m) is 1 and S(m − 1)
+  otherwise, which symbol m + 1 uses unless it restarts. Its used classes are
+  the next classes of the report of symbol m − 1.
 
 A restart is unchanged from release 1.1. The restarted symbol R loads the
 coefficients of D(R), S is set to D(R), and both classes of R's report are

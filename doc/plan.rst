@@ -91,10 +91,14 @@ Symbol types and pilots
 
 The front end counts symbols in a frame from the cell with frame start (symbol
 0). The symbol after symbol L_F − 1 is symbol 0 of the next frame even without
-frame start, and with L_F = 0 the 12-bit count wraps at 4096. With N_P2 = 8 in
-2K and 4 in 4K, symbol l of a frame is a P2 symbol for
+frame start. L_F is the length that becomes active at that symbol start. A
+length at or below the current count lets the count run on to 4095 and wrap,
+unless a frame start comes first, and with L_F = 0 the 12-bit count wraps at
+4096. With N_P2 = 8 in 2K and 4 in 4K, symbol l of a frame is a P2 symbol for
 l < N_P2, the frame closing symbol for l = L_F − 1 when FRAME enables it, and a
-data symbol otherwise. The pilot pattern sets Dx and Dy:
+data symbol otherwise. A symbol that meets both the P2 rule and the closing rule
+is a P2 symbol. With L_F = 0 no symbol is a frame closing symbol. The pilot
+pattern sets Dx and Dy:
 
 .. list-table::
    :header-rows: 1
