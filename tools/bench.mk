@@ -18,7 +18,7 @@ bench:
 
 bench-four-state:
 	scripts/run_bench.sh --files-only
-	BENCH_COMMAND="$(poppy_bench) tb/egret_cet_tb.sv --top egret_cet_tb" scripts/run_bench.sh
+	BENCH_COMMAND="$(poppy_bench) $(BENCH_TESTBENCH) --top egret_cet_tb" scripts/run_bench.sh
 
 # the second run forces one macro select unknown and must be caught
 xcheck:
