@@ -2,25 +2,24 @@ PYTHON ?= python3
 TAPS ?= 12
 SIGNOFF_CONFIG ?= signoff/egret_cet.toml
 
+# Release 1.6 is the design that make builds: the released rtl/ and tb/ with
+# the patches of eco/release.mk. Releases 1.1 to 1.5 build at commit 4f18750.
+DESIGN_JSON ?= eco/design_1_6.json
+DESIGN_SOURCES ?= build/release/sources.done
+export BENCH_DESIGN ?= $(DESIGN_JSON)
+export BENCH_TESTBENCH ?= build/release/tb/egret_cet_tb.sv
+
 .DEFAULT_GOAL := all
 
 include flow.mk
 include tools/bench.mk
 include tools/scan.mk
 include power.mk
-include eco/sources.mk
-include eco/layout.mk
+include eco/release.mk
 include spare/layout.mk
 include spare/report.mk
-include eco/metal.mk
-include metal/sources.mk
-include eco/release.mk
-include metal/layout.mk
-include metal/masks.mk
-include metal/bench.mk
-include metal/scan.mk
-include metal/leaf.mk
 include flow/dft.mk
+-include tests/fifo_reset.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
 

@@ -75,7 +75,7 @@ $(MACRO_LEFS) $(MACRO_LIBS): $(VIEWS)/views.done
 # synthesis
 synth: $(NETLIST) $(SYNTH_BUILD)/units.txt
 
-$(SYNTH_BUILD)/synth.inputs: $(DONT_USE_LIST) $(VIEWS)/views.done FORCE
+$(SYNTH_BUILD)/synth.inputs: $(DONT_USE_LIST) $(VIEWS)/views.done $(DESIGN_SOURCES) FORCE
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(SDC) $(DONT_USE_LIST) $(MACRO_LIBS) $(RTL_FILES) TAPS=$(TAPS)
 
@@ -237,7 +237,7 @@ scan-enable-test:
 
 # setup and hold of every mode and corner of a sign-off run, for its record;
 # the case without capture figures must fail
-MODE_TABLE_REPORT ?= build/signoff/$(TOP)_eco/report.json
+MODE_TABLE_REPORT ?= build/signoff/$(TOP)/report.json
 
 .PHONY: mode-table mode-table-test
 
@@ -263,14 +263,12 @@ hold-trace:
 		|| { grep -E "Error|ERROR|hold:" $(HOLD_BUILD)/trace.log | tail -5; exit 1; }
 	$(PYTHON) scripts/hold_groups.py $(HOLD_BUILD)/trace.txt
 
-# Each release's sign-off on a build to GDS and the hand-off views, then the
-# project's own checks of its final layout, netlists and views. make signoff
-# judges release 1.4, the base revision, after rebuilding release 1.1 and the
-# release 1.2 ECO layout it stands on; signoff-1-1 and signoff-1-2 judge
-# those two under their own configurations. Every step runs, and the target
-# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
-# --release applies the release bars, which compare the figures with that
-# record, so the two go in separate runs.
+# Release 1.6 on a build to GDS: the layout from the patched RTL, the base
+# revision with its spares, the hand-off views, sign-off and then the
+# project's own checks of the final layout, netlists and views. Every step
+# runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, and --release applies the release bars, which compare the
+# figures with that record, so the two go in separate runs.
 SIGNOFF_ARGS ?=
 
 # release 1.1 targets that sign-off does not measure: hold buffers in the
@@ -278,13 +276,9 @@ SIGNOFF_ARGS ?=
 TARGET_HOLD_BUFFERS = 300
 TARGET_ARRIVAL = 4.2
 
-# release 1.2's ECO layout and release 1.4's base revision, each judged by its
-# own configuration
-ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
-ECO_CLOCK_BUILD = build/eco/clock
-SPARE_SIGNOFF_CONFIG = signoff/$(TOP)_spare.toml
-SPARE_CLOCK_BUILD = build/spare/clock
-SPARE_PARASITICS = build/signoff/$(TOP)_spare/parasitics
+SIGNOFF_CLOCK_BUILD = build/spare/clock
+SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+SIGNOFF_BENCH_BUILD = build/spare/xcheck
 
 SIGNOFF_STEP = mkdir -p build/signoff; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
@@ -292,57 +286,17 @@ SIGNOFF_STEP = mkdir -p build/signoff; failed=0; \
 		echo "$$status  $$name ($$(( $$(date +%s) - start )) s)"; \
 		test $$status = PASS || tail -15 build/signoff/$$name.log; };
 
-.PHONY: signoff-1-1 signoff-1-2 signoff-1-5
-
-# Release 1.5, LOSS_COUNT as a metal-only change of the base revision, is not
-# signed off yet (runs/metal_1_5.rst). Its own target rebuilds every release
-# it stands on, shows the release 1.2 and 1.4 final DEFs equal to their
-# digests, and judges it with its project checks.
-METAL_SIGNOFF = signoff/$(TOP)_metal.toml
-
-signoff-1-5:
-	@$(SIGNOFF_STEP) \
-	step layout $(MAKE) gds; \
-	step eco-layout $(MAKE) eco-gds; \
-	step base-check $(MAKE) spare-base-check; \
-	step spare-layout $(MAKE) spare-gds; \
-	step metal-base-check $(MAKE) metal-base-check; \
-	step metal-layout $(MAKE) metal-gds; \
-	step synth-reference $(MAKE) metal-synth-reference; \
-	step change-list $(MAKE) metal-change-list-check; \
-	step frozen-list $(MAKE) metal-frozen-list-check; \
-	step metal-sign-off signoff run $(METAL_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS); \
-	grep -E "^SIGNOFF " build/signoff/metal-sign-off.log || true; \
-	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(METAL_FINAL_NETLIST); \
-	step standing-nets $(MAKE) metal-standing-nets; \
-	step chains $(MAKE) metal-chains-check; \
-	step scan-shift $(MAKE) metal-scan-shift; \
-	step scan-enable $(MAKE) metal-scan-enable; \
-	step dft-check $(MAKE) metal-dft-check; \
-	step floorplan $(MAKE) metal-floorplan-check; \
-	step scan-test $(MAKE) metal-scan-test; \
-	step base-parasitics signoff run $(SPARE_SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out build/signoff/spare_parasitics; \
-	step leaf-table $(MAKE) metal-leaf-table-check LEAF_BASE_PARASITICS=build/signoff/spare_parasitics/parasitics; \
-	step leaf-report $(MAKE) metal-leaf-report LEAF_BASE_PARASITICS=build/signoff/spare_parasitics/parasitics; \
-	step mask-list $(MAKE) mask-list; \
-	step mask-list-test $(MAKE) mask-list-test; \
-	step mutants $(MAKE) metal-mutants; \
-	echo "make signoff-1-5: $$failed failed"; \
-	test $$failed -eq 0
-
 signoff:
 	@$(SIGNOFF_STEP) \
-	step layout $(MAKE) gds; \
-	step eco-layout $(MAKE) eco-gds; \
-	step base-check $(MAKE) spare-base-check; \
+	step layout $(MAKE) gds ECO=$(ECO); \
 	step spare-layout $(MAKE) spare-gds; \
 	step spare-handoff $(MAKE) spare-handoff; \
-	step sign-off signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
+	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
-	step clock-report $(MAKE) clock-report CLOCK_BUILD=$(SPARE_CLOCK_BUILD) CLOCK_DEF=$(SPARE_FINAL_DEF) \
-		CLOCK_SPEF_DIR=$(SPARE_PARASITICS); \
+	step clock-report $(MAKE) clock-report CLOCK_BUILD=$(SIGNOFF_CLOCK_BUILD) CLOCK_DEF=$(SPARE_FINAL_DEF) \
+		CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS); \
 	step targets $(PYTHON) scripts/check_targets.py --netlist $(SPARE_FINAL_NETLIST) \
-		--clock-report $(SPARE_CLOCK_BUILD)/ss_100C_1v60.txt --pending signoff/pending \
+		--clock-report $(SIGNOFF_CLOCK_BUILD)/ss_100C_1v60.txt --pending signoff/pending \
 		--hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
 	cat build/signoff/targets.log; \
 	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(SPARE_FINAL_NETLIST) \
@@ -356,8 +310,7 @@ signoff:
 	step views-check $(MAKE) spare-views-check; \
 	step chains-unchanged $(MAKE) spare-chains-check; \
 	step scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*'; \
-	step xcheck $(MAKE) xcheck BENCH_BUILD=$(SPARE_BUILD)/xcheck BENCH_DESIGN=$(ECO_DESIGN) \
-		XCHECK_BENCH=$(ECO_BUILD)/tb/egret_cet_xcheck_tb.sv; \
+	step xcheck $(MAKE) xcheck BENCH_BUILD=$(SIGNOFF_BENCH_BUILD); \
 	step dft-check $(MAKE) dft-check DFT_NETLIST=$(SPARE_FINAL_NETLIST) DFT_BUILD=$(SPARE_BUILD)/dft \
 		DFT_SPARES='spare_*'; \
 	step dft-check-test $(MAKE) dft-check-test DFT_BUILD=$(SPARE_BUILD)/dft; \
@@ -365,80 +318,18 @@ signoff:
 		SCAN_CHAINS=$(SPARE_HANDOFF)/$(TOP)_scan_chains.txt; \
 	step scan-order-test $(MAKE) scan-order-test SCAN_NETLIST=$(SPARE_FINAL_NETLIST) SCAN_BUILD=$(SPARE_BUILD)/scan SCAN_SPARES='spare_*' \
 		SCAN_CHAINS=$(SPARE_HANDOFF)/$(TOP)_scan_chains.txt; \
-	step scan-enable $(MAKE) scan-enable CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
+	step scan-enable $(MAKE) scan-enable CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) \
 		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable SCAN_ENABLE_SPARES='spare_*'; \
-	step scan-enable-test $(MAKE) scan-enable-test CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SPARE_PARASITICS) \
+	step scan-enable-test $(MAKE) scan-enable-test CLOCK_DEF=$(SPARE_FINAL_DEF) CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) \
 		SCAN_ENABLE_BUILD=$(SPARE_BUILD)/scan_enable SCAN_ENABLE_SPARES='spare_*'; \
 	step test-power $(MAKE) test-power TEST_POWER_BUILD=$(SPARE_BUILD)/test_power TEST_POWER_DEF=$(SPARE_FINAL_DEF) \
-		TEST_POWER_SPEF=$(SPARE_PARASITICS)/tt_025C_1v80.spef; \
-	step mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)_spare/report.json; \
+		TEST_POWER_SPEF=$(SIGNOFF_PARASITICS)/tt_025C_1v80.spef; \
+	step mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)/report.json; \
 	cat build/signoff/mode-table.log; \
 	step spare-report $(MAKE) spare-report; \
 	step spare-report-test $(MAKE) spare-report-test; \
-	step eco-metal-test $(MAKE) eco-metal-test; \
-	step metal-edit-test $(MAKE) metal-edit-test; \
+	step fifo-reset $(MAKE) fifo-reset-test; \
 	echo "make signoff: $$failed failed"; \
-	test $$failed -eq 0
-
-signoff-1-1:
-	@$(SIGNOFF_STEP) \
-	step layout $(MAKE) gds ECO=$(ECO); \
-	step handoff $(MAKE) handoff; \
-	step sign-off signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
-	grep -E "^SIGNOFF " build/signoff/sign-off.log || true; \
-	step clock-report $(MAKE) clock-report CLOCK_SPEF_DIR=build/signoff/$(TOP)/parasitics; \
-	step targets $(PYTHON) scripts/check_targets.py --netlist $(FINAL_NETLIST) --clock-report $(CLOCK_BUILD)/ss_100C_1v60.txt \
-		--pending signoff/pending --hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
-	cat build/signoff/targets.log; \
-	step withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(FINAL_NETLIST) \
-		$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v; \
-	step floorplan $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/5_insert.def \
-		--lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
-	step pin-swap $(MAKE) pin-swap-test; \
-	step handoff-check $(MAKE) handoff-check; \
-	step views-check $(MAKE) views-check; \
-	if $(MAKE) -n scan-shift > /dev/null 2>&1; then step scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
-	else echo "FAIL  scan-shift (no such target)"; failed=$$((failed + 1)); fi; \
-	step xcheck $(MAKE) xcheck; \
-	step dft-check $(MAKE) dft-check DFT_NETLIST=$(FINAL_NETLIST) DFT_BUILD=build/dft; \
-	echo "make signoff-1-1: $$failed failed"; \
-	test $$failed -eq 0
-
-signoff-1-2:
-	@$(SIGNOFF_STEP) \
-	step eco-layout $(MAKE) eco-gds; \
-	step eco-handoff $(MAKE) eco-handoff; \
-	step eco-sign-off signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
-	grep -E "^SIGNOFF " build/signoff/eco-sign-off.log || true; \
-	step eco-clock-report $(MAKE) clock-report CLOCK_BUILD=$(ECO_CLOCK_BUILD) CLOCK_DEF=$(ECO_FINAL_DEF) \
-		CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics; \
-	step eco-targets $(PYTHON) scripts/check_targets.py --netlist $(ECO_FINAL_NETLIST) \
-		--clock-report $(ECO_CLOCK_BUILD)/ss_100C_1v60.txt --pending signoff/pending \
-		--hold-buffers $(TARGET_HOLD_BUFFERS) --arrival $(TARGET_ARRIVAL); \
-	cat build/signoff/eco-targets.log; \
-	step eco-withdrawn $(PYTHON) scripts/check_withdrawn.py --list $(CELL_BUILD)/withdrawn.txt $(ECO_FINAL_NETLIST) \
-		$(ECO_HANDOFF)/$(TOP).v $(ECO_HANDOFF)/$(TOP)_power.v; \
-	step eco-floorplan $(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) \
-		--floorplan-def $(FLOW_BUILD)/5_insert.def --lef $(CHECK_LEFS) --frozen-die $(FROZEN_DIE); \
-	step eco-handoff-check $(MAKE) eco-handoff-check; \
-	step eco-views-check $(MAKE) eco-views-check; \
-	step eco-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_BUILD=$(ECO_BUILD)/scan; \
-	step eco-xcheck $(MAKE) xcheck BENCH_BUILD=$(ECO_BUILD)/xcheck BENCH_DESIGN=$(ECO_DESIGN) \
-		XCHECK_BENCH=$(ECO_BUILD)/tb/egret_cet_xcheck_tb.sv; \
-	step eco-dft-check $(MAKE) dft-check DFT_NETLIST=$(ECO_FINAL_NETLIST) DFT_BUILD=$(ECO_BUILD)/dft; \
-	step dft-check-test $(MAKE) dft-check-test DFT_BUILD=$(ECO_BUILD)/dft; \
-	step eco-scan-order $(MAKE) scan-order SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_BUILD=$(ECO_BUILD)/scan \
-		SCAN_CHAINS=$(ECO_HANDOFF)/$(TOP)_scan_chains.txt; \
-	step eco-scan-order-test $(MAKE) scan-order-test SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_BUILD=$(ECO_BUILD)/scan \
-		SCAN_CHAINS=$(ECO_HANDOFF)/$(TOP)_scan_chains.txt; \
-	step eco-scan-enable $(MAKE) scan-enable CLOCK_DEF=$(ECO_FINAL_DEF) CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics \
-		SCAN_ENABLE_BUILD=$(ECO_BUILD)/scan_enable; \
-	step eco-scan-enable-test $(MAKE) scan-enable-test CLOCK_DEF=$(ECO_FINAL_DEF) \
-		CLOCK_SPEF_DIR=build/signoff/$(TOP)_eco/parasitics SCAN_ENABLE_BUILD=$(ECO_BUILD)/scan_enable; \
-	step eco-test-power $(MAKE) test-power; \
-	step eco-mode-table $(MAKE) mode-table MODE_TABLE_REPORT=build/signoff/$(TOP)_eco/report.json; \
-	cat build/signoff/eco-mode-table.log; \
-	echo "make signoff-1-2: $$failed failed"; \
 	test $$failed -eq 0
 
 # The floorplan check must fail on the routed DEF with two west-edge pins

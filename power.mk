@@ -38,10 +38,10 @@ $(POWER_BUILD)/clock_pins.tsv: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/act
 		openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/power_report.tcl \
 		> $(POWER_BUILD)/clock_pins.log 2>&1 || { tail -5 $(POWER_BUILD)/clock_pins.log; exit 1; }
 
-# power and static drop of the ECO layout in shift and atspeed, at tt
+# power and static drop of the final layout in shift and atspeed, at tt
 TEST_POWER_BUILD ?= build/test_power
-TEST_POWER_DEF ?= build/eco/flow/final.def
-TEST_POWER_SPEF ?= build/signoff/egret_cet_eco/parasitics/tt_025C_1v80.spef
+TEST_POWER_DEF ?= build/spare/flow/final.def
+TEST_POWER_SPEF ?= build/signoff/egret_cet/parasitics/tt_025C_1v80.spef
 TEST_POWER_LIMITS ?= signoff/egret_cet.limits.toml
 TEST_POWER_CUT_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 TEST_POWER_MODES = shift atspeed

@@ -1,6 +1,6 @@
 # scan, clock, reset and latch rules on the final netlist, and the spare ties
 
-DFT_NETLIST ?= build/eco/flow/final.v
+DFT_NETLIST ?= build/spare/flow/final.v
 DFT_BUILD ?= build/dft
 DFT_NON_SCAN ?= scripts/non_scan.txt
 DFT_SPARES ?=

@@ -1,5 +1,5 @@
 include = "signoff/egret_cet.limits.toml"
-design = "design.json"
+design = "eco/design_1_6.json"
 patience = 4
 
 # In capture each reset is launched by a virtual clock of the tester's cycle
@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "core_tester"], ["in_clk", "in_tester"]]
 
 [files]
 synth = "build/synth/egret_cet.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/spare/flow/final.def"
+gds = "build/spare/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,8 +19,6 @@ sdc = ["constraints/egret_cet.sdc"]
 name = "shift"
 sdc = ["constraints/egret_cet.sdc"]
 
-# The specification's limits name the capture modes for every clock and
-# port, so the released layout is timed in them too.
 [[mode]]
 name = "capture"
 sdc = ["constraints/egret_cet.sdc"]
@@ -146,7 +144,6 @@ reason = "with scan_mode at 1 each reset port reaches the registers of its own d
 # In shift and atspeed the constraints hold both reset ports at 1, since the
 # tester keeps them inactive while the chains shift and in every at-speed
 # pattern, so those modes have no reset crossing at the ports.
-
 [[coverage.exclude]]
 module = "egret_equalizer"
 text = ["default: value = 13'd0;"]
@@ -162,19 +159,23 @@ module = "egret_interpolator"
 text = ["end else if (weight[5]) begin"]
 reason = "a valid sample always has weight 256 (pilot), 128, 64 or 32 (decision), since a decision of weight 0 gives no sample, so the innovation never falls through all four weights"
 
-# the abstract and timing models committed beside their generator, against
-# those that make handoff has just written from the routed layout
+# the base revision's abstract, timing models of the four modes and scan
+# chain description against those just built from it
 [[rebuilt]]
-committed = "handoff/egret_cet.lef"
-built = "build/handoff/egret_cet.lef"
+committed = "handoff/release_1_6/egret_cet.lef"
+built = "build/spare/handoff/egret_cet.lef"
 
 [[rebuilt]]
-committed = "handoff/egret_cet_*.lib"
-built = "build/handoff/egret_cet_*.lib"
+committed = "handoff/release_1_6/egret_cet_*.lib"
+built = "build/spare/handoff/egret_cet_*.lib"
 
-# Release 1.1 recovers power and area on the 1.0 function. The standard
-# cells' power is the whole less the macros', and the area may not grow past
-# 1.0's. Setup keeps at least 0.5 ns of the 0.96 ns that 1.0 signed off.
+[[rebuilt]]
+committed = "handoff/release_1_6/egret_cet_scan_chains.txt"
+built = "build/spare/handoff/egret_cet_scan_chains.txt"
+
+# Release 1.6 is laid out afresh from its RTL and keeps release 1.1's goals:
+# the standard cells' power is the whole less the macros', the area may not
+# grow past release 1.0's, and setup keeps at least 0.5 ns at ss.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"

@@ -1,13 +1,13 @@
-# Release 1.4: the base revision for metal-only changes. Spare cell groups,
-# their tie cells and decap go into the free row space of the release 1.2
-# final database, whose other cells stay where they stand. The tie nets
-# alone are routed, with every other wire held as it is.
+# The base revision for metal-only changes. Spare cell groups, their tie
+# cells and decap go into the free row space of the final database, whose
+# other cells stay where they stand. The tie nets alone are routed, with
+# every other wire held as it is.
 
 SPARE_BUILD = build/spare
 SPARE_PLAN_BUILD = $(SPARE_BUILD)/plan
 SPARE_FLOW_BUILD = $(SPARE_BUILD)/flow
-SPARE_BASE_DB = $(ECO_FLOW_BUILD)/final.odb
-SPARE_BASE_DEF = $(ECO_FINAL_DEF)
+SPARE_BASE_DB = $(FLOW_BUILD)/final.odb
+SPARE_BASE_DEF = $(FLOW_BUILD)/final.def
 SPARE_FINAL_DEF = $(SPARE_FLOW_BUILD)/final.def
 SPARE_FINAL_GDS = $(SPARE_FLOW_BUILD)/final.gds
 SPARE_FINAL_NETLIST = $(SPARE_FLOW_BUILD)/final.v
@@ -15,7 +15,7 @@ SPARE_STAGE_COMMON = $(STAGE_COMMON) $(call stage_hook,15_spare) $(call stage_ho
 
 .PHONY: spare-plan spare-place spare-route spare-layout spare-gds
 
-# group places from the standard cells of the release 1.2 layout
+# group places from the standard cells of the final layout
 spare-plan: $(SPARE_PLAN_BUILD)/spares.tcl
 
 $(SPARE_PLAN_BUILD)/plan.inputs: $(SPARE_BASE_DEF) FORCE
@@ -79,10 +79,10 @@ $(SPARE_FINAL_GDS): $(SPARE_FLOW_BUILD)/17_spare_finish.odb flow/gds.py
 		--lef $(abspath $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)) --gds $(CELL_GDS) $(MACRO_GDS)
 endif
 
-# hand-off views of the base revision, committed under handoff/release_1_4;
+# hand-off views of the base revision, committed under handoff/release_1_6;
 # its netlist with the spares, GDS and parasitics are built, not committed
 SPARE_HANDOFF = $(SPARE_BUILD)/handoff
-SPARE_HANDOFF_COMMITTED = handoff/release_1_4
+SPARE_HANDOFF_COMMITTED = handoff/release_1_6
 SPARE_VIEWS = HANDOFF=$(SPARE_HANDOFF) HANDOFF_LAYOUT=$(SPARE_FLOW_BUILD)/17_spare_finish.odb \
 	HANDOFF_COMMITTED=$(SPARE_HANDOFF_COMMITTED) FINAL_DEF=$(SPARE_FINAL_DEF) FINAL_GDS=$(SPARE_FINAL_GDS) \
 	FINAL_NETLIST=$(SPARE_FINAL_NETLIST) HANDOFF_MODES="func shift capture atspeed" HANDOFF_SCAN_CHAINS=1 \
@@ -101,18 +101,6 @@ spare-handoff-check: spare-handoff
 
 spare-views-check: spare-handoff
 	$(MAKE) views-check $(SPARE_VIEWS)
-
-# The release 1.2 final DEF that make rebuilds must be the one that was
-# signed off, whose digest is committed here.
-SPARE_BASE_DIGEST = spare/release_1_2_final_def.sha256
-
-.PHONY: spare-base-check
-
-spare-base-check: $(SPARE_BASE_DEF)
-	@test -f $(SPARE_BASE_DIGEST) || { echo "spare-base-check: $(SPARE_BASE_DIGEST) is missing"; exit 1; }
-	@expected=$$(cut -d' ' -f1 $(SPARE_BASE_DIGEST)); built=$$(sha256sum $(SPARE_BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$expected" = "$$built" ]; then echo "spare-base-check: $(SPARE_BASE_DEF) equals the release 1.2 record ($$built)"; \
-	else echo "spare-base-check: $(SPARE_BASE_DEF) is $$built, the release 1.2 record is $$expected"; exit 1; fi
 
 # Every standing net keeps its pins and wiring: the base revision routes the
 # tie nets alone. The test must see a moved wire and a missing DEF fail.
@@ -203,15 +191,15 @@ metal-edit-test: $(METAL_BASE_DB)
 		|| { echo "metal-edit-test: the change rerouted other nets than its own"; exit 1; }
 	@echo "metal-edit-test: two spares chained in metal with 2 nets routed alone, an added cell and a used spare refused"
 
-# The base revision's chains are release 1.3's: its chain description equals
-# release 1.3's but for the digest of the netlist it was read from.
+# The spares join no chain: the base revision's chain description equals
+# that of the final netlist before the spares, but for the netlist's digest.
 .PHONY: spare-chains-check
 
-spare-chains-check:
-	@for file in $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt handoff/release_1_3/$(TOP)_scan_chains.txt; do \
-		test -f $$file || { echo "spare-chains-check: no $$file"; exit 1; }; done
-	@grep -v "^netlist sha256 " $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt > $(SPARE_BUILD)/chains_1_4.txt
-	@grep -v "^netlist sha256 " handoff/release_1_3/$(TOP)_scan_chains.txt > $(SPARE_BUILD)/chains_1_3.txt
-	@test $$(wc -l < $(SPARE_BUILD)/chains_1_4.txt) -gt 12964 || { echo "spare-chains-check: the description is short"; exit 1; }
-	@cmp $(SPARE_BUILD)/chains_1_4.txt $(SPARE_BUILD)/chains_1_3.txt \
-		&& echo "spare-chains-check: the 8 chains equal release 1.3's, flip-flop by flip-flop"
+spare-chains-check: $(FINAL_NETLIST)
+	@test -f $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt || { echo "spare-chains-check: no $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py describe --netlist $(FINAL_NETLIST) --liberty $(STD_LIB) --out $(SPARE_BUILD)/chains_final.txt
+	@grep -v "^netlist sha256 " $(SPARE_HANDOFF)/$(TOP)_scan_chains.txt > $(SPARE_BUILD)/chains_spare.txt
+	@grep -v "^netlist sha256 " $(SPARE_BUILD)/chains_final.txt > $(SPARE_BUILD)/chains_base.txt
+	@test $$(wc -l < $(SPARE_BUILD)/chains_spare.txt) -gt 12964 || { echo "spare-chains-check: the description is short"; exit 1; }
+	@cmp $(SPARE_BUILD)/chains_spare.txt $(SPARE_BUILD)/chains_base.txt \
+		&& echo "spare-chains-check: the 8 chains equal those of the final netlist, flip-flop by flip-flop"
