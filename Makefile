@@ -19,6 +19,7 @@ include eco/release.mk
 include spare/layout.mk
 include spare/report.mk
 include flow/dft.mk
+include flow/kept.mk
 -include tests/fifo_reset.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture

@@ -328,6 +328,8 @@ signoff:
 	cat build/signoff/mode-table.log; \
 	step spare-report $(MAKE) spare-report; \
 	step spare-report-test $(MAKE) spare-report-test; \
+	step kept-storage $(MAKE) kept-storage-check KEPT_NETLIST=$(SPARE_FINAL_NETLIST); \
+	step kept-storage-test $(MAKE) kept-storage-test; \
 	step fifo-reset $(MAKE) fifo-reset-test; \
 	echo "make signoff: $$failed failed"; \
 	test $$failed -eq 0

@@ -20,6 +20,8 @@ steps=(
   "scan shift check fails on broken chains|make scan-shift-test"
   "DFT rule check fails on its bad case|make dft-check-test"
   "mode table fails without capture figures|make mode-table-test"
+  "kept storage check fails on its bad cases|make kept-storage-test"
+  "kept storage takes no asynchronously reset enable, placed netlist|make kept-storage-check KEPT_NETLIST=build/flow/egret_cet_placed.v"
   "placed netlist equal to the RTL|make equivalence"
   "early sign-off on the placed layout|make early"
 )
