@@ -20,7 +20,7 @@ include spare/layout.mk
 include spare/report.mk
 include flow/dft.mk
 include flow/kept.mk
--include tests/fifo_reset.mk
+include tests/fifo_reset.mk
 
 .PHONY: all ci model-test cases cases-check signoff-bench picture
 

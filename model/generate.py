@@ -948,6 +948,28 @@ def case_loss_count_resets(taps):
     return case
 
 
+def case_closing_pp1(taps):
+    case = Case("closing_pp1", taps, "1.5")
+    tables = frame_tables(taps, 0)
+    waveform = Waveform(fft_4k=0, pattern=PP1, constellation=QAM64, frame_length=9, closing=1)
+    program(case, tables, waveform, default_class=0x31, classes=[3])
+    channel = Channel([(0.0, 1.0, 0.02), (0.03, 0.5, 0.02)], seed=181, snr_db=30)
+    transmission = Transmission(channel, seed=182)
+    next_cells = 400
+    for symbol in range(11):
+        words = transmission.symbol(waveform, frame_start=symbol in (0, 9))
+        case.cells(words if symbol < 10 else words[:next_cells])
+    case.check_taps()
+    case.features = [
+        "2K PP1 64-QAM, MODE 0x0040 and FRAME 0x1009: a frame of 8 P2 symbols and the closing",
+        "symbol (n = 8, pilots only), then the next frame's symbol 0 and the first",
+        f"{next_cells} cells of its symbol 1; in the closing symbol every point g = 3i + 1 has its",
+        "pilot on carrier 6i + 3, so it is not held and its observation starts from the estimate",
+        "at carrier 6i + 2; the next frame predicts from the closing symbol's grid",
+    ]
+    return case
+
+
 CASES = (
     case_frames,
     case_pilots,
@@ -968,6 +990,7 @@ CASES = (
     case_loss_count,
     case_loss_count_fifo,
     case_loss_count_resets,
+    case_closing_pp1,
 )
 
 
