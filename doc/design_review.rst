@@ -300,10 +300,11 @@ predictor for the stated Doppler, since the class tables are programmed.
      - With the reset value ACQUISITION = 2, 16-QAM decisions start at n = 6 in
        PP1, PP3, PP5 and PP7, where the promised 16-QAM range is reached at n =
        8, and at 18 in PP8 against 32.
-     - With every lattice pilot taken whole both ranges are promised from
-       n = Dy + 1, so every ACQUISITION of 1 or more, the reset value 2
-       included, starts decisions in range.
-     - model figure of acquisition per pattern (promise case)
+     - With every lattice pilot taken whole both ranges were promised from
+       n = Dy + 1. Measured at the table's limits this holds for PP2 to PP7
+       only (Egret-CET reference model, section Acquisition at the delay
+       limits).
+     - model figure of acquisition per pattern (second case)
    * - T11
      - minor
      - A raw sample h (2 × 16 bits) and its missing-sample flag need 33 bits in

@@ -340,16 +340,20 @@ range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
      - −, −
      - −, 31 in 2K and −, 35 in 4K
 
-The second case holds the channel to the promise of the specification: paths
-min(0.03, 1/(4·Dx)) Tu apart, so that the later path lies at 1/(6·Dx) Tu from the
-centre, at 0.01/Dy cycles per symbol. The promised first n (Dy + 1 for both
-ranges) is met in every pattern and both sizes over the cells above 1/8.
+The second case places two paths min(0.03, 1/(4·Dx)) Tu apart about their
+power centre, at 0.01/Dy cycles per symbol, so that the later path lies at
+1/(6·Dx) Tu from the centre, or at 0.02 Tu in PP1, PP2, PP3 and PP8, well
+inside the specification's delay limits. Its restart takes effect at l = N_P2,
+an even l mod Dy. Over the cells above 1/8 every pattern reaches both ranges
+by n = Dy + 1 in both sizes. The specification's table itself is measured at
+its limits, and at every restart phase, by the experiment of the next
+section.
 
 .. list-table::
    :header-rows: 1
 
    * - Pattern
-     - Promised: 16-QAM, QPSK
+     - Dy + 1: 16-QAM, QPSK
      - 2K, cells above 1/8: 16-QAM, QPSK
      - 4K, cells above 1/8: 16-QAM, QPSK
      - 2K, all cells: 16-QAM, QPSK
@@ -416,7 +420,97 @@ point for up to 15 symbols, over which 0.005 cycles per symbol turns the channel
 too far. Over all data cells PP1, PP7 and PP8 miss the 16-QAM range even in the
 promise case, because 13 to 26% of their data cells lie below 1/8 of the
 channel power, in fades where a relative criterion fails whatever the estimate
-(PP1 holds −27 dB from n = 3). Over the cells above 1/8 they meet the promise.
+(PP1 holds −27 dB from n = 3). Over the cells above 1/8 they reach both
+ranges by n = Dy + 1 in this channel.
+
+Acquisition at the delay limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 -m model.acquisition --processes 5`` measures the specification's
+acquisition table (section Pilots-only operation) in about eight minutes. A
+pattern change takes effect at l = N_P2 + phase for every phase from 0 to
+Dy − 1, in 2K and 4K, with 64-QAM on pilots alone at 30 dB. Two paths of
+powers 1 and 0.5 lie, as given (not about their centre), the later at the
+delay limit and the other min(0.03, 1/(4·Dx)) Tu nearer the centre of the FFT
+window, on the positive or the negative side, at +0.01/Dy and −0.01/Dy cycles
+per symbol. The class is the narrowest delay-spread class that holds both
+paths, with Doppler class 1, and each case runs on four channels. A range is
+reached when 99% of the data cells whose channel power is 1/8 or more lie
+within it. A symbol with fewer than 50 such cells is not judged, and a run
+whose last four symbols stay below 99% is left out and counted, since there
+the channel and the noise, not the acquisition, set the error. The figures
+are the latest first n over the runs kept. The runs at half and a quarter of
+each limit are printed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Delay limit (Tu)
+     - Restart l mod Dy
+     - First n: QPSK, 16-QAM
+     - Runs left out
+   * - PP1
+     - 1/19
+     - even, odd
+     - 7, 10 and 7, 11
+     - 2 and 4 of 32
+   * - PP1
+     - 1/38
+     - even, odd
+     - 4, 5 and 7, 9
+     - 0
+   * - PP1
+     - 1/76
+     - even, odd
+     - 3, 5 and 3, 6
+     - 0
+   * - PP2
+     - 1/36
+     - all
+     - 2, 2
+     - 0 of 32
+   * - PP3
+     - 1/36
+     - all
+     - 4, 5
+     - 0 of 64
+   * - PP4
+     - 1/72
+     - all
+     - 2, 3
+     - 0 of 32
+   * - PP5
+     - 1/72
+     - all
+     - 5, 5
+     - 2 of 64
+   * - PP6
+     - 1/144
+     - all
+     - 2, 3
+     - 2 of 32
+   * - PP7
+     - 1/144
+     - all
+     - 5, 5
+     - 0 of 64
+   * - PP8
+     - 1/36
+     - all
+     - 16, 22
+     - 4 of 256
+
+The review's channel of the first case, run from the same experiment with the
+restart at every l mod 4 of PP1, reaches QPSK at n = 3 and 16-QAM at 5 for an
+even l mod 4 (2 of 16 runs left out) and 7 and 8 for an odd one. A PP1 restart
+whose pilots all lie on odd carriers starts slowly because such a pilot
+enters its point as Ĥ(2g) + h − Ĥ(2g + 1), not whole, and at n = 0 only the
+entries behind the carrier carry the difference along the band. PP1 at its
+limit of 1/19 is late for either parity, and PP8 reaches its 16-QAM range up
+to six symbols after Dy. Why these two are late was not traced further. At a
+quarter of PP8's limit, a channel of 0.000625 cycles per symbol with both
+paths within 1/144 Tu, 43 of 256 runs stay below the 16-QAM range.
 
 The Doppler sweep runs 2K PP2 QPSK at 30 dB over 48 symbols (8 P2 symbols,
 then data symbols with decisions) on six paths 0.01 Tu apart, and lists the

@@ -195,61 +195,96 @@ lattice point replaces the held value.
    * - Pattern
      - Lattice spacing M (points)
      - Lattice points
-     - Promised first n, QPSK and 16-QAM ranges
      - Path delays within (Tu)
      - Doppler up to (cycles per symbol)
+     - First n, QPSK and 16-QAM ranges
    * - PP1
      - 1 or 2
      - g mod 3 ≠ 2
-     - 5
-     - ±1/19
+     - ±1/19 or ±1/38
      - 0.0025
-   * - PP2, PP3
+     - 7, 11 at ±1/19 and 7, 9 at ±1/38; for a restart at an even l mod 4,
+       7, 10 and 4, 5
+   * - PP2
      - 3
      - g mod 3 = 0
-     - 3, 5
      - ±1/36
-     - 0.005, 0.0025
-   * - PP4, PP5
+     - 0.005
+     - 2, 2
+   * - PP3
+     - 3
+     - g mod 3 = 0
+     - ±1/36
+     - 0.0025
+     - 4, 5
+   * - PP4
      - 6
      - g mod 6 = 0
-     - 3, 5
      - ±1/72
-     - 0.005, 0.0025
-   * - PP6, PP7
+     - 0.005
+     - 2, 3
+   * - PP5
+     - 6
+     - g mod 6 = 0
+     - ±1/72
+     - 0.0025
+     - 5, 5
+   * - PP6
      - 12
      - g mod 12 = 0
-     - 3, 5
      - ±1/144
-     - 0.005, 0.0025
+     - 0.005
+     - 2, 3
+   * - PP7
+     - 12
+     - g mod 12 = 0
+     - ±1/144
+     - 0.0025
+     - 5, 5
    * - PP8
      - 3
      - g mod 3 = 0
-     - 17
      - ±1/36
      - 0.000625
+     - 16, 22
 
-The figures hold for 2K and 4K alike, since every rule counts carriers and
-points, and are derived as follows. After a restart every lattice point has
-had its first pilot when n reaches Dy, and every pilot of a lattice point is
-taken whole (b = 1), so the predictions of symbol Dy rest on one pilot per
-lattice point. The promise allows one symbol more, from n = Dy + 1, for the
-noise of that single pilot, which only the interpolator's taps average. After
-a change of the channel the lattice is renewed in the same way within Dy
-symbols. Between its pilots a lattice point keeps its value over up to Dy − 1
-symbols, which adds an error
-of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν
-cycles per symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. The cubic
-interpolation reproduces a path at delay τ within 0.03 of its amplitude while
-\|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot lattice (\|τ\| ≤ 1/19 in
-PP1), with τ counted from the centre of the FFT window. In the first and the
-last lattice interval, where the missing outer lattice point is replaced by its
-neighbour, the error reaches 0.09 of the amplitude (0.14 in PP1). The delays
-must also lie within the delay-spread class in use, whose taps form Ĥ. The
-ranges are those of Egret-CET reference model, section Figures, and the
-figures there measure this table at 30 dB. Decisions start at n = Dy +
-ACQUISITION, so every ACQUISITION of 1 or more, the reset value 2 included,
-starts them within both ranges.
+A range is reached when 99% of the data cells whose channel power is 1/8 or
+more lie within it. The first n are measured by Egret-CET reference model,
+section Figures (acquisition at the delay limits), at 30 dB with two paths of
+powers 1 and 0.5: the later at the delay limit and the other min(0.03,
+1/(4·Dx)) Tu nearer the centre of the FFT window, on either side, at +ν and
+−ν. Each figure is the latest over 2K and 4K, every l mod Dy of the symbol at
+which the restart takes effect, both sides and four channels, in the
+narrowest delay-spread class that holds both paths. Where the channel itself
+keeps a run below 99% in its last four symbols (up to 4 of 32 runs, and 4 of
+256 in PP8), the run is left out, because no acquisition can reach the range
+there.
+
+After a restart every lattice point has had its first pilot when n reaches Dy,
+so the predictions of symbol Dy rest on one pilot per lattice point, and the
+ranges follow from n = Dy or Dy + 1 while the channel stays well inside the
+interpolation's reach, as in PP2 to PP7. A pilot on a point's even carrier is
+taken whole (b = 1). In PP1 a pilot on the odd carrier enters its point as
+O = Ĥ(2g) + h − Ĥ(2g + 1), and at n = 0 only the entries behind the carrier
+carry that difference along the band, so a restart that takes effect at an odd
+l mod 4, whose pilots all lie on odd carriers, reaches the ranges several
+symbols later. The cubic interpolation reproduces a path at delay τ within 0.03
+of its amplitude while \|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the
+pilot lattice (\|τ\| ≤ 1/19 in PP1), with τ counted from the centre of the FFT
+window. In the first and the last lattice interval, where the missing outer
+lattice point is replaced by its neighbour, the error reaches 0.09 of the
+amplitude (0.14 in PP1). Between its pilots a lattice point keeps its value
+over up to Dy − 1 symbols, which adds an error of about
+(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν cycles per
+symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. PP1 at ±1/19 and PP8 still
+reach the 16-QAM range well after n = Dy + 1, as the table shows. The delays
+must also lie within the delay-spread class in use, whose taps form Ĥ.
+
+Decisions start at n = Dy + ACQUISITION, so they start within both ranges for
+ACQUISITION ≥ max(0, n16 − Dy), with n16 the table's first n of the 16-QAM
+range. The reset value 2 does so for PP2 to PP7. PP1 needs 7 at ±1/19 and 5
+within ±1/38, or 1 within ±1/38 when the restart takes effect at an even
+l mod 4, and PP8 needs 6.
 
 A path beyond Tu/(6·Dx) or a faster channel is still tracked, and stably, with
 the error that the interpolation and the held lattice leave. In P2 symbols, with pilots on

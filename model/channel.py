@@ -105,14 +105,15 @@ class Channel:
     paths holds (delay, power, doppler) with the delay in units of Tu and the
     Doppler in cycles per OFDM symbol period. Power and Doppler may be functions
     of the symbol time. The delays are taken from their power-weighted centre,
-    as a receiver places its FFT window.
+    as a receiver places its FFT window, or as given with centred False.
     """
 
     SINUSOIDS = 8
 
-    def __init__(self, paths, seed, snr_db=None, guard=0.25):
+    def __init__(self, paths, seed, snr_db=None, guard=0.25, centred=True):
         self.rng = np.random.default_rng(seed)
         self.guard = guard
+        self.centred = centred
         self.path_delays = np.array([d for d, _, _ in paths], dtype=float)
         self.path_power = [p if callable(p) else (lambda t, p=p: p) for _, p, _ in paths]
         self.doppler = [d if callable(d) else (lambda t, d=d: d) for _, _, d in paths]
@@ -138,7 +139,7 @@ class Channel:
 
     def response(self, kmax):
         power = self.power()
-        delays = self.path_delays - (power * self.path_delays).sum()
+        delays = self.path_delays - (power * self.path_delays).sum() if self.centred else self.path_delays
         carriers = np.arange(kmax + 1)
         gains = self.gains()
         return (gains[:, None] * np.exp(-2j * math.pi * np.outer(delays, carriers))).sum(axis=0)
