@@ -235,6 +235,13 @@ Every cell that the core does not drop gives exactly one output cell word, with
 its own index and flags. Output words leave in the order of the input words
 that caused them.
 
+With co_ready high and the source within its rate, the core takes a word from
+the FIFO within 30 core cycles of the in_clk edge that accepted it, and the
+word's output leaves within 86 core cycles of that edge. Both bounds include a
+restart's coefficient load, which holds the restarted symbol's first cell for
+17 cycles and the words behind it. Without a restart the core takes a word
+within 13 core cycles and its output leaves within 69.
+
 Configuration
 -------------
 
