@@ -1,6 +1,6 @@
 --- a/rtl/egret_cell_fifo.sv
 +++ b/rtl/egret_cell_fifo.sv
-@@ -52,18 +52,22 @@
+@@ -52,18 +52,30 @@
    );
  
    // write side
@@ -32,10 +32,18 @@
 +  logic [4:0]  write_binary_next;
 +  logic [4:0]  write_gray_next;
 +  logic [4:0]  write_gray_ahead;
++
++  // Each pointer is one Gray register and its binary count is decoded from
++  // it, so that no start state or partial update leaves two copies apart.
++  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
++    for (int i = 4; i >= 0; i--) begin
++      gray_to_binary[i] = ^(gray >> i);
++    end
++  endfunction
  
    egret_sync #(.WIDTH(5)) u_read_pointer_to_in (
      .clock    (in_clock),
-@@ -79,24 +83,35 @@
+@@ -79,24 +91,34 @@
      .data_out (read_enabled_in)
    );
  
@@ -50,6 +58,7 @@
  
 -  assign write_empty = write_gray == read_gray_in;
 -  assign write_full = write_gray == {~read_gray_in[4:3], read_gray_in[2:0]};
++  assign write_binary = gray_to_binary(write_gray);
 +  assign write_binary_next = write_binary + 5'd1;
 +  assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
 +  assign write_gray_ahead = write_taken ? write_gray_next : write_gray;
@@ -70,17 +79,17 @@
  
    always_ff @(posedge in_clock) begin
      if (write_pointer_clear) begin
-       write_binary <= '0;
+-      write_binary <= '0;
        write_gray <= '0;
 -    end else if (write) begin
-+    end else if (write_taken) begin
-       write_binary <= write_binary_next;
+-      write_binary <= write_binary_next;
 -      write_gray <= write_binary_next ^ (write_binary_next >> 1);
++    end else if (write_taken) begin
 +      write_gray <= write_gray_next;
      end
    end
  
-@@ -119,7 +134,7 @@
+@@ -119,7 +141,7 @@
  
      egret_clock_gate u_word_gate (
        .clock       (in_clock),
@@ -89,7 +98,7 @@
        .test_enable (test_enable),
        .gated_clock (word_clock)
      );
-@@ -127,7 +142,7 @@
+@@ -127,7 +149,7 @@
      logic [41:0] stored;
  
      always_ff @(posedge word_clock) begin
@@ -98,7 +107,7 @@
      end
  
      assign word[i] = stored;
-@@ -136,12 +151,16 @@
+@@ -136,12 +158,16 @@
    // read side
    logic [4:0] read_binary;
    logic [4:0] read_binary_next;
@@ -115,7 +124,7 @@
  
    egret_sync #(.WIDTH(5)) u_write_pointer_to_core (
      .clock    (core_clock),
-@@ -158,24 +177,34 @@
+@@ -158,24 +184,33 @@
      .data_out (core_release_seen_n)
    );
  
@@ -126,6 +135,7 @@
 +  // The pointers move a cycle after the step, from read_taken alone, for the
 +  // same reason as on the write side: read and the flush terms are cleared at
 +  // once by core_reset_n. Until then the step is counted ahead.
++  assign read_binary = gray_to_binary(read_gray);
 +  assign read_binary_next = read_binary + 5'd1;
 +  assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 +  assign read_binary_ahead = read_taken ? read_binary_next : read_binary;
@@ -146,12 +156,12 @@
  
    always_ff @(posedge core_clock) begin
      if (read_pointer_clear) begin
-       read_binary <= '0;
+-      read_binary <= '0;
        read_gray <= '0;
 -    end else if (read_step) begin
-+    end else if (read_taken) begin
-       read_binary <= read_binary_next;
+-      read_binary <= read_binary_next;
 -      read_gray <= read_binary_next ^ (read_binary_next >> 1);
++    end else if (read_taken) begin
 +      read_gray <= read_gray_next;
      end
    end
@@ -192,7 +202,17 @@
        delay_class_next <= 4'd0;
 --- a/rtl/egret_front_end.sv
 +++ b/rtl/egret_front_end.sv
-@@ -113,7 +113,11 @@
+@@ -82,7 +82,8 @@
+   assign take_word = slot_open && !loss_pending && !input_reset && fifo_valid && room;
+   assign fifo_read = take_word;
+ 
+-  always_ff @(posedge clock or negedge reset_n) begin
++  // reset synchronously, since the slot count opens the word stage's gate
++  always_ff @(posedge clock) begin
+     if (!reset_n) begin
+       slot_count <= 3'd0;
+     end else if (take_loss || take_word) begin
+@@ -113,7 +114,11 @@
    logic [11:0] word_index;
    logic [23:0] word_data;
  
@@ -205,7 +225,7 @@
      if (!reset_n) begin
        capture_valid <= 1'b0;
        capture_loss <= 1'b0;
-@@ -342,7 +346,8 @@
+@@ -342,7 +347,8 @@
      end
    end
  
@@ -215,7 +235,7 @@
      if (!reset_n) begin
        dropping <= 1'b1;
        in_symbol <= 1'b0;
-@@ -437,7 +442,13 @@
+@@ -437,7 +443,13 @@
    end
  
    assign next_period = cell_period == pilot_period - 7'd1 ? 7'd0 : cell_period + 7'd1;

@@ -1,6 +1,6 @@
---- /dev/null
+--- a/tb/egret_cell_fifo_reset_tb.sv
 +++ b/tb/egret_cell_fifo_reset_tb.sv
-@@ -0,0 +1,574 @@
+@@ -0,0 +1,756 @@
 +`timescale 1ns/1ps
 +
 +module egret_cell_fifo_reset_tb;
@@ -21,6 +21,8 @@
 +  localparam int LastAfter = 105;
 +  localparam int StaleBase = 200;
 +  localparam int Attempts = 4;
++  localparam int StartStates = 8;
++  localparam int StartHoldEdges = 6;
 +
 +  logic in_clk = 1'b0;
 +  logic core_clk = 1'b0;
@@ -66,6 +68,13 @@
 +  logic [41:0] mask_stored [Copies][Entries];
 +  bit          mixture_random [Copies];
 +
++  // forced start state of each copy at power-up
++  logic [4:0]  start_write_binary [Copies];
++  logic [4:0]  start_write_gray [Copies];
++  logic [4:0]  start_read_binary [Copies];
++  logic [4:0]  start_read_gray [Copies];
++  bit          force_start = 1'b0;
++
 +  function automatic logic [41:0] coded(int word);
 +    return {10'd0, ~word[15:0], word[15:0]};
 +  endfunction
@@ -108,8 +117,8 @@
 +    logic        take;
 +    logic [41:0] read_data;
 +    logic        input_reset;
-+    logic [2:0]  slot_count;
-+    logic        room;
++    logic        room = 1'b0;
++    logic [2:0]  slot_count = 3'd0;
 +    bit          accepted = 1'b0;
 +    int          wait_cycles = 0;
 +
@@ -142,8 +151,10 @@
 +      .input_reset  (input_reset)
 +    );
 +
-+    // core side: one word a slot of 8 cycles, none during an input reset,
-+    // and the take cleared at once by the core reset
++    // Core side: one word a slot of 8 cycles, none during an input reset, and
++    // the take cleared at once by the core reset. It starts idle, because a
++    // copy that powers up with in_rst_n alone never resets it, and in four
++    // states it would stay unknown.
 +    assign take = slot_count == 3'd0 && room && read_valid && !input_reset;
 +    assign take_now[c] = take;
 +    assign read_word[c] = read_data;
@@ -218,11 +229,18 @@
 +    logic [4:0] forced_read_gray;
 +
 +    always @(force_event) begin
-+      if (force_mixture && c >= 2) begin
-+        forced_write_binary = 5'(mixed(kept_write_binary[0], kept_write_binary[1], mask_write_binary[c]));
-+        forced_write_gray = 5'(mixed(kept_write_gray[0], kept_write_gray[1], mask_write_gray[c]));
-+        forced_read_binary = 5'(mixed(kept_read_binary[0], kept_read_binary[1], mask_read_binary[c]));
-+        forced_read_gray = 5'(mixed(kept_read_gray[0], kept_read_gray[1], mask_read_gray[c]));
++      if (force_start || (force_mixture && c >= 2)) begin
++        if (force_start) begin
++          forced_write_binary = start_write_binary[c];
++          forced_write_gray = start_write_gray[c];
++          forced_read_binary = start_read_binary[c];
++          forced_read_gray = start_read_gray[c];
++        end else begin
++          forced_write_binary = 5'(mixed(kept_write_binary[0], kept_write_binary[1], mask_write_binary[c]));
++          forced_write_gray = 5'(mixed(kept_write_gray[0], kept_write_gray[1], mask_write_gray[c]));
++          forced_read_binary = 5'(mixed(kept_read_binary[0], kept_read_binary[1], mask_read_binary[c]));
++          forced_read_gray = 5'(mixed(kept_read_gray[0], kept_read_gray[1], mask_read_gray[c]));
++        end
 +        force u_fifo.write_binary = forced_write_binary;
 +        force u_fifo.write_gray = forced_write_gray;
 +        force u_fifo.read_binary = forced_read_binary;
@@ -299,6 +317,35 @@
 +    end
 +  endtask
 +
++  // start states
++  function automatic logic [4:0] gray(logic [4:0] count);
++    return count ^ (count >> 1);
++  endfunction
++
++  task automatic set_start(int state, logic [4:0] write_binary, logic [4:0] write_count, logic [4:0] read_binary,
++                           logic [4:0] read_count);
++    for (int c = state; c < Copies; c += StartStates) begin
++      start_write_binary[c] = write_binary;
++      start_write_gray[c] = gray(write_count);
++      start_read_binary[c] = read_binary;
++      start_read_gray[c] = gray(read_count);
++    end
++  endtask
++
++  initial begin
++    logic [31:0] state;
++    set_start(0, 5'd9, 5'd3, 5'd0, 5'd0);
++    set_start(1, 5'd5, 5'd5, 5'd12, 5'd5);
++    set_start(2, 5'd17, 5'd30, 5'd2, 5'd21);
++    set_start(3, 5'd6, 5'd6, 5'd7, 5'd7);
++    set_start(4, 5'd20, 5'd9, 5'd0, 5'd9);
++    state = 32'h6c8e9cf5;
++    for (int s = 5; s < StartStates; s++) begin
++      state = step_random(state);
++      set_start(s, state[4:0], state[9:5], state[14:10], state[19:15]);
++    end
++  end
++
 +  initial begin
 +    mixture_name[0] = "A, reset before the edge";
 +    mixture_name[1] = "B, reset after the edge";
@@ -358,6 +405,52 @@
 +           ready_edges[c] <= ReadyBound;
 +  endfunction
 +
++  // Gray pointers unmoved by a reset alone
++  function automatic bit start_kept(int c);
++    return kept_write_gray[c] === start_write_gray[c] && kept_read_gray[c] === start_read_gray[c];
++  endfunction
++
++  // exactly words 100 to 105 from the release on, once each and in order
++  function automatic bit start_copy_passes(int c);
++    if (!start_kept(c) || taken_count[c] != LastAfter - FirstAfter + 1)
++      return 1'b0;
++    for (int k = 0; k < taken_count[c]; k++)
++      if (taken_word[c][k] != FirstAfter + k)
++        return 1'b0;
++    return !ready_counting[c] && ready_edges[c] <= ReadyBound;
++  endfunction
++
++  function automatic string repeated_words(int c);
++    string text;
++    text = "";
++    for (int k = 1; k < taken_count[c]; k++) begin
++      bit earlier;
++      earlier = 1'b0;
++      for (int j = 0; j < k; j++)
++        if (taken_word[c][j] == taken_word[c][k])
++          earlier = 1'b1;
++      if (earlier && taken_word[c][k] >= 0)
++        text = {text, $sformatf(" %0d", taken_word[c][k])};
++    end
++    return (text == "") ? " none" : text;
++  endfunction
++
++  function automatic string start_name(int c);
++    return $sformatf("write_binary %0d and write_gray %b, read_binary %0d and read_gray %b", start_write_binary[c],
++                     start_write_gray[c], start_read_binary[c], start_read_gray[c]);
++  endfunction
++
++  function automatic string moved_text(int c);
++    if (start_kept(c))
++      return "";
++    return $sformatf("; write_gray %b and read_gray %b at the release", kept_write_gray[c], kept_read_gray[c]);
++  endfunction
++
++  function automatic string ready_text(int c);
++    return ready_counting[c] ? $sformatf("still low %0d in_clk edges", ready_edges[c])
++                             : $sformatf("high at in_clk edge %0d after the release", ready_edges[c]);
++  endfunction
++
 +  function automatic real edge_distance(real moment, real start, real period);
 +    real phase;
 +    phase = moment - start;
@@ -399,6 +492,96 @@
 +    source_on[c] = 1'b0;
 +    if (core_reset)
 +      reset_seen[c] = 1'b1;
++  endtask
++
++  // Each copy powers up with one reset asserted, core_rst_n below StartStates
++  // and in_rst_n from there on. The pointer registers are forced for the
++  // first six in_clk edges, because until the synchronizers have filled both
++  // domains can look reset, and the pointers would clear.
++  task automatic run_start_states();
++    int waited;
++    int idle;
++    int failed;
++    int earliest;
++    int latest;
++    string reset_name;
++    for (int c = 0; c < Copies; c++) begin
++      if (c < StartStates)
++        core_rst_n[c] = 1'b0;
++      else
++        in_rst_n[c] = 1'b0;
++      reset_seen[c] = 1'b1;
++    end
++    #(5.0 * SkewNs);
++    force_start = 1'b1;
++    -> force_event;
++    repeat (StartHoldEdges) @(posedge in_clk);
++    #(SkewNs);
++    -> release_event;
++    force_start = 1'b0;
++
++    // Gray pointers kept through the reset, release at the minimum length,
++    // then words 100 to 105
++    #(ResetNs - SkewNs - $realtime);
++    -> sample_event;
++    #(SkewNs);
++    all_resets(1'b1);
++    for (int c = 0; c < Copies; c++) begin
++      ready_edges[c] = 0;
++      ready_counting[c] = 1'b1;
++    end
++    start_sources(FirstAfter, LastAfter);
++    waited = 0;
++    while (waited < 12 * ReadyBound) begin
++      bit all_done;
++      @(posedge in_clk);
++      waited++;
++      all_done = 1'b1;
++      for (int c = 0; c < Copies; c++)
++        if (source_word[c] <= LastAfter || ready_counting[c])
++          all_done = 1'b0;
++      if (all_done)
++        break;
++    end
++
++    // A pointer that jumped can take up to 31 words, one a slot, so the
++    // copies are watched until none has taken a word for three slots.
++    waited = 0;
++    idle = 0;
++    while (idle < 24 && waited < 8 * MaxTaken) begin
++      @(posedge core_clk);
++      waited++;
++      idle++;
++      for (int c = 0; c < Copies; c++)
++        if (take_now[c] === 1'b1)
++          idle = 0;
++    end
++    for (int c = 0; c < Copies; c++)
++      source_on[c] = 1'b0;
++
++    for (int first = 0; first < Copies; first += StartStates) begin
++      reset_name = (first == 0) ? "core_rst_n" : "in_rst_n";
++      failed = 0;
++      earliest = ready_edges[first];
++      latest = ready_edges[first];
++      for (int c = first; c < first + StartStates; c++) begin
++        if (!start_copy_passes(c))
++          failed++;
++        earliest = (ready_edges[c] < earliest) ? ready_edges[c] : earliest;
++        latest = (ready_edges[c] > latest) ? ready_edges[c] : latest;
++      end
++      $display("%s alone at power-up from forced pointers: %0d of %0d copy runs failed", reset_name, failed,
++               StartStates);
++      for (int c = first; c < first + StartStates; c++) begin
++        runs++;
++        if (start_copy_passes(c))
++          continue;
++        failed_runs++;
++        $display("  FAIL %s: took%s (due %0d to %0d), taken again%s; ci_ready %s%s", start_name(c),
++                 word_list(c, 1'b1), FirstAfter, LastAfter, repeated_words(c), ready_text(c), moved_text(c));
++      end
++      $display("  ci_ready after the release: in_clk edge %0d at the earliest, %0d at the latest", earliest, latest);
++    end
 +  endtask
 +
 +  // A reset of one domain falls just before the chosen edge in A and just
@@ -531,9 +714,7 @@
 +      if (!copy_passes(c)) begin
 +        failed_runs++;
 +        $display("  FAIL %s: before the reset%s; after it%s (due %0d to %0d); ci_ready %s", mixture_name[c],
-+                 word_list(c, 1'b0), word_list(c, 1'b1), FirstAfter, LastAfter,
-+                 ready_counting[c] ? $sformatf("still low %0d in_clk edges", ready_edges[c])
-+                                   : $sformatf("high at in_clk edge %0d after the release", ready_edges[c]));
++                 word_list(c, 1'b0), word_list(c, 1'b1), FirstAfter, LastAfter, ready_text(c));
 +      end
 +    end
 +    $display("  ci_ready after the release: A at in_clk edge %0d, B at %0d", ready_edges[0], ready_edges[1]);
@@ -555,6 +736,7 @@
 +      source_word[c] = 0;
 +      taken_count[c] = 0;
 +    end
++    run_start_states();
 +    for (int scenario = 0; scenario < 6; scenario++) begin
 +      bit placed;
 +      placed = 1'b0;
@@ -565,12 +747,12 @@
 +        bench_errors++;
 +      end
 +    end
-+    if (failed_runs == 0 && bench_errors == 0 && runs == 6 * Copies) begin
++    if (failed_runs == 0 && bench_errors == 0 && runs == 7 * Copies) begin
 +      $display("FIFO RESET PASS: %0d copy runs", runs);
 +      $finish;
 +    end else begin
 +      $display("FIFO RESET FAIL: %0d of %0d copy runs, %0d bench errors", failed_runs, runs, bench_errors);
-+      $fatal(1, "reset near a clock edge");
++      $fatal(1, "FIFO reset");
 +    end
 +  end
 +

@@ -9,7 +9,7 @@ KEPT_MACRO_LIBS ?= $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_
 PYTHON ?= python3
 
 # brackets in these patterns are literal
-KEPT_REGISTERS ?= u_fifo.write_binary[*]* u_fifo.write_gray[*]* u_fifo.read_binary[*]* u_fifo.read_gray[*]* \
+KEPT_REGISTERS ?= u_fifo.write_gray[*]* u_fifo.read_gray[*]* \
 	u_fifo.gen_word[*].stored[*]* u_config.holding[*]*
 KEPT_MACRO_PINS ?= u_config.u_coef_ram.u_ram:csb0,web0,addr0,din0,wmask0,clk0
 
