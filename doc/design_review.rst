@@ -302,8 +302,7 @@ predictor for the stated Doppler, since the class tables are programmed.
        8, and at 18 in PP8 against 32.
      - With every lattice pilot taken whole both ranges were promised from
        n = Dy + 1. Measured at the table's limits this holds for PP2 to PP7
-       only (Egret-CET reference model, section Acquisition at the delay
-       limits).
+       only (row V1 of the release 1.6 review).
      - model figure of acquisition per pattern (second case)
    * - T11
      - minor
@@ -753,3 +752,96 @@ the slew limit and setup on the spares (runs/metal_1_5.rst).
        used spares from the change's report.
      - make metal-scan-test, in which each check fails on a used spare
        flip-flop unlinked from its chain
+
+Release 1.6 review
+------------------
+
+Release 1.6 mends two faults of the release 1.5 RTL and is laid out afresh.
+D1 to D3 are the faults, each shown by a case on the RTL as released. A
+reviewer who had the requirements and the specification then worked resets at
+every instant, at minimum length, released in either order and from a random
+start through the mended RTL, and found R1 to R4. V1 corrects the acquisition
+table, which had been derived rather than measured at its limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - MODE 0x0040, FRAME 0x1009: in the PP1 frame closing symbol every point
+       g = 3i + 1 was held, though its pilot lies on carrier 6i + 3, so from
+       carrier 4 the cells, CSI and the next frame's predictions were off by a
+       few LSBs.
+     - next_pilot follows the closing symbol's rule, k mod Dx = 0, as well as
+       the data symbol's pattern.
+     - bench case closing_pp1, chained after random_start
+   * - D2
+     - serious
+     - in_rst_n falls at the in_clk edge that accepts word 8: write_gray and
+       write_binary take old and new values apart, so word 100 is lost, or
+       word 8 and seven stale words come out after the reset. core_rst_n at
+       the take of word 8: word 8 is taken twice, or ci_ready rises at edge 41.
+     - The FIFO's accept and take decisions are sampled once, in write_taken
+       and read_taken, and the pointers and word gates move a cycle later from
+       them alone. The pointer clears use the synchronized levels only.
+     - make fifo-reset-test, which fails on the released FIFO and passes on the
+       release sources
+   * - D3
+     - serious
+     - core_rst_n falls at the edge of a tap write or a coefficient load: the
+       even-tap holding register's gate and the coefficient memory's select,
+       write enable and address came from word_valid, the drop state, the
+       restart load and the active copy, which the reset clears without a
+       clock.
+     - Those registers, the estimator's next classes and the slot count are
+       reset synchronously.
+     - make kept-storage-check on the final netlist, which fails on the
+       release 1.5 netlist
+   * - R1
+     - serious
+     - From a random start state, core_rst_n alone: write_binary and
+       write_gray start apart and no pointer clears, so after the flush the
+       core reads six stale entries and write_gray jumps four bits.
+     - Each pointer is one Gray register, and its binary count is decoded
+       from it.
+     - make fifo-reset-test (random start, each reset alone)
+   * - R2
+     - minor
+     - The resets overlap so briefly that only the in_clk side sees both: only
+       the write pointer clears, the flush walks 31 Gray codes, and ci_ready
+       rises 38.8 in_clk cycles after the later release (39.7 at the worst
+       alignment), against the interface's "about 34".
+     - The interface gives up to 40 cycles for a brief overlap and says that
+       only one pointer may clear. The bound of 40 holds.
+     - reviewer's simulation of the overlap, swept over phase and length
+   * - R3
+     - minor
+     - The word stage's registers load under take_word on a gate opened by
+       slot_count = 0. An asynchronous clear of slot_count at the edge after a
+       tap write was taken could reload part of the word while word_valid still
+       takes its 1, and the memory would write a mixed address or word.
+     - slot_count is reset synchronously, so the gate and take_word stay shut
+       while the word is in use.
+     - reasoning; the kept-storage check stops at registers and does not cover
+       it
+   * - R4
+     - minor
+     - Test modes said that core_rst_n reaches the FIFO's pointer-clear logic,
+       and gave the count of asynchronous reset pins before the change.
+     - Text corrected; the count is taken from the release 1.6 netlist.
+     - specification, Test modes
+   * - V1
+     - serious
+     - PP1 restarted at an odd l mod 4 reaches QPSK at n = 6 to 7 and 16-QAM at
+       8 to 9, and at the table's own delay limits PP1 and PP8 reach 16-QAM
+       well after n = Dy + 1, so "every ACQUISITION of 1 or more" did not
+       start decisions in range.
+     - The table gives the first n measured at its limits, every restart phase
+       and both sides, and the ACQUISITION that each pattern needs.
+     - model figure Acquisition at the delay limits

@@ -848,9 +848,47 @@ METAL_EDITS=...`` with the edits of scripts/eco_netlist.py --metal-only. It
 adds, removes and moves no cell, so only the metal and via masks change. A
 function that the nearest group lacks is built from a proved composition of
 spares, and the script names the gate when nothing within 120 um fits.
-``make signoff`` rebuilds release 1.1, the release 1.2 ECO layout, which must
-equal the digest in spare/release_1_2_final_def.sha256, and the base
-revision, and judges the last under signoff/egret_cet_spare.toml.
+At commit 4f18750, ``make signoff`` rebuilds release 1.1, the release 1.2 ECO
+layout, which must equal the digest in spare/release_1_2_final_def.sha256,
+and the base revision, and judges the last under signoff/egret_cet_spare.toml.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the release 1.5 function, LOSS_COUNT included,
+with two mends (Egret-CET design specification, section Release 1.6 layout):
+the points of a PP1 frame closing symbol whose pilot lies on the odd carrier
+are no longer held, and a reset that falls at the clock edge that moves a
+FIFO pointer, writes a FIFO word or writes a tap can no longer leave those
+bits part old and part new. The spare stage of release 1.4 runs on the new
+layout, so release 1.6 is the base revision for later changes in metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.6 against 1.4
+   * - outline, pins, pin order, met5 straps and their vias
+     - unchanged; the pin file (handoff/release_1_6/egret_cet_pins.txt)
+       equals release 1.4's byte for byte, and the abstract differs only in
+       its antenna figures
+   * - layout
+     - placed and routed afresh; 2,099 spare cells in 204 groups and 421 tie
+       cells in the free rows
+   * - timing models
+     - new files under handoff/release_1_6 for the four modes and three
+       corners
+   * - scan
+     - 13,019 flip-flops in eight chains (handoff/release_1_6/
+       egret_cet_scan_chains.txt); the spares stand in no chain
+   * - ports
+     - ci_ready keeps its cycle timing in traffic and may rise one core
+       cycle later after a reset; a word reaches the core one in_clk cycle
+       later than in release 1.5, within the bounds of Egret-CET interface,
+       section Cell stream
+
+``make signoff`` builds release 1.6 from the patched sources, adds the spares,
+writes the hand-off views and judges the result under signoff/egret_cet.toml.
 
 What was not run
 ----------------

@@ -599,8 +599,10 @@ a two-stage synchronizer on its own clock, as a level that asserts and releases
 on that clock. Every reset must be held asserted for at least 8 cycles of
 in_clk and 8 cycles of core_clk, which covers the two-stage synchronizers and
 the release stage of each domain. The FIFO is flushed after the release, and
-ci_ready rises again within 40 in_clk cycles of the later release (9 to 12
-cycles when the resets overlap fully, about 34 when they overlap only briefly).
+ci_ready rises again within 40 in_clk cycles of the later release: 9 to 12
+cycles when the resets overlap fully, and up to 40 when they overlap so
+briefly that only one domain sees both asserted, so that only its pointer
+clears and the flush walks up to 31 Gray codes.
 In shift mode the resets come straight from their ports.
 
 .. list-table::
@@ -616,7 +618,8 @@ In shift mode the resets come straight from their ports.
        and the core is out of reset. After the reset the core drops cells up to
        the next frame start and then starts acquisition. No loss report is sent.
        The interpolator taps and the even-tap holding register keep their
-       values.
+       values, and a tap write that the core took before the reset is carried
+       out whole or not at all.
    * - in_rst_n alone
      - The FIFO's write side returns to reset, and the words in the FIFO are
        discarded. ci_ready is low during the reset and until the FIFO is empty.
@@ -624,8 +627,9 @@ In shift mode the resets come straight from their ports.
        had already taken, unless it was already dropping cells, and drops
        cells up to the next frame start. Configuration is kept.
    * - both together
-     - Both of the above. The FIFO pointers reset only while both resets are
-       asserted. No loss report is sent.
+     - Both of the above. Each FIFO pointer resets only while its own domain
+       sees both resets asserted, and the flush then brings the read pointer
+       to the write pointer. No loss report is sent.
 
 No port accepts a transfer while the logic behind it is in reset: ci_ready is
 low while either domain is in reset and until the FIFO is empty again, and
@@ -668,5 +672,7 @@ Where requests meet
        holding register
    * - an input reset and a word in the FIFO
      - the word is discarded, and a read request in it is not answered
+   * - a reset that falls as a word is accepted or taken
+     - the word is accepted whole or not at all, and no word is taken twice
    * - a loss report and a read or write of LOSS_COUNT
      - in stream order (see Loss count)

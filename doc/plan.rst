@@ -47,6 +47,43 @@ the in_clk flip-flops, because the cell list has no lockup latch and a chain
 never changes clock. The capture modes ``capture`` and ``atspeed`` run the
 clocks at the periods of ``shift`` and ``func`` (section Test modes).
 
+Resets
+~~~~~~
+
+Each reset asserts asynchronously and is released through a two-stage reset
+synchronizer on its own clock, and each domain sees the other's reset as a
+level through a two-stage synchronizer (Egret-CET interface, section Resets).
+Some storage keeps its contents through a reset of its own domain: the input
+FIFO's pointers and words through either reset, and the coefficient memory
+(the interpolator taps) and the even-tap holding register through a core
+reset. Such storage takes no enable, select, address or data from a register
+that its domain's reset changes without a clock, because a reset that falls
+near a clock edge would otherwise reach its bits at different times and leave
+some old and some new.
+
+The rule is held as follows. The FIFO samples its accept and take decisions in
+write_taken and read_taken, which have no reset, and moves its pointers and
+word gates a cycle later from them alone, counting the pending step ahead in
+its full, empty and read-data logic. ci_ready and read_valid still fall at once
+with their own domain's reset. Each pointer is a single Gray register whose
+binary count is decoded from it, so that no start state or partial update can
+set two copies apart, and the pointers clear only from the two synchronized
+reset levels. The registers that feed the holding register's gate and the
+coefficient memory's select, write enable and address (the front end's slot
+count, word stage valid bits and drop state, the restart load counter, the
+active copy of the working registers and the estimator's next classes) are
+reset synchronously, so they too change only at a clock edge, and the slot
+count keeps the word stage's registers from loading again while their word
+is in use. A tap write whose word is in the word stage when core_rst_n falls
+is therefore completed. make
+kept-storage-check traces the enables of every such bit in the final netlist
+and fails on any register with an asynchronous reset, and make
+fifo-reset-test lets a reset reach the FIFO's bits at different times and
+starts the FIFO from forced pointers with one reset alone. The
+check stops at every register, so that a register without reset in such a
+cone holds a whole word when it is used rests on the slot count argument
+above, not on the check.
+
 Data flow
 ---------
 
@@ -1174,9 +1211,8 @@ in_clk patterns for the 701 of chain 7.
 
 With scan_mode at 1 each reset comes straight from its port through the
 bypass mux of its reset synchronizer, so it reaches the registers of its own
-domain as a reset and as data (core_rst_n also reaches the input FIFO's
-pointer-clear logic), and the other domain only through the synchronizer
-that takes its level there. Shift and at-speed patterns hold both resets
+domain as a reset and as data, and the other domain only through the
+synchronizer that takes its level there. Shift and at-speed patterns hold both resets
 inactive. A slow capture pattern may pulse either reset: the tester changes
 it in a tester cycle in which no clock pulses, 20 ns after the clock edge at
 the registers as it drives the scan inputs, so a reset path runs from that
@@ -1185,9 +1221,10 @@ the 50 ns clocks, recovery and removal included. The 12.5 ns bound of an
 asynchronous input, which these paths missed by up to 0.35 ns
 (runs/test_modes.rst), holds in func mode only, where the resets pass the
 synchronizers. A slow capture can therefore test the faults that only a
-reset pulse shows (a reset pin stuck inactive), about 1,950 faults at the
-1,946 asynchronous reset and set pins of the final netlist
-(runs/capture_resets.rst). At speed they stay untested, and so do the
+reset pulse shows (a reset pin stuck inactive), at the 1,872 asynchronous
+reset and set pins of the release 1.6 final netlist (make dft-check). The
+registers that release 1.6 resets synchronously take the reset as data, and
+their faults are ordinary stuck-at faults of the logic. At speed they stay untested, and so do the
 transition faults of the reset nets.
 
 Every clock gate's test enable is scan_en. In shift every gate is open. In
@@ -1383,3 +1420,26 @@ mapping runs with --substitution-share 0, --order leaf, --anneal 100000,
 --drive-length 120 and --leaf-reach 90 (metal/layout.mk). The release is not
 signed off, because the change misses the slew limit of 0.75 ns on many pins
 and setup at ss by a few picoseconds (runs/metal_1_5.rst).
+
+Release 1.6 layout
+------------------
+
+Release 1.6 lays the design out afresh from its RTL, which is release 1.5's
+with two mends, and so carries LOSS_COUNT in synthesized logic rather than
+in spares. rtl/ and tb/ stay as released, and make applies eco/rtl.patch,
+eco/tb.patch, eco/loss_count_rtl.patch, eco/loss_count_tb.patch,
+eco/release_1_6_rtl.patch and eco/release_1_6_tb.patch in that order to
+copies under build/release. The floorplan, pins, grid and clock structure are
+those of sections Floorplan and Clock distribution, and the spare stage of
+section Release 1.4 base revision then adds its groups, ties and decap to the
+new final database, so that release 1.6 is again a base revision for changes
+in metal alone. signoff/egret_cet.toml judges it with the specification's
+limits. The ECO and metal-only scripts of releases 1.2 to 1.5 stay in the
+tree but are not part of the build. They run at commit 4f18750.
+
+The front end's look-ahead next_pilot, which keeps an even carrier's point
+from being held when its odd neighbour is a pilot, follows the data symbol's
+pattern in data symbols and k mod Dx = 0 in the closing symbol, so that in a
+PP1 closing symbol the points g = 3i + 1, whose pilot lies on carrier 6i + 3,
+are not held. The input FIFO and the registers that feed the coefficient
+memory and the even-tap holding register follow section Resets.

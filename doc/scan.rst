@@ -351,12 +351,13 @@ change's netlist report (see Release 1.5 below).
 
 The script exits 1 when a rule fails, and 2 when a file is missing, a statement
 cannot be read or a cell is in no Liberty file. ``make dft-check`` checks
-DFT_NETLIST (build/eco/flow/final.v by default), and ``make dft-check-test``
+DFT_NETLIST (build/spare/flow/final.v by default), and ``make dft-check-test``
 requires tests/cases/dft_bad.v, which breaks each rule once, to fail all
 five.
-On the ECO layout it finds 12,964 flip-flops in the eight chains, 12,263 of
-them and the 18 SRAM clock pins on core_clk and 701 on in_clk, 313 clock gates,
-and 1,946 reset and set pins (1,941 from core_rst_n and 5 from in_rst_n).
+On the release 1.6 final netlist before the spares it finds 13,009
+flip-flops, 313 clock gates and 1,872 reset and set pins (1,867 from
+core_rst_n and 5 from in_rst_n). On the release 1.2 ECO layout it found
+12,964 flip-flops and 1,946 reset and set pins.
 
 Release 1.5
 -----------

@@ -333,6 +333,36 @@ ignore the clear, hold count bit 7 at 0, hold bit 2 of the answer at 1, count
 only loss reports of cause 2, count configuration words in place of loss
 reports, decode only ci_index[6:0], and clear the count on a read.
 
+Release 1.6 runs
+----------------
+
+Release 1.6 runs the patched RTL and testbench under build/release in the
+same twelve runs as release 1.5, with the case closing_pp1 chained after
+random_start, whose options act only at power-up. closing_pp1 sends MODE
+0x0040 and FRAME 0x1009: eight P2 symbols, the frame closing symbol at n = 8
+without decisions, the next frame's symbol 0 and 400 cells of its symbol 1,
+so that the points of the closing symbol whose pilot lies on the odd carrier
+and the predictions taken from them are both compared. On the release 1.5
+RTL the run fails at carrier 4 of the closing symbol. A 4K PP1 closing symbol
+and the closing symbols of the other patterns are not in the case, since
+each needs a frame of its own and the bench runs near sign-off's time limit.
+
+A reset at the edge that moves a FIFO pointer is a matter of timing between
+bits, which a simulation of the RTL cannot show by itself. The FIFO bench
+(tb/egret_cell_fifo_reset_tb.sv, make fifo-reset-test) runs sixteen copies of
+the FIFO on the same traffic. Copy A takes the reset just before the chosen
+edge and copy B just after it, and the others follow B with each kept bit
+(the Gray pointers and the words) forced right after the edge to A's or B's
+value by a mask: the three partial updates of the written RTL, their mirror
+images, entry against pointer, and random masks. Every copy's words after the
+reset are checked, no word may be taken twice, and ci_ready must rise within
+40 in_clk cycles. Each reset is placed at the edge that accepts or takes word 8
+and the two edges after it. A first scenario starts each copy from forced
+pointer and word states with one reset alone at minimum length. The released
+FIFO fails 34 of 112 copy runs and the release sources pass all of them. The
+ready check of the Gray-code walk depends on the reset's length: held one
+nanosecond shorter, that mixture rises at edge 40 and passes.
+
 Loop assertion
 --------------
 
@@ -370,22 +400,29 @@ Other own checks
        final layout
    * - withdrawn cells
      - the final netlist holds no withdrawn instance
+   * - kept storage
+     - no register with a live asynchronous reset or set lies in the cone of
+       the data, clock gate enable or macro pins of the FIFO's pointers and
+       words, the even-tap holding register and the coefficient memory, on
+       the placed and the final netlist; fails on three small bad netlists
+       and on the release 1.5 netlist
    * - floorplan
      - utilization, keep-outs, pin sides and order, macro orientation, chains
        and routing layers of the placed design
    * - standing nets of the base revision
-     - every net of the release 1.2 final DEF keeps its pins and wiring in the
-       base revision's DEF, which fails on a net with one wire moved
+     - every net of the final DEF before the spares keeps its pins and wiring
+       in the base revision's DEF, which fails on a net with one wire moved
    * - spare coverage
      - every standard cell within 120 um of a spare group's centre, with the
        spares by region and function and those within reach of LOSS_COUNT's
        logic; fails at a limit of 50 um naming the farthest cell
    * - chains of the base revision
-     - its chain description equals release 1.3's flip-flop by flip-flop
-   * - metal-only mapping
+     - its chain description equals that of the final netlist before the
+       spares, flip-flop by flip-flop
+   * - metal-only mapping (at commit 4f18750)
      - a change that maps onto spares with no cell added or removed, and two
        that are refused, one for want of a spare of its function within 120 um
        and one for want of a free flip-flop
-   * - metal-only edit stage
+   * - metal-only edit stage (at commit 4f18750)
      - a change between two spares carried with exactly its two nets routed,
        and an added cell and a spare in use refused
