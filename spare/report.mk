@@ -8,7 +8,7 @@ SPARE_REPORT_INPUTS = $(SPARE_FINAL_DEF) $(SPARE_PLAN_BUILD)/spares.json $(SPARE
 SPARE_TT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SPARE_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
 SPARE_MODELS = $(PDK_ROOT)/sky130A/libs.tech/ngspice/corners/tt.spice
-SPARE_PICTURE = runs/layout_spare_1_4.png
+SPARE_PICTURE = runs/layout_1_6.png
 
 spare_report = $(PYTHON) scripts/spare_report.py --liberty $(SPARE_TT_LIB) --spice $(SPARE_SPICE) --models $(SPARE_MODELS)
 spare_report_base = $(spare_report) --def $(SPARE_FINAL_DEF) --lef $(STD_LEF) $(MACRO_LEFS) \
