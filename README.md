@@ -137,7 +137,7 @@ the static drop rest on the macros' typical-only views and are estimates.
 | chain order, DFT rules | | | | 12,964 flip-flops at their listed positions; 4 of 4 rules | | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean (1.2's layout) | | met |
 | crossings | pass | pass | pass | pass in four modes | pass | met |
-| throughput, mutants | 7.619 cycles a cell; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | 7.619; 28 of 30, 18 of 20 | as 1.2 | 8; 85%, 70% | met |
+| throughput (workload drain), mutants | 8 cycles a word (7.619); 28 of 30, 18 of 20 | 8 (7.619); 28 of 30, 18 of 20 | 8 (7.619); 28 of 30, 18 of 20 | as 1.2 | 8; 85%, 70% | met |
 | timing models against flat timing | −1.6 to +8.9 ps, +30.6 ps on the hold of co_ready | −1.5 to +8.8 ps | −1.5 to +8.9 ps | 12 models of four modes agree | 5 ps optimistic, 10 ps or 1% pessimistic | met |
 | ECO: cells added, removed, moved; nets rerouted | | | 155, 70, 0; 430 | 155, 70, 0; 430 | at most 200, 100, 0; 1,000 | met |
 | ECO: frozen ports, pins, pin order, outline, placement, clock tree, met5, via4 | | | no change but the listed exceptions | as 1.2 | | met |
@@ -165,7 +165,7 @@ modes, the record and release runs of release 1.3) and in runs/runs.csv.
 |---|---|
 | 1. Sign-off passes at every corner and mode on the restricted list, with the outline frozen at RTL freeze | SIGNOFF PASS with `--release`, 31 checks, func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95; die 7,234,782 um² within the die_area_um2 goal of the limits |
 | 2. Zero withdrawn instances in the final netlist, with the list and its reasons by family | scripts/check_withdrawn.py: 0 of 91,357 instances in the final netlist and in both hand-off netlists; doc/cell_list.rst, Withdrawn families |
-| 3. The sustained 4K workload meets the throughput and the 16-cycle loop while the Doppler class moves across the table | bench run test=workload: worst drain 7.619 core cycles a cell (limit 8); loop term at cycle 12 by assertion and bit-exact comparison; the case raises the Doppler from 0.01 to 0.14 cycles per symbol over nine 4K PP4 symbols, and the classes that the block reports at each symbol end equal the model's |
+| 3. The sustained 4K workload meets the throughput and the 16-cycle loop while the Doppler class moves across the table | bench run test=workload: one word a slot of 8 core cycles, worst drain 7.619 core cycles an output cell (limit 8), which counts buffered words; loop term at cycle 12 by assertion and bit-exact comparison; the case raises the Doppler from 0.01 to 0.14 cycles per symbol over nine 4K PP4 symbols, and the classes that the block reports at each symbol end equal the model's |
 | 4. GDS, abstract, timing models, pin order and cell-list script built on one clean rebuild | `make handoff` in the release run: GDS, abstract, three Liberty models, netlists, SPEF, standalone SDC and pin file; the committed abstract and models equal those rebuilt (sign-off's rebuilt check); `make handoff-check` and `make views-check` pass; scripts/cell_list.py builds the list at every build |
 
 ## Release 1.0 targets and results
@@ -182,7 +182,7 @@ macros, so those figures are estimates.
 | hold, func, ss and ff | 50 ps uncertainty | +0.373 ns, +0.092 ns | runs/release.rst |
 | shift mode (50 ns), every corner | no negative slack | setup +8.526 ns (ss), hold +0.092 ns (ff), resets held inactive | runs/release.rst |
 | port skew, clock slew | 0.5 ns at port registers; 150 ps | 0.118 ns core_clk (ss), 126.1 ps (tt) | runs/release.rst |
-| throughput | at most 8 core cycles a word | 7.619 (worst drain of the workload) | bench run test=workload |
+| throughput | at most 8 core cycles a word | 8 core cycles a word: in a backlog the core takes exactly one word a slot of 8 cycles (doc/plan.rst, Data flow), which the workload's drains show at 7.619 cycles an output cell, since a drain counts from the release of co_ready and so includes words that waited in the output buffer | doc/plan.rst; bench run test=workload |
 | decision loop | 16 core cycles | 12 cycles, by assertion and bit-exact comparison | doc/plan.rst, Pipeline and decision loop |
 | outline | 2:1, long edge west, 45% at the floorplan | 1,906.70 × 3,794.40 um die, frozen at 45.03%; 45.74% with the changed RTL | runs/post_freeze_rtl.rst |
 | layers | signals met1 to met4, met5 power | held by the flow and scripts/check_floorplan.py | sign-off routing check |
