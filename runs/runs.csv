@@ -65,3 +65,6 @@ metal_buffered,da59dcb,"metal-only change, sign-off slack and electrical",-0.191
 metal_leaf_reach,c13d089,"metal-only change, sign-off slack, clocks and electrical",-0.007,-0.007,0.092,0,,,"each new flip-flop within 90 um of a leaf driver of its siblings, on the leaf with the lowest typical slew: 111 spares; clocks fail only on the read address gate's leaf (177.1 ps at tt, 12 pins); 79 slew pins over 0.75 ns at ss"
 metal_ungated_select,a2c1321,"metal-only change, sign-off slack, clocks and electrical",-0.020,-0.020,0.096,0,,,"read select on core_clk with the read request as enable, counter synthesized for 3 ns (67 cells): 107 spares in 17 groups; clocks pass; 74 slew pins over 0.75 ns at ss (worst 2.03 ns), 1 over capacitance"
 metal_signoff_whole,a2c1321,sign-off (whole),-0.020,-0.020,0.096,,0,3392814,"release 1.5 layout, not a clean build: SIGNOFF FAIL, 27 passed; equiv, rtl, bench, gatesim, frozen 10 of 10, clocks, DRC and LVS pass; slack, electrical (74 slew pins at ss), goals and record fail; 44 minutes"
+layout_1_6_first,9985cc5,routing (flow estimate),0.681,0.000,0.100,,,884532,"release 1.6 first patch (decision registers, separate binary and Gray pointers): 86,602 standard cells before the spares; 204 spare groups"
+slack_1_6_first,daec7b0,"sign-off slack, clocks, electrical",1.091,0.000,0.088,,,,"first layout's base revision: slack 84 of 84, clocks 32 of 32, electrical 37 of 37 pass"
+layout_1_6,5bc5797,routing (flow estimate),1.070,0.000,0.114,,,898044,"release 1.6 final RTL (single Gray pointers, synchronous slot count): 87,356 standard cells before the spares; 2,054 spares and 401 ties in 195 groups"
