@@ -394,6 +394,23 @@ reset, and ``make xcheck`` fails unless that run fails.
 The macros start with unknown contents, as the kit's models leave them, so
 unknown read data reaches the datapath as it would from a real power-up.
 
+FIFO reset bench
+----------------
+
+``egret_cell_fifo_reset_tb`` (tb/egret_cell_fifo_reset_tb.sv, added by
+eco/release_1_6_tb.patch) drives sixteen copies of ``egret_cell_fifo`` with
+their reset synchronizers, and a reader that takes a word as the front end
+does, at most one in 8 core cycles and never while input_reset is high, and
+drops its request at once with the core reset. Unlike egret_cet_tb it reaches
+inside the FIFO: it reads the Gray pointers, the binary counts and the stored
+words of every copy, and forces them, to stand in for a reset that a layout
+delivers to those bits at different times, or for a start state. Egret-CET
+verification, section Release 1.6 runs, gives its scenarios. ``make
+fifo-reset-test`` builds it in Verilator twice, on the released FIFO, which
+must fail, and on the release sources, which must pass. It was also run by
+hand in the four-state simulator with the same results, which make does not
+repeat.
+
 Mutants
 -------
 

@@ -249,6 +249,19 @@ supply, make targets that judge each release, and the record and release
 runs, SIGNOFF PASS with every goal and project check met (runs/spare_1_4.rst,
 runs/record_1_4.rst, runs/release_1_4.rst).
 
+For release 1.6: the PP1 closing-symbol mend with its bench case
+closing_pp1, the FIFO mend (decision registers, single Gray pointers) with
+the FIFO bench that lets a reset reach the kept bits at different times and
+fails on the released FIFO, the synchronous resets of the registers that feed
+the coefficient memory and the even-tap holding register, the kept-storage
+netlist check and its cases, the specification's reset rule (doc/plan.rst,
+Resets) and review rows D1 to D3, R1 to R4 and V1, a new layout of the
+patched RTL with the spare stage on it, its hand-off views under
+handoff/release_1_6, and the acquisition table measured at its delay limits
+(python3 -m model.acquisition; doc/model.rst, Acquisition at the delay
+limits), with the latency bounds, frame count rules, handshake and symbol
+report wording of the interface and specification.
+
 For release 1.5 (not signed off): LOSS_COUNT's specification and stream-order
 rule, the model's release choice with three generated cases, the bench patch
 (twelve runs, which sign-off's bench and gatesim pass), the eight mutants, the
@@ -263,15 +276,27 @@ and review rows M1 to M6.
 
 Open:
 
-* release 1.5 misses the SDC's 0.75 ns slew limit on 74 pins at ss and setup
-  at ss by 0.020 ns (read_stage bit 0, through the released read decode and
-  its OR gate). Within 220 um of the word-stage registers the base revision
-  holds 77 spare cells, 9 of them flip-flops, against the change's 63 gates
-  and 11 flip-flops, so its links run up to 438 um from spares of the
-  smallest drive, and only 27 free buffers stand beside their drivers; eight
-  attempts are in runs/metal_1_5.rst. Release 1.5's hand-off timing models
-  and abstract were not built, no record row exists, and make signoff-1-5 has
-  not run from a clean build;
+* release 1.5, LOSS_COUNT as a metal-only change of release 1.4, was not
+  signed off: it missed the SDC's 0.75 ns slew limit on 74 pins at ss and
+  setup at ss by 0.020 ns after eight attempts (runs/metal_1_5.rst). Release
+  1.6 carries LOSS_COUNT in a new layout instead. Releases 1.1 to 1.5 build
+  at commit 4f18750, whose make signoff judges release 1.4 and make
+  signoff-1-5 release 1.5;
+* the kept-storage check stops at every register, so that the word stage's
+  registers hold a whole word when a tap is written rests on the slot count's
+  synchronous reset, argued and not checked (doc/design_review.rst, R3); the
+  metastability of write_taken, read_taken and the synchronously reset
+  registers was not quantified;
+* the FIFO bench's catch of the late ci_ready (a Gray-code walk after a
+  partial read pointer) depends on the reset's length: held one nanosecond
+  shorter, that mixture rises at edge 40 and passes; the bound of 40 cycles
+  holds with about one cycle to spare when the resets overlap briefly
+  (review row R2);
+* closing_pp1 covers the 2K PP1 closing symbol only; 4K and the other
+  patterns' closing symbols without decisions have no bench case, since each
+  needs a frame of its own and the bench runs near sign-off's time limit;
+* the latency bounds of the interface (section Cell stream) are derived from
+  the RTL's slot, hold and pipeline counts, not simulated;
 * the release 1.1 configuration run cannot pass on the patched RTL: it writes
   0xb7b6 to DEFAULT_CLASS and reads back 0x00b6, where release 1.2 defines
   bit 8 and reads 0x01b6. The ECO's bench runs config_1_2, the same stimulus
@@ -301,8 +326,8 @@ Open:
   Test). The capture modes are timed but not simulated;
 * test coverage that the design gives up, listed and not changed: at least
   1,420 stuck-at faults at the SRAM pins, which the chains neither observe
-  nor control, and, at speed only, the stuck-inactive faults of the 1,946
-  reset pins, since an at-speed pattern holds the resets (slow capture may
+  nor control, and, at speed only, the stuck-inactive faults of the 1,872
+  reset pins of release 1.6, since an at-speed pattern holds the resets (slow capture may
   pulse them from release 1.4 on, timed but not simulated); one clock a
   pattern tests no crossing at speed;
 * spare reach by function: every standard cell has a group centre within
@@ -328,10 +353,13 @@ Open:
   every configuration includes, and its sdc check fails without that mode;
 * pilots-only tracking on a channel with paths 0.03 Tu apart
   (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
-  16-QAM decision range, PP7 reaches neither range, and 4K PP7 64-QAM at
-  0.01 cycles per symbol drifts from −16 to −10 dB after a phase step. Within
-  the specification's promise (delays within Tu/(6·Dx)) every pattern reaches
-  both ranges by n = Dy + 1;
+  16-QAM decision range over all data cells, PP7 reaches neither range, and
+  4K PP7 64-QAM at 0.01 cycles per symbol drifts from −16 to −10 dB after a
+  phase step. At the acquisition table's delay limits PP2 to PP7 reach both
+  ranges by n = Dy + 1, PP1 at ±1/19 reaches 16-QAM at n = 10 or 11 and PP8
+  at 22, so the reset value 2 of ACQUISITION starts decisions in range for
+  PP2 to PP7 only, and up to 4 of 32 runs a row stay below the ranges for
+  their channel's sake (doc/plan.rst, Pilots-only operation);
 * mutant survivors: of the argued survivors, six are proved at their units'
   ports and four stay undecided, one is argued only, and the slicer's bit 15,
   which legal inputs reach, has a unit test (`make slicer-test`) but no bench
@@ -343,37 +371,31 @@ Open:
 
 | Command | Does |
 |---|---|
-| `make ci` | every landing check, as CI runs it (about 8 minutes) |
-| `make place` | synthesis, floorplan, macros, pins, power grid, scan, placement |
-| `make gds`, `make handoff` | routed layout and GDS; GDS, abstract, netlists, pin file, and for each corner SPEF, Liberty and a standalone SDC for each mode |
-| `make handoff-check` | reads each standalone SDC with the hand-off netlist in a fresh timer session, and compares the committed pin file |
-| `make views-check` | reads the abstract into the router and compares each timing model with flat timing of the routed block |
-| `make handoff-commit` | copies the views just built over those committed in handoff/, after a layout change |
-| `make signoff` | release 1.4: rebuilds release 1.1, the release 1.2 ECO layout (checked against its digest) and the base revision to GDS with its hand-off views, runs the whole sign-off under signoff/egret_cet_spare.toml and the project's own checks; `SIGNOFF_ARGS="--record"` renews runs/signoff.csv, `SIGNOFF_ARGS="--release"` for a release |
-| `make signoff-1-1`, `make signoff-1-2` | the same for release 1.1 under signoff/egret_cet.toml, and for the release 1.2 ECO layout under signoff/egret_cet_eco.toml |
-| `make spare-layout`, `make spare-gds`, `make spare-handoff` | release 1.4's base revision (plan, spare stage, tie-net routing, finish), its GDS, and its hand-off views with the netlist that holds the spares (`spare-handoff-commit`, `spare-handoff-check`, `spare-views-check` as for 1.1) |
-| `make spare-report`, `make spare-report-test`, `make spare-picture` | spare groups and free spares by region and function, coverage, decap and the spares within reach of LOSS_COUNT's logic; its cases; runs/layout_spare_1_4.png |
-| `make standing-nets`, `make spare-base-check`, `make spare-chains-check` | every standing net's wiring against release 1.2's, the rebuilt release 1.2 final DEF against its digest, and the chain description against release 1.3's |
-| `make metal-layout METAL_EDITS=FILE` | a metal-only change on the base revision from the edits of `scripts/eco_netlist.py --metal-only` |
-| `make signoff-1-5` | release 1.5: rebuilds releases 1.1, 1.2 and 1.4 (each final DEF against its digest), maps LOSS_COUNT onto the spares, builds its layout and GDS, runs the sign-off under signoff/egret_cet_metal.toml and its project checks |
-| `make metal-sources`, `make metal-synth`, `make metal-netlist`, `make metal-layout`, `make metal-gds` | release 1.5's patched sources under build/metal, synthesis of the change, its mapping onto spares, the edit, route and finish stages, and the GDS |
-| `make metal-change-list`, `make mask-list`, `make metal-standing-nets`, `make metal-leaf-report` | the change list, the mask list against release 1.4's GDS, the standing nets outside the change list, and the clock leaves that the change joined |
-| `make metal-chains-check`, `make metal-scan-shift`, `make metal-scan-enable`, `make metal-dft-check`, `make metal-floorplan-check`, `make metal-scan-test` | release 1.5's scan checks with the used spare flip-flops, and each one's failure on an unlinked flip-flop |
-| `make metal-mutants`, `make mask-list-test`, `make metal-base-check`, `make metal-frozen-list-check`, `make metal-synth-reference`, `make metal-leaf-table` | the LOSS_COUNT mutants, the mask list on a moved cell, the release 1.4 final DEF against its digest, sign-off's except list and nets_rerouted bound against the change list, the released synthesized netlist with the change's cones (equiv's reference), and the base revision's leaf table |
-| `make eco-metal-test`, `make metal-edit-test`, `make standing-nets-test` | the metal-only mapping on its three cases, the metal-only edit stage on the base revision, and the standing-net check's cases |
+| `make ci` | every landing check, as CI runs it (about 13 minutes) |
+| `make release-sources`, `make release-bench` | release 1.6's patched copies of rtl/ and tb/ under build/release, and its twelve bench runs |
+| `make place` | synthesis of the release 1.6 sources, floorplan, macros, pins, power grid, scan, placement |
+| `make gds` | routed layout and GDS |
+| `make spare-layout`, `make spare-gds` | the base revision: spare groups, ties and decap on the final database, tie-net routing, finish, GDS |
+| `make spare-handoff` | GDS, abstract, netlists, pin file, scan chain description, and for each corner SPEF, Liberty and a standalone SDC for each mode (`spare-handoff-commit`, `spare-handoff-check`, `spare-views-check`) |
+| `make signoff` | release 1.6: builds the layout, the base revision and its hand-off views, runs the whole sign-off under signoff/egret_cet.toml and the project's own checks; `SIGNOFF_ARGS="--record"` renews runs/signoff.csv, `SIGNOFF_ARGS="--release"` for a release |
+| `make fifo-reset-test` | the FIFO bench with a reset at a pointer's edge, failing on the released FIFO and passing on the release sources |
+| `make kept-storage-check`, `make kept-storage-test` | storage kept through a reset against asynchronously reset registers in its cones, on KEPT_NETLIST; its cases |
+| `make standing-nets`, `make spare-chains-check`, `make spare-report`, `make spare-picture` | the base revision's standing nets and chains against the final layout's, its spare report, and runs/layout_1_6.png |
 | `make worst-paths`, `make clock-report` | worst paths of each mode, and clock levels, insertion delay and skew, on a sign-off run's parasitics |
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
 | `make mutants-proof`, `make slicer-test` | proofs of the mutant survivors at their units' ports; the slicer's directed unit test |
-| `make bench` | the testbench's runs in Verilator |
-| `make cases` | regenerates tests/cases from the reference model |
+| `make cases`, `make cases-check` | regenerates tests/cases from the reference model; checks the committed cases against it |
+| `python3 -m model.figures`, `python3 -m model.acquisition` | the model's figures, and the acquisition table at its delay limits |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
-| `make eco-sources`, `make eco-bench` | release 1.2's patched copies of rtl/ and tb/ under build/eco, and the ECO's twelve bench runs |
-| `make eco-gds`, `make eco-handoff` | release 1.2's ECO layout on the 1.1 database, and its hand-off views (`make eco-handoff-commit`, `eco-handoff-check`, `eco-views-check` as for 1.1) |
-| `make eco-netlist-test`, `make eco-frozen-except` | the ECO netlist script on its small cases; the removed cells for the ECO's [frozen] except list |
 | `make scan-chains`, `make scan-order`, `make scan-order-test` | the chain description of SCAN_NETLIST, the bench that checks it flip-flop by flip-flop, and its swapped and inverted cases |
 | `make dft-check`, `make dft-check-test` | chain, clock, reset and latch rules of DFT_NETLIST, and the spare rule with DFT_SPARES; the bad case |
 | `make scan-enable`, `make test-power`, `make mode-table` | scan_en's delay at ss, test power and drop, and the slack table of every mode of a sign-off run |
-| `make eco-change-picture` | the ECO layout with its added cells and rerouted nets marked (runs/layout_eco_1_2.png) |
+
+Releases 1.1 to 1.5 build at commit 4f18750: there `make signoff` judges
+release 1.4, `make signoff-1-1` and `make signoff-1-2` releases 1.1 and 1.2,
+and `make signoff-1-5` release 1.5, with the ECO and metal-only scripts
+(eco/layout.mk, eco/metal.mk, metal/), which stay in the tree outside the
+build and CI.
 
 CI runs `.ci/run`, which calls `make ci`. Build results go to build/.
 
@@ -389,14 +411,14 @@ sky130_sram_macros under `$PDK_ROOT`.
 | doc/ | specification (plan.rst), interface, integration notes, design review, cell list, verification, testbench, model |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, the four-state reset check, the scan shift and chain order benches |
-| eco/ | release 1.2's and release 1.5's RTL and bench patches, their design descriptions, and the ECO's make includes |
-| model/ | reference model, channel simulator, class tables, case generator, figures |
-| tests/ | model unit tests, cases |
+| eco/ | the RTL and bench patches of releases 1.2, 1.5 and 1.6, their design descriptions, release 1.6's sources include, and the make includes of the release 1.2 ECO and the metal-only mapping, which run at commit 4f18750 |
+| model/ | reference model, channel simulator, class tables, case generator, figures, acquisition at the delay limits |
+| tests/ | model unit tests, cases, the kept-storage cases, the FIFO bench's make include |
 | constraints/ | SDC for func, shift, capture and atspeed |
-| flow/ | layout stages and their Python steps |
-| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file (release 1.2's under handoff/release_1_2, release 1.3's with the chain description under handoff/release_1_3, release 1.4's under handoff/release_1_4, release 1.5's change list and mask list under handoff/release_1_5) |
-| spare/ | release 1.4's make includes for the base revision, its reports and metal-only changes, and the digests of the release 1.2 and 1.4 final DEFs |
-| metal/ | release 1.5's make includes: patched sources, synthesis and mapping, layout, bench and mutants, scan checks, mask list and leaf report |
+| flow/ | layout stages and their Python steps, the DFT and kept-storage checks' includes |
+| handoff/ | hand-off view scripts and checks, with the committed abstract, timing models and pin file of release 1.1 (handoff/), releases 1.2, 1.3, 1.4 and 1.6 under handoff/release_1_N, and release 1.5's change list and mask list under handoff/release_1_5 |
+| spare/ | the base revision's make includes, its reports and metal-only edit stage, and the digests of the release 1.2 and 1.4 final DEFs |
+| metal/ | release 1.5's make includes, which run at commit 4f18750 |
 | scripts/ | cell list, own checks, CI steps, layout picture |
 | tools/ | everything that names the flow tools |
 | signoff/ | sign-off configuration and the locked limits |
