@@ -61,16 +61,21 @@ in use. Each pointer became one Gray register with its binary count decoded,
 and the slot count takes the reset synchronously. The record run that had
 started on the first layout was stopped. The second layout:
 
-======================================  ============  ============
-Figure (flow's estimate)                first layout  final layout
-======================================  ============  ============
-standard cells before the spares        86,602        87,356
-slow setup WNS                          +0.681 ns     +1.070 ns
-fast hold WNS                           +0.100 ns     +0.114 ns
-flip-flops in the chains                13,019        13,009
-spare groups, spares, ties              204, 2,099,   195, 2,054,
-                                        421           401
-======================================  ============  ============
+======================================  ============  ============  ============
+Figure (flow's estimate)                first layout  second        with clkinv_8
+                                                      layout        as the root
+======================================  ============  ============  ============
+standard cells before the spares        86,602        87,356        86,369
+slow setup WNS                          +0.681 ns     +1.070 ns     +0.587 ns
+fast hold WNS                           +0.100 ns     +0.114 ns     +0.104 ns
+flip-flops in the chains                13,019        13,009        13,009
+spare groups, spares, ties              204, 2,099,   195, 2,054,   199, 2,074,
+                                        421           401           405
+======================================  ============  ============  ============
+
+The second layout missed core_clk's mean arrival target in its record run,
+and the third was built with the clock tree's root buffer as the only
+changed setting (runs/record_1_6.rst).
 
 After the mends the twelve bench runs pass on the patched sources (33.5 s,
 workload 7.617 cycles an output cell), make fifo-reset-test passes 112 of 112
