@@ -85,6 +85,10 @@ change uses (one in chain 2, six in chain 3 and four in chain 4) right after
 the register that its edit stage names in build/metal/metal_flops.txt. The
 first synthesis had 12,027 flip-flops (runs/first_synthesis.rst), 1,618 a
 core_clk chain; the counts above are those of the released layouts.
+Release 1.6 is laid out afresh and stitches its 13,009 flip-flops anew:
+chains 0 to 6 hold 1,752 or 1,753 core_clk flip-flops each and chain 7 holds
+739 on in_clk (handoff/release_1_6/egret_cet_scan_chains.txt). Its spare
+flip-flops stand in no chain.
 
 Shift mode
 ----------
