@@ -873,7 +873,7 @@ layout, so release 1.6 is the base revision for later changes in metal.
        equals release 1.4's byte for byte, and the abstract differs only in
        its antenna figures
    * - layout
-     - placed and routed afresh; 2,074 spare cells in 199 groups and 405 tie
+     - placed and routed afresh; 2,054 spare cells in 195 groups and 401 tie
        cells in the free rows
    * - timing models
      - new files under handoff/release_1_6 for the four modes and three

@@ -79,9 +79,10 @@ set repair_cap_margin 10
 # to 0.45 ns for a clock buffer, which took the tree 0.5 ns later.
 set cts_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 # The builder also puts the root buffer at the trunk's level buffers and at
-# the root of every gated subtree, so it is an inverter too. With clkbuf_8
-# there, the release 1.6 tree reached a mean arrival of 4.491 ns at ss.
-set cts_root_buffer sky130_fd_sc_hd__clkinv_8
+# every gated subtree's root. clkinv_8 there took release 1.6's mean arrival
+# from 4.491 to 4.024 ns at ss, but timing repair then added about 10,000 um2
+# of cells, over the area goal (runs/record_1_6.rst).
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 32
 # A gate copy's 64 registers spread over more than 60 um, so clusters of 60 um
 # held five registers on average and the gated subtrees took 2,700 cells.

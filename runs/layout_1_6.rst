@@ -73,9 +73,10 @@ spare groups, spares, ties              204, 2,099,   195, 2,054,   199, 2,074,
                                         421           401           405
 ======================================  ============  ============  ============
 
-The second layout missed core_clk's mean arrival target in its record run,
-and the third was built with the clock tree's root buffer as the only
-changed setting (runs/record_1_6.rst).
+The third was built with the clock tree's root buffer as the only changed
+setting. It met core_clk's mean arrival target, which the second missed, but
+not the cell area goal, so the second layout is the release's
+(runs/record_1_6.rst).
 
 After the mends the twelve bench runs pass on the patched sources (33.5 s,
 workload 7.617 cycles an output cell), make fifo-reset-test passes 112 of 112

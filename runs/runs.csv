@@ -68,3 +68,7 @@ metal_signoff_whole,a2c1321,sign-off (whole),-0.020,-0.020,0.096,,0,3392814,"rel
 layout_1_6_first,9985cc5,routing (flow estimate),0.681,0.000,0.100,,,884532,"release 1.6 first patch (decision registers, separate binary and Gray pointers): 86,602 standard cells before the spares; 204 spare groups"
 slack_1_6_first,daec7b0,"sign-off slack, clocks, electrical",1.091,0.000,0.088,,,,"first layout's base revision: slack 84 of 84, clocks 32 of 32, electrical 37 of 37 pass"
 layout_1_6,5bc5797,routing (flow estimate),1.070,0.000,0.114,,,898044,"release 1.6 final RTL (single Gray pointers, synchronous slot count): 87,356 standard cells before the spares; 2,054 spares and 401 ties in 195 groups"
+record_1_6_first,5bc5797,sign-off (record),1.143,0.000,0.101,,0,919060,"release 1.6 second layout, empty build: SIGNOFF PASS, 29 passed; every project check passes but clock_arrival (core_clk mean 4.491 ns at ss against 4.2); power 74.749 mW (estimate); 66 minutes"
+tree_clusters_48,uncommitted,"sign-off slack, clocks, electrical",1.108,0.000,0.099,,,,"clusters of 48 registers: mean arrival 3.804 ns by the router's parasitics, but 444 clock pins over the 150 ps slew limit at tt (200.3 ps)"
+tree_clusters_64,uncommitted,routing (flow estimate),0.983,0.000,0.097,,,,"clusters of 64 registers: mean arrival 4.109 ns by the router's parasitics; not judged further"
+tree_root_inverter,uncommitted,"sign-off slack, clocks, electrical",0.672,0.000,0.104,,,,"clkinv_8 as the root buffer: slack, clocks and electrical pass; mean arrival 4.024 ns at ss with sign-off's parasitics, 11 to 17 levels, 1,908 tree cells"
