@@ -50,9 +50,12 @@ still over the goal of 0.5 ns, and hold stays at +0.104 ns.
 Second record run
 -----------------
 
-With clkinv_8 as the root buffer (commit d8b40e4, empty build, 67 minutes)
-the arrival target was met, and every project check passed, but sign-off
-failed on one goal:
+With clkinv_8 as the root buffer (commit d8b40e4, empty build) the arrival
+target was met, but sign-off failed on one goal. The project checks whose
+results were kept passed (targets, withdrawn cells, floorplan, standing nets,
+pin order); the run was stopped after its hand-off check, whose result was
+lost, before the views, scan and later checks, once the goal had decided the
+choice:
 
 ::
 
