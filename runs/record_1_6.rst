@@ -93,3 +93,25 @@ and clock slew 141.5 ps over every mode and corner; power 74.749 mW at tt on
 the workload, of which 31.768 mW in the standard cells and 10.951 mW in the
 clocks (estimates, since the SRAMs' views are typical only); static drop
 0.036% (0.647 mV); cell area 919,060 um2.
+
+Third record run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=4`` on an empty build of commit
+8fc7f7d, with clkbuf_8 as the root buffer again and clock_arrival in
+signoff/pending, took about 80 minutes on a machine that also ran CI. It
+rebuilt the layout and hand-off views of the first record run, and its
+figures equal that run's:
+
+::
+
+   SIGNOFF PASS egret_cet: 29 passed; not applicable: lock, frozen, levels, faults, record
+   figures: bench_cycles_per_cell=7.617 synth_cells=68457 die_area_um2=7.2348e+06 cell_area_um2=9.1906e+05 power_mw=74.749 setup_slack_ns=1.1431 hold_slack_ns=0.10145 cell_power_mw=31.768
+   pass  hold_buffers: 275 hold buffers in the final netlist (at most 300)
+   open  clock_arrival: core_clk mean arrival 4.491 ns at the slow corner (at most 4.200), 13 to 19 levels, 1980 tree cells
+
+Setup slack at ss is +1.143 ns in func and atspeed and +8.322 ns in shift
+and capture, hold slack +0.101 ns at ff in every mode, port skew 0.3009 ns
+and clock slew 141.5 ps over every mode and corner. Power is 74.749 mW at tt
+on the workload (31.768 mW in the standard cells, 10.951 mW in the clocks,
+42.981 mW in the macros) and the static drop 0.036%, both estimates.

@@ -73,3 +73,4 @@ tree_clusters_48,uncommitted,"sign-off slack, clocks, electrical",1.108,0.000,0.
 tree_clusters_64,uncommitted,routing (flow estimate),0.983,0.000,0.097,,,,"clusters of 64 registers: mean arrival 4.109 ns by the router's parasitics; not judged further"
 tree_root_inverter,uncommitted,"sign-off slack, clocks, electrical",0.672,0.000,0.104,,,,"clkinv_8 as the root buffer: slack, clocks and electrical pass; mean arrival 4.024 ns at ss with sign-off's parasitics, 11 to 17 levels, 1,908 tree cells"
 record_1_6_second,d8b40e4,sign-off (record),0.672,0.000,0.104,,0,929155,"clkinv_8 as the root buffer, empty build: SIGNOFF FAIL, 28 passed, goals fail on cell_area_um2 (929,155 against 926,322); clock_arrival met at 4.024 ns; power 76.818 mW (estimate); stopped during the project checks"
+record_1_6,8fc7f7d,sign-off (record),1.143,0.000,0.101,,0,919060,"release 1.6, empty build: SIGNOFF PASS, 29 passed; every project check passes, clock_arrival open in signoff/pending (4.491 ns); figures equal the first record run's; about 80 minutes"

@@ -1,19 +1,19 @@
 name,figure,value
-egret_cet,bench_cycles_per_cell,7.619
-egret_cet,cell_area_um2,904091
-egret_cet,cell_power_mw,31.9956
+egret_cet,bench_cycles_per_cell,7.617
+egret_cet,cell_area_um2,919060
+egret_cet,cell_power_mw,31.7676
 egret_cet,core_area_um2,7.11693e+06
 egret_cet,die_area_um2,7.23478e+06
 egret_cet,excepted_endpoints,448
 egret_cet,exceptions,12
-egret_cet,hold_slack_ns,0.095155
+egret_cet,hold_slack_ns,0.101451
 egret_cet,max_delays_ns,12.5
 egret_cet,period_ns,12.5
-egret_cet,power_mw,74.9769
-egret_cet,setup_slack_ns,0.886175
-egret_cet,synth_cells,68762
-egret_cet,timed_endpoints,108365
-egret_cet,wire_length_um,4.16565e+06
+egret_cet,power_mw,74.7489
+egret_cet,setup_slack_ns,1.14307
+egret_cet,synth_cells,68457
+egret_cet,timed_endpoints,110578
+egret_cet,wire_length_um,4.19902e+06
 egret_cet_eco,bench_cycles_per_cell,7.619
 egret_cet_eco,cell_area_um2,904668
 egret_cet_eco,cell_power_mw,32.0099

@@ -8,69 +8,54 @@ sky130 block (sky130_fd_sc_hd) at 80 MHz with nine SRAM macros and about 70,000
 standard cells, built only from a yield-approved cell list, with all wide
 interfaces on the west edge in the neighboring core's pin order.
 
-<img src="runs/layout_spare_1_4.png" width="160" alt="Egret-CET base revision, release 1.4: macro column on the east, logic west, spare groups marked">
+<img src="runs/layout_1_6.png" width="160" alt="Egret-CET release 1.6 base revision: macro column on the east, logic west, spare groups marked">
 
-**Status: release 1.4, the base revision for metal-only changes, is signed
-off at commit c694639: `make signoff SIGNOFF_ARGS=--release` on an empty
-build/ ended SIGNOFF PASS under signoff/egret_cet_spare.toml (32 passed,
-rebuilt 14 of 14, record 17 of 17, goals 17 of 17, frozen 10 of 10), timed in
-func, shift, capture and atspeed at every corner, with every project check
-passing and nothing pending (runs/release_1_4.rst). Its record run at commit
-f07e759 gave the same figures (runs/record_1_4.rst).** Release 1.4 keeps the release 1.2
-layout cell for cell and wire for wire, and adds 2,083 spare cells in 206
-groups with 410 tie cells, and 296,053 decap cells in the free rows, so that
-later fixes need only the metal and via masks (doc/plan.rst, Release 1.4 base
-revision and Metal-only changes; doc/integration.rst, Release 1.4). It also
-lets a slow capture pattern pulse a reset, which is now timed as a tester
-input (runs/capture_resets.rst). Release 1.3 stays signed off at commit
-151b80d (runs/release_1_3.rst), release 1.2 at commit 0ea6cb2
-(runs/release_1_2.rst), release 1.1 at commit 751cbc7 (runs/release_1_1.rst)
-and release 1.0 at commit 96135d1 (runs/release.rst). Release 1.5, LOSS_COUNT
-as a metal-only change of the base revision, is open: it maps onto spares
-alone but misses setup and slew (Release 1.5 below).
+**Status: release 1.6 passes sign-off, with one project target pending.
+`make signoff SIGNOFF_ARGS=--record` on an empty build/ of commit 8fc7f7d ended
+SIGNOFF PASS under signoff/egret_cet.toml (29 checks passed; lock, frozen, levels, faults and record not applicable to a record run of a new layout), timed in func,
+shift, capture and atspeed at every corner, and every project check passed
+except core_clk's mean arrival at ss, 4.491 ns against the 4.2 ns target of
+release 1.1, which stands in signoff/pending after three attempts
+(runs/record_1_6.rst).** Release 1.6 is a new layout of the release 1.5
+function, LOSS_COUNT included, with two mends: the points of a PP1 frame
+closing symbol whose pilot lies on the odd carrier are no longer held, and
+storage that keeps its contents through a reset of its own domain (the input
+FIFO's pointers and words, the coefficient memory and the even-tap holding
+register) takes no enable, select, address or data that the reset changes
+without a clock (doc/plan.rst, Resets and Release 1.6 layout;
+doc/integration.rst, Release 1.6). The spare stage of release 1.4 runs on the
+new layout, so release 1.6 is the base revision for later changes in metal.
+Release 1.5, LOSS_COUNT as a metal-only change of release 1.4, was not
+signed off (runs/metal_1_5.rst). Release 1.4 stays signed off at commit
+c694639 (runs/release_1_4.rst), release 1.3 at 151b80d, release 1.2 at
+0ea6cb2, release 1.1 at 751cbc7 and release 1.0 at 96135d1. Releases 1.1 to
+1.5 build at commit 4f18750.
 
-Release 1.1 recovered power and area on the 1.0 function: clock gates on the
-slot-enabled registers, the multipliers' first stages and the SRAM clocks, a
-clock tree with gates copied in parts of 64 registers and leaf clusters up to
-150 um, hold repair with delay cells, and timing models whose every arc
-carries the block's derate, with shift-mode models beside them. Release 1.2
-keeps that layout: rtl/ and tb/ stay as released, the RTL and bench changes
-are patches in eco/, and a scripted ECO copies only the changed logic into
-the 1.1 database (doc/plan.rst, Release 1.2 ECO; doc/integration.rst, Release
-1.2). runs/layout_eco_1_2.png marks the cells that the ECO added and the
-nets that it routed anew.
+## Release 1.6
 
-## Release 1.5 (open)
+Figures of the record run (commit 8fc7f7d, runs/record_1_6.rst) beside release
+1.4's. Power and the static drop rest on the macros' typical-only views and
+are estimates.
 
-Release 1.5 adds LOSS_COUNT (doc/interface.rst, Loss count) to the base
-revision with metal and via changes alone, and is not signed off. The function
-is closed: its specification, model, bench cases, patches in eco/ and eight
-mutants, each killed. The change maps onto 107 spares with no cell added,
-removed or moved, changes only the metal and via masks, and passes equiv,
-frozen and the clock-pin slew limit, but it misses the SDC's 0.75 ns slew limit
-on 74 pins and setup at ss by 0.020 ns, because the spares near its logic are
-too few and too weak for its links (runs/metal_1_5.rst). `make signoff-1-5`
-rebuilds every release it stands on and judges it, and has not yet run from a
-clean build; `make signoff` still judges release 1.4. Figures of the whole
-sign-off under signoff/egret_cet_metal.toml on the layout of commit a2c1321,
-in a build that was not clean: SIGNOFF FAIL, 27 checks passed, slack,
-electrical and goals failed, and no record row exists (runs/metal_1_5.rst).
-
-| Figure | Release 1.4 | Release 1.5 | Target | |
+| Figure | Release 1.4 (c694639) | Release 1.6 (8fc7f7d) | Target | |
 |---|---|---|---|---|
-| function at RTL and gate level | | 12 bench runs pass on the patched RTL and on the final netlist (sign-off's bench and gatesim), the three LOSS_COUNT runs among them; rtl and equiv pass | every listed case | met |
-| LOSS_COUNT mutants | | 8 of 8 killed (make metal-mutants) | all | met |
-| spares used | | 107 in 17 groups: 11 sdfrtp, 27 buf, 16 nor2, 15 nand2, 12 inv, 11 and2, 5 o21ai, 4 or2, 4 xor2, 2 a22o (handoff/release_1_5/egret_cet_change_list.txt) | | |
-| cells added, removed, moved, resized | | 0, 0, 0, 0 (486,670 components, as in release 1.4) | 0 | met |
-| masks changed | | mcon, met1 to met4 and their vias; every other layer equal (handoff/release_1_5/egret_cet_mask_list.rst) | metal and via only | met |
-| nets | | 187 routed and 7 tie nets left with their tie cell (nets_rerouted 194); 0 of 95,332 other standing nets changed (make metal-standing-nets) | the change list's | met |
-| frozen: ports, pins, pin order, outline, placement, base layers, clock tree, met5, via4 | | 10 of 10, the 11 used spare flip-flops excepted | | met |
-| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | -0.020 ns in func and atspeed (1 endpoint, read_stage bit 0), +8.557 in shift and capture | within 20 ps of 1.4's | missed |
-| hold slack at ff | +0.095 ns | +0.096 ns | within 20 ps of 1.4's | met |
-| slew, SDC limit 0.75 ns | met | 74 pins over at ss (worst 2.03 ns), 18 at tt; 1 output over its capacitance limit | none over | missed |
-| clock-pin slew at tt, limit 150 ps | 141.9 ps | within 150 ps; the change's eight leaves at most 115.3 ps (runs/leaf_report_1_5.rst) | 150 ps | met |
-| chains | 12,964 flip-flops | 12,975: the 11 used spare flip-flops linked in chains 2, 3 and 4 (doc/scan.rst) | | met |
-| DRC, LVS, antennas, routing, IR, power | clean | clean; power 75.077 mW at tt on the workload (estimate) | | met |
+| function at RTL and gate level | 12 bench runs on the patched RTL and on the final netlist | 12 runs pass (sign-off's bench and gatesim), closing_pp1 among them; rtl and equiv pass | every listed case | met |
+| PP1 frame closing symbol | | closing_pp1 equals the model; on release 1.5's RTL it fails at carrier 4 | | met |
+| reset at a FIFO pointer's edge | | make fifo-reset-test: 112 of 112 copy runs pass; 34 fail on the released FIFO | | met |
+| storage kept through a reset | | make kept-storage-check: no asynchronously reset register in the cones of 699 kept elements | none | met |
+| setup slack at ss: func, shift, capture, atspeed | +0.886, +8.558, +8.558, +0.886 ns | +1.143, +8.322, +8.322, +1.143 ns | at least +0.5 ns | met |
+| hold slack at ff, every mode | +0.095 ns | +0.101 ns | no negative slack | met |
+| port skew, clock-pin slew | 0.225 ns, 141.9 ps | 0.301 ns, 141.5 ps | 0.5 ns, 150 ps | met |
+| core_clk mean arrival, ss | 3.885 ns | 4.491 ns (13 to 19 levels, 1,980 tree cells) | at most 4.2 ns | missed, pending |
+| hold buffers in the final netlist | 222 | 275 | at most 300 | met |
+| cell_area_um2 (spares and ties counted) | 925,794 um² | 919,060 um² | at most 926,322 um² | met |
+| power_mw, tt, workload; standard cells; clocks | 75.000, 32.02, 11.19 mW | 74.749, 31.77, 10.95 mW | standard cells at most 41.2, clocks at most 13.5 mW | met |
+| static IR drop, workload | 0.036% | 0.036% | 3% | met |
+| spare cells, groups, ties | 2,083 in 206 groups, 410 ties | 2,054 in 195 groups, 401 ties; every standard cell within 115.0 um of a group centre | about 120 um | met |
+| chains | 12,964 flip-flops | 13,009 flip-flops in 8 chains; spares in none | | met |
+| DRC, LVS, antennas, routing, crossings | clean | clean | | met |
+| timing models against flat timing | 12 models of four modes agree | 12 models of four modes agree (views-check) | 5 ps optimistic, 10 ps or 1% pessimistic | met |
+| throughput (workload drain) | 8 cycles a word (7.619) | 8 cycles a word (7.617) | at most 8 | met |
 
 ## Release 1.4
 
@@ -103,8 +88,8 @@ where a point holds 300 cells or more. The release 1.2 ECO added mostly
 nand2_1, a22o_1 and inv_1, and the full groups carry two of each of nand2 and
 a22o. Only inv, nand2, nor2, a22o and sdfrtp are in every group, so a
 function that a small group lacks is built from a composition of spares there
-(runs/spare_report_1_4.rst). `make signoff-1-1` and `make signoff-1-2` judge
-releases 1.1 and 1.2 under their own configurations.
+(runs/spare_report_1_4.rst). At commit 4f18750 `make signoff-1-1` and `make
+signoff-1-2` judge releases 1.1 and 1.2 under their own configurations.
 
 ## Releases 1.1, 1.2 and 1.3
 
@@ -276,6 +261,14 @@ and review rows M1 to M6.
 
 Open:
 
+* core_clk's mean arrival at ss is 4.491 ns on the release 1.6 layout,
+  against the 4.2 ns target that release 1.1 set, and stands in
+  signoff/pending. The tree builder puts a clkbuf_8 at the root, at a trunk
+  level buffer and at each of 243 gated subtree roots. Clusters of 48
+  registers broke the clock-pin slew limit, clusters of 64 gained little,
+  and clkinv_8 as the root buffer met the target (4.024 ns) but cost about
+  10,000 um² of repair cells, over the area goal, and 2 mW
+  (runs/record_1_6.rst);
 * release 1.5, LOSS_COUNT as a metal-only change of release 1.4, was not
   signed off: it missed the SDC's 0.75 ns slew limit on 74 pins at ss and
   setup at ss by 0.020 ns after eight attempts (runs/metal_1_5.rst). Release
@@ -371,7 +364,7 @@ Open:
 
 | Command | Does |
 |---|---|
-| `make ci` | every landing check, as CI runs it (about 13 minutes) |
+| `make ci` | every landing check, as CI runs it (about 8 minutes) |
 | `make release-sources`, `make release-bench` | release 1.6's patched copies of rtl/ and tb/ under build/release, and its twelve bench runs |
 | `make place` | synthesis of the release 1.6 sources, floorplan, macros, pins, power grid, scan, placement |
 | `make gds` | routed layout and GDS |
