@@ -889,6 +889,8 @@ layout, so release 1.6 is the base revision for later changes in metal.
 
 ``make signoff`` builds release 1.6 from the patched sources, adds the spares,
 writes the hand-off views and judges the result under signoff/egret_cet.toml.
+Release 1.6 passes sign-off but is not signed off, because core_clk's mean
+arrival at ss is 4.491 ns against the project's target of 4.2 ns.
 
 What was not run
 ----------------

@@ -10,13 +10,14 @@ interfaces on the west edge in the neighboring core's pin order.
 
 <img src="runs/layout_1_6.png" width="160" alt="Egret-CET release 1.6 base revision: macro column on the east, logic west, spare groups marked">
 
-**Status: release 1.6 passes sign-off, with one project target pending.
-`make signoff SIGNOFF_ARGS=--record` on an empty build/ of commit 8fc7f7d ended
-SIGNOFF PASS under signoff/egret_cet.toml (29 checks passed; lock, frozen, levels, faults and record not applicable to a record run of a new layout), timed in func,
-shift, capture and atspeed at every corner, and every project check passed
-except core_clk's mean arrival at ss, 4.491 ns against the 4.2 ns target of
-release 1.1, which stands in signoff/pending after three attempts
-(runs/record_1_6.rst).** Release 1.6 is a new layout of the release 1.5
+**Status: release 1.6 is not signed off, because core_clk's mean arrival at ss
+is 4.491 ns against the 4.2 ns target of release 1.1, and three attempts have
+missed it (signoff/pending, runs/record_1_6.rst).** `make signoff
+SIGNOFF_ARGS=--record` on an empty build/ of commit 8fc7f7d ended SIGNOFF PASS
+under signoff/egret_cet.toml (29 checks passed; lock, frozen, levels, faults
+and record not applicable to a record run of a new layout), timed in func,
+shift, capture and atspeed at every corner, and every other project check
+passed. Release 1.6 is a new layout of the release 1.5
 function, LOSS_COUNT included, with two mends: the points of a PP1 frame
 closing symbol whose pilot lies on the odd carrier are no longer held, and
 storage that keeps its contents through a reset of its own domain (the input
