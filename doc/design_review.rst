@@ -301,8 +301,9 @@ predictor for the stated Doppler, since the class tables are programmed.
        PP1, PP3, PP5 and PP7, where the promised 16-QAM range is reached at n =
        8, and at 18 in PP8 against 32.
      - With every lattice pilot taken whole both ranges were promised from
-       n = Dy + 1. Measured at the table's limits this holds for PP2 to PP7
-       only (row V1 of the release 1.6 review).
+       n = Dy + 1. Measured on the table's channels this holds for PP2 to PP8,
+       and for PP1 only within ±1/38 after a restart at an even l mod 4 (rows
+       V1 and V2 of the release 1.6 review).
      - model figure of acquisition per pattern (second case)
    * - T11
      - minor
@@ -761,7 +762,8 @@ D1 to D3 are the faults, each shown by a case on the RTL as released. A
 reviewer who had the requirements and the specification then worked resets at
 every instant, at minimum length, released in either order and from a random
 start through the mended RTL, and found R1 to R4. V1 corrects the acquisition
-table, which had been derived rather than measured at its limits.
+table, which had been derived rather than measured at its limits, and V2
+corrects how it is measured, after other channels gave later figures.
 
 .. list-table::
    :header-rows: 1
@@ -842,6 +844,26 @@ table, which had been derived rather than measured at its limits.
        8 to 9, and at the table's own delay limits PP1 and PP8 reach 16-QAM
        well after n = Dy + 1, so "every ACQUISITION of 1 or more" did not
        start decisions in range.
-     - The table gives the first n measured at its limits, every restart phase
-       and both sides, and the ACQUISITION that each pattern needs.
-     - model figure Acquisition at the delay limits
+     - The table gives figures measured at its limits, every restart phase
+       and both sides, and the ACQUISITION that each pattern needs. Row V2
+       restates how they are measured.
+     - model figure Acquisition over Doppler-shifted paths
+   * - V2
+     - serious
+     - The table's first n were the latest over four fading channels, and
+       other channels gave later ones (PP1 at ±1/38, even restart: 16-QAM at
+       14 against 5). Two paths at fixed shifts of +ν and −ν, as the table
+       stated them, ended below 99% in about half the runs of PP1 at ±1/19,
+       PP2 and PP8. The share also fell below 99% after the first n (2K PP7:
+       100% at n = 5, 95.4% at n = 11), and a symbol with fewer than 50
+       strong cells counted as reached, so a larger ACQUISITION did not start
+       decisions in range.
+     - The table states the channel as measured: fixed shifts of ±ν with
+       ν·Dy = 0.005, the weaker path the farther one, and a class whose
+       half-width is at least 10/9 of its delay. Each figure is the n from
+       which the range holds for the rest of a run of Dy + 24 symbols, the
+       latest over a grid of delays, sides, phase differences and restart
+       phases, with no run left out. A symbol without strong cells counts
+       as out of range. PP1 holds the 16-QAM range in every run only within
+       ±1/24.
+     - model figure Acquisition over Doppler-shifted paths

@@ -288,8 +288,10 @@ cells below it never feed the loop, and in a deep fade no estimate meets a
 relative criterion there.
 
 The first case repeats the review's channel: paths 0.03 Tu apart at 0.005
-cycles per symbol, in 2K as before and now also in 4K. A dash means that the
-range is not reached within max(Dy + 8, 2·Dy + 4) symbols.
+cycles per symbol, in 2K as before and now also in 4K. Each figure is the
+first n at which the share is reached, on one fading channel, and the share
+can fall below it again later. A dash means that the range is not reached
+within max(Dy + 8, 2·Dy + 4) symbols.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +346,10 @@ The second case places two paths min(0.03, 1/(4·Dx)) Tu apart about their
 power centre, at 0.01/Dy cycles per symbol, so that the later path lies at
 1/(6·Dx) Tu from the centre, or at 0.02 Tu in PP1, PP2, PP3 and PP8, well
 inside the specification's delay limits. Its restart takes effect at l = N_P2,
-an even l mod Dy. Over the cells above 1/8 every pattern reaches both ranges
-by n = Dy + 1 in both sizes. The specification's table itself is measured at
-its limits, and at every restart phase, by the experiment of the next
-section.
+an even l mod Dy. Over the cells above 1/8 every pattern first reaches both
+ranges by n = Dy + 1 in both sizes. The specification's table is measured by
+the experiment of the next section, on its own channels and as the n from
+which a range holds.
 
 .. list-table::
    :header-rows: 1
@@ -420,97 +422,122 @@ point for up to 15 symbols, over which 0.005 cycles per symbol turns the channel
 too far. Over all data cells PP1, PP7 and PP8 miss the 16-QAM range even in the
 promise case, because 13 to 26% of their data cells lie below 1/8 of the
 channel power, in fades where a relative criterion fails whatever the estimate
-(PP1 holds −27 dB from n = 3). Over the cells above 1/8 they reach both
-ranges by n = Dy + 1 in this channel.
+(PP1 holds −27 dB from n = 3). Over the cells above 1/8 they first reach
+both ranges by n = Dy + 1 in this channel.
 
-Acquisition at the delay limits
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Acquisition over Doppler-shifted paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 -m model.acquisition --processes 5`` measures the specification's
-acquisition table (section Pilots-only operation) in about eight minutes. A
+``python3 -m model.acquisition --processes 11`` measures the specification's
+acquisition table (section Pilots-only operation) in about 55 minutes. A
 pattern change takes effect at l = N_P2 + phase for every phase from 0 to
-Dy − 1, in 2K and 4K, with 64-QAM on pilots alone at 30 dB. Two paths of
-powers 1 and 0.5 lie, as given (not about their centre), the later at the
-delay limit and the other min(0.03, 1/(4·Dx)) Tu nearer the centre of the FFT
-window, on the positive or the negative side, at +0.01/Dy and −0.01/Dy cycles
-per symbol. The class is the narrowest delay-spread class that holds both
-paths, with Doppler class 1, and each case runs on four channels. A range is
-reached when 99% of the data cells whose channel power is 1/8 or more lie
-within it. A symbol with fewer than 50 such cells is not judged, and a run
-whose last four symbols stay below 99% is left out and counted, since there
-the channel and the noise, not the acquisition, set the error. The figures
-are the latest first n over the runs kept. The runs at half and a quarter of
-each limit are printed as well.
+Dy − 1, in 2K and 4K, with 64-QAM on pilots alone at 30 dB and TAPS = 12. The
+channel has two paths of fixed power, each with one exact Doppler shift: power
+0.5 at delay d from the centre of the FFT window, shifted by −ν, and power 1
+at d − s, shifted by +ν, with s = min(0.03, 1/(4·Dx)) Tu and ν = 0.005/Dy
+cycles per symbol. d takes every eighth of the span from s/2 to the delay
+limit and each class boundary of the margin rule in that span, on either side
+of the centre, and the paths start 2πk/16 apart for k = 0 to 15. The
+delay-spread class is the narrowest whose half-width (f + 1)/128 Tu is at
+least 10/9 of d, and the Doppler class is 1.
+
+Each run lasts Dy + 24 symbols after the restart. A symbol meets a range when
+99% of its data cells whose channel power is 1/8 or more lie within it, and a
+symbol without such cells counts as a miss (the fewest in any measured symbol
+was 1,334). The settled n of a run is the symbol after its last miss, and a
+run whose last symbol misses has none. No run is left out. The figures are
+the latest settled n over the runs of each row.
 
 .. list-table::
    :header-rows: 1
 
    * - Pattern
-     - Delay limit (Tu)
+     - Delays within (Tu)
      - Restart l mod Dy
-     - First n: QPSK, 16-QAM
-     - Runs left out
+     - Settled n: QPSK, 16-QAM
+     - Lowest 16-QAM share after it
+     - Runs (not settled)
    * - PP1
-     - 1/19
+     - ±1/38
      - even, odd
-     - 7, 10 and 7, 11
-     - 2 and 4 of 32
+     - 3, 5 and 6, 8
+     - 99.00%
+     - 512 and 512 (0)
    * - PP1
-     - 1/38
+     - ±1/24
      - even, odd
-     - 4, 5 and 7, 9
-     - 0
+     - 7, 9 and 6, 8
+     - 99.00%
+     - 1,152 and 1,152 (0)
    * - PP1
-     - 1/76
+     - ±1/19
      - even, odd
-     - 3, 5 and 3, 6
-     - 0
+     - 7, − and 9, 27
+     - 99.00%
+     - 1,792 (2) and 1,792 (0)
    * - PP2
-     - 1/36
+     - ±1/36
      - all
-     - 2, 2
-     - 0 of 32
+     - 2, 3
+     - 99.00%
+     - 1,280 (0)
    * - PP3
-     - 1/36
+     - ±1/36
      - all
-     - 4, 5
-     - 0 of 64
+     - 5, 5
+     - 99.00%
+     - 2,560 (0)
    * - PP4
-     - 1/72
+     - ±1/72
      - all
      - 2, 3
-     - 0 of 32
+     - 99.00%
+     - 1,152 (0)
    * - PP5
-     - 1/72
+     - ±1/72
      - all
      - 5, 5
-     - 2 of 64
+     - 99.01%
+     - 2,304 (0)
    * - PP6
-     - 1/144
+     - ±1/144
      - all
      - 2, 3
-     - 2 of 32
+     - 99.02%
+     - 1,152 (0)
    * - PP7
-     - 1/144
+     - ±1/144
      - all
      - 5, 5
-     - 0 of 64
+     - 99.00%
+     - 2,304 (0)
    * - PP8
-     - 1/36
+     - ±1/36
      - all
-     - 16, 22
-     - 4 of 256
+     - 16, 17
+     - 99.01%
+     - 10,240 (0)
 
-The review's channel of the first case, run from the same experiment with the
-restart at every l mod 4 of PP1, reaches QPSK at n = 3 and 16-QAM at 5 for an
-even l mod 4 (2 of 16 runs left out) and 7 and 8 for an odd one. A PP1 restart
-whose pilots all lie on odd carriers starts slowly because such a pilot
-enters its point as Ĥ(2g) + h − Ĥ(2g + 1), not whole, and at n = 0 only the
-entries behind the carrier carry the difference along the band. PP1 at its
-limit of 1/19 is late for either parity, and PP8 reaches its 16-QAM range up
-to six symbols after Dy. Why these two are late was not traced further. At a
-quarter of PP8's limit, a channel of 0.000625 cycles per symbol with both
-paths within 1/144 Tu, 43 of 256 runs stay below the 16-QAM range.
+Every row but PP1's widest holds both ranges in every run. The lowest share
+after the settled n is 99.00% to 99.02% in every row, so the figures lie at the
+edge of the criterion, and another noise sequence or a point between those of
+the grid can give a later n. Within ±1/19, 2K PP1 with the restart at l mod 4
+= 2, the paths on the negative side and 3π/8 apart ends below 99% with the
+weaker path at 0.0432 and at 0.0526 Tu, and the latest settled run of an odd
+restart last misses at n = 26, so the specification gives no 16-QAM figure
+there. A PP1 restart whose pilots all lie on odd carriers starts slowly
+because such a pilot enters its point as Ĥ(2g) + h − Ĥ(2g + 1), not whole,
+and at n = 0 only the entries behind the carrier carry the difference along
+the band.
+
+Two further runs show where the table's conditions come from. With
+``--doppler 0.01 --steps 4``, the Doppler shift that the table stated before,
+runs of every pattern end below 99% in the 16-QAM range, from 4 of 576 in PP5
+to 215 of 896 in PP1 and 822 of 2,560 in PP8. With ``--margin 1.0 --steps
+4``, the narrowest class that holds d, runs of PP1 (14 of 896), PP2 (2 of
+352), PP3 (3 of 704) and PP8 (58 of 2,816) end below 99%, all with d at 0.96
+to 1.0 of the class's half-width, while PP4 to PP7, whose paths lie within
+0.89 of it, settle as in the table.
 
 The Doppler sweep runs 2K PP2 QPSK at 30 dB over 48 symbols (8 P2 symbols,
 then data symbols with decisions) on six paths 0.01 Tu apart, and lists the

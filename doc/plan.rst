@@ -233,74 +233,84 @@ lattice point replaces the held value.
      - Lattice spacing M (points)
      - Lattice points
      - Path delays within (Tu)
-     - Doppler up to (cycles per symbol)
-     - First n, QPSK and 16-QAM ranges
+     - Doppler shifts ±ν (cycles per symbol)
+     - Settled n, QPSK and 16-QAM ranges
    * - PP1
      - 1 or 2
      - g mod 3 ≠ 2
-     - ±1/19 or ±1/38
-     - 0.0025
-     - 7, 11 at ±1/19 and 7, 9 at ±1/38; for a restart at an even l mod 4,
-       7, 10 and 4, 5
+     - ±1/38, ±1/24 or ±1/19
+     - 0.00125
+     - 3, 5 after a restart at an even l mod 4 and 6, 8 at an odd one
+       within ±1/38; 7, 9 and 6, 8 within ±1/24; QPSK 7 and 9 within ±1/19,
+       where the 16-QAM range is not held
    * - PP2
      - 3
      - g mod 3 = 0
      - ±1/36
-     - 0.005
-     - 2, 2
+     - 0.0025
+     - 2, 3
    * - PP3
      - 3
      - g mod 3 = 0
      - ±1/36
-     - 0.0025
-     - 4, 5
+     - 0.00125
+     - 5, 5
    * - PP4
      - 6
      - g mod 6 = 0
      - ±1/72
-     - 0.005
+     - 0.0025
      - 2, 3
    * - PP5
      - 6
      - g mod 6 = 0
      - ±1/72
-     - 0.0025
+     - 0.00125
      - 5, 5
    * - PP6
      - 12
      - g mod 12 = 0
      - ±1/144
-     - 0.005
+     - 0.0025
      - 2, 3
    * - PP7
      - 12
      - g mod 12 = 0
      - ±1/144
-     - 0.0025
+     - 0.00125
      - 5, 5
    * - PP8
      - 3
      - g mod 3 = 0
      - ±1/36
-     - 0.000625
-     - 16, 22
+     - 0.0003125
+     - 16, 17
 
-A range is reached when 99% of the data cells whose channel power is 1/8 or
-more lie within it. The first n are measured by Egret-CET reference model,
-section Figures (acquisition at the delay limits), at 30 dB with two paths of
-powers 1 and 0.5: the later at the delay limit and the other min(0.03,
-1/(4·Dx)) Tu nearer the centre of the FFT window, on either side, at +ν and
-−ν. Each figure is the latest over 2K and 4K, every l mod Dy of the symbol at
-which the restart takes effect, both sides and four channels, in the
-narrowest delay-spread class that holds both paths. Where the channel itself
-keeps a run below 99% in its last four symbols (up to 4 of 32 runs, and 4 of
-256 in PP8), the run is left out, because no acquisition can reach the range
-there.
+A range is held from symbol n on when in that symbol and in every later one
+99% of the data cells whose channel power is 1/8 or more lie within it. Cells
+below 1/8 give no sample at the reset CSI_FLOOR. The table holds for TAPS = 12
+and for the following channel, at 30 dB. A path of power 0.5 lies at delay d
+from the centre of the FFT window and is shifted by −ν, and a path of power 1
+lies at d − s and is shifted by +ν, with s = min(0.03, 1/(4·Dx)) Tu. The
+weaker path is the farther one, so d runs from s/2 to the delay limit, on
+either side of the centre. The delay-spread class in use is the narrowest
+whose half-width, (f + 1)/128 Tu, is at least 10/9 of d, and the Doppler class
+is 1. Each figure is the latest over 2K and 4K, every l mod Dy of the symbol
+at which the restart takes effect, both sides, 16 phase differences between
+the paths at the restart, and d at every eighth of its span and at each class
+boundary of that rule. Every run lasts Dy + 24 symbols after the restart and
+none is left out. The figures come from Egret-CET reference model, section
+Figures (acquisition over Doppler-shifted paths). They are measured on that
+grid and are not proved between its points, and other channels, fading paths
+among them, are not covered. The lowest 16-QAM share after
+the settled n is 99.00% to 99.02% in every row, so the figures lie at the edge
+of the criterion. Within ±1/19, 2 of the 3,584 runs of PP1 end below 99% in
+the 16-QAM range, so no figure is given there.
 
 After a restart every lattice point has had its first pilot when n reaches Dy,
 so the predictions of symbol Dy rest on one pilot per lattice point, and the
 ranges follow from n = Dy or Dy + 1 while the channel stays well inside the
-interpolation's reach, as in PP2 to PP7. A pilot on a point's even carrier is
+interpolation's reach, as in PP2 to PP8. A pilot on a point's even carrier is
 taken whole (b = 1). In PP1 a pilot on the odd carrier enters its point as
 O = Ĥ(2g) + h − Ĥ(2g + 1), and at n = 0 only the entries behind the carrier
 carry that difference along the band, so a restart that takes effect at an odd
@@ -310,18 +320,27 @@ of its amplitude while \|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the
 pilot lattice (\|τ\| ≤ 1/19 in PP1), with τ counted from the centre of the FFT
 window. In the first and the last lattice interval, where the missing outer
 lattice point is replaced by its neighbour, the error reaches 0.09 of the
-amplitude (0.14 in PP1). Between its pilots a lattice point keeps its value
-over up to Dy − 1 symbols, which adds an error of about
-(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler of ν cycles per
-symbol, and ν·Dy ≤ 0.01 keeps this below −32 dB. PP1 at ±1/19 and PP8 still
-reach the 16-QAM range well after n = Dy + 1, as the table shows. The delays
-must also lie within the delay-spread class in use, whose taps form Ĥ.
+amplitude (0.14 in PP1). In PP1 beyond ±1/24 the 16-QAM share of some runs
+stays between 98.6% and 99.9% to their end. Between its pilots a lattice
+point keeps its value over up to Dy − 1 symbols, which adds an error of about
+(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler shift of ν
+cycles per symbol. With two paths shifted in opposite directions the held errors are
+largest relative to H where the paths nearly cancel. At ν·Dy = 0.01 (below
+−32 dB on average) runs of every pattern then end below 99% in the 16-QAM
+range, and ν·Dy = 0.005 (below −38 dB) is the limit that the table states. The
+delays must also lie within 9/10 of the half-width of the delay-spread class
+in use, whose taps form Ĥ, because the class's filter passes a path at its
+edge with a larger error. In the narrowest class that holds d, runs of PP1,
+PP2, PP3 and PP8 end below 99% in the 16-QAM range where d lies at 0.96 to 1.0
+of the class's half-width.
 
-Decisions start at n = Dy + ACQUISITION, so they start within both ranges for
-ACQUISITION ≥ max(0, n16 − Dy), with n16 the table's first n of the 16-QAM
-range. The reset value 2 does so for PP2 to PP7. PP1 needs 7 at ±1/19 and 5
-within ±1/38, or 1 within ±1/38 when the restart takes effect at an even
-l mod 4, and PP8 needs 6.
+Decisions start at n = Dy + ACQUISITION. For the channels and runs of the
+table they therefore start within the QPSK range for ACQUISITION ≥ max(0, nQ − Dy) and
+within both ranges for ACQUISITION ≥ max(0, n16 − Dy), with nQ and n16 the
+table's settled n. The reset value 2 does so for PP2 to PP8, and for PP1
+within ±1/38 when the restart takes effect at an even l mod 4. PP1 needs 4
+within ±1/38 and 5 within ±1/24. Beyond ±1/24 it needs 5 for the QPSK range,
+and no value holds the 16-QAM range in every run.
 
 A path beyond Tu/(6·Dx) or a faster channel is still tracked, and stably, with
 the error that the interpolation and the held lattice leave. In P2 symbols, with pilots on

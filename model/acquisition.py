@@ -1,29 +1,67 @@
 import argparse
+import math
 from multiprocessing import Pool
 
 import numpy as np
 
 from model import tables
 from model.channel import Channel, Transmission, Waveform
-from model.coefficients import DELAY_STEP, ClassTables
-from model.figures import DECISION_RANGE, DECISION_SHARE, QAM64, QPSK_RANGE, STRONG_POWER, gap, new_model, \
+from model.coefficients import ClassTables, delay_of_class
+from model.figures import DECISION_RANGE, DECISION_SHARE, QAM64, QPSK_RANGE, STRONG_POWER, TAPS, gap, new_model, \
     run_symbol
 
-# path delay limits of the acquisition table, in Tu from the window centre
+# interpolation reach |tau| * Dx <= 1/6, in Tu from the window centre
 DELAY_LIMITS = (1 / 19, 1 / 36, 1 / 36, 1 / 72, 1 / 72, 1 / 144, 1 / 144, 1 / 36)
 DOPPLER_CLASS = 1
-SEEDS = 4
-# a symbol with fewer strong data cells than this is not judged
-LEAST_CELLS = 50
+# farthest path delay over the class's half-width; paths nearer the class edge leave the range
+CLASS_MARGIN = 0.9
+# symbols measured after n = Dy
+TAIL = 24
 
 
-def narrowest_class(paths):
+class ShiftedPaths(Channel):
+    """Paths of fixed power, each shifted by exactly its own Doppler."""
+
+    SINUSOIDS = 1
+
+    def __init__(self, paths, phases, seed, snr_db):
+        super().__init__(paths, seed, snr_db=snr_db, centred=False)
+        self.angles = np.zeros((len(paths), 1))
+        self.phases = np.array(phases, dtype=float)[:, None]
+
+
+def spacing(pattern):
+    dx = tables.PATTERNS[pattern][0]
+    return min(0.03, 1 / (4 * dx))
+
+
+def channel_paths(pattern, side, later, doppler):
+    dy = tables.PATTERNS[pattern][1]
+    nu = doppler / dy
+    return [(side * (later - spacing(pattern)), 1.0, nu), (side * later, 0.5, -nu)]
+
+
+def delay_class(paths, margin):
     # class f models a uniform profile of (f + 1) / 64 Tu about the centre
     reach = max(abs(delay) for delay, _, _ in paths)
     f = 0
-    while (f + 1) * DELAY_STEP / 2 < reach - 1e-12:
+    while margin * delay_of_class(f) / 2 < reach - 1e-8:
         f += 1
     return f
+
+
+def later_delays(pattern, margin):
+    """Delays of the weaker path, from spacing/2 to the limit: eighths, and each class's margin edge."""
+    limit = DELAY_LIMITS[pattern]
+    nearest = spacing(pattern) / 2
+    delays = {round(nearest + k * (limit - nearest) / 8, 9) for k in range(9)}
+    f = 0
+    while margin * delay_of_class(f) / 2 <= limit:
+        edge = margin * delay_of_class(f) / 2
+        if edge >= nearest:
+            delays.add(round(edge, 9))
+        f += 1
+    return sorted(delays)
 
 
 def shares(transmission, result):
@@ -31,133 +69,147 @@ def shares(transmission, result):
     response = transmission.last_response[data]
     relative = np.sqrt(result.errors[data]) / np.maximum(np.abs(response), 1e-9)
     strong = relative[np.abs(response) ** 2 >= STRONG_POWER]
-    if strong.size < LEAST_CELLS:
-        return 1.0, 1.0, strong.size
+    # a symbol without such cells counts as out of range
+    if strong.size == 0:
+        return 0.0, 0.0, 0
     return float(np.mean(strong < QPSK_RANGE)), float(np.mean(strong < DECISION_RANGE)), strong.size
 
 
-def first(values):
-    return next((n for n, share in enumerate(values) if share >= DECISION_SHARE), None)
+def settled(values):
+    """First n from which every later symbol of the run holds the share."""
+    misses = [n for n, share in enumerate(values) if share < DECISION_SHARE]
+    if not misses:
+        return 0
+    if misses[-1] == len(values) - 1:
+        return None
+    return misses[-1] + 1
 
 
-def restart(case, pattern, fft_4k, phase, sign, seed, limit=None):
-    """First n in both ranges after a pattern change at l = N_P2 + phase."""
-    dx, dy, _ = tables.PATTERNS[pattern]
-    if case == "review":
-        # the model's own acquisition channel, placed about its power centre
-        paths, centred, symbols = [(0.0, 1.0, 0.0025), (0.03, 0.5, 0.0025)], True, 16
-        delay_class = 3
-    else:
-        limit = DELAY_LIMITS[pattern] if limit is None else limit
-        nu = 0.01 / dy
-        spacing = min(0.03, 1 / (4 * dx))
-        paths = [(sign * (limit - spacing), 1.0, nu), (sign * limit, 0.5, -nu)]
-        centred, symbols = False, max(dy + 12, 2 * dy + 4)
-        delay_class = narrowest_class(paths)
-    class_tables = ClassTables(12, gap=gap(fft_4k))
+def restart(pattern, fft_4k, phase, side, step, steps, later, doppler, margin):
+    """Settled n of both ranges after a pattern change at l = N_P2 + phase."""
+    dy = tables.PATTERNS[pattern][1]
+    paths = channel_paths(pattern, side, later, doppler)
+    number = 100003 * pattern + 1009 * phase + 101 * step + 11 * fft_4k + 3 * (side > 0) + round(1e5 * later)
+    start = np.random.default_rng(number).uniform(0, 2 * math.pi)
+    channel = ShiftedPaths(paths, (start, start + 2 * math.pi * step / steps), seed=number, snr_db=30)
+    transmission = Transmission(channel, seed=number + 5000)
+
+    class_tables = ClassTables(TAPS, gap=gap(fft_4k))
     other = Waveform(fft_4k=fft_4k, pattern=(pattern + 1) % 8, constellation=QAM64)
     tested = Waveform(fft_4k=fft_4k, pattern=pattern, constellation=QAM64)
-    model = new_model(class_tables, other, min_terms=0xFFF, default_class=delay_class << 4 | DOPPLER_CLASS)
-    number = 7919 * seed + 100 * pattern + 10 * phase + (sign > 0)
-    channel = Channel(paths, seed=number, snr_db=30, centred=centred)
-    transmission = Transmission(channel, seed=number + 5000)
+    delay = delay_class(paths, margin)
+    model = new_model(class_tables, other, min_terms=0xFFF, default_class=delay << 4 | DOPPLER_CLASS)
     lead = tables.P2_SYMBOLS[fft_4k] + phase
     for symbol in range(lead):
         inserts = {1000: [(0x000, tested.mode_register())]} if symbol == lead - 1 else None
         run_symbol(model, transmission, other, frame_start=symbol == 0, inserts=inserts)
+
     measured = []
-    for _ in range(symbols):
+    for _ in range(dy + TAIL):
         result = run_symbol(model, transmission, tested)
         measured.append(shares(transmission, result))
     qpsk = [m[0] for m in measured]
     qam16 = [m[1] for m in measured]
-    steady = min(float(np.mean(qpsk[-4:])), float(np.mean(qam16[-4:])))
-    return case, pattern, fft_4k, phase, sign, seed, limit, first(qpsk), first(qam16), qam16, steady
+    n16 = settled(qam16)
+    lowest = None if n16 is None else min(qam16[n16:])
+    fewest = min(m[2] for m in measured)
+    return pattern, fft_4k, phase, side, step, later, delay, settled(qpsk), n16, lowest, fewest, qam16
 
 
 def call(job):
     return restart(*job)
 
 
-def worst(rows, index):
-    # runs whose last four symbols stay below the share measure the channel, not the acquisition
-    values = [r[index] for r in rows if r[10] >= DECISION_SHARE]
-    if not values:
-        return "-"
-    return "-" if None in values else str(max(values))
-
-
-def below(rows):
-    return sum(1 for r in rows if r[10] < DECISION_SHARE)
-
-
-FRACTIONS = (1.0, 0.75, 0.5, 0.25)
-
-
 def groups(pattern):
     dy = tables.PATTERNS[pattern][1]
     if pattern == 0:
-        return [("even", (0, 2)), ("odd", (1, 3))]
-    return [("all", tuple(range(dy)))]
+        # PP1 also within the delays where every run holds the 16-QAM range, and within half its limit
+        return [(f"1/{divisor}", 1 / divisor, name, phases)
+                for divisor in (19, 24, 38) for name, phases in (("even", (0, 2)), ("odd", (1, 3)))]
+    limit = DELAY_LIMITS[pattern]
+    return [(f"1/{round(1 / limit)}", limit, "all", tuple(range(dy)))]
+
+
+def figure(rows, index):
+    values = [r[index] for r in rows]
+    return "-" if None in values else str(max(values))
+
+
+def run_text(row):
+    pattern, fft_4k, phase, side, step, later, delay, qpsk, qam16, lowest, fewest, values = row
+    shares_text = " ".join(f"{v:.3f}" for v in values)
+    return (f"{'4K' if fft_4k else '2K'} PP{pattern + 1} phase {phase:2d} side {side:+d} step {step:2d}"
+            f" weaker path at {later:.5f} class {delay}, QPSK {'-' if qpsk is None else qpsk},"
+            f" 16-QAM {'-' if qam16 is None else qam16}: {shares_text}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="acquisition at the table's delay limits, every restart phase")
+    parser = argparse.ArgumentParser(description="acquisition over two Doppler-shifted paths, every restart phase")
     parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--patterns", default="1,2,3,4,5,6,7,8")
+    parser.add_argument("--doppler", type=float, default=0.005, help="nu * Dy")
+    parser.add_argument("--steps", type=int, default=16, help="phase differences between the paths")
+    parser.add_argument("--margin", type=float, default=CLASS_MARGIN, help="farthest delay over the class half-width")
     arguments = parser.parse_args()
+    patterns = [int(p) - 1 for p in arguments.patterns.split(",")]
+    steps = arguments.steps
+    margin = arguments.margin
 
     jobs = []
-    for pattern in range(8):
+    for pattern in patterns:
         dy = tables.PATTERNS[pattern][1]
-        for fraction in FRACTIONS:
+        for later in later_delays(pattern, margin):
             for fft_4k in (0, 1):
                 for phase in range(dy):
-                    for sign in (1, -1):
-                        for seed in range(SEEDS):
-                            jobs.append(("limit", pattern, fft_4k, phase, sign, seed, fraction * DELAY_LIMITS[pattern]))
-    for fft_4k in (0, 1):
-        for phase in range(4):
-            for seed in range(SEEDS):
-                jobs.append(("review", 0, fft_4k, phase, 1, seed))
+                    for side in (1, -1):
+                        for step in range(steps):
+                            jobs.append((pattern, fft_4k, phase, side, step, steps, later, arguments.doppler, margin))
     with Pool(arguments.processes) as pool:
-        results = pool.map(call, jobs, chunksize=4)
+        results = pool.map(call, jobs, chunksize=8)
 
-    print("Acquisition after a pattern change at l = N_P2 + phase (64-QAM, pilots only, 30 dB, TAPS = 12)")
-    print(f"criterion: {DECISION_SHARE:.0%} of the data cells with |H|^2 >= {STRONG_POWER} within {QPSK_RANGE} (QPSK)"
-          f" and {DECISION_RANGE} (16-QAM) of |H|;")
-    print(f"a symbol with fewer than {LEAST_CELLS} such cells is not judged")
-    print("limit: paths of powers 1 and 0.5, the later at the delay limit and the other min(0.03, 1/(4 Dx)) Tu")
-    print("nearer the window centre, on the side of the sign, at +0.01/Dy and -0.01/Dy cycles per symbol,")
-    print("the narrowest delay-spread class that holds both, Doppler class 1, over max(Dy + 12, 2 Dy + 4) symbols")
-    print("review: paths 0.03 Tu apart about their power centre, both at 0.0025 cycles per symbol, class 0x31")
-    print(f"worst first n over both FFT sizes, both signs and {SEEDS} channels; '-' where a run never reached it;")
-    print("runs whose last four symbols average below the share in either range are left out and counted")
+    print(f"Acquisition after a pattern change at l = N_P2 + phase (64-QAM, pilots only, 30 dB, TAPS = {TAPS})")
+    print(f"channel: two paths of fixed powers 1 and 0.5, shifted by exactly +{arguments.doppler}/Dy and"
+          f" -{arguments.doppler}/Dy cycles per symbol")
+    print("and spaced s = min(0.03, 1/(4 Dx)) Tu apart, the weaker at d from s/2 to the delay limit (eighths of that")
+    print("span, and each class's margin edge) and the stronger at d - s, on either side of the window centre, with")
+    print(f"phase differences 2 pi k / {steps} at the restart; Doppler class 1 and the narrowest delay-spread class")
+    print(f"whose half-width holds both paths within {margin} of it")
+    print(f"settled n: the first n from which {DECISION_SHARE:.0%} of the data cells with |H|^2 >= {STRONG_POWER} lie within"
+          f" {QPSK_RANGE} (QPSK) or {DECISION_RANGE} (16-QAM)")
+    print(f"of |H| in every later symbol up to n = Dy + {TAIL - 1}; '-' where a run ends below the share;"
+          " no run is left out")
+    print(f"fewest such cells in a measured symbol: {min(r[10] for r in results)}")
     print()
-    print("case     pattern  Dy  limit (Tu)  restart l mod Dy   QPSK  16-QAM  runs  left out")
-    for pattern in range(8):
+    print("pattern  Dy  delays within  restart l mod Dy  QPSK  16-QAM  lowest after  runs  not settled")
+    for pattern in patterns:
         dy = tables.PATTERNS[pattern][1]
-        for fraction in FRACTIONS:
-            limit = fraction * DELAY_LIMITS[pattern]
-            for name, phases in groups(pattern):
-                rows = [r for r in results if r[0] == "limit" and r[1] == pattern and r[3] in phases
-                        and abs(r[6] - limit) < 1e-12]
-                print(f"limit    PP{pattern + 1}    {dy:4d}  {limit:.5f}     {name:16s} "
-                      f"{worst(rows, 7):>5s} {worst(rows, 8):>7s}  {len(rows):4d}  {below(rows):8d}")
-    for name, phases in (("even", (0, 2)), ("odd", (1, 3))):
-        rows = [r for r in results if r[0] == "review" and r[3] in phases]
-        print(f"review   PP1       4  0.03 apart  {name:16s} {worst(rows, 7):>5s} {worst(rows, 8):>7s}  {len(rows):4d}"
-              f"  {below(rows):8d}")
+        for text, reach, name, phases in groups(pattern):
+            rows = [r for r in results if r[0] == pattern and r[2] in phases and r[5] <= reach + 1e-8]
+            unsettled = sum(1 for r in rows if r[8] is None)
+            lowest = min((r[9] for r in rows if r[9] is not None), default=0.0)
+            print(f"PP{pattern + 1}    {dy:4d}  {text:13s}  {name:16s} {figure(rows, 7):>5s} {figure(rows, 8):>7s}"
+                  f"  {lowest:12.4f}  {len(rows):4d}  {unsettled:11d}")
 
     print()
-    print("16-QAM share for n = 0 to Dy + 6 of each run at the stated limits and of the review runs")
-    for case, pattern, fft_4k, phase, sign, seed, limit, qpsk, qam16, values, steady in results:
-        if case == "limit" and abs(limit - DELAY_LIMITS[pattern]) > 1e-12:
-            continue
-        dy = tables.PATTERNS[pattern][1]
-        text = " ".join(f"{v:.3f}" for v in values[:dy + 7])
-        print(f"{case:6s} {'4K' if fft_4k else '2K'} PP{pattern + 1} phase {phase:2d} sign {sign:+d} seed {seed}"
-              f"  QPSK {'-' if qpsk is None else qpsk:>2} 16-QAM {'-' if qam16 is None else qam16:>2}"
-              f" last {steady:.3f}: {text}")
+    print("per delay of the weaker path: QPSK, 16-QAM, not settled")
+    for pattern in patterns:
+        for later in later_delays(pattern, margin):
+            rows = [r for r in results if r[0] == pattern and r[5] == later]
+            unsettled = sum(1 for r in rows if r[8] is None)
+            print(f"PP{pattern + 1} weaker path at {later:.5f} class {rows[0][6]:2d}: {figure(rows, 7):>2s}"
+                  f" {figure(rows, 8):>2s} {unsettled:4d}")
+
+    print()
+    print(f"16-QAM share for n = 0 to Dy + {TAIL - 1} of the run that sets each figure, and of every run not settled")
+    for pattern in patterns:
+        for text, reach, name, phases in groups(pattern):
+            rows = [r for r in results if r[0] == pattern and r[2] in phases and r[5] <= reach + 1e-8]
+            latest = [r for r in rows if r[8] is not None]
+            if latest:
+                print("latest " + run_text(max(latest, key=lambda r: r[8])))
+    for row in results:
+        if row[8] is None:
+            print("never  " + run_text(row))
 
 
 if __name__ == "__main__":

@@ -241,11 +241,11 @@ the FIFO bench that lets a reset reach the kept bits at different times and
 fails on the released FIFO, the synchronous resets of the registers that feed
 the coefficient memory and the even-tap holding register, the kept-storage
 netlist check and its cases, the specification's reset rule (doc/plan.rst,
-Resets) and review rows D1 to D3, R1 to R4 and V1, a new layout of the
+Resets) and review rows D1 to D3, R1 to R4, V1 and V2, a new layout of the
 patched RTL with the spare stage on it, its hand-off views under
-handoff/release_1_6, and the acquisition table measured at its delay limits
-(python3 -m model.acquisition; doc/model.rst, Acquisition at the delay
-limits), with the latency bounds, frame count rules, handshake and symbol
+handoff/release_1_6, and the acquisition table measured on two
+Doppler-shifted paths (python3 -m model.acquisition; doc/model.rst,
+Acquisition over Doppler-shifted paths), with the latency bounds, frame count rules, handshake and symbol
 report wording of the interface and specification.
 
 For release 1.5 (not signed off): LOSS_COUNT's specification and stream-order
@@ -349,11 +349,15 @@ Open:
   (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
   16-QAM decision range over all data cells, PP7 reaches neither range, and
   4K PP7 64-QAM at 0.01 cycles per symbol drifts from −16 to −10 dB after a
-  phase step. At the acquisition table's delay limits PP2 to PP7 reach both
-  ranges by n = Dy + 1, PP1 at ±1/19 reaches 16-QAM at n = 10 or 11 and PP8
-  at 22, so the reset value 2 of ACQUISITION starts decisions in range for
-  PP2 to PP7 only, and up to 4 of 32 runs a row stay below the ranges for
-  their channel's sake (doc/plan.rst, Pilots-only operation);
+  phase step. The acquisition table holds only for the channel that it
+  states (two paths at fixed shifts of ±ν with ν·Dy = 0.005, the weaker the
+  farther, in a class whose half-width is at least 10/9 of its delay) and
+  only on the grid that was run. There PP2 to PP8 hold both ranges from
+  n = Dy + 1, so the reset value 2 of ACQUISITION starts decisions in range
+  for them. PP1 needs 4 within ±1/38 and 5 within ±1/24, and within ±1/19
+  2 of 3,584 runs never hold the 16-QAM range. At ν·Dy = 0.01, the Doppler
+  that the table stated before, runs of every pattern end below it
+  (doc/plan.rst, Pilots-only operation);
 * mutant survivors: of the argued survivors, six are proved at their units'
   ports and four stay undecided, one is argued only, and the slicer's bit 15,
   which legal inputs reach, has a unit test (`make slicer-test`) but no bench
@@ -379,7 +383,7 @@ Open:
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
 | `make mutants-proof`, `make slicer-test` | proofs of the mutant survivors at their units' ports; the slicer's directed unit test |
 | `make cases`, `make cases-check` | regenerates tests/cases from the reference model; checks the committed cases against it |
-| `python3 -m model.figures`, `python3 -m model.acquisition` | the model's figures, and the acquisition table at its delay limits |
+| `python3 -m model.figures`, `python3 -m model.acquisition --processes 11` | the model's figures, and the acquisition table (about 55 minutes) |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make scan-chains`, `make scan-order`, `make scan-order-test` | the chain description of SCAN_NETLIST, the bench that checks it flip-flop by flip-flop, and its swapped and inverted cases |
 | `make dft-check`, `make dft-check-test` | chain, clock, reset and latch rules of DFT_NETLIST, and the spare rule with DFT_SPARES; the bad case |
@@ -406,7 +410,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, the four-state reset check, the scan shift and chain order benches |
 | eco/ | the RTL and bench patches of releases 1.2, 1.5 and 1.6, their design descriptions, release 1.6's sources include, and the make includes of the release 1.2 ECO and the metal-only mapping, which run at commit 4f18750 |
-| model/ | reference model, channel simulator, class tables, case generator, figures, acquisition at the delay limits |
+| model/ | reference model, channel simulator, class tables, case generator, figures, acquisition table |
 | tests/ | model unit tests, cases, the kept-storage cases, the FIFO bench's make include |
 | constraints/ | SDC for func, shift, capture and atspeed |
 | flow/ | layout stages and their Python steps, the DFT and kept-storage checks' includes |
