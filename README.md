@@ -352,7 +352,8 @@ Open:
   phase step. The acquisition table holds only for the channel that it
   states (two paths at fixed shifts of ±ν with ν·Dy = 0.005, the weaker the
   farther, in a class whose half-width is at least 10/9 of its delay) and
-  only on the grid that was run. There PP2 to PP8 hold both ranges from
+  only on the grid that was run, and its figures lie at the criterion's edge
+  (lowest share after them 99.00%). There PP2 to PP8 hold both ranges from
   n = Dy + 1, so the reset value 2 of ACQUISITION starts decisions in range
   for them. PP1 needs 4 within ±1/38 and 5 within ±1/24, and within ±1/19
   2 of 3,584 runs never hold the 16-QAM range. At ν·Dy = 0.01, the Doppler
