@@ -763,7 +763,8 @@ reviewer who had the requirements and the specification then worked resets at
 every instant, at minimum length, released in either order and from a random
 start through the mended RTL, and found R1 to R4. V1 corrects the acquisition
 table, which had been derived rather than measured at its limits, and V2
-corrects how it is measured, after other channels gave later figures.
+corrects how it is measured, after other channels and delays between those
+measured gave later figures.
 
 .. list-table::
    :header-rows: 1
@@ -857,13 +858,19 @@ corrects how it is measured, after other channels gave later figures.
        PP2 and PP8. The share also fell below 99% after the first n (2K PP7:
        100% at n = 5, 95.4% at n = 11), and a symbol with fewer than 50
        strong cells counted as reached, so a larger ACQUISITION did not start
-       decisions in range.
+       decisions in range. A figure taken where the share first held 99% on
+       a grid of delays was exceeded between them (PP8, QPSK range, d =
+       0.025 Tu: 98.96% at n = 16 against a figure of 16).
      - The table states the channel as measured: fixed shifts of ±ν with
        ν·Dy = 0.005, the weaker path the farther one, and a class whose
-       half-width is at least 10/9 of its delay. Each figure is the n from
-       which the range holds for the rest of a run of Dy + 24 symbols, the
-       latest over a grid of delays, sides, phase differences and restart
-       phases, with no run left out. A symbol without strong cells counts
-       as out of range. PP1 holds the 16-QAM range in every run only within
-       ±1/24.
+       half-width is at least 10/9 of its delay. Each figure is the first n
+       from which every run holds the range to its end, Dy + 24 symbols
+       after the restart, over a grid of delays, sides, phase differences
+       and restart phases and over the points between the grid's delays
+       with another noise sequence, with no run left out. It is taken one symbol
+       later while that symbol's lowest share is still rising and below
+       99.5%. PP8 becomes 17, 17, PP6 3, 3, and PP1 after an odd restart
+       7, 8 within ±1/38 and 7, 9 within ±1/24. A symbol without
+       strong cells counts as out of range. PP1 holds the 16-QAM range in
+       every run only within ±1/24.
      - model figure Acquisition over Doppler-shifted paths

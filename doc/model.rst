@@ -425,120 +425,6 @@ channel power, in fades where a relative criterion fails whatever the estimate
 (PP1 holds −27 dB from n = 3). Over the cells above 1/8 they first reach
 both ranges by n = Dy + 1 in this channel.
 
-Acquisition over Doppler-shifted paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``python3 -m model.acquisition --processes 11`` measures the specification's
-acquisition table (section Pilots-only operation) in about 55 minutes. A
-pattern change takes effect at l = N_P2 + phase for every phase from 0 to
-Dy − 1, in 2K and 4K, with 64-QAM on pilots alone at 30 dB and TAPS = 12. The
-channel has two paths of fixed power, each with one exact Doppler shift: power
-0.5 at delay d from the centre of the FFT window, shifted by −ν, and power 1
-at d − s, shifted by +ν, with s = min(0.03, 1/(4·Dx)) Tu and ν = 0.005/Dy
-cycles per symbol. d takes every eighth of the span from s/2 to the delay
-limit and each class boundary of the margin rule in that span, on either side
-of the centre, and the paths start 2πk/16 apart for k = 0 to 15. The
-delay-spread class is the narrowest whose half-width (f + 1)/128 Tu is at
-least 10/9 of d, and the Doppler class is 1.
-
-Each run lasts Dy + 24 symbols after the restart. A symbol meets a range when
-99% of its data cells whose channel power is 1/8 or more lie within it, and a
-symbol without such cells counts as a miss (the fewest in any measured symbol
-was 1,334). The settled n of a run is the symbol after its last miss, and a
-run whose last symbol misses has none. No run is left out. The figures are
-the latest settled n over the runs of each row.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pattern
-     - Delays within (Tu)
-     - Restart l mod Dy
-     - Settled n: QPSK, 16-QAM
-     - Lowest 16-QAM share after it
-     - Runs (not settled)
-   * - PP1
-     - ±1/38
-     - even, odd
-     - 3, 5 and 6, 8
-     - 99.00%
-     - 512 and 512 (0)
-   * - PP1
-     - ±1/24
-     - even, odd
-     - 7, 9 and 6, 8
-     - 99.00%
-     - 1,152 and 1,152 (0)
-   * - PP1
-     - ±1/19
-     - even, odd
-     - 7, − and 9, 27
-     - 99.00%
-     - 1,792 (2) and 1,792 (0)
-   * - PP2
-     - ±1/36
-     - all
-     - 2, 3
-     - 99.00%
-     - 1,280 (0)
-   * - PP3
-     - ±1/36
-     - all
-     - 5, 5
-     - 99.00%
-     - 2,560 (0)
-   * - PP4
-     - ±1/72
-     - all
-     - 2, 3
-     - 99.00%
-     - 1,152 (0)
-   * - PP5
-     - ±1/72
-     - all
-     - 5, 5
-     - 99.01%
-     - 2,304 (0)
-   * - PP6
-     - ±1/144
-     - all
-     - 2, 3
-     - 99.02%
-     - 1,152 (0)
-   * - PP7
-     - ±1/144
-     - all
-     - 5, 5
-     - 99.00%
-     - 2,304 (0)
-   * - PP8
-     - ±1/36
-     - all
-     - 16, 17
-     - 99.01%
-     - 10,240 (0)
-
-Every row but PP1's widest holds both ranges in every run. The lowest share
-after the settled n is 99.00% to 99.02% in every row, so the figures lie at the
-edge of the criterion, and another noise sequence or a point between those of
-the grid can give a later n. Within ±1/19, 2K PP1 with the restart at l mod 4
-= 2, the paths on the negative side and 3π/8 apart ends below 99% with the
-weaker path at 0.0432 and at 0.0526 Tu, and the latest settled run of an odd
-restart last misses at n = 26, so the specification gives no 16-QAM figure
-there. A PP1 restart whose pilots all lie on odd carriers starts slowly
-because such a pilot enters its point as Ĥ(2g) + h − Ĥ(2g + 1), not whole,
-and at n = 0 only the entries behind the carrier carry the difference along
-the band.
-
-Two further runs show where the table's conditions come from. With
-``--doppler 0.01 --steps 4``, the Doppler shift that the table stated before,
-runs of every pattern end below 99% in the 16-QAM range, from 4 of 576 in PP5
-to 215 of 896 in PP1 and 822 of 2,560 in PP8. With ``--margin 1.0 --steps
-4``, the narrowest class that holds d, runs of PP1 (14 of 896), PP2 (2 of
-352), PP3 (3 of 704) and PP8 (58 of 2,816) end below 99%, all with d at 0.96
-to 1.0 of the class's half-width, while PP4 to PP7, whose paths lie within
-0.89 of it, settle as in the table.
-
 The Doppler sweep runs 2K PP2 QPSK at 30 dB over 48 symbols (8 P2 symbols,
 then data symbols with decisions) on six paths 0.01 Tu apart, and lists the
 class selected at each symbol end. The first entry is the default class, since
@@ -732,6 +618,143 @@ The six directed experiments gave:
        coefficients gain 3.2 dB over the class coefficients in symbol 1 and
        lose 0.7 dB to them in symbol 0, where b = 1 makes P matter only
        through the window.
+
+Acquisition over Doppler-shifted paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 -m model.acquisition --processes 14`` measures the specification's
+acquisition table (section Pilots-only operation) in about 90 minutes. A
+pattern change takes effect at l = N_P2 + phase for every phase from 0 to
+Dy − 1, in 2K and 4K, with 64-QAM on pilots alone at 30 dB and TAPS = 12. The
+channel has two paths of fixed power, each with one exact Doppler shift: power
+0.5 at delay d from the centre of the FFT window, shifted by −ν, and power 1
+at d − s, shifted by +ν, with s = min(0.03, 1/(4·Dx)) Tu and ν = 0.005/Dy
+cycles per symbol. The delay-spread class is the narrowest whose half-width
+(f + 1)/128 Tu is at least 10/9 of d, and the Doppler class is 1. Two sets of
+runs cover the span of d from s/2 to the delay limit, on either side of the
+centre:
+
+* the grid: d at every eighth of the span and at each class boundary of the
+  margin rule, with the paths 2πk/16 apart at the restart for k = 0 to 15;
+* between the grid's delays: d at the quarter points and midpoints of every
+  eighth, with another noise sequence and the paths 2π(k + u)/8 apart for
+  k = 0 to 7, u drawn at random in each run.
+
+Each run lasts Dy + 24 symbols after the restart, and no run is left out. A
+symbol's share is the part of its data cells with channel power 1/8 or more
+that lie within a range, and a symbol without such cells counts as a miss
+(the fewest in any measured symbol was 1,334). For each row the lowest share
+over its runs is taken at every n. The settled n is the first n from which
+this lowest share stays at 99% or more. The figure is the settled n, moved on
+one symbol at a time while the lowest share at it lies below 99.5% and more
+than 0.1 point below the lowest share of every later symbol, because such a
+symbol is still rising to the steady share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Delays within (Tu)
+     - Restart l mod Dy
+     - Figure: QPSK, 16-QAM
+     - Settled n: QPSK, 16-QAM
+     - Lowest 16-QAM share from the figure on
+     - Runs (ending below 99%)
+   * - PP1
+     - ±1/38
+     - even, odd
+     - 3, 5 and 7, 8
+     - 3, 5 and 6, 8
+     - 99.48% and 99.56%
+     - 960 and 960 (0)
+   * - PP1
+     - ±1/24
+     - even, odd
+     - 7, 9 and 7, 9
+     - 7, 9 and 6, 8
+     - 99.26% and 99.41%
+     - 2,240 and 2,240 (0)
+   * - PP1
+     - ±1/19
+     - even, odd
+     - 7, − and 9, −
+     - 7, − and 9, 27
+     - −
+     - 3,328 (26) and 3,328 (0)
+   * - PP2
+     - ±1/36
+     - all
+     - 2, 3
+     - 2, 3
+     - 99.19%
+     - 2,816 (0)
+   * - PP3
+     - ±1/36
+     - all
+     - 5, 5
+     - 5, 5
+     - 99.36%
+     - 5,632 (0)
+   * - PP4
+     - ±1/72
+     - all
+     - 2, 3
+     - 2, 3
+     - 99.29%
+     - 2,688 (0)
+   * - PP5
+     - ±1/72
+     - all
+     - 5, 5
+     - 5, 5
+     - 99.32%
+     - 5,376 (0)
+   * - PP6
+     - ±1/144
+     - all
+     - 3, 3
+     - 2, 3
+     - 99.38%
+     - 2,688 (0)
+   * - PP7
+     - ±1/144
+     - all
+     - 5, 5
+     - 5, 5
+     - 99.39%
+     - 5,376 (0)
+   * - PP8
+     - ±1/36
+     - all
+     - 17, 17
+     - 17, 17
+     - 99.32%
+     - 22,528 (0)
+
+The rule moves four figures past the settled n: PP1's QPSK figure after an odd
+restart within ±1/38 and within ±1/24 (6 to 7), its 16-QAM figure within ±1/24
+after an odd restart (8 to 9), and PP6's QPSK figure (2 to 3). PP8's QPSK range
+settles at n = 16 on the grid alone, where its lowest share at n = 16 is
+99.04%, and at n = 17 between the grid's delays, where it is 98.91%. The
+figures from the grid's runs alone and from the runs between its delays alone
+are the same in every row.
+
+Within ±1/19 the 16-QAM range is not held. 26 runs after an even restart end
+below 99%, all with the paths on the negative side and 24 of them with d
+between 0.0444 and 0.0515 Tu. After an odd restart the last miss is at n = 26.
+A PP1 restart whose pilots all lie on odd carriers starts slowly because such
+a pilot enters its point as Ĥ(2g) + h − Ĥ(2g + 1), not whole, and at n = 0
+only the entries behind the carrier carry the difference along the band.
+
+Two further runs on the grid alone show where the table's conditions come
+from. With ``--doppler 0.01 --steps 4 --between-steps 0``, the Doppler shift
+that the table stated before, runs of every pattern end below 99% in the
+16-QAM range, from 4 of 576 in PP5 to 215 of 896 in PP1 and 822 of 2,560 in
+PP8. With ``--margin 1.0 --steps 4 --between-steps 0``, the narrowest class
+that holds d, runs of PP1 (14 of 896), PP2 (2 of 352), PP3 (3 of 704) and PP8
+(58 of 2,816) end below 99%, all with d at 0.96 to 1.0 of the class's
+half-width, while PP4 to PP7, whose paths lie within 0.89 of it, settle as in
+the table.
 
 Unit tests
 ----------

@@ -234,15 +234,15 @@ lattice point replaces the held value.
      - Lattice points
      - Path delays within (Tu)
      - Doppler shifts ±ν (cycles per symbol)
-     - Settled n, QPSK and 16-QAM ranges
+     - Held from n, QPSK and 16-QAM ranges
    * - PP1
      - 1 or 2
      - g mod 3 ≠ 2
      - ±1/38, ±1/24 or ±1/19
      - 0.00125
-     - 3, 5 after a restart at an even l mod 4 and 6, 8 at an odd one
-       within ±1/38; 7, 9 and 6, 8 within ±1/24; QPSK 7 and 9 within ±1/19,
-       where the 16-QAM range is not held
+     - 3, 5 after a restart at an even l mod 4 and 7, 8 at an odd one
+       within ±1/38; 7, 9 after either within ±1/24; QPSK 7 and 9 within
+       ±1/19, where the 16-QAM range is not held
    * - PP2
      - 3
      - g mod 3 = 0
@@ -272,7 +272,7 @@ lattice point replaces the held value.
      - g mod 12 = 0
      - ±1/144
      - 0.0025
-     - 2, 3
+     - 3, 3
    * - PP7
      - 12
      - g mod 12 = 0
@@ -284,7 +284,7 @@ lattice point replaces the held value.
      - g mod 3 = 0
      - ±1/36
      - 0.0003125
-     - 16, 17
+     - 17, 17
 
 A range is held from symbol n on when in that symbol and in every later one
 99% of the data cells whose channel power is 1/8 or more lie within it. Cells
@@ -295,49 +295,60 @@ lies at d − s and is shifted by +ν, with s = min(0.03, 1/(4·Dx)) Tu. The
 weaker path is the farther one, so d runs from s/2 to the delay limit, on
 either side of the centre. The delay-spread class in use is the narrowest
 whose half-width, (f + 1)/128 Tu, is at least 10/9 of d, and the Doppler class
-is 1. Each figure is the latest over 2K and 4K, every l mod Dy of the symbol
-at which the restart takes effect, both sides, 16 phase differences between
-the paths at the restart, and d at every eighth of its span and at each class
-boundary of that rule. Every run lasts Dy + 24 symbols after the restart and
-none is left out. The figures come from Egret-CET reference model, section
-Figures (acquisition over Doppler-shifted paths). They are measured on that
-grid and are not proved between its points, and other channels, fading paths
-among them, are not covered. The lowest 16-QAM share after
-the settled n is 99.00% to 99.02% in every row, so the figures lie at the edge
-of the criterion. Within ±1/19, 2 of the 3,584 runs of PP1 end below 99% in
-the 16-QAM range, so no figure is given there.
+is 1.
+
+The figures are measured in the reference model (Egret-CET reference model,
+section Figures, Acquisition over Doppler-shifted paths) and are not proved.
+Each holds in every run of its row, out of 53,760 runs that cover 2K and 4K,
+every l mod Dy of the symbol at which the restart takes effect and both sides
+of the centre. On a grid of d at every eighth of its span and at each class
+boundary of that rule, the paths start at 16 evenly spaced phase differences.
+At the quarter points and midpoints of every eighth, with another noise
+sequence, they start at a random phase difference within each of 8 equal steps.
+Every run lasts Dy + 24 symbols after the restart and none is left out. A
+figure is the first n from which every run holds the range, taken one symbol
+later while the lowest share at n lies below 99.5% and more than 0.1 point
+below the lowest share of every later symbol. Such a symbol is still rising to
+the steady share, and its share moves most with d and the noise. In PP8 the
+lowest QPSK share at n = 16 is 99.04% on the grid and 98.91% between the grid's
+delays, while the rule gives the same figures from either set of runs alone.
+From each figure on the lowest share in any run is 99.78% or more in the QPSK
+range and 99.19% to 99.56% in the 16-QAM range, so at 30 dB the 16-QAM range
+holds with a few tenths of a percent to spare. Other channels, fading paths
+among them, are not covered. Within ±1/19, 26 of the 3,328 runs of PP1 after an
+even restart end below 99% in the 16-QAM range, so no figure is given there.
 
 After a restart every lattice point has had its first pilot when n reaches Dy,
 so the predictions of symbol Dy rest on one pilot per lattice point, and the
 ranges follow from n = Dy or Dy + 1 while the channel stays well inside the
 interpolation's reach, as in PP2 to PP8. A pilot on a point's even carrier is
-taken whole (b = 1). In PP1 a pilot on the odd carrier enters its point as
-O = Ĥ(2g) + h − Ĥ(2g + 1), and at n = 0 only the entries behind the carrier
-carry that difference along the band, so a restart that takes effect at an odd
-l mod 4, whose pilots all lie on odd carriers, reaches the ranges several
-symbols later. The cubic interpolation reproduces a path at delay τ within 0.03
-of its amplitude while \|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the
-pilot lattice (\|τ\| ≤ 1/19 in PP1), with τ counted from the centre of the FFT
+taken whole (b = 1). In PP1 a pilot on the odd carrier enters its point as O =
+Ĥ(2g) + h − Ĥ(2g + 1), and at n = 0 only the entries behind the carrier carry
+that difference along the band, so a restart that takes effect at an odd l mod
+4, whose pilots all lie on odd carriers, reaches the ranges several symbols
+later. The cubic interpolation reproduces a path at delay τ within 0.03 of its
+amplitude while \|τ\|·Dx ≤ 1/6, a third of the Nyquist limit of the pilot
+lattice (\|τ\| ≤ 1/19 in PP1), with τ counted from the centre of the FFT
 window. In the first and the last lattice interval, where the missing outer
 lattice point is replaced by its neighbour, the error reaches 0.09 of the
-amplitude (0.14 in PP1). In PP1 beyond ±1/24 the 16-QAM share of some runs
-stays between 98.6% and 99.9% to their end. Between its pilots a lattice
-point keeps its value over up to Dy − 1 symbols, which adds an error of about
-(2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power at a Doppler shift of ν
-cycles per symbol. With two paths shifted in opposite directions the held errors are
-largest relative to H where the paths nearly cancel. At ν·Dy = 0.01 (below
-−32 dB on average) runs of every pattern then end below 99% in the 16-QAM
-range, and ν·Dy = 0.005 (below −38 dB) is the limit that the table states. The
-delays must also lie within 9/10 of the half-width of the delay-spread class
-in use, whose taps form Ĥ, because the class's filter passes a path at its
-edge with a larger error. In the narrowest class that holds d, runs of PP1,
-PP2, PP3 and PP8 end below 99% in the 16-QAM range where d lies at 0.96 to 1.0
-of the class's half-width.
+amplitude (0.14 in PP1). In PP1 beyond ±1/24 the 16-QAM share of 142 of the
+2,176 runs falls below 99% after n = 12, where it lies between 97.7% and 100%.
+Between its pilots a lattice point keeps its value over up to Dy − 1 symbols,
+which adds an error of about (2πν)²·(Dy − 1)(2Dy − 1)/12 of the channel power
+at a Doppler shift of ν cycles per symbol. With two paths shifted in opposite
+directions the held errors are largest relative to H where the paths nearly
+cancel. At ν·Dy = 0.01 (below −32 dB on average) runs of every pattern then end
+below 99% in the 16-QAM range, and ν·Dy = 0.005 (below −38 dB) is the limit
+that the table states. The delays must also lie within 9/10 of the half-width
+of the delay-spread class in use, whose taps form Ĥ, because the class's filter
+passes a path at its edge with a larger error. In the narrowest class that
+holds d, runs of PP1, PP2, PP3 and PP8 end below 99% in the 16-QAM range where
+d lies at 0.96 to 1.0 of the class's half-width.
 
 Decisions start at n = Dy + ACQUISITION. For the channels and runs of the
 table they therefore start within the QPSK range for ACQUISITION ≥ max(0, nQ − Dy) and
 within both ranges for ACQUISITION ≥ max(0, n16 − Dy), with nQ and n16 the
-table's settled n. The reset value 2 does so for PP2 to PP8, and for PP1
+table's figures. The reset value 2 does so for PP2 to PP8, and for PP1
 within ±1/38 when the restart takes effect at an even l mod 4. PP1 needs 4
 within ±1/38 and 5 within ±1/24. Beyond ±1/24 it needs 5 for the QPSK range,
 and no value holds the 16-QAM range in every run.

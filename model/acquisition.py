@@ -1,5 +1,6 @@
 import argparse
 import math
+import pickle
 from multiprocessing import Pool
 
 import numpy as np
@@ -17,6 +18,11 @@ DOPPLER_CLASS = 1
 CLASS_MARGIN = 0.9
 # symbols measured after n = Dy
 TAIL = 24
+# a symbol still rising to its steady share moves most with the delay and the noise, and between the grid's
+# delays it was seen up to 0.3 points lower, so a figure's symbol keeps 0.5 points above the share or has
+# risen to within 0.1 point of the lowest share of the later symbols
+GUARD = 0.005
+STEADY = 0.001
 
 
 class ShiftedPaths(Channel):
@@ -64,6 +70,13 @@ def later_delays(pattern, margin):
     return sorted(delays)
 
 
+def between_delays(pattern):
+    """Quarter points and midpoints of every eighth of the span."""
+    limit = DELAY_LIMITS[pattern]
+    nearest = spacing(pattern) / 2
+    return [round(nearest + k * (limit - nearest) / 32, 9) for k in range(32) if k % 4]
+
+
 def shares(transmission, result):
     data = transmission.last_data
     response = transmission.last_response[data]
@@ -75,23 +88,18 @@ def shares(transmission, result):
     return float(np.mean(strong < QPSK_RANGE)), float(np.mean(strong < DECISION_RANGE)), strong.size
 
 
-def settled(values):
-    """First n from which every later symbol of the run holds the share."""
-    misses = [n for n, share in enumerate(values) if share < DECISION_SHARE]
-    if not misses:
-        return 0
-    if misses[-1] == len(values) - 1:
-        return None
-    return misses[-1] + 1
-
-
-def restart(pattern, fft_4k, phase, side, step, steps, later, doppler, margin):
-    """Settled n of both ranges after a pattern change at l = N_P2 + phase."""
+def restart(pattern, fft_4k, phase, side, step, steps, later, doppler, margin, seed):
+    """Shares of both ranges in each symbol after a pattern change at l = N_P2 + phase."""
     dy = tables.PATTERNS[pattern][1]
     paths = channel_paths(pattern, side, later, doppler)
     number = 100003 * pattern + 1009 * phase + 101 * step + 11 * fft_4k + 3 * (side > 0) + round(1e5 * later)
-    start = np.random.default_rng(number).uniform(0, 2 * math.pi)
-    channel = ShiftedPaths(paths, (start, start + 2 * math.pi * step / steps), seed=number, snr_db=30)
+    number += 7919 * seed
+    draw = np.random.default_rng(number)
+    start = draw.uniform(0, 2 * math.pi)
+    # seed 0 takes the exact steps, and other seeds a random difference within each step
+    offset = draw.uniform(0, 1) if seed else 0.0
+    difference = 2 * math.pi * (step + offset) / steps
+    channel = ShiftedPaths(paths, (start, start + difference), seed=number, snr_db=30)
     transmission = Transmission(channel, seed=number + 5000)
 
     class_tables = ClassTables(TAPS, gap=gap(fft_4k))
@@ -110,10 +118,8 @@ def restart(pattern, fft_4k, phase, side, step, steps, later, doppler, margin):
         measured.append(shares(transmission, result))
     qpsk = [m[0] for m in measured]
     qam16 = [m[1] for m in measured]
-    n16 = settled(qam16)
-    lowest = None if n16 is None else min(qam16[n16:])
     fewest = min(m[2] for m in measured)
-    return pattern, fft_4k, phase, side, step, later, delay, settled(qpsk), n16, lowest, fewest, qam16
+    return pattern, fft_4k, phase, side, step, later, seed, delay, fewest, qpsk, qam16
 
 
 def call(job):
@@ -130,17 +136,36 @@ def groups(pattern):
     return [(f"1/{round(1 / limit)}", limit, "all", tuple(range(dy)))]
 
 
-def figure(rows, index):
-    values = [r[index] for r in rows]
-    return "-" if None in values else str(max(values))
+def lowest(rows, index):
+    return [min(values) for values in zip(*(r[index] for r in rows))]
 
 
-def run_text(row):
-    pattern, fft_4k, phase, side, step, later, delay, qpsk, qam16, lowest, fewest, values = row
-    shares_text = " ".join(f"{v:.3f}" for v in values)
-    return (f"{'4K' if fft_4k else '2K'} PP{pattern + 1} phase {phase:2d} side {side:+d} step {step:2d}"
-            f" weaker path at {later:.5f} class {delay}, QPSK {'-' if qpsk is None else qpsk},"
-            f" 16-QAM {'-' if qam16 is None else qam16}: {shares_text}")
+def held_from(values, share=DECISION_SHARE):
+    """First n from which every value holds the share, or None."""
+    misses = [n for n, value in enumerate(values) if value < share]
+    if not misses:
+        return 0
+    if misses[-1] == len(values) - 1:
+        return None
+    return misses[-1] + 1
+
+
+def figure(values, guard):
+    """Settled n, moved on while its symbol's share is still rising."""
+    n = held_from(values)
+    if n is None:
+        return None
+    while values[n] < DECISION_SHARE + guard:
+        if n == len(values) - 1:
+            return None
+        if values[n] >= min(values[n + 1:]) - STEADY:
+            break
+        n += 1
+    return n
+
+
+def text(n):
+    return "-" if n is None else str(n)
 
 
 def main():
@@ -148,68 +173,90 @@ def main():
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--patterns", default="1,2,3,4,5,6,7,8")
     parser.add_argument("--doppler", type=float, default=0.005, help="nu * Dy")
-    parser.add_argument("--steps", type=int, default=16, help="phase differences between the paths")
+    parser.add_argument("--steps", type=int, default=16, help="phase differences between the paths on the grid")
+    parser.add_argument("--between-steps", type=int, default=8, help="phase differences between the grid's delays")
     parser.add_argument("--margin", type=float, default=CLASS_MARGIN, help="farthest delay over the class half-width")
+    parser.add_argument("--guard", type=float, default=GUARD, help="share above the criterion at a figure's symbol")
+    parser.add_argument("--save", help="pickle of every run's shares")
     arguments = parser.parse_args()
     patterns = [int(p) - 1 for p in arguments.patterns.split(",")]
-    steps = arguments.steps
     margin = arguments.margin
+    guard = arguments.guard
 
     jobs = []
     for pattern in patterns:
         dy = tables.PATTERNS[pattern][1]
-        for later in later_delays(pattern, margin):
-            for fft_4k in (0, 1):
-                for phase in range(dy):
-                    for side in (1, -1):
-                        for step in range(steps):
-                            jobs.append((pattern, fft_4k, phase, side, step, steps, later, arguments.doppler, margin))
+        sets = [(0, arguments.steps, later_delays(pattern, margin))]
+        if arguments.between_steps:
+            sets.append((1, arguments.between_steps, between_delays(pattern)))
+        for seed, steps, delays in sets:
+            for later in delays:
+                for fft_4k in (0, 1):
+                    for phase in range(dy):
+                        for side in (1, -1):
+                            for step in range(steps):
+                                jobs.append((pattern, fft_4k, phase, side, step, steps, later, arguments.doppler,
+                                             margin, seed))
     with Pool(arguments.processes) as pool:
         results = pool.map(call, jobs, chunksize=8)
+    if arguments.save:
+        with open(arguments.save, "wb") as file:
+            pickle.dump(results, file)
 
     print(f"Acquisition after a pattern change at l = N_P2 + phase (64-QAM, pilots only, 30 dB, TAPS = {TAPS})")
     print(f"channel: two paths of fixed powers 1 and 0.5, shifted by exactly +{arguments.doppler}/Dy and"
           f" -{arguments.doppler}/Dy cycles per symbol")
-    print("and spaced s = min(0.03, 1/(4 Dx)) Tu apart, the weaker at d from s/2 to the delay limit (eighths of that")
-    print("span, and each class's margin edge) and the stronger at d - s, on either side of the window centre, with")
-    print(f"phase differences 2 pi k / {steps} at the restart; Doppler class 1 and the narrowest delay-spread class")
+    print("and spaced s = min(0.03, 1/(4 Dx)) Tu apart, the weaker at d from s/2 to the delay limit and the stronger")
+    print("at d - s, on either side of the window centre; Doppler class 1 and the narrowest delay-spread class")
     print(f"whose half-width holds both paths within {margin} of it")
-    print(f"settled n: the first n from which {DECISION_SHARE:.0%} of the data cells with |H|^2 >= {STRONG_POWER} lie within"
-          f" {QPSK_RANGE} (QPSK) or {DECISION_RANGE} (16-QAM)")
-    print(f"of |H| in every later symbol up to n = Dy + {TAIL - 1}; '-' where a run ends below the share;"
-          " no run is left out")
-    print(f"fewest such cells in a measured symbol: {min(r[10] for r in results)}")
+    print(f"grid: d at every eighth of the span and each class's margin edge, phase differences 2 pi k / {arguments.steps}")
+    if arguments.between_steps:
+        print(f"between: d at the quarter points and midpoints of every eighth, another noise sequence, and a random")
+        print(f"phase difference within each of {arguments.between_steps} steps")
+    print(f"share: data cells with |H|^2 >= {STRONG_POWER} within {QPSK_RANGE} (QPSK) or {DECISION_RANGE} (16-QAM)"
+          " of |H|, in each symbol")
+    print(f"settled n: the first n from which every run of the row holds {DECISION_SHARE:.0%} in every symbol up to"
+          f" n = Dy + {TAIL - 1} ('-' where none)")
+    print(f"figure: the settled n, or a later one while its symbol's lowest share lies below {DECISION_SHARE + guard:.1%}"
+          f" and more than {100 * STEADY:.1f} point")
+    print("below that of every later symbol ('-' where no symbol qualifies); no run is left out")
+    print(f"fewest such cells in a measured symbol: {min(r[8] for r in results)}")
     print()
-    print("pattern  Dy  delays within  restart l mod Dy  QPSK  16-QAM  lowest after  runs  not settled")
+    print("pattern  Dy  delays within  restart  figure: QPSK  16-QAM  settled: QPSK  16-QAM"
+          "  lowest at figure  lowest after  runs  not settled")
+    rows_of = {}
     for pattern in patterns:
         dy = tables.PATTERNS[pattern][1]
-        for text, reach, name, phases in groups(pattern):
+        for name_reach, reach, name, phases in groups(pattern):
             rows = [r for r in results if r[0] == pattern and r[2] in phases and r[5] <= reach + 1e-8]
-            unsettled = sum(1 for r in rows if r[8] is None)
-            lowest = min((r[9] for r in rows if r[9] is not None), default=0.0)
-            print(f"PP{pattern + 1}    {dy:4d}  {text:13s}  {name:16s} {figure(rows, 7):>5s} {figure(rows, 8):>7s}"
-                  f"  {lowest:12.4f}  {len(rows):4d}  {unsettled:11d}")
+            rows_of[pattern, name_reach, name] = rows
+            ranges = lowest(rows, 9), lowest(rows, 10)
+            figures = [figure(values, guard) for values in ranges]
+            settled = [held_from(values) for values in ranges]
+            at_figure = " ".join("-" if n is None else f"{values[n]:.4f}" for n, values in zip(figures, ranges))
+            after = " ".join("-" if n is None else f"{min(values[n + 1:], default=1.0):.4f}" for n, values in zip(figures, ranges))
+            unsettled = sum(1 for r in rows if r[10][-1] < DECISION_SHARE)
+            print(f"PP{pattern + 1}    {dy:4d}  {name_reach:13s}  {name:7s}  {text(figures[0]):>12s} {text(figures[1]):>7s}"
+                  f"  {text(settled[0]):>13s} {text(settled[1]):>7s}  {at_figure:>16s}  {after:>12s}  {len(rows):4d}"
+                  f"  {unsettled:11d}")
 
     print()
-    print("per delay of the weaker path: QPSK, 16-QAM, not settled")
+    print(f"lowest share over each row's runs for n = 0 to Dy + {TAIL - 1}: QPSK, then 16-QAM")
+    for (pattern, name_reach, name), rows in rows_of.items():
+        for label, index in (("QPSK  ", 9), ("16-QAM", 10)):
+            values = " ".join(f"{v:.3f}" for v in lowest(rows, index))
+            print(f"PP{pattern + 1} {name_reach:5s} {name:4s} {label} {values}")
+
+    print()
+    print("per delay of the weaker path: figure QPSK, 16-QAM, then settled n QPSK, 16-QAM")
     for pattern in patterns:
-        for later in later_delays(pattern, margin):
+        delays = sorted({r[5] for r in results if r[0] == pattern})
+        for later in delays:
             rows = [r for r in results if r[0] == pattern and r[5] == later]
-            unsettled = sum(1 for r in rows if r[8] is None)
-            print(f"PP{pattern + 1} weaker path at {later:.5f} class {rows[0][6]:2d}: {figure(rows, 7):>2s}"
-                  f" {figure(rows, 8):>2s} {unsettled:4d}")
-
-    print()
-    print(f"16-QAM share for n = 0 to Dy + {TAIL - 1} of the run that sets each figure, and of every run not settled")
-    for pattern in patterns:
-        for text, reach, name, phases in groups(pattern):
-            rows = [r for r in results if r[0] == pattern and r[2] in phases and r[5] <= reach + 1e-8]
-            latest = [r for r in rows if r[8] is not None]
-            if latest:
-                print("latest " + run_text(max(latest, key=lambda r: r[8])))
-    for row in results:
-        if row[8] is None:
-            print("never  " + run_text(row))
+            ranges = lowest(rows, 9), lowest(rows, 10)
+            print(f"PP{pattern + 1} weaker path at {later:.5f} class {rows[0][7]:2d} seed {rows[0][6]}:"
+                  f" {text(figure(ranges[0], guard)):>2s} {text(figure(ranges[1], guard)):>2s}"
+                  f"  {text(held_from(ranges[0])):>2s} {text(held_from(ranges[1])):>2s}")
 
 
 if __name__ == "__main__":

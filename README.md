@@ -349,14 +349,14 @@ Open:
   (doc/model.rst, Figures): PP1, PP3, PP6, PP7 and PP8 do not reach the
   16-QAM decision range over all data cells, PP7 reaches neither range, and
   4K PP7 64-QAM at 0.01 cycles per symbol drifts from −16 to −10 dB after a
-  phase step. The acquisition table holds only for the channel that it
-  states (two paths at fixed shifts of ±ν with ν·Dy = 0.005, the weaker the
-  farther, in a class whose half-width is at least 10/9 of its delay) and
-  only on the grid that was run, and its figures lie at the criterion's edge
-  (lowest share after them 99.00%). There PP2 to PP8 hold both ranges from
-  n = Dy + 1, so the reset value 2 of ACQUISITION starts decisions in range
-  for them. PP1 needs 4 within ±1/38 and 5 within ±1/24, and within ±1/19
-  2 of 3,584 runs never hold the 16-QAM range. At ν·Dy = 0.01, the Doppler
+  phase step. The acquisition table is measured, not proved, and holds for
+  the channel and the runs that the specification states (two paths at
+  fixed shifts of ±ν with ν·Dy = 0.005, the weaker the farther, in a class
+  whose half-width is at least 10/9 of its delay). There PP2 to PP8 hold
+  both ranges from n = Dy + 1, so the reset value 2 of ACQUISITION starts
+  decisions in range for them, with a few tenths of a percent to spare in
+  the 16-QAM range. PP1 needs 4 within ±1/38 and 5 within ±1/24, and within
+  ±1/19 26 of 3,328 runs never hold the 16-QAM range. At ν·Dy = 0.01, the Doppler
   that the table stated before, runs of every pattern end below it
   (doc/plan.rst, Pilots-only operation);
 * mutant survivors: of the argued survivors, six are proved at their units'
@@ -384,7 +384,7 @@ Open:
 | `make equivalence`, `make check-floorplan` | placed netlist against the RTL; outline, pins, macros, layers and scan chains |
 | `make mutants-proof`, `make slicer-test` | proofs of the mutant survivors at their units' ports; the slicer's directed unit test |
 | `make cases`, `make cases-check` | regenerates tests/cases from the reference model; checks the committed cases against it |
-| `python3 -m model.figures`, `python3 -m model.acquisition --processes 11` | the model's figures, and the acquisition table (about 55 minutes) |
+| `python3 -m model.figures`, `python3 -m model.acquisition --processes 14` | the model's figures, and the acquisition table (about 90 minutes) |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make scan-chains`, `make scan-order`, `make scan-order-test` | the chain description of SCAN_NETLIST, the bench that checks it flip-flop by flip-flop, and its swapped and inverted cases |
 | `make dft-check`, `make dft-check-test` | chain, clock, reset and latch rules of DFT_NETLIST, and the spare rule with DFT_SPARES; the bad case |
